@@ -41,9 +41,17 @@ signoff-early: build/pnr/5_detail_place.odb
 ci:
 	tests/ci.sh
 
-# Every check of the sign-off command
-signoff:
-	signoff run signoff/ptb.toml
+# Build to GDS, then run every check of the sign-off command and the
+# project's own checks on the final layout. Every step runs, and the target
+# fails if any of them failed.
+SIGNOFF_CORES ?= 8
+signoff: $(PNR_DIR)/6_final.gds
+	@status=0; \
+	signoff run signoff/ptb.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	for check in check-floorplan check-layout check-scan check-xprop; do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

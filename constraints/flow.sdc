@@ -16,8 +16,12 @@ source constraints/chi.sdc
 source constraints/ahb.sdc
 source constraints/scan.sdc
 
-# Time the test controls at core_clk
+# Give the test controls the shift budget. They change only while the
+# tester runs scan_clk at 10 ns, with 3 ns outside (shift mode), and
+# functional mode holds them at 0, so their trees need not settle within
+# a core_clk period.
 set_input_delay {*}$core_outside -max 470 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+set_max_delay 7000 -from [get_ports {scan_en scan_mode}]
 
 source constraints/crossings.sdc

@@ -32,12 +32,21 @@ export PNR_SYNC_FIRST    ?= *sync_first*
 export PNR_SYNC_DEPTH    ?= 3
 
 # Clock tree, targets in ps at SS
-export PNR_CLOCK_BUFFER     ?= BUFx12_ASAP7_75t_L
+export PNR_CLOCK_BUFFER     ?= BUFx16f_ASAP7_75t_SL
 export PNR_CLOCK_WIRE_LAYER ?= M5
 export PNR_CLOCK_LAYERS     ?= M5-M7
 export PNR_CLOCK_NDR_NETS   ?= all
 export PNR_INSERTION_TARGET ?= 300
 export PNR_SKEW_TARGET      ?= 60
+
+# Clock gates with more registers, or registers further apart, than this
+# are split by location. With PNR_GATE_TREES=0 the gates drive their
+# registers with no tree below them.
+export PNR_GATE_SINKS       ?= 24
+export PNR_GATE_SPAN        ?= 25
+export PNR_GATE_MASTER      ?= ICGx3_ASAP7_75t_SL
+export PNR_GATE_TREES       ?= 0
+export PNR_CTS_OPTIONS      ?=
 
 # Timing repair, margins in ps. A scratch run on a database whose timing
 # does not matter can leave setup alone with PNR_REPAIR_SETUP=0.

@@ -41,13 +41,13 @@ signoff_step() {
 step model_tests python3 -m pytest -q model
 step unit_tests tests/unit/run.sh
 
-# Judge lock, design.json, the bench and its mutants, beside the flow
-signoff_step signoff_function signoff/ptb.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 4 > build/ci/function.out 2>&1 &
+# Judge lock, design.json, the bench, its mutants and coverage, beside the flow
+signoff_step signoff_function signoff/ptb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 4 > build/ci/function.out 2>&1 &
 function_job=$!
 
-# Take the design through placement; timing-driven placement is left to the
-# full build, because at this size it adds most of an hour
-step flow make synth place PNR_TIMING_DRIVEN=0
+# Take the design through placement; the timing repair after placement is
+# left to the full build, because at this size it adds about 11 minutes
+step flow make synth place PNR_TIMING_DRIVEN=0 PNR_PLACE_REPAIR=0
 
 # Collect the function step
 wait "$function_job"

@@ -35,14 +35,116 @@ foreach inst [macros_matching *] {
 }
 report_line $report "Register file clock pins taken off the tree: [llength $macro_pins]"
 
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split each clock gate with many registers into gates of nearby registers.
+# Synthesis gives one gate to each enable, and a gate in front of a whole
+# data queue grows a subtree three levels deep, which the builder then
+# matches by padding every plain branch.
+proc span {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc bisect {sinks limit reach axis} {
+  if {[llength $sinks] <= $limit && ([llength $sinks] < 2 || [span $sinks] <= $reach)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$axis + 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set other [expr {1 - $axis}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $reach $other] \
+                 [bisect [lrange $sorted $half end] $limit $reach $other]]
+}
+
+proc group_center {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+set gate_limit [setting PNR_GATE_SINKS]
+set gate_reach [dbu [setting PNR_GATE_SPAN]]
+set gates_split 0
+set gates_added 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [bisect $sinks $gate_limit $gate_reach 0]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set name [$inst getName]
+  incr gates_split
+
+  # The gate keeps the first group, and each other group gets a copy
+  $inst setLocation {*}[group_center [lindex $groups 0]]
+  for {set part 1} {$part < [llength $groups]} {incr part} {
+    set group [lindex $groups $part]
+    set copy [odb::dbInst_create $block [$inst getMaster] "${name}_part$part"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set gated [odb::dbNet_create $block "${name}_part${part}_gclk"]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    $copy setLocation {*}[group_center $group]
+    $copy setPlacementStatus PLACED
+    incr gates_added
+  }
+}
+report_line $report "Clock gates split by location: $gates_split, into $gates_added more gates of at most $gate_limit registers within [setting PNR_GATE_SPAN] um"
+
+# Give the gates a drive for their registers when no tree is built below
+# them
+if {[setting PNR_GATE_MASTER] ne "keep"} {
+  set gate_master [[ord::get_db] findMaster [setting PNR_GATE_MASTER]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+}
+
+# The tree starts at each clock port's net
+set clock_roots {}
+foreach clock $clocks {
+  lappend clock_roots [[[$block findBTerm $clock] getNet] getName]
+}
+
 # Build a tree for each clock
 set buffer [setting PNR_CLOCK_BUFFER]
-clock_tree_synthesis \
-  -buf_list $buffer \
-  -root_buf $buffer \
-  -sink_clustering_enable \
-  -repair_clock_nets \
-  -apply_ndr none
+set tree_options [list -buf_list $buffer -root_buf $buffer -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr none {*}$::env(PNR_CTS_OPTIONS)]
+if {[setting PNR_GATE_TREES] == 0} {
+  lappend tree_options -clk_nets $clock_roots
+}
+clock_tree_synthesis {*}$tree_options
 
 # The leaf buffers below a clock net: tree buffers that drive flops. The
 # walk stays above the clock gates, whose own trees come later.
@@ -83,10 +185,6 @@ proc pin_arrival {name} {
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise]
   return [sta::time_sta_ui [lindex [dict values [lindex [dict values $times] 0]] 0]]
-}
-
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Hang each register file on the register tree: a buffer beside its clock

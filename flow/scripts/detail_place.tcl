@@ -10,6 +10,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Size and buffer the worst paths at SS, so that the placed timing shows
+# what the logic reaches once repaired. It is bounded to a share of the
+# failing endpoints, because a full repair of a netlist that misses by
+# most of a period runs for hours.
+if {[setting PNR_PLACE_REPAIR]} {
+  set_dont_use [setting PNR_DONT_USE]
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns [setting PNR_PLACE_REPAIR_TNS] -max_passes [setting PNR_PLACE_REPAIR_PASSES]
+  detailed_placement
+  check_placement -verbose
+}
+
 # Check that every placed cell reaches both supplies
 global_connect
 foreach net {VDD VSS} {

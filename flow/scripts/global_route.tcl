@@ -53,9 +53,7 @@ if {[setup_wns] < 0 || [hold_wns slow] < 0 || [hold_wns fast] < 0} {
   global_route -start_incremental
   repair_design
   if {[setting PNR_REPAIR_SETUP]} {
-    if {[setting PNR_REPAIR_SETUP]} {
-  repair_timing -setup -setup_margin [setting PNR_SETUP_MARGIN] -verbose
-}
+    repair_timing -setup -setup_margin [setting PNR_SETUP_MARGIN] -verbose
   }
   repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -verbose
   detailed_placement
