@@ -14,6 +14,8 @@ all: place
 include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
+include tests/layout.mk
+include tests/sim.mk
 
 # Lint the RTL
 lint:

@@ -8,7 +8,8 @@ KIT_UPDATE     = build/kit_update
 # The platform assigns DONT_USE_CELLS outright, so the whole list goes on
 # the command line. DFFHQx4 has no scan twin, and the RVT cells are read
 # only for the ports' driving cell.
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R \
+                 FAx1_ASAP7_75t_SL MAJ*_ASAP7_75t_SL
 
 ORFS = TMPDIR=/tmp TERM=$${TERM:-xterm} $(MAKE) --no-print-directory \
        -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \

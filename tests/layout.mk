@@ -1,0 +1,81 @@
+# Layout and clock check
+
+# The check reads the final database and its extraction, for example
+#   make check-layout LAYOUT_CHECK_DB=build/route_stub/6_final.odb
+# A database without an extraction is timed on placement estimates with
+# LAYOUT_CHECK_SPEF=placement.
+export LAYOUT_CHECK_DB   ?= $(PNR_DIR)/6_final.odb
+export LAYOUT_CHECK_SPEF ?= $(basename $(LAYOUT_CHECK_DB)).spef
+
+# Modes as NAME=SDC, the main one first
+LAYOUT_MODES ?= func=constraints/func.sdc shift=constraints/shift.sdc
+export LAYOUT_CHECK_MODES = $(LAYOUT_MODES)
+LAYOUT_MODE_NAMES = $(foreach mode,$(LAYOUT_MODES),$(firstword $(subst =, ,$(mode))))
+
+# The specification's caps, in ps and percent. The tree's design targets
+# are PNR_INSERTION_TARGET and PNR_SKEW_TARGET.
+export LAYOUT_INSERTION_LIMIT ?= 350
+export LAYOUT_SKEW_LIMIT      ?= 80
+export LAYOUT_SLVT_LIMIT      ?= 35
+
+# The kit's Liberty files, from which the banned list is taken
+export BANNED_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+
+# A run that hangs is stopped after LAYOUT_TIMEOUT seconds, and fails
+LAYOUT_TIMEOUT ?= 3600
+LAYOUT_CHECK = timeout $(LAYOUT_TIMEOUT) $(PNR_RUN) tests/check_layout.tcl
+
+.PHONY: check-layout check-layout-cases
+
+# Run the check once for each mode
+check-layout:
+	@status=0; \
+	for mode in $(LAYOUT_MODE_NAMES); do \
+	  echo "check-layout: mode $$mode on $(LAYOUT_CHECK_DB)"; \
+	  LAYOUT_CHECK_MODE=$$mode $(LAYOUT_CHECK) || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-layout: FAIL"; exit 1; fi; \
+	echo "check-layout: PASS"
+
+# Every bad input must end the check with a failure and its own FAIL line.
+# Edited copies of the checked database are timed on placement estimates,
+# because its extraction no longer matches them.
+LAYOUT_CASES     ?= $(PNR_DIR)/cases/layout
+LAYOUT_FAULTS     = clock_moved slvt_swapped banned_added clock_cut
+LAYOUT_MAIN_MODE  = $(firstword $(LAYOUT_MODE_NAMES))
+
+# Run the check on a case and demand a failure with the given FAIL line
+define layout_case
+	@echo "check-layout-cases: $(1) must fail"
+	@$(2) LAYOUT_CHECK_MODE=$(LAYOUT_MAIN_MODE) $(LAYOUT_CHECK) > $(LAYOUT_CASES)/$(1).log 2>&1; \
+	status=$$?; grep 'check_layout:' $(LAYOUT_CASES)/$(1).log; \
+	if [ $$status -ne 0 ] && grep -q '$(3)' $(LAYOUT_CASES)/$(1).log; then \
+	  echo "check-layout-cases: $(1) was refused"; \
+	else \
+	  echo "check-layout-cases: FAIL: $(1) was not refused with '$(3)'"; exit 1; \
+	fi
+endef
+
+# Leave out the LVT buffers and inverters at both corners, or at SS alone
+LAYOUT_LVT_BUFFERS = %/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz %/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
+LAYOUT_SLOW_PART = $(filter-out $(LAYOUT_LVT_BUFFERS),$(PNR_SLOW_LIBS))
+LAYOUT_FAST_PART = $(filter-out $(LAYOUT_LVT_BUFFERS),$(PNR_FAST_LIBS))
+
+# Write the faulty copies afresh each time, so that they follow the database
+check-layout-cases:
+	mkdir -p $(LAYOUT_CASES)
+	for fault in $(LAYOUT_FAULTS); do \
+	  LAYOUT_CASE=$$fault LAYOUT_CASE_BASE=$(LAYOUT_CHECK_DB) LAYOUT_CASE_OUTPUT=$(LAYOUT_CASES)/$$fault.odb \
+	    $(PNR_RUN) -log $(LAYOUT_CASES)/$${fault}_write.log tests/cases/layout_faults.tcl > /dev/null || exit 1; \
+	  grep -E '^(Moved|Swapped|Took|Wrote)' $(LAYOUT_CASES)/$${fault}_write.log; \
+	done
+	$(call layout_case,clock_moved,LAYOUT_CHECK_DB=$(LAYOUT_CASES)/clock_moved.odb LAYOUT_CHECK_SPEF=placement,FAIL clock \(insertion\|skew\))
+	$(call layout_case,slvt_swapped,LAYOUT_CHECK_DB=$(LAYOUT_CASES)/slvt_swapped.odb LAYOUT_CHECK_SPEF=placement,FAIL SLVT share)
+	$(call layout_case,banned_added,LAYOUT_CHECK_DB=$(LAYOUT_CASES)/banned_added.odb LAYOUT_CHECK_SPEF=placement,FAIL banned cells: 1 found)
+	$(call layout_case,clock_cut,LAYOUT_CHECK_DB=$(LAYOUT_CASES)/clock_cut.odb LAYOUT_CHECK_SPEF=placement,FAIL clock pins)
+	$(call layout_case,clock_slew,LAYOUT_CHECK_MODES="$(LAYOUT_MAIN_MODE)=tests/cases/clock_slew.sdc",FAIL clock-path slew $(LAYOUT_MAIN_MODE) SS)
+	$(call layout_case,missing_database,LAYOUT_CHECK_DB=$(LAYOUT_CASES)/missing.odb,FAIL: cannot run: cannot read)
+	$(call layout_case,missing_liberty,PNR_SLOW_LIBS="$(LAYOUT_SLOW_PART)" PNR_FAST_LIBS="$(LAYOUT_FAST_PART)",FAIL liberty)
+	$(call layout_case,missing_slow_liberty,PNR_SLOW_LIBS="$(LAYOUT_SLOW_PART)",FAIL: cannot run)
+	$(call layout_case,broken_sdc,LAYOUT_CHECK_MODES="$(LAYOUT_MAIN_MODE)=tests/cases/broken.sdc",FAIL: cannot run)
+	@echo "check-layout-cases: every bad input was refused"
