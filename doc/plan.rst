@@ -530,6 +530,16 @@ at zero skew. A clock gate's clock arrives earlier than its registers', so
 its enable must come directly from a flop. The ``cfg_clk`` tree is local to
 the south strip and the AHB slave.
 
+Synthesis gives one clock gate to each enable, so a gate in front of a data
+queue drives about 600 registers, while most gates drive 16 or fewer. Before
+the tree is built, each gate is split by location until every part drives at
+most 24 registers within 25 um, and every part is an SLVT ICGx3 on the same
+enable. The tree is then built from the clock ports only, with SLVT BUFx16f
+buffers, so that a gate drives its registers directly and sits where a leaf
+buffer would. A tree below each gate, as the builder makes by default, adds
+two levels on gated branches, which the builder then matches by delaying
+every plain branch.
+
 Timing budgets
 --------------
 
@@ -818,12 +828,33 @@ command                                         what it runs
 ==============================================  ================================
 
 Coverage and mutants are judged by the sign-off command over all twelve runs.
-Mutants join the CI run from the first landing whose testbench passes, and
-coverage from RTL freeze on.
-The project's own scripts cover the rest: a scan shift simulation through
-every chain, a short four-state simulation in which no control output is
-unknown after reset, and the targets that the command does not measure (the
-insertion and skew caps, the SLVT share, the banned cells and the outline).
-The block is flat, so no timing across a hierarchy is needed. What does not
+CI runs both, beside the flow through placement.
+
+The project's own scripts cover the rest, and ``make signoff`` runs them
+after the sign-off command.
+
+========================  ====================================================
+command                   what it checks
+========================  ====================================================
+``make check-layout``     ``core_clk`` insertion and skew at SS over every
+                          register and register-file clock pin (350 ps and
+                          80 ps), the SLVT share (35%), the banned cells of the
+                          kit update (none) and any clock-path slew limit that
+                          a mode SDC sets, on the final database
+``make check-scan``       six patterns shifted through every chain of the final
+                          netlist, each chain's length and polarity against the
+                          stitcher's report (Verilator, kit cells generated from
+                          Liberty)
+``make check-xprop``      26 control outputs known for 600 cycles after both
+                          resets, in Icarus with four-state cell models, on the
+                          synthesized netlist
+``make check-floorplan``  start utilization, keep-outs, pin sides, macro
+                          orientation, chains and routing layers, on the placed
+                          database
+========================  ====================================================
+
+Each has a target that feeds it bad inputs (``check-layout-cases``,
+``check-sim-cases``, and the turned macro of ``check-floorplan``), all of
+which it must refuse. The block is flat, so no timing across a hierarchy is needed. What does not
 yet pass stands in ``signoff/pending`` with its figure. The results of each run
 are kept in ``runs/``, and none is recorded in this plan.
