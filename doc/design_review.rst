@@ -197,31 +197,31 @@ passes is recorded in ``runs/``, not here.
        DBIDResp first, copies back and answers the snoop invalid, so the host
        gets RspIHitI and reads old memory.
      - serious
-     - A copy-back's DBIDResp is held while a snoop of its line is held,
-       queued for the fabric or at it. Specified and modelled; not yet built
-       in the RTL.
-     - ``model/ptb_messages.m``, ``model/test_ptb_model.py``; the bench case
-       is not written yet
+     - A copy-back's DBIDResp is held while a snoop of its partial tag is
+       held, queued for the fabric or at it, and a snoop that meets a
+       copy-back without DBIDResp later restarts the hold.
+     - ``review`` (copy-back DBIDResp held while a snoop of its line is at
+       the fabric, waits for chi_tx_snp, or is held behind a fabric read),
+       ``model/ptb_messages.m``, ``model/test_ptb_model.py``
    * - 17
      - A snoop takes the dirty line before DBIDResp, so the copy-back's beat
        comes with resp I. A second snoop is answered RspIFwdM with that bogus
        line, over newer host memory.
      - serious
      - A snoop that meets a copy-back whose beat came with resp I is answered
-       RspIHitI without data. Specified and modelled; not yet built in the
-       RTL.
-     - ``model/ptb_messages.m``, ``model/test_ptb_model.py``; the bench case
-       is not written yet
+       RspIHitI without data.
+     - ``review`` (snoop of a copy-back whose beat came with resp I),
+       ``model/ptb_messages.m``, ``model/test_ptb_model.py``
    * - 18
      - The buffered line answers one snoop with RspIFwdM. The host writes the
        line and writes it back, snoops again before GO_WritePull, and gets
        the old buffered line a second time.
      - serious
      - After one RspIFwdM from a copy-back's line, later snoops of it are
-       answered RspIHitI without data. Specified and modelled; not yet built
-       in the RTL.
-     - ``model/ptb_messages.m``, ``model/test_ptb_model.py``; the bench case
-       is not written yet
+       answered RspIHitI without data. Snoops that wait for copy-back beats
+       are checked in arrival order, so the first of them gets the line.
+     - ``review`` (three snoops wait for one copy-back beat, and one more
+       follows it), ``model/ptb_messages.m``, ``model/test_ptb_model.py``
    * - 19
      - W1 (masked write of line L) waits and W2 (masked, L) follows. In the
        cycle in which W1 goes to the host, W2 still sees W1 open in L2 and
@@ -238,10 +238,11 @@ passes is recorded in ``runs/``, not here.
        again (64 entries take at least 256 ns over AHB), and a programmed
        outbound credit count never reaches its counter.
      - serious
-     - Open. The planned fix is an enable bit that a core reset clears: the
-       bridge requests link activation only after software sets it, and loads
-       the outbound credit counters from their registers at that point. The
-       interface still opens the links without it, so the tables' reset
-       values serve until software changes them.
-     - none yet; the bench case (a core reset alone with a loaded table) is
-       to be written with the fix
+     - A core reset clears ``ENABLE`` in ``LINK_CONTROL``, and neither link
+       activation request rises until software sets it. Software reloads the
+       tables and the credit registers first, and each outbound credit
+       counter loads its register when the partner acknowledges. A write of
+       0 has no effect, so open links stay open until the next core reset.
+     - ``review``, case ``review_link_enable`` (a core reset alone with a
+       loaded table and credit registers: the links stay closed until
+       ``ENABLE`` is set, then the reloaded entry and credit counts apply)

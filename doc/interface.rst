@@ -374,7 +374,10 @@ Host snoop and fabric copy-back
   * A copy-back's DBIDResp is held while a snoop of its line is on its way to
     the fabric or at it (held, queued for chi_tx_snp or sent, and not yet
     answered). Otherwise the RN can copy back first and answer the snoop
-    invalid, and the host reads old memory.
+    invalid, and the host reads old memory. The bridge matches snoops and
+    copy-backs by partial tag for this rule, and a held DBIDResp also waits
+    for the other snoops that have met a copy-back without its DBIDResp, so
+    a false match or a conflict on another line only delays it.
   * A snoop that meets a copy-back whose beat came with resp I is answered
     RspIHitI without data, because the buffered line is not valid.
   * After the buffered line has answered one snoop with RspIFwdM, later snoops
@@ -382,6 +385,9 @@ Host snoop and fabric copy-back
     without data, because the host may have written the line since. Snoops
     waiting for one copy-back's beat are answered in arrival order, so the
     first of them gets the line.
+
+  Snoops that meet a buffered copy-back wait for their turn in a queue of 16.
+  While 14 or more wait there, new snoops stay in the host_rx_snp input queue.
 
 Host link requirement
   The host must not let a snoop pass a GO of the same line on its way to the
@@ -402,13 +408,19 @@ Opcode tables
 
 Shared resources
   Responses and snoops never wait behind requests on any output channel.
+  Cmp and snoop responses share host_tx_rsp. When both wait, the bridge sends
+  them in turn, so while a Cmp waits with a vc 0 credit, at most four snoop
+  responses leave on vc 1 before some Cmp does (the three already queued for
+  the port and one more).
   The line buffer takes at most one beat in and one beat out per cycle; the
   order between the two inbound data channels is free.
 
 Credits and link activation
 ---------------------------
 
-After a core reset, ``*_link_active_req`` is 0. The bridge waits until the
+Software opens both links. After every core reset, the one at power-on
+included, ``*_link_active_req`` is 0 and stays 0 until you set ``ENABLE`` in
+``LINK_CONTROL``. From then on, the bridge waits on each side until the
 partner's ``ack`` is 0, then raises ``req``. Every port on that side stays
 closed (``ready`` low, no credit returned, every ``*_tx_*_crd`` pulse
 ignored) until the partner raises ``ack``. By raising ``ack`` the partner
@@ -438,6 +450,27 @@ chi_rx_dat          8
 An inbound credit is returned when its message has left the bridge's input
 queue (for data, when the beat has been written into the line buffer).
 
+After a core reset, bring the links up in this order:
+
+1. Wait until the core has left reset. The first access that completes with
+   OKAY shows this.
+2. Write the opcode table entries and the ``RESERVE``, ``NODE_ID``,
+   ``CRD_HOST`` and ``CRD_CHI`` registers that you use with other than their
+   reset values.
+3. Write 1 to ``ENABLE``.
+4. If you must know when traffic can start, read ``LINK_STATUS`` until both
+   links show open.
+
+AHB-Lite accesses are performed one at a time in bus order, so every write of
+step 2 has taken effect before ``ENABLE`` is set, and the first message on
+either link is translated with the loaded tables. A credit register written
+after ``ENABLE`` reaches the counters only if the write is performed before
+they load, which depends on when the partner acknowledges, so write the credit
+registers first.
+
+``ENABLE`` is cleared only by ``core_rst_n``. A write of 0 has no effect, so an
+open link stays open until the next core reset.
+
 Registers
 ---------
 
@@ -463,6 +496,8 @@ address     name            type  reset       fields
 0x01C       ERROR_COUNT     RO    0           [15:0] unsupported messages dropped; a
                                               write clears it
 0x020       OCCUPANCY       RO    0           [7:0] live tracker entries
+0x024       LINK_CONTROL    RW1S  0           [0] ``ENABLE``, link activation
+                                              allowed
 0x100+4n    MAP_TO_FABRIC   RW    see tables  [6:0] output opcode, [7] enable
 0x180+4n    MAP_TO_HOST     RW    see tables  [4:0] output opcode, [7] enable
 ==========  ==============  ====  ==========  ========================================
@@ -476,7 +511,11 @@ free. A change of ``RESERVE`` applies to later allocations. Software must keep
 
 A message whose table entry is disabled, or whose opcode is not listed above,
 is dropped with its credit returned, allocates nothing and counts in
-``ERROR_COUNT``. Outbound credit registers apply at the next link activation.
+``ERROR_COUNT``. The outbound credit registers take effect at the next link
+activation.
+
+A write of 1 to a bit of type RW1S sets it, and a write of 0 leaves it
+unchanged. ``ENABLE`` reads back its value.
 
 Resets
 ------
@@ -489,20 +528,31 @@ least 20 ns with both clocks running, so that the other domain sees it (three
 ``cfg_clk`` edges, with margin for one more synchronizer cycle).
 
 ``core_rst_n`` alone clears the tracker, the queues, the generations and the
-registers, and closes both links until they are activated again. An AHB access
+registers, ``ENABLE`` included, and closes both links. They stay closed until
+you set ``ENABLE`` again (section Credits and link activation). An AHB access
 that finds the core in reset waits up to four ``cfg_clk`` cycles for the reset
 to end. If the core is still in reset then, the access completes with an ERROR
 response and changes nothing, and it is never performed later. An access that
 the core had performed before its reset is not performed again.
 
 ``cfg_rst_n`` alone returns the AHB slave to idle with ``ahb_hreadyout`` high
-and clears its request toggle. The core keeps running and its registers keep
-their values. The core performs an access only while both domains are out of
-reset, so an access cut by a ``cfg_rst_n`` is either performed once or not at
-all, and no access is replayed when the two resets overlap.
+and clears its request toggle. The core keeps running, its registers keep
+their values and the links stay as they are. The core performs an access only
+while both domains are out of reset, so an access cut by a ``cfg_rst_n`` is
+either performed once or not at all, and no access is replayed when the two
+resets overlap.
 
 While the logic behind a port is in reset, the port accepts no transfer and
 returns no credit.
+
+======================  ==========  =========  ===============================
+reset                   ``ENABLE``  links      what you do afterwards
+======================  ==========  =========  ===============================
+``core_rst_n`` alone    0           closed     reload the tables and
+                                               registers, then set ``ENABLE``
+both, as at power-on    0           closed     as for ``core_rst_n`` alone
+``cfg_rst_n`` alone     unchanged   unchanged  nothing
+======================  ==========  =========  ===============================
 
 Figures
 -------

@@ -144,11 +144,8 @@ module ptb #(
         .rst_n_out (cfg_reset_synced)
     );
 
-    // Assert the synchronous resets from the port as well, so that every flop
-    // is reset at the first edge of a reset even when the synchronizer starts
-    // released. Release still comes only through the synchronizer.
-    assign core_reset_n = core_reset_synced && core_rst_n;
-    assign cfg_reset_n  = cfg_reset_synced && cfg_rst_n;
+    assign core_reset_n = core_reset_synced;
+    assign cfg_reset_n  = cfg_reset_synced;
 
     // Chains are stitched after synthesis
     assign scan_out = '0;

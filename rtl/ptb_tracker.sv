@@ -204,6 +204,10 @@ module ptb_tracker #(
     logic [127:0] entry_alone;
     logic [127:0] host_hit;
     logic [127:0] fabric_hit;
+    logic [127:0] fabric_snoop_hit;
+    logic [127:0] snoop_old;
+    logic [127:0] want_snoop_drain;
+    logic [127:0] copyback_waiting;
     logic [4:0]   entry_gen      [ENTRIES];
     logic [4:0]   entry_id_gen   [ENTRIES];
     logic [22:0]  entry_field    [ENTRIES];
@@ -265,6 +269,9 @@ module ptb_tracker #(
     logic [127:0] check_forward;
     logic [127:0] check_alone;
     logic [127:0] bogus_set;
+    logic [127:0] check_quiet;
+    logic [127:0] snoop_block;
+    logic [127:0] snoop_mark;
 
     // Expand an event on the lower entry of a pair to the upper entry
     function automatic logic [127:0] with_upper(logic [127:0] lower_event, logic [127:0] upper_flags);
@@ -490,8 +497,11 @@ module ptb_tracker #(
         pair_ready_hsnp_hit   <= pair_clash_hsnp;
     end
 
+    // Snoops also wait for room in the copy-back check queue
+    logic check_queue_room;
+
     assign host_hreq_available     = hreq_ready[7];
-    assign host_hsnp_available     = hsnp_ready[7];
+    assign host_hsnp_available     = hsnp_ready[7] && check_queue_room;
     assign fabric_single_available = single_ready_ok &&
                                      !(host_req_pending && single_ready_hreq_hit) &&
                                      !(host_snp_pending && single_ready_hsnp_hit);
@@ -550,6 +560,7 @@ module ptb_tracker #(
     logic [6:0]   s2_host_index;
     logic [4:0]   s2_host_gen;
     logic [127:0] s2_host_hits;
+    logic         s2_host_copyback;
 
     logic         s2_fabric_valid;
     logic         s2_fabric_write;
@@ -565,6 +576,7 @@ module ptb_tracker #(
     logic [4:0]   s2_fabric_gen;
     logic [4:0]   s2_fabric_gen_upper;
     logic [127:0] s2_fabric_hits;
+    logic         s2_fabric_snoop;
 
     logic [1:0]   host_match_class;
 
@@ -685,6 +697,7 @@ module ptb_tracker #(
             s2_host_index   <= s1_host_index;
             s2_host_gen     <= entry_gen[s1_host_index];
             s2_host_hits    <= host_hit;
+            s2_host_copyback <= s1_fabric_valid && s1_fabric_copyback && (s1_host_tag == s1_fabric_tag);
         end
     end
 
@@ -703,6 +716,8 @@ module ptb_tracker #(
             s2_fabric_gen      <= entry_gen[s1_fabric_index];
             s2_fabric_gen_upper <= entry_gen[s1_fabric_index | 7'd1];
             s2_fabric_hits     <= fabric_hit;
+            s2_fabric_snoop    <= (fabric_snoop_hit != '0) ||
+                                  (s1_host_valid && s1_host_snoop && (s1_host_tag == s1_fabric_tag));
         end
     end
 
@@ -837,6 +852,73 @@ module ptb_tracker #(
         end
     end
 
+    // Hold a copy-back's DBIDResp while a snoop of its tag is live
+    // A snoop in L1 has no entry yet, so its tag is compared directly. A snoop
+    // that reaches L1 later finds the copy-back in its own lookup.
+    logic fabric_snoop_block;
+
+    assign fabric_snoop_block = s2_fabric_valid && s2_fabric_copyback &&
+                                (s2_fabric_snoop || (s1_host_valid && s1_host_snoop && (s1_host_tag == s2_fabric_tag)));
+
+    always_comb begin
+        snoop_block = '0;
+        if (fabric_snoop_block) begin
+            snoop_block = decide_fabric;
+        end
+        if (s1_host_valid && s1_host_snoop) begin
+            snoop_block = snoop_block | host_hit;
+        end
+    end
+
+    // Mark the snoops that such a copy-back waits for
+    always_comb begin
+        snoop_mark = '0;
+        if (s1_fabric_valid && s1_fabric_copyback) begin
+            snoop_mark = fabric_snoop_hit;
+        end
+        if (s2_host_valid && s2_host_snoop && (s2_host_copyback || ((s2_host_hits & copyback_waiting) != '0))) begin
+            snoop_mark = snoop_mark | decide_host;
+        end
+    end
+
+    // Release held copy-backs once every older marked snoop has been answered
+    // Each snoop takes the epoch at allocation, and a drain flips the epoch and
+    // ends when no marked snoop of the old epoch is left unanswered. The live flag is a
+    // cycle late, so a drain waits one cycle before it looks.
+    logic snoop_epoch;
+    logic snoop_drain_busy;
+    logic snoop_drain_settled;
+    logic snoop_drain_needed;
+    logic snoop_old_live;
+    logic snoop_drain_start;
+    logic snoop_drain_done;
+
+    assign snoop_drain_start = !snoop_drain_busy && snoop_drain_needed;
+    assign snoop_drain_done  = snoop_drain_busy && snoop_drain_settled && !snoop_old_live;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_epoch         <= 1'b0;
+            snoop_drain_busy    <= 1'b0;
+            snoop_drain_settled <= 1'b0;
+            snoop_drain_needed  <= 1'b0;
+            snoop_old_live      <= 1'b0;
+        end else begin
+            snoop_drain_needed <= (want_snoop_drain != '0);
+            snoop_old_live     <= (snoop_old != '0);
+            if (snoop_drain_start) begin
+                snoop_epoch         <= !snoop_epoch;
+                snoop_drain_busy    <= 1'b1;
+                snoop_drain_settled <= 1'b0;
+            end else if (snoop_drain_done) begin
+                snoop_drain_busy    <= 1'b0;
+                snoop_drain_settled <= 1'b0;
+            end else if (snoop_drain_busy) begin
+                snoop_drain_settled <= 1'b1;
+            end
+        end
+    end
+
     // Merge queue: one merge in flight at a time
     localparam int MERGES = 4;
 
@@ -960,6 +1042,7 @@ module ptb_tracker #(
     logic [39:0]  s3_fabric_address;
     logic [11:0]  s3_fabric_txnid;
     logic [10:0]  s3_fabric_srcid;
+    logic         s3_fabric_hold;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -992,6 +1075,7 @@ module ptb_tracker #(
             s3_fabric_address <= s2_fabric_address;
             s3_fabric_txnid   <= s2_fabric_txnid;
             s3_fabric_srcid   <= s2_fabric_srcid;
+            s3_fabric_hold    <= fabric_snoop_block;
         end
     end
 
@@ -1001,7 +1085,7 @@ module ptb_tracker #(
     assign host_fast_gen       = s3_host_gen;
     assign host_fast_opcode    = s3_host_opcode;
     assign host_fast_address   = s3_host_address;
-    assign fabric_fast_valid   = s3_fabric_valid;
+    assign fabric_fast_valid   = s3_fabric_valid && !s3_fabric_hold;
     assign fabric_fast_write   = s3_fabric_write;
     assign fabric_fast_index   = s3_fabric_index;
     assign fabric_fast_gen     = s3_fabric_gen;
@@ -1562,8 +1646,45 @@ module ptb_tracker #(
     logic [6:0]   check_pick_link;
     logic         check_match;
     logic [6:0]   check_match_line;
+    logic         check_line_void;
 
-    assign check_pick      = first_index(want_check);
+    // Check snoops in the order in which they met a copy-back, so that the
+    // first snoop of a line gets its buffered data
+    localparam int CHECK_QUEUE = 16;
+
+    logic [6:0] check_queue [CHECK_QUEUE];
+    logic [3:0] check_queue_read;
+    logic [3:0] check_queue_write;
+    logic [4:0] check_queue_count;
+    logic       check_queue_take;
+
+    // Stop taking snoops while the three in I1, L1 and L2 could fill the queue
+    assign check_queue_room = (check_queue_count <= 5'(CHECK_QUEUE - 3));
+    assign check_queue_take = (check_state == CHECK_IDLE) && (check_queue_count != 5'd0);
+
+    always_ff @(posedge clk) begin
+        if (host_check) begin
+            check_queue[check_queue_write] <= s2_host_index;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_queue_read  <= '0;
+            check_queue_write <= '0;
+            check_queue_count <= '0;
+        end else begin
+            if (host_check) begin
+                check_queue_write <= check_queue_write + 4'd1;
+            end
+            if (check_queue_take) begin
+                check_queue_read <= check_queue_read + 4'd1;
+            end
+            check_queue_count <= check_queue_count + {4'd0, host_check} - {4'd0, check_queue_take};
+        end
+    end
+
+    assign check_pick      = {check_queue_count != 5'd0, check_queue[check_queue_read]};
     assign check_pick_link = entry_link[check_pick[6:0]];
 
     // Same line, or either line of a pair
@@ -1627,15 +1748,24 @@ module ptb_tracker #(
         end
     end
 
+    // Answer RspIHitI without data once the line is bogus: its beat came with
+    // resp I, or it has already answered a snoop and the host may have written
+    // the line since
+    assign check_line_void = (check_state == CHECK_BEAT) && entry_data_in[check_line_index] &&
+                             entry_field[check_line_index][12];
+
     assign check_host_read    = (check_state == CHECK_HOST_READ);
     assign check_host_index   = check_snoop;
     assign check_fabric_read  = (check_state == CHECK_FABRIC_READ);
     assign check_fabric_index = check_target_index;
 
     assign check_forward     = ((check_state == CHECK_FABRIC_DATA) && !check_match) ? index_one_hot(check_snoop) : '0;
-    assign lock_remove_check = ((check_state == CHECK_FABRIC_DATA) && !check_match) ? index_one_hot(check_target_index) : '0;
-    assign check_alone       = ((check_state == CHECK_BEAT) && entry_data_in[check_line_index]) ? index_one_hot(check_snoop) : '0;
+    assign lock_remove_check = (((check_state == CHECK_FABRIC_DATA) && !check_match) || check_line_void) ?
+                               index_one_hot(check_target_index) : '0;
+    assign check_alone       = ((check_state == CHECK_BEAT) && entry_data_in[check_line_index] && !check_line_void) ?
+                               index_one_hot(check_snoop) : '0;
     assign bogus_set         = ((check_state == CHECK_BEAT) && entry_data_in[check_line_index]) ? index_one_hot(check_line_index) : '0;
+    assign check_quiet       = check_line_void ? index_one_hot(check_snoop) : '0;
 
     // Entries
 
@@ -1670,6 +1800,7 @@ module ptb_tracker #(
                 .fabric_tag            (s1_fabric_tag),
                 .host_hit              (host_hit[i]),
                 .fabric_hit            (fabric_hit[i]),
+                .fabric_snoop_hit      (fabric_snoop_hit[i]),
                 .alloc_host            (alloc_host[i]),
                 .alloc_host_snoop      (s1_host_snoop),
                 .alloc_host_write      (s1_host_write),
@@ -1736,6 +1867,15 @@ module ptb_tracker #(
                 .check_alone           (check_alone[i]),
                 .check_line            (check_line_index),
                 .bogus_set             (bogus_set[i]),
+                .check_quiet           (check_quiet[i]),
+                .snoop_block           (snoop_block[i]),
+                .snoop_mark            (snoop_mark[i]),
+                .snoop_epoch           (snoop_epoch),
+                .snoop_drain_start     (snoop_drain_start),
+                .snoop_drain_done      (snoop_drain_done),
+                .snoop_old             (snoop_old[i]),
+                .want_snoop_drain      (want_snoop_drain[i]),
+                .copyback_waiting      (copyback_waiting[i]),
                 .partner_gen           (partner_gen),
                 .partner_data_in       (partner_data_in),
                 .partner_out_sent      (partner_out_sent),
@@ -1794,7 +1934,7 @@ module ptb_tracker #(
                                  lock_add[i] | lock_remove_check[i] | lock_remove_data[i] | merge_dbid_event[i] |
                                  read_done_event[i] | alloc_fabric[i] | decide_fabric[i] | tail_clear[i] |
                                  fast_commit[i] | fast_defer[i] | window_release[i] | data_left_event[i] |
-                                 rsp_left_event[i];
+                                 rsp_left_event[i] | check_quiet[i] | snoop_block[i] | snoop_mark[i];
             /* verilator lint_on UNUSEDSIGNAL */
 
             assign entry_data_in[i]        = 1'b0;
@@ -1816,6 +1956,10 @@ module ptb_tracker #(
             assign entry_no_ack_last[i]    = 1'b0;
             assign host_hit[i]             = 1'b0;
             assign fabric_hit[i]           = 1'b0;
+            assign fabric_snoop_hit[i]     = 1'b0;
+            assign snoop_old[i]            = 1'b0;
+            assign want_snoop_drain[i]     = 1'b0;
+            assign copyback_waiting[i]     = 1'b0;
             assign expect_go[i]            = 1'b0;
             assign expect_gowp[i]          = 1'b0;
             assign expect_compack[i]       = 1'b0;

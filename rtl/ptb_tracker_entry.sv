@@ -10,6 +10,7 @@ module ptb_tracker_entry (
     input  logic [11:0] fabric_tag,
     output logic        host_hit,
     output logic        fabric_hit,
+    output logic        fabric_snoop_hit,
 
     // allocation by the host port
     input  logic        alloc_host,
@@ -94,6 +95,17 @@ module ptb_tracker_entry (
     input  logic        check_alone,
     input  logic [6:0]  check_line,
     input  logic        bogus_set,
+    input  logic        check_quiet,
+
+    // copy-back DBIDResp held behind snoops of its tag
+    input  logic        snoop_block,
+    input  logic        snoop_mark,
+    input  logic        snoop_epoch,
+    input  logic        snoop_drain_start,
+    input  logic        snoop_drain_done,
+    output logic        snoop_old,
+    output logic        want_snoop_drain,
+    output logic        copyback_waiting,
 
     // pair partner
     input  logic [4:0]  partner_gen,
@@ -178,7 +190,11 @@ module ptb_tracker_entry (
     logic        final_sent;
     logic        rsp_wait_next;
     logic        dat_wait_next;
-    logic [1:0]  lock;
+    logic [4:0]  lock;
+    logic        snoop_wait;
+    logic        snoop_armed;
+    logic        epoch;
+    logic        holds_copyback;
 
     logic        is_hreq;
     logic        is_freq;
@@ -206,6 +222,9 @@ module ptb_tracker_entry (
     assign host_hit   = valid && (entry_class == host_class) && (tag == host_tag);
     assign fabric_hit = valid && is_freq && (tag == fabric_tag);
 
+    // Snoop of the same tag not yet answered
+    assign fabric_snoop_hit = valid && is_hsnp && !answered && (tag == fabric_tag);
+
     // Completion of the entry this one waits on
     always_comb begin
         if (is_hreq) begin
@@ -225,7 +244,7 @@ module ptb_tracker_entry (
     assign merge_wake = merged && !released && link_match_b;
 
     // Snoop answers
-    assign snoop_answer  = is_hsnp && (answer_event || data_event || check_alone);
+    assign snoop_answer  = is_hsnp && (answer_event || data_event || check_alone || check_quiet);
     assign answered_next = answered || snoop_answer;
     assign rsp_pend_next = snoop_answer || (rsp_pend && !host_response_commit);
     assign dat_pend_next = (is_hsnp && (data_event || check_alone)) || (dat_pend && !data_commit);
@@ -299,7 +318,7 @@ module ptb_tracker_entry (
             rsp_pend    <= 1'b0;
             dat_pend    <= 1'b0;
             alone       <= 1'b0;
-            lock        <= 2'd0;
+            lock        <= 5'd0;
         end else if (alloc_host || alloc_fabric) begin
             valid       <= 1'b1;
             entry_class <= alloc_host ? (alloc_host_snoop ? CLASS_HSNP : CLASS_HREQ) : CLASS_FREQ;
@@ -332,7 +351,7 @@ module ptb_tracker_entry (
             rsp_pend    <= 1'b0;
             dat_pend    <= 1'b0;
             alone       <= 1'b0;
-            lock        <= 2'd0;
+            lock        <= 5'd0;
         end else if (free) begin
             valid      <= 1'b0;
             gen        <= gen + 5'd1;
@@ -345,7 +364,7 @@ module ptb_tracker_entry (
             dbid_pend  <= 1'b0;
             rsp_pend   <= 1'b0;
             dat_pend   <= 1'b0;
-            lock       <= 2'd0;
+            lock       <= 5'd0;
         end else begin
             // take or lose the tail
             if (decide_host && !is_hsnp) begin
@@ -373,7 +392,7 @@ module ptb_tracker_entry (
 
             if (decide_host && decide_host_check) begin
                 check <= 1'b1;
-            end else if (check_forward || check_alone) begin
+            end else if (check_forward || check_alone || check_quiet) begin
                 check <= 1'b0;
             end
 
@@ -465,7 +484,7 @@ module ptb_tracker_entry (
                 alone <= 1'b1;
             end
 
-            lock <= lock + {1'b0, lock_add} - {1'b0, lock_remove[0]} - {1'b0, lock_remove[1]};
+            lock <= lock + {4'd0, lock_add} - {4'd0, lock_remove[0]} - {4'd0, lock_remove[1]};
         end
     end
 
@@ -505,6 +524,8 @@ module ptb_tracker_entry (
             field[13:12] <= data_code;
         end else if (check_alone) begin
             field[13:12] <= SNOOP_IFWDM;
+        end else if (check_quiet) begin
+            field[13:12] <= SNOOP_IHITI;
         end else if (decide_host && decide_host_check) begin
             field[20:14] <= decide_host_link;
         end
@@ -520,11 +541,56 @@ module ptb_tracker_entry (
         end
     end
 
+    // Hold a copy-back's DBIDResp while a snoop of its tag may be at the fabric
+    // The hold ends with a drain, which waits until every marked snoop that was
+    // live when the drain started has been answered. A new snoop of the tag
+    // restarts the hold.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_wait  <= 1'b0;
+            snoop_armed <= 1'b0;
+        end else if (alloc_host || alloc_fabric || free) begin
+            snoop_wait  <= 1'b0;
+            snoop_armed <= 1'b0;
+        end else if (snoop_block && copyback && !dbid_sent) begin
+            snoop_wait  <= 1'b1;
+            snoop_armed <= 1'b0;
+        end else if (snoop_drain_start && snoop_wait) begin
+            snoop_armed <= 1'b1;
+        end else if (snoop_drain_done && snoop_armed) begin
+            snoop_wait  <= 1'b0;
+            snoop_armed <= 1'b0;
+        end
+    end
+
+    // Mark a snoop that met a copy-back without DBIDResp, so that only marked
+    // snoops are waited for
+    always_ff @(posedge clk) begin
+        if (alloc_host || alloc_fabric) begin
+            holds_copyback <= 1'b0;
+        end else if (snoop_mark) begin
+            holds_copyback <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alloc_host) begin
+            epoch <= snoop_epoch;
+        end
+    end
+
+    assign snoop_old        = valid && is_hsnp && !answered && holds_copyback && (epoch != snoop_epoch);
+    assign want_snoop_drain = valid && snoop_wait && !snoop_armed && dbid_pend;
+    assign copyback_waiting = valid && copyback && !dbid_sent;
+
 
     // Status
     assign id_gen        = upper ? partner_gen : gen;
-    assign lock_busy     = (lock != 2'd0);
-    assign lock_full     = (lock == 2'd3);
+    // Count every snoop that can wait for this copy-back (the check queue and
+    // the checker hold 17, and two lines give data), so lock_full is never
+    // reached and no snoop passes a buffered copy-back to the fabric
+    assign lock_busy     = (lock != 5'd0);
+    assign lock_full     = (lock == 5'd31);
     assign lock_any      = upper ? partner_lock_busy : lock_busy;
     assign go_hold       = &{valid, is_freq, !write, issued, go_in};
     assign copyback_open = &{valid, is_freq, copyback, dbid_sent, !go_in};
@@ -549,7 +615,7 @@ module ptb_tracker_entry (
     assign want_fabric_issue    = valid && is_freq && ((!write && issue_pend) ||
                                   (write && !merged && dbid_sent && data_in && (!pair || partner_data_in) &&
                                    !in_window && !issued));
-    assign want_dbid            = valid && is_freq && dbid_pend;
+    assign want_dbid            = valid && is_freq && dbid_pend && !snoop_wait;
     assign want_comp            = valid && is_freq && write && !upper &&
                                   !final_sent && ((merged && released) ||
                                    (!merged && left && (!pair || partner_left) && !lock_busy));

@@ -20,6 +20,7 @@ module tb_ptb_cfg;
     localparam logic [11:0] ADDRESS_STALE_COUNT = 12'h018;
     localparam logic [11:0] ADDRESS_ERROR_COUNT = 12'h01C;
     localparam logic [11:0] ADDRESS_OCCUPANCY   = 12'h020;
+    localparam logic [11:0] ADDRESS_LINK_CONTROL = 12'h024;
 
     localparam logic [31:0] CRD_CHI_RESET = 32'h0008_4210;
 
@@ -672,7 +673,8 @@ module tb_ptb_cfg;
         check_reset_values("power-up");
         expect_read(ADDRESS_OCCUPANCY, 32'h0000_005A, "OCCUPANCY");
         expect_read(ADDRESS_LINK_STATUS, 32'h0, "LINK_STATUS closed");
-        expect_read(12'h024, 32'h0, "unlisted 0x024");
+        expect_read(ADDRESS_LINK_CONTROL, 32'h0, "LINK_CONTROL");
+        expect_read(12'h028, 32'h0, "unlisted 0x028");
         expect_read(12'h0FC, 32'h0, "unlisted 0x0FC");
         expect_read(12'h200, 32'h0, "unlisted 0x200");
         expect_read(12'hFFC, 32'h0, "unlisted 0xFFC");
@@ -717,7 +719,7 @@ module tb_ptb_cfg;
         write_okay(ADDRESS_LINK_STATUS, 32'h3);
         write_okay(ADDRESS_OCCUPANCY, 32'h0);
         write_okay(12'h300, 32'hFFFF_FFFF);
-        write_okay(12'h024, 32'hFFFF_FFFF);
+        write_okay(12'h028, 32'hFFFF_FFFF);
         expect_read(ADDRESS_ID, 32'h5054_4201, "ID after write");
         expect_read(ADDRESS_LINK_STATUS, 32'h0, "LINK_STATUS after write");
         expect_read(ADDRESS_RESERVE, 32'h0002_0103, "RESERVE after unlisted writes");
@@ -825,7 +827,16 @@ module tb_ptb_cfg;
             error_message("link requested while the partner still acknowledges");
         end
         host_link_active_ack = 1'b0;
-        wait_core(3);
+        chi_link_active_ack  = 1'b0;
+        write_okay(ADDRESS_LINK_CONTROL, 32'hFFFF_FFFE);
+        wait_core(20);
+        if (host_link_active_req || chi_link_active_req) begin
+            error_message("link requested before ENABLE");
+        end
+        expect_read(ADDRESS_LINK_CONTROL, 32'h0, "LINK_CONTROL after a write of 0");
+        chi_link_active_ack = 1'b1;
+        write_okay(ADDRESS_LINK_CONTROL, 32'h1);
+        expect_read(ADDRESS_LINK_CONTROL, 32'h1, "LINK_CONTROL after a write of 1");
         if (!host_link_active_req || host_link_open) begin
             error_message("host link request after ack dropped");
         end
@@ -844,6 +855,9 @@ module tb_ptb_cfg;
         chi_link_active_ack = 1'b1;
         wait_core(2);
         expect_read(ADDRESS_LINK_STATUS, 32'h3, "LINK_STATUS both open");
+        write_okay(ADDRESS_LINK_CONTROL, 32'h0);
+        expect_read(ADDRESS_LINK_CONTROL, 32'h1, "LINK_CONTROL after clearing");
+        expect_read(ADDRESS_LINK_STATUS, 32'h3, "LINK_STATUS after clearing LINK_CONTROL");
         if (host_starts != 1 || chi_starts != 1) begin
             error_message("link start count");
         end
@@ -872,6 +886,14 @@ module tb_ptb_cfg;
         expect_read(ADDRESS_CRD_CHI, 32'h0000_9999, "first write after a core reset");
         write_okay(ADDRESS_CRD_CHI, CRD_CHI_RESET);
         check_reset_values("core reset");
+        expect_read(ADDRESS_LINK_CONTROL, 32'h0, "LINK_CONTROL after a core reset");
+        wait_core(40);
+        expect_read(ADDRESS_LINK_STATUS, 32'h0, "links closed until ENABLE");
+        if (host_link_active_req || chi_link_active_req) begin
+            error_message("link requested after a core reset before ENABLE");
+        end
+        write_okay(ADDRESS_LINK_CONTROL, 32'h1);
+        wait_core(20);
         expect_read(ADDRESS_LINK_STATUS, 32'h3, "links open again");
 
         $display("check a long cfg reset");
