@@ -14,6 +14,10 @@ synth_96          79090f6      synthesis              n/a       n/a          n/a
 place_96          79090f6      detailed placement     -1,660    -18,313      n/a    n/a       n/a  23,262
 place_pipelined   99f6d83      detailed placement     -1,333    -5,505       n/a    n/a       n/a  24,310
 cts_first         see note     clock tree, repair     -1,494    -13,763      -76    n/a       n/a  29,186
+place_repair      3b04262      placement, repair      -778      -3,400       n/a    n/a       n/a  24,409
+cts_split         3b04262      clock tree (g3)        n/a       n/a          n/a    n/a       n/a  n/a
+place_0846        see note     placement, repair      -667      -1,794       n/a    n/a       n/a  24,208
+place_1058        fecbc1c      placement, repair      -438      -1,004       n/a    n/a       n/a  25,506
 ================  ===========  =====================  ========  ===========  =====  ========  ===  ===========
 
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
@@ -28,3 +32,12 @@ ir_estimate_first, on the database of place_first, gave a static drop of
 
 The slack of place_pipelined is with the functional SDC (the flow SDC reads
 -1,590 ps on the scan_en tree, see the record).
+
+place_repair is the run of place_repair_trial.rst. cts_split (record
+cts_split.rst) reached 324 ps of insertion and 52 ps of skew at SS. place_0846
+and place_1058 are placements of two states of the tracker and arbiter
+pipelining with the placement-stage setup repair; 0846 is an intermediate
+state that was not committed, and 1058 is commit fecbc1c on the branch
+timing-work, which is not yet on main because its mutants and coverage have
+not been run. Their WNS is with the flow SDC (func.sdc read -667 ps on 0846);
+the TNS of place_0846 is with func.sdc. See place_pipelining.rst.

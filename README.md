@@ -23,70 +23,66 @@ Figures name the run that gave them; runs are listed in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 0.997 | bench, commit d6021b1 |
-| header rate to the host | at least 0.98 per cycle | 0.997 | bench, commit d6021b1 |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | bench, commit d6021b1 |
-| header latency, uncontended | at most 7 cycles | 7 | bench, commit d6021b1 |
-| read data latency, uncontended | at most 5 cycles | 4 | bench, commit d6021b1 |
+| header rate to the fabric | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit 80cea71 |
+| header rate to the host | at least 0.98 per cycle | 0.9997 | `signoff --only bench`, commit 80cea71 |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 80cea71 |
+| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 80cea71 |
+| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 80cea71 |
 | synthesized size (logic cells) | at most 150,000 | 128,910 at 96 entries | place_pipelined (its synthesis) |
-| setup slack at SS after placement | -47 ps or better | -1,333 ps, functional SDC, placement not timing-driven | place_pipelined |
+| setup slack at SS after placement | -47 ps or better | -1,333 ps unrepaired (place_pipelined); -778 ps with the placement-stage repair (place_repair); -438 ps on the pipelined tracker of commit fecbc1c, branch timing-work, not yet on main | place_pipelined, place_repair, place_1058 |
 | SLVT share of cells | at most 35% | 15.1% at synthesis | synth_96 |
 | banned kit-update cells | none after the ECO | 4 (MAJx2) after placement | place_first |
-| mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 90% (18 of 20) | `signoff run --only lock,design,bench,mutants`, commit aea197f |
-| RTL coverage | 90% of lines and of branches | 99.49% and 99.32% (not yet in CI) | `signoff run --only coverage`, commit aea197f |
+| mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 90% (18 of 20) | `signoff run --only lock,design,bench,mutants` on the RTL and bench of commit 80cea71 |
+| RTL coverage | 90% of lines and of branches | 99.52% and 99.36%, in CI | `signoff run --only coverage`, RTL and bench of commit 80cea71 |
 | CI run time | aim 20 minutes | 26 min 56 s | CI dry run, commit 99f6d83 |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
-| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 596 ps and 111 ps on the first netlist | cts_first |
+| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 324 ps and 52 ps over the registers (328 ps and 56 ps with the register files), placement parasitics, landed RTL of 3b04262 | cts_split (run g3) |
 | setup and hold in both modes, DRC, LVS, sign-off IR | the specification's | not measured yet | none |
 
 ## What is closed and what is open
 
-At the commit that carries this text. The function figures come from
-`signoff run --only lock,design,bench,mutants` on this RTL and bench in a
-clean clone; the CI run of the flow is that of commit 99f6d83, whose RTL and
-placement flow are the ones here.
+At commit 80cea71 and the commit that carries this text. The bench figures
+come from `signoff run --only lock,design,bench` on this RTL and bench; the
+mutant figures from the same run with mutants on the same RTL and bench.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
   reset lengths, in the interface specification;
-- a Python reference model (33 tests) and two Murphi models (`make model`,
-  both pass in about 75 s each);
-- the whole RTL at full size, 11 macros, `TRACKER_ENTRIES` = 96;
-- the testbench: all twelve runs pass under `signoff run --only
-  lock,design,bench`, and their figures meet every throughput and latency goal;
-- constraints by mode, synthesis, and the own stages from floorplan to
-  detailed placement on the designed floorplan.
+- a Python reference model (33 tests) and two Murphi models (`make model`);
+- the whole RTL at full size, 11 macros, `TRACKER_ENTRIES` = 96, with the
+  link enable of review finding 20 (LINK_CONTROL), the three copy-back snoop
+  rules of findings 16 to 18, and synchronous resets driven only by the reset
+  synchronizers;
+- the testbench: all twelve runs pass, with cases for findings 16 to 20 and
+  a bound on a Cmp's wait behind snoop answers (at most four in a row);
+- constraints by mode, synthesis, the own stages from floorplan to
+  detailed placement, scan stitching, and a clock tree within the
+  specification's caps on the landed RTL (run cts_split);
+- the project's own checks (`make check-layout`, `check-scan`,
+  `check-xprop`, `check-floorplan`), each refusing its bad inputs; `make
+  signoff` builds to GDS and runs them after the sign-off command.
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- placed timing: the worst setup slack at SS is -1,333 ps with the
-  functional SDC (run place_pipelined), from the arbiter's data pick through
-  its commit into the tracker entries; the allocation path of run place_96 is
-  fixed. The flow's SDC still times scan_en as a core_clk input;
-- size: the design is 2.6 times the planned 50,000 cells (128,910 logic
-  cells at 96 entries), though under the size check's ceiling;
-- four mutants survive with both bars met: an output queue's count compare
-  and a lane's read enable held high, which no port can show, the fast
-  CompData path toward the fabric, which changes only latency that the
-  specification does not bound, and the hold path of one entry's snoop answer
-  code;
-- a host write's Cmp can wait behind a steady stream of snoop answers on
-  host_tx_rsp (more than 1,500 cycles in the bench); the specification sets no
-  order between them, and the bench does not check it;
-- three snoop rules of the interface specification (copy-back DBIDResp held
-  behind a snoop at the fabric, no buffered answer from a copy-back with resp
-  I, one buffered answer per copy-back) are specified and modelled but not yet
-  built in the RTL;
-- the reset inputs are also ANDed into the core's synchronous resets, which
-  keeps a four-state start clean but puts the raw reset on more than the
-  reset synchronizers;
-- the links open after a core reset before software can reload the opcode
-  tables and credit registers (finding 20 of the review table); the planned
-  enable bit is not built;
-- scan stitching, the clock tree, routing, GDS and the full sign-off run:
-  the stages exist (`make route`) but have run only on the first netlist,
-  where the tree reached 596 ps and 111 ps (run cts_first) and global routing
-  overflowed.
+- placed timing: -778 ps at SS on this RTL with the placement-stage repair.
+  The pipelined tracker and arbiter of commit fecbc1c (branch timing-work)
+  read -438 ps and 141,908 cells, but their mutants and coverage have not
+  been run, so they are not on main yet. The goal is -47 ps;
+- size: 2.6 to 2.8 times the planned 50,000 cells, under the ceiling;
+- mutant survivors: an output queue's count compare and a lane's read enable
+  (no port shows them), the fast CompData path (latency only), entry 0's
+  window-release decode and entry 50's hold of its RspIFwdM code;
+- hold: on the landed RTL the repair after the tree added about 16,500 hold
+  buffers and left -12.9 ps at FF, because repair will not add delay where
+  setup already fails;
+- routing: global routing of the landed RTL overflowed and had not ended
+  when stopped (the router dropping the clock rule from congested clock nets
+  a batch at a time); detailed routing, fill, GDS and the full sign-off run
+  have not been run on any netlist of this size, and RTL freeze is not
+  declared;
+- the four-state simulation of the RTL fails because Icarus 13 rejects the
+  tracker (listed in `signoff/pending`); the same check on the synthesized
+  netlist passes.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -101,12 +97,12 @@ with pytest, KLayout for pictures and GDS, and rumur for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: the model and unit tests, `signoff run --only lock,design,bench,mutants`, synthesis and placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | what CI runs: the model and unit tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | ORFS synthesis to `build/orfs/results/asap7/ptb/base/1_2_yosys.v` (about 30 minutes) |
 | `make place` | the own stages from floorplan to detailed placement, one database per stage under `build/pnr/` |
 | `make route` | scan stitching, clock tree, repair, routing, fill and GDS |
 | `make model` | the two Murphi models (outside CI) |
 | `make kit-update` | the build-time copy of the kit with the update applied |
-| `make signoff` | every check of the sign-off command |
+| `make signoff` | builds to GDS, then every check of the sign-off command and the own checks |
 
 The test command is `make ci`.
