@@ -137,6 +137,39 @@ R3    output register
 The first beat of a read response therefore leaves on ``host_tx_dat`` at the
 fourth edge after its CompData arrives. The interface's limit is five cycles.
 
+Updates that reach every entry
+  At 96 entries a signal that goes to every entry crosses most of the die
+  through a buffer tree, so each such signal is driven from a flop or a few
+  gates after one. Four updates are therefore applied by the entries one cycle
+  after they are decided, and none of them adds a cycle to either path above.
+
+  * A commit of the arbiter (an issue, a DBIDResp or Comp, an answer to the
+    host, a data beat, the lock release of a buffered snoop answer, and read
+    data sent on the fast path) is registered with its entry index, and the
+    entry applies it in the next cycle. Until then the entry is skipped by the
+    pickers that could offer it again, so nothing is sent twice.
+  * A link decided in L2 (the entry that a request waits on, the fabric read
+    that holds a snoop, or the copy-back that a snoop checks) is registered
+    and written into its entry in the next cycle, together with the check's
+    lock on the copy-back. In that cycle the entry compares the completions
+    that it waits for with the incoming link, and the checker takes the link
+    of a snoop queued in the cycle before from the register.
+  * A write leaves the write-combining window one cycle after its slot does.
+  * Stale responses are counted in ``STALE_COUNT`` one cycle after they are
+    dropped.
+  * A message that leaves an output port is seen by its entry one cycle
+    later, so a port's ready input ends in a flop. An entry is therefore freed
+    one cycle after its last message has transferred.
+
+  The port registers of ``host_rx_rsp`` and ``chi_rx_rsp`` also hold the
+  response's entry decoded to one-hot, and every entry compares its own
+  generation, so a response reaches an entry as a few ANDs of flops. The
+  pickers hold their pick as a one-hot grant, the picked entry's fields are
+  read as an AND-OR over it, and the room in each output queue is a
+  registered flag. Read data that a picker holds claims its record macro
+  before its pick is known to commit. When the data does not commit, the
+  macro is idle for that cycle.
+
 Tracker
 ~~~~~~~
 

@@ -144,11 +144,8 @@ module ptb #(
         .rst_n_out (cfg_reset_synced)
     );
 
-    // Assert the synchronous resets from the port as well, so that every flop
-    // is reset at the first edge of a reset even when the synchronizer starts
-    // released. Release still comes only through the synchronizer.
-    assign core_reset_n = core_reset_synced && core_rst_n;
-    assign cfg_reset_n  = cfg_reset_synced && cfg_rst_n;
+    assign core_reset_n = core_reset_synced;
+    assign cfg_reset_n  = cfg_reset_synced;
 
     // Chains are stitched after synthesis
     assign scan_out = '0;
@@ -277,6 +274,7 @@ module ptb #(
     logic         rwd_credit;
     logic         host_response_valid;
     logic [30:0]  host_response_hdr;
+    logic [127:0] host_response_select;
     logic         host_beat_valid;
     logic         host_beat_vc;
     logic [11:0]  host_beat_id;
@@ -327,6 +325,7 @@ module ptb #(
         .rwd_credit        (rwd_credit),
         .response_valid    (host_response_valid),
         .response_hdr      (host_response_hdr),
+        .response_select   (host_response_select),
         .beat_valid        (host_beat_valid),
         .beat_vc           (host_beat_vc),
         .beat_id           (host_beat_id),
@@ -351,6 +350,7 @@ module ptb #(
     logic [11:0]  fabric_request_tag;
     logic         chi_response_valid;
     logic [44:0]  chi_response_hdr;
+    logic [127:0] chi_response_select;
     logic         chi_beat_valid;
     logic [22:0]  chi_beat_hdr;
     logic [63:0]  chi_beat_be;
@@ -394,6 +394,7 @@ module ptb #(
         .request_tag      (fabric_request_tag),
         .response_valid   (chi_response_valid),
         .response_hdr     (chi_response_hdr),
+        .response_select  (chi_response_select),
         .beat_valid       (chi_beat_valid),
         .beat_hdr         (chi_beat_hdr),
         .beat_be          (chi_beat_be),
@@ -543,6 +544,8 @@ module ptb #(
     logic         host_answer_commit;
     logic         data_valid;
     logic [2:0]   data_kind;
+    logic         data_memdata_held;
+    logic         data_compdata_held;
     logic [6:0]   data_index;
     logic [6:0]   data_line;
     logic [22:0]  data_field;
@@ -609,8 +612,10 @@ module ptb #(
         .fabric_request_tag      (fabric_request_tag),
         .host_response_valid     (host_response_valid),
         .host_response_hdr       (host_response_hdr),
+        .host_response_select    (host_response_select),
         .chi_response_valid      (chi_response_valid),
         .chi_response_hdr        (chi_response_hdr),
+        .chi_response_select     (chi_response_select),
         .beat_valid              (beat_valid),
         .beat_from_host          (beat_from_host),
         .beat_host_vc            (beat_host_vc),
@@ -684,6 +689,8 @@ module ptb #(
         .host_answer_commit      (host_answer_commit),
         .data_valid              (data_valid),
         .data_kind               (data_kind),
+        .data_memdata_held       (data_memdata_held),
+        .data_compdata_held      (data_compdata_held),
         .data_index              (data_index),
         .data_line               (data_line),
         .data_field              (data_field),
@@ -827,6 +834,8 @@ module ptb #(
         .host_answer_commit    (host_answer_commit),
         .data_valid            (data_valid),
         .data_kind             (data_kind),
+        .data_memdata_held     (data_memdata_held),
+        .data_compdata_held    (data_compdata_held),
         .data_index            (data_index),
         .data_line             (data_line),
         .data_field            (data_field),

@@ -124,6 +124,8 @@ module ptb_arbiter (
     output logic         host_answer_commit,
     input  logic         data_valid,
     input  logic [2:0]   data_kind,
+    input  logic         data_memdata_held,
+    input  logic         data_compdata_held,
     input  logic [6:0]   data_index,
     input  logic [6:0]   data_line,
     input  logic [22:0]  data_field,
@@ -290,15 +292,14 @@ module ptb_arbiter (
         .available (credit_chi_dat)
     );
 
-    // Room in the output registers
-
-    logic [1:0] count_host_req;
-    logic [1:0] count_host_rsp;
-    logic [1:0] count_host_dat;
-    logic [1:0] count_chi_req;
-    logic [1:0] count_chi_rsp;
-    logic [1:0] count_chi_snp;
-    logic [1:0] count_chi_dat;
+    // Room in the output registers, registered in each queue
+    logic room_host_req;
+    logic room_host_rsp;
+    logic room_host_dat;
+    logic room_chi_req;
+    logic room_chi_rsp;
+    logic room_chi_snp;
+    logic room_chi_dat;
 
     // Formation registers, one message per channel
     logic        form_chi_req_valid;
@@ -344,26 +345,6 @@ module ptb_arbiter (
     logic [1:0]  form_data_resp;
     logic        form_data_upper;
     logic [6:0]  form_data_index;
-
-    function automatic logic has_room(logic [1:0] count, logic in_flight);
-        return ({1'b0, count} + {2'b00, in_flight}) < 3'd3;
-    endfunction
-
-    logic room_host_req;
-    logic room_host_rsp;
-    logic room_host_dat;
-    logic room_chi_req;
-    logic room_chi_rsp;
-    logic room_chi_snp;
-    logic room_chi_dat;
-
-    assign room_host_req = has_room(count_host_req, form_host_req_valid);
-    assign room_host_rsp = has_room(count_host_rsp, form_host_rsp_valid);
-    assign room_host_dat = has_room(count_host_dat, form_data_valid && !form_data_chi);
-    assign room_chi_req  = has_room(count_chi_req, form_chi_req_valid);
-    assign room_chi_rsp  = has_room(count_chi_rsp, form_chi_rsp_valid);
-    assign room_chi_snp  = has_room(count_chi_snp, form_chi_snp_valid);
-    assign room_chi_dat  = has_room(count_chi_dat, form_data_valid && form_data_chi);
 
     logic ready_host_req;
     logic ready_host_rsp0;
@@ -458,8 +439,11 @@ module ptb_arbiter (
     assign fast_data_commit = fast_data_valid && fast_allowed && !force_data;
     assign data_commit      = data_valid && !fast_data_commit;
 
-    assign data_host_record   = (fast_data_commit && !fast_data_chi) || (data_commit && (data_kind == DATA_MEMDATA));
-    assign data_fabric_record = (fast_data_commit && fast_data_chi) || (data_commit && (data_kind == DATA_COMPDATA));
+    // Held read data claims its record port before its pick is known to be
+    // valid, so the other record users do not wait on the data pick. A claim
+    // whose data does not commit leaves the port idle for that cycle.
+    assign data_host_record   = fast_data_commit ? !fast_data_chi : (data_memdata_held && open_host_dat_memdata);
+    assign data_fabric_record = fast_data_commit ? fast_data_chi : (data_compdata_held && open_chi_dat_compdata);
 
     assign buffer_read = fast_data_commit || data_commit;
     assign buffer_line = fast_data_commit ? fast_data_line : data_line;
@@ -483,7 +467,7 @@ module ptb_arbiter (
         host_record_index = check_host_index;
         if (fast_data_commit && !fast_data_chi) begin
             host_record_index = fast_data_record;
-        end else if (data_commit && (data_kind == DATA_MEMDATA)) begin
+        end else if (data_host_record) begin
             host_record_index = data_index;
         end else if (cmp_commit) begin
             host_record_index = host_answer_index;
@@ -496,7 +480,7 @@ module ptb_arbiter (
         fabric_record_index = check_fabric_index;
         if (fast_data_commit && fast_data_chi) begin
             fabric_record_index = fast_data_record;
-        end else if (data_commit && (data_kind == DATA_COMPDATA)) begin
+        end else if (data_fabric_record) begin
             fabric_record_index = {data_index[6:1], data_index[0] && !data_upper};
         end else if (requester_valid) begin
             fabric_record_index = requester_index;
@@ -795,7 +779,8 @@ module ptb_arbiter (
         .rst_n     (rst_n),
         .push      (form_chi_req_valid),
         .push_data (message_chi_req),
-        .count     (count_chi_req),
+        .push_next (spend_chi_req),
+        .room      (room_chi_req),
         .out_valid (chi_tx_req_valid),
         .out_ready (chi_tx_req_ready),
         .out_data  (chi_tx_req_hdr)
@@ -808,7 +793,8 @@ module ptb_arbiter (
         .rst_n     (rst_n),
         .push      (form_chi_snp_valid),
         .push_data (message_chi_snp),
-        .count     (count_chi_snp),
+        .push_next (spend_chi_snp),
+        .room      (room_chi_snp),
         .out_valid (chi_tx_snp_valid),
         .out_ready (chi_tx_snp_ready),
         .out_data  (chi_tx_snp_hdr)
@@ -821,7 +807,8 @@ module ptb_arbiter (
         .rst_n     (rst_n),
         .push      (form_host_req_valid),
         .push_data (message_host_req),
-        .count     (count_host_req),
+        .push_next (spend_host_req),
+        .room      (room_host_req),
         .out_valid (host_tx_req_valid),
         .out_ready (host_tx_req_ready),
         .out_data  (host_tx_req_hdr)
@@ -835,7 +822,8 @@ module ptb_arbiter (
         .rst_n     (rst_n),
         .push      (form_chi_rsp_valid),
         .push_data ({form_chi_rsp_comp, form_chi_rsp_index, message_chi_rsp}),
-        .count     (count_chi_rsp),
+        .push_next (spend_chi_rsp),
+        .room      (room_chi_rsp),
         .out_valid (chi_tx_rsp_valid),
         .out_ready (chi_tx_rsp_ready),
         .out_data  ({chi_rsp_note, chi_tx_rsp_hdr})
@@ -848,7 +836,8 @@ module ptb_arbiter (
         .rst_n     (rst_n),
         .push      (form_host_rsp_valid),
         .push_data ({form_host_rsp_index, message_host_rsp}),
-        .count     (count_host_rsp),
+        .push_next (host_answer_commit),
+        .room      (room_host_rsp),
         .out_valid (host_tx_rsp_valid),
         .out_ready (host_tx_rsp_ready),
         .out_data  ({host_rsp_note, host_tx_rsp_vc, host_tx_rsp_hdr})
@@ -862,7 +851,8 @@ module ptb_arbiter (
         .rst_n     (rst_n),
         .push      (form_data_valid && !form_data_chi),
         .push_data ({form_data_index, message_host_dat}),
-        .count     (count_host_dat),
+        .push_next (spend_host_dat0 || spend_host_dat1),
+        .room      (room_host_dat),
         .out_valid (host_tx_dat_valid),
         .out_ready (host_tx_dat_ready),
         .out_data  ({host_dat_note, host_tx_dat_vc, host_tx_dat_id, host_tx_dat_be, host_tx_dat_data})
@@ -875,7 +865,8 @@ module ptb_arbiter (
         .rst_n     (rst_n),
         .push      (form_data_valid && form_data_chi),
         .push_data ({form_data_index, message_chi_dat}),
-        .count     (count_chi_dat),
+        .push_next (spend_chi_dat),
+        .room      (room_chi_dat),
         .out_valid (chi_tx_dat_valid),
         .out_ready (chi_tx_dat_ready),
         .out_data  ({chi_dat_note, chi_tx_dat_hdr, chi_tx_dat_be, chi_tx_dat_data})

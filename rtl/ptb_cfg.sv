@@ -58,6 +58,7 @@ module ptb_cfg (
     logic [31:0] request_write_data;
     logic        acknowledge_toggle;
     logic [31:0] read_data;
+    logic        link_enable;
 
     ptb_cfg_ahb u_ahb (
         .cfg_clk            (cfg_clk),
@@ -93,6 +94,7 @@ module ptb_cfg (
         .read_data                (read_data),
         .host_link_open           (host_link_open),
         .chi_link_open            (chi_link_open),
+        .link_enable              (link_enable),
         .reserve_hreq             (reserve_hreq),
         .reserve_freq_pairs       (reserve_freq_pairs),
         .reserve_hsnp             (reserve_hsnp),
@@ -115,6 +117,7 @@ module ptb_cfg (
     ptb_cfg_link u_host_link (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .enable          (link_enable),
         .link_active_req (host_link_active_req),
         .link_active_ack (host_link_active_ack),
         .link_open       (host_link_open),
@@ -124,6 +127,7 @@ module ptb_cfg (
     ptb_cfg_link u_chi_link (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .enable          (link_enable),
         .link_active_req (chi_link_active_req),
         .link_active_ack (chi_link_active_ack),
         .link_open       (chi_link_open),

@@ -3,6 +3,7 @@
 module ptb_cfg_link (
     input  logic clk,
     input  logic rst_n,
+    input  logic enable,
     output logic link_active_req,
     input  logic link_active_ack,
     output logic link_open,
@@ -15,8 +16,8 @@ module ptb_cfg_link (
             link_open       <= 1'b0;
             link_start      <= 1'b0;
         end else begin
-            // Request once the partner has dropped its acknowledge
-            if (!link_active_ack) begin
+            // Request once enabled and the partner has dropped its acknowledge
+            if (enable && !link_active_ack) begin
                 link_active_req <= 1'b1;
             end
 

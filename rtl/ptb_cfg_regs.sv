@@ -19,6 +19,7 @@ module ptb_cfg_regs (
 
     input  logic        host_link_open,
     input  logic        chi_link_open,
+    output logic        link_enable,
 
     output logic [5:0]  reserve_hreq,
     output logic [4:0]  reserve_freq_pairs,
@@ -42,15 +43,16 @@ module ptb_cfg_regs (
 );
 
     // Word addresses
-    localparam logic [9:0] ADDRESS_ID          = 10'h000;
-    localparam logic [9:0] ADDRESS_LINK_STATUS = 10'h001;
-    localparam logic [9:0] ADDRESS_RESERVE     = 10'h002;
-    localparam logic [9:0] ADDRESS_NODE_ID     = 10'h003;
-    localparam logic [9:0] ADDRESS_CRD_HOST    = 10'h004;
-    localparam logic [9:0] ADDRESS_CRD_CHI     = 10'h005;
-    localparam logic [9:0] ADDRESS_STALE_COUNT = 10'h006;
-    localparam logic [9:0] ADDRESS_ERROR_COUNT = 10'h007;
-    localparam logic [9:0] ADDRESS_OCCUPANCY   = 10'h008;
+    localparam logic [9:0] ADDRESS_ID           = 10'h000;
+    localparam logic [9:0] ADDRESS_LINK_STATUS  = 10'h001;
+    localparam logic [9:0] ADDRESS_RESERVE      = 10'h002;
+    localparam logic [9:0] ADDRESS_NODE_ID      = 10'h003;
+    localparam logic [9:0] ADDRESS_CRD_HOST     = 10'h004;
+    localparam logic [9:0] ADDRESS_CRD_CHI      = 10'h005;
+    localparam logic [9:0] ADDRESS_STALE_COUNT  = 10'h006;
+    localparam logic [9:0] ADDRESS_ERROR_COUNT  = 10'h007;
+    localparam logic [9:0] ADDRESS_OCCUPANCY    = 10'h008;
+    localparam logic [9:0] ADDRESS_LINK_CONTROL = 10'h009;
 
     localparam logic [31:0] BLOCK_ID = 32'h5054_4201;
 
@@ -133,6 +135,16 @@ module ptb_cfg_regs (
         end
     end
 
+    // Set the link enable
+    // Software can only set it, so an open link is never closed by a write.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            link_enable <= 1'b0;
+        end else if (register_write && request_address == ADDRESS_LINK_CONTROL && request_write_data[0]) begin
+            link_enable <= 1'b1;
+        end
+    end
+
     // Count stale and unsupported messages
     ptb_cfg_event_counter u_stale_counter (
         .clk    (core_clk),
@@ -195,6 +207,9 @@ module ptb_cfg_regs (
                 end
                 ADDRESS_OCCUPANCY: begin
                     register_value[7:0] = occupancy;
+                end
+                ADDRESS_LINK_CONTROL: begin
+                    register_value[0] = link_enable;
                 end
                 default: begin
                 end

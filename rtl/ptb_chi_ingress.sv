@@ -52,6 +52,7 @@ module ptb_chi_ingress (
     // responses
     output logic         response_valid,
     output logic [44:0]  response_hdr,
+    output logic [127:0] response_select,
 
     // data toward the line buffer
     output logic         beat_valid,
@@ -66,19 +67,30 @@ module ptb_chi_ingress (
     import ptb_pkg::*;
 
     logic         req_head_valid;
-    logic [71:0]  req_head;
+    logic [73:0]  req_head;
     logic         req_pop;
     logic [598:0] dat_head;
 
+    // Decode the request as it enters its queue, so the head's allocation
+    // decision starts from flops
+    logic [6:0] port_opcode;
+    logic       port_read;
+    logic       port_known;
+
+    assign port_opcode = chi_rx_req_hdr[6:0];
+    assign port_read   = (port_opcode <= CHI_READUNIQUE);
+    assign port_known  = (port_read || ((port_opcode >= CHI_WRITEBACKFULL) && (port_opcode <= CHI_WRITEUNIQUEPTL))) &&
+                         !(chi_rx_req_hdr[81] && chi_rx_req_hdr[41]);
+
     ptb_in_queue #(
-        .WIDTH (72)
+        .WIDTH (74)
     ) u_req_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (chi_rx_req_valid),
         .in_ready   (chi_rx_req_ready),
-        .in_data    ({chi_rx_req_hdr[82:41], chi_rx_req_hdr[29:0]}),
+        .in_data    ({port_known, port_read, chi_rx_req_hdr[82:41], chi_rx_req_hdr[29:0]}),
         .head_valid (req_head_valid),
         .head_data  (req_head),
         .pop        (req_pop)
@@ -103,6 +115,7 @@ module ptb_chi_ingress (
     assign beat_data = dat_head[511:0];
 
     // Response port register, consumed in the next cycle
+    // The entry is decoded here, a cycle ahead of its use in every entry.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             chi_rx_rsp_ready <= 1'b0;
@@ -116,6 +129,7 @@ module ptb_chi_ingress (
     always_ff @(posedge clk) begin
         if (chi_rx_rsp_valid && chi_rx_rsp_ready) begin
             response_hdr <= {chi_rx_rsp_hdr[55:41], chi_rx_rsp_hdr[29:0]};
+            response_select <= index_one_hot(chi_rx_rsp_hdr[13:7]);
         end
     end
 
@@ -128,9 +142,8 @@ module ptb_chi_ingress (
     logic [39:0] line;
 
     assign opcode = req_head[6:0];
-    assign read   = (opcode <= CHI_READUNIQUE);
-    assign known  = (read || ((opcode >= CHI_WRITEBACKFULL) && (opcode <= CHI_WRITEUNIQUEPTL))) &&
-                    !(request_pair && line[0]);
+    assign read   = req_head[72];
+    assign known  = req_head[73];
     assign line   = req_head[69:30];
 
     // Split a 128-byte request into an aligned pair of lines

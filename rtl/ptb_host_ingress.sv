@@ -60,6 +60,7 @@ module ptb_host_ingress (
     // responses
     output logic         response_valid,
     output logic [30:0]  response_hdr,
+    output logic [127:0] response_select,
 
     // data toward the line buffer
     output logic         beat_valid,
@@ -75,37 +76,53 @@ module ptb_host_ingress (
     import ptb_pkg::*;
 
     logic         req_head_valid;
-    logic [61:0]  req_head;
+    logic [63:0]  req_head;
     logic         req_pop;
     logic         snp_head_valid;
-    logic [56:0]  snp_head;
+    logic [57:0]  snp_head;
     logic         snp_pop;
     logic [588:0] dat_head;
 
+    // Decode the headers as they enter their queues
+    // The flags travel with each header, so the head's allocation decision
+    // starts from flops.
+    logic [4:0] port_req_opcode;
+    logic [4:0] port_snp_opcode;
+    logic       port_req_read;
+    logic       port_req_write;
+    logic       port_snp_known;
+
+    assign port_req_opcode = host_rx_req_hdr[4:0];
+    assign port_snp_opcode = host_rx_snp_hdr[4:0];
+    assign port_req_read   = !host_rx_req_vc && ((port_req_opcode == HOST_MEMRD) || (port_req_opcode == HOST_MEMRDDATA));
+    assign port_req_write  = host_rx_req_vc && ((port_req_opcode == HOST_MEMWR) || (port_req_opcode == HOST_MEMWRPTL));
+    assign port_snp_known  = (port_snp_opcode == HOST_SNPDATA) || (port_snp_opcode == HOST_SNPINV) ||
+                             (port_snp_opcode == HOST_SNPCUR);
+
     // Queues behind the port registers
     ptb_in_queue #(
-        .WIDTH (62)
+        .WIDTH (64)
     ) u_req_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (host_rx_req_valid),
         .in_ready   (host_rx_req_ready),
-        .in_data    ({host_rx_req_vc, host_rx_req_hdr[60:0]}),
+        .in_data    ({port_req_write, port_req_read, host_rx_req_vc, host_rx_req_hdr[60:0]}),
         .head_valid (req_head_valid),
         .head_data  (req_head),
         .pop        (req_pop)
     );
 
     ptb_in_queue #(
-        .WIDTH (57)
+        .WIDTH (58)
     ) u_snp_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (host_rx_snp_valid),
         .in_ready   (host_rx_snp_ready),
-        .in_data    (host_rx_snp_hdr[56:0]),
+        .in_data    ({port_snp_known, host_rx_snp_hdr[56:0]}),
         .head_valid (snp_head_valid),
         .head_data  (snp_head),
         .pop        (snp_pop)
@@ -131,6 +148,7 @@ module ptb_host_ingress (
     assign beat_data = dat_head[511:0];
 
     // Response port register, consumed in the next cycle
+    // The entry is decoded here, a cycle ahead of its use in every entry.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             host_rx_rsp_ready <= 1'b0;
@@ -144,6 +162,7 @@ module ptb_host_ingress (
     always_ff @(posedge clk) begin
         if (host_rx_rsp_valid && host_rx_rsp_ready) begin
             response_hdr <= host_rx_rsp_hdr[30:0];
+            response_select <= index_one_hot(host_rx_rsp_hdr[11:5]);
         end
     end
 
@@ -162,11 +181,11 @@ module ptb_host_ingress (
     logic        supported;
 
     assign snp_opcode = snp_head[4:0];
-    assign snp_known  = (snp_opcode == HOST_SNPDATA) || (snp_opcode == HOST_SNPINV) || (snp_opcode == HOST_SNPCUR);
+    assign snp_known  = snp_head[57];
     assign req_vc     = req_head[61];
     assign req_opcode = req_head[4:0];
-    assign req_read   = !req_vc && ((req_opcode == HOST_MEMRD) || (req_opcode == HOST_MEMRDDATA));
-    assign req_write  = req_vc && ((req_opcode == HOST_MEMWR) || (req_opcode == HOST_MEMWRPTL));
+    assign req_read   = req_head[62];
+    assign req_write  = req_head[63];
     assign req_known  = req_read || req_write;
 
     // A header leaves when it can allocate, or when it is dropped

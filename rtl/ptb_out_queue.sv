@@ -10,7 +10,8 @@ module ptb_out_queue #(
     // from the formation stage
     input  logic             push,
     input  logic [WIDTH-1:0] push_data,
-    output logic [1:0]       count,
+    input  logic             push_next,
+    output logic             room,
 
     // port
     output logic             out_valid,
@@ -19,6 +20,7 @@ module ptb_out_queue #(
 );
 
     logic [WIDTH-1:0] slot [DEPTH];
+    logic [1:0]       count;
     logic             pop;
     logic [1:0]       count_after_pop;
 
@@ -33,6 +35,17 @@ module ptb_out_queue #(
             count <= 2'd0;
         end else begin
             count <= count_after_pop + {1'b0, push};
+        end
+    end
+
+    // Room for one more commit, registered from the next count and the
+    // message committed now, so a commit never waits on this cycle's count.
+    // A pop in this cycle is counted, so a steady stream keeps its room.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            room <= 1'b1;
+        end else begin
+            room <= ({1'b0, count_after_pop} + {2'd0, push} + {2'd0, push_next}) < 3'(DEPTH);
         end
     end
 

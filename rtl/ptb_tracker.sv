@@ -44,8 +44,10 @@ module ptb_tracker #(
     // response port registers
     input  logic         host_response_valid,
     input  logic [30:0]  host_response_hdr,
+    input  logic [127:0] host_response_select,
     input  logic         chi_response_valid,
     input  logic [44:0]  chi_response_hdr,
+    input  logic [127:0] chi_response_select,
 
     // line buffer write port, stage R1
     input  logic         beat_valid,
@@ -141,6 +143,8 @@ module ptb_tracker #(
     // data out of the line buffer
     output logic         data_valid,
     output logic [2:0]   data_kind,
+    output logic         data_memdata_held,
+    output logic         data_compdata_held,
     output logic [6:0]   data_index,
     output logic [6:0]   data_line,
     output logic [22:0]  data_field,
@@ -204,10 +208,15 @@ module ptb_tracker #(
     logic [127:0] entry_alone;
     logic [127:0] host_hit;
     logic [127:0] fabric_hit;
+    logic [127:0] fabric_snoop_hit;
+    logic [127:0] snoop_old;
+    logic [127:0] want_snoop_drain;
+    logic [127:0] copyback_waiting;
     logic [4:0]   entry_gen      [ENTRIES];
     logic [4:0]   entry_id_gen   [ENTRIES];
     logic [22:0]  entry_field    [ENTRIES];
     logic [6:0]   entry_link     [ENTRIES];
+    logic [2:0]   entry_data_kind [ENTRIES];
 
     logic [127:0] expect_go;
     logic [127:0] expect_gowp;
@@ -265,6 +274,9 @@ module ptb_tracker #(
     logic [127:0] check_forward;
     logic [127:0] check_alone;
     logic [127:0] bogus_set;
+    logic [127:0] check_quiet;
+    logic [127:0] snoop_block;
+    logic [127:0] snoop_mark;
 
     // Expand an event on the lower entry of a pair to the upper entry
     function automatic logic [127:0] with_upper(logic [127:0] lower_event, logic [127:0] upper_flags);
@@ -348,10 +360,6 @@ module ptb_tracker #(
     logic [127:0] shared_pair_free;
     logic         single_pick_ok;
     logic         pair_pick_ok;
-    logic         single_clash_hreq;
-    logic         single_clash_hsnp;
-    logic         pair_clash_hreq;
-    logic         pair_clash_hsnp;
 
     // Candidates prepared in the cycle before
     logic [7:0]   hreq_ready;
@@ -459,12 +467,6 @@ module ptb_tracker #(
                             at_least_two(shared_pair_free) ||
                             ((shared_pair_free != '0) && !host_claim);
 
-    // A host header that turns up without warning can still want the entry
-    // the fabric was given, so the fabric holds off for that cycle.
-    assign single_clash_hreq = hreq_first[7] && (hreq_first[6:0] == single_pick);
-    assign single_clash_hsnp = hsnp_first[7] && (hsnp_first[6:0] == single_pick);
-    assign pair_clash_hreq   = hreq_first[7] && (hreq_first[6:1] == pair_pick[6:1]);
-    assign pair_clash_hsnp   = hsnp_first[7] && (hsnp_first[6:1] == pair_pick[6:1]);
 
     // Hold the candidates for the next cycle
     always_ff @(posedge clk) begin
@@ -484,14 +486,21 @@ module ptb_tracker #(
     always_ff @(posedge clk) begin
         single_ready          <= single_pick;
         pair_ready            <= pair_pick;
-        single_ready_hreq_hit <= single_clash_hreq;
-        single_ready_hsnp_hit <= single_clash_hsnp;
-        pair_ready_hreq_hit   <= pair_clash_hreq;
-        pair_ready_hsnp_hit   <= pair_clash_hsnp;
     end
 
+    // A host header that turns up without warning can still want the entry
+    // the fabric was given, so the fabric holds off for that cycle. The
+    // candidates are compared after their registers, not before them.
+    assign single_ready_hreq_hit = hreq_ready[7] && (hreq_ready[6:0] == single_ready);
+    assign single_ready_hsnp_hit = hsnp_ready[7] && (hsnp_ready[6:0] == single_ready);
+    assign pair_ready_hreq_hit   = hreq_ready[7] && (hreq_ready[6:1] == pair_ready[6:1]);
+    assign pair_ready_hsnp_hit   = hsnp_ready[7] && (hsnp_ready[6:1] == pair_ready[6:1]);
+
+    // Snoops also wait for room in the copy-back check queue
+    logic check_queue_room;
+
     assign host_hreq_available     = hreq_ready[7];
-    assign host_hsnp_available     = hsnp_ready[7];
+    assign host_hsnp_available     = hsnp_ready[7] && check_queue_room;
     assign fabric_single_available = single_ready_ok &&
                                      !(host_req_pending && single_ready_hreq_hit) &&
                                      !(host_snp_pending && single_ready_hsnp_hit);
@@ -500,7 +509,15 @@ module ptb_tracker #(
                                      !(host_snp_pending && pair_ready_hsnp_hit);
 
     // Room for one more host write waiting for its RwD beat
-    assign host_write_space = ({1'b0, rwd_count} + {5'd0, s1_host_valid && s1_host_write}) < 6'd16;
+    // The flag is registered from the next count and the write taken now, so
+    // the host port's decision starts from a flop.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            host_write_space <= 1'b1;
+        end else begin
+            host_write_space <= ({1'b0, rwd_count_next} + {5'd0, host_request_valid && host_request_write}) < 6'd16;
+        end
+    end
 
     // Stage L1 registers
     always_ff @(posedge clk) begin
@@ -550,6 +567,7 @@ module ptb_tracker #(
     logic [6:0]   s2_host_index;
     logic [4:0]   s2_host_gen;
     logic [127:0] s2_host_hits;
+    logic         s2_host_copyback;
 
     logic         s2_fabric_valid;
     logic         s2_fabric_write;
@@ -565,6 +583,7 @@ module ptb_tracker #(
     logic [4:0]   s2_fabric_gen;
     logic [4:0]   s2_fabric_gen_upper;
     logic [127:0] s2_fabric_hits;
+    logic         s2_fabric_snoop;
 
     logic [1:0]   host_match_class;
 
@@ -685,6 +704,7 @@ module ptb_tracker #(
             s2_host_index   <= s1_host_index;
             s2_host_gen     <= entry_gen[s1_host_index];
             s2_host_hits    <= host_hit;
+            s2_host_copyback <= s1_fabric_valid && s1_fabric_copyback && (s1_host_tag == s1_fabric_tag);
         end
     end
 
@@ -703,6 +723,8 @@ module ptb_tracker #(
             s2_fabric_gen      <= entry_gen[s1_fabric_index];
             s2_fabric_gen_upper <= entry_gen[s1_fabric_index | 7'd1];
             s2_fabric_hits     <= fabric_hit;
+            s2_fabric_snoop    <= (fabric_snoop_hit != '0) ||
+                                  (s1_host_valid && s1_host_snoop && (s1_host_tag == s1_fabric_tag));
         end
     end
 
@@ -816,7 +838,6 @@ module ptb_tracker #(
         decide_host   = '0;
         decide_fabric = '0;
         tail_clear    = '0;
-        lock_add      = '0;
         if (s2_host_valid) begin
             decide_host = index_one_hot(s2_host_index);
         end
@@ -832,8 +853,124 @@ module ptb_tracker #(
         if (fabric_wait) begin
             tail_clear = tail_clear | fabric_select;
         end
-        if (host_check) begin
-            lock_add = index_one_hot(check_target[6:0]);
+    end
+
+    // Links reach the entries one cycle after L2
+    // A link is found by a search over every entry, so it is registered
+    // before it goes out to them. The check's lock on its copy-back follows
+    // with it.
+    logic       late_link_host_valid;
+    logic       late_link_host_check;
+    logic [6:0] late_link_host_index;
+    logic [6:0] late_link_host_value;
+    logic       late_link_fabric_valid;
+    logic       late_link_fabric_pair;
+    logic [6:0] late_link_fabric_index;
+    logic [6:0] late_link_fabric_value;
+    logic [127:0] link_host_write;
+    logic [127:0] link_fabric_write;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            late_link_host_valid   <= 1'b0;
+            late_link_fabric_valid <= 1'b0;
+        end else begin
+            late_link_host_valid   <= host_wait || host_hold || host_check;
+            late_link_fabric_valid <= fabric_wait || fabric_merge;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        late_link_host_check   <= host_check;
+        late_link_host_index   <= s2_host_index;
+        late_link_host_value   <= host_link;
+        late_link_fabric_pair  <= s2_fabric_pair;
+        late_link_fabric_index <= s2_fabric_index;
+        late_link_fabric_value <= fabric_link;
+    end
+
+    always_comb begin
+        link_host_write   = '0;
+        link_fabric_write = '0;
+        lock_add          = '0;
+        if (late_link_host_valid) begin
+            link_host_write = index_one_hot(late_link_host_index);
+        end
+        if (late_link_fabric_valid) begin
+            link_fabric_write = index_one_hot(late_link_fabric_index);
+        end
+        if (late_link_fabric_valid && late_link_fabric_pair) begin
+            link_fabric_write = link_fabric_write | index_one_hot(late_link_fabric_index | 7'd1);
+        end
+        if (late_link_host_valid && late_link_host_check) begin
+            lock_add = index_one_hot(late_link_host_value);
+        end
+    end
+
+    // Hold a copy-back's DBIDResp while a snoop of its tag is live
+    // A snoop in L1 has no entry yet, so its tag is compared directly. A snoop
+    // that reaches L1 later finds the copy-back in its own lookup.
+    logic fabric_snoop_block;
+
+    assign fabric_snoop_block = s2_fabric_valid && s2_fabric_copyback &&
+                                (s2_fabric_snoop || (s1_host_valid && s1_host_snoop && (s1_host_tag == s2_fabric_tag)));
+
+    always_comb begin
+        snoop_block = '0;
+        if (fabric_snoop_block) begin
+            snoop_block = decide_fabric;
+        end
+        if (s1_host_valid && s1_host_snoop) begin
+            snoop_block = snoop_block | host_hit;
+        end
+    end
+
+    // Mark the snoops that such a copy-back waits for
+    always_comb begin
+        snoop_mark = '0;
+        if (s1_fabric_valid && s1_fabric_copyback) begin
+            snoop_mark = fabric_snoop_hit;
+        end
+        if (s2_host_valid && s2_host_snoop && (s2_host_copyback || ((s2_host_hits & copyback_waiting) != '0))) begin
+            snoop_mark = snoop_mark | decide_host;
+        end
+    end
+
+    // Release held copy-backs once every older marked snoop has been answered
+    // Each snoop takes the epoch at allocation, and a drain flips the epoch and
+    // ends when no marked snoop of the old epoch is left unanswered. The live flag is a
+    // cycle late, so a drain waits one cycle before it looks.
+    logic snoop_epoch;
+    logic snoop_drain_busy;
+    logic snoop_drain_settled;
+    logic snoop_drain_needed;
+    logic snoop_old_live;
+    logic snoop_drain_start;
+    logic snoop_drain_done;
+
+    assign snoop_drain_start = !snoop_drain_busy && snoop_drain_needed;
+    assign snoop_drain_done  = snoop_drain_busy && snoop_drain_settled && !snoop_old_live;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_epoch         <= 1'b0;
+            snoop_drain_busy    <= 1'b0;
+            snoop_drain_settled <= 1'b0;
+            snoop_drain_needed  <= 1'b0;
+            snoop_old_live      <= 1'b0;
+        end else begin
+            snoop_drain_needed <= (want_snoop_drain != '0);
+            snoop_old_live     <= (snoop_old != '0);
+            if (snoop_drain_start) begin
+                snoop_epoch         <= !snoop_epoch;
+                snoop_drain_busy    <= 1'b1;
+                snoop_drain_settled <= 1'b0;
+            end else if (snoop_drain_done) begin
+                snoop_drain_busy    <= 1'b0;
+                snoop_drain_settled <= 1'b0;
+            end else if (snoop_drain_busy) begin
+                snoop_drain_settled <= 1'b1;
+            end
         end
     end
 
@@ -900,10 +1037,23 @@ module ptb_tracker #(
         end
     end
 
+    // Release the window entry one cycle after its slot, from flops
+    // A slot freed now keeps its entry until it is opened again, which is
+    // one edge later at the earliest.
+    logic [WINDOW-1:0] slot_released;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_released <= '0;
+        end else begin
+            slot_released <= slot_release;
+        end
+    end
+
     always_comb begin
         window_release = '0;
         for (int s = 0; s < WINDOW; s++) begin
-            if (slot_release[s]) begin
+            if (slot_released[s]) begin
                 window_release = window_release | index_one_hot(slot_entry[s]);
             end
         end
@@ -960,6 +1110,7 @@ module ptb_tracker #(
     logic [39:0]  s3_fabric_address;
     logic [11:0]  s3_fabric_txnid;
     logic [10:0]  s3_fabric_srcid;
+    logic         s3_fabric_hold;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -992,6 +1143,7 @@ module ptb_tracker #(
             s3_fabric_address <= s2_fabric_address;
             s3_fabric_txnid   <= s2_fabric_txnid;
             s3_fabric_srcid   <= s2_fabric_srcid;
+            s3_fabric_hold    <= fabric_snoop_block;
         end
     end
 
@@ -1001,7 +1153,7 @@ module ptb_tracker #(
     assign host_fast_gen       = s3_host_gen;
     assign host_fast_opcode    = s3_host_opcode;
     assign host_fast_address   = s3_host_address;
-    assign fabric_fast_valid   = s3_fabric_valid;
+    assign fabric_fast_valid   = s3_fabric_valid && !s3_fabric_hold;
     assign fabric_fast_write   = s3_fabric_write;
     assign fabric_fast_index   = s3_fabric_index;
     assign fabric_fast_gen     = s3_fabric_gen;
@@ -1037,77 +1189,116 @@ module ptb_tracker #(
 
     // Stage R1: responses on host_rx_rsp and chi_rx_rsp
 
+    // Every entry checks its own generation against the response, and the
+    // port register holds the response's entry as a one-hot select, so an
+    // entry's event is a few ANDs of flops and no index reaches every entry.
     logic [4:0]   host_response_opcode;
-    logic [6:0]   host_response_index;
-    logic [4:0]   host_response_gen;
-    logic         host_response_gen_ok;
     logic         host_response_go;
     logic         host_response_gowp;
     logic         host_response_go_accept;
     logic         host_response_gowp_accept;
     logic [1:0]   host_response_state;
     logic [11:0]  host_response_uqid;
+    logic [127:0] host_response_gen_ok;
+    logic [127:0] host_response_hit;
 
     assign host_response_opcode = host_response_hdr[4:0];
-    assign host_response_index  = host_response_hdr[11:5];
     assign host_response_uqid   = host_response_hdr[28:17];
     assign host_response_state  = host_response_hdr[30:29];
-    assign host_response_gen    = entry_gen[host_response_index];
-    assign host_response_gen_ok = (host_response_gen == host_response_hdr[16:12]);
     assign host_response_go     = host_response_valid && (host_response_opcode == HOST_GO);
     assign host_response_gowp   = host_response_valid && (host_response_opcode == HOST_GO_WRITEPULL);
 
-    assign host_response_go_accept   = host_response_go && host_response_gen_ok && expect_go[host_response_index];
-    assign host_response_gowp_accept = host_response_gowp && host_response_gen_ok && expect_gowp[host_response_index];
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            host_response_gen_ok[i] = (entry_gen[i] == host_response_hdr[16:12]);
+        end
+    end
 
-    assign go_event   = host_response_go_accept ? index_one_hot(host_response_index) : '0;
-    assign gowp_event = host_response_gowp_accept ? index_one_hot(host_response_index) : '0;
+    assign host_response_hit = host_response_select & host_response_gen_ok;
+    assign go_event          = host_response_go ? (host_response_hit & expect_go) : '0;
+    assign gowp_event        = host_response_gowp ? (host_response_hit & expect_gowp) : '0;
+
+    assign host_response_go_accept   = (go_event != '0);
+    assign host_response_gowp_accept = (gowp_event != '0);
 
     logic [6:0]   chi_response_opcode;
     logic [6:0]   chi_response_index;
-    logic         chi_response_gen_ok;
+    logic         chi_opcode_compack;
+    logic         chi_opcode_comp;
+    logic         chi_opcode_dbid;
+    logic         chi_opcode_compdbid;
+    logic         chi_opcode_snpresp;
     logic         chi_response_compack;
-    logic         chi_response_comp;
-    logic         chi_response_dbid;
-    logic         chi_response_compdbid;
-    logic         chi_response_snpresp;
     logic         chi_response_known;
     logic         chi_response_accept;
     logic [22:0]  chi_response_dbid_value;
     logic [1:0]   chi_response_code;
-    logic [127:0] chi_response_one_hot;
+    logic [127:0] chi_response_gen_ok;
+    logic [127:0] chi_response_hit;
+    logic [127:0] compack_hit;
 
     assign chi_response_opcode     = chi_response_hdr[6:0];
     assign chi_response_index      = chi_response_hdr[13:7];
-    assign chi_response_gen_ok     = (entry_gen[chi_response_index] == chi_response_hdr[18:14]);
     assign chi_response_dbid_value = {chi_response_hdr[29:19], chi_response_hdr[41:30]};
     assign chi_response_code       = (chi_response_hdr[44:42] == 3'd0) ? SNOOP_IHITI : SNOOP_SHITSE;
-    assign chi_response_one_hot    = index_one_hot(chi_response_index);
 
-    assign chi_response_compack  = chi_response_valid && (chi_response_opcode == CHI_COMPACK) &&
-                                   chi_response_gen_ok && expect_compack[chi_response_index];
-    assign chi_response_comp     = chi_response_valid && (chi_response_opcode == CHI_COMP) &&
-                                   chi_response_gen_ok && expect_comp[chi_response_index];
-    assign chi_response_dbid     = chi_response_valid && (chi_response_opcode == CHI_DBIDRESP) &&
-                                   chi_response_gen_ok && expect_dbid[chi_response_index];
-    assign chi_response_compdbid = chi_response_valid && (chi_response_opcode == CHI_COMPDBIDRSP) &&
-                                   chi_response_gen_ok && expect_dbid[chi_response_index] &&
-                                   expect_comp[chi_response_index];
-    assign chi_response_snpresp  = chi_response_valid && (chi_response_opcode == CHI_SNPRESP) &&
-                                   chi_response_gen_ok && expect_answer[chi_response_index];
+    assign chi_opcode_compack  = chi_response_valid && (chi_response_opcode == CHI_COMPACK);
+    assign chi_opcode_comp     = chi_response_valid && (chi_response_opcode == CHI_COMP);
+    assign chi_opcode_dbid     = chi_response_valid && (chi_response_opcode == CHI_DBIDRESP);
+    assign chi_opcode_compdbid = chi_response_valid && (chi_response_opcode == CHI_COMPDBIDRSP);
+    assign chi_opcode_snpresp  = chi_response_valid && (chi_response_opcode == CHI_SNPRESP);
 
-    assign chi_response_known  = (chi_response_opcode == CHI_COMPACK) || (chi_response_opcode == CHI_COMP) ||
-                                 (chi_response_opcode == CHI_DBIDRESP) || (chi_response_opcode == CHI_COMPDBIDRSP) ||
-                                 (chi_response_opcode == CHI_SNPRESP);
-    assign chi_response_accept = chi_response_compack || chi_response_comp || chi_response_dbid ||
-                                 chi_response_compdbid || chi_response_snpresp;
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            chi_response_gen_ok[i] = (entry_gen[i] == chi_response_hdr[18:14]);
+        end
+    end
 
-    assign compack_event = chi_response_compack ? with_upper(chi_response_one_hot, entry_upper) : '0;
-    assign comp_event    = (chi_response_comp || chi_response_compdbid) ? chi_response_one_hot : '0;
-    assign dbid_event    = (chi_response_dbid || chi_response_compdbid) ? chi_response_one_hot : '0;
-    assign answer_event  = chi_response_snpresp ? chi_response_one_hot : '0;
+    assign chi_response_hit = chi_response_select & chi_response_gen_ok;
+
+    // CompDBIDResp needs an entry that expects both of its halves
+    assign compack_hit   = chi_opcode_compack ? (chi_response_hit & expect_compack) : '0;
+    assign compack_event = with_upper(compack_hit, entry_upper);
+    assign comp_event    = chi_response_hit & ((expect_comp & {128{chi_opcode_comp}}) |
+                                               (expect_comp & expect_dbid & {128{chi_opcode_compdbid}}));
+    assign dbid_event    = chi_response_hit & ((expect_dbid & {128{chi_opcode_dbid}}) |
+                                               (expect_comp & expect_dbid & {128{chi_opcode_compdbid}}));
+    assign answer_event  = chi_opcode_snpresp ? (chi_response_hit & expect_answer) : '0;
+
+    assign chi_response_known   = (chi_response_opcode == CHI_COMPACK) || (chi_response_opcode == CHI_COMP) ||
+                                  (chi_response_opcode == CHI_DBIDRESP) || (chi_response_opcode == CHI_COMPDBIDRSP) ||
+                                  (chi_response_opcode == CHI_SNPRESP);
+    assign chi_response_compack = (compack_hit != '0);
+    assign chi_response_accept  = ((compack_hit | comp_event | dbid_event | answer_event) != '0);
+
+    // Entry fields by bit, read through one-hot selects
+    // A picked or looked-up entry is read as an AND-OR over a one-hot select,
+    // so no index drives a 96-way mux of every field.
+    logic [127:0] field_column  [23];
+    logic [127:0] gen_column    [5];
+    logic [127:0] id_gen_column [5];
+    logic [127:0] link_column   [7];
+    logic [127:0] kind_column   [3];
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_column
+        for (genvar b = 0; b < 23; b++) begin : g_field
+            assign field_column[b][i] = entry_field[i][b];
+        end
+        for (genvar b = 0; b < 5; b++) begin : g_gen
+            assign gen_column[b][i]    = entry_gen[i][b];
+            assign id_gen_column[b][i] = entry_id_gen[i][b];
+        end
+        for (genvar b = 0; b < 7; b++) begin : g_link
+            assign link_column[b][i] = entry_link[i][b];
+        end
+        for (genvar b = 0; b < 3; b++) begin : g_kind
+            assign kind_column[b][i] = entry_data_kind[i][b];
+        end
+    end
 
     // Stage R1: line buffer write port
+    // A host beat and a fabric beat are each checked against every entry,
+    // and the alternation between them selects a result only at the end.
 
     logic [6:0]   chi_beat_opcode;
     logic [6:0]   chi_beat_index;
@@ -1121,14 +1312,17 @@ module ptb_tracker #(
     logic         chi_beat_known;
     logic         chi_beat_merge;
     logic [6:0]   h2d_index;
+    logic [6:0]   host_beat_line;
     logic         host_beat_accept;
     logic         chi_beat_accept;
     logic [1:0]   beat_code;
     logic         beat_bogus;
-    logic [6:0]   lookup_line;
-    logic [4:0]   lookup_gen;
-    logic [4:0]   lookup_id_gen;
-    logic         lookup_upper;
+    logic [127:0] host_beat_select;
+    logic [127:0] chi_beat_select;
+    logic [127:0] host_beat_gen_ok;
+    logic [127:0] chi_beat_gen_ok;
+    logic [127:0] chi_beat_id_gen_ok;
+    logic [127:0] chi_beat_upper_ok;
 
     assign h2d_index = beat_host_id[6:0];
 
@@ -1142,43 +1336,73 @@ module ptb_tracker #(
     assign chi_beat_snoop      = (chi_beat_opcode == CHI_SNPRESPDATA);
     assign chi_beat_write      = (chi_beat_opcode == CHI_COPYBACKWRDATA) || (chi_beat_opcode == CHI_NONCOPYBACKWR);
     assign chi_beat_known      = chi_beat_compdata || chi_beat_snoop || chi_beat_write;
-    assign chi_beat_merge      = chi_beat_write && merge_head_valid && merge_dbid_issued && !chi_beat_upper_line &&
-                                 (chi_beat_index == merge_head_write) && expect_merge_beat[lookup_line] &&
-                                 (lookup_gen == chi_beat_gen);
 
-    // Look up the entry of the beat's line once for every kind of beat
-    assign lookup_line   = beat_from_host ? (beat_host_vc ? h2d_index : rwd_head) : chi_beat_line;
-    assign lookup_gen    = entry_gen[lookup_line];
-    assign lookup_id_gen = entry_id_gen[lookup_line];
-    assign lookup_upper  = entry_upper[lookup_line];
+    // Entries of both beats, and each entry's own generation checks
+    // Only write data may name the upper line of a pair, so the line is the
+    // entry itself for every other fabric beat.
+    assign host_beat_line   = beat_host_vc ? h2d_index : rwd_head;
+    assign host_beat_select = index_one_hot(host_beat_line);
+    assign chi_beat_select  = index_one_hot(chi_beat_line);
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_beat_check
+        assign host_beat_gen_ok[i]   = (entry_gen[i] == beat_host_id[11:7]);
+        assign chi_beat_gen_ok[i]    = (entry_gen[i] == chi_beat_gen);
+        assign chi_beat_id_gen_ok[i] = (entry_id_gen[i] == chi_beat_gen);
+        assign chi_beat_upper_ok[i]  = chi_beat_upper_line ? (entry_upper[i] && !chi_beat_index[0]) : !entry_upper[i];
+    end
 
     // Host beat: RwD in header order, or H2D data by CQID
     always_comb begin
         if (!beat_host_vc) begin
-            host_beat_accept = (rwd_count != 5'd0) && expect_rwd[lookup_line];
+            host_beat_accept = (rwd_count != 5'd0) && ((host_beat_select & expect_rwd) != '0);
         end else begin
-            host_beat_accept = expect_h2d[lookup_line] && (lookup_gen == beat_host_id[11:7]);
+            host_beat_accept = ((host_beat_select & expect_h2d & host_beat_gen_ok) != '0);
         end
     end
 
     // Fabric beat: read data, snoop data or write data
-    // Only write data may name the upper line of a pair, so the line is the
-    // entry itself for every other beat.
+    assign chi_beat_merge = chi_beat_write && merge_head_valid && merge_dbid_issued && !chi_beat_upper_line &&
+                            (chi_beat_index == merge_head_write) &&
+                            ((chi_beat_select & expect_merge_beat & chi_beat_gen_ok) != '0);
+
     always_comb begin
         chi_beat_accept = 1'b0;
         if (chi_beat_compdata) begin
-            chi_beat_accept = expect_compdata[lookup_line] && (lookup_gen == chi_beat_gen) && !chi_beat_upper_line;
+            chi_beat_accept = ((chi_beat_select & expect_compdata & chi_beat_gen_ok) != '0) && !chi_beat_upper_line;
         end else if (chi_beat_snoop) begin
-            chi_beat_accept = expect_answer[lookup_line] && (lookup_gen == chi_beat_gen) && !chi_beat_upper_line;
+            chi_beat_accept = ((chi_beat_select & expect_answer & chi_beat_gen_ok) != '0) && !chi_beat_upper_line;
         end else if (chi_beat_merge) begin
             chi_beat_accept = !chi_beat_upper_line;
         end else if (chi_beat_write) begin
-            chi_beat_accept = expect_write_line[lookup_line] && (lookup_id_gen == chi_beat_gen) &&
-                              (chi_beat_upper_line ? (lookup_upper && !chi_beat_index[0]) : !lookup_upper);
+            chi_beat_accept = ((chi_beat_select & expect_write_line & chi_beat_id_gen_ok & chi_beat_upper_ok) != '0);
         end
     end
 
     assign rwd_pop = beat_valid && beat_from_host && !beat_host_vc && (rwd_count != 5'd0);
+
+    // Fields of both beats' entries for the fast path
+    logic [4:0] host_beat_id_gen;
+    logic [4:0] chi_beat_id_gen;
+    logic [1:0] host_beat_go_state;
+    logic [1:0] chi_beat_go_state;
+    logic       host_beat_upper;
+    logic       chi_beat_upper;
+    logic       host_beat_go_in;
+
+    always_comb begin
+        for (int b = 0; b < 5; b++) begin
+            host_beat_id_gen[b] = |(host_beat_select & id_gen_column[b]);
+            chi_beat_id_gen[b]  = |(chi_beat_select & id_gen_column[b]);
+        end
+        for (int b = 0; b < 2; b++) begin
+            host_beat_go_state[b] = |(host_beat_select & field_column[b]);
+            chi_beat_go_state[b]  = |(chi_beat_select & field_column[b]);
+        end
+    end
+
+    assign host_beat_upper = |(host_beat_select & entry_upper);
+    assign chi_beat_upper  = |(chi_beat_select & entry_upper);
+    assign host_beat_go_in = |(host_beat_select & entry_go_in);
 
     // Beat decision, registered before the buffer write
     logic       look_write;
@@ -1189,6 +1413,8 @@ module ptb_tracker #(
     logic       look_fast_memdata;
     logic       look_fast_compdata;
     logic       look_repeat;
+    logic [6:0] lookup_line;
+    logic       lookup_upper;
     logic       w_write;
     logic [6:0] w_event_index;
     logic [1:0] w_code;
@@ -1201,8 +1427,8 @@ module ptb_tracker #(
         look_event_index = chi_beat_line;
         if (beat_valid && beat_from_host) begin
             look_accept      = host_beat_accept;
-            look_line        = beat_host_vc ? h2d_index : rwd_head;
-            look_event_index = look_line;
+            look_line        = host_beat_line;
+            look_event_index = host_beat_line;
         end else if (beat_valid) begin
             look_accept = chi_beat_accept;
             if (chi_beat_merge) begin
@@ -1213,13 +1439,16 @@ module ptb_tracker #(
         end
     end
 
+    assign lookup_line  = beat_from_host ? host_beat_line : chi_beat_line;
+    assign lookup_upper = beat_from_host ? host_beat_upper : chi_beat_upper;
+
     // A second beat for the entry written in this cycle is a repeat
     assign look_repeat = w_write && (w_event_index == look_event_index);
     assign look_write  = look_accept && !look_repeat;
 
     // Send read data at once when its output is free
     assign look_fast_memdata  = look_write && !beat_from_host && chi_beat_compdata;
-    assign look_fast_compdata = look_write && beat_from_host && beat_host_vc && entry_go_in[lookup_line];
+    assign look_fast_compdata = look_write && beat_from_host && beat_host_vc && host_beat_go_in;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1240,8 +1469,8 @@ module ptb_tracker #(
             w_bogus            <= !beat_from_host && (chi_beat_opcode == CHI_COPYBACKWRDATA) && (chi_beat_resp == 3'd0);
             fast_data_chi      <= look_fast_compdata;
             fast_data_record   <= look_fast_compdata ? {lookup_line[6:1], lookup_line[0] && !lookup_upper} : lookup_line;
-            fast_data_gen      <= lookup_id_gen;
-            fast_data_go_state <= entry_field[lookup_line][1:0];
+            fast_data_gen      <= beat_from_host ? host_beat_id_gen : chi_beat_id_gen;
+            fast_data_go_state <= beat_from_host ? host_beat_go_state : chi_beat_go_state;
             fast_data_upper    <= lookup_upper;
         end
     end
@@ -1259,26 +1488,72 @@ module ptb_tracker #(
 
     logic         pick_snoop_valid;
     logic [6:0]   pick_snoop_index;
+    logic [127:0] pick_snoop_grant;
     logic         pick_request_valid;
     logic [6:0]   pick_request_index;
-    logic [127:0] reissue_grant;
+    logic [127:0] pick_request_grant;
+
+    // Commits, applied by their entries one cycle later
+    // The arbitration of a cycle ends in these few flops instead of in every
+    // entry's state. Until a commit is applied, its entry is skipped by the
+    // pickers that could offer it again.
+    logic         late_reissue_valid;
+    logic [6:0]   late_reissue_index;
+    logic         late_host_issue_valid;
+    logic [6:0]   late_host_issue_index;
+    logic         late_requester_valid;
+    logic         late_requester_comp;
+    logic [6:0]   late_requester_index;
+    logic         late_answer_valid;
+    logic [6:0]   late_answer_index;
+    logic         late_data_valid;
+    logic [6:0]   late_data_index;
+    logic         late_fast_valid;
+    logic [6:0]   late_fast_index;
+    logic         late_lock_valid;
+    logic [6:0]   late_lock_index;
+    logic [127:0] late_reissue;
+    logic [127:0] late_host_issue;
+    logic [127:0] late_requester;
+    logic [127:0] late_answer;
+    logic [127:0] late_data;
+    logic [127:0] late_fast;
+    logic [127:0] late_lock;
+
+    assign late_reissue    = late_reissue_valid ? index_one_hot(late_reissue_index) : '0;
+    assign late_host_issue = late_host_issue_valid ? index_one_hot(late_host_issue_index) : '0;
+    assign late_requester  = late_requester_valid ? index_one_hot(late_requester_index) : '0;
+    assign late_answer     = late_answer_valid ? index_one_hot(late_answer_index) : '0;
+    assign late_data       = late_data_valid ? index_one_hot(late_data_index) : '0;
+    assign late_fast       = late_fast_valid ? index_one_hot(late_fast_index) : '0;
+    assign late_lock       = late_lock_valid ? index_one_hot(late_lock_index) : '0;
 
     ptb_picker u_pick_reissue_snoop (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (want_reissue_snoop & {128{open_chi_snp}}),
-        .advance (reissue_commit && reissue_snoop),
-        .valid   (pick_snoop_valid),
-        .index   (pick_snoop_index)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .want_first  (want_reissue_snoop),
+        .open_first  (open_chi_snp),
+        .want_second ('0),
+        .open_second (1'b0),
+        .skip        (late_reissue),
+        .advance     (reissue_commit && reissue_snoop),
+        .valid       (pick_snoop_valid),
+        .index       (pick_snoop_index),
+        .grant       (pick_snoop_grant)
     );
 
     ptb_picker u_pick_reissue_request (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (want_reissue_request & {128{open_chi_req}}),
-        .advance (reissue_commit && !reissue_snoop),
-        .valid   (pick_request_valid),
-        .index   (pick_request_index)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .want_first  (want_reissue_request),
+        .open_first  (open_chi_req),
+        .want_second ('0),
+        .open_second (1'b0),
+        .skip        (late_reissue),
+        .advance     (reissue_commit && !reissue_snoop),
+        .valid       (pick_request_valid),
+        .index       (pick_request_index),
+        .grant       (pick_request_grant)
     );
 
     assign reissue_waiting    = ((want_reissue_snoop | want_reissue_request) != '0);
@@ -1299,50 +1574,72 @@ module ptb_tracker #(
             reissue_turn_request <= reissue_snoop;
         end
     end
-    assign reissue_grant = index_one_hot(reissue_index);
 
+    logic [127:0] host_issue_grant;
 
     ptb_picker u_pick_host_issue (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (want_fabric_issue & {128{open_host_req}}),
-        .advance (host_issue_commit),
-        .valid   (host_issue_valid),
-        .index   (host_issue_index)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .want_first  (want_fabric_issue),
+        .open_first  (open_host_req),
+        .want_second ('0),
+        .open_second (1'b0),
+        .skip        (late_host_issue),
+        .advance     (host_issue_commit),
+        .valid       (host_issue_valid),
+        .index       (host_issue_index),
+        .grant       (host_issue_grant)
     );
 
+    logic [127:0] requester_grant;
 
     ptb_picker u_pick_requester (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request ((want_dbid | want_comp) & {128{open_chi_rsp}}),
-        .advance (requester_commit),
-        .valid   (requester_valid),
-        .index   (requester_index)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .want_first  (want_dbid | want_comp),
+        .open_first  (open_chi_rsp),
+        .want_second ('0),
+        .open_second (1'b0),
+        .skip        (late_requester),
+        .advance     (requester_commit),
+        .valid       (requester_valid),
+        .index       (requester_index),
+        .grant       (requester_grant)
     );
 
     logic         pick_answer_valid;
     logic [6:0]   pick_answer_index;
+    logic [127:0] pick_answer_grant;
     logic         pick_cmp_valid;
     logic [6:0]   pick_cmp_index;
-    logic [127:0] host_answer_grant;
+    logic [127:0] pick_cmp_grant;
 
     ptb_picker u_pick_snoop_answer (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (want_snoop_response & {128{open_host_rsp_snoop}}),
-        .advance (host_answer_commit && !host_answer_cmp),
-        .valid   (pick_answer_valid),
-        .index   (pick_answer_index)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .want_first  (want_snoop_response),
+        .open_first  (open_host_rsp_snoop),
+        .want_second ('0),
+        .open_second (1'b0),
+        .skip        (late_answer),
+        .advance     (host_answer_commit && !host_answer_cmp),
+        .valid       (pick_answer_valid),
+        .index       (pick_answer_index),
+        .grant       (pick_answer_grant)
     );
 
     ptb_picker u_pick_cmp (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (want_cmp & {128{open_host_rsp_cmp}}),
-        .advance (host_answer_commit && host_answer_cmp),
-        .valid   (pick_cmp_valid),
-        .index   (pick_cmp_index)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .want_first  (want_cmp),
+        .open_first  (open_host_rsp_cmp),
+        .want_second ('0),
+        .open_second (1'b0),
+        .skip        (late_answer),
+        .advance     (host_answer_commit && host_answer_cmp),
+        .valid       (pick_cmp_valid),
+        .index       (pick_cmp_index),
+        .grant       (pick_cmp_grant)
     );
 
     // Alternate between snoop answers and Cmp when both wait
@@ -1359,46 +1656,49 @@ module ptb_tracker #(
             answer_turn_cmp <= !host_answer_cmp;
         end
     end
-    assign host_answer_grant = index_one_hot(host_answer_index);
 
     // Data out: alternate between the two directions
-    logic [127:0] want_host_data;
-    logic [127:0] want_chi_data;
     logic         pick_host_data_valid;
     logic [6:0]   pick_host_data_index;
+    logic [127:0] pick_host_data_grant;
     logic         pick_chi_data_valid;
     logic [6:0]   pick_chi_data_index;
+    logic [127:0] pick_chi_data_grant;
     logic         data_turn_chi;
     logic         data_take_chi;
-    logic [127:0] data_grant;
 
-    assign want_host_data = (want_memdata & {128{open_host_dat_memdata}}) |
-                            ((want_write_data | want_snoop_data) & {128{open_host_dat_vc1}});
-    assign want_chi_data  = (want_compdata & {128{open_chi_dat_compdata}}) |
-                            (want_ncb & {128{open_chi_dat_ncb}});
-
+    // Read data sent by the fast path is skipped as well until its entry knows
     ptb_picker u_pick_host_data (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (want_host_data),
-        .advance (data_commit && !data_take_chi),
-        .valid   (pick_host_data_valid),
-        .index   (pick_host_data_index)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .want_first  (want_memdata),
+        .open_first  (open_host_dat_memdata),
+        .want_second (want_write_data | want_snoop_data),
+        .open_second (open_host_dat_vc1),
+        .skip        (late_data | late_fast),
+        .advance     (data_commit && !data_take_chi),
+        .valid       (pick_host_data_valid),
+        .index       (pick_host_data_index),
+        .grant       (pick_host_data_grant)
     );
 
     ptb_picker u_pick_chi_data (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (want_chi_data),
-        .advance (data_commit && data_take_chi),
-        .valid   (pick_chi_data_valid),
-        .index   (pick_chi_data_index)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .want_first  (want_compdata),
+        .open_first  (open_chi_dat_compdata),
+        .want_second (want_ncb),
+        .open_second (open_chi_dat_ncb),
+        .skip        (late_data | late_fast),
+        .advance     (data_commit && data_take_chi),
+        .valid       (pick_chi_data_valid),
+        .index       (pick_chi_data_index),
+        .grant       (pick_chi_data_grant)
     );
 
     assign data_take_chi = pick_chi_data_valid && (!pick_host_data_valid || data_turn_chi);
     assign data_valid    = pick_host_data_valid || pick_chi_data_valid;
     assign data_index    = data_take_chi ? pick_chi_data_index : pick_host_data_index;
-    assign data_grant    = data_take_chi ? index_one_hot(pick_chi_data_index) : index_one_hot(pick_host_data_index);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1409,93 +1709,189 @@ module ptb_tracker #(
     end
 
     // Fields of the picked entries
-    logic [127:0] host_issue_grant;
-    logic [127:0] requester_grant;
-
-    assign host_issue_grant  = index_one_hot(host_issue_index);
-    assign requester_grant   = index_one_hot(requester_index);
-
-    assign reissue_gen       = entry_gen[reissue_index];
-    assign host_issue_gen    = entry_gen[host_issue_index];
-    assign host_issue_opcode = entry_field[host_issue_index][17:13];
-    assign host_issue_upper  = entry_upper[host_issue_index];
-    assign requester_gen     = entry_gen[requester_index];
-    assign requester_comp    = want_comp[requester_index];
-    assign host_answer_field = entry_field[host_answer_index][13:0];
-
-    // Look up both picks and let the turn select last
+    logic [4:0]  snoop_gen;
+    logic [4:0]  request_gen;
     logic [22:0] host_data_field;
     logic [22:0] chi_data_field;
     logic [2:0]  host_data_kind;
     logic [2:0]  chi_data_kind;
+    logic [6:0]  host_data_link;
+    logic [6:0]  chi_data_link;
+    logic [4:0]  host_data_gen;
+    logic [4:0]  chi_data_gen;
+    logic        host_data_alone;
+    logic        chi_data_alone;
+    logic        host_data_upper;
+    logic        chi_data_upper;
     logic [6:0]  host_data_line;
     logic [6:0]  chi_data_line;
 
-    function automatic logic [2:0] kind_of(logic write_data, logic snoop_data, logic compdata, logic ncb);
-        if (write_data) begin
-            return DATA_WRITE;
-        end else if (snoop_data) begin
-            return DATA_SNOOP;
-        end else if (compdata) begin
-            return DATA_COMPDATA;
-        end else if (ncb) begin
-            return DATA_NCB;
+    always_comb begin
+        for (int b = 0; b < 5; b++) begin
+            snoop_gen[b]      = |(pick_snoop_grant & gen_column[b]);
+            request_gen[b]    = |(pick_request_grant & gen_column[b]);
+            host_issue_gen[b] = |(host_issue_grant & gen_column[b]);
+            requester_gen[b]  = |(requester_grant & gen_column[b]);
+            host_data_gen[b]  = |(pick_host_data_grant & id_gen_column[b]);
+            chi_data_gen[b]   = |(pick_chi_data_grant & id_gen_column[b]);
         end
-        return DATA_MEMDATA;
-    endfunction
+        for (int b = 0; b < 5; b++) begin
+            host_issue_opcode[b] = |(host_issue_grant & field_column[13 + b]);
+        end
+        for (int b = 0; b < 14; b++) begin
+            host_answer_field[b] = |(pick_answer_grant & field_column[b]);
+        end
+        for (int b = 0; b < 23; b++) begin
+            host_data_field[b] = |(pick_host_data_grant & field_column[b]);
+            chi_data_field[b]  = |(pick_chi_data_grant & field_column[b]);
+        end
+        for (int b = 0; b < 7; b++) begin
+            host_data_link[b] = |(pick_host_data_grant & link_column[b]);
+            chi_data_link[b]  = |(pick_chi_data_grant & link_column[b]);
+        end
+        for (int b = 0; b < 3; b++) begin
+            host_data_kind[b] = |(pick_host_data_grant & kind_column[b]);
+            chi_data_kind[b]  = |(pick_chi_data_grant & kind_column[b]);
+        end
+    end
 
-    assign host_data_field = entry_field[pick_host_data_index];
-    assign chi_data_field  = entry_field[pick_chi_data_index];
-    assign host_data_kind  = kind_of(want_write_data[pick_host_data_index], want_snoop_data[pick_host_data_index],
-                                     want_compdata[pick_host_data_index], want_ncb[pick_host_data_index]);
-    assign chi_data_kind   = kind_of(want_write_data[pick_chi_data_index], want_snoop_data[pick_chi_data_index],
-                                     want_compdata[pick_chi_data_index], want_ncb[pick_chi_data_index]);
-    assign host_data_line  = entry_alone[pick_host_data_index] ? entry_link[pick_host_data_index] : pick_host_data_index;
-    assign chi_data_line   = entry_alone[pick_chi_data_index] ? entry_link[pick_chi_data_index] : pick_chi_data_index;
+    // A Cmp carries the host's tag from the record, so only a snoop answer needs the field
+    assign reissue_gen      = reissue_snoop ? snoop_gen : request_gen;
+    assign host_issue_upper = |(host_issue_grant & entry_upper);
+    assign requester_comp   = |(requester_grant & want_comp);
+    assign host_data_alone  = |(pick_host_data_grant & entry_alone);
+    assign chi_data_alone   = |(pick_chi_data_grant & entry_alone);
+    assign host_data_upper  = |(pick_host_data_grant & entry_upper);
+    assign chi_data_upper   = |(pick_chi_data_grant & entry_upper);
+    assign host_data_line   = host_data_alone ? host_data_link : pick_host_data_index;
+    assign chi_data_line    = chi_data_alone ? chi_data_link : pick_chi_data_index;
+
+    // Held read data, whether or not it is still wanted, claims its record
+    // port a cycle's worth of logic earlier than its commit would
+    logic [127:0] memdata_kind;
+    logic [127:0] compdata_kind;
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_read_kind
+        assign memdata_kind[i]  = (entry_data_kind[i] == DATA_MEMDATA);
+        assign compdata_kind[i] = (entry_data_kind[i] == DATA_COMPDATA);
+    end
+
+    assign data_memdata_held  = ((pick_host_data_grant & memdata_kind) != '0);
+    assign data_compdata_held = ((pick_chi_data_grant & compdata_kind) != '0);
 
     assign data_field    = data_take_chi ? chi_data_field : host_data_field;
     assign data_kind     = data_take_chi ? chi_data_kind : host_data_kind;
     assign data_line     = data_take_chi ? chi_data_line : host_data_line;
-    assign data_gen      = data_take_chi ? entry_id_gen[pick_chi_data_index] : entry_id_gen[pick_host_data_index];
-    assign data_upper    = data_take_chi ? entry_upper[pick_chi_data_index] : entry_upper[pick_host_data_index];
+    assign data_gen      = data_take_chi ? chi_data_gen : host_data_gen;
+    assign data_upper    = data_take_chi ? chi_data_upper : host_data_upper;
     assign data_go_state = data_field[1:0];
     assign data_bogus    = data_field[12] && (data_kind == DATA_WRITE);
 
-    // Commits back into the entries
-    assign issue_commit = (reissue_commit ? reissue_grant : '0) | (host_issue_commit ? host_issue_grant : '0) |
-                          (follow_commit ? index_one_hot(follow_index) : '0);
-    assign follow_event = follow_defer ? index_one_hot(follow_index) : '0;
-    assign dbid_commit  = (requester_commit && !requester_comp) ? with_upper(requester_grant, entry_upper) : '0;
-    assign comp_commit  = (requester_commit && requester_comp) ? with_upper(requester_grant, entry_upper) : '0;
-    assign host_response_commit = host_answer_commit ? host_answer_grant : '0;
-    assign data_commit_vector   = data_commit ? data_grant : '0;
+    // An answered snoop releases the copy-back it read from
+    logic       host_lock_remove;
+    logic       chi_lock_remove;
+    logic       lock_remove;
+    logic [6:0] lock_remove_index;
 
-    // Messages that have left a port
-    always_comb begin
-        data_left_event = '0;
-        rsp_left_event  = '0;
-        if (left_host_dat_valid) begin
-            data_left_event = data_left_event | index_one_hot(left_host_dat_index);
-        end
-        if (left_chi_dat_valid) begin
-            data_left_event = data_left_event | index_one_hot(left_chi_dat_index);
-        end
-        if (left_host_rsp_valid) begin
-            rsp_left_event = rsp_left_event | index_one_hot(left_host_rsp_index);
-        end
-        if (left_chi_rsp_valid) begin
-            rsp_left_event = rsp_left_event | with_upper(index_one_hot(left_chi_rsp_index), entry_upper);
+    assign host_lock_remove  = (host_data_kind == DATA_SNOOP) && host_data_alone;
+    assign chi_lock_remove   = (chi_data_kind == DATA_SNOOP) && chi_data_alone;
+    assign lock_remove       = data_take_chi ? chi_lock_remove : host_lock_remove;
+    assign lock_remove_index = data_take_chi ? chi_data_field[20:14] : host_data_field[20:14];
+
+    // Register the commits
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            late_reissue_valid    <= 1'b0;
+            late_host_issue_valid <= 1'b0;
+            late_requester_valid  <= 1'b0;
+            late_answer_valid     <= 1'b0;
+            late_data_valid       <= 1'b0;
+            late_fast_valid       <= 1'b0;
+            late_lock_valid       <= 1'b0;
+        end else begin
+            late_reissue_valid    <= reissue_commit;
+            late_host_issue_valid <= host_issue_commit || follow_commit;
+            late_requester_valid  <= requester_commit;
+            late_answer_valid     <= host_answer_commit;
+            late_data_valid       <= data_commit;
+            late_fast_valid       <= fast_data_commit;
+            late_lock_valid       <= data_commit && lock_remove;
         end
     end
 
-    // An answered snoop releases the copy-back it read from
-    logic host_lock_remove;
-    logic chi_lock_remove;
+    // The host issue picker and the upper line of a read never commit together
+    always_ff @(posedge clk) begin
+        late_reissue_index    <= reissue_index;
+        late_host_issue_index <= follow_commit ? follow_index : host_issue_index;
+        late_requester_comp   <= requester_comp;
+        late_requester_index  <= requester_index;
+        late_answer_index     <= host_answer_index;
+        late_data_index       <= data_index;
+        late_fast_index       <= w_event_index;
+        late_lock_index       <= lock_remove_index;
+    end
 
-    assign host_lock_remove = (host_data_kind == DATA_SNOOP) && entry_alone[pick_host_data_index];
-    assign chi_lock_remove  = (chi_data_kind == DATA_SNOOP) && entry_alone[pick_chi_data_index];
-    assign lock_remove_data = (data_commit && (data_take_chi ? chi_lock_remove : host_lock_remove)) ?
-                              (data_take_chi ? index_one_hot(chi_data_field[20:14]) : index_one_hot(host_data_field[20:14])) : '0;
+    // Commits back into the entries
+    logic [127:0] late_requester_pair;
+
+    assign late_requester_pair  = with_upper(late_requester, entry_upper);
+    assign issue_commit         = late_reissue | late_host_issue;
+    assign follow_event         = follow_defer ? index_one_hot(follow_index) : '0;
+    assign dbid_commit          = late_requester_comp ? '0 : late_requester_pair;
+    assign comp_commit          = late_requester_comp ? late_requester_pair : '0;
+    assign host_response_commit = late_answer;
+    assign data_commit_vector   = late_data;
+    assign lock_remove_data     = late_lock;
+
+    // Messages that have left a port, seen one cycle later
+    // The port's ready input then ends in these flops instead of in the
+    // entries' next-state logic.
+    logic       seen_host_dat_valid;
+    logic [6:0] seen_host_dat_index;
+    logic       seen_chi_dat_valid;
+    logic [6:0] seen_chi_dat_index;
+    logic       seen_host_rsp_valid;
+    logic [6:0] seen_host_rsp_index;
+    logic       seen_chi_rsp_valid;
+    logic [6:0] seen_chi_rsp_index;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            seen_host_dat_valid <= 1'b0;
+            seen_chi_dat_valid  <= 1'b0;
+            seen_host_rsp_valid <= 1'b0;
+            seen_chi_rsp_valid  <= 1'b0;
+        end else begin
+            seen_host_dat_valid <= left_host_dat_valid;
+            seen_chi_dat_valid  <= left_chi_dat_valid;
+            seen_host_rsp_valid <= left_host_rsp_valid;
+            seen_chi_rsp_valid  <= left_chi_rsp_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        seen_host_dat_index <= left_host_dat_index;
+        seen_chi_dat_index  <= left_chi_dat_index;
+        seen_host_rsp_index <= left_host_rsp_index;
+        seen_chi_rsp_index  <= left_chi_rsp_index;
+    end
+
+    always_comb begin
+        data_left_event = '0;
+        rsp_left_event  = '0;
+        if (seen_host_dat_valid) begin
+            data_left_event = data_left_event | index_one_hot(seen_host_dat_index);
+        end
+        if (seen_chi_dat_valid) begin
+            data_left_event = data_left_event | index_one_hot(seen_chi_dat_index);
+        end
+        if (seen_host_rsp_valid) begin
+            rsp_left_event = rsp_left_event | index_one_hot(seen_host_rsp_index);
+        end
+        if (seen_chi_rsp_valid) begin
+            rsp_left_event = rsp_left_event | with_upper(index_one_hot(seen_chi_rsp_index), entry_upper);
+        end
+    end
 
     // Completions seen by waiting entries one cycle later
 
@@ -1513,8 +1909,8 @@ module ptb_tracker #(
     logic [6:0] read_done_lower;
 
     // The last CompData of a fabric read without CompAck frees it once it has left
-    assign read_done       = left_chi_dat_valid && entry_no_ack_last[left_chi_dat_index];
-    assign read_done_lower = {left_chi_dat_index[6:1], left_chi_dat_index[0] && !entry_upper[left_chi_dat_index]};
+    assign read_done       = seen_chi_dat_valid && entry_no_ack_last[seen_chi_dat_index];
+    assign read_done_lower = {seen_chi_dat_index[6:1], seen_chi_dat_index[0] && !entry_upper[seen_chi_dat_index]};
     assign read_done_event = read_done ? with_upper(index_one_hot(read_done_lower), entry_upper) : '0;
 
     // An entry is free once its last message has left its port
@@ -1526,19 +1922,19 @@ module ptb_tracker #(
             fabric_free_b_valid <= 1'b0;
             fabric_free_c_valid <= 1'b0;
         end else begin
-            host_free_a_valid   <= left_host_dat_valid;
-            host_free_b_valid   <= left_host_rsp_valid;
+            host_free_a_valid   <= seen_host_dat_valid;
+            host_free_b_valid   <= seen_host_rsp_valid;
             fabric_free_a_valid <= chi_response_compack;
-            fabric_free_b_valid <= left_chi_rsp_valid;
+            fabric_free_b_valid <= seen_chi_rsp_valid;
             fabric_free_c_valid <= read_done;
         end
     end
 
     always_ff @(posedge clk) begin
-        host_free_a_index   <= left_host_dat_index;
-        host_free_b_index   <= left_host_rsp_index;
+        host_free_a_index   <= seen_host_dat_index;
+        host_free_b_index   <= seen_host_rsp_index;
         fabric_free_a_index <= chi_response_index;
-        fabric_free_b_index <= left_chi_rsp_index;
+        fabric_free_b_index <= seen_chi_rsp_index;
         fabric_free_c_index <= read_done_lower;
     end
 
@@ -1562,9 +1958,60 @@ module ptb_tracker #(
     logic [6:0]   check_pick_link;
     logic         check_match;
     logic [6:0]   check_match_line;
+    logic         check_line_void;
 
-    assign check_pick      = first_index(want_check);
-    assign check_pick_link = entry_link[check_pick[6:0]];
+    // Check snoops in the order in which they met a copy-back, so that the
+    // first snoop of a line gets its buffered data
+    localparam int CHECK_QUEUE = 16;
+
+    logic [6:0] check_queue [CHECK_QUEUE];
+    logic [3:0] check_queue_read;
+    logic [3:0] check_queue_write;
+    logic [4:0] check_queue_count;
+    logic       check_queue_take;
+
+    // Stop taking snoops while the three in I1, L1 and L2 could fill the queue
+    // The flag is registered from the next count, so it equals the compare of
+    // the count and the host port's decision starts from a flop.
+    logic [4:0] check_queue_count_next;
+
+    assign check_queue_count_next = check_queue_count + {4'd0, host_check} - {4'd0, check_queue_take};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_queue_room <= 1'b1;
+        end else begin
+            check_queue_room <= (check_queue_count_next <= 5'(CHECK_QUEUE - 3));
+        end
+    end
+    assign check_queue_take = (check_state == CHECK_IDLE) && (check_queue_count != 5'd0);
+
+    always_ff @(posedge clk) begin
+        if (host_check) begin
+            check_queue[check_queue_write] <= s2_host_index;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_queue_read  <= '0;
+            check_queue_write <= '0;
+            check_queue_count <= '0;
+        end else begin
+            if (host_check) begin
+                check_queue_write <= check_queue_write + 4'd1;
+            end
+            if (check_queue_take) begin
+                check_queue_read <= check_queue_read + 4'd1;
+            end
+            check_queue_count <= check_queue_count_next;
+        end
+    end
+
+    assign check_pick      = {check_queue_count != 5'd0, check_queue[check_queue_read]};
+    // A snoop queued in the last cycle has its link still on its way to the entry
+    assign check_pick_link = (late_link_host_valid && (late_link_host_index == check_pick[6:0])) ?
+                             late_link_host_value : entry_link[check_pick[6:0]];
 
     // Same line, or either line of a pair
     always_comb begin
@@ -1627,15 +2074,24 @@ module ptb_tracker #(
         end
     end
 
+    // Answer RspIHitI without data once the line is bogus: its beat came with
+    // resp I, or it has already answered a snoop and the host may have written
+    // the line since
+    assign check_line_void = (check_state == CHECK_BEAT) && entry_data_in[check_line_index] &&
+                             entry_field[check_line_index][12];
+
     assign check_host_read    = (check_state == CHECK_HOST_READ);
     assign check_host_index   = check_snoop;
     assign check_fabric_read  = (check_state == CHECK_FABRIC_READ);
     assign check_fabric_index = check_target_index;
 
     assign check_forward     = ((check_state == CHECK_FABRIC_DATA) && !check_match) ? index_one_hot(check_snoop) : '0;
-    assign lock_remove_check = ((check_state == CHECK_FABRIC_DATA) && !check_match) ? index_one_hot(check_target_index) : '0;
-    assign check_alone       = ((check_state == CHECK_BEAT) && entry_data_in[check_line_index]) ? index_one_hot(check_snoop) : '0;
+    assign lock_remove_check = (((check_state == CHECK_FABRIC_DATA) && !check_match) || check_line_void) ?
+                               index_one_hot(check_target_index) : '0;
+    assign check_alone       = ((check_state == CHECK_BEAT) && entry_data_in[check_line_index] && !check_line_void) ?
+                               index_one_hot(check_snoop) : '0;
     assign bogus_set         = ((check_state == CHECK_BEAT) && entry_data_in[check_line_index]) ? index_one_hot(check_line_index) : '0;
+    assign check_quiet       = check_line_void ? index_one_hot(check_snoop) : '0;
 
     // Entries
 
@@ -1670,6 +2126,7 @@ module ptb_tracker #(
                 .fabric_tag            (s1_fabric_tag),
                 .host_hit              (host_hit[i]),
                 .fabric_hit            (fabric_hit[i]),
+                .fabric_snoop_hit      (fabric_snoop_hit[i]),
                 .alloc_host            (alloc_host[i]),
                 .alloc_host_snoop      (s1_host_snoop),
                 .alloc_host_write      (s1_host_write),
@@ -1686,12 +2143,15 @@ module ptb_tracker #(
                 .decide_host           (decide_host[i]),
                 .decide_host_wait      (host_wait || host_hold),
                 .decide_host_check     (host_check),
-                .decide_host_link      (host_link),
                 .decide_fabric         (decide_fabric[i]),
                 .decide_fabric_wait    (fabric_wait),
                 .decide_fabric_merge   (fabric_merge),
                 .decide_fabric_window  (fabric_window),
-                .decide_fabric_link    (fabric_link),
+                .link_host_write       (link_host_write[i]),
+                .link_host_check       (late_link_host_check),
+                .link_host_value       (late_link_host_value),
+                .link_fabric_write     (link_fabric_write[i]),
+                .link_fabric_value     (late_link_fabric_value),
                 .tail_clear            (tail_clear[i]),
                 .lock_add              (lock_add[i]),
                 .fast_commit           (fast_commit[i]),
@@ -1721,7 +2181,7 @@ module ptb_tracker #(
                 .data_event            (data_event[i]),
                 .data_code             (beat_code),
                 .data_bogus            (beat_bogus),
-                .data_fast             (fast_data_commit),
+                .fast_sent             (late_fast[i]),
                 .merge_dbid_event      (merge_dbid_event[i]),
                 .window_release        (window_release[i]),
                 .issue_commit          (issue_commit[i]),
@@ -1736,6 +2196,15 @@ module ptb_tracker #(
                 .check_alone           (check_alone[i]),
                 .check_line            (check_line_index),
                 .bogus_set             (bogus_set[i]),
+                .check_quiet           (check_quiet[i]),
+                .snoop_block           (snoop_block[i]),
+                .snoop_mark            (snoop_mark[i]),
+                .snoop_epoch           (snoop_epoch),
+                .snoop_drain_start     (snoop_drain_start),
+                .snoop_drain_done      (snoop_drain_done),
+                .snoop_old             (snoop_old[i]),
+                .want_snoop_drain      (want_snoop_drain[i]),
+                .copyback_waiting      (copyback_waiting[i]),
                 .partner_gen           (partner_gen),
                 .partner_data_in       (partner_data_in),
                 .partner_out_sent      (partner_out_sent),
@@ -1752,6 +2221,7 @@ module ptb_tracker #(
                 .id_gen                (entry_id_gen[i]),
                 .field                 (entry_field[i]),
                 .link                  (entry_link[i]),
+                .data_kind             (entry_data_kind[i]),
                 .alone                 (entry_alone[i]),
                 .go_in                 (entry_go_in[i]),
                 .go_hold               (entry_go_hold[i]),
@@ -1794,7 +2264,7 @@ module ptb_tracker #(
                                  lock_add[i] | lock_remove_check[i] | lock_remove_data[i] | merge_dbid_event[i] |
                                  read_done_event[i] | alloc_fabric[i] | decide_fabric[i] | tail_clear[i] |
                                  fast_commit[i] | fast_defer[i] | window_release[i] | data_left_event[i] |
-                                 rsp_left_event[i];
+                                 rsp_left_event[i] | check_quiet[i] | snoop_block[i] | snoop_mark[i];
             /* verilator lint_on UNUSEDSIGNAL */
 
             assign entry_data_in[i]        = 1'b0;
@@ -1808,6 +2278,7 @@ module ptb_tracker #(
             assign entry_id_gen[i]         = '0;
             assign entry_field[i]          = '0;
             assign entry_link[i]           = '0;
+            assign entry_data_kind[i]      = DATA_SNOOP;
             assign entry_alone[i]          = 1'b0;
             assign entry_go_in[i]          = 1'b0;
             assign entry_go_hold[i]        = 1'b0;
@@ -1816,6 +2287,10 @@ module ptb_tracker #(
             assign entry_no_ack_last[i]    = 1'b0;
             assign host_hit[i]             = 1'b0;
             assign fabric_hit[i]           = 1'b0;
+            assign fabric_snoop_hit[i]     = 1'b0;
+            assign snoop_old[i]            = 1'b0;
+            assign want_snoop_drain[i]     = 1'b0;
+            assign copyback_waiting[i]     = 1'b0;
             assign expect_go[i]            = 1'b0;
             assign expect_gowp[i]          = 1'b0;
             assign expect_compack[i]       = 1'b0;
@@ -1856,7 +2331,14 @@ module ptb_tracker #(
     assign beat_unknown        = beat_valid && !beat_from_host && !chi_beat_known;
     assign beat_stale          = beat_valid && !look_write && !beat_unknown;
 
-    assign stale_events = {1'b0, beat_stale, chi_response_stale, host_response_stale};
+    // Count stale responses one cycle late, so their accept trees end in a flop
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stale_events <= '0;
+        end else begin
+            stale_events <= {1'b0, beat_stale, chi_response_stale, host_response_stale};
+        end
+    end
     assign error_events = {beat_unknown,
                            chi_response_valid && !chi_response_known,
                            host_response_valid && !host_response_go && !host_response_gowp};

@@ -10,6 +10,7 @@ module ptb_tracker_entry (
     input  logic [11:0] fabric_tag,
     output logic        host_hit,
     output logic        fabric_hit,
+    output logic        fabric_snoop_hit,
 
     // allocation by the host port
     input  logic        alloc_host,
@@ -32,13 +33,18 @@ module ptb_tracker_entry (
     input  logic        decide_host,
     input  logic        decide_host_wait,
     input  logic        decide_host_check,
-    input  logic [6:0]  decide_host_link,
     input  logic        decide_fabric,
     input  logic        decide_fabric_wait,
     input  logic        decide_fabric_merge,
     input  logic        decide_fabric_window,
-    input  logic [6:0]  decide_fabric_link,
     input  logic        tail_clear,
+
+    // links written one cycle after L2
+    input  logic        link_host_write,
+    input  logic        link_host_check,
+    input  logic [6:0]  link_host_value,
+    input  logic        link_fabric_write,
+    input  logic [6:0]  link_fabric_value,
     input  logic        lock_add,
 
     // A stage of a new request
@@ -73,7 +79,6 @@ module ptb_tracker_entry (
     input  logic        data_event,
     input  logic [1:0]  data_code,
     input  logic        data_bogus,
-    input  logic        data_fast,
 
     // write combining
     input  logic        merge_dbid_event,
@@ -85,6 +90,7 @@ module ptb_tracker_entry (
     input  logic        comp_commit,
     input  logic        host_response_commit,
     input  logic        data_commit,
+    input  logic        fast_sent,
     input  logic        data_left,
     input  logic        rsp_left,
     input  logic [1:0]  lock_remove,
@@ -94,6 +100,17 @@ module ptb_tracker_entry (
     input  logic        check_alone,
     input  logic [6:0]  check_line,
     input  logic        bogus_set,
+    input  logic        check_quiet,
+
+    // copy-back DBIDResp held behind snoops of its tag
+    input  logic        snoop_block,
+    input  logic        snoop_mark,
+    input  logic        snoop_epoch,
+    input  logic        snoop_drain_start,
+    input  logic        snoop_drain_done,
+    output logic        snoop_old,
+    output logic        want_snoop_drain,
+    output logic        copyback_waiting,
 
     // pair partner
     input  logic [4:0]  partner_gen,
@@ -114,6 +131,7 @@ module ptb_tracker_entry (
     output logic [4:0]  id_gen,
     output logic [22:0] field,
     output logic [6:0]  link,
+    output logic [2:0]  data_kind,
     output logic        alone,
     output logic        go_in,
     output logic        go_hold,
@@ -178,11 +196,16 @@ module ptb_tracker_entry (
     logic        final_sent;
     logic        rsp_wait_next;
     logic        dat_wait_next;
-    logic [1:0]  lock;
+    logic [4:0]  lock;
+    logic        snoop_wait;
+    logic        snoop_armed;
+    logic        epoch;
+    logic        holds_copyback;
 
     logic        is_hreq;
     logic        is_freq;
     logic        is_hsnp;
+    logic [6:0]  link_now;
     logic        link_match_a;
     logic        link_match_b;
     logic        link_match_c;
@@ -206,26 +229,41 @@ module ptb_tracker_entry (
     assign host_hit   = valid && (entry_class == host_class) && (tag == host_tag);
     assign fabric_hit = valid && is_freq && (tag == fabric_tag);
 
+    // Snoop of the same tag not yet answered
+    assign fabric_snoop_hit = valid && is_hsnp && !answered && (tag == fabric_tag);
+
     // Completion of the entry this one waits on
+    // A link decided in L2 reaches the entry a cycle later, so in that cycle
+    // the completions are compared with the incoming value.
+    always_comb begin
+        if (link_host_write) begin
+            link_now = link_host_value;
+        end else if (link_fabric_write) begin
+            link_now = link_fabric_value;
+        end else begin
+            link_now = link;
+        end
+    end
+
     always_comb begin
         if (is_hreq) begin
-            link_match_a = host_free_a_valid && (link == host_free_a_index);
-            link_match_b = host_free_b_valid && (link == host_free_b_index);
+            link_match_a = host_free_a_valid && (link_now == host_free_a_index);
+            link_match_b = host_free_b_valid && (link_now == host_free_b_index);
         end else begin
-            link_match_a = fabric_free_a_valid && (link == fabric_free_a_index);
-            link_match_b = fabric_free_b_valid && (link == fabric_free_b_index);
+            link_match_a = fabric_free_a_valid && (link_now == fabric_free_a_index);
+            link_match_b = fabric_free_b_valid && (link_now == fabric_free_b_index);
         end
     end
 
     // A fabric read without CompAck completes with its last CompData
-    assign link_match_c = !is_hreq && fabric_free_c_valid && (link == fabric_free_c_index);
+    assign link_match_c = !is_hreq && fabric_free_c_valid && (link_now == fabric_free_c_index);
 
     assign wake       = chained && (link_match_a || link_match_b || link_match_c);
     assign hold_wake  = hold && (link_match_a || link_match_c);
     assign merge_wake = merged && !released && link_match_b;
 
     // Snoop answers
-    assign snoop_answer  = is_hsnp && (answer_event || data_event || check_alone);
+    assign snoop_answer  = is_hsnp && (answer_event || data_event || check_alone || check_quiet);
     assign answered_next = answered || snoop_answer;
     assign rsp_pend_next = snoop_answer || (rsp_pend && !host_response_commit);
     assign dat_pend_next = (is_hsnp && (data_event || check_alone)) || (dat_pend && !data_commit);
@@ -299,7 +337,7 @@ module ptb_tracker_entry (
             rsp_pend    <= 1'b0;
             dat_pend    <= 1'b0;
             alone       <= 1'b0;
-            lock        <= 2'd0;
+            lock        <= 5'd0;
         end else if (alloc_host || alloc_fabric) begin
             valid       <= 1'b1;
             entry_class <= alloc_host ? (alloc_host_snoop ? CLASS_HSNP : CLASS_HREQ) : CLASS_FREQ;
@@ -332,7 +370,7 @@ module ptb_tracker_entry (
             rsp_pend    <= 1'b0;
             dat_pend    <= 1'b0;
             alone       <= 1'b0;
-            lock        <= 2'd0;
+            lock        <= 5'd0;
         end else if (free) begin
             valid      <= 1'b0;
             gen        <= gen + 5'd1;
@@ -345,7 +383,7 @@ module ptb_tracker_entry (
             dbid_pend  <= 1'b0;
             rsp_pend   <= 1'b0;
             dat_pend   <= 1'b0;
-            lock       <= 2'd0;
+            lock       <= 5'd0;
         end else begin
             // take or lose the tail
             if (decide_host && !is_hsnp) begin
@@ -373,7 +411,7 @@ module ptb_tracker_entry (
 
             if (decide_host && decide_host_check) begin
                 check <= 1'b1;
-            end else if (check_forward || check_alone) begin
+            end else if (check_forward || check_alone || check_quiet) begin
                 check <= 1'b0;
             end
 
@@ -443,7 +481,7 @@ module ptb_tracker_entry (
                 comp_in <= 1'b1;
             end
 
-            if (data_commit || (data_event && data_fast)) begin
+            if (data_commit || fast_sent) begin
                 out_sent <= 1'b1;
             end
 
@@ -465,7 +503,7 @@ module ptb_tracker_entry (
                 alone <= 1'b1;
             end
 
-            lock <= lock + {1'b0, lock_add} - {1'b0, lock_remove[0]} - {1'b0, lock_remove[1]};
+            lock <= lock + {4'd0, lock_add} - {4'd0, lock_remove[0]} - {4'd0, lock_remove[1]};
         end
     end
 
@@ -505,26 +543,83 @@ module ptb_tracker_entry (
             field[13:12] <= data_code;
         end else if (check_alone) begin
             field[13:12] <= SNOOP_IFWDM;
-        end else if (decide_host && decide_host_check) begin
-            field[20:14] <= decide_host_link;
+        end else if (check_quiet) begin
+            field[13:12] <= SNOOP_IHITI;
+        end else if (link_host_write && link_host_check) begin
+            field[20:14] <= link_host_value;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (decide_host && (decide_host_wait || decide_host_check)) begin
-            link <= decide_host_link;
-        end else if (decide_fabric && (decide_fabric_wait || decide_fabric_merge)) begin
-            link <= decide_fabric_link;
+        if (link_host_write) begin
+            link <= link_host_value;
+        end else if (link_fabric_write) begin
+            link <= link_fabric_value;
         end else if (check_alone) begin
             link <= check_line;
         end
     end
 
 
+    // Hold a copy-back's DBIDResp while a snoop of its tag may be at the fabric
+    // The hold ends with a drain, which waits until every marked snoop that was
+    // live when the drain started has been answered. A new snoop of the tag
+    // restarts the hold.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snoop_wait  <= 1'b0;
+            snoop_armed <= 1'b0;
+        end else if (alloc_host || alloc_fabric || free) begin
+            snoop_wait  <= 1'b0;
+            snoop_armed <= 1'b0;
+        end else if (snoop_block && copyback && !dbid_sent) begin
+            snoop_wait  <= 1'b1;
+            snoop_armed <= 1'b0;
+        end else if (snoop_drain_start && snoop_wait) begin
+            snoop_armed <= 1'b1;
+        end else if (snoop_drain_done && snoop_armed) begin
+            snoop_wait  <= 1'b0;
+            snoop_armed <= 1'b0;
+        end
+    end
+
+    // Mark a snoop that met a copy-back without DBIDResp, so that only marked
+    // snoops are waited for
+    always_ff @(posedge clk) begin
+        if (alloc_host || alloc_fabric) begin
+            holds_copyback <= 1'b0;
+        end else if (snoop_mark) begin
+            holds_copyback <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alloc_host) begin
+            epoch <= snoop_epoch;
+        end
+    end
+
+    assign snoop_old        = valid && is_hsnp && !answered && holds_copyback && (epoch != snoop_epoch);
+    assign want_snoop_drain = valid && snoop_wait && !snoop_armed && dbid_pend;
+    assign copyback_waiting = valid && copyback && !dbid_sent;
+
     // Status
+    // The one data message of an entry follows from its class
+    always_comb begin
+        case (entry_class)
+            CLASS_HREQ: data_kind = write ? DATA_NCB : DATA_MEMDATA;
+            CLASS_FREQ: data_kind = write ? DATA_WRITE : DATA_COMPDATA;
+            default:    data_kind = DATA_SNOOP;
+        endcase
+    end
+
     assign id_gen        = upper ? partner_gen : gen;
-    assign lock_busy     = (lock != 2'd0);
-    assign lock_full     = (lock == 2'd3);
+    // Count every snoop that can wait for this copy-back (the check queue and
+    // the checker hold 17, and two lines give data), so lock_full is never
+    // reached and no snoop passes a buffered copy-back to the fabric. A lock
+    // added in this cycle counts already, because it comes a cycle after L2.
+    assign lock_busy     = (lock != 5'd0);
+    assign lock_full     = (lock == 5'd31) || ((lock == 5'd30) && lock_add);
     assign lock_any      = upper ? partner_lock_busy : lock_busy;
     assign go_hold       = &{valid, is_freq, !write, issued, go_in};
     assign copyback_open = &{valid, is_freq, copyback, dbid_sent, !go_in};
@@ -549,7 +644,7 @@ module ptb_tracker_entry (
     assign want_fabric_issue    = valid && is_freq && ((!write && issue_pend) ||
                                   (write && !merged && dbid_sent && data_in && (!pair || partner_data_in) &&
                                    !in_window && !issued));
-    assign want_dbid            = valid && is_freq && dbid_pend;
+    assign want_dbid            = valid && is_freq && dbid_pend && !snoop_wait;
     assign want_comp            = valid && is_freq && write && !upper &&
                                   !final_sent && ((merged && released) ||
                                    (!merged && left && (!pair || partner_left) && !lock_busy));
@@ -560,6 +655,6 @@ module ptb_tracker_entry (
     assign want_snoop_data      = valid && is_hsnp && dat_pend;
     assign want_compdata        = &{valid, is_freq, !write, issued, go_in, data_in, !out_sent};
     assign want_ncb             = &{valid, is_hreq, write, data_in, dbid_in, !out_sent};
-    assign want_check           = valid && is_hsnp && check;
+    assign want_check           = valid && is_hsnp && check && !link_host_write;
 
 endmodule

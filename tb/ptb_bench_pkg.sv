@@ -57,6 +57,7 @@ package ptb_bench_pkg;
   localparam logic [11:0] REG_STALE_COUNT = 12'h018;
   localparam logic [11:0] REG_ERROR_COUNT = 12'h01C;
   localparam logic [11:0] REG_OCCUPANCY = 12'h020;
+  localparam logic [11:0] REG_LINK_CONTROL = 12'h024;
   localparam logic [11:0] REG_MAP_TO_FABRIC = 12'h100;
   localparam logic [11:0] REG_MAP_TO_HOST = 12'h180;
 
@@ -257,7 +258,11 @@ package ptb_bench_pkg;
     int snoop_answer = -1;
     logic [511:0] snoop_data;
     bit copy_back_resp_i;
+    // the RN sends its beat with resp I when a snoop took the line with data first
+    bit resp_i_after_snoop;
     int bridge_answers;
+    // a bridge answer has given out this line of the buffered copy-back
+    bit buffer_gave_line[2];
     // the partner holds its answers until a test releases them
     bit hold_answers;
     // a snoop that only the fabric may answer
@@ -287,6 +292,10 @@ package ptb_bench_pkg;
     logic [11:0] home_dbid;
     logic [10:0] home_srcid;
     bit data_at_home;
+    bit cmp_ready;
+    longint c_cmp_ready;
+    int cmp_passed_answers;
+    int cmp_passed_cmps;
 
     // fabric request progress
     bit dbid_out;

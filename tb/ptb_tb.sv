@@ -356,6 +356,7 @@ module ptb_tb;
   RegisterHistory crd_chi_history;
   RegisterHistory map_fabric_history[32];
   RegisterHistory map_host_history[32];
+  RegisterHistory link_control_history;
   int expected_stale = 0;
   int expected_errors = 0;
 
@@ -407,6 +408,7 @@ module ptb_tb;
   int tx_ready_percent = 100;
   int credit_return_min = 0;
   int credit_return_max = 0;
+  bit credit_return_hold = 1'b0;
   int inbound_valid_percent = 100;
   bit idle_junk = 1'b1;
 
@@ -470,6 +472,22 @@ module ptb_tb;
   int overtake_limit = 0;
   int worst_overtaken = 0;
   longint accept_count[5] = '{0, 0, 0, 0, 0};
+
+  // A waiting Cmp lets at most CMP_TURN snoop responses pass on host_tx_rsp,
+  // three already queued for the port and one more. CMP_SETTLE covers the
+  // Comp's input queue and the pick.
+  localparam int CMP_TURN = 4;
+  localparam int CMP_SETTLE = 8;
+  localparam int CMP_CREDIT_CYCLES = 4;
+  bit watch_cmp_turn = 1'b1;
+  int cmp_lost_run = 0;
+  int worst_cmp_lost_run = 0;
+  int worst_cmp_passed = 0;
+  longint worst_cmp_wait = 0;
+  int ndr_credit_cycles = 0;
+
+  // lines whose dirty data a snoop took from the RN, for its later copy-back
+  longint line_given_away[logic [39:0]];
 
   // watchdog
   longint last_progress = 0;
@@ -1244,6 +1262,7 @@ module ptb_tb;
         MSG_SNP_RESP, MSG_SNP_RESP_DATA: begin
           t.fabric_answered = 1'b1;
           t.c_fabric_answer = cycle;
+          if (t.fabric_with_data && t.fabric_resp == RESP_I_PD) line_given_away[t.line] = cycle;
           snoop_by_txnid.delete(t.snoop_txnid);
         end
         MSG_HOME_RSP: begin
@@ -1288,6 +1307,10 @@ module ptb_tb;
     endfunction
 
     static function void host_write_progress(Txn t);
+      if (t.comp_in && t.data_at_home && !t.cmp_ready) begin
+        t.cmp_ready = 1'b1;
+        t.c_cmp_ready = cycle;
+      end
       if (t.comp_in && t.data_at_home && !t.access[0].settled) begin
         t.access[0].settled = 1'b1;
         t.access[0].c_settled = cycle;
@@ -1503,11 +1526,7 @@ module ptb_tb;
             fail($sformatf("%s answered by the bridge alone, with no copy-back of its line", t.name));
             return;
           end
-          // Later snoops of a buffered line get RspIHitI under the interface's
-          // newer rule, which the bench accepts beside RspIFwdM.
-          if (opcode != RSP_I_FWD_M && !(opcode == RSP_I_HIT_I && t.copy_back.bridge_answers > 0)) begin
-            fail($sformatf("%s answered from a copy-back with 0x%02h, expected RspIFwdM", t.name, opcode));
-          end
+          check_buffer_answer(t, opcode);
           if (t.copy_back.beats_sent == 0) fail($sformatf("%s answered before the copy-back beat arrived", t.name));
           t.copy_back.bridge_answers++;
           t.bridge_answer = 1'b1;
@@ -1516,6 +1535,34 @@ module ptb_tb;
         end
         snoop_progress(t);
       end
+    endfunction
+
+    // Snoops that the line buffer answers go in arrival order. Only the
+    // first gets the line, and none gets a line whose beat came with resp I.
+    static function void check_buffer_answer(Txn t, logic [4:0] opcode);
+      Txn copy_back = t.copy_back;
+      int half = t.copy_back_half;
+      logic [4:0] expected_opcode = RSP_I_FWD_M;
+      string why = "the first snoop of a buffered line";
+      foreach (live[serial]) begin
+        Txn older = live[serial];
+        if (older.kind != HOST_SNOOP || older == t || older.line != t.line || !older.accepted) continue;
+        if (older.c_req < t.c_req && !older.forwarded && !older.host_rsp_seen) begin
+          fail($sformatf("%s answered from the line buffer before the older %s", t.name, older.name));
+          return;
+        end
+      end
+      if (copy_back.copy_back_resp_i) begin
+        expected_opcode = RSP_I_HIT_I;
+        why = "a copy-back whose beat came with resp I";
+      end else if (copy_back.buffer_gave_line[half]) begin
+        expected_opcode = RSP_I_HIT_I;
+        why = "a buffered line that has already answered a snoop with RspIFwdM";
+      end
+      if (opcode != expected_opcode) begin
+        fail($sformatf("%s answered from %s with 0x%02h, expected 0x%02h for %s", t.name, copy_back.name, opcode, expected_opcode, why));
+      end
+      if (opcode == RSP_I_FWD_M) copy_back.buffer_gave_line[half] = 1'b1;
     endfunction
 
     static function bit snoop_expects_data(Txn t);
@@ -1597,6 +1644,7 @@ module ptb_tb;
             wanted = t.fabric_data;
           end else if (t.copy_back != null) begin
             wanted = t.copy_back.data[t.copy_back_half];
+            if (t.copy_back.copy_back_resp_i) fail($sformatf("%s: line sent from %s, whose beat came with resp I", t.name, t.copy_back.name));
             t.copy_back.access[t.copy_back_half].snooped_by_bridge = 1'b1;
           end else begin
             wanted = data;
@@ -1821,6 +1869,7 @@ module ptb_tb;
             if (older.is_write && !older.data_known) fail($sformatf("DBIDResp for %s before the beat of the older %s", t.name, older.txn.name));
           end
         end
+        if (t.is_copy_back()) copy_back_dbid_out(t);
         claim_entry(t, dbid, t.pair);
         t.bridge_id = dbid;
         t.dbid_out = 1'b1;
@@ -1862,6 +1911,37 @@ module ptb_tb;
       end
     endfunction
 
+    // A copy-back's DBIDResp must wait while a snoop of its line is on its
+    // way to the fabric or there. The RN then answers with the line and sends
+    // its beat with resp I, if the test asks for that.
+    static function void copy_back_dbid_out(Txn t);
+      foreach (live[serial]) begin
+        Txn snoop = live[serial];
+        logic [39:0] offset = snoop.line - t.line;
+        if (snoop.kind != HOST_SNOOP || !snoop.accepted || offset >= 40'(t.lines())) continue;
+        if (snoop.forwarded && (!snoop.fabric_answered || snoop.c_fabric_answer >= cycle)) begin
+          fail($sformatf("DBIDResp for %s while %s is at the fabric, sent in cycle %0d and not answered", t.name, snoop.name, snoop.c_forward));
+          return;
+        end
+      end
+      if (t.resp_i_after_snoop) begin
+        for (int half = 0; half < t.lines(); half++) begin
+          if (line_given_away.exists(t.line + 40'(half))) t.copy_back_resp_i = 1'b1;
+        end
+      end
+    endfunction
+
+    // an open copy-back of the line that has had its DBIDResp and not its pull
+    static function Txn buffered_copy_back(logic [39:0] line);
+      foreach (copy_backs[index]) begin
+        Txn copy_back = copy_backs[index];
+        logic [39:0] offset = line - copy_back.line;
+        if (copy_back.done || copy_back.cancelled || !copy_back.accepted || offset >= 40'(copy_back.lines())) continue;
+        if (copy_back.dbid_out && !copy_back.access[int'(offset[0])].pull_in) return copy_back;
+      end
+      return null;
+    endfunction
+
     static function void fabric_snoop_out(logic [79:0] hdr);
       logic [6:0] opcode = hdr[6:0];
       logic [11:0] txnid = hdr[18:7];
@@ -1877,7 +1957,11 @@ module ptb_tb;
         return;
       end
       t = snoop_by_line[line];
-      if (t.bridge_answer) fail($sformatf("%s went to the fabric although a copy-back in the line buffer holds the line", t.name));
+      if (t.bridge_answer) begin
+        fail($sformatf("%s went to the fabric although a copy-back in the line buffer holds the line", t.name));
+      end else if (buffered_copy_back(line) != null) begin
+        fail($sformatf("%s went to the fabric after the DBIDResp of %s", t.name, buffered_copy_back(line).name));
+      end
       if (!map_fabric_possible(t.host_opcode, opcode, t.t_req)) begin
         fail($sformatf("chi_tx_snp opcode 0x%02h for %s is not MAP_TO_FABRIC[0x%02h]", opcode, t.name, t.host_opcode));
       end
@@ -2009,6 +2093,8 @@ module ptb_tb;
       fire[OV_CHI_SNP] = valid[OV_CHI_SNP] && chi_tx_snp_ready;
       fire[OV_CHI_DAT] = valid[OV_CHI_DAT] && chi_tx_dat_ready;
 
+      cmp_turn(fire[OV_HOST_NDR], fire[OV_HOST_D2H_RSP]);
+
       // a sender offers a message only while it holds a credit
       for (int vc = 0; vc < OUT_VCS; vc++) begin
         if (valid[vc] && bridge_credits[vc] <= 0) fail($sformatf("%s valid without a credit", out_vc_name[vc]));
@@ -2046,6 +2132,44 @@ module ptb_tb;
       count_returned(OV_CHI_RSP, chi_tx_rsp_crd);
       count_returned(OV_CHI_SNP, chi_tx_snp_crd);
       count_returned(OV_CHI_DAT, chi_tx_dat_crd);
+    endfunction
+
+    // Snoop responses and Cmp share host_tx_rsp. While a Cmp waits with a
+    // credit, at most CMP_TURN snoop responses may leave before a Cmp does.
+    static function void cmp_turn(bit cmp_left, bit answer_left);
+      bit waiting = 1'b0;
+      bit counted;
+      logic [15:0] leaving_tag = host_tx_rsp_hdr[20:5];
+      ndr_credit_cycles = bridge_credits[OV_HOST_NDR] > 0 ? ndr_credit_cycles + 1 : 0;
+      if (!watch_cmp_turn) return;
+      counted = answer_left && ndr_credit_cycles > CMP_CREDIT_CYCLES;
+      foreach (live[serial]) begin
+        Txn t = live[serial];
+        if (t.kind != HOST_WRITE || !t.cmp_ready || cycle < t.c_cmp_ready + longint'(CMP_SETTLE)) continue;
+        if (cmp_left && t.tag == leaving_tag) begin
+          if (cycle - t.c_cmp_ready > worst_cmp_wait) worst_cmp_wait = cycle - t.c_cmp_ready;
+          continue;
+        end
+        waiting = 1'b1;
+        if (cmp_left) t.cmp_passed_cmps++;
+        if (!counted) continue;
+        t.cmp_passed_answers++;
+        if (t.cmp_passed_answers > worst_cmp_passed) worst_cmp_passed = t.cmp_passed_answers;
+        if (t.cmp_passed_answers > CMP_TURN * (t.cmp_passed_cmps + 1)) begin
+          fail($sformatf("Cmp for %s waits: %0d snoop responses and %0d other Cmps have left host_tx_rsp since it was ready in cycle %0d",
+                         t.name, t.cmp_passed_answers, t.cmp_passed_cmps, t.c_cmp_ready));
+          return;
+        end
+      end
+      if (cmp_left) begin
+        cmp_lost_run = 0;
+      end else if (counted && waiting) begin
+        cmp_lost_run++;
+        if (cmp_lost_run > worst_cmp_lost_run) worst_cmp_lost_run = cmp_lost_run;
+        if (cmp_lost_run > CMP_TURN) begin
+          fail($sformatf("%0d snoop responses in a row left host_tx_rsp while a Cmp waited with its credit", cmp_lost_run));
+        end
+      end
     endfunction
 
     static function string outbound_header(int vc);
@@ -2194,6 +2318,9 @@ module ptb_tb;
       if (req && !previous_req[side] && ack_out[side]) begin
         fail($sformatf("%s link_active_req raised while ack was still high", side_name[side]));
       end
+      if (req && !previous_req[side] && !link_control_history.possible(32'h1, 32'h1, now_ns(), now_ns())) begin
+        fail($sformatf("%s link_active_req raised before software set LINK_CONTROL.ENABLE", side_name[side]));
+      end
       if (!req && previous_req[side] && expect_link_steady) begin
         fail($sformatf("%s link_active_req fell without a core reset", side_name[side]));
       end
@@ -2242,6 +2369,7 @@ module ptb_tb;
       snoop_by_txnid.delete();
       copy_backs.delete();
       forwarded_dirty.delete();
+      cmp_lost_run = 0;
       for (int kind = 0; kind < 5; kind++) gen_live[kind] = 0;
       for (int channel = 0; channel < IN_CHANNELS; channel++) begin
         MessageQueue pending;
@@ -2268,6 +2396,8 @@ module ptb_tb;
       node_history.written(NODE_ID_RESET, now_ns(), now_ns());
       crd_host_history.written(CRD_HOST_RESET, now_ns(), now_ns());
       crd_chi_history.written(CRD_CHI_RESET, now_ns(), now_ns());
+      link_control_history.written(32'h0, now_ns(), now_ns());
+      line_given_away.delete();
       for (int index = 0; index < 32; index++) begin
         map_fabric_history[index].written({24'h0, map_to_fabric_reset(index)}, now_ns(), now_ns());
         map_host_history[index].written({24'h0, map_to_host_reset(index)}, now_ns(), now_ns());
@@ -2372,7 +2502,7 @@ module ptb_tb;
         DueQueue pending;
         pending = return_due[vc];
         out_pulse[vc] = 1'b0;
-        if (pending.items.size() > 0 && pending.items[0] <= cycle) begin
+        if (!credit_return_hold && pending.items.size() > 0 && pending.items[0] <= cycle) begin
           void'(pending.items.pop_front());
           out_pulse[vc] = 1'b1;
         end
@@ -2444,6 +2574,7 @@ module ptb_tb;
       if (address == REG_CRD_CHI) return crd_chi_history;
       if (address >= REG_MAP_TO_FABRIC && address < REG_MAP_TO_FABRIC + 12'h080) return map_fabric_history[address[6:2]];
       if (address >= REG_MAP_TO_HOST && address < REG_MAP_TO_HOST + 12'h080) return map_host_history[address[6:2]];
+      if (address == REG_LINK_CONTROL) return link_control_history;
       return null;
     endfunction
 
@@ -2454,11 +2585,14 @@ module ptb_tb;
       if (address == REG_CRD_CHI) return 32'h000F_FFFF;
       if (address >= REG_MAP_TO_FABRIC && address < REG_MAP_TO_FABRIC + 12'h080) return 32'h0000_00FF;
       if (address >= REG_MAP_TO_HOST && address < REG_MAP_TO_HOST + 12'h080) return 32'h0000_009F;
+      if (address == REG_LINK_CONTROL) return 32'h0000_0001;
       return 32'h0000_0000;
     endfunction
 
     static function void start_register_write(logic [11:0] address, logic [31:0] data, real start_ns);
       RegisterHistory history = history_of(address);
+      // ENABLE is set by a write of 1 and never cleared by software
+      if (address == REG_LINK_CONTROL) data = data | history.newest();
       if (history != null) history.start_write(data & register_mask(address), start_ns);
     endfunction
 
@@ -2739,6 +2873,12 @@ module ptb_tb;
     end
   endtask
 
+  // software opens the links once it has loaded the tables and credits
+  task automatic enable_links();
+    while (master_in_reset) @(negedge cfg_clk);
+    reg_write_ok(REG_LINK_CONTROL, 32'h1);
+  endtask
+
   task automatic wait_links(int limit);
     int waited = 0;
     while (!(side_open[SIDE_HOST] && side_open[SIDE_CHI]) && waited < limit) begin
@@ -2828,6 +2968,7 @@ module ptb_tb;
     #(reset_ns * 1ns);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    enable_links();
     wait_links(300);
     wait_cycles(16);
   endtask
@@ -3210,6 +3351,7 @@ module ptb_tb;
     reg_check(REG_RESERVE, "RESERVE in the first access after core reset");
     reg_write_ok(REG_RESERVE, 32'h0008_0408);
     reg_check(REG_RESERVE, "RESERVE written after core reset");
+    enable_links();
     wait_links(300);
     keep_presented_on_reset = 1'b0;
     pulse_while_closed = 1'b0;
@@ -3223,6 +3365,7 @@ module ptb_tb;
     ack_delay = '{4, 4};
     ack_drop_delay = '{2, 2};
     apply_core_reset(20.0);
+    enable_links();
     wait_cycles(60);
     reg_expect(REG_LINK_STATUS, 32'h2, 32'h3, "LINK_STATUS with the host link held closed");
     wait_cycles(40);
@@ -3236,6 +3379,7 @@ module ptb_tb;
     #(0.61ns);
     apply_core_reset(20.0);
     reg_check(REG_NODE_ID, "NODE_ID in the first access after core reset");
+    enable_links();
     wait_links(300);
     wait_cycles(300);
     finish_test();
@@ -3355,6 +3499,7 @@ module ptb_tb;
     reg_expect(REG_STALE_COUNT, 32'h0, 32'hFFFF_FFFF, "STALE_COUNT");
     reg_expect(REG_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT");
     reg_expect(REG_OCCUPANCY, 32'h0, 32'hFFFF_FFFF, "OCCUPANCY");
+    reg_check(REG_LINK_CONTROL, "LINK_CONTROL");
   endtask
 
   task automatic test_reset_both();
@@ -3384,6 +3529,7 @@ module ptb_tb;
     cfg_rst_n = 1'b1;
     wait_master_ready();
     check_reset_registers();
+    enable_links();
     wait_links(300);
     random_traffic(200, 64);
     wait_cycles(300);
@@ -3418,6 +3564,7 @@ module ptb_tb;
       reg_write_ok(REG_CRD_CHI, next_value);
       reg_expect(REG_CRD_CHI, next_value, 32'hFFFF_FFFF, "CRD_CHI after the crossing test");
       reg_write_ok(REG_CRD_CHI, CRD_CHI_RESET);
+      enable_links();
       wait_links(300);
     end
     Bench::note($sformatf("reset_both: writes hit by the reset up to %0d cycles after their address phase got ERROR", crossing_cycles));
@@ -3522,6 +3669,23 @@ module ptb_tb;
     channel_ready_percent[OC_HOST_DAT] = 35;
     gen_rate[GEN_FABRIC_WRITE] = 600;
     fairness_phase("fabric writes behind chi_tx_rsp, host_tx_req and host_tx_dat", cycles);
+
+    // Cmp and snoop responses share host_tx_rsp and take turns when both
+    // wait. chi_tx_snp stays fast, so that snoop responses come in faster
+    // than host_tx_rsp drains, and HREQ keeps 16 entries of its own, so that
+    // host writes still allocate.
+    reg_write_ok(REG_RESERVE, 32'h0000_0410);
+    snoop_data_percent = 0;
+    channel_ready_percent = '{30, 30, 30, 30, 30, 100, 30};
+    gen_rate[GEN_SNOOP] = 600;
+    gen_rate[GEN_HOST_WRITE] = 100;
+    worst_cmp_lost_run = 0;
+    worst_cmp_passed = 0;
+    worst_cmp_wait = 0;
+    fairness_phase("host writes and snoops together behind host_tx_rsp", cycles);
+    Bench::note($sformatf("backpressure: at most %0d snoop responses in a row passed a waiting Cmp, %0d passed one Cmp in all",
+                          worst_cmp_lost_run, worst_cmp_passed));
+    Bench::note($sformatf("backpressure: a Cmp waited at most %0d cycles once its Comp was in and its data had left", worst_cmp_wait));
     snoop_data_percent = 25;
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
   endtask
@@ -3567,15 +3731,12 @@ module ptb_tb;
     check_credit_balance();
     slow_partners();
 
-    // small outbound credit counts, programmed while the partners hold ack low
+    // small outbound credit counts, programmed before the links are enabled
     Bench::note("backpressure: one to three credits per VC");
-    hold_ack = '{1'b1, 1'b1};
     apply_core_reset(20.0);
-    wait_master_ready();
-    wait_cycles(20);
     reg_write_ok(REG_CRD_HOST, {7'h0, 5'd1, 5'd2, 5'd1, 5'd3, 5'd1});
     reg_write_ok(REG_CRD_CHI, {12'h0, 5'd1, 5'd3, 5'd1, 5'd2});
-    hold_ack = '{1'b0, 1'b0};
+    enable_links();
     wait_links(300);
     credit_return_min = 4;
     credit_return_max = 40;
@@ -3977,7 +4138,7 @@ module ptb_tb;
   endtask
 
   task automatic test_tables();
-    logic [11:0] unlisted[4] = '{12'h024, 12'h0FC, 12'h200, 12'hFFC};
+    logic [11:0] unlisted[4] = '{12'h028, 12'h0FC, 12'h200, 12'hFFC};
     logic [31:0] value;
     int status;
     bring_up(30.0);
@@ -4039,6 +4200,14 @@ module ptb_tb;
     reg_expect(REG_OCCUPANCY, 32'h0, 32'hFFFF_FFFF, "OCCUPANCY after a write");
     reg_write_ok(REG_LINK_STATUS, 32'h0);
     reg_expect(REG_LINK_STATUS, 32'h3, 32'hFFFF_FFFF, "LINK_STATUS after a write");
+
+    // ENABLE stays set, and the links stay open, after a write of 0
+    expect_link_steady = 1'b1;
+    reg_write_ok(REG_LINK_CONTROL, 32'h0);
+    reg_expect(REG_LINK_CONTROL, 32'h1, 32'hFFFF_FFFF, "LINK_CONTROL after a write of 0");
+    wait_cycles(40);
+    reg_expect(REG_LINK_STATUS, 32'h3, 32'hFFFF_FFFF, "LINK_STATUS after LINK_CONTROL was written 0");
+    expect_link_steady = 1'b0;
     reg_read(REG_MAP_TO_FABRIC + 12'h040, value, status);
     if (value != 32'h83) Bench::fail($sformatf("MAP_TO_FABRIC[0x10] reads 0x%08h", value));
 
@@ -4156,6 +4325,66 @@ module ptb_tb;
       wait_idle(4000, "review");
       for (int k = 4; k < 8; k++) expect_merged(joining[k], $sformatf("review: a partial write into open write %0d of eight", k));
     end
+
+    // Reads with held answers fill entries 1 to 7, so that another open
+    // write takes entry 8 and leaves while the write in entry 0 is open.
+    Bench::note("review: a partial write merges into entry 0 while the open write in entry 8 leaves");
+    reg_write_ok(REG_RESERVE, RESERVE_OPEN);
+    begin
+      Txn reads[$];
+      Txn other;
+      line = HOST_REGION + 40'h0E00;
+      full_write = Bench::new_fabric_write(0, line, WRITE_NO_SNP_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+      full_write.data_delay = 200;
+      for (int k = 1; k < 8; k++) begin
+        read = Bench::new_fabric_read(k % RN_COUNT, line + 40'(16 + 2 * k), READ_SHARED, 1'b0, cycle);
+        read.hold_answers = 1'b1;
+        reads.push_back(read);
+      end
+      other = Bench::new_fabric_write(1, line + 40'h40, WRITE_NO_SNP_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+      wait_done(other, 400, "review");
+      partial_write = Bench::new_fabric_write(2, line, WRITE_NO_SNP_PTL, 1'b0, random_mask(), random_line(), '0, '0, cycle);
+      wait_cycles(20);
+      foreach (reads[index]) Bench::release_txn(reads[index]);
+      wait_idle(4000, "review");
+      if (full_write.bridge_id[6:0] != 7'd0 || other.bridge_id[6:0] != 7'd8) begin
+        Bench::fail($sformatf("review: the open writes took entries %0d and %0d on an idle tracker, expected 0 and 8",
+                              full_write.bridge_id[6:0], other.bridge_id[6:0]));
+      end
+      expect_merged(partial_write, "review: a partial write into the open write in entry 0");
+    end
+
+    // the same with the write in entry 8 opened first, while the reads hold
+    // entries 0 to 7, and entry 0 freed for the later write
+    Bench::note("review: a partial write merges into entry 0, opened after the write in entry 8");
+    begin
+      Txn reads[$];
+      Txn other;
+      line = HOST_REGION + 40'h0E80;
+      for (int k = 0; k < 8; k++) begin
+        read = Bench::new_fabric_read(k % RN_COUNT, line + 40'(16 + 2 * k), READ_SHARED, 1'b0, cycle);
+        read.hold_answers = 1'b1;
+        reads.push_back(read);
+      end
+      other = Bench::new_fabric_write(1, line + 40'h40, WRITE_NO_SNP_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+      other.data_delay = 80;
+      wait_for(other, SEEN_DBID_OUT, 400);
+      Bench::release_txn(reads[0]);
+      wait_done(reads[0], 400, "review");
+      full_write = Bench::new_fabric_write(0, line, WRITE_NO_SNP_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+      full_write.data_delay = 200;
+      wait_for(full_write, SEEN_DBID_OUT, 400);
+      partial_write = Bench::new_fabric_write(2, line, WRITE_NO_SNP_PTL, 1'b0, random_mask(), random_line(), '0, '0, cycle);
+      wait_done(other, 400, "review");
+      foreach (reads[index]) Bench::release_txn(reads[index]);
+      wait_idle(4000, "review");
+      if (full_write.bridge_id[6:0] != 7'd0 || other.bridge_id[6:0] != 7'd8) begin
+        Bench::fail($sformatf("review: the open writes took entries %0d and %0d, expected 0 and 8",
+                              full_write.bridge_id[6:0], other.bridge_id[6:0]));
+      end
+      expect_merged(partial_write, "review: a partial write into the open write in entry 0");
+    end
+    reg_write_ok(REG_RESERVE, RESERVE_RESET);
   endtask
 
   // A write whose target was open from its allocation on must have merged
@@ -4239,6 +4468,31 @@ module ptb_tb;
     Bench::note($sformatf("review: %0d of %0d snoops were held until their read ended", held, reads));
     if (held < reads / 2) Bench::fail("review: too few snoops met a read between GO and its end");
     set_quick_partners();
+  endtask
+
+  // Snoops at the fabric in the entries that a layout of RESERVE gives them,
+  // each ahead of a copy-back of its line, whose DBIDResp must wait for the
+  // snoop's answer
+  task automatic fabric_snoop_round(logic [31:0] reserve, int lines, logic [39:0] base, string where);
+    Txn snoops[$];
+    Txn backs[$];
+    Bench::note($sformatf("review: copy-backs behind snoops at the fabric in entries %s", where));
+    reg_write_ok(REG_RESERVE, reserve);
+    snoop_hold = 1'b1;
+    for (int k = 0; k < lines; k++) snoops.push_back(Bench::new_snoop(base + 40'(2 * k), k[0] ? SNP_DATA : SNP_INV, cycle));
+    foreach (snoops[index]) begin
+      wait_forwarded(snoops[index], 2000);
+      if (!snoops[index].forwarded) Bench::fail($sformatf("review: %s did not go to the fabric", snoops[index].name));
+    end
+    for (int k = 0; k < lines; k++) begin
+      backs.push_back(Bench::new_fabric_write(k % RN_COUNT, base + 40'(2 * k), WRITE_BACK_FULL, 1'b0, '1, random_line(), '0, '0, cycle));
+    end
+    foreach (backs[index]) while (!backs[index].accepted) wait_cycles(1);
+    wait_cycles(40);
+    snoop_hold = 1'b0;
+    Bench::release_held(CH_CHI_RSP, -1);
+    Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(4000, "review");
   endtask
 
   task automatic review_returned_ids();
@@ -4385,6 +4639,45 @@ module ptb_tb;
     end
   endtask
 
+  task automatic wait_forwarded(Txn t, int limit);
+    int waited = 0;
+    while (!t.forwarded && !t.host_rsp_seen && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // A snoop that the RN answers with its dirty line, before the RN's own
+  // copy-back of that line, whose beat then comes with resp I
+  function automatic Txn dirty_snoop(logic [39:0] line, logic [4:0] opcode, logic [511:0] dirty);
+    Txn t = Bench::new_snoop(line, opcode, cycle);
+    t.snoop_answer = 2;
+    t.snoop_data = dirty;
+    return t;
+  endfunction
+
+  function automatic Txn snooped_copy_back(int rn, logic [39:0] line, logic [511:0] dirty);
+    Txn t = Bench::new_fabric_write(rn, line, WRITE_BACK_FULL, 1'b0, '1, dirty, '0, '0, cycle);
+    t.resp_i_after_snoop = 1'b1;
+    return t;
+  endfunction
+
+  // a snoop that meets a buffered line whose beat came with resp I
+  task automatic late_snoop(Txn copy_back, logic [39:0] line);
+    Txn t;
+    while (!copy_back.dbid_out || copy_back.beats_sent == 0 || cycle <= copy_back.c_dbid_out + 8) begin
+      if (copy_back.done || copy_back.cancelled) return;
+      wait_cycles(1);
+    end
+    wait_cycles(4);
+    t = Bench::new_snoop(line, SNP_DATA, cycle);
+    wait_done(t, 400, "review");
+    if (t.forwarded || t.host_rsp_opcode != RSP_I_HIT_I) begin
+      Bench::fail($sformatf("review: %s after a beat with resp I got 0x%02h (forwarded %0d), expected RspIHitI from the bridge", t.name,
+                            t.host_rsp_opcode, t.forwarded));
+    end
+  endtask
+
   task automatic review_copy_back();
     Txn copy_back;
     Txn snoop;
@@ -4422,8 +4715,11 @@ module ptb_tb;
     snoop.snoop_answer = 2;
     snoop.snoop_data = dirty;
     wait_done(snoop, 400, "review");
+    host_hold_pull[line] = 1'b1;
     copy_back = Bench::new_fabric_write(2, line, WRITE_BACK_FULL, 1'b0, '1, dirty, '0, '0, cycle);
     copy_back.copy_back_resp_i = 1'b1;
+    late_snoop(copy_back, line);
+    Bench::release_pulls(line);
     wait_idle(1000, "review");
 
     // the rule compares full line addresses, not partial tags
@@ -4438,6 +4734,257 @@ module ptb_tb;
     if (!snoop.forwarded) Bench::fail("review: a snoop to another line was answered from the copy-back");
     Bench::release_pulls(line);
     wait_idle(1000, "review");
+  endtask
+
+  task automatic review_copy_back_rules();
+    Txn snoop;
+    Txn copy_back;
+    Txn read;
+    Txn waiting[$];
+    logic [39:0] line;
+    logic [511:0] dirty;
+    int given;
+
+    // finding 16: the snoop reaches the RN first, so DBIDResp waits for its answer
+    Bench::note("review: copy-back DBIDResp held while a snoop of its line is at the fabric");
+    line = COPY_BACK_REGION + 40'h20;
+    dirty = random_line();
+    host_hold_pull[line] = 1'b1;
+    snoop = dirty_snoop(line, SNP_DATA, dirty);
+    snoop.hold_answers = 1'b1;
+    wait_forwarded(snoop, 400);
+    if (!snoop.forwarded) Bench::fail($sformatf("review: %s, with no copy-back of its line yet, did not go to the fabric", snoop.name));
+    copy_back = snooped_copy_back(0, line, dirty);
+    while (!copy_back.accepted) wait_cycles(1);
+    wait_cycles(40);
+    Bench::release_txn(snoop);
+    wait_done(snoop, 400, "review");
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+
+    // finding 17: the buffered line is not valid
+    Bench::note("review: snoop of a copy-back whose beat came with resp I");
+    late_snoop(copy_back, line);
+    Bench::release_pulls(line);
+    wait_idle(1000, "review");
+
+    Bench::note("review: copy-back DBIDResp held while a snoop of its line waits for chi_tx_snp");
+    line = COPY_BACK_REGION + 40'h22;
+    dirty = random_line();
+    host_hold_pull[line] = 1'b1;
+    force_not_ready[OC_CHI_SNP] = 1'b1;
+    snoop = dirty_snoop(line, SNP_INV, dirty);
+    while (!snoop.accepted) wait_cycles(1);
+    wait_cycles(8);
+    copy_back = snooped_copy_back(1, line, dirty);
+    while (!copy_back.accepted) wait_cycles(1);
+    wait_cycles(40);
+    force_not_ready[OC_CHI_SNP] = 1'b0;
+    wait_done(snoop, 400, "review");
+    if (snoop.forwarded) Bench::note("review: the snoop went to the fabric first");
+    else Bench::note("review: the snoop was answered from the line buffer");
+    late_snoop(copy_back, line);
+    Bench::release_pulls(line);
+    wait_idle(1000, "review");
+
+    // The snoop is held behind a fabric read between GO and CompAck, and
+    // the copy-back waits behind the same read. Both move at the CompAck.
+    Bench::note("review: copy-back DBIDResp held while a snoop of its line is held behind a fabric read");
+    line = COPY_BACK_REGION + 40'h24;
+    dirty = random_line();
+    host_hold_pull[line] = 1'b1;
+    host_go_min = 2;
+    host_go_max = 2;
+    host_data_min = 30;
+    host_data_max = 30;
+    read = Bench::new_fabric_read(2, line, READ_UNIQUE, 1'b0, cycle);
+    read.ack_delay = 20;
+    wait_for(read, SEEN_GO, 400);
+    wait_cycles(6);
+    snoop = dirty_snoop(line, SNP_DATA, dirty);
+    wait_cycles(4);
+    copy_back = snooped_copy_back(2, line, dirty);
+    wait_done(read, 400, "review");
+    wait_done(snoop, 400, "review");
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    if (!snoop.forwarded) Bench::fail($sformatf("review: %s, held behind %s, did not go to the fabric", snoop.name, read.name));
+    late_snoop(copy_back, line);
+    Bench::release_pulls(line);
+    wait_idle(1000, "review");
+    set_quick_partners();
+
+    // finding 18: snoops that wait for one beat go in arrival order, and
+    // only the first gets the line
+    Bench::note("review: three snoops wait for one copy-back beat, and one more follows it");
+    line = COPY_BACK_REGION + 40'h26;
+    host_hold_pull[line] = 1'b1;
+    copy_back = Bench::new_fabric_write(3, line, WRITE_BACK_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    copy_back.data_delay = 80;
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    wait_cycles(8);
+    for (int k = 0; k < 3; k++) begin
+      waiting.push_back(Bench::new_snoop(line, k == 0 ? SNP_INV : k == 1 ? SNP_DATA : SNP_CUR, cycle));
+      wait_cycles(3);
+    end
+    foreach (waiting[index]) wait_done(waiting[index], 400, "review");
+    waiting.push_back(Bench::new_snoop(line, SNP_DATA, cycle));
+    wait_done(waiting[3], 400, "review");
+    given = 0;
+    foreach (waiting[index]) given += int'(waiting[index].host_rsp_opcode == RSP_I_FWD_M);
+    if (given != 1) Bench::fail($sformatf("review: the buffered line answered %0d of four snoops with RspIFwdM, expected one", given));
+    Bench::release_pulls(line);
+    wait_idle(1000, "review");
+    waiting.delete();
+
+    Bench::note("review: five snoops wait for one copy-back beat");
+    line = COPY_BACK_REGION + 40'h2E;
+    host_hold_pull[line] = 1'b1;
+    copy_back = Bench::new_fabric_write(2, line, WRITE_BACK_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    copy_back.data_delay = 100;
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    wait_cycles(8);
+    for (int k = 0; k < 5; k++) begin
+      waiting.push_back(Bench::new_snoop(line, k[0] ? SNP_DATA : SNP_INV, cycle));
+      wait_cycles(3);
+    end
+    foreach (waiting[index]) wait_done(waiting[index], 400, "review");
+    Bench::release_pulls(line);
+    wait_idle(1000, "review");
+    waiting.delete();
+
+    // A filler snoop keeps the lowest free entry while the first snoop of
+    // the line allocates, and frees it for the second, so that the later
+    // snoop sits in the lower entry.
+    Bench::note("review: two snoops wait for one beat, the later one in a lower entry");
+    line = COPY_BACK_REGION + 40'h2A;
+    host_hold_pull[line] = 1'b1;
+    copy_back = Bench::new_fabric_write(1, line, WRITE_BACK_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    copy_back.data_delay = 100;
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    snoop = Bench::new_snoop(SNOOP_REGION + 40'h5A5, SNP_INV, cycle);
+    snoop.hold_answers = 1'b1;
+    wait_forwarded(snoop, 400);
+    waiting.push_back(Bench::new_snoop(line, SNP_DATA, cycle));
+    wait_cycles(10);
+    Bench::release_txn(snoop);
+    wait_done(snoop, 400, "review");
+    waiting.push_back(Bench::new_snoop(line, SNP_INV, cycle));
+    foreach (waiting[index]) wait_done(waiting[index], 400, "review");
+    if (waiting[0].host_rsp_opcode != RSP_I_FWD_M) Bench::fail($sformatf("review: %s, the first to wait, did not get the line", waiting[0].name));
+    Bench::release_pulls(line);
+    wait_idle(1000, "review");
+    waiting.delete();
+
+    // The hold must restart for a snoop that meets the copy-back before it
+    // has its DBIDResp. The copy-back waits behind a read without its GO,
+    // so the snoop goes to the fabric, and the read ends before the answer.
+    Bench::note("review: copy-back DBIDResp held for a snoop sent while the copy-back waited behind a read");
+    line = COPY_BACK_REGION + 40'h2C;
+    dirty = random_line();
+    host_hold_pull[line] = 1'b1;
+    read = Bench::new_fabric_read(3, line, READ_SHARED, 1'b0, cycle);
+    read.hold_answers = 1'b1;
+    wait_for(read, SEEN_ISSUED, 400);
+    copy_back = snooped_copy_back(0, line, dirty);
+    while (!copy_back.accepted) wait_cycles(1);
+    wait_cycles(6);
+    snoop = dirty_snoop(line, SNP_DATA, dirty);
+    snoop.hold_answers = 1'b1;
+    wait_forwarded(snoop, 400);
+    if (!snoop.forwarded) Bench::fail($sformatf("review: %s, beside a read without its GO, did not go to the fabric", snoop.name));
+    Bench::release_txn(read);
+    wait_done(read, 400, "review");
+    wait_cycles(40);
+    Bench::release_txn(snoop);
+    wait_done(snoop, 400, "review");
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    late_snoop(copy_back, line);
+    Bench::release_pulls(line);
+    wait_idle(1000, "review");
+
+    Bench::note("review: snoops of both lines of a 128-byte copy-back");
+    line = COPY_BACK_REGION + 40'h28;
+    host_hold_pull[line] = 1'b1;
+    host_hold_pull[line + 40'h1] = 1'b1;
+    copy_back = Bench::new_fabric_write(0, line, WRITE_BACK_FULL, 1'b1, '1, random_line(), '1, random_line(), cycle);
+    copy_back.data_delay = 60;
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    wait_cycles(8);
+    waiting.push_back(Bench::new_snoop(line + 40'h1, SNP_INV, cycle));
+    wait_cycles(2);
+    waiting.push_back(Bench::new_snoop(line, SNP_DATA, cycle));
+    wait_cycles(2);
+    waiting.push_back(Bench::new_snoop(line + 40'h1, SNP_DATA, cycle));
+    foreach (waiting[index]) wait_done(waiting[index], 400, "review");
+    Bench::release_pulls(line);
+    Bench::release_pulls(line + 40'h1);
+    wait_idle(1000, "review");
+  endtask
+
+  // Finding 20: after a core reset alone the links stay closed until
+  // software has reloaded the tables and credits and set ENABLE
+  task automatic review_link_enable();
+    localparam logic [31:0] LOADED_MEM_RD = 32'h0000_0081;
+    localparam logic [31:0] LOADED_READ_SHARED = 32'h0000_0083;
+    localparam logic [31:0] LOADED_CRD_HOST = {7'h0, 5'd4, 5'd4, 5'd4, 5'd4, 5'd2};
+    localparam logic [31:0] LOADED_CRD_CHI = {12'h0, 5'd4, 5'd4, 5'd4, 5'd3};
+    Txn host_reads[$];
+    Txn fabric_reads[$];
+    int issued_to_fabric;
+    int issued_to_host;
+    Bench::note("review: core reset alone with a loaded opcode table and credit counts");
+    reg_write_ok(REG_MAP_TO_FABRIC + 12'h000, LOADED_MEM_RD);
+    reg_write_ok(REG_MAP_TO_HOST + 12'h008, LOADED_READ_SHARED);
+    reg_write_ok(REG_CRD_HOST, LOADED_CRD_HOST);
+    reg_write_ok(REG_CRD_CHI, LOADED_CRD_CHI);
+    apply_core_reset(20.0);
+
+    // closed while ENABLE is clear, with every register at its reset value
+    reg_check(REG_LINK_CONTROL, "LINK_CONTROL after a core reset");
+    reg_check(REG_MAP_TO_FABRIC + 12'h000, "MAP_TO_FABRIC[0x00] after a core reset");
+    reg_check(REG_MAP_TO_HOST + 12'h008, "MAP_TO_HOST[0x02] after a core reset");
+    reg_check(REG_CRD_HOST, "CRD_HOST after a core reset");
+    reg_check(REG_CRD_CHI, "CRD_CHI after a core reset");
+
+    // a write with bit 0 clear does not set ENABLE
+    reg_write_ok(REG_LINK_CONTROL, 32'hFFFF_FFFE);
+    reg_check(REG_LINK_CONTROL, "LINK_CONTROL after a write of 0xFFFFFFFE");
+    wait_cycles(200);
+    reg_expect(REG_LINK_STATUS, 32'h0, 32'hFFFF_FFFF, "LINK_STATUS with ENABLE clear");
+    if (host_link_active_req || chi_link_active_req || side_open[SIDE_HOST] || side_open[SIDE_CHI]) begin
+      Bench::fail("review: a link opened after a core reset before software set LINK_CONTROL.ENABLE");
+    end
+
+    // software reloads, then opens the links
+    Bench::note("review: tables and credits reloaded, then ENABLE set");
+    reg_write_ok(REG_MAP_TO_FABRIC + 12'h000, LOADED_MEM_RD);
+    reg_write_ok(REG_MAP_TO_HOST + 12'h008, LOADED_READ_SHARED);
+    reg_write_ok(REG_CRD_HOST, LOADED_CRD_HOST);
+    reg_write_ok(REG_CRD_CHI, LOADED_CRD_CHI);
+    credit_return_hold = 1'b1;
+    enable_links();
+    wait_links(300);
+    reg_check(REG_LINK_CONTROL, "LINK_CONTROL after software set ENABLE");
+
+    // no credit comes back, so each request port sends exactly its count
+    for (int k = 0; k < 8; k++) begin
+      host_reads.push_back(Bench::new_host_read(DEVICE_REGION + 40'('h700 + k), MEM_RD, cycle));
+      fabric_reads.push_back(Bench::new_fabric_read(k % RN_COUNT, HOST_REGION + 40'('h700 + 2 * k), READ_SHARED, 1'b0, cycle));
+    end
+    wait_cycles(150);
+    issued_to_fabric = 0;
+    issued_to_host = 0;
+    foreach (host_reads[index]) issued_to_fabric += int'(host_reads[index].access[0] != null && host_reads[index].access[0].issued);
+    foreach (fabric_reads[index]) issued_to_host += int'(fabric_reads[index].access[0] != null && fabric_reads[index].access[0].issued);
+    Bench::note($sformatf("review: %0d requests on chi_tx_req and %0d on host_tx_req with no credit returned", issued_to_fabric,
+                          issued_to_host));
+    if (issued_to_fabric != int'(LOADED_CRD_CHI[4:0])) begin
+      Bench::fail($sformatf("review: %0d requests left on chi_tx_req, CRD_CHI gives %0d credits", issued_to_fabric, LOADED_CRD_CHI[4:0]));
+    end
+    if (issued_to_host != int'(LOADED_CRD_HOST[4:0])) begin
+      Bench::fail($sformatf("review: %0d requests left on host_tx_req, CRD_HOST gives %0d credits", issued_to_host, LOADED_CRD_HOST[4:0]));
+    end
+    credit_return_hold = 1'b0;
+    wait_idle(4000, "review");
   endtask
 
   task automatic review_reset_late();
@@ -4466,6 +5013,7 @@ module ptb_tb;
     inbound_busy[CH_CHI_DAT] = 1'b1;
     #(20ns);
     core_rst_n = 1'b1;
+    enable_links();
     wait_links(300);
     keep_presented_on_reset = 1'b0;
     pulse_while_closed = 1'b0;
@@ -4521,6 +5069,7 @@ module ptb_tb;
     review_same_edge();
     review_equal_tags();
     review_copy_back();
+    review_copy_back_rules();
     review_checks_under_load();
 
     // Three layouts of RESERVE put one snoop in every entry from 2 up: HSNP
@@ -4534,9 +5083,13 @@ module ptb_tb;
     held_snoop_round(32'h0020_0100, 32, HOST_REGION + 40'h1800, "2 to 33");
     held_snoop_round(32'h0020_0120, 32, HOST_REGION + 40'h1900, "34 to 65");
     held_snoop_round(32'h0000_1F04, Bench::entries() - 66, HOST_REGION + 40'h1A00, "66 and up");
+    fabric_snoop_round(32'h0020_0100, 32, COPY_BACK_REGION + 40'h1400, "2 to 33");
+    fabric_snoop_round(32'h0020_0120, 32, COPY_BACK_REGION + 40'h1500, "34 to 65");
+    fabric_snoop_round(32'h0000_1F04, Bench::entries() - 66, COPY_BACK_REGION + 40'h1600, "66 and up");
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
     review_reset_late();
     review_pair_reservation();
+    review_link_enable();
     finish_test();
   endtask
 
@@ -4568,6 +5121,7 @@ module ptb_tb;
     node_history = new(NODE_ID_RESET);
     crd_host_history = new(CRD_HOST_RESET);
     crd_chi_history = new(CRD_CHI_RESET);
+    link_control_history = new(32'h0);
     for (int index = 0; index < 32; index++) begin
       map_fabric_history[index] = new({24'h0, map_to_fabric_reset(index)});
       map_host_history[index] = new({24'h0, map_to_host_reset(index)});
