@@ -274,6 +274,7 @@ module ptb #(
     logic         rwd_credit;
     logic         host_response_valid;
     logic [30:0]  host_response_hdr;
+    logic [127:0] host_response_select;
     logic         host_beat_valid;
     logic         host_beat_vc;
     logic [11:0]  host_beat_id;
@@ -324,6 +325,7 @@ module ptb #(
         .rwd_credit        (rwd_credit),
         .response_valid    (host_response_valid),
         .response_hdr      (host_response_hdr),
+        .response_select   (host_response_select),
         .beat_valid        (host_beat_valid),
         .beat_vc           (host_beat_vc),
         .beat_id           (host_beat_id),
@@ -348,6 +350,7 @@ module ptb #(
     logic [11:0]  fabric_request_tag;
     logic         chi_response_valid;
     logic [44:0]  chi_response_hdr;
+    logic [127:0] chi_response_select;
     logic         chi_beat_valid;
     logic [22:0]  chi_beat_hdr;
     logic [63:0]  chi_beat_be;
@@ -391,6 +394,7 @@ module ptb #(
         .request_tag      (fabric_request_tag),
         .response_valid   (chi_response_valid),
         .response_hdr     (chi_response_hdr),
+        .response_select  (chi_response_select),
         .beat_valid       (chi_beat_valid),
         .beat_hdr         (chi_beat_hdr),
         .beat_be          (chi_beat_be),
@@ -540,6 +544,8 @@ module ptb #(
     logic         host_answer_commit;
     logic         data_valid;
     logic [2:0]   data_kind;
+    logic         data_memdata_held;
+    logic         data_compdata_held;
     logic [6:0]   data_index;
     logic [6:0]   data_line;
     logic [22:0]  data_field;
@@ -606,8 +612,10 @@ module ptb #(
         .fabric_request_tag      (fabric_request_tag),
         .host_response_valid     (host_response_valid),
         .host_response_hdr       (host_response_hdr),
+        .host_response_select    (host_response_select),
         .chi_response_valid      (chi_response_valid),
         .chi_response_hdr        (chi_response_hdr),
+        .chi_response_select     (chi_response_select),
         .beat_valid              (beat_valid),
         .beat_from_host          (beat_from_host),
         .beat_host_vc            (beat_host_vc),
@@ -681,6 +689,8 @@ module ptb #(
         .host_answer_commit      (host_answer_commit),
         .data_valid              (data_valid),
         .data_kind               (data_kind),
+        .data_memdata_held       (data_memdata_held),
+        .data_compdata_held      (data_compdata_held),
         .data_index              (data_index),
         .data_line               (data_line),
         .data_field              (data_field),
@@ -824,6 +834,8 @@ module ptb #(
         .host_answer_commit    (host_answer_commit),
         .data_valid            (data_valid),
         .data_kind             (data_kind),
+        .data_memdata_held     (data_memdata_held),
+        .data_compdata_held    (data_compdata_held),
         .data_index            (data_index),
         .data_line             (data_line),
         .data_field            (data_field),

@@ -33,13 +33,18 @@ module ptb_tracker_entry (
     input  logic        decide_host,
     input  logic        decide_host_wait,
     input  logic        decide_host_check,
-    input  logic [6:0]  decide_host_link,
     input  logic        decide_fabric,
     input  logic        decide_fabric_wait,
     input  logic        decide_fabric_merge,
     input  logic        decide_fabric_window,
-    input  logic [6:0]  decide_fabric_link,
     input  logic        tail_clear,
+
+    // links written one cycle after L2
+    input  logic        link_host_write,
+    input  logic        link_host_check,
+    input  logic [6:0]  link_host_value,
+    input  logic        link_fabric_write,
+    input  logic [6:0]  link_fabric_value,
     input  logic        lock_add,
 
     // A stage of a new request
@@ -74,7 +79,6 @@ module ptb_tracker_entry (
     input  logic        data_event,
     input  logic [1:0]  data_code,
     input  logic        data_bogus,
-    input  logic        data_fast,
 
     // write combining
     input  logic        merge_dbid_event,
@@ -86,6 +90,7 @@ module ptb_tracker_entry (
     input  logic        comp_commit,
     input  logic        host_response_commit,
     input  logic        data_commit,
+    input  logic        fast_sent,
     input  logic        data_left,
     input  logic        rsp_left,
     input  logic [1:0]  lock_remove,
@@ -126,6 +131,7 @@ module ptb_tracker_entry (
     output logic [4:0]  id_gen,
     output logic [22:0] field,
     output logic [6:0]  link,
+    output logic [2:0]  data_kind,
     output logic        alone,
     output logic        go_in,
     output logic        go_hold,
@@ -199,6 +205,7 @@ module ptb_tracker_entry (
     logic        is_hreq;
     logic        is_freq;
     logic        is_hsnp;
+    logic [6:0]  link_now;
     logic        link_match_a;
     logic        link_match_b;
     logic        link_match_c;
@@ -226,18 +233,30 @@ module ptb_tracker_entry (
     assign fabric_snoop_hit = valid && is_hsnp && !answered && (tag == fabric_tag);
 
     // Completion of the entry this one waits on
+    // A link decided in L2 reaches the entry a cycle later, so in that cycle
+    // the completions are compared with the incoming value.
+    always_comb begin
+        if (link_host_write) begin
+            link_now = link_host_value;
+        end else if (link_fabric_write) begin
+            link_now = link_fabric_value;
+        end else begin
+            link_now = link;
+        end
+    end
+
     always_comb begin
         if (is_hreq) begin
-            link_match_a = host_free_a_valid && (link == host_free_a_index);
-            link_match_b = host_free_b_valid && (link == host_free_b_index);
+            link_match_a = host_free_a_valid && (link_now == host_free_a_index);
+            link_match_b = host_free_b_valid && (link_now == host_free_b_index);
         end else begin
-            link_match_a = fabric_free_a_valid && (link == fabric_free_a_index);
-            link_match_b = fabric_free_b_valid && (link == fabric_free_b_index);
+            link_match_a = fabric_free_a_valid && (link_now == fabric_free_a_index);
+            link_match_b = fabric_free_b_valid && (link_now == fabric_free_b_index);
         end
     end
 
     // A fabric read without CompAck completes with its last CompData
-    assign link_match_c = !is_hreq && fabric_free_c_valid && (link == fabric_free_c_index);
+    assign link_match_c = !is_hreq && fabric_free_c_valid && (link_now == fabric_free_c_index);
 
     assign wake       = chained && (link_match_a || link_match_b || link_match_c);
     assign hold_wake  = hold && (link_match_a || link_match_c);
@@ -462,7 +481,7 @@ module ptb_tracker_entry (
                 comp_in <= 1'b1;
             end
 
-            if (data_commit || (data_event && data_fast)) begin
+            if (data_commit || fast_sent) begin
                 out_sent <= 1'b1;
             end
 
@@ -526,20 +545,21 @@ module ptb_tracker_entry (
             field[13:12] <= SNOOP_IFWDM;
         end else if (check_quiet) begin
             field[13:12] <= SNOOP_IHITI;
-        end else if (decide_host && decide_host_check) begin
-            field[20:14] <= decide_host_link;
+        end else if (link_host_write && link_host_check) begin
+            field[20:14] <= link_host_value;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (decide_host && (decide_host_wait || decide_host_check)) begin
-            link <= decide_host_link;
-        end else if (decide_fabric && (decide_fabric_wait || decide_fabric_merge)) begin
-            link <= decide_fabric_link;
+        if (link_host_write) begin
+            link <= link_host_value;
+        end else if (link_fabric_write) begin
+            link <= link_fabric_value;
         end else if (check_alone) begin
             link <= check_line;
         end
     end
+
 
     // Hold a copy-back's DBIDResp while a snoop of its tag may be at the fabric
     // The hold ends with a drain, which waits until every marked snoop that was
@@ -583,14 +603,23 @@ module ptb_tracker_entry (
     assign want_snoop_drain = valid && snoop_wait && !snoop_armed && dbid_pend;
     assign copyback_waiting = valid && copyback && !dbid_sent;
 
-
     // Status
+    // The one data message of an entry follows from its class
+    always_comb begin
+        case (entry_class)
+            CLASS_HREQ: data_kind = write ? DATA_NCB : DATA_MEMDATA;
+            CLASS_FREQ: data_kind = write ? DATA_WRITE : DATA_COMPDATA;
+            default:    data_kind = DATA_SNOOP;
+        endcase
+    end
+
     assign id_gen        = upper ? partner_gen : gen;
     // Count every snoop that can wait for this copy-back (the check queue and
     // the checker hold 17, and two lines give data), so lock_full is never
-    // reached and no snoop passes a buffered copy-back to the fabric
+    // reached and no snoop passes a buffered copy-back to the fabric. A lock
+    // added in this cycle counts already, because it comes a cycle after L2.
     assign lock_busy     = (lock != 5'd0);
-    assign lock_full     = (lock == 5'd31);
+    assign lock_full     = (lock == 5'd31) || ((lock == 5'd30) && lock_add);
     assign lock_any      = upper ? partner_lock_busy : lock_busy;
     assign go_hold       = &{valid, is_freq, !write, issued, go_in};
     assign copyback_open = &{valid, is_freq, copyback, dbid_sent, !go_in};
@@ -626,6 +655,6 @@ module ptb_tracker_entry (
     assign want_snoop_data      = valid && is_hsnp && dat_pend;
     assign want_compdata        = &{valid, is_freq, !write, issued, go_in, data_in, !out_sent};
     assign want_ncb             = &{valid, is_hreq, write, data_in, dbid_in, !out_sent};
-    assign want_check           = valid && is_hsnp && check;
+    assign want_check           = valid && is_hsnp && check && !link_host_write;
 
 endmodule
