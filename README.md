@@ -23,17 +23,17 @@ Figures name the run that gave them; runs are listed in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit 80cea71 |
-| header rate to the host | at least 0.98 per cycle | 0.9997 | `signoff --only bench`, commit 80cea71 |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 80cea71 |
-| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 80cea71 |
-| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 80cea71 |
-| synthesized size (logic cells) | at most 150,000 | 128,910 at 96 entries | place_pipelined (its synthesis) |
-| setup slack at SS after placement | -47 ps or better | -1,333 ps unrepaired (place_pipelined); -778 ps with the placement-stage repair (place_repair); -438 ps on the pipelined tracker of commit fecbc1c, branch timing-work, not yet on main | place_pipelined, place_repair, place_1058 |
+| header rate to the fabric | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit b57f768 |
+| header rate to the host | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit b57f768 |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit b57f768 |
+| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit b57f768 |
+| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit b57f768 |
+| synthesized size (logic cells) | at most 150,000 | 128,910 at 96 entries on commit 99f6d83; the pipelined RTL of b57f768 synthesizes to 141,908 cells in all (not yet counted as the size check counts) | place_pipelined (its synthesis), place_1058 |
+| setup slack at SS after placement | -47 ps or better | -438 ps with the placement-stage repair on the RTL of b57f768 (the RTL before it read -778 ps) | place_1058, place_repair |
 | SLVT share of cells | at most 35% | 15.1% at synthesis | synth_96 |
 | banned kit-update cells | none after the ECO | 4 (MAJx2) after placement | place_first |
-| mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 90% (18 of 20) | `signoff run --only lock,design,bench,mutants` on the RTL and bench of commit 80cea71 |
-| RTL coverage | 90% of lines and of branches | 99.52% and 99.36%, in CI | `signoff run --only coverage`, RTL and bench of commit 80cea71 |
+| mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 90% (18 of 20) | `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of commit b57f768 |
+| RTL coverage | 90% of lines and of branches | 99.57% and 99.56%, in CI | the same run, commit b57f768 |
 | CI run time | aim 20 minutes | 26 min 56 s | CI dry run, commit 99f6d83 |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 324 ps and 52 ps over the registers (328 ps and 56 ps with the register files), placement parasitics, landed RTL of 3b04262 | cts_split (run g3) |
@@ -41,9 +41,9 @@ Figures name the run that gave them; runs are listed in
 
 ## What is closed and what is open
 
-At commit 80cea71 and the commit that carries this text. The bench figures
-come from `signoff run --only lock,design,bench` on this RTL and bench; the
-mutant figures from the same run with mutants on the same RTL and bench.
+At commit b57f768 and the commit that carries this text. The bench, mutant
+and coverage figures come from one `signoff run --only
+lock,design,bench,mutants,coverage` on the RTL and bench of b57f768.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -64,14 +64,12 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- placed timing: -778 ps at SS on this RTL with the placement-stage repair.
-  The pipelined tracker and arbiter of commit fecbc1c (branch timing-work)
-  read -438 ps and 141,908 cells, but their mutants and coverage have not
-  been run, so they are not on main yet. The goal is -47 ps;
+- placed timing: -438 ps at SS on this RTL with the placement-stage repair
+  (run place_1058, 141,908 cells). The goal is -47 ps;
 - size: 2.6 to 2.8 times the planned 50,000 cells, under the ceiling;
 - mutant survivors: an output queue's count compare and a lane's read enable
-  (no port shows them), the fast CompData path (latency only), entry 0's
-  window-release decode and entry 50's hold of its RspIFwdM code;
+  (no port shows them), the fast CompData path (latency only) and entry 50's
+  hold of its RspIFwdM code;
 - hold: on the landed RTL the repair after the tree added about 16,500 hold
   buffers and left -12.9 ps at FF, because repair will not add delay where
   setup already fails;
