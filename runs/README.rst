@@ -37,7 +37,7 @@ place_repair is the run of place_repair_trial.rst. cts_split (record
 cts_split.rst) reached 324 ps of insertion and 52 ps of skew at SS. place_0846
 and place_1058 are placements of two states of the tracker and arbiter
 pipelining with the placement-stage setup repair; 0846 is an intermediate
-state that was not committed, and 1058 is commit fecbc1c on the branch
-timing-work, which is not yet on main because its mutants and coverage have
-not been run. Their WNS is with the flow SDC (func.sdc read -667 ps on 0846);
+state that was not committed, and 1058 is commit fecbc1c, whose RTL was
+merged unchanged into main as b57f768. The same flow on b57f768 gave the
+same -438.4 ps and 179,036 placed instances. Their WNS is with the flow SDC (func.sdc read -667 ps on 0846);
 the TNS of place_0846 is with func.sdc. See place_pipelining.rst.
