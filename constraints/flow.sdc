@@ -25,3 +25,11 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 set_max_delay 7000 -from [get_ports {scan_en scan_mode}]
 
 source constraints/crossings.sdc
+
+# Give the resets' test bypass the shift budget as well. Past the
+# synchronizers the reset pins reach the registers only while scan_mode
+# selects the bypass, which functional mode never does. Their path to the
+# synchronizers keeps one core_clk period.
+set_max_delay 7000 -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] \
+  -to [get_cells {u_core_reset.release_first* u_core_reset.release_second* u_cfg_reset.release_first* u_cfg_reset.release_second*}]
