@@ -111,11 +111,23 @@ $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.def $(PNR_SCRIPTS)/stream_gds.py 
 	  --gds $(ROUTE_GDS_FILES) --allow-empty 'fakeregfile_.*' 2>&1 | tee $(ROUTE_LOGS)/6_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# Congestion probe: a quick global route of any stage's database, with the
+# report and an overflow map under PNR_PROBE_DIR
+export PNR_PROBE_DB ?= $(ROUTE_DIR)/8_repair.odb
+export PNR_PROBE_DIR ?= $(ROUTE_DIR)/probe
+export PNR_PROBE_ITERATIONS ?= 3
+
+route-probe: | $(ROUTE_LOGS)
+	mkdir -p $(PNR_PROBE_DIR)
+	$(ROUTE_RUN) -log $(PNR_PROBE_DIR)/route_probe.log $(PNR_SCRIPTS)/route_probe.tcl
+	$(PYTHON_EXE) $(PNR_SCRIPTS)/congestion_map.py $(PNR_PROBE_DIR)/congestion.rpt \
+	  $$(cut -d' ' -f1 $(PNR_DIR)/OUTLINE) $$(cut -d' ' -f2 $(PNR_DIR)/OUTLINE) $(PNR_PROBE_DIR)/congestion.png
+
 # Run figures of every stage that has run
 $(ROUTE_DIR)/reports/route.rpt: $(PNR_SCRIPTS)/report_route.tcl FORCE | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/report_route.log $(PNR_SCRIPTS)/report_route.tcl
 
-.PHONY: scan-stitch cts repair global-route detail-route fill final gds route route-report clean-route FORCE
+.PHONY: scan-stitch cts repair global-route detail-route fill final gds route route-report route-probe clean-route FORCE
 
 FORCE:
 

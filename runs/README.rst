@@ -18,6 +18,10 @@ place_repair      3b04262      placement, repair      -778      -3,400       n/a
 cts_split         3b04262      clock tree (g3)        n/a       n/a          n/a    n/a       n/a  n/a
 place_0846        see note     placement, repair      -667      -1,794       n/a    n/a       n/a  24,208
 place_1058        fecbc1c      placement, repair      -438      -1,004       n/a    n/a       n/a  25,506
+place_td          b57f768      placement, repair      -226      -506         n/a    237,827   n/a  26,490
+route_r1          b57f768      global route (probe)   -586      -1,532       -20.7  401,080   n/a  23,472
+route_probes      b57f768      global route (probe)   n/a       n/a          n/a    see note  n/a  n/a
+synth_gates       b57f768      synthesis              n/a       n/a          n/a    n/a       n/a  23,553
 ================  ===========  =====================  ========  ===========  =====  ========  ===  ===========
 
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
@@ -41,3 +45,13 @@ state that was not committed, and 1058 is commit fecbc1c, whose RTL was
 merged unchanged into main as b57f768. The same flow on b57f768 gave the
 same -438.4 ps and 179,036 placed instances. Their WNS is with the flow SDC (func.sdc read -667 ps on 0846);
 the TNS of place_0846 is with func.sdc. See place_pipelining.rst.
+
+place_td is the first timing-driven placement; its overflow is that of the
+global-route probe on the placed database. route_r1 reached the clock tree,
+hold repair without setup repair, and a global route that was stopped in the
+router's clock-rule loop; its overflow is the probe's on the repaired
+database, its hold is at FF, and its area is the repair report's cell area,
+which leaves out the macros and taps. route_probes compares seven probes of
+placements and router settings. synth_gates is a synthesis that kept clock
+gates only where the enable comes from a flop; it was not taken.
+

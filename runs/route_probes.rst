@@ -1,0 +1,44 @@
+Global-route probes of placements and router settings
+=====================================================
+
+Each probe is ``make route-probe`` (``flow/scripts/route_probe.tcl``) on one
+database: global routing with three congestion iterations, the layer
+adjustment given, and the clock rules taken off so that the router does not
+loop. A probe takes about 6 minutes on 3 threads. All databases hold the
+netlist of commit b57f768. The map of each probe is made by
+``flow/scripts/congestion_map.py``; every map shows one hot region, around
+and west of the lane stack in the middle of the southern data band.
+
+======================  ===========================================  ==========  =========  ============
+probe                   database                                     adjustment  usage      overflow
+======================  ===========================================  ==========  =========  ============
+placed                  place_1058 (placement repair)                0.25        75.3%      375,105
+placed, density 0.56    ``PNR_PLACE_DENSITY=0.56``, no repair        0.25        78.3%      336,603
+placed, routability     ``PNR_ROUTABILITY_DRIVEN=1``, no repair      0.25        82.7%      293,475
+placed, lane gaps       lane rows 10.8 um apart, no repair           0.25        78.0%      427,628
+placed, timing-driven   place_td (placement repair)                  0.25        70.8%      237,827
+after hold repair       route_r1, 16,639 hold buffers                0.25        77.5%      401,080
+after hold repair       route_r1                                     0.10        66.0%      165,756
+======================  ===========================================  ==========  =========  ============
+
+Usage is demand over the capacity left after the adjustment and the power
+grid, summed over M2 to M7. Every probe overflows by far. Spreading the cells
+(density 0.56) or inflating them where the estimate is congested (routability)
+moves the overflow only slightly, and separating the lane rows to open M2 to
+M4 channels through the stack made it worse, because the stack then reached
+further into the control logic and the data paths grew (-984 ps against
+-796 ps unrepaired). The timing-driven placement did best, because its
+buffering keeps long nets short.
+
+The demand itself is the problem: about 4.6 to 5.1 million track segments
+against 6.55 million available at an adjustment of 0.25, which leaves no room
+for the hot region. Lowering the adjustment to 0.10 still left 165,756. The
+placed cells fill 55 to 58% of the core, the specification's 50% at the
+floorplan plus the placement buffers, so a die sized for 50% of this
+netlist's cell area does not route on M2 to M7. Routing needs less wire from
+the netlist (the tracker's broadcasts and the merge datapath around the
+lanes) or a larger die, which the specification's starting utilization of
+50% does not allow. This is listed as open in the README.
+
+Timing of the unrepaired placements (SS, placement parasitics): base -796 ps,
+density 0.56 -705 ps, routability -924 ps, lane gaps -984 ps.
