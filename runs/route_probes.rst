@@ -42,3 +42,18 @@ lanes) or a larger die, which the specification's starting utilization of
 
 Timing of the unrepaired placements (SS, placement parasitics): base -796 ps,
 density 0.56 -705 ps, routability -924 ps, lane gaps -984 ps.
+
+Where the wire goes
+-------------------
+
+The half-perimeter wirelength of the timing-driven placement, with every net
+charged to the first cell behind its buffers, is 2.03 m: 67% from logic cells,
+31% from flops and 2% from ports. The largest trees that start at a flop are
+the pickers' one-hot grants (``pick_chi_data_grant`` 46 mm,
+``pick_host_data_grant`` 39 mm, ``host_issue_grant`` 23 mm,
+``pick_answer_grant`` 16 mm), the picked entries' fields (``entry_field``
+44 mm), the CHI beat data (39 mm), the entries' class, valid, pair and write
+flags (34, 28, 14 and 17 mm), ``entry_id_gen`` (33 mm), the links (26 mm)
+and ``scan_en`` (23 mm). Each 96-bit one-hot grant reaches every entry,
+where a 7-bit index would carry the same choice on fewer wires, so the
+grants trade wire for logic depth.
