@@ -28,7 +28,7 @@ Figures name the run that gave them; runs are listed in
 | line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit b57f768 |
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit b57f768 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit b57f768 |
-| synthesized size (logic cells) | at most 150,000 | 128,910 at 96 entries on commit 99f6d83; the pipelined RTL of b57f768 synthesizes to 141,908 cells in all (not yet counted as the size check counts) | place_pipelined (its synthesis), place_1058 |
+| synthesized size (logic cells) | at most 150,000 | 127,950 at 96 entries (141,908 with buffers and ties) | `signoff run --only size` on the synthesis of b57f768 |
 | setup slack at SS after placement | -47 ps or better | -438 ps with the placement-stage repair on the RTL of b57f768 (the RTL before it read -778 ps) | place_1058, place_repair |
 | SLVT share of cells | at most 35% | 15.1% at synthesis | synth_96 |
 | banned kit-update cells | none after the ECO | 4 (MAJx2) after placement | place_first |
