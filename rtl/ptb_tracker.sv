@@ -1122,29 +1122,28 @@ module ptb_tracker #(
         end
     end
 
+    // Load the stage A fields in every cycle
+    // They are read only in the cycle after a go, so the late go decision
+    // stays out of their enables and off a clock gate's enable check.
     always_ff @(posedge clk) begin
-        if (host_go) begin
-            s3_host_snoop   <= s2_host_snoop;
-            s3_host_index   <= s2_host_index;
-            s3_host_gen     <= s2_host_gen;
-            s3_host_opcode  <= s2_host_opcode;
-            s3_host_address <= s2_host_address;
-        end
+        s3_host_snoop   <= s2_host_snoop;
+        s3_host_index   <= s2_host_index;
+        s3_host_gen     <= s2_host_gen;
+        s3_host_opcode  <= s2_host_opcode;
+        s3_host_address <= s2_host_address;
     end
 
     always_ff @(posedge clk) begin
-        if (fabric_go) begin
-            s3_fabric_write   <= s2_fabric_write;
-            s3_fabric_pair    <= s2_fabric_pair;
-            s3_fabric_index   <= s2_fabric_index;
-            s3_fabric_gen     <= s2_fabric_gen;
-            s3_fabric_gen_upper <= s2_fabric_gen_upper;
-            s3_fabric_opcode  <= s2_fabric_opcode;
-            s3_fabric_address <= s2_fabric_address;
-            s3_fabric_txnid   <= s2_fabric_txnid;
-            s3_fabric_srcid   <= s2_fabric_srcid;
-            s3_fabric_hold    <= fabric_snoop_block;
-        end
+        s3_fabric_write     <= s2_fabric_write;
+        s3_fabric_pair      <= s2_fabric_pair;
+        s3_fabric_index     <= s2_fabric_index;
+        s3_fabric_gen       <= s2_fabric_gen;
+        s3_fabric_gen_upper <= s2_fabric_gen_upper;
+        s3_fabric_opcode    <= s2_fabric_opcode;
+        s3_fabric_address   <= s2_fabric_address;
+        s3_fabric_txnid     <= s2_fabric_txnid;
+        s3_fabric_srcid     <= s2_fabric_srcid;
+        s3_fabric_hold      <= fabric_snoop_block;
     end
 
     assign host_fast_valid     = s3_host_valid;
