@@ -155,8 +155,9 @@ Updates that reach every entry
     that it waits for with the incoming link, and the checker takes the link
     of a snoop queued in the cycle before from the register.
   * A write leaves the write-combining window one cycle after its slot does.
-  * Stale responses are counted in ``STALE_COUNT`` one cycle after they are
-    dropped.
+  * Stale responses and stale beats are counted in ``STALE_COUNT`` two
+    cycles after they are dropped. Unsupported messages are counted in
+    ``ERROR_COUNT`` one cycle after they are dropped.
   * A message that leaves an output port is seen by its entry one cycle
     later, so a port's ready input ends in a flop. An entry is therefore freed
     one cycle after its last message has transferred.
@@ -165,10 +166,53 @@ Updates that reach every entry
   response's entry decoded to one-hot, and every entry compares its own
   generation, so a response reaches an entry as a few ANDs of flops. The
   pickers hold their pick as a one-hot grant, the picked entry's fields are
-  read as an AND-OR over it, and the room in each output queue is a
-  registered flag. Read data that a picker holds claims its record macro
-  before its pick is known to commit. When the data does not commit, the
-  macro is idle for that cycle.
+  read as an AND-OR over it, and the room in each output queue and each
+  outbound credit are known from flops before the arbitration starts. A
+  header queue's room follows from its count and its formation register, and
+  the data queues and the credit counters register their flags with both
+  outcomes of the commit compared ahead. Read data and a DBIDResp or Comp
+  that a picker holds claim their record macro before the pick is known to
+  commit. When the pick does not commit, the macro is idle for that cycle.
+
+  Most wants end only with the entry's own commit: the issues, the snoop
+  answers, Cmp, read data, snoop data and NonCopyBackWrData. Their pickers
+  check only the channel of the held pick, not the entry, so a commit does
+  not wait on a search of the entries. Write data to the host can also be
+  withdrawn by a snoop's lock on its copy-back, so its picker compares the
+  lock applied at the last edge with the held entry. The DBIDResp and Comp
+  picker still checks the entries, because a snoop or a lock can withdraw
+  those messages as well. The data direction is chosen from the held picks
+  and their channels, and only the port register of an output queue loads
+  on the port's ready.
+
+  The data queues of ``host_rx_dat`` and ``chi_rx_dat`` hold each beat's
+  entry decoded to one-hot as well, and the head of the RwD order is kept as
+  a one-hot select, so R1 reads the entry's expected-beat flags and
+  generation as an AND-OR and compares the generation once. A merging beat
+  is checked against registered copies of the merge-queue head's flags. The
+  allocation candidates for I1 are searched over the free entries without
+  the five current candidates, and the candidates that I1 does not take are
+  merged back by compares of flops, so the late valid of a lookup port passes
+  only a few gates. The L1 tags reach the entries from four copies, one for
+  each quarter, and L1 compares the next fabric request with the window
+  slots for L2. The request queues carry each header's partial tag, and the
+  host ingress keeps a copy of the enable bits of ``MAP_TO_FABRIC``, so
+  neither head waits for a lookup behind the choice between them.
+
+  The ``chi_rx_rsp`` register also keeps the response's opcode, as one flag
+  for each kind, and its generation once for each group of eight entries.
+  The messages that have left the output ports are kept the same way, as a
+  valid bit and the low three index bits for each group. A copy loads only
+  for its own group, so it drives eight entries and synthesis cannot merge
+  it with the others. Stale responses are found through one accept flag for
+  each group. In an entry, the free reaches only the valid and tail flags.
+  The rest of its state is held clear while the entry is not valid, since a
+  freed entry has no wait, pending message or lock left, and its generation
+  advances in the cycle after the free, which is still a cycle before the
+  entry can be allocated again. The copy-back check registers its outcome
+  (no match in the record, or the line's beat is in and whether the line is
+  bogus), and the entries apply it in the next cycle, so a snoop that the
+  check forwards or answers moves one cycle later.
 
 Tracker
 ~~~~~~~

@@ -278,6 +278,7 @@ module ptb #(
     logic         host_beat_valid;
     logic         host_beat_vc;
     logic [11:0]  host_beat_id;
+    logic [127:0] host_beat_select;
     logic [63:0]  host_beat_be;
     logic [511:0] host_beat_data;
     logic         host_beat_pop;
@@ -310,6 +311,9 @@ module ptb #(
         .host_rx_dat_crd   (host_rx_dat_crd),
         .map_index         (map_to_fabric_index),
         .map_entry         (map_to_fabric_entry),
+        .map_enable_write  (map_write_enable && !map_write_table),
+        .map_enable_index  (map_write_index),
+        .map_enable_value  (map_write_entry[7]),
         .hreq_available    (hreq_available),
         .hsnp_available    (hsnp_available),
         .write_space       (host_write_space),
@@ -329,6 +333,7 @@ module ptb #(
         .beat_valid        (host_beat_valid),
         .beat_vc           (host_beat_vc),
         .beat_id           (host_beat_id),
+        .beat_select       (host_beat_select),
         .beat_be           (host_beat_be),
         .beat_data         (host_beat_data),
         .beat_pop          (host_beat_pop),
@@ -351,14 +356,23 @@ module ptb #(
     logic         chi_response_valid;
     logic [44:0]  chi_response_hdr;
     logic [127:0] chi_response_select;
+    logic [15:0]  chi_group_compack;
+    logic [15:0]  chi_group_comp;
+    logic [15:0]  chi_group_dbid;
+    logic [15:0]  chi_group_compdbid;
+    logic [15:0]  chi_group_snpresp;
+    logic [79:0]  chi_group_gen;
     logic         chi_beat_valid;
     logic [22:0]  chi_beat_hdr;
+    logic [127:0] chi_beat_select;
     logic [63:0]  chi_beat_be;
     logic [511:0] chi_beat_data;
     logic         chi_beat_pop;
     logic         chi_error;
 
-    ptb_chi_ingress u_chi_ingress (
+    ptb_chi_ingress #(
+        .TRACKER_ENTRIES (TRACKER_ENTRIES)
+    ) u_chi_ingress (
         .clk              (core_clk),
         .rst_n            (core_reset_n),
         .link_open        (chi_link_open),
@@ -395,8 +409,15 @@ module ptb #(
         .response_valid   (chi_response_valid),
         .response_hdr     (chi_response_hdr),
         .response_select  (chi_response_select),
+        .response_compack (chi_group_compack),
+        .response_comp    (chi_group_comp),
+        .response_dbid    (chi_group_dbid),
+        .response_compdbid (chi_group_compdbid),
+        .response_snpresp (chi_group_snpresp),
+        .response_gen     (chi_group_gen),
         .beat_valid       (chi_beat_valid),
         .beat_hdr         (chi_beat_hdr),
+        .beat_select      (chi_beat_select),
         .beat_be          (chi_beat_be),
         .beat_data        (chi_beat_data),
         .beat_pop         (chi_beat_pop),
@@ -533,6 +554,7 @@ module ptb #(
     logic         host_issue_upper;
     logic         host_issue_commit;
     logic         requester_valid;
+    logic         requester_held;
     logic         requester_comp;
     logic [6:0]   requester_index;
     logic [4:0]   requester_gen;
@@ -616,11 +638,19 @@ module ptb #(
         .chi_response_valid      (chi_response_valid),
         .chi_response_hdr        (chi_response_hdr),
         .chi_response_select     (chi_response_select),
+        .chi_group_compack       (chi_group_compack),
+        .chi_group_comp          (chi_group_comp),
+        .chi_group_dbid          (chi_group_dbid),
+        .chi_group_compdbid      (chi_group_compdbid),
+        .chi_group_snpresp       (chi_group_snpresp),
+        .chi_group_gen           (chi_group_gen),
         .beat_valid              (beat_valid),
         .beat_from_host          (beat_from_host),
         .beat_host_vc            (beat_host_vc),
         .beat_host_id            (beat_host_id),
+        .beat_host_select        (host_beat_select),
         .beat_chi_hdr            (beat_chi_hdr),
+        .beat_chi_select         (chi_beat_select),
         .beat_write              (beat_write),
         .beat_line               (beat_line),
         .beat_merge              (beat_merge),
@@ -678,6 +708,7 @@ module ptb #(
         .host_issue_upper        (host_issue_upper),
         .host_issue_commit       (host_issue_commit),
         .requester_valid         (requester_valid),
+        .requester_held          (requester_held),
         .requester_comp          (requester_comp),
         .requester_index         (requester_index),
         .requester_gen           (requester_gen),
@@ -823,6 +854,7 @@ module ptb #(
         .host_issue_upper      (host_issue_upper),
         .host_issue_commit     (host_issue_commit),
         .requester_valid       (requester_valid),
+        .requester_held        (requester_held),
         .requester_comp        (requester_comp),
         .requester_index       (requester_index),
         .requester_gen         (requester_gen),

@@ -113,6 +113,7 @@ module ptb_arbiter (
     input  logic         host_issue_upper,
     output logic         host_issue_commit,
     input  logic         requester_valid,
+    input  logic         requester_held,
     input  logic         requester_comp,
     input  logic [6:0]   requester_index,
     input  logic [4:0]   requester_gen,
@@ -458,9 +459,15 @@ module ptb_arbiter (
     assign host_record_busy   = data_host_record || cmp_commit || reissue_commit || check_host_grant;
 
     // Fabric record: DBIDResp and Comp, then the check, then issue to the host
+    // A held DBIDResp or Comp claims the port before its pick is known to be
+    // valid, so the check and the host issue do not wait on that pick. A claim
+    // that does not commit leaves the port idle for that cycle.
+    logic requester_claim;
+
+    assign requester_claim    = requester_held && open_chi_rsp;
     assign requester_commit   = requester_valid && !data_fabric_record;
-    assign check_fabric_grant = check_fabric_read && !data_fabric_record && !requester_valid;
-    assign host_issue_commit  = host_issue_valid && !data_fabric_record && !requester_valid && !check_fabric_read;
+    assign check_fabric_grant = check_fabric_read && !data_fabric_record && !requester_claim;
+    assign host_issue_commit  = host_issue_valid && !data_fabric_record && !requester_claim && !check_fabric_read;
     assign fabric_record_busy = data_fabric_record || requester_commit || host_issue_commit || check_fabric_grant;
 
     always_comb begin
@@ -482,7 +489,7 @@ module ptb_arbiter (
             fabric_record_index = fast_data_record;
         end else if (data_fabric_record) begin
             fabric_record_index = {data_index[6:1], data_index[0] && !data_upper};
-        end else if (requester_valid) begin
+        end else if (requester_claim) begin
             fabric_record_index = requester_index;
         end else if (!check_fabric_read) begin
             fabric_record_index = {host_issue_index[6:1], host_issue_index[0] && !host_issue_upper};
@@ -559,6 +566,9 @@ module ptb_arbiter (
     assign spend_chi_dat   = buffer_read && data_to_chi;
 
     // Formation registers
+    // A message's fields are loaded in every cycle in which no first issue
+    // takes the register. They are read only in the cycle after a commit,
+    // so the commit itself stays out of their load enables.
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -584,7 +594,7 @@ module ptb_arbiter (
             form_chi_req_opcode  <= host_fast_opcode;
             form_chi_req_txnid   <= {host_fast_gen, host_fast_index};
             form_chi_req_address <= host_fast_address;
-        end else if (reissue_commit && !reissue_snoop) begin
+        end else begin
             form_chi_req_record <= 1'b1;
             form_chi_req_txnid  <= {reissue_gen, reissue_index};
         end
@@ -596,7 +606,7 @@ module ptb_arbiter (
             form_chi_snp_opcode  <= host_fast_opcode;
             form_chi_snp_txnid   <= {host_fast_gen, host_fast_index};
             form_chi_snp_address <= host_fast_address;
-        end else if (reissue_commit && reissue_snoop) begin
+        end else begin
             form_chi_snp_record <= 1'b1;
             form_chi_snp_txnid  <= {reissue_gen, reissue_index};
         end
@@ -632,7 +642,7 @@ module ptb_arbiter (
             form_host_req_opcode  <= fabric_fast_opcode;
             form_host_req_cqid    <= {fabric_fast_gen, fabric_fast_index};
             form_host_req_address <= fabric_fast_address;
-        end else if (host_issue_commit) begin
+        end else begin
             form_host_req_record <= 1'b1;
             form_host_req_upper  <= host_issue_upper;
             form_host_req_opcode <= host_issue_opcode;
@@ -649,7 +659,7 @@ module ptb_arbiter (
             form_chi_rsp_dbid   <= {fabric_fast_gen, fabric_fast_index};
             form_chi_rsp_txnid  <= fabric_fast_txnid;
             form_chi_rsp_target <= fabric_fast_srcid;
-        end else if (requester_commit) begin
+        end else begin
             form_chi_rsp_record <= 1'b1;
             form_chi_rsp_comp   <= requester_comp;
             form_chi_rsp_index  <= requester_index;
@@ -659,11 +669,9 @@ module ptb_arbiter (
     end
 
     always_ff @(posedge clk) begin
-        if (host_answer_commit) begin
-            form_host_rsp_cmp   <= host_answer_cmp;
-            form_host_rsp_index <= host_answer_index;
-            form_host_rsp_field <= host_answer_field;
-        end
+        form_host_rsp_cmp   <= host_answer_cmp;
+        form_host_rsp_index <= host_answer_index;
+        form_host_rsp_field <= host_answer_field;
     end
 
     always_ff @(posedge clk) begin
@@ -677,7 +685,7 @@ module ptb_arbiter (
             form_data_resp     <= fast_data_go_state;
             form_data_upper    <= fast_data_upper;
             form_data_index    <= fast_data_line;
-        end else if (data_commit) begin
+        end else begin
             form_data_chi      <= data_to_chi;
             form_data_memdata  <= (data_kind == DATA_MEMDATA);
             form_data_compdata <= (data_kind == DATA_COMPDATA);
@@ -845,7 +853,8 @@ module ptb_arbiter (
 
     // Data carries its entry, so that the entry moves on once the beat has left
     ptb_out_queue #(
-        .WIDTH (600)
+        .WIDTH     (600),
+        .ROOM_FLOP (1'b1)
     ) u_out_host_dat (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -859,7 +868,8 @@ module ptb_arbiter (
     );
 
     ptb_out_queue #(
-        .WIDTH (647)
+        .WIDTH     (647),
+        .ROOM_FLOP (1'b1)
     ) u_out_chi_dat (
         .clk       (clk),
         .rst_n     (rst_n),

@@ -154,11 +154,23 @@ module ptb_cfg_regs (
         .count  (stale_count)
     );
 
+    // Count unsupported messages a cycle late, so the ingress decisions end
+    // in a flop instead of in the counter's adder
+    logic [3:0] error_events_late;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            error_events_late <= '0;
+        end else begin
+            error_events_late <= error_events;
+        end
+    end
+
     ptb_cfg_event_counter u_error_counter (
         .clk    (core_clk),
         .rst_n  (core_rst_n),
         .clear  (register_write && request_address == ADDRESS_ERROR_COUNT),
-        .events (error_events),
+        .events (error_events_late),
         .count  (error_count)
     );
 

@@ -1,6 +1,8 @@
 // CHI fabric ingress
 
-module ptb_chi_ingress (
+module ptb_chi_ingress #(
+    parameter int TRACKER_ENTRIES = 128
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         link_open,
@@ -53,10 +55,17 @@ module ptb_chi_ingress (
     output logic         response_valid,
     output logic [44:0]  response_hdr,
     output logic [127:0] response_select,
+    output logic [15:0]  response_compack,
+    output logic [15:0]  response_comp,
+    output logic [15:0]  response_dbid,
+    output logic [15:0]  response_compdbid,
+    output logic [15:0]  response_snpresp,
+    output logic [79:0]  response_gen,
 
     // data toward the line buffer
     output logic         beat_valid,
     output logic [22:0]  beat_hdr,
+    output logic [127:0] beat_select,
     output logic [63:0]  beat_be,
     output logic [511:0] beat_data,
     input  logic         beat_pop,
@@ -67,52 +76,63 @@ module ptb_chi_ingress (
     import ptb_pkg::*;
 
     logic         req_head_valid;
-    logic [73:0]  req_head;
+    logic [85:0]  req_head;
     logic         req_pop;
-    logic [598:0] dat_head;
+    logic [726:0] dat_head;
 
     // Decode the request as it enters its queue, so the head's allocation
-    // decision starts from flops
-    logic [6:0] port_opcode;
-    logic       port_read;
-    logic       port_known;
+    // decision and its tag start from flops
+    logic [6:0]  port_opcode;
+    logic        port_read;
+    logic        port_known;
+    logic [11:0] port_tag;
 
     assign port_opcode = chi_rx_req_hdr[6:0];
     assign port_read   = (port_opcode <= CHI_READUNIQUE);
     assign port_known  = (port_read || ((port_opcode >= CHI_WRITEBACKFULL) && (port_opcode <= CHI_WRITEUNIQUEPTL))) &&
                          !(chi_rx_req_hdr[81] && chi_rx_req_hdr[41]);
+    assign port_tag    = partial_tag(chi_rx_req_hdr[80:42]);
 
     ptb_in_queue #(
-        .WIDTH (74)
+        .WIDTH (86)
     ) u_req_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (chi_rx_req_valid),
         .in_ready   (chi_rx_req_ready),
-        .in_data    ({port_known, port_read, chi_rx_req_hdr[82:41], chi_rx_req_hdr[29:0]}),
+        .in_data    ({port_tag, port_known, port_read, chi_rx_req_hdr[82:41], chi_rx_req_hdr[29:0]}),
         .head_valid (req_head_valid),
         .head_data  (req_head),
         .pop        (req_pop)
     );
 
+    // Decode the beat's line as it enters its queue, so every entry's check
+    // of the head starts from a flop
+    // Only write data may name the upper line of a pair.
+    logic [6:0] port_beat_line;
+
+    assign port_beat_line = {chi_rx_dat_hdr[13:8], chi_rx_dat_hdr[7] | chi_rx_dat_hdr[56]};
+
     ptb_in_queue #(
-        .WIDTH (599)
+        .WIDTH (727)
     ) u_dat_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (chi_rx_dat_valid),
         .in_ready   (chi_rx_dat_ready),
-        .in_data    ({chi_rx_dat_hdr[56:53], chi_rx_dat_hdr[18:0], chi_rx_dat_be, chi_rx_dat_data}),
+        .in_data    ({index_one_hot(port_beat_line), chi_rx_dat_hdr[56:53], chi_rx_dat_hdr[18:0],
+                      chi_rx_dat_be, chi_rx_dat_data}),
         .head_valid (beat_valid),
         .head_data  (dat_head),
         .pop        (beat_pop)
     );
 
-    assign beat_hdr  = dat_head[598:576];
-    assign beat_be   = dat_head[575:512];
-    assign beat_data = dat_head[511:0];
+    assign beat_select = dat_head[726:599];
+    assign beat_hdr    = dat_head[598:576];
+    assign beat_be     = dat_head[575:512];
+    assign beat_data   = dat_head[511:0];
 
     // Response port register, consumed in the next cycle
     // The entry is decoded here, a cycle ahead of its use in every entry.
@@ -129,8 +149,48 @@ module ptb_chi_ingress (
     always_ff @(posedge clk) begin
         if (chi_rx_rsp_valid && chi_rx_rsp_ready) begin
             response_hdr <= {chi_rx_rsp_hdr[55:41], chi_rx_rsp_hdr[29:0]};
-            response_select <= index_one_hot(chi_rx_rsp_hdr[13:7]);
         end
+    end
+
+    // Mark the response's entry for one cycle
+    // The select is clear in every cycle without a response, so it also
+    // stands for the valid bit in each entry. It needs no reset, because
+    // the port is not ready in reset.
+    always_ff @(posedge clk) begin
+        response_select <= (chi_rx_rsp_valid && chi_rx_rsp_ready) ? index_one_hot(chi_rx_rsp_hdr[13:7]) : '0;
+    end
+
+    // Opcode flags and generation, one copy for each group of eight entries
+    // A copy loads whenever the index names its group, valid or not, because
+    // only the select makes it count. The copies therefore have their own
+    // enables, synthesis keeps them apart, and each drives only its group.
+    // Groups without a live entry have no copy.
+    localparam int GROUPS = (TRACKER_ENTRIES + 7) / 8;
+
+    logic [6:0] port_rsp_opcode;
+
+    assign port_rsp_opcode = chi_rx_rsp_hdr[6:0];
+
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < GROUPS; g++) begin
+            if (chi_rx_rsp_hdr[13:10] == 4'(g)) begin
+                response_compack[g]    <= (port_rsp_opcode == CHI_COMPACK);
+                response_comp[g]       <= (port_rsp_opcode == CHI_COMP);
+                response_dbid[g]       <= (port_rsp_opcode == CHI_DBIDRESP);
+                response_compdbid[g]   <= (port_rsp_opcode == CHI_COMPDBIDRSP);
+                response_snpresp[g]    <= (port_rsp_opcode == CHI_SNPRESP);
+                response_gen[5*g +: 5] <= chi_rx_rsp_hdr[18:14];
+            end
+        end
+    end
+
+    for (genvar g = GROUPS; g < 16; g++) begin : g_no_group
+        assign response_compack[g]    = 1'b0;
+        assign response_comp[g]       = 1'b0;
+        assign response_dbid[g]       = 1'b0;
+        assign response_compdbid[g]   = 1'b0;
+        assign response_snpresp[g]    = 1'b0;
+        assign response_gen[5*g +: 5] = '0;
     end
 
     // Decode the request head
@@ -167,7 +227,7 @@ module ptb_chi_ingress (
     assign request_address  = line;
     assign request_txnid    = req_head[18:7];
     assign request_srcid    = req_head[29:19];
-    assign request_tag      = partial_tag(request_address[39:1]);
+    assign request_tag      = req_head[85:74];
 
     // Inbound credits
     ptb_credit_return #(

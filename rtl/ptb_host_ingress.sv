@@ -38,9 +38,12 @@ module ptb_host_ingress (
     input  logic [511:0] host_rx_dat_data,
     output logic [1:0]   host_rx_dat_crd,
 
-    // opcode table MAP_TO_FABRIC
+    // opcode table MAP_TO_FABRIC, and the writes of its enable bits
     output logic [4:0]   map_index,
     input  logic [7:0]   map_entry,
+    input  logic         map_enable_write,
+    input  logic [4:0]   map_enable_index,
+    input  logic         map_enable_value,
 
     // host lookup port of the tracker
     input  logic         hreq_available,
@@ -66,6 +69,7 @@ module ptb_host_ingress (
     output logic         beat_valid,
     output logic         beat_vc,
     output logic [11:0]  beat_id,
+    output logic [127:0] beat_select,
     output logic [63:0]  beat_be,
     output logic [511:0] beat_data,
     input  logic         beat_pop,
@@ -76,21 +80,23 @@ module ptb_host_ingress (
     import ptb_pkg::*;
 
     logic         req_head_valid;
-    logic [63:0]  req_head;
+    logic [75:0]  req_head;
     logic         req_pop;
     logic         snp_head_valid;
-    logic [57:0]  snp_head;
+    logic [69:0]  snp_head;
     logic         snp_pop;
-    logic [588:0] dat_head;
+    logic [716:0] dat_head;
 
     // Decode the headers as they enter their queues
-    // The flags travel with each header, so the head's allocation decision
-    // starts from flops.
-    logic [4:0] port_req_opcode;
-    logic [4:0] port_snp_opcode;
-    logic       port_req_read;
-    logic       port_req_write;
-    logic       port_snp_known;
+    // The flags and tags travel with each header, so the head's allocation
+    // decision and its tag start from flops.
+    logic [4:0]  port_req_opcode;
+    logic [4:0]  port_snp_opcode;
+    logic        port_req_read;
+    logic        port_req_write;
+    logic        port_snp_known;
+    logic [11:0] port_req_tag;
+    logic [11:0] port_snp_tag;
 
     assign port_req_opcode = host_rx_req_hdr[4:0];
     assign port_snp_opcode = host_rx_snp_hdr[4:0];
@@ -98,54 +104,60 @@ module ptb_host_ingress (
     assign port_req_write  = host_rx_req_vc && ((port_req_opcode == HOST_MEMWR) || (port_req_opcode == HOST_MEMWRPTL));
     assign port_snp_known  = (port_snp_opcode == HOST_SNPDATA) || (port_snp_opcode == HOST_SNPINV) ||
                              (port_snp_opcode == HOST_SNPCUR);
+    assign port_req_tag    = partial_tag(host_rx_req_hdr[60:22]);
+    assign port_snp_tag    = partial_tag(host_rx_snp_hdr[56:18]);
 
     // Queues behind the port registers
     ptb_in_queue #(
-        .WIDTH (64)
+        .WIDTH (76)
     ) u_req_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (host_rx_req_valid),
         .in_ready   (host_rx_req_ready),
-        .in_data    ({port_req_write, port_req_read, host_rx_req_vc, host_rx_req_hdr[60:0]}),
+        .in_data    ({port_req_tag, port_req_write, port_req_read, host_rx_req_vc, host_rx_req_hdr[60:0]}),
         .head_valid (req_head_valid),
         .head_data  (req_head),
         .pop        (req_pop)
     );
 
     ptb_in_queue #(
-        .WIDTH (58)
+        .WIDTH (70)
     ) u_snp_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (host_rx_snp_valid),
         .in_ready   (host_rx_snp_ready),
-        .in_data    ({port_snp_known, host_rx_snp_hdr[56:0]}),
+        .in_data    ({port_snp_tag, port_snp_known, host_rx_snp_hdr[56:0]}),
         .head_valid (snp_head_valid),
         .head_data  (snp_head),
         .pop        (snp_pop)
     );
 
+    // Decode the CQID of H2D data as it enters its queue, so every entry's
+    // check of the head starts from a flop
     ptb_in_queue #(
-        .WIDTH (589)
+        .WIDTH (717)
     ) u_dat_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (host_rx_dat_valid),
         .in_ready   (host_rx_dat_ready),
-        .in_data    ({host_rx_dat_vc, host_rx_dat_id[11:0], host_rx_dat_be, host_rx_dat_data}),
+        .in_data    ({index_one_hot(host_rx_dat_id[6:0]), host_rx_dat_vc, host_rx_dat_id[11:0], host_rx_dat_be,
+                      host_rx_dat_data}),
         .head_valid (beat_valid),
         .head_data  (dat_head),
         .pop        (beat_pop)
     );
 
-    assign beat_vc   = dat_head[588];
-    assign beat_id   = dat_head[587:576];
-    assign beat_be   = dat_head[575:512];
-    assign beat_data = dat_head[511:0];
+    assign beat_select = dat_head[716:589];
+    assign beat_vc     = dat_head[588];
+    assign beat_id     = dat_head[587:576];
+    assign beat_be     = dat_head[575:512];
+    assign beat_data   = dat_head[511:0];
 
     // Response port register, consumed in the next cycle
     // The entry is decoded here, a cycle ahead of its use in every entry.
@@ -178,7 +190,10 @@ module ptb_host_ingress (
     logic        req_go;
     logic        take_snoop;
     logic        take_request;
+    logic        snp_supported;
+    logic        req_supported;
     logic        supported;
+    logic [31:0] map_enabled;
 
     assign snp_opcode = snp_head[4:0];
     assign snp_known  = snp_head[57];
@@ -196,8 +211,24 @@ module ptb_host_ingress (
     assign take_snoop   = snp_go;
     assign take_request = !snp_go && req_go;
 
+    // Keep a copy of the table's enable bits, written with the table
+    // Each head checks its own opcode in the copy, so the drop decision does
+    // not wait for the lookup behind the choice between the two heads.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 32; i++) begin
+                map_enabled[i] <= ptb_cfg_pkg::MAP_TO_FABRIC_RESET[8*i + 7];
+            end
+        end else if (map_enable_write) begin
+            map_enabled[map_enable_index] <= map_enable_value;
+        end
+    end
+
+    assign snp_supported = snp_known && map_enabled[snp_opcode];
+    assign req_supported = req_known && map_enabled[req_opcode];
+
     assign map_index = take_snoop ? snp_opcode : req_opcode;
-    assign supported = map_entry[7] && (take_snoop ? snp_known : req_known);
+    assign supported = take_snoop ? snp_supported : req_supported;
 
     assign snp_pop       = take_snoop;
     assign req_pop       = take_request;
@@ -211,7 +242,7 @@ module ptb_host_ingress (
     assign request_opcode  = map_entry[6:0];
     assign request_address = take_snoop ? snp_head[56:17] : req_head[60:21];
     assign request_origin  = take_snoop ? {4'd0, snp_head[16:5]} : req_head[20:5];
-    assign request_tag     = partial_tag(request_address[39:1]);
+    assign request_tag     = take_snoop ? snp_head[69:58] : req_head[75:64];
 
     // Inbound credits
     ptb_credit_return #(

@@ -1,6 +1,8 @@
 // Round-robin picker over tracker entries
 
-module ptb_picker (
+module ptb_picker #(
+    parameter bit STICKY = 1'b0
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic [127:0] want_first,
@@ -8,25 +10,45 @@ module ptb_picker (
     input  logic [127:0] want_second,
     input  logic         open_second,
     input  logic [127:0] skip,
+    input  logic         held_first,
+    input  logic         withdraw,
     input  logic         advance,
     output logic         valid,
+    output logic         held,
     output logic [6:0]   index,
     output logic [127:0] grant
 );
 
     import ptb_pkg::*;
 
+    // Lowest set bit as a one-hot vector, from a prefix OR of log depth
+    function automatic logic [127:0] lowest_one_hot(logic [127:0] request);
+        logic [127:0] seen;
+        seen = request;
+        for (int span = 1; span < 128; span = span * 2) begin
+            seen = seen | (seen << span);
+        end
+        return request & ~(seen << 1);
+    endfunction
+
     logic [6:0]   last;
     logic [7:0]   first_after;
     logic [127:0] request;
     logic [127:0] after_last;
     logic [127:0] open;
+    logic [127:0] upper_grant;
+    logic [127:0] any_grant;
+    logic         upper_found;
+    logic         any_found;
+    logic [127:0] next_grant;
     logic [7:0]   upper_pick;
     logic [7:0]   any_pick;
     logic [6:0]   next_index;
     logic [6:0]   held_index;
     logic [127:0] held_grant;
     logic         held_ready;
+    logic         held_any;
+    logic         load;
 
     // Requests of entries whose last commit is still being applied are skipped
     assign request = ((want_first & {128{open_first}}) | (want_second & {128{open_second}})) & ~skip;
@@ -34,32 +56,58 @@ module ptb_picker (
     // The pick is registered and offered in the next cycle, so it leaves the
     // tree out of the commit path. A held pick that is no longer requested is
     // dropped, and the held entry is not picked a second time.
-    // The check runs on the registered one-hot grant, and the channels are
-    // applied after it, so no index bit fans out to every entry.
-    assign held_ready = (open_first && ((want_first & held_grant) != '0)) ||
-                        (open_second && ((want_second & held_grant) != '0));
-    assign valid      = held_ready;
-    assign index      = held_index;
-    assign grant      = held_grant;
+    // A sticky picker serves wants that end only with their own commit or
+    // with an event flagged on withdraw, so its held entry is still wanted and
+    // only the channel of its set is checked (held_first names the set). Any
+    // other picker checks the wants on the registered one-hot grant.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held_any <= 1'b0;
+        end else if (load) begin
+            held_any <= any_found;
+        end
+    end
+
+    if (STICKY) begin : g_sticky_hold
+        assign held_ready = held_any && (held_first ? open_first : open_second) && !withdraw;
+    end else begin : g_checked_hold
+        assign held_ready = (open_first && ((want_first & held_grant) != '0)) ||
+                            (open_second && ((want_second & held_grant) != '0));
+    end
+
+    assign load = !held_ready || advance;
+
+    assign valid = held_ready;
+    assign held  = held_any;
+    assign index = held_index;
+    assign grant = held_grant;
 
     // Entries above the last grant come first
     assign first_after = {1'b0, last} + 8'd1;
     assign after_last  = ~below(first_after);
     assign open        = request & ~held_grant;
+    assign upper_grant = lowest_one_hot(open & after_last);
+    assign any_grant   = lowest_one_hot(open);
+    assign upper_found = ((open & after_last) != '0);
+    assign any_found   = (open != '0);
+    assign next_grant  = upper_found ? upper_grant : any_grant;
+
+    // Find the index with its own tree, beside the grant, so it is not
+    // encoded from the grant
     assign upper_pick  = first_index(open & after_last);
     assign any_pick    = first_index(open);
-    assign next_index  = upper_pick[7] ? upper_pick[6:0] : any_pick[6:0];
+    assign next_index  = upper_found ? upper_pick[6:0] : any_pick[6:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             held_grant <= '0;
-        end else if (!held_ready || advance) begin
-            held_grant <= any_pick[7] ? index_one_hot(next_index) : '0;
+        end else if (load) begin
+            held_grant <= next_grant;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!held_ready || advance) begin
+        if (load) begin
             held_index <= next_index;
         end
     end

@@ -48,13 +48,21 @@ module ptb_tracker #(
     input  logic         chi_response_valid,
     input  logic [44:0]  chi_response_hdr,
     input  logic [127:0] chi_response_select,
+    input  logic [15:0]  chi_group_compack,
+    input  logic [15:0]  chi_group_comp,
+    input  logic [15:0]  chi_group_dbid,
+    input  logic [15:0]  chi_group_compdbid,
+    input  logic [15:0]  chi_group_snpresp,
+    input  logic [79:0]  chi_group_gen,
 
     // line buffer write port, stage R1
     input  logic         beat_valid,
     input  logic         beat_from_host,
     input  logic         beat_host_vc,
     input  logic [11:0]  beat_host_id,
+    input  logic [127:0] beat_host_select,
     input  logic [22:0]  beat_chi_hdr,
+    input  logic [127:0] beat_chi_select,
     output logic         beat_write,
     output logic [6:0]   beat_line,
     output logic         beat_merge,
@@ -128,6 +136,7 @@ module ptb_tracker #(
 
     // DBIDResp and Comp to a requester
     output logic         requester_valid,
+    output logic         requester_held,
     output logic         requester_comp,
     output logic [6:0]   requester_index,
     output logic [4:0]   requester_gen,
@@ -330,36 +339,17 @@ module ptb_tracker #(
     logic [127:0] allow_hsnp;
     logic [127:0] in_flight;
     logic [127:0] free_entries;
-    logic [127:0] pair_free;
+    logic [127:0] free_pairs;
     logic [127:0] freq_region;
     logic [127:0] hreq_region;
     logic [127:0] hsnp_region;
     logic [127:0] shared_region;
-    logic [7:0]   hreq_first;
-    logic [7:0]   hsnp_first;
-    logic [7:0]   shared_first;
-    logic [7:0]   own_first;
-    logic [6:0]   single_pick;
-    logic [7:0]   own_pair_first;
-    logic [6:0]   pair_pick;
-
-    // Their found bits are not needed, because availability has trees of its own
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [7:0]   shared_second;
-    logic [7:0]   shared_pair_first;
-    logic [7:0]   shared_pair_second;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic         host_claim;
     logic         pair_claimed;
     logic [6:0]   host_candidate_index;
     logic [6:0]   fabric_candidate_index;
     logic [4:0]   rwd_count;
     logic [4:0]   rwd_count_next;
-    logic [127:0] taken_now;
-    logic [127:0] shared_free;
-    logic [127:0] shared_pair_free;
-    logic         single_pick_ok;
-    logic         pair_pick_ok;
 
     // Candidates prepared in the cycle before
     logic [7:0]   hreq_ready;
@@ -372,10 +362,6 @@ module ptb_tracker #(
     logic         single_ready_hsnp_hit;
     logic         pair_ready_hreq_hit;
     logic         pair_ready_hsnp_hit;
-    logic [127:0] hreq_ready_hot;
-    logic [127:0] hsnp_ready_hot;
-    logic [127:0] single_ready_hot;
-    logic [127:0] pair_ready_hot;
 
     // Reserved regions: FREQ pairs, then HREQ, then HSNP, then shared
     assign freq_end = {2'b00, (reserve_freq_pairs == 5'd0) ? 5'd1 : reserve_freq_pairs, 1'b0};
@@ -398,7 +384,126 @@ module ptb_tracker #(
     assign host_candidate_index   = host_request_snoop ? hsnp_ready[6:0] : hreq_ready[6:0];
     assign fabric_candidate_index = fabric_request_pair ? pair_ready : single_ready;
 
-    // Entries in stage L1 now, registered from those stage I1 took
+    // Entries freed at the last edge are counted, so a freed entry can be
+    // taken by stage I1 in the next cycle
+    assign free_entries = ~entry_valid & ~in_flight;
+
+    always_comb begin
+        free_pairs = '0;
+        for (int i = 0; i < ENTRIES; i += 2) begin
+            free_pairs[i] = free_entries[i] && free_entries[i+1] && allow_freq[i] && allow_freq[i+1];
+        end
+    end
+
+    // Search beside the candidates that stage I1 may take now
+    // Whether a candidate is taken is known only late in the cycle. Each
+    // search therefore runs over the free entries without the five
+    // candidates, and the candidates that stay free are ranked against its
+    // result by compares of flops, which leaves a few gates for the late take.
+    // A candidate that was found is still free, because an entry becomes
+    // valid only through stage L1.
+    localparam int CANDIDATES = 5;
+
+    logic [CANDIDATES-1:0][6:0] candidate_position;
+    logic [CANDIDATES-1:0][6:0] candidate_pair_position;
+    logic [127:0] candidate_hot [CANDIDATES];
+    logic [127:0] candidate_mask;
+    logic [127:0] taken_now;
+    logic [CANDIDATES-1:0] same_entry [CANDIDATES];
+    logic [CANDIDATES-1:0] same_pair  [CANDIDATES];
+    logic [CANDIDATES-1:0] candidate_found;
+    logic [CANDIDATES-1:0] candidate_repeat;
+    logic [CANDIDATES-1:0] candidate_taken;
+    logic [CANDIDATES-1:0] candidate_left;
+    logic [CANDIDATES-1:0] candidate_in_freq;
+    logic [CANDIDATES-1:0] candidate_in_hreq;
+    logic [CANDIDATES-1:0] candidate_in_hsnp;
+    logic [CANDIDATES-1:0] candidate_in_shared;
+    logic [CANDIDATES-1:0] pair_free;
+    logic [CANDIDATES-1:0] pair_repeat;
+    logic [CANDIDATES-1:0] pair_taken;
+    logic [CANDIDATES-1:0] pair_left;
+    logic [CANDIDATES-1:0] pair_in_freq;
+    logic [CANDIDATES-1:0] pair_in_shared;
+    logic [63:0]  free_pair_flags;
+    logic [7:0]   freq_limit;
+    logic [7:0]   hreq_limit;
+    logic [7:0]   hsnp_limit;
+    logic         take_hreq;
+    logic         take_hsnp;
+    logic         take_single;
+    logic         take_pair;
+
+    assign candidate_position[0] = hreq_ready[6:0];
+    assign candidate_position[1] = hsnp_ready[6:0];
+    assign candidate_position[2] = single_ready;
+    assign candidate_position[3] = {pair_ready[6:1], 1'b0};
+    assign candidate_position[4] = {pair_ready[6:1], 1'b1};
+
+    assign candidate_found = {pair_ready_ok, pair_ready_ok, single_ready_ok, hsnp_ready[7], hreq_ready[7]};
+
+    assign take_hreq   = host_request_valid && !host_request_snoop;
+    assign take_hsnp   = host_request_valid && host_request_snoop;
+    assign take_single = fabric_request_valid && !fabric_request_pair;
+    assign take_pair   = fabric_request_valid && fabric_request_pair;
+
+    // Register the region limits beside their masks
+    always_ff @(posedge clk) begin
+        freq_limit <= freq_end;
+        hreq_limit <= hreq_end;
+        hsnp_limit <= hsnp_end;
+    end
+
+    always_comb begin
+        for (int q = 0; q < ENTRIES / 2; q++) begin
+            free_pair_flags[q] = free_pairs[2*q];
+        end
+    end
+
+    // Place each candidate in the regions and mask the found ones
+    always_comb begin
+        candidate_mask = '0;
+        for (int k = 0; k < CANDIDATES; k++) begin
+            candidate_pair_position[k] = {candidate_position[k][6:1], 1'b0};
+            candidate_hot[k]           = index_one_hot(candidate_position[k]);
+            if (candidate_found[k]) begin
+                candidate_mask = candidate_mask | candidate_hot[k];
+            end
+            candidate_in_freq[k]   = ({1'b0, candidate_position[k]} < freq_limit);
+            candidate_in_hreq[k]   = ({1'b0, candidate_position[k]} >= freq_limit) &&
+                                     ({1'b0, candidate_position[k]} < hreq_limit);
+            candidate_in_hsnp[k]   = ({1'b0, candidate_position[k]} >= hreq_limit) &&
+                                     ({1'b0, candidate_position[k]} < hsnp_limit);
+            candidate_in_shared[k] = ({1'b0, candidate_position[k]} >= hsnp_limit) &&
+                                     ({1'b0, candidate_position[k]} < 8'(TRACKER_ENTRIES));
+            pair_in_freq[k]        = ({1'b0, candidate_pair_position[k]} < freq_limit);
+            pair_in_shared[k]      = ({1'b0, candidate_pair_position[k]} >= hsnp_limit) &&
+                                     ({1'b0, candidate_pair_position[k]} < 8'(TRACKER_ENTRIES));
+        end
+        for (int k = 0; k < 3; k++) begin
+            pair_free[k] = free_pair_flags[candidate_position[k][6:1]];
+        end
+        pair_free[3] = pair_ready_ok;
+        pair_free[4] = pair_ready_ok;
+    end
+
+    // Entries in stage L1 next, from the candidates taken now
+    always_comb begin
+        taken_now = '0;
+        if (take_hreq) begin
+            taken_now = taken_now | candidate_hot[0];
+        end
+        if (take_hsnp) begin
+            taken_now = taken_now | candidate_hot[1];
+        end
+        if (take_single) begin
+            taken_now = taken_now | candidate_hot[2];
+        end
+        if (take_pair) begin
+            taken_now = taken_now | candidate_hot[3] | candidate_hot[4];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             in_flight <= '0;
@@ -407,66 +512,193 @@ module ptb_tracker #(
         end
     end
 
-    // Entries that stage I1 takes now
-    assign hreq_ready_hot   = index_one_hot(hreq_ready[6:0]);
-    assign hsnp_ready_hot   = index_one_hot(hsnp_ready[6:0]);
-    assign single_ready_hot = index_one_hot(single_ready);
-    assign pair_ready_hot   = index_one_hot(pair_ready) | index_one_hot(pair_ready | 7'd1);
-
+    // Count each entry and each pair once, and drop what is taken now
     always_comb begin
-        taken_now = '0;
-        if (host_request_valid) begin
-            taken_now = host_request_snoop ? hsnp_ready_hot : hreq_ready_hot;
+        for (int k = 0; k < CANDIDATES; k++) begin
+            for (int j = 0; j < CANDIDATES; j++) begin
+                same_entry[k][j] = (candidate_position[k] == candidate_position[j]);
+                same_pair[k][j]  = (candidate_position[k][6:1] == candidate_position[j][6:1]);
+            end
         end
-        if (fabric_request_valid) begin
-            taken_now = taken_now | (fabric_request_pair ? pair_ready_hot : single_ready_hot);
+        for (int k = 0; k < CANDIDATES; k++) begin
+            candidate_repeat[k] = 1'b0;
+            pair_repeat[k]      = 1'b0;
+            for (int j = 0; j < k; j++) begin
+                candidate_repeat[k] = candidate_repeat[k] || (candidate_found[j] && same_entry[k][j]);
+                pair_repeat[k]      = pair_repeat[k] || (candidate_found[j] && same_pair[k][j]);
+            end
+            candidate_taken[k] = (take_hreq && same_entry[k][0]) || (take_hsnp && same_entry[k][1]) ||
+                                 (take_single && same_entry[k][2]) || (take_pair && same_pair[k][3]);
+            pair_taken[k]      = (take_hreq && same_pair[k][0]) || (take_hsnp && same_pair[k][1]) ||
+                                 (take_single && same_pair[k][2]) || (take_pair && same_pair[k][3]);
+            candidate_left[k]  = candidate_found[k] && !candidate_repeat[k] && !candidate_taken[k];
+            pair_left[k]       = candidate_found[k] && pair_free[k] && !pair_repeat[k] && !pair_taken[k];
         end
     end
 
-    // Entries freed at the last edge are counted, so a freed entry can be
-    // taken by stage I1 in the next cycle
-    assign free_entries = ~entry_valid & ~in_flight & ~taken_now;
+    // Rank a search result and the candidates left
+    // Every value is distinct, so the lowest has no valid value below it and
+    // the second lowest has exactly one.
+    function automatic logic [13:0] rank_lowest(logic [7:0] first, logic [7:0] second,
+                                                logic [CANDIDATES-1:0][6:0] position,
+                                                logic [CANDIDATES-1:0] keep);
+        logic [6:0][6:0] value;
+        logic [6:0]      valid;
+        logic [6:0]      first_select;
+        logic [6:0]      second_select;
+        logic            none_below;
+        logic            one_below;
+        logic            below_it;
+        value[0] = first[6:0];
+        valid[0] = first[7];
+        value[1] = second[6:0];
+        valid[1] = second[7];
+        for (int k = 0; k < CANDIDATES; k++) begin
+            value[k+2] = position[k];
+            valid[k+2] = keep[k];
+        end
+        for (int e = 0; e < 7; e++) begin
+            none_below = 1'b1;
+            one_below  = 1'b0;
+            for (int f = 0; f < 7; f++) begin
+                if (f != e) begin
+                    below_it   = valid[f] && (value[f] < value[e]);
+                    one_below  = (one_below && !below_it) || (none_below && below_it);
+                    none_below = none_below && !below_it;
+                end
+            end
+            first_select[e]  = valid[e] && none_below;
+            second_select[e] = valid[e] && one_below;
+        end
+        return {second_select, first_select};
+    endfunction
+
+    // Read the ranked value through its one-hot select
+    function automatic logic [7:0] ranked_value(logic [6:0] select, logic [7:0] first, logic [7:0] second,
+                                                logic [CANDIDATES-1:0][6:0] position);
+        logic [6:0] index;
+        index = ({7{select[0]}} & first[6:0]) | ({7{select[1]}} & second[6:0]);
+        for (int k = 0; k < CANDIDATES; k++) begin
+            index = index | ({7{select[k+2]}} & position[k]);
+        end
+        return {|select, index};
+    endfunction
+
+    logic [127:0] search_entries;
+    logic [127:0] search_pairs;
+    logic [127:0] shared_search;
+    logic [127:0] shared_pair_search;
+    logic [7:0]   hreq_base;
+    logic [7:0]   hsnp_base;
+    logic [7:0]   own_base;
+    logic [7:0]   shared_base;
+    logic [7:0]   shared_base_second;
+    logic [7:0]   own_pair_base;
+    logic [7:0]   shared_pair_base;
+    logic [7:0]   shared_pair_base_second;
+    logic         hreq_region_base;
+    logic         hsnp_region_base;
+    logic [13:0]  hreq_rank;
+    logic [13:0]  hsnp_rank;
+    logic [13:0]  own_rank;
+    logic [13:0]  shared_rank;
+    logic [13:0]  own_pair_rank;
+    logic [13:0]  shared_pair_rank;
+    logic [7:0]   hreq_first;
+    logic [7:0]   hsnp_first;
+    logic [7:0]   own_first;
+    logic [7:0]   shared_first;
+    logic [7:0]   shared_second;
+    logic [7:0]   own_pair_first;
+    logic [7:0]   shared_pair_first;
+    logic [7:0]   shared_pair_second;
+    logic [6:0]   single_pick;
+    logic [6:0]   pair_pick;
+    logic         single_pick_ok;
+    logic         pair_pick_ok;
+    logic         claim_same_pair;
+    logic [6:0][6:0] shared_values;
+    logic [6:0][6:0] shared_pair_values;
+
+    // Search the free entries and pairs without the candidates
+    assign search_entries = free_entries & ~candidate_mask;
 
     always_comb begin
-        pair_free = '0;
+        search_pairs = '0;
         for (int i = 0; i < ENTRIES; i += 2) begin
-            pair_free[i] = free_entries[i] && free_entries[i+1] && allow_freq[i] && allow_freq[i+1];
+            search_pairs[i] = search_entries[i] && search_entries[i+1] && allow_freq[i] && allow_freq[i+1];
         end
     end
 
-    // Each class takes its own reserved entries first, then shared ones,
-    // lowest index first
-    assign hreq_first   = first_index(free_entries & allow_hreq);
-    assign hsnp_first   = first_index(free_entries & allow_hsnp);
-    assign shared_free  = free_entries & shared_region;
-    assign shared_first = first_index(shared_free);
-    assign own_first    = first_index(free_entries & freq_region);
+    assign shared_search           = search_entries & shared_region;
+    assign shared_pair_search      = search_pairs & shared_region;
+    assign hreq_base               = first_index(search_entries & allow_hreq);
+    assign hsnp_base               = first_index(search_entries & allow_hsnp);
+    assign own_base                = first_index(search_entries & freq_region);
+    assign shared_base             = first_index(shared_search);
+    assign shared_base_second      = first_index(shared_search & (shared_search - 128'd1));
+    assign own_pair_base           = first_index(search_pairs & freq_region);
+    assign shared_pair_base        = first_index(shared_pair_search);
+    assign shared_pair_base_second = first_index(shared_pair_search & (shared_pair_search - 128'd1));
+    assign hreq_region_base        = ((search_entries & hreq_region) != '0);
+    assign hsnp_region_base        = ((search_entries & hsnp_region) != '0);
+
+    // Merge in the candidates left
+    assign hreq_rank        = rank_lowest(hreq_base, 8'd0, candidate_position,
+                                          candidate_left & (candidate_in_hreq | candidate_in_shared));
+    assign hsnp_rank        = rank_lowest(hsnp_base, 8'd0, candidate_position,
+                                          candidate_left & (candidate_in_hsnp | candidate_in_shared));
+    assign own_rank         = rank_lowest(own_base, 8'd0, candidate_position, candidate_left & candidate_in_freq);
+    assign shared_rank      = rank_lowest(shared_base, shared_base_second, candidate_position,
+                                          candidate_left & candidate_in_shared);
+    assign own_pair_rank    = rank_lowest(own_pair_base, 8'd0, candidate_pair_position, pair_left & pair_in_freq);
+    assign shared_pair_rank = rank_lowest(shared_pair_base, shared_pair_base_second, candidate_pair_position,
+                                          pair_left & pair_in_shared);
+
+    assign hreq_first         = ranked_value(hreq_rank[6:0], hreq_base, 8'd0, candidate_position);
+    assign hsnp_first         = ranked_value(hsnp_rank[6:0], hsnp_base, 8'd0, candidate_position);
+    assign own_first          = ranked_value(own_rank[6:0], own_base, 8'd0, candidate_position);
+    assign shared_first       = ranked_value(shared_rank[6:0], shared_base, shared_base_second, candidate_position);
+    assign shared_second      = ranked_value(shared_rank[13:7], shared_base, shared_base_second, candidate_position);
+    assign own_pair_first     = ranked_value(own_pair_rank[6:0], own_pair_base, 8'd0, candidate_pair_position);
+    assign shared_pair_first  = ranked_value(shared_pair_rank[6:0], shared_pair_base, shared_pair_base_second,
+                                             candidate_pair_position);
+    assign shared_pair_second = ranked_value(shared_pair_rank[13:7], shared_pair_base, shared_pair_base_second,
+                                             candidate_pair_position);
 
     // The fabric passes over the shared entry that a waiting host header takes
-    assign host_claim = (host_req_pending && ((free_entries & hreq_region) == '0)) ||
-                        (host_snp_pending && ((free_entries & hsnp_region) == '0));
+    assign host_claim = (host_req_pending && !hreq_region_base && ((candidate_left & candidate_in_hreq) == '0)) ||
+                        (host_snp_pending && !hsnp_region_base && ((candidate_left & candidate_in_hsnp) == '0));
 
-    // Clear the lowest set bit with one subtraction, so the second search
-    // runs beside the first one
-    assign shared_second = first_index(shared_free & (shared_free - 128'd1));
-    assign single_pick   = own_first[7] ? own_first[6:0] :
-                           (host_claim && shared_first[7]) ? shared_second[6:0] : shared_first[6:0];
+    assign single_pick = own_first[7] ? own_first[6:0] :
+                         (host_claim && shared_first[7]) ? shared_second[6:0] : shared_first[6:0];
 
-    assign shared_pair_free   = pair_free & shared_region;
-    assign own_pair_first     = first_index(pair_free & freq_region);
-    assign shared_pair_first  = first_index(shared_pair_free);
-    assign shared_pair_second = first_index(shared_pair_free & (shared_pair_free - 128'd1));
-    assign pair_claimed       = host_claim && shared_first[7] && (shared_pair_first[6:1] == shared_first[6:1]);
-    assign pair_pick          = own_pair_first[7] ? own_pair_first[6:0] :
-                                pair_claimed ? shared_pair_second[6:0] : shared_pair_first[6:0];
+    // Compare the pairs of the two lowest shared values before the late selects
+    always_comb begin
+        shared_values[0]      = shared_base[6:0];
+        shared_values[1]      = shared_base_second[6:0];
+        shared_pair_values[0] = shared_pair_base[6:0];
+        shared_pair_values[1] = shared_pair_base_second[6:0];
+        for (int k = 0; k < CANDIDATES; k++) begin
+            shared_values[k+2]      = candidate_position[k];
+            shared_pair_values[k+2] = candidate_pair_position[k];
+        end
+        claim_same_pair = 1'b0;
+        for (int e = 0; e < 7; e++) begin
+            for (int f = 0; f < 7; f++) begin
+                claim_same_pair = claim_same_pair ||
+                                  (shared_rank[e] && shared_pair_rank[f] &&
+                                   (shared_values[e][6:1] == shared_pair_values[f][6:1]));
+            end
+        end
+    end
 
-    assign single_pick_ok = ((free_entries & freq_region) != '0) ||
-                            at_least_two(shared_free) ||
-                            ((shared_free != '0) && !host_claim);
-    assign pair_pick_ok   = ((pair_free & freq_region) != '0) ||
-                            at_least_two(shared_pair_free) ||
-                            ((shared_pair_free != '0) && !host_claim);
+    assign pair_claimed = host_claim && shared_first[7] && claim_same_pair;
+    assign pair_pick    = own_pair_first[7] ? own_pair_first[6:0] :
+                          pair_claimed ? shared_pair_second[6:0] : shared_pair_first[6:0];
 
+    assign single_pick_ok = own_first[7] || shared_second[7] || (shared_first[7] && !host_claim);
+    assign pair_pick_ok   = own_pair_first[7] || shared_pair_second[7] || (shared_pair_first[7] && !host_claim);
 
     // Hold the candidates for the next cycle
     always_ff @(posedge clk) begin
@@ -558,6 +790,49 @@ module ptb_tracker #(
         end
     end
 
+    // Copies of the tags for the entries' compares, one per group of entries
+    // Each copy is written in its own way, with or without an enable or a
+    // reset, because synthesis merges registers that are written alike. The
+    // copies differ only while stage L1 is empty, when no entry uses them.
+    localparam int TAG_COPIES = 4;
+
+    logic [11:0] s1_host_tag_copy   [TAG_COPIES];
+    logic [11:0] s1_fabric_tag_copy [TAG_COPIES];
+
+    assign s1_host_tag_copy[0]   = s1_host_tag;
+    assign s1_fabric_tag_copy[0] = s1_fabric_tag;
+
+    always_ff @(posedge clk) begin
+        s1_host_tag_copy[1]   <= host_request_tag;
+        s1_fabric_tag_copy[1] <= fabric_request_tag;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s1_host_tag_copy[2] <= '0;
+        end else if (host_request_valid) begin
+            s1_host_tag_copy[2] <= host_request_tag;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s1_fabric_tag_copy[2] <= '0;
+        end else if (fabric_request_valid) begin
+            s1_fabric_tag_copy[2] <= fabric_request_tag;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s1_host_tag_copy[3]   <= '0;
+            s1_fabric_tag_copy[3] <= '0;
+        end else begin
+            s1_host_tag_copy[3]   <= host_request_tag;
+            s1_fabric_tag_copy[3] <= fabric_request_tag;
+        end
+    end
+
     // Stage L1: compare, allocate, write the record
 
     logic         s2_host_valid;
@@ -620,6 +895,23 @@ module ptb_tracker #(
         if (rwd_push) begin
             rwd_order[rwd_write_pointer] <= s1_host_index;
         end
+    end
+
+    // Hold the head's entry as a one-hot select for the RwD beat's check
+    // Both possible next heads are read ahead, so the pop only picks one.
+    logic [127:0] rwd_head_select;
+    logic [3:0]   rwd_second_pointer;
+    logic [6:0]   rwd_stay_head;
+    logic [6:0]   rwd_pop_head;
+
+    assign rwd_second_pointer = rwd_read_pointer + 4'd1;
+    assign rwd_stay_head      = (rwd_push && (rwd_write_pointer == rwd_read_pointer)) ? s1_host_index :
+                                rwd_order[rwd_read_pointer];
+    assign rwd_pop_head       = (rwd_push && (rwd_write_pointer == rwd_second_pointer)) ? s1_host_index :
+                                rwd_order[rwd_second_pointer];
+
+    always_ff @(posedge clk) begin
+        rwd_head_select <= index_one_hot(rwd_pop ? rwd_pop_head : rwd_stay_head);
     end
 
     always_comb begin
@@ -796,10 +1088,40 @@ module ptb_tracker #(
     logic         fabric_go;
     logic [6:0]   fabric_link;
 
+    // Compare the request in L1 with the slots, a cycle ahead of L2
+    // A slot opened at the same edge takes the line of the request in L2, so
+    // that compare is made as well and chosen in L2.
+    logic [WINDOW-1:0] s2_slot_address_hit;
+    logic [WINDOW-1:0] s2_slot_tag_hit;
+    logic              s2_opened_address_hit;
+    logic              s2_opened_tag_hit;
+    logic [WINDOW-1:0] slot_opened;
+
+    always_ff @(posedge clk) begin
+        if (s1_fabric_valid) begin
+            for (int s = 0; s < WINDOW; s++) begin
+                s2_slot_address_hit[s] <= (slot_address[s] == s1_fabric_address);
+                s2_slot_tag_hit[s]     <= (slot_tag[s] == s1_fabric_tag);
+            end
+            s2_opened_address_hit <= (s2_fabric_address == s1_fabric_address);
+            s2_opened_tag_hit     <= (s2_fabric_tag == s1_fabric_tag);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_opened <= '0;
+        end else begin
+            slot_opened <= fabric_window ? slot_new : '0;
+        end
+    end
+
     always_comb begin
         for (int s = 0; s < WINDOW; s++) begin
-            slot_match[s]     = slot_valid[s] && slot_open[s] && (slot_address[s] == s2_fabric_address);
-            slot_close_tag[s] = slot_valid[s] && slot_open[s] && (slot_tag[s] == s2_fabric_tag);
+            slot_match[s]     = slot_valid[s] && slot_open[s] &&
+                                (slot_opened[s] ? s2_opened_address_hit : s2_slot_address_hit[s]);
+            slot_close_tag[s] = slot_valid[s] && slot_open[s] &&
+                                (slot_opened[s] ? s2_opened_tag_hit : s2_slot_tag_hit[s]);
             slot_free[s]      = !slot_valid[s];
             slot_data_in[s]   = entry_data_in[slot_entry[s]];
         end
@@ -1026,6 +1348,18 @@ module ptb_tracker #(
 
     assign merge_dbid_event = merge_head_ready ? index_one_hot(merge_head_write) : '0;
 
+    // Read the head's beat check from flops
+    // The check lags the entry by a cycle. Its beat comes at least a cycle
+    // after the DBIDResp, which follows the entry's own DBIDResp flag, and a
+    // pop clears the DBID flag first.
+    logic       merge_head_expect;
+    logic [4:0] merge_head_gen;
+
+    always_ff @(posedge clk) begin
+        merge_head_expect <= expect_merge_beat[merge_head_write];
+        merge_head_gen    <= entry_gen[merge_head_write];
+    end
+
     // Window slots
     always_comb begin
         for (int s = 0; s < WINDOW; s++) begin
@@ -1194,8 +1528,6 @@ module ptb_tracker #(
     logic [4:0]   host_response_opcode;
     logic         host_response_go;
     logic         host_response_gowp;
-    logic         host_response_go_accept;
-    logic         host_response_gowp_accept;
     logic [1:0]   host_response_state;
     logic [11:0]  host_response_uqid;
     logic [127:0] host_response_gen_ok;
@@ -1217,22 +1549,12 @@ module ptb_tracker #(
     assign go_event          = host_response_go ? (host_response_hit & expect_go) : '0;
     assign gowp_event        = host_response_gowp ? (host_response_hit & expect_gowp) : '0;
 
-    assign host_response_go_accept   = (go_event != '0);
-    assign host_response_gowp_accept = (gowp_event != '0);
-
     logic [6:0]   chi_response_opcode;
     logic [6:0]   chi_response_index;
-    logic         chi_opcode_compack;
-    logic         chi_opcode_comp;
-    logic         chi_opcode_dbid;
-    logic         chi_opcode_compdbid;
-    logic         chi_opcode_snpresp;
     logic         chi_response_compack;
     logic         chi_response_known;
-    logic         chi_response_accept;
     logic [22:0]  chi_response_dbid_value;
     logic [1:0]   chi_response_code;
-    logic [127:0] chi_response_gen_ok;
     logic [127:0] chi_response_hit;
     logic [127:0] compack_hit;
 
@@ -1241,34 +1563,26 @@ module ptb_tracker #(
     assign chi_response_dbid_value = {chi_response_hdr[29:19], chi_response_hdr[41:30]};
     assign chi_response_code       = (chi_response_hdr[44:42] == 3'd0) ? SNOOP_IHITI : SNOOP_SHITSE;
 
-    assign chi_opcode_compack  = chi_response_valid && (chi_response_opcode == CHI_COMPACK);
-    assign chi_opcode_comp     = chi_response_valid && (chi_response_opcode == CHI_COMP);
-    assign chi_opcode_dbid     = chi_response_valid && (chi_response_opcode == CHI_DBIDRESP);
-    assign chi_opcode_compdbid = chi_response_valid && (chi_response_opcode == CHI_COMPDBIDRSP);
-    assign chi_opcode_snpresp  = chi_response_valid && (chi_response_opcode == CHI_SNPRESP);
-
+    // Take the opcode flags and the generation from the group's own copy
+    // CompDBIDResp needs an entry that expects both of its halves.
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            chi_response_gen_ok[i] = (entry_gen[i] == chi_response_hdr[18:14]);
+            chi_response_hit[i] = chi_response_select[i] && (entry_gen[i] == chi_group_gen[5*(i/8) +: 5]);
+            compack_hit[i]      = chi_response_hit[i] && chi_group_compack[i/8] && expect_compack[i];
+            comp_event[i]       = chi_response_hit[i] && expect_comp[i] &&
+                                  (chi_group_comp[i/8] || (chi_group_compdbid[i/8] && expect_dbid[i]));
+            dbid_event[i]       = chi_response_hit[i] && expect_dbid[i] &&
+                                  (chi_group_dbid[i/8] || (chi_group_compdbid[i/8] && expect_comp[i]));
+            answer_event[i]     = chi_response_hit[i] && chi_group_snpresp[i/8] && expect_answer[i];
         end
     end
 
-    assign chi_response_hit = chi_response_select & chi_response_gen_ok;
-
-    // CompDBIDResp needs an entry that expects both of its halves
-    assign compack_hit   = chi_opcode_compack ? (chi_response_hit & expect_compack) : '0;
     assign compack_event = with_upper(compack_hit, entry_upper);
-    assign comp_event    = chi_response_hit & ((expect_comp & {128{chi_opcode_comp}}) |
-                                               (expect_comp & expect_dbid & {128{chi_opcode_compdbid}}));
-    assign dbid_event    = chi_response_hit & ((expect_dbid & {128{chi_opcode_dbid}}) |
-                                               (expect_comp & expect_dbid & {128{chi_opcode_compdbid}}));
-    assign answer_event  = chi_opcode_snpresp ? (chi_response_hit & expect_answer) : '0;
 
     assign chi_response_known   = (chi_response_opcode == CHI_COMPACK) || (chi_response_opcode == CHI_COMP) ||
                                   (chi_response_opcode == CHI_DBIDRESP) || (chi_response_opcode == CHI_COMPDBIDRSP) ||
                                   (chi_response_opcode == CHI_SNPRESP);
     assign chi_response_compack = (compack_hit != '0);
-    assign chi_response_accept  = ((compack_hit | comp_event | dbid_event | answer_event) != '0);
 
     // Entry fields by bit, read through one-hot selects
     // A picked or looked-up entry is read as an AND-OR over a one-hot select,
@@ -1316,12 +1630,8 @@ module ptb_tracker #(
     logic         chi_beat_accept;
     logic [1:0]   beat_code;
     logic         beat_bogus;
-    logic [127:0] host_beat_select;
+    logic [127:0] h2d_select;
     logic [127:0] chi_beat_select;
-    logic [127:0] host_beat_gen_ok;
-    logic [127:0] chi_beat_gen_ok;
-    logic [127:0] chi_beat_id_gen_ok;
-    logic [127:0] chi_beat_upper_ok;
 
     assign h2d_index = beat_host_id[6:0];
 
@@ -1336,50 +1646,20 @@ module ptb_tracker #(
     assign chi_beat_write      = (chi_beat_opcode == CHI_COPYBACKWRDATA) || (chi_beat_opcode == CHI_NONCOPYBACKWR);
     assign chi_beat_known      = chi_beat_compdata || chi_beat_snoop || chi_beat_write;
 
-    // Entries of both beats, and each entry's own generation checks
+    // Entries of both beats
     // Only write data may name the upper line of a pair, so the line is the
-    // entry itself for every other fabric beat.
-    assign host_beat_line   = beat_host_vc ? h2d_index : rwd_head;
-    assign host_beat_select = index_one_hot(host_beat_line);
-    assign chi_beat_select  = index_one_hot(chi_beat_line);
+    // entry itself for every other fabric beat. The selects of H2D data and
+    // of fabric beats are decoded as the beats enter their queues, and the
+    // RwD select is held beside the RwD order.
+    assign host_beat_line  = beat_host_vc ? h2d_index : rwd_head;
+    assign h2d_select      = beat_host_select;
+    assign chi_beat_select = beat_chi_select;
 
-    for (genvar i = 0; i < ENTRIES; i++) begin : g_beat_check
-        assign host_beat_gen_ok[i]   = (entry_gen[i] == beat_host_id[11:7]);
-        assign chi_beat_gen_ok[i]    = (entry_gen[i] == chi_beat_gen);
-        assign chi_beat_id_gen_ok[i] = (entry_id_gen[i] == chi_beat_gen);
-        assign chi_beat_upper_ok[i]  = chi_beat_upper_line ? (entry_upper[i] && !chi_beat_index[0]) : !entry_upper[i];
-    end
-
-    // Host beat: RwD in header order, or H2D data by CQID
-    always_comb begin
-        if (!beat_host_vc) begin
-            host_beat_accept = (rwd_count != 5'd0) && ((host_beat_select & expect_rwd) != '0);
-        end else begin
-            host_beat_accept = ((host_beat_select & expect_h2d & host_beat_gen_ok) != '0);
-        end
-    end
-
-    // Fabric beat: read data, snoop data or write data
-    assign chi_beat_merge = chi_beat_write && merge_head_valid && merge_dbid_issued && !chi_beat_upper_line &&
-                            (chi_beat_index == merge_head_write) &&
-                            ((chi_beat_select & expect_merge_beat & chi_beat_gen_ok) != '0);
-
-    always_comb begin
-        chi_beat_accept = 1'b0;
-        if (chi_beat_compdata) begin
-            chi_beat_accept = ((chi_beat_select & expect_compdata & chi_beat_gen_ok) != '0) && !chi_beat_upper_line;
-        end else if (chi_beat_snoop) begin
-            chi_beat_accept = ((chi_beat_select & expect_answer & chi_beat_gen_ok) != '0) && !chi_beat_upper_line;
-        end else if (chi_beat_merge) begin
-            chi_beat_accept = !chi_beat_upper_line;
-        end else if (chi_beat_write) begin
-            chi_beat_accept = ((chi_beat_select & expect_write_line & chi_beat_id_gen_ok & chi_beat_upper_ok) != '0);
-        end
-    end
-
-    assign rwd_pop = beat_valid && beat_from_host && !beat_host_vc && (rwd_count != 5'd0);
-
-    // Fields of both beats' entries for the fast path
+    // Read both beats' entries through their selects
+    // The entry's generation comes back to one compare, instead of the
+    // beat's generation going out to every entry.
+    logic [4:0] host_beat_gen;
+    logic [4:0] chi_beat_entry_gen;
     logic [4:0] host_beat_id_gen;
     logic [4:0] chi_beat_id_gen;
     logic [1:0] host_beat_go_state;
@@ -1387,21 +1667,69 @@ module ptb_tracker #(
     logic       host_beat_upper;
     logic       chi_beat_upper;
     logic       host_beat_go_in;
+    logic       host_beat_rwd;
+    logic       host_beat_h2d;
+    logic       chi_beat_expect_compdata;
+    logic       chi_beat_expect_answer;
+    logic       chi_beat_expect_write;
+    logic       chi_beat_gen_ok;
+    logic       chi_beat_id_gen_ok;
+    logic       chi_beat_upper_ok;
 
     always_comb begin
         for (int b = 0; b < 5; b++) begin
-            host_beat_id_gen[b] = |(host_beat_select & id_gen_column[b]);
-            chi_beat_id_gen[b]  = |(chi_beat_select & id_gen_column[b]);
+            host_beat_gen[b]      = |(h2d_select & gen_column[b]);
+            chi_beat_entry_gen[b] = |(chi_beat_select & gen_column[b]);
+            host_beat_id_gen[b]   = |(h2d_select & id_gen_column[b]);
+            chi_beat_id_gen[b]    = |(chi_beat_select & id_gen_column[b]);
         end
         for (int b = 0; b < 2; b++) begin
-            host_beat_go_state[b] = |(host_beat_select & field_column[b]);
+            host_beat_go_state[b] = |(h2d_select & field_column[b]);
             chi_beat_go_state[b]  = |(chi_beat_select & field_column[b]);
         end
     end
 
-    assign host_beat_upper = |(host_beat_select & entry_upper);
-    assign chi_beat_upper  = |(chi_beat_select & entry_upper);
-    assign host_beat_go_in = |(host_beat_select & entry_go_in);
+    // Fields of a host beat matter only for H2D data, which alone takes the fast path
+    assign host_beat_upper          = |(h2d_select & entry_upper);
+    assign chi_beat_upper           = |(chi_beat_select & entry_upper);
+    assign host_beat_go_in          = |(h2d_select & entry_go_in);
+    assign host_beat_rwd            = |(rwd_head_select & expect_rwd);
+    assign host_beat_h2d            = |(h2d_select & expect_h2d);
+    assign chi_beat_expect_compdata = |(chi_beat_select & expect_compdata);
+    assign chi_beat_expect_answer   = |(chi_beat_select & expect_answer);
+    assign chi_beat_expect_write    = |(chi_beat_select & expect_write_line);
+    assign chi_beat_gen_ok          = (chi_beat_entry_gen == chi_beat_gen);
+    assign chi_beat_id_gen_ok       = (chi_beat_id_gen == chi_beat_gen);
+    assign chi_beat_upper_ok        = chi_beat_upper_line ? (chi_beat_upper && !chi_beat_index[0]) : !chi_beat_upper;
+
+    // Host beat: RwD in header order, or H2D data by CQID
+    always_comb begin
+        if (!beat_host_vc) begin
+            host_beat_accept = (rwd_count != 5'd0) && host_beat_rwd;
+        end else begin
+            host_beat_accept = host_beat_h2d && (host_beat_gen == beat_host_id[11:7]);
+        end
+    end
+
+    // Fabric beat: read data, snoop data or write data
+    assign chi_beat_merge = chi_beat_write && merge_head_valid && merge_dbid_issued && !chi_beat_upper_line &&
+                            (chi_beat_index == merge_head_write) && merge_head_expect &&
+                            (chi_beat_gen == merge_head_gen);
+
+    always_comb begin
+        chi_beat_accept = 1'b0;
+        if (chi_beat_compdata) begin
+            chi_beat_accept = chi_beat_expect_compdata && chi_beat_gen_ok && !chi_beat_upper_line;
+        end else if (chi_beat_snoop) begin
+            chi_beat_accept = chi_beat_expect_answer && chi_beat_gen_ok && !chi_beat_upper_line;
+        end else if (chi_beat_merge) begin
+            chi_beat_accept = !chi_beat_upper_line;
+        end else if (chi_beat_write) begin
+            chi_beat_accept = chi_beat_expect_write && chi_beat_id_gen_ok && chi_beat_upper_ok;
+        end
+    end
+
+    assign rwd_pop = beat_valid && beat_from_host && !beat_host_vc && (rwd_count != 5'd0);
 
     // Beat decision, registered before the buffer write
     logic       look_write;
@@ -1474,7 +1802,10 @@ module ptb_tracker #(
         end
     end
 
-    assign merge_beat = beat_valid && !beat_from_host && chi_beat_merge && look_write;
+    // A merge beat is accepted unless it repeats, so its count does not wait
+    // for the other beats' checks
+    assign merge_beat = beat_valid && !beat_from_host && chi_beat_merge &&
+                        !(w_write && (w_event_index == chi_beat_index));
 
     assign beat_write     = w_write;
     assign fast_data_line = beat_line;
@@ -1488,9 +1819,11 @@ module ptb_tracker #(
     logic         pick_snoop_valid;
     logic [6:0]   pick_snoop_index;
     logic [127:0] pick_snoop_grant;
+    logic         pick_snoop_held;
     logic         pick_request_valid;
     logic [6:0]   pick_request_index;
     logic [127:0] pick_request_grant;
+    logic         pick_request_held;
 
     // Commits, applied by their entries one cycle later
     // The arbitration of a cycle ends in these few flops instead of in every
@@ -1527,7 +1860,9 @@ module ptb_tracker #(
     assign late_fast       = late_fast_valid ? index_one_hot(late_fast_index) : '0;
     assign late_lock       = late_lock_valid ? index_one_hot(late_lock_index) : '0;
 
-    ptb_picker u_pick_reissue_snoop (
+    ptb_picker #(
+        .STICKY (1'b1)
+    ) u_pick_reissue_snoop (
         .clk         (clk),
         .rst_n       (rst_n),
         .want_first  (want_reissue_snoop),
@@ -1535,13 +1870,18 @@ module ptb_tracker #(
         .want_second ('0),
         .open_second (1'b0),
         .skip        (late_reissue),
+        .held_first  (1'b1),
+        .withdraw    (1'b0),
         .advance     (reissue_commit && reissue_snoop),
         .valid       (pick_snoop_valid),
+        .held        (pick_snoop_held),
         .index       (pick_snoop_index),
         .grant       (pick_snoop_grant)
     );
 
-    ptb_picker u_pick_reissue_request (
+    ptb_picker #(
+        .STICKY (1'b1)
+    ) u_pick_reissue_request (
         .clk         (clk),
         .rst_n       (rst_n),
         .want_first  (want_reissue_request),
@@ -1549,8 +1889,11 @@ module ptb_tracker #(
         .want_second ('0),
         .open_second (1'b0),
         .skip        (late_reissue),
+        .held_first  (1'b1),
+        .withdraw    (1'b0),
         .advance     (reissue_commit && !reissue_snoop),
         .valid       (pick_request_valid),
+        .held        (pick_request_held),
         .index       (pick_request_index),
         .grant       (pick_request_grant)
     );
@@ -1575,8 +1918,11 @@ module ptb_tracker #(
     end
 
     logic [127:0] host_issue_grant;
+    logic         host_issue_held;
 
-    ptb_picker u_pick_host_issue (
+    ptb_picker #(
+        .STICKY (1'b1)
+    ) u_pick_host_issue (
         .clk         (clk),
         .rst_n       (rst_n),
         .want_first  (want_fabric_issue),
@@ -1584,8 +1930,11 @@ module ptb_tracker #(
         .want_second ('0),
         .open_second (1'b0),
         .skip        (late_host_issue),
+        .held_first  (1'b1),
+        .withdraw    (1'b0),
         .advance     (host_issue_commit),
         .valid       (host_issue_valid),
+        .held        (host_issue_held),
         .index       (host_issue_index),
         .grant       (host_issue_grant)
     );
@@ -1600,8 +1949,11 @@ module ptb_tracker #(
         .want_second ('0),
         .open_second (1'b0),
         .skip        (late_requester),
+        .held_first  (1'b1),
+        .withdraw    (1'b0),
         .advance     (requester_commit),
         .valid       (requester_valid),
+        .held        (requester_held),
         .index       (requester_index),
         .grant       (requester_grant)
     );
@@ -1609,11 +1961,15 @@ module ptb_tracker #(
     logic         pick_answer_valid;
     logic [6:0]   pick_answer_index;
     logic [127:0] pick_answer_grant;
+    logic         pick_answer_held;
     logic         pick_cmp_valid;
     logic [6:0]   pick_cmp_index;
     logic [127:0] pick_cmp_grant;
+    logic         pick_cmp_held;
 
-    ptb_picker u_pick_snoop_answer (
+    ptb_picker #(
+        .STICKY (1'b1)
+    ) u_pick_snoop_answer (
         .clk         (clk),
         .rst_n       (rst_n),
         .want_first  (want_snoop_response),
@@ -1621,13 +1977,18 @@ module ptb_tracker #(
         .want_second ('0),
         .open_second (1'b0),
         .skip        (late_answer),
+        .held_first  (1'b1),
+        .withdraw    (1'b0),
         .advance     (host_answer_commit && !host_answer_cmp),
         .valid       (pick_answer_valid),
+        .held        (pick_answer_held),
         .index       (pick_answer_index),
         .grant       (pick_answer_grant)
     );
 
-    ptb_picker u_pick_cmp (
+    ptb_picker #(
+        .STICKY (1'b1)
+    ) u_pick_cmp (
         .clk         (clk),
         .rst_n       (rst_n),
         .want_first  (want_cmp),
@@ -1635,8 +1996,11 @@ module ptb_tracker #(
         .want_second ('0),
         .open_second (1'b0),
         .skip        (late_answer),
+        .held_first  (1'b1),
+        .withdraw    (1'b0),
         .advance     (host_answer_commit && host_answer_cmp),
         .valid       (pick_cmp_valid),
+        .held        (pick_cmp_held),
         .index       (pick_cmp_index),
         .grant       (pick_cmp_grant)
     );
@@ -1661,13 +2025,44 @@ module ptb_tracker #(
     logic [6:0]   pick_host_data_index;
     logic [127:0] pick_host_data_grant;
     logic         pick_chi_data_valid;
+    logic         pick_host_data_held;
+    logic         pick_chi_data_held;
+    logic         host_data_claim;
+    logic         chi_data_claim;
     logic [6:0]   pick_chi_data_index;
     logic [127:0] pick_chi_data_grant;
     logic         data_turn_chi;
     logic         data_take_chi;
 
+    // Snoop locks applied at the last edge
+    // A lock on a copy-back withdraws its held write data. Locks go to the
+    // lower entry of a pair, whose lock also holds back the upper line, so a
+    // held write of an odd entry is dropped for a lock on either entry of its
+    // pair. For an odd entry without a pair that costs one cycle.
+    logic       lock_seen_valid;
+    logic [6:0] lock_seen_entry;
+    logic       host_data_withdraw;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lock_seen_valid <= 1'b0;
+        end else begin
+            lock_seen_valid <= late_link_host_valid && late_link_host_check;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lock_seen_entry <= late_link_host_value;
+    end
+
+    assign host_data_withdraw = lock_seen_valid && !data_memdata_held &&
+                                ((lock_seen_entry == pick_host_data_index) ||
+                                 (lock_seen_entry == {pick_host_data_index[6:1], 1'b0}));
+
     // Read data sent by the fast path is skipped as well until its entry knows
-    ptb_picker u_pick_host_data (
+    ptb_picker #(
+        .STICKY (1'b1)
+    ) u_pick_host_data (
         .clk         (clk),
         .rst_n       (rst_n),
         .want_first  (want_memdata),
@@ -1675,13 +2070,18 @@ module ptb_tracker #(
         .want_second (want_write_data | want_snoop_data),
         .open_second (open_host_dat_vc1),
         .skip        (late_data | late_fast),
+        .held_first  (data_memdata_held),
+        .withdraw    (host_data_withdraw),
         .advance     (data_commit && !data_take_chi),
         .valid       (pick_host_data_valid),
+        .held        (pick_host_data_held),
         .index       (pick_host_data_index),
         .grant       (pick_host_data_grant)
     );
 
-    ptb_picker u_pick_chi_data (
+    ptb_picker #(
+        .STICKY (1'b1)
+    ) u_pick_chi_data (
         .clk         (clk),
         .rst_n       (rst_n),
         .want_first  (want_compdata),
@@ -1689,14 +2089,24 @@ module ptb_tracker #(
         .want_second (want_ncb),
         .open_second (open_chi_dat_ncb),
         .skip        (late_data | late_fast),
+        .held_first  (data_compdata_held),
+        .withdraw    (1'b0),
         .advance     (data_commit && data_take_chi),
         .valid       (pick_chi_data_valid),
+        .held        (pick_chi_data_held),
         .index       (pick_chi_data_index),
         .grant       (pick_chi_data_grant)
     );
 
-    assign data_take_chi = pick_chi_data_valid && (!pick_host_data_valid || data_turn_chi);
-    assign data_valid    = pick_host_data_valid || pick_chi_data_valid;
+    // Choose the direction from the held picks and their channels, which
+    // are known early, and commit only if the chosen pick is still wanted.
+    assign host_data_claim = pick_host_data_held && !host_data_withdraw &&
+                             (data_memdata_held ? open_host_dat_memdata : open_host_dat_vc1);
+    assign chi_data_claim  = pick_chi_data_held &&
+                             (data_compdata_held ? open_chi_dat_compdata : open_chi_dat_ncb);
+
+    assign data_take_chi = chi_data_claim && (!host_data_claim || data_turn_chi);
+    assign data_valid    = data_take_chi ? pick_chi_data_valid : pick_host_data_valid;
     assign data_index    = data_take_chi ? pick_chi_data_index : pick_host_data_index;
 
     always_ff @(posedge clk) begin
@@ -1770,9 +2180,14 @@ module ptb_tracker #(
     logic [127:0] memdata_kind;
     logic [127:0] compdata_kind;
 
+    // Register the kinds next to the pickers
+    // A kind changes only at allocation, and a new entry wants no data in its
+    // first cycle, so the copy is exact for every pick that can commit.
     for (genvar i = 0; i < ENTRIES; i++) begin : g_read_kind
-        assign memdata_kind[i]  = (entry_data_kind[i] == DATA_MEMDATA);
-        assign compdata_kind[i] = (entry_data_kind[i] == DATA_COMPDATA);
+        always_ff @(posedge clk) begin
+            memdata_kind[i]  <= (entry_data_kind[i] == DATA_MEMDATA);
+            compdata_kind[i] <= (entry_data_kind[i] == DATA_COMPDATA);
+        end
     end
 
     assign data_memdata_held  = ((pick_host_data_grant & memdata_kind) != '0);
@@ -1875,22 +2290,67 @@ module ptb_tracker #(
         seen_chi_rsp_index  <= left_chi_rsp_index;
     end
 
-    always_comb begin
-        data_left_event = '0;
-        rsp_left_event  = '0;
-        if (seen_host_dat_valid) begin
-            data_left_event = data_left_event | index_one_hot(seen_host_dat_index);
-        end
-        if (seen_chi_dat_valid) begin
-            data_left_event = data_left_event | index_one_hot(seen_chi_dat_index);
-        end
-        if (seen_host_rsp_valid) begin
-            rsp_left_event = rsp_left_event | index_one_hot(seen_host_rsp_index);
-        end
-        if (seen_chi_rsp_valid) begin
-            rsp_left_event = rsp_left_event | with_upper(index_one_hot(seen_chi_rsp_index), entry_upper);
+    // The same events for the entries, one copy for each group of eight
+    // A copy holds the low index bits of the last message to its own group,
+    // so an entry decodes its event from flops of its group and no index
+    // reaches every entry.
+    logic [15:0]  group_host_dat_valid;
+    logic [15:0]  group_chi_dat_valid;
+    logic [15:0]  group_host_rsp_valid;
+    logic [15:0]  group_chi_rsp_valid;
+    logic [2:0]   group_host_dat_low [16];
+    logic [2:0]   group_chi_dat_low  [16];
+    logic [2:0]   group_host_rsp_low [16];
+    logic [2:0]   group_chi_rsp_low  [16];
+    logic [127:0] host_dat_left;
+    logic [127:0] chi_dat_left;
+    logic [127:0] host_rsp_left;
+    logic [127:0] chi_rsp_left;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            group_host_dat_valid <= '0;
+            group_chi_dat_valid  <= '0;
+            group_host_rsp_valid <= '0;
+            group_chi_rsp_valid  <= '0;
+        end else begin
+            for (int g = 0; g < 16; g++) begin
+                group_host_dat_valid[g] <= left_host_dat_valid && (left_host_dat_index[6:3] == 4'(g));
+                group_chi_dat_valid[g]  <= left_chi_dat_valid && (left_chi_dat_index[6:3] == 4'(g));
+                group_host_rsp_valid[g] <= left_host_rsp_valid && (left_host_rsp_index[6:3] == 4'(g));
+                group_chi_rsp_valid[g]  <= left_chi_rsp_valid && (left_chi_rsp_index[6:3] == 4'(g));
+            end
         end
     end
+
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 16; g++) begin
+            if (left_host_dat_index[6:3] == 4'(g)) begin
+                group_host_dat_low[g] <= left_host_dat_index[2:0];
+            end
+            if (left_chi_dat_index[6:3] == 4'(g)) begin
+                group_chi_dat_low[g] <= left_chi_dat_index[2:0];
+            end
+            if (left_host_rsp_index[6:3] == 4'(g)) begin
+                group_host_rsp_low[g] <= left_host_rsp_index[2:0];
+            end
+            if (left_chi_rsp_index[6:3] == 4'(g)) begin
+                group_chi_rsp_low[g] <= left_chi_rsp_index[2:0];
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            host_dat_left[i] = group_host_dat_valid[i/8] && (group_host_dat_low[i/8] == 3'(i%8));
+            chi_dat_left[i]  = group_chi_dat_valid[i/8] && (group_chi_dat_low[i/8] == 3'(i%8));
+            host_rsp_left[i] = group_host_rsp_valid[i/8] && (group_host_rsp_low[i/8] == 3'(i%8));
+            chi_rsp_left[i]  = group_chi_rsp_valid[i/8] && (group_chi_rsp_low[i/8] == 3'(i%8));
+        end
+    end
+
+    assign data_left_event = host_dat_left | chi_dat_left;
+    assign rsp_left_event  = host_rsp_left | with_upper(chi_rsp_left, entry_upper);
 
     // Completions seen by waiting entries one cycle later
 
@@ -1907,10 +2367,15 @@ module ptb_tracker #(
     logic       read_done;
     logic [6:0] read_done_lower;
 
+    logic [127:0] read_done_hit;
+
     // The last CompData of a fabric read without CompAck frees it once it has left
+    // Each pair decodes the event from its own flags, and only the wakeup of
+    // waiting entries goes through the index muxes, into flops.
+    assign read_done_hit   = chi_dat_left & entry_no_ack_last;
+    assign read_done_event = with_upper(to_lower(read_done_hit, entry_upper), entry_upper);
     assign read_done       = seen_chi_dat_valid && entry_no_ack_last[seen_chi_dat_index];
     assign read_done_lower = {seen_chi_dat_index[6:1], seen_chi_dat_index[0] && !entry_upper[seen_chi_dat_index]};
-    assign read_done_event = read_done ? with_upper(index_one_hot(read_done_lower), entry_upper) : '0;
 
     // An entry is free once its last message has left its port
     always_ff @(posedge clk) begin
@@ -1971,22 +2436,28 @@ module ptb_tracker #(
 
     // Stop taking snoops while the three in I1, L1 and L2 could fill the queue
     // The flag is registered from the next count, so it equals the compare of
-    // the count and the host port's decision starts from a flop.
-    logic [4:0] check_queue_count_next;
+    // the count and the host port's decision starts from a flop. Both
+    // outcomes of L2 are compared ahead, and its check only selects one.
+    logic [4:0] check_queue_count_kept;
 
-    assign check_queue_count_next = check_queue_count + {4'd0, host_check} - {4'd0, check_queue_take};
+    assign check_queue_count_kept = check_queue_count - {4'd0, check_queue_take};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             check_queue_room <= 1'b1;
+        end else if (host_check) begin
+            check_queue_room <= (check_queue_count_kept <= 5'(CHECK_QUEUE - 4));
         end else begin
-            check_queue_room <= (check_queue_count_next <= 5'(CHECK_QUEUE - 3));
+            check_queue_room <= (check_queue_count_kept <= 5'(CHECK_QUEUE - 3));
         end
     end
     assign check_queue_take = (check_state == CHECK_IDLE) && (check_queue_count != 5'd0);
 
+    // Write the snoop in L2 at the write pointer in every cycle
+    // That entry is free unless the queue is full, and only a checked snoop
+    // moves the pointer on, so the check decision stays out of the enables.
     always_ff @(posedge clk) begin
-        if (host_check) begin
+        if (check_queue_count != 5'(CHECK_QUEUE)) begin
             check_queue[check_queue_write] <= s2_host_index;
         end
     end
@@ -2003,7 +2474,7 @@ module ptb_tracker #(
             if (check_queue_take) begin
                 check_queue_read <= check_queue_read + 4'd1;
             end
-            check_queue_count <= check_queue_count_next;
+            check_queue_count <= host_check ? check_queue_count_kept + 5'd1 : check_queue_count_kept;
         end
     end
 
@@ -2073,23 +2544,42 @@ module ptb_tracker #(
         end
     end
 
-    // Answer RspIHitI without data once the line is bogus: its beat came with
-    // resp I, or it has already answered a snoop and the host may have written
-    // the line since
-    assign check_line_void = (check_state == CHECK_BEAT) && entry_data_in[check_line_index] &&
-                             entry_field[check_line_index][12];
-
     assign check_host_read    = (check_state == CHECK_HOST_READ);
     assign check_host_index   = check_snoop;
     assign check_fabric_read  = (check_state == CHECK_FABRIC_READ);
     assign check_fabric_index = check_target_index;
 
-    assign check_forward     = ((check_state == CHECK_FABRIC_DATA) && !check_match) ? index_one_hot(check_snoop) : '0;
-    assign lock_remove_check = (((check_state == CHECK_FABRIC_DATA) && !check_match) || check_line_void) ?
-                               index_one_hot(check_target_index) : '0;
-    assign check_alone       = ((check_state == CHECK_BEAT) && entry_data_in[check_line_index] && !check_line_void) ?
-                               index_one_hot(check_snoop) : '0;
-    assign bogus_set         = ((check_state == CHECK_BEAT) && entry_data_in[check_line_index]) ? index_one_hot(check_line_index) : '0;
+    // Register the outcome of a check, and apply it in the next cycle
+    // The record compare and the line's flags arrive late, so they end in
+    // these flops. The snoop, target and line indices still hold in the next
+    // cycle, because a new check loads them only at the end of that cycle.
+    logic check_no_match;
+    logic check_line_data;
+    logic check_line_bogus;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_no_match  <= 1'b0;
+            check_line_data <= 1'b0;
+        end else begin
+            check_no_match  <= (check_state == CHECK_FABRIC_DATA) && !check_match;
+            check_line_data <= (check_state == CHECK_BEAT) && entry_data_in[check_line_index];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        check_line_bogus <= entry_field[check_line_index][12];
+    end
+
+    // Answer RspIHitI without data once the line is bogus: its beat came with
+    // resp I, or it has already answered a snoop and the host may have written
+    // the line since
+    assign check_line_void = check_line_data && check_line_bogus;
+
+    assign check_forward     = check_no_match ? index_one_hot(check_snoop) : '0;
+    assign lock_remove_check = (check_no_match || check_line_void) ? index_one_hot(check_target_index) : '0;
+    assign check_alone       = (check_line_data && !check_line_bogus) ? index_one_hot(check_snoop) : '0;
+    assign bogus_set         = check_line_data ? index_one_hot(check_line_index) : '0;
     assign check_quiet       = check_line_void ? index_one_hot(check_snoop) : '0;
 
     // Entries
@@ -2120,16 +2610,16 @@ module ptb_tracker #(
             ptb_tracker_entry u_entry (
                 .clk                   (clk),
                 .rst_n                 (rst_n),
-                .host_tag              (s1_host_tag),
+                .host_tag              (s1_host_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),
                 .host_class            (host_match_class),
-                .fabric_tag            (s1_fabric_tag),
+                .fabric_tag            (s1_fabric_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),
                 .host_hit              (host_hit[i]),
                 .fabric_hit            (fabric_hit[i]),
                 .fabric_snoop_hit      (fabric_snoop_hit[i]),
                 .alloc_host            (alloc_host[i]),
                 .alloc_host_snoop      (s1_host_snoop),
                 .alloc_host_write      (s1_host_write),
-                .alloc_host_tag        (s1_host_tag),
+                .alloc_host_tag        (s1_host_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),
                 .alloc_host_uqid       (s1_host_origin[11:0]),
                 .alloc_fabric          (alloc_fabric[i]),
                 .alloc_fabric_write    (s1_fabric_write),
@@ -2138,7 +2628,7 @@ module ptb_tracker #(
                 .alloc_fabric_upper    (s1_fabric_pair && (i % 2 == 1)),
                 .alloc_fabric_no_ack   (!s1_fabric_ack && !s1_fabric_write),
                 .alloc_fabric_opcode   (s1_fabric_opcode),
-                .alloc_fabric_tag      (s1_fabric_tag),
+                .alloc_fabric_tag      (s1_fabric_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),
                 .decide_host           (decide_host[i]),
                 .decide_host_wait      (host_wait || host_hold),
                 .decide_host_check     (host_check),
@@ -2319,25 +2809,47 @@ module ptb_tracker #(
 
     // Status
 
-    logic host_response_stale;
-    logic chi_response_stale;
-    logic beat_stale;
     logic beat_unknown;
 
-    assign host_response_stale = (host_response_go && !host_response_go_accept) ||
-                                 (host_response_gowp && !host_response_gowp_accept);
-    assign chi_response_stale  = chi_response_valid && chi_response_known && !chi_response_accept;
-    assign beat_unknown        = beat_valid && !beat_from_host && !chi_beat_known;
-    assign beat_stale          = beat_valid && !look_write && !beat_unknown;
+    assign beat_unknown = beat_valid && !beat_from_host && !chi_beat_known;
 
-    // Count stale responses one cycle late, so their accept trees end in a flop
+    // Count stale responses two cycles late
+    // Each group of eight entries registers whether one of them took the
+    // response, so no accept tree crosses the die in one cycle.
+    logic [127:0] chi_taken;
+    logic [127:0] host_taken;
+    logic [15:0]  chi_group_taken;
+    logic [15:0]  host_group_taken;
+    logic         chi_stale_check;
+    logic         host_stale_check;
+    logic         beat_stale_check;
+
+    assign chi_taken  = compack_hit | comp_event | dbid_event | answer_event;
+    assign host_taken = go_event | gowp_event;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stale_events <= '0;
+            chi_group_taken  <= '0;
+            host_group_taken <= '0;
+            chi_stale_check  <= 1'b0;
+            host_stale_check <= 1'b0;
+            beat_stale_check <= 1'b0;
+            stale_events     <= '0;
         end else begin
-            stale_events <= {1'b0, beat_stale, chi_response_stale, host_response_stale};
+            for (int g = 0; g < 16; g++) begin
+                chi_group_taken[g]  <= (chi_taken[8*g +: 8] != '0);
+                host_group_taken[g] <= (host_taken[8*g +: 8] != '0);
+            end
+            chi_stale_check  <= chi_response_valid && chi_response_known;
+            host_stale_check <= host_response_go || host_response_gowp;
+            beat_stale_check <= beat_valid && !beat_unknown;
+            stale_events     <= {1'b0,
+                                 beat_stale_check && !w_write,
+                                 chi_stale_check && (chi_group_taken == '0),
+                                 host_stale_check && (host_group_taken == '0)};
         end
     end
+
     assign error_events = {beat_unknown,
                            chi_response_valid && !chi_response_known,
                            host_response_valid && !host_response_go && !host_response_gowp};

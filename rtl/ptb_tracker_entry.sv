@@ -276,6 +276,27 @@ module ptb_tracker_entry (
     assign rsp_clear = host_response_commit ? rsp_left : (!rsp_pend && (!rsp_wait || rsp_left));
     assign dat_clear = data_commit ? data_left : (!dat_pend && (!dat_wait || data_left));
 
+    // Lock count after this cycle's add and removes
+    // The sums come from the count alone, and the late add and remove bits
+    // only select one of them.
+    logic [4:0] lock_up;
+    logic [4:0] lock_down;
+    logic [4:0] lock_down_two;
+    logic [4:0] lock_next;
+
+    assign lock_up       = lock + 5'd1;
+    assign lock_down     = lock - 5'd1;
+    assign lock_down_two = lock - 5'd2;
+
+    always_comb begin
+        case ({lock_add, lock_remove})
+            3'b100:                 lock_next = lock_up;
+            3'b001, 3'b010, 3'b111: lock_next = lock_down;
+            3'b011:                 lock_next = lock_down_two;
+            default:                lock_next = lock;
+        endcase
+    end
+
     // Completion of this entry
     always_comb begin
         free = 1'b0;
@@ -295,105 +316,106 @@ module ptb_tracker_entry (
                         free = compack_event || read_done_event;
                     end
                 end
+                // A snoop is answered only once, so the free need not wait
+                // for this cycle's answer events, which come late
                 default: begin
-                    free = answered && !snoop_answer && rsp_clear && dat_clear;
+                    free = answered && rsp_clear && dat_clear;
                 end
             endcase
         end
     end
 
-    // Control state
+    // Transaction kind, written at allocation
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            valid       <= 1'b0;
             entry_class <= CLASS_HREQ;
             write       <= 1'b0;
             copyback    <= 1'b0;
             pair        <= 1'b0;
             upper       <= 1'b0;
-            merged      <= 1'b0;
             no_ack      <= 1'b0;
-            tail        <= 1'b0;
-            gen         <= 5'd0;
-            chained     <= 1'b0;
-            hold        <= 1'b0;
-            check       <= 1'b0;
-            in_window   <= 1'b0;
-            released    <= 1'b0;
-            issue_pend  <= 1'b0;
-            issued      <= 1'b0;
-            dbid_pend   <= 1'b0;
-            dbid_sent   <= 1'b0;
-            data_in     <= 1'b0;
-            go_in       <= 1'b0;
-            dbid_in     <= 1'b0;
-            comp_in     <= 1'b0;
-            out_sent    <= 1'b0;
-            left        <= 1'b0;
-            final_sent  <= 1'b0;
-            rsp_wait    <= 1'b0;
-            dat_wait    <= 1'b0;
-            answered    <= 1'b0;
-            rsp_pend    <= 1'b0;
-            dat_pend    <= 1'b0;
-            alone       <= 1'b0;
-            lock        <= 5'd0;
         end else if (alloc_host || alloc_fabric) begin
-            valid       <= 1'b1;
             entry_class <= alloc_host ? (alloc_host_snoop ? CLASS_HSNP : CLASS_HREQ) : CLASS_FREQ;
             write       <= alloc_host ? alloc_host_write : alloc_fabric_write;
             copyback    <= alloc_fabric && alloc_fabric_copyback;
             pair        <= alloc_fabric && alloc_fabric_pair;
             upper       <= alloc_fabric && alloc_fabric_upper;
-            merged      <= 1'b0;
             no_ack      <= alloc_fabric && alloc_fabric_no_ack;
-            tail        <= 1'b0;
-            chained     <= 1'b0;
-            hold        <= 1'b0;
-            check       <= 1'b0;
-            in_window   <= 1'b0;
-            released    <= 1'b0;
-            issue_pend  <= 1'b0;
-            issued      <= 1'b0;
-            dbid_pend   <= 1'b0;
-            dbid_sent   <= 1'b0;
-            data_in     <= 1'b0;
-            go_in       <= 1'b0;
-            dbid_in     <= 1'b0;
-            comp_in     <= 1'b0;
-            out_sent    <= 1'b0;
-            left        <= 1'b0;
-            final_sent  <= 1'b0;
-            rsp_wait    <= 1'b0;
-            dat_wait    <= 1'b0;
-            answered    <= 1'b0;
-            rsp_pend    <= 1'b0;
-            dat_pend    <= 1'b0;
-            alone       <= 1'b0;
-            lock        <= 5'd0;
+        end
+    end
+
+    // Valid and tail, which the free clears
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid <= 1'b0;
+            tail  <= 1'b0;
+        end else if (alloc_host || alloc_fabric) begin
+            valid <= 1'b1;
+            tail  <= 1'b0;
         end else if (free) begin
-            valid      <= 1'b0;
-            gen        <= gen + 5'd1;
-            tail       <= 1'b0;
+            valid <= 1'b0;
+            tail  <= 1'b0;
+        end else if (decide_host && !is_hsnp) begin
+            tail <= 1'b1;
+        end else if (decide_fabric && !decide_fabric_merge && !upper) begin
+            tail <= 1'b1;
+        end else if (tail_clear) begin
+            tail <= 1'b0;
+        end
+    end
+
+    // Advance the generation in the cycle after the free
+    // A freed entry is counted as free from the next cycle on and is given
+    // out at the earliest two cycles later, so the new generation is in place
+    // before any lookup reads it, and the late free ends in one flop here.
+    logic freed;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            freed <= 1'b0;
+            gen   <= 5'd0;
+        end else begin
+            freed <= free;
+            if (freed) begin
+                gen <= gen + 5'd1;
+            end
+        end
+    end
+
+    // Control and progress state, held clear while the entry is not valid
+    // An entry is freed only once every wait, pending message and lock has
+    // ended, and no event reaches it in the cycle it is allocated. Neither the
+    // free nor the allocation therefore needs to reach these flops, and the
+    // late events pass only a few gates to them. A core reset clears them
+    // through the valid bit one cycle later, which keeps them off the reset
+    // tree.
+    always_ff @(posedge clk) begin
+        if (!valid) begin
             chained    <= 1'b0;
             hold       <= 1'b0;
             check      <= 1'b0;
+            merged     <= 1'b0;
             in_window  <= 1'b0;
+            released   <= 1'b0;
             issue_pend <= 1'b0;
+            issued     <= 1'b0;
             dbid_pend  <= 1'b0;
+            dbid_sent  <= 1'b0;
+            data_in    <= 1'b0;
+            go_in      <= 1'b0;
+            dbid_in    <= 1'b0;
+            comp_in    <= 1'b0;
+            out_sent   <= 1'b0;
+            left       <= 1'b0;
+            final_sent <= 1'b0;
+            rsp_wait   <= 1'b0;
+            dat_wait   <= 1'b0;
+            answered   <= 1'b0;
             rsp_pend   <= 1'b0;
             dat_pend   <= 1'b0;
+            alone      <= 1'b0;
             lock       <= 5'd0;
         end else begin
-            // take or lose the tail
-            if (decide_host && !is_hsnp) begin
-                tail <= 1'b1;
-            end else if (decide_fabric && !decide_fabric_merge && !upper) begin
-                tail <= 1'b1;
-            end else if (tail_clear) begin
-                tail <= 1'b0;
-            end
-
             // wait behind an older request or a fabric read
             if (decide_host && decide_host_wait && !is_hsnp) begin
                 chained <= 1'b1;
@@ -503,7 +525,7 @@ module ptb_tracker_entry (
                 alone <= 1'b1;
             end
 
-            lock <= lock + {4'd0, lock_add} - {4'd0, lock_remove[0]} - {4'd0, lock_remove[1]};
+            lock <= lock_next;
         end
     end
 
@@ -566,10 +588,7 @@ module ptb_tracker_entry (
     // live when the drain started has been answered. A new snoop of the tag
     // restarts the hold.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            snoop_wait  <= 1'b0;
-            snoop_armed <= 1'b0;
-        end else if (alloc_host || alloc_fabric || free) begin
+        if (!valid) begin
             snoop_wait  <= 1'b0;
             snoop_armed <= 1'b0;
         end else if (snoop_block && copyback && !dbid_sent) begin
