@@ -9,7 +9,7 @@ in a line buffer of eight register-file macros, and drops stale responses.
 It is one flat block in ASAP7 with 11 `fakeregfile_128x64` macros, clocked by
 core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
-<img src="runs/place_96.png" width="260" alt="First placed layout: lane macros on the center line of the southern data band, control macros in the north">
+<img src="runs/place_td.png" width="260" alt="Timing-driven placement: the lane stack in the middle of the southern data band, the record and byte-valid macros in the north">
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
@@ -23,27 +23,30 @@ Figures name the run that gave them; runs are listed in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit b57f768 |
-| header rate to the host | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit b57f768 |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit b57f768 |
-| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit b57f768 |
-| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit b57f768 |
-| synthesized size (logic cells) | at most 150,000 | 127,950 at 96 entries (141,908 with buffers and ties) | `signoff run --only size` on the synthesis of b57f768 |
-| setup slack at SS after placement | -47 ps or better | -438 ps with the placement-stage repair on the RTL of b57f768 (the RTL before it read -778 ps) | place_1058, place_repair |
+| header rate to the fabric | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit 8c4b6c3 |
+| header rate to the host | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit 8c4b6c3 |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 8c4b6c3 |
+| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8c4b6c3 |
+| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8c4b6c3 |
+| synthesized size (logic cells) | at most 150,000 | 133,580 at 96 entries (146,362 with buffers and ties) | `signoff run --only size` on the synthesis of 8c4b6c3 |
+| setup slack at SS after placement | -47 ps or better | -226 ps with timing-driven placement and the placement-stage repair on the RTL of b57f768; -346 ps after the clock tree and repair | place_td, route_r2 |
 | SLVT share of cells | at most 35% | 15.1% at synthesis | synth_96 |
 | banned kit-update cells | none after the ECO | 4 (MAJx2) after placement | place_first |
-| mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 90% (18 of 20) | `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of commit b57f768 |
-| RTL coverage | 90% of lines and of branches | 99.57% and 99.56%, in CI | the same run, commit b57f768 |
+| mutants caught | 85% of 30, 70% of 20 | 87% (26 of 30) and 80% (16 of 20) | `signoff run --only design,bench,mutants,coverage` on the RTL and bench of commit 8c4b6c3 |
+| RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run, commit 8c4b6c3 |
 | CI run time | aim 20 minutes | 26 min 56 s | CI dry run, commit 99f6d83 |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
-| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 324 ps and 52 ps over the registers (328 ps and 56 ps with the register files), placement parasitics, landed RTL of 3b04262 | cts_split (run g3) |
+| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 337.5 ps and 54.7 ps over the registers, placement parasitics, RTL of b57f768 | route_r2 |
 | setup and hold in both modes, DRC, LVS, sign-off IR | the specification's | not measured yet | none |
 
 ## What is closed and what is open
 
-At commit b57f768 and the commit that carries this text. The bench, mutant
+At commit 8c4b6c3 and the commit that carries this text. The bench, mutant
 and coverage figures come from one `signoff run --only
-lock,design,bench,mutants,coverage` on the RTL and bench of b57f768.
+design,bench,mutants,coverage` on the RTL and bench of 8c4b6c3. The
+placement and routing figures come from the runs named in the table, on the
+RTL of b57f768, which 79d576a and 8c4b6c3 have since shortened; that RTL has
+not been placed with the full flow yet.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -56,28 +59,43 @@ Closed:
 - the testbench: all twelve runs pass, with cases for findings 16 to 20 and
   a bound on a Cmp's wait behind snoop answers (at most four in a row);
 - constraints by mode, synthesis, the own stages from floorplan to
-  detailed placement, scan stitching, and a clock tree within the
-  specification's caps on the landed RTL (run cts_split);
+  detailed placement (timing-driven by default), scan stitching, and a clock
+  tree within the specification's caps (runs cts_split and route_r2);
 - the project's own checks (`make check-layout`, `check-scan`,
   `check-xprop`, `check-floorplan`), each refusing its bad inputs; `make
-  signoff` builds to GDS and runs them after the sign-off command.
+  signoff` builds to GDS and runs them after the sign-off command;
+- a global-route probe (`make route-probe`) that measures congestion in
+  minutes, with an overflow map (`flow/scripts/congestion_map.py`).
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- placed timing: -438 ps at SS on this RTL with the placement-stage repair
-  (run place_1058, 141,908 cells). The goal is -47 ps;
-- size: 2.6 to 2.8 times the planned 50,000 cells, under the ceiling;
-- mutant survivors: an output queue's count compare and a lane's read enable
-  (no port shows them), the fast CompData path (latency only) and entry 50's
-  hold of its RspIFwdM code;
-- hold: on the landed RTL the repair after the tree added about 16,500 hold
-  buffers and left -12.9 ps at FF, because repair will not add delay where
-  setup already fails;
-- routing: global routing of the landed RTL overflowed and had not ended
-  when stopped (the router dropping the clock rule from congested clock nets
-  a batch at a time); detailed routing, fill, GDS and the full sign-off run
-  have not been run on any netlist of this size, and RTL freeze is not
-  declared;
+- placed timing: -226 ps at SS after timing-driven placement and repair,
+  and -346 ps after the clock tree and repair at both corners (runs place_td
+  and route_r2, RTL of b57f768). The goal is -47 ps. The worst paths after
+  the tree end on clock-gate enables, whose clock comes about 80 ps before
+  their registers';
+- routing: every global-route probe overflows, 237,827 to 427,628 at the
+  flow's layer adjustment of 0.25 (runs route_r1, route_r2 and
+  route_probes). The routing demand is 71 to 78% of the capacity left by the
+  adjustment and the power grid, with a hot region around the lane stack. A
+  die sized for the specification's 50% starting utilization of this netlist
+  does not route on M2 to M7 as it stands; the netlist needs less wire or
+  the die more area. Detailed routing, fill, GDS and the full sign-off run
+  have therefore not been run, and RTL freeze is not declared;
+- hold: after the tree the repair adds about 19,000 hold buffers (-4.9 ps
+  left at FF in route_r2), a quarter of them on scan inputs between chain
+  neighbours under different clock gates;
+- size: 2.7 times the planned 50,000 cells, under the ceiling;
+- mutant survivors: a lane's read enable (no port shows it), an unreachable
+  entry of the copy-back checker's mux, the allocation search's shared-region
+  compare (the bench checks the lowest-index rule only on an idle tracker), a
+  CompDBIDResp to an entry that already has its DBID (never sent by the
+  bench), the fast CompData path (latency only), one group's SnpResp flag, a
+  DBIDResp to entry 1 (no host write lands there with the bench's RESERVE
+  layouts), and entry 50's hold of its RspIFwdM code;
+- the pickers that hold their pick rely on an argument, not a bench case:
+  the wants that they hold end only with the entry's own commit. No bench
+  run withdraws a held pick;
 - the four-state simulation of the RTL fails because Icarus 13 rejects the
   tracker (listed in `signoff/pending`); the same check on the synthesized
   netlist passes.
@@ -99,6 +117,7 @@ with pytest, KLayout for pictures and GDS, and rumur for `make model`.
 | `make synth` | ORFS synthesis to `build/orfs/results/asap7/ptb/base/1_2_yosys.v` (about 30 minutes) |
 | `make place` | the own stages from floorplan to detailed placement, one database per stage under `build/pnr/` |
 | `make route` | scan stitching, clock tree, repair, routing, fill and GDS |
+| `make route-probe` | a quick global route of one database (`PNR_PROBE_DB`), with its overflow map |
 | `make model` | the two Murphi models (outside CI) |
 | `make kit-update` | the build-time copy of the kit with the update applied |
 | `make signoff` | builds to GDS, then every check of the sign-off command and the own checks |
