@@ -9,7 +9,7 @@ in a line buffer of eight register-file macros, and drops stale responses.
 It is one flat block in ASAP7 with 11 `fakeregfile_128x64` macros, clocked by
 core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
-<img src="runs/place_td.png" width="260" alt="Timing-driven placement: the lane stack in the middle of the southern data band, the record and byte-valid macros in the north">
+<img src="runs/place_8c4b.png" width="260" alt="Placement of 8c4b6c3: the lane stack in the middle of the southern data band, the record and byte-valid macros in the north">
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
@@ -29,7 +29,7 @@ Figures name the run that gave them; runs are listed in
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8c4b6c3 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8c4b6c3 |
 | synthesized size (logic cells) | at most 150,000 | 133,580 at 96 entries (146,362 with buffers and ties) | `signoff run --only size` on the synthesis of 8c4b6c3 |
-| setup slack at SS after placement | -47 ps or better | -226 ps with timing-driven placement and the placement-stage repair on the RTL of b57f768; -346 ps after the clock tree and repair | place_td, route_r2 |
+| setup slack at SS after placement | -47 ps or better | -67.7 ps (TNS -5.6 ns) with timing-driven placement and the placement-stage repair on the RTL of 8c4b6c3; -346 ps after the clock tree and repair on the RTL of b57f768 | place_8c4b, route_r2 |
 | SLVT share of cells | at most 35% | 15.1% at synthesis | synth_96 |
 | banned kit-update cells | none after the ECO | 4 (MAJx2) after placement | place_first |
 | mutants caught | 85% of 30, 70% of 20 | 87% (26 of 30) and 80% (16 of 20) | `signoff run --only design,bench,mutants,coverage` on the RTL and bench of commit 8c4b6c3 |
@@ -44,9 +44,8 @@ Figures name the run that gave them; runs are listed in
 At commit 8c4b6c3 and the commit that carries this text. The bench, mutant
 and coverage figures come from one `signoff run --only
 design,bench,mutants,coverage` on the RTL and bench of 8c4b6c3. The
-placement and routing figures come from the runs named in the table, on the
-RTL of b57f768, which 79d576a and 8c4b6c3 have since shortened; that RTL has
-not been placed with the full flow yet.
+placed slack comes from run place_8c4b on the RTL of 8c4b6c3; the clock
+tree and routing figures come from runs on the RTL of b57f768.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -69,11 +68,12 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- placed timing: -226 ps at SS after timing-driven placement and repair,
-  and -346 ps after the clock tree and repair at both corners (runs place_td
-  and route_r2, RTL of b57f768). The goal is -47 ps. The worst paths after
-  the tree end on clock-gate enables, whose clock comes about 80 ps before
-  their registers';
+- placed timing: -67.7 ps at SS after timing-driven placement and repair
+  on 8c4b6c3 (run place_8c4b), against the goal of -47 ps. On the RTL of
+  b57f768 the clock tree and repair at both corners cost about 120 ps (run
+  route_r2, -346 ps), and the worst paths after the tree ended on
+  clock-gate enables, whose clock comes about 80 ps before their
+  registers'. The tree has not been built on 8c4b6c3 yet;
 - routing: every global-route probe overflows, 237,827 to 427,628 at the
   flow's layer adjustment of 0.25 (runs route_r1, route_r2 and
   route_probes). The routing demand is 71 to 78% of the capacity left by the
