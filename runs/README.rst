@@ -21,7 +21,7 @@ place_1058        fecbc1c      placement, repair      -438      -1,004       n/a
 place_td          b57f768      placement, repair      -226      -506         n/a    237,827   n/a  26,490
 route_r1          b57f768      global route (probe)   -586      -1,532       -20.7  401,080   n/a  23,472
 route_r2          b57f768      clock tree, repair     -346      -864         -4.9   257,979   n/a  n/a
-place_8c4b        8c4b6c3      placement, repair      -68       -5.6         n/a    n/a       n/a  26,785
+place_8c4b        8c4b6c3      placement, repair      -68       -5.6         n/a    186,037   n/a  26,785
 route_probes      b57f768      global route (probe)   n/a       n/a          n/a    see note  n/a  n/a
 synth_gates       b57f768      synthesis              n/a       n/a          n/a    n/a       n/a  23,553
 ================  ===========  =====================  ========  ===========  =====  ========  ===  ===========

@@ -34,5 +34,12 @@ The repair ended on 325 failing endpoints with
 ``u_arbiter.form_host_req_valid`` through the host issue picker. The goal of
 -47 ps is missed by 21 ps.
 
-Not run on this database yet: the clock tree, repair after it, and the
-global-route probe.
+The global-route probe (``make route-probe``, adjustment 0.25, no clock
+tree) on this database:
+
+::
+
+  Total          6778170       4541379           67.00%            32 / 33 / 186037
+
+That is the lowest overflow so far (237,827 on place_td), but still far from
+zero. Not run on this database yet: the clock tree and the repair after it.

@@ -74,9 +74,10 @@ it):
   route_r2, -346 ps), and the worst paths after the tree ended on
   clock-gate enables, whose clock comes about 80 ps before their
   registers'. The tree has not been built on 8c4b6c3 yet;
-- routing: every global-route probe overflows, 237,827 to 427,628 at the
-  flow's layer adjustment of 0.25 (runs route_r1, route_r2 and
-  route_probes). The routing demand is 71 to 78% of the capacity left by the
+- routing: every global-route probe overflows, from 186,037 on the
+  placement of 8c4b6c3 (run place_8c4b) to 427,628, at the flow's layer
+  adjustment of 0.25 (runs route_r1, route_r2, route_probes and
+  place_8c4b). The routing demand is 71 to 78% of the capacity left by the
   adjustment and the power grid, with a hot region around the lane stack. A
   die sized for the specification's 50% starting utilization of this netlist
   does not route on M2 to M7 as it stands; the netlist needs less wire or
