@@ -22,6 +22,7 @@ place_td          b57f768      placement, repair      -226      -506         n/a
 route_r1          b57f768      global route (probe)   -586      -1,532       -20.7  401,080   n/a  23,472
 route_r2          b57f768      clock tree, repair     -346      -864         -4.9   257,979   n/a  n/a
 place_8c4b        8c4b6c3      placement, repair      -68       -5.6         n/a    186,037   n/a  26,785
+route_8c4b        8c4b6c3      clock tree, repair     -69       -18.4        -14.7  206,115   n/a  24,945
 route_probes      b57f768      global route (probe)   n/a       n/a          n/a    see note  n/a  n/a
 synth_gates       b57f768      synthesis              n/a       n/a          n/a    n/a       n/a  23,553
 ================  ===========  =====================  ========  ===========  =====  ========  ===  ===========
