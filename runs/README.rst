@@ -55,6 +55,9 @@ hold repair without setup repair, and a global route that was stopped in the
 router's clock-rule loop; its overflow is the probe's on the repaired
 database, its hold is at FF, and its area is the repair report's cell area,
 which leaves out the macros and taps. route_probes compares seven probes of
-placements and router settings. synth_gates is a synthesis that kept clock
+placements and router settings. route_8c4b took the placement of 8c4b6c3
+through the tree and the repair at both corners; its overflow is the probe's
+(FastRoute, three iterations, adjustment 0.25) on the repaired database and
+its area the repair report's cell area. synth_gates is a synthesis that kept clock
 gates only where the enable comes from a flop; it was not taken.
 
