@@ -57,3 +57,41 @@ flags (34, 28, 14 and 17 mm), ``entry_id_gen`` (33 mm), the links (26 mm)
 and ``scan_en`` (23 mm). Each 96-bit one-hot grant reaches every entry,
 where a 7-bit index would carry the same choice on fewer wires, so the
 grants trade wire for logic depth.
+
+Die size and density on the netlist of 8c4b6c3
+----------------------------------------------
+
+Three timing-driven placements without the placement-stage repair of the
+RTL of commit 8c4b6c3 (main at 8fa1a9a), each probed the same way
+(FastRoute, three iterations, adjustment 0.25). The 40% run is an experiment
+only: the specification's starting utilization is 50%.
+
+=============================  ==================  =========  ======  ========  =========
+placement                      die (um)            WNS (ps)   usage   overflow  worst layer
+=============================  ==================  =========  ======  ========  =========
+50%, density 0.62 (the flow)   184.6 x 258.4       -232.1     66.6%   181,935   M3
+50%, density 0.52              184.6 x 258.4       -261.2     68.5%   168,853   M3
+40%, density 0.52              209.2 x 293.0       -277.7     54.0%   86,181    M4
+=============================  ==================  =========  ======  ========  =========
+
+A die with 28% more area still overflows by 86,181 in the probe, and the
+demand stays at 4.6 million whatever the die, so the wire grows with the die.
+Spreading the cells at 50% (density 0.52) gains 7%. The netlist as it
+stands will not route by floorplan settings alone.
+
+What crosses the hot region
+---------------------------
+
+The nets whose bounding box covers the hottest 10 um window of the repaired
+database of run route_8c4b (x 78 to 88 um, y 152 to 162 um, just north-west
+of the top of the lane stack) were counted by the cell that drives them,
+through their buffers. Of 2,481 nets, about 1,480 come from unnamed logic
+cells (the entries' want terms and the pickers' and field reads'
+AND-OR trees), 238 from the one-hot beat selects ``chi_beat_select`` and
+``host_beat_select`` (26 mm of half-perimeter between them), about 500 from
+the entries' flags (``valid``, ``entry_class``, ``go_in``, ``issued``,
+``pair``, ``tail``, ``holds_copyback``), 32 from the one-hot picker grants
+and 23 from ``scan_en``. The region is where the tracker's 96-way reads and
+broadcasts meet the data path's beat selects, so the wire has to come out of
+the tracker's structure (fewer and narrower 96-way reads and broadcasts), not
+out of the floorplan.
