@@ -29,14 +29,14 @@ Figures name the run that gave them; runs are listed in
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8c4b6c3 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8c4b6c3 |
 | synthesized size (logic cells) | at most 150,000 | 133,580 at 96 entries (146,362 with buffers and ties) | `signoff run --only size` on the synthesis of 8c4b6c3 |
-| setup slack at SS after placement | -47 ps or better | -67.7 ps (TNS -5.6 ns) with timing-driven placement and the placement-stage repair on the RTL of 8c4b6c3; -346 ps after the clock tree and repair on the RTL of b57f768 | place_8c4b, route_r2 |
+| setup slack at SS after placement | -47 ps or better | -67.7 ps (TNS -5.6 ns) with timing-driven placement and the placement-stage repair on the RTL of 8c4b6c3; -68.6 ps (TNS -18.4 ns) after the clock tree and the repair at both corners on the same placement | place_8c4b, route_8c4b |
 | SLVT share of cells | at most 35% | 15.1% at synthesis | synth_96 |
 | banned kit-update cells | none after the ECO | 4 (MAJx2) after placement | place_first |
 | mutants caught | 85% of 30, 70% of 20 | 87% (26 of 30) and 80% (16 of 20) | `signoff run --only design,bench,mutants,coverage` on the RTL and bench of commit 8c4b6c3 |
 | RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run, commit 8c4b6c3 |
 | CI run time | aim 20 minutes | 19 min 42 s of steps (flow 924 s, beside it function 865 s) | clean-clone CI dry run, commit 8c4b6c3 |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
-| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 337.5 ps and 54.7 ps over the registers, placement parasitics, RTL of b57f768 | route_r2 |
+| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 340.7 ps and 61.4 ps over the 22,699 registers, placement parasitics, RTL of 8c4b6c3 | route_8c4b |
 | setup and hold in both modes, DRC, LVS, sign-off IR | the specification's | not measured yet | none |
 
 ## What is closed and what is open
@@ -44,8 +44,9 @@ Figures name the run that gave them; runs are listed in
 At commit 8c4b6c3 and the commit that carries this text. The bench, mutant
 and coverage figures come from one `signoff run --only
 design,bench,mutants,coverage` on the RTL and bench of 8c4b6c3. The
-placed slack comes from run place_8c4b on the RTL of 8c4b6c3; the clock
-tree and routing figures come from runs on the RTL of b57f768.
+placed slack comes from run place_8c4b on the RTL of 8c4b6c3, and the
+clock tree, repair and routing figures from run route_8c4b on the same
+placement.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -69,22 +70,25 @@ Closed:
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
 - placed timing: -67.7 ps at SS after timing-driven placement and repair
-  on 8c4b6c3 (run place_8c4b), against the goal of -47 ps. On the RTL of
-  b57f768 the clock tree and repair at both corners cost about 120 ps (run
-  route_r2, -346 ps), and the worst paths after the tree ended on
-  clock-gate enables, whose clock comes about 80 ps before their
-  registers'. The tree has not been built on 8c4b6c3 yet;
+  on 8c4b6c3 (run place_8c4b), against the goal of -47 ps. The clock tree
+  and the repair at both corners on that placement end at -68.6 ps (run
+  route_8c4b, 1,144 failing endpoints), so the tree now costs about 1 ps.
+  The worst families are an entry's valid into its host link value and an
+  entry's write flag into the host issue picker;
 - routing: every global-route probe overflows, from 186,037 on the
   placement of 8c4b6c3 (run place_8c4b) to 427,628, at the flow's layer
-  adjustment of 0.25 (runs route_r1, route_r2, route_probes and
-  place_8c4b). The routing demand is 71 to 78% of the capacity left by the
-  adjustment and the power grid, with a hot region around the lane stack. A
-  die sized for the specification's 50% starting utilization of this netlist
-  does not route on M2 to M7 as it stands; the netlist needs less wire or
-  the die more area. Detailed routing, fill, GDS and the full sign-off run
+  adjustment of 0.25 (runs route_r1, route_r2, route_probes, place_8c4b and
+  route_8c4b). On the repaired database of route_8c4b FastRoute leaves
+  206,115 and CUGR, even with the whole capacity (adjustment 0), leaves
+  half of the nets with overflow. A die with 28% more area than the
+  specification's 50% starting utilization allows still overflows by 86,181
+  (route_probes). The hot region is where the tracker's 96-way reads and
+  broadcasts meet the data path's beat selects north of the lane stack, so
+  the netlist needs less wire there; floorplan settings alone do not route
+  it. Detailed routing, fill, GDS and the full sign-off run
   have therefore not been run, and RTL freeze is not declared;
-- hold: after the tree the repair adds about 19,000 hold buffers (-4.9 ps
-  left at FF in route_r2), a quarter of them on scan inputs between chain
+- hold: after the tree the repair adds about 19,000 hold buffers (-14.7 ps
+  left at FF in route_8c4b), a quarter of them on scan inputs between chain
   neighbours under different clock gates;
 - size: 2.7 times the planned 50,000 cells, under the ceiling;
 - mutant survivors: a lane's read enable (no port shows it), an unreachable
