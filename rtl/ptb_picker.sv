@@ -1,7 +1,8 @@
 // Round-robin picker over tracker entries
 
 module ptb_picker #(
-    parameter bit STICKY = 1'b0
+    parameter bit STICKY  = 1'b0,
+    parameter bit ONE_SET = 1'b0
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -47,11 +48,9 @@ module ptb_picker #(
     logic [6:0]   held_index;
     logic [127:0] held_grant;
     logic         held_ready;
+    logic         held_good;
     logic         held_any;
     logic         load;
-
-    // Requests of entries whose last commit is still being applied are skipped
-    assign request = ((want_first & {128{open_first}}) | (want_second & {128{open_second}})) & ~skip;
 
     // The pick is registered and offered in the next cycle, so it leaves the
     // tree out of the commit path. A held pick that is no longer requested is
@@ -68,14 +67,35 @@ module ptb_picker #(
         end
     end
 
-    if (STICKY) begin : g_sticky_hold
-        assign held_ready = held_any && (held_first ? open_first : open_second) && !withdraw;
-    end else begin : g_checked_hold
-        assign held_ready = (open_first && ((want_first & held_grant) != '0)) ||
-                            (open_second && ((want_second & held_grant) != '0));
+    // Requests of entries whose last commit is still being applied are skipped
+    // A picker of one set searches without its channel and keeps its pick
+    // while the channel is closed, so the late open only gates valid. Nothing
+    // else could take the channel meanwhile, and a held want ends only with
+    // its own commit or is checked on the grant.
+    if (ONE_SET) begin : g_one_set
+        assign request = want_first & ~skip;
+
+        if (STICKY) begin : g_sticky_hold
+            assign held_good = held_any && !withdraw;
+        end else begin : g_checked_hold
+            assign held_good = ((want_first & held_grant) != '0);
+        end
+
+        assign held_ready = held_good && open_first;
+    end else begin : g_two_sets
+        assign request = ((want_first & {128{open_first}}) | (want_second & {128{open_second}})) & ~skip;
+
+        if (STICKY) begin : g_sticky_hold
+            assign held_ready = held_any && (held_first ? open_first : open_second) && !withdraw;
+        end else begin : g_checked_hold
+            assign held_ready = (open_first && ((want_first & held_grant) != '0)) ||
+                                (open_second && ((want_second & held_grant) != '0));
+        end
+
+        assign held_good = held_ready;
     end
 
-    assign load = !held_ready || advance;
+    assign load = !held_good || advance;
 
     assign valid = held_ready;
     assign held  = held_any;

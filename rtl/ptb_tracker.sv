@@ -1861,7 +1861,8 @@ module ptb_tracker #(
     assign late_lock       = late_lock_valid ? index_one_hot(late_lock_index) : '0;
 
     ptb_picker #(
-        .STICKY (1'b1)
+        .STICKY  (1'b1),
+        .ONE_SET (1'b1)
     ) u_pick_reissue_snoop (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -1880,7 +1881,8 @@ module ptb_tracker #(
     );
 
     ptb_picker #(
-        .STICKY (1'b1)
+        .STICKY  (1'b1),
+        .ONE_SET (1'b1)
     ) u_pick_reissue_request (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -1921,7 +1923,8 @@ module ptb_tracker #(
     logic         host_issue_held;
 
     ptb_picker #(
-        .STICKY (1'b1)
+        .STICKY  (1'b1),
+        .ONE_SET (1'b1)
     ) u_pick_host_issue (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -1941,7 +1944,9 @@ module ptb_tracker #(
 
     logic [127:0] requester_grant;
 
-    ptb_picker u_pick_requester (
+    ptb_picker #(
+        .ONE_SET (1'b1)
+    ) u_pick_requester (
         .clk         (clk),
         .rst_n       (rst_n),
         .want_first  (want_dbid | want_comp),
@@ -1968,7 +1973,8 @@ module ptb_tracker #(
     logic         pick_cmp_held;
 
     ptb_picker #(
-        .STICKY (1'b1)
+        .STICKY  (1'b1),
+        .ONE_SET (1'b1)
     ) u_pick_snoop_answer (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -1987,7 +1993,8 @@ module ptb_tracker #(
     );
 
     ptb_picker #(
-        .STICKY (1'b1)
+        .STICKY  (1'b1),
+        .ONE_SET (1'b1)
     ) u_pick_cmp (
         .clk         (clk),
         .rst_n       (rst_n),
