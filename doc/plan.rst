@@ -349,9 +349,11 @@ grants RwD data credits only for HREQ writes that it has already allocated,
 one for each in order, and each RwD beat is written straight into its line.
 
 A line written at the end of R1 cannot be read from the macro in R2, because
-the read and the write fall on the same edge. Each lane keeps the beat just
-written in a bypass register beside its pins, and the read mux takes it when
-the read index equals the last written index. The simulation model of the
+the read and the write fall on the same edge. Each lane loads the beat on its
+write pins into a bypass register beside its pins in every cycle, and the read
+mux takes it after a read whose index equalled the index written at the same
+edge. The register has no enable, because read data is used only in the
+cycle after its read. The simulation model of the
 macro returns unknown data for a read of a word written at the same edge, so
 any path that depends on that read fails in simulation.
 

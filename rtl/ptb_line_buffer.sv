@@ -23,7 +23,9 @@ module ptb_line_buffer (
     logic bypass_hit;
 
     // A read of the line written at the same edge takes the bypass registers,
-    // because the macro returns unknown data for it.
+    // because the macro returns unknown data for it. The bypass registers load
+    // the write pins in every cycle, so no clock gate waits for the late read
+    // enable. Read data is used only in the cycle after its read.
     assign same_edge = write_enable && read_enable && (write_line == read_line);
 
     always_ff @(posedge clk) begin
@@ -51,9 +53,7 @@ module ptb_line_buffer (
         );
 
         always_ff @(posedge clk) begin
-            if (same_edge) begin
-                bypass_data <= write_data[64*k +: 64];
-            end
+            bypass_data <= write_data[64*k +: 64];
         end
 
         assign read_data[64*k +: 64] = bypass_hit ? bypass_data : macro_data;
@@ -75,9 +75,7 @@ module ptb_line_buffer (
     );
 
     always_ff @(posedge clk) begin
-        if (same_edge) begin
-            bypass_valid <= valid_data;
-        end
+        bypass_valid <= valid_data;
     end
 
     assign read_valid = bypass_hit ? bypass_valid : macro_valid;
