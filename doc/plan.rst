@@ -185,7 +185,9 @@ Updates that reach every entry
   and their channels, and only the port register of an output queue loads
   on the port's ready. A picker that serves one channel searches its entries
   whether or not the channel is open and keeps its pick while the channel is
-  closed, so the channel gates only the offer and not the search.
+  closed, so the channel gates only the offer and not the search. The data
+  picker toward ``chi_tx_dat`` does the same with the channel that both of
+  its sets share.
 
   The data queues of ``host_rx_dat`` and ``chi_rx_dat`` hold each beat's
   entry decoded to one-hot as well, and the head of the RwD order is kept as

@@ -539,6 +539,7 @@ module ptb #(
     logic         open_host_dat_vc1;
     logic         open_chi_dat_compdata;
     logic         open_chi_dat_ncb;
+    logic         fabric_record_forced;
     logic         reissue_waiting;
     logic         host_issue_waiting;
     logic         requester_waiting;
@@ -693,6 +694,7 @@ module ptb #(
         .open_host_dat_vc1       (open_host_dat_vc1),
         .open_chi_dat_compdata   (open_chi_dat_compdata),
         .open_chi_dat_ncb        (open_chi_dat_ncb),
+        .fabric_record_forced    (fabric_record_forced),
         .reissue_waiting         (reissue_waiting),
         .host_issue_waiting      (host_issue_waiting),
         .requester_waiting       (requester_waiting),
@@ -839,6 +841,7 @@ module ptb #(
         .open_host_dat_vc1     (open_host_dat_vc1),
         .open_chi_dat_compdata (open_chi_dat_compdata),
         .open_chi_dat_ncb      (open_chi_dat_ncb),
+        .fabric_record_forced  (fabric_record_forced),
         .reissue_waiting       (reissue_waiting),
         .host_issue_waiting    (host_issue_waiting),
         .requester_waiting     (requester_waiting),

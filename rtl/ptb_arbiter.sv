@@ -96,6 +96,7 @@ module ptb_arbiter (
     output logic         open_host_dat_vc1,
     output logic         open_chi_dat_compdata,
     output logic         open_chi_dat_ncb,
+    output logic         fabric_record_forced,
 
     // pickers
     input  logic         reissue_waiting,
@@ -424,6 +425,7 @@ module ptb_arbiter (
     assign open_host_dat_vc1     = ready_host_dat1;
     assign open_chi_dat_compdata = ready_chi_dat && !force_fabric_record;
     assign open_chi_dat_ncb      = ready_chi_dat;
+    assign fabric_record_forced  = force_fabric_record;
 
     // Line buffer read port and data records
 

@@ -10,6 +10,7 @@ module ptb_picker #(
     input  logic         open_first,
     input  logic [127:0] want_second,
     input  logic         open_second,
+    input  logic         open_common,
     input  logic [127:0] skip,
     input  logic         held_first,
     input  logic         withdraw,
@@ -83,6 +84,8 @@ module ptb_picker #(
 
         assign held_ready = held_good && open_first;
     end else begin : g_two_sets
+        // The channel that both sets share is left out of the search in
+        // the same way, because it closes both sets at once.
         assign request = ((want_first & {128{open_first}}) | (want_second & {128{open_second}})) & ~skip;
 
         if (STICKY) begin : g_sticky_hold
@@ -97,7 +100,7 @@ module ptb_picker #(
 
     assign load = !held_good || advance;
 
-    assign valid = held_ready;
+    assign valid = held_ready && open_common;
     assign held  = held_any;
     assign index = held_index;
     assign grant = held_grant;
