@@ -197,7 +197,9 @@ Updates that reach every entry
   allocation candidates for I1 are searched over the free entries without
   the five current candidates, and the candidates that I1 does not take are
   merged back by compares of flops, so the late valid of a lookup port passes
-  only a few gates. The L1 tags reach the entries from four copies, one for
+  only a few gates. A search result is ranked against a candidate by looking
+  for a searched entry below the candidate, so the search's encoder gives
+  only the index and stays out of the ranking. The L1 tags reach the entries from four copies, one for
   each quarter, and L1 compares the next fabric request with the window
   slots for L2. The request queues carry each header's partial tag, and the
   host ingress keeps a copy of the enable bits of ``MAP_TO_FABRIC``, so

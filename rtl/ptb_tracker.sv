@@ -537,41 +537,66 @@ module ptb_tracker #(
         end
     end
 
-    // Rank a search result and the candidates left
-    // Every value is distinct, so the lowest has no valid value below it and
-    // the second lowest has exactly one.
-    function automatic logic [13:0] rank_lowest(logic [7:0] first, logic [7:0] second,
+    // Rank the search results and the candidates left
+    // A search result is ranked against a candidate by whether any searched
+    // entry lies below the candidate, which keeps the search's encoder out
+    // of the loop. A found candidate is never searched, and every value is
+    // distinct, so the lowest has no valid value below it and the second
+    // lowest has exactly one.
+    function automatic logic [13:0] rank_lowest(logic first_valid, logic second_valid,
+                                                logic [CANDIDATES-1:0] first_below,
+                                                logic [CANDIDATES-1:0] second_below,
                                                 logic [CANDIDATES-1:0][6:0] position,
                                                 logic [CANDIDATES-1:0] keep);
-        logic [6:0][6:0] value;
+        logic [6:0][6:0] lower;
         logic [6:0]      valid;
         logic [6:0]      first_select;
         logic [6:0]      second_select;
         logic            none_below;
         logic            one_below;
-        logic            below_it;
-        value[0] = first[6:0];
-        valid[0] = first[7];
-        value[1] = second[6:0];
-        valid[1] = second[7];
+        valid = {keep, second_valid, first_valid};
+
+        // Order the values (f valid and below e)
+        lower = '0;
+        lower[1][0] = first_valid;
         for (int k = 0; k < CANDIDATES; k++) begin
-            value[k+2] = position[k];
-            valid[k+2] = keep[k];
+            lower[k+2][0] = first_below[k];
+            lower[k+2][1] = second_below[k];
+            lower[0][k+2] = keep[k] && !first_below[k];
+            lower[1][k+2] = keep[k] && !second_below[k];
+            for (int j = 0; j < CANDIDATES; j++) begin
+                if (j != k) begin
+                    lower[k+2][j+2] = keep[j] && (position[j] < position[k]);
+                end
+            end
         end
+
         for (int e = 0; e < 7; e++) begin
             none_below = 1'b1;
             one_below  = 1'b0;
             for (int f = 0; f < 7; f++) begin
                 if (f != e) begin
-                    below_it   = valid[f] && (value[f] < value[e]);
-                    one_below  = (one_below && !below_it) || (none_below && below_it);
-                    none_below = none_below && !below_it;
+                    one_below  = (one_below && !lower[e][f]) || (none_below && lower[e][f]);
+                    none_below = none_below && !lower[e][f];
                 end
             end
             first_select[e]  = valid[e] && none_below;
             second_select[e] = valid[e] && one_below;
         end
         return {second_select, first_select};
+    endfunction
+
+    // Look for a searched entry below each candidate
+    // The upper entry of the pair candidate follows its lower entry, which
+    // is never searched while the pair is found.
+    function automatic logic [CANDIDATES-1:0] searched_below(logic [127:0] entries,
+                                                             logic [3:0][127:0] limit);
+        logic [CANDIDATES-1:0] found;
+        for (int k = 0; k < 4; k++) begin
+            found[k] = (entries & limit[k]) != '0;
+        end
+        found[4] = found[3];
+        return found;
     endfunction
 
     // Read the ranked value through its one-hot select
@@ -618,8 +643,24 @@ module ptb_tracker #(
     logic         single_pick_ok;
     logic         pair_pick_ok;
     logic         claim_same_pair;
-    logic [6:0][6:0] shared_values;
-    logic [6:0][6:0] shared_pair_values;
+    logic [3:0][127:0] candidate_below;
+    logic [3:0][127:0] candidate_pair_below;
+    logic [127:0] hreq_search;
+    logic [127:0] hsnp_search;
+    logic [127:0] own_search;
+    logic [127:0] own_pair_search;
+    logic [127:0] shared_rest;
+    logic [127:0] shared_pair_rest;
+    logic [CANDIDATES-1:0] hreq_below;
+    logic [CANDIDATES-1:0] hsnp_below;
+    logic [CANDIDATES-1:0] own_below;
+    logic [CANDIDATES-1:0] shared_below;
+    logic [CANDIDATES-1:0] shared_second_below;
+    logic [CANDIDATES-1:0] own_pair_below;
+    logic [CANDIDATES-1:0] shared_pair_below;
+    logic [CANDIDATES-1:0] shared_pair_second_below;
+    logic [CANDIDATES-1:0] shared_below_pair;
+    logic         base_pair_match;
 
     // Search the free entries and pairs without the candidates
     assign search_entries = free_entries & ~candidate_mask;
@@ -631,29 +672,56 @@ module ptb_tracker #(
         end
     end
 
+    assign hreq_search             = search_entries & allow_hreq;
+    assign hsnp_search             = search_entries & allow_hsnp;
+    assign own_search              = search_entries & freq_region;
     assign shared_search           = search_entries & shared_region;
+    assign shared_rest             = shared_search & (shared_search - 128'd1);
+    assign own_pair_search         = search_pairs & freq_region;
     assign shared_pair_search      = search_pairs & shared_region;
-    assign hreq_base               = first_index(search_entries & allow_hreq);
-    assign hsnp_base               = first_index(search_entries & allow_hsnp);
-    assign own_base                = first_index(search_entries & freq_region);
+    assign shared_pair_rest        = shared_pair_search & (shared_pair_search - 128'd1);
+    assign hreq_base               = first_index(hreq_search);
+    assign hsnp_base               = first_index(hsnp_search);
+    assign own_base                = first_index(own_search);
     assign shared_base             = first_index(shared_search);
-    assign shared_base_second      = first_index(shared_search & (shared_search - 128'd1));
-    assign own_pair_base           = first_index(search_pairs & freq_region);
+    assign shared_base_second      = first_index(shared_rest);
+    assign own_pair_base           = first_index(own_pair_search);
     assign shared_pair_base        = first_index(shared_pair_search);
-    assign shared_pair_base_second = first_index(shared_pair_search & (shared_pair_search - 128'd1));
+    assign shared_pair_base_second = first_index(shared_pair_rest);
     assign hreq_region_base        = ((search_entries & hreq_region) != '0);
     assign hsnp_region_base        = ((search_entries & hsnp_region) != '0);
 
+    // Decode the entries below each candidate and below its pair
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            candidate_below[k]      = below({1'b0, candidate_position[k]});
+            candidate_pair_below[k] = below({1'b0, candidate_pair_position[k]});
+        end
+    end
+
+    assign hreq_below               = searched_below(hreq_search, candidate_below);
+    assign hsnp_below               = searched_below(hsnp_search, candidate_below);
+    assign own_below                = searched_below(own_search, candidate_below);
+    assign shared_below             = searched_below(shared_search, candidate_below);
+    assign shared_second_below      = searched_below(shared_rest, candidate_below);
+    assign own_pair_below           = searched_below(own_pair_search, candidate_pair_below);
+    assign shared_pair_below        = searched_below(shared_pair_search, candidate_pair_below);
+    assign shared_pair_second_below = searched_below(shared_pair_rest, candidate_pair_below);
+
     // Merge in the candidates left
-    assign hreq_rank        = rank_lowest(hreq_base, 8'd0, candidate_position,
+    assign hreq_rank        = rank_lowest(hreq_base[7], 1'b0, hreq_below, '0, candidate_position,
                                           candidate_left & (candidate_in_hreq | candidate_in_shared));
-    assign hsnp_rank        = rank_lowest(hsnp_base, 8'd0, candidate_position,
+    assign hsnp_rank        = rank_lowest(hsnp_base[7], 1'b0, hsnp_below, '0, candidate_position,
                                           candidate_left & (candidate_in_hsnp | candidate_in_shared));
-    assign own_rank         = rank_lowest(own_base, 8'd0, candidate_position, candidate_left & candidate_in_freq);
-    assign shared_rank      = rank_lowest(shared_base, shared_base_second, candidate_position,
+    assign own_rank         = rank_lowest(own_base[7], 1'b0, own_below, '0, candidate_position,
+                                          candidate_left & candidate_in_freq);
+    assign shared_rank      = rank_lowest(shared_base[7], shared_base_second[7], shared_below,
+                                          shared_second_below, candidate_position,
                                           candidate_left & candidate_in_shared);
-    assign own_pair_rank    = rank_lowest(own_pair_base, 8'd0, candidate_pair_position, pair_left & pair_in_freq);
-    assign shared_pair_rank = rank_lowest(shared_pair_base, shared_pair_base_second, candidate_pair_position,
+    assign own_pair_rank    = rank_lowest(own_pair_base[7], 1'b0, own_pair_below, '0, candidate_pair_position,
+                                          pair_left & pair_in_freq);
+    assign shared_pair_rank = rank_lowest(shared_pair_base[7], shared_pair_base_second[7], shared_pair_below,
+                                          shared_pair_second_below, candidate_pair_position,
                                           pair_left & pair_in_shared);
 
     assign hreq_first         = ranked_value(hreq_rank[6:0], hreq_base, 8'd0, candidate_position);
@@ -674,22 +742,22 @@ module ptb_tracker #(
     assign single_pick = own_first[7] ? own_first[6:0] :
                          (host_claim && shared_first[7]) ? shared_second[6:0] : shared_first[6:0];
 
-    // Compare the pairs of the two lowest shared values before the late selects
+    // Check the host's entry against the lowest pair
+    // The lower entry of every shared pair left is itself a shared entry
+    // left, so the lowest shared entry is never above the lowest pair, and
+    // the two meet exactly when nothing searched lies below that pair. A
+    // searched entry never shares a pair with a found candidate.
+    assign shared_below_pair = searched_below(shared_search, candidate_pair_below);
+    assign base_pair_match   = (shared_pair_search & ~shared_rest) != '0;
+
     always_comb begin
-        shared_values[0]      = shared_base[6:0];
-        shared_values[1]      = shared_base_second[6:0];
-        shared_pair_values[0] = shared_pair_base[6:0];
-        shared_pair_values[1] = shared_pair_base_second[6:0];
-        for (int k = 0; k < CANDIDATES; k++) begin
-            shared_values[k+2]      = candidate_position[k];
-            shared_pair_values[k+2] = candidate_pair_position[k];
-        end
-        claim_same_pair = 1'b0;
-        for (int e = 0; e < 7; e++) begin
-            for (int f = 0; f < 7; f++) begin
+        claim_same_pair = shared_rank[0] && shared_pair_rank[0] && base_pair_match;
+        for (int j = 0; j < CANDIDATES; j++) begin
+            claim_same_pair = claim_same_pair ||
+                              (shared_rank[0] && shared_pair_rank[j+2] && !shared_below_pair[j]);
+            for (int k = 0; k < CANDIDATES; k++) begin
                 claim_same_pair = claim_same_pair ||
-                                  (shared_rank[e] && shared_pair_rank[f] &&
-                                   (shared_values[e][6:1] == shared_pair_values[f][6:1]));
+                                  (shared_rank[k+2] && shared_pair_rank[j+2] && same_pair[k][j]);
             end
         end
     end
