@@ -3150,6 +3150,24 @@ module ptb_tb;
       wait_cycles(20);
     end
     record_latency = 1'b0;
+
+    // Host headers on the shared entries, arriving on either cycle parity
+    Bench::note("latency: single host reads and snoops with only shared entries");
+    reg_write_ok(REG_RESERVE, RESERVE_OPEN);
+    for (int k = 0; k < 4; k++) begin
+      t = Bench::new_host_read(DEVICE_REGION + 40'(16 * k + 5), MEM_RD, cycle);
+      wait_done(t, 400, "latency");
+      expect_entries(t, 2, 3, "latency, lowest shared entry for HREQ on an idle tracker");
+      wait_cycles(20 + k);
+    end
+    for (int k = 0; k < 4; k++) begin
+      t = Bench::new_snoop(SNOOP_REGION + 40'(16 * k + 5), SNP_INV, cycle);
+      wait_done(t, 400, "latency");
+      expect_entries(t, 2, 3, "latency, lowest shared entry for HSNP on an idle tracker");
+      wait_cycles(20 + k);
+    end
+    reg_write_ok(REG_RESERVE, RESERVE_RESET);
+
     Bench::note($sformatf("latency: DBIDResp to a fabric write after %0d cycles, CompData after GO and data after %0d cycles",
                    worst_dbid_latency, worst_fabric_data_latency));
     $display("FIGURE header_latency_cycles %0d", worst_header_latency);
