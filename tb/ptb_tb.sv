@@ -5044,6 +5044,25 @@ module ptb_tb;
     end
   endtask
 
+  // With RESERVE at its reset value the shared entries start at 24
+  task automatic review_shared_lowest();
+    Txn held[8];
+    Txn probe;
+    Bench::note("review: host reads beyond a full HREQ range take the lowest shared entries");
+    home_hold = 1'b1;
+    for (int k = 0; k < 8; k++) held[k] = Bench::new_host_read(DEVICE_REGION + 40'('h600 + 2 * k), MEM_RD, cycle);
+    for (int k = 0; k < 8; k++) wait_for(held[k], SEEN_ISSUED, 2000);
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(k + 1);
+      probe = Bench::new_host_read(DEVICE_REGION + 40'('h640 + 2 * k), MEM_RD, cycle);
+      wait_for(probe, SEEN_ISSUED, 2000);
+      expect_entries(probe, 24 + k, 25 + k, "review, lowest shared entry beyond the HREQ range");
+    end
+    home_hold = 1'b0;
+    Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(4000, "review");
+  endtask
+
   task automatic review_pair_reservation();
     Txn single;
     Txn pairs[4];
@@ -5078,6 +5097,7 @@ module ptb_tb;
   task automatic test_review();
     bring_up(30.0);
     set_quick_partners();
+    review_shared_lowest();
     review_record_ports();
     review_tail();
     review_combining();
