@@ -199,8 +199,8 @@ Updates that reach every entry
   merged back by compares of flops, so the late valid of a lookup port passes
   only a few gates. A search result is ranked against a candidate by looking
   for a searched entry below the candidate, so the search's encoder gives
-  only the index and stays out of the ranking. The L1 tags reach the entries from four copies, one for
-  each quarter, and L1 compares the next fabric request with the window
+  only the index and stays out of the ranking. The L1 tags reach the entries
+  from four copies, one for each quarter, and L1 compares the next fabric request with the window
   slots for L2. The request queues carry each header's partial tag, and the
   host ingress keeps a copy of the enable bits of ``MAP_TO_FABRIC``, so
   neither head waits for a lookup behind the choice between them.
@@ -357,8 +357,7 @@ the read and the write fall on the same edge. Each lane loads the beat on its
 write pins into a bypass register beside its pins in every cycle, and the read
 mux takes it after a read whose index equalled the index written at the same
 edge. The register has no enable, because read data is used only in the
-cycle after its read. The simulation model of the
-macro returns unknown data for a read of a word written at the same edge, so
+cycle after its read. The simulation model of the macro returns unknown data for a read of a word written at the same edge, so
 any path that depends on that read fails in simulation.
 
 Clocks, resets and crossings
