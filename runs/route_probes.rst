@@ -95,3 +95,40 @@ and 23 from ``scan_en``. The region is where the tracker's 96-way reads and
 broadcasts meet the data path's beat selects, so the wire has to come out of
 the tracker's structure (fewer and narrower 96-way reads and broadcasts), not
 out of the floorplan.
+
+Thirty congestion iterations
+----------------------------
+
+The three-iteration probes left open whether the router's rip-up and reroute
+would clear the overflow given time. The placed database of 8c4b6c3 (run
+place_8c4b, repeated on this machine with the same slack) was probed with
+``make route-probe PNR_PROBE_DB=build/pnr/5_detail_place.odb
+PNR_PROBE_ITERATIONS=30 PNR_ROUTE_THREADS=4``, adjustment 0.25, M2 to M7.
+The thirty iterations took about three hours.
+
+.. image:: route_probe30_congestion.png
+   :width: 150
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1135670        921115           81.11%            13 /  2 / 27248
+  M3             1598219       1421227           88.93%             2 / 12 / 35869
+  M4             1225366        985788           80.45%            10 /  2 / 30893
+  M5             1204839        945578           78.48%             2 /  8 / 20856
+  M6              803757        548528           68.25%             9 /  2 / 30172
+  M7              810319        469630           57.96%             2 /  8 / 11909
+  Total          6778170       5291866           78.07%            38 / 34 / 156947
+
+=========================  ==========  ==========  ==========
+iterations                 demand      usage       overflow
+=========================  ==========  ==========  ==========
+3 (run place_8c4b)         4,541,379   67.0%       186,037
+30                         5,291,866   78.1%       156,947
+=========================  ==========  ==========  ==========
+
+Thirty iterations removed 16% of the overflow by detours that raised the
+demand by 17%, and the hot region north of the lane stack stayed where it
+was (at most 883 of overflow in a 10 um bin). The router does not converge on
+this netlist, which confirms the reading of the shorter probes: the wire has
+to come out of the netlist.
