@@ -9,7 +9,7 @@ in a line buffer of eight register-file macros, and drops stale responses.
 It is one flat block in ASAP7 with 11 `fakeregfile_128x64` macros, clocked by
 core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
-<img src="runs/place_8c4b.png" width="260" alt="Placement of 8c4b6c3: the lane stack in the middle of the southern data band, the record and byte-valid macros in the north">
+<img src="runs/place_8529.png" width="260" alt="Placement of 8529a13: the lane stack in the middle of the southern data band, the record and byte-valid macros in the north">
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
@@ -23,17 +23,17 @@ Figures name the run that gave them; runs are listed in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit 8c4b6c3 |
-| header rate to the host | at least 0.98 per cycle | 1.000 | `signoff --only bench`, commit 8c4b6c3 |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 8c4b6c3 |
-| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8c4b6c3 |
-| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8c4b6c3 |
-| synthesized size (logic cells) | at most 150,000 | 133,580 at 96 entries (146,362 with buffers and ties) | `signoff run --only size` on the synthesis of 8c4b6c3 |
-| setup slack at SS after placement | -47 ps or better | -67.7 ps (TNS -5.6 ns) with timing-driven placement and the placement-stage repair on the RTL of 8c4b6c3; -68.6 ps (TNS -18.4 ns) after the clock tree and the repair at both corners on the same placement | place_8c4b, route_8c4b |
-| SLVT share of cells | at most 35% | 15.1% at synthesis | synth_96 |
-| banned kit-update cells | none after the ECO | 4 (MAJx2) after placement | place_first |
-| mutants caught | 85% of 30, 70% of 20 | 87% (26 of 30) and 80% (16 of 20) | `signoff run --only design,bench,mutants,coverage` on the RTL and bench of commit 8c4b6c3 |
-| RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run, commit 8c4b6c3 |
+| header rate to the fabric | at least 0.98 per cycle | 1.046 | `signoff --only bench`, commit 8529a13 |
+| header rate to the host | at least 0.98 per cycle | 1.039 | `signoff --only bench`, commit 8529a13 |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 8529a13 |
+| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8529a13 |
+| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8529a13 |
+| synthesized size (logic cells) | at most 150,000 | 1.35e+05 at 96 entries, as the check prints it (147,808 with buffers and ties) | `signoff run --only size` on the synthesis of 8529a13 |
+| setup slack at SS after placement | -47 ps or better | -46.8 ps (TNS -1.45 ns) with timing-driven placement and the placement-stage repair on the RTL of 8529a13; the clock tree has not been built on it (on 8c4b6c3 the tree and repair moved -67.7 ps to -68.6 ps) | place_8529, route_8c4b |
+| SLVT share of cells | at most 35% | 15.1% at synthesis; 6.5% of the placed cells (12,632 of 195,590) | synth_96, place_8529 |
+| banned kit-update cells | none after the ECO | 0 after placement | place_8529 |
+| mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 80% (16 of 20) | `signoff run --only design,bench,mutants,coverage` on the RTL and bench of commit 8529a13 |
+| RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run, commit 8529a13 |
 | CI run time | aim 20 minutes | 19 min 42 s of steps (flow 924 s, beside it function 865 s) | clean-clone CI dry run, commit 8c4b6c3 |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 340.7 ps and 61.4 ps over the 22,699 registers, placement parasitics, RTL of 8c4b6c3 | route_8c4b |
@@ -41,12 +41,12 @@ Figures name the run that gave them; runs are listed in
 
 ## What is closed and what is open
 
-At commit 8c4b6c3 and the commit that carries this text. The bench, mutant
+At commit 8529a13 and the commit that carries this text. The bench, mutant
 and coverage figures come from one `signoff run --only
-design,bench,mutants,coverage` on the RTL and bench of 8c4b6c3. The
-placed slack comes from run place_8c4b on the RTL of 8c4b6c3, and the
-clock tree, repair and routing figures from run route_8c4b on the same
-placement.
+design,bench,mutants,coverage` on the RTL and bench of 8529a13, and the
+placed slack from run place_8529 on the same RTL. The clock tree, repair
+and routing figures come from run route_8c4b and the probes of
+route_probes, on the placement of the earlier RTL of 8c4b6c3.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -60,7 +60,11 @@ Closed:
   a bound on a Cmp's wait behind snoop answers (at most four in a row);
 - constraints by mode, synthesis, the own stages from floorplan to
   detailed placement (timing-driven by default), scan stitching, and a clock
-  tree within the specification's caps (runs cts_split and route_r2);
+  tree within the specification's caps (runs cts_split, route_r2 and
+  route_8c4b);
+- placed timing: -46.8 ps at SS after timing-driven placement and the
+  placement-stage repair on 8529a13 (run place_8529), within the goal of
+  -47 ps, with 148 failing endpoints and no banned kit-update cell;
 - the project's own checks (`make check-layout`, `check-scan`,
   `check-xprop`, `check-floorplan`), each refusing its bad inputs; `make
   signoff` builds to GDS and runs them after the sign-off command;
@@ -69,12 +73,11 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- placed timing: -67.7 ps at SS after timing-driven placement and repair
-  on 8c4b6c3 (run place_8c4b), against the goal of -47 ps. The clock tree
-  and the repair at both corners on that placement end at -68.6 ps (run
-  route_8c4b, 1,144 failing endpoints), so the tree now costs about 1 ps.
-  The worst families are an entry's valid into its host link value and an
-  entry's write flag into the host issue picker;
+- timing after the clock tree: not yet run on 8529a13. On 8c4b6c3 the tree
+  and the repair at both corners moved the placed -67.7 ps to -68.6 ps (run
+  route_8c4b, 1,144 failing endpoints). The -46.8 ps of place_8529 is one
+  placement; families that no change touched moved by 20 to 30 ps between
+  the placements of this round (see its record), so the margin is thin;
 - routing: every global-route probe overflows, from 186,037 on the
   placement of 8c4b6c3 (run place_8c4b) to 427,628, at the flow's layer
   adjustment of 0.25 (runs route_r1, route_r2, route_probes, place_8c4b and
@@ -82,7 +85,9 @@ it):
   206,115 and CUGR, even with the whole capacity (adjustment 0), leaves
   half of the nets with overflow. A die with 28% more area than the
   specification's 50% starting utilization allows still overflows by 86,181
-  (route_probes). The hot region is where the tracker's 96-way reads and
+  (route_probes), and thirty congestion iterations on the placement of
+  8c4b6c3 removed only 16% of the overflow (156,947 left) while the demand
+  rose by 17%. The hot region is where the tracker's 96-way reads and
   broadcasts meet the data path's beat selects north of the lane stack, so
   the netlist needs less wire there; floorplan settings alone do not route
   it. Detailed routing, fill, GDS and the full sign-off run
@@ -92,15 +97,19 @@ it):
   neighbours under different clock gates;
 - size: 2.7 times the planned 50,000 cells, under the ceiling;
 - mutant survivors: a lane's read enable (no port shows it), an unreachable
-  entry of the copy-back checker's mux, the allocation search's shared-region
-  compare (the bench checks the lowest-index rule only on an idle tracker), a
+  entry of the copy-back checker's mux, a
   CompDBIDResp to an entry that already has its DBID (never sent by the
   bench), the fast CompData path (latency only), one group's SnpResp flag, a
   DBIDResp to entry 1 (no host write lands there with the bench's RESERVE
   layouts), and entry 50's hold of its RspIFwdM code;
 - the pickers that hold their pick rely on an argument, not a bench case:
   the wants that they hold end only with the entry's own commit. No bench
-  run withdraws a held pick;
+  run withdraws a held pick. The pickers of one channel now also keep their
+  pick while the channel is closed, on the same argument;
+- the allocation search's new ranking was compared with the previous logic
+  only in a scratch simulation of the bench's tests (about 330,000 cycles,
+  no mismatch), not by a proof, and the bench does not check which pair a
+  128-byte request takes while a host header claims a shared entry;
 - the four-state simulation of the RTL fails because Icarus 13 rejects the
   tracker (listed in `signoff/pending`); the same check on the synthesized
   netlist passes.
