@@ -34,7 +34,7 @@ Figures name the run that gave them; runs are listed in
 | banned kit-update cells | none after the ECO | 0 after placement | place_8529 |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 80% (16 of 20) | `signoff run --only design,bench,mutants,coverage` on the RTL and bench of commit 8529a13 |
 | RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run, commit 8529a13 |
-| CI run time | aim 20 minutes | 19 min 42 s of steps (flow 924 s, beside it function 865 s) | clean-clone CI dry run, commit 8c4b6c3 |
+| CI run time | aim 20 minutes | 18 min 17 s (flow 840 s, beside it function 784 s) | clean-clone CI dry run, commit 8529a13 |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 340.7 ps and 61.4 ps over the 22,699 registers, placement parasitics, RTL of 8c4b6c3 | route_8c4b |
 | setup and hold in both modes, DRC, LVS, sign-off IR | the specification's | not measured yet | none |
