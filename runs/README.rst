@@ -24,6 +24,7 @@ route_r2          b57f768      clock tree, repair     -346      -864         -4.
 place_8c4b        8c4b6c3      placement, repair      -68       -5.6         n/a    186,037   n/a  26,785
 route_8c4b        8c4b6c3      clock tree, repair     -69       -18.4        -14.7  206,115   n/a  24,945
 place_8529        8529a13      placement, repair      -46.8     -1.45        n/a    n/a       n/a  26,893
+route_8529        8529a13      clock tree, repair     -81.2     -13.0        -14.2  n/a       n/a  24,984
 route_probes      b57f768      global route (probe)   n/a       n/a          n/a    see note  n/a  n/a
 synth_gates       b57f768      synthesis              n/a       n/a          n/a    n/a       n/a  23,553
 ================  ===========  =====================  ========  ===========  =====  ========  ===  ===========
@@ -61,7 +62,9 @@ through the tree and the repair at both corners; its overflow is the probe's
 (FastRoute, three iterations, adjustment 0.25) on the repaired database and
 its area the repair report's cell area. place_8529 is the first placement
 within the goal of -47 ps; its record lists four placements of other RTL
-changes that were not kept. route_probes also holds a probe with thirty
+changes that were not kept. route_8529 took that placement through the
+tree and the repair at both corners; it was not probed for routing.
+route_probes also holds a probe with thirty
 congestion iterations on the placement of 8c4b6c3 (156,947 overflow).
 synth_gates is a synthesis that kept clock
 gates only where the enable comes from a flop; it was not taken.
