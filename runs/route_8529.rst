@@ -49,7 +49,7 @@ here:
   ``u_arbiter.room_chi_dat``, and ``host_rx_dat_valid`` into
   ``host_rx_dat_ready``.
 
-The input families follow the port budgets, which move with the tree
+The input families probably follow the port budgets, which move with the tree
 (``at_mean_arrival``), and the allocation family starts at the ingress
 heads, so the next RTL step is to take the allocation's take signals and
 the beat select off the input ports' paths.

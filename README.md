@@ -29,14 +29,14 @@ Figures name the run that gave them; runs are listed in
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8529a13 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8529a13 |
 | synthesized size (logic cells) | at most 150,000 | 1.35e+05 at 96 entries, as the check prints it (147,808 with buffers and ties) | `signoff run --only size` on the synthesis of 8529a13 |
-| setup slack at SS after placement | -47 ps or better | -46.8 ps (TNS -1.45 ns) with timing-driven placement and the placement-stage repair on the RTL of 8529a13; the clock tree has not been built on it (on 8c4b6c3 the tree and repair moved -67.7 ps to -68.6 ps) | place_8529, route_8c4b |
+| setup slack at SS after placement | -47 ps or better | -46.8 ps (TNS -1.45 ns) with timing-driven placement and the placement-stage repair on the RTL of 8529a13; -81.2 ps (TNS -13.0 ns) after the clock tree and the repair at both corners on the same placement | place_8529, route_8529 |
 | SLVT share of cells | at most 35% | 15.1% at synthesis; 6.5% of the placed cells (12,632 of 195,590) | synth_96, place_8529 |
 | banned kit-update cells | none after the ECO | 0 after placement | place_8529 |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 80% (16 of 20) | `signoff run --only design,bench,mutants,coverage` on the RTL and bench of commit 8529a13 |
 | RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run, commit 8529a13 |
 | CI run time | aim 20 minutes | 18 min 17 s (flow 840 s, beside it function 784 s) | clean-clone CI dry run, commit 8529a13 |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
-| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 340.7 ps and 61.4 ps over the 22,699 registers, placement parasitics, RTL of 8c4b6c3 | route_8c4b |
+| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 344.8 ps and 57.3 ps over the 22,701 registers, placement parasitics, RTL of 8529a13 | route_8529 |
 | setup and hold in both modes, DRC, LVS, sign-off IR | the specification's | not measured yet | none |
 
 ## What is closed and what is open
@@ -44,9 +44,10 @@ Figures name the run that gave them; runs are listed in
 At commit 8529a13 and the commit that carries this text. The bench, mutant
 and coverage figures come from one `signoff run --only
 design,bench,mutants,coverage` on the RTL and bench of 8529a13, and the
-placed slack from run place_8529 on the same RTL. The clock tree, repair
-and routing figures come from run route_8c4b and the probes of
-route_probes, on the placement of the earlier RTL of 8c4b6c3.
+placed slack from run place_8529 on the same RTL, and the clock tree and
+repair figures from run route_8529 on that placement. The routing figures
+come from run route_8c4b and the probes of route_probes, on the placement of
+the earlier RTL of 8c4b6c3.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -73,11 +74,14 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- timing after the clock tree: not yet run on 8529a13. On 8c4b6c3 the tree
-  and the repair at both corners moved the placed -67.7 ps to -68.6 ps (run
-  route_8c4b, 1,144 failing endpoints). The -46.8 ps of place_8529 is one
-  placement; families that no change touched moved by 20 to 30 ps between
-  the placements of this round (see its record), so the margin is thin;
+- timing after the clock tree: -81.2 ps at SS (TNS -13.0 ns) after the tree
+  and the repair at both corners on 8529a13 (run route_8529), 34 ps worse
+  than after placement. The worst families run from the host snoop head
+  into the allocation registers and from the `chi_rx_dat` inputs into the
+  beat select and the clock-gate enables behind `chi_rx_dat_valid`. The
+  -46.8 ps of place_8529 is one placement; families that no change touched
+  moved by 20 to 30 ps between the placements of this round (see its
+  record), so the margin is thin;
 - routing: every global-route probe overflows, from 186,037 on the
   placement of 8c4b6c3 (run place_8c4b) to 427,628, at the flow's layer
   adjustment of 0.25 (runs route_r1, route_r2, route_probes, place_8c4b and
@@ -92,8 +96,8 @@ it):
   the netlist needs less wire there; floorplan settings alone do not route
   it. Detailed routing, fill, GDS and the full sign-off run
   have therefore not been run, and RTL freeze is not declared;
-- hold: after the tree the repair adds about 19,000 hold buffers (-14.7 ps
-  left at FF in route_8c4b), a quarter of them on scan inputs between chain
+- hold: after the tree the repair adds about 19,000 hold buffers (-14.2 ps
+  left at FF in route_8529), a quarter of them on scan inputs between chain
   neighbours under different clock gates;
 - size: 2.7 times the planned 50,000 cells, under the ceiling;
 - mutant survivors: a lane's read enable (no port shows it), an unreachable
