@@ -22,7 +22,7 @@ first placement within the goal of -47 ps at SS.
 Cause and fix
 -------------
 
-The placement of 8c4b6c3 was run again on this machine and gave the same
+The placement of 8c4b6c3 was run again from a clean build and gave the same
 -67.7 ps and -5,634.6 ps of TNS, so the flow repeats exactly at four threads.
 Its failing endpoints were grouped by start and end register:
 
@@ -70,7 +70,7 @@ cells at synthesis (all)                146,362      147,819
 Rounds that were not kept
 -------------------------
 
-Four other placements of this session's RTL changes were measured the same
+Four other placements of RTL changes toward this one were measured the same
 way and not kept. Families that no change touched moved by 20 to 30 ps
 between them, so a single placement judges a change only roughly.
 

@@ -101,7 +101,7 @@ Thirty congestion iterations
 
 The three-iteration probes left open whether the router's rip-up and reroute
 would clear the overflow given time. The placed database of 8c4b6c3 (run
-place_8c4b, repeated on this machine with the same slack) was probed with
+place_8c4b, repeated from a clean build with the same slack) was probed with
 ``make route-probe PNR_PROBE_DB=build/pnr/5_detail_place.odb
 PNR_PROBE_ITERATIONS=30 PNR_ROUTE_THREADS=4``, adjustment 0.25, M2 to M7.
 The thirty iterations took about three hours.

@@ -61,8 +61,8 @@ Closed:
   a bound on a Cmp's wait behind snoop answers (at most four in a row);
 - constraints by mode, synthesis, the own stages from floorplan to
   detailed placement (timing-driven by default), scan stitching, and a clock
-  tree within the specification's caps (runs cts_split, route_r2 and
-  route_8c4b);
+  tree within the specification's caps (runs cts_split, route_r2,
+  route_8c4b and route_8529);
 - placed timing: -46.8 ps at SS after timing-driven placement and the
   placement-stage repair on 8529a13 (run place_8529), within the goal of
   -47 ps, with 148 failing endpoints and no banned kit-update cell;
