@@ -59,6 +59,12 @@ export PNR_LAYER_ADJUSTMENT ?= 0.25
 export PNR_CONGESTION_ITERATIONS ?= 30
 export PNR_ROUTE_MIN_WNS    ?= -50
 
+# With PNR_ROUTE_GATE=0 detailed routing runs past the gate, in at most
+# PNR_ROUTE_ITERATIONS passes, so that a netlist that does not route yet can
+# still be taken to GDS and judged by class of violation
+export PNR_ROUTE_GATE       ?= 1
+export PNR_ROUTE_ITERATIONS ?= 64
+
 # Detailed route on a fixed thread count, so that a rerun gives the same wires
 export PNR_ROUTE_THREADS ?= 4
 

@@ -24,10 +24,16 @@ foreach name {overflow setup_wns_ps} {
 set overflow [dict get $figures overflow]
 set wns [dict get $figures setup_wns_ps]
 set least [setting PNR_ROUTE_MIN_WNS]
+set passes [setting PNR_ROUTE_ITERATIONS]
 if {$overflow != 0 || $wns < $least} {
-  error "global route left overflow $overflow and setup WNS $wns ps, against 0 and $least ps: not routing"
+  if {[setting PNR_ROUTE_GATE]} {
+    error "global route left overflow $overflow and setup WNS $wns ps, against 0 and $least ps: not routing"
+  }
+  # Route a failed global route anyway when asked, so that its violations
+  # can be read by class. The run is marked as such in its report.
+  report_line $report "Routed over the gate: global route left overflow $overflow and setup WNS $wns ps, against 0 and $least ps"
 }
-report_line $report "Global route: overflow $overflow, setup WNS $wns ps"
+report_line $report "Global route: overflow $overflow, setup WNS $wns ps; at most $passes router passes"
 
 # Route with the fixed thread count, signals no higher than M7
 set_thread_count [setting PNR_ROUTE_THREADS]
@@ -35,7 +41,8 @@ set_route_layers
 detailed_route \
   -output_drc $results_dir/reports/10_route_drc.rpt \
   -output_maze $results_dir/reports/10_maze.log \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter $passes \
   -verbose 1
 
 # Every signal net must have wires
