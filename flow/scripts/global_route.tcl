@@ -29,6 +29,32 @@ proc overflow {messages} {
   return $total
 }
 
+# With PNR_CLOCK_NDR_NETS=trunk, take the rule off the leaf nets here too,
+# so that a database whose tree was built with the rule on every net routes
+# as one built for the trunk alone
+set trunk_ruled 0
+set leaf_freed 0
+if {[setting PNR_CLOCK_NDR_NETS] eq "trunk"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set trunk 1
+      }
+    }
+    if {$trunk} {
+      incr trunk_ruled
+    } else {
+      $net setNonDefaultRule NULL
+      incr leaf_freed
+    }
+  }
+  report_line $report "Clock rule kept on $trunk_ruled trunk nets, taken off $leaf_freed leaf nets"
+}
+
 # Route, keeping the result even where it overflows, so that the
 # congestion report can be read. Note that while overflow is left the
 # router drops the clock rule from the congested clock nets a batch at a
