@@ -29,9 +29,10 @@ proc overflow {messages} {
   return $total
 }
 
-# With PNR_CLOCK_NDR_NETS=trunk, take the rule off the leaf nets here too,
-# so that a database whose tree was built with the rule on every net routes
-# as one built for the trunk alone
+# With PNR_CLOCK_NDR_NETS=trunk, keep the rule only on nets that drive
+# nothing but clock buffers, above the clock gates. The router otherwise
+# drops it from congested nets a few dozen at a time and starts its
+# iterations again, which took about a minute a round on this netlist.
 set trunk_ruled 0
 set leaf_freed 0
 if {[setting PNR_CLOCK_NDR_NETS] eq "trunk"} {
@@ -39,10 +40,10 @@ if {[setting PNR_CLOCK_NDR_NETS] eq "trunk"} {
     if {[$net getNonDefaultRule] eq "NULL"} {
       continue
     }
-    set trunk 0
+    set trunk 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-        set trunk 1
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set trunk 0
       }
     }
     if {$trunk} {
