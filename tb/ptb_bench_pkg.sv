@@ -376,6 +376,7 @@ package ptb_bench_pkg;
     longint c_go;
     logic [2:0] go_state;
     bit h2d_data_in;
+    longint c_h2d_data;
     bit comp_data_out;
 
     // fabric write to host memory

@@ -452,6 +452,8 @@ module ptb_tb;
   int worst_read_data_latency = 0;
   int worst_fabric_data_latency = 0;
   int worst_dbid_latency = 0;
+  int worst_compdata_latency = 0;
+  int compdata_latency_count = 0;
 
   // stale response injection
   localparam int WATCH_HOME = 0;
@@ -1253,7 +1255,10 @@ module ptb_tb;
             end
           end
         end
-        MSG_H2D_DATA: access.h2d_data_in = 1'b1;
+        MSG_H2D_DATA: begin
+          access.h2d_data_in = 1'b1;
+          access.c_h2d_data = cycle;
+        end
         MSG_COMP_ACK: begin
           t.ack_sent = 1'b1;
           t.c_ack = cycle;
@@ -1813,6 +1818,12 @@ module ptb_tb;
         expected_resp = access.go_state;
         if (resp != expected_resp) fail($sformatf("CompData for %s has resp %0d, its GO state gives %0d", t.name, resp, expected_resp));
         if (record_latency) worst_fabric_data_latency = max_int(worst_fabric_data_latency, int'(cycle - max_long(access.c_go, access.c_issue)));
+
+        // time read data whose GO came well before it
+        if (record_latency && access.c_go + 3 <= access.c_h2d_data) begin
+          worst_compdata_latency = max_int(worst_compdata_latency, int'(cycle - access.c_h2d_data));
+          compdata_latency_count++;
+        end
         check_line_data(host_model, access, data, be, "CompData");
         access.comp_data_out = 1'b1;
         t.lines_received++;
@@ -3135,6 +3146,17 @@ module ptb_tb;
       expect_entries(t, 0, 1, "latency, lowest FREQ entry on an idle tracker");
       wait_cycles(20);
     end
+    Bench::note("latency: single fabric reads whose GO comes well before the data");
+    host_go_min = 1;
+    host_go_max = 2;
+    host_data_min = 8;
+    host_data_max = 12;
+    for (int k = 0; k < 4; k++) begin
+      t = Bench::new_fabric_read(k % RN_COUNT, HOST_REGION + 40'(16 * k + 8), k < 2 ? READ_ONCE : READ_UNIQUE, k == 3, cycle);
+      wait_done(t, 400, "latency");
+      wait_cycles(20);
+    end
+    set_quick_partners();
     Bench::note("latency: single snoops");
     for (int k = 0; k < 4; k++) begin
       t = Bench::new_snoop(SNOOP_REGION + 40'(16 * k), k == 0 ? SNP_DATA : k == 1 ? SNP_INV : SNP_CUR, cycle);
@@ -3150,6 +3172,18 @@ module ptb_tb;
       wait_cycles(20);
     end
     record_latency = 1'b0;
+
+    // Check the read data limit on CompData too
+    // The figure's limit of 5 cycles is applied to a fabric read's CompData,
+    // counted from its H2D data, when the GO was in 3 or more cycles before.
+    Bench::note($sformatf("latency: CompData at most %0d cycles after the H2D data, over %0d fabric reads whose GO came first",
+                          worst_compdata_latency, compdata_latency_count));
+    if (compdata_latency_count == 0) begin
+      Bench::fail("latency: no fabric read had its GO in 3 cycles before its H2D data");
+    end else if (worst_compdata_latency > 5) begin
+      Bench::fail($sformatf("latency: CompData left %0d cycles after its H2D data, more than the 5 of read data",
+                            worst_compdata_latency));
+    end
 
     // Host headers on the shared entries, arriving on either cycle parity
     Bench::note("latency: single host reads and snoops with only shared entries");
