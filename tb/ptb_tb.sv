@@ -3328,6 +3328,106 @@ module ptb_tb;
     return t;
   endfunction
 
+  // release the held home responses of one opcode
+  task automatic release_home_responses(logic [6:0] opcode);
+    MessageQueue pending = inbound_queue[CH_CHI_RSP];
+    foreach (pending.items[index]) begin
+      if (pending.items[index].due == HELD && pending.items[index].hdr[6:0] == opcode) pending.items[index].due = Bench::after(random_range(1, 30));
+    end
+  endtask
+
+  // wait until every raw message of a channel has transferred
+  task automatic wait_raw_sent(int channel, int limit, string what);
+    int waited = 0;
+    bit left;
+    do begin
+      MessageQueue pending = inbound_queue[channel];
+      left = inbound_busy[channel] && inbound_current[channel].kind == MSG_RAW;
+      foreach (pending.items[index]) left |= pending.items[index].kind == MSG_RAW;
+      if (left) wait_cycles(1);
+      waited++;
+    end while (left && waited < limit);
+    if (left) Bench::fail($sformatf("%s: raw messages still waiting after %0d cycles", what, limit));
+  endtask
+
+  // Host writes in every entry outside the FREQ pair get their DBIDResp, then
+  // a CompDBIDResp, and only then their Comp. The CompDBIDResp is unexpected, so it must be
+  // dropped and counted, and Cmp must wait for the Comp.
+  task automatic stale_compdbid_sweep();
+    Txn writes[$];
+    Txn held[$];
+    int count;
+    int waited;
+    bit all_in;
+    int comp_dbid_before = comp_dbid_percent;
+    Bench::note("stale: CompDBIDResp to host writes that have their DBIDResp, in every entry outside the FREQ pair");
+    reg_write_ok(REG_RESERVE, RESERVE_OPEN);
+    comp_dbid_percent = 0;
+    home_hold = 1'b1;
+    for (int k = 0; k < 140; k++) writes.push_back(Bench::new_host_write(DEVICE_REGION + 40'('h900 + 2 * k), MEM_WR, '1, random_line(), cycle));
+    wait_plateau(HOST_WRITE, 4000, count);
+    Bench::learn_entries(count + 2, "stale, host writes beside one FREQ pair");
+    foreach (writes[index]) if (writes[index].accepted && writes[index].access[0].issued) held.push_back(writes[index]);
+
+    // release the DBIDResps first
+    release_home_responses(DBID_RESP);
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      all_in = 1'b1;
+      foreach (held[index]) all_in &= held[index].dbid_in;
+    end while (!all_in && waited < 2000);
+    if (!all_in) Bench::fail("stale: DBIDResp not taken by every held write");
+
+    // send the unexpected CompDBIDResps
+    foreach (held[index]) begin
+      Txn w = held[index];
+      Bench::push_raw(VC_CHI_RSP, {56'h0, chi_rsp_header(COMP_DBID_RESP, w.bridge_id, w.home_srcid, Bench::node_id(), w.home_dbid, 3'd0)},
+                      '0, '0, '0, RAW_STALE, cycle);
+    end
+    wait_raw_sent(CH_CHI_RSP, 2000, "stale");
+    wait_cycles(10);
+
+    // release the Comps last
+    home_hold = 1'b0;
+    Bench::release_held(CH_CHI_RSP, -1);
+    wait_idle(6000, "stale");
+    comp_dbid_percent = comp_dbid_before;
+    reg_write_ok(REG_RESERVE, RESERVE_RESET);
+  endtask
+
+  // Snoops at the fabric in every entry outside the FREQ pair each get a
+  // Comp, DBIDResp, CompDBIDResp or CompAck with their own TxnID before their
+  // answer. None is a snoop answer, so each must be dropped and counted.
+  task automatic stale_snoop_sweep();
+    Txn snoops[$];
+    int count;
+    logic [6:0] opcodes[4] = '{COMP, DBID_RESP, COMP_DBID_RESP, COMP_ACK};
+    Bench::note("stale: Comp, DBIDResp, CompDBIDResp and CompAck to snoops at the fabric, in every entry outside the FREQ pair");
+    reg_write_ok(REG_RESERVE, RESERVE_OPEN);
+    snoop_hold = 1'b1;
+    for (int k = 0; k < Bench::entries() - 2; k++) snoops.push_back(Bench::new_snoop(SNOOP_REGION + 40'('h900 + k), k[0] ? SNP_CUR : SNP_INV, cycle));
+    wait_plateau(HOST_SNOOP, 4000, count);
+    Bench::learn_entries(count + 2, "stale, snoops beside one FREQ pair");
+    foreach (snoops[index]) begin
+      Txn t = snoops[index];
+      if (!t.forwarded) begin
+        Bench::fail($sformatf("stale: %s did not reach the fabric", t.name));
+        continue;
+      end
+      Bench::push_raw(VC_CHI_RSP, {56'h0, chi_rsp_header(opcodes[index % 4], t.snoop_txnid, Bench::home_id(), Bench::node_id(), 12'h0, 3'd0)},
+                      '0, '0, '0, RAW_STALE, cycle);
+    end
+    wait_raw_sent(CH_CHI_RSP, 2000, "stale");
+    wait_cycles(10);
+    snoop_hold = 1'b0;
+    Bench::release_held(CH_CHI_RSP, -1);
+    Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(6000, "stale");
+    reg_write_ok(REG_RESERVE, RESERVE_RESET);
+  endtask
+
   task automatic test_stale();
     Txn t;
     logic [11:0] old_id;
@@ -3359,6 +3459,8 @@ module ptb_tb;
     home_hold = 1'b0;
     Bench::release_held(CH_CHI_DAT, -1);
     wait_done(t, 600, "stale");
+    stale_compdbid_sweep();
+    stale_snoop_sweep();
     Bench::note($sformatf("stale: %0d stale messages sent", expected_stale));
     reg_expect(REG_STALE_COUNT, 32'(expected_stale), 32'h0000_FFFF, "STALE_COUNT");
 
