@@ -3997,8 +3997,8 @@ module ptb_tb;
   // write that must merge into it, a read whose answers are held and a
   // copy-back of the read's line, which waits behind it without DBIDResp.
   // The snoops then take one entry after the other: each probe snoop follows
-  // a snoop that the fabric answers invalid, so that the entry does not keep
-  // the code of an earlier answer from the line buffer.
+  // a snoop that the fabric answers shared, so that an answer that keeps
+  // either bit of that RspSHitSE differs from RspIFwdM.
   task automatic walk_step(logic [39:0] line);
     Txn copy_back;
     Txn pair_back;
@@ -4034,11 +4034,11 @@ module ptb_tb;
     expect_merged(joining, "full: a partial write into an open write");
   endtask
 
-  // a snoop answered invalid by the fabric, then the probe in the same entry
+  // a snoop answered shared by the fabric, then the probe in the same entry
   task automatic walk_snoop(input logic [39:0] line, input logic [4:0] opcode, input logic [39:0] first_line, input bit must_forward,
                             output Txn probe);
-    Txn first = Bench::new_snoop(first_line, SNP_INV, cycle);
-    first.snoop_answer = 0;
+    Txn first = Bench::new_snoop(first_line, SNP_DATA, cycle);
+    first.snoop_answer = 1;
     wait_done(first, 600, "full");
     probe = Bench::new_snoop(line, opcode, cycle);
     probe.snoop_answer = 0;
