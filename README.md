@@ -32,7 +32,7 @@ Figures name the run that gave them; runs are listed in
 | setup slack at SS after placement | -47 ps or better | -46.8 ps (TNS -1.45 ns) with timing-driven placement and the placement-stage repair on the RTL of 8529a13; -81.2 ps (TNS -13.0 ns) after the clock tree and the repair at both corners on the same placement | place_8529, route_8529 |
 | SLVT share of cells | at most 35% | 15.1% at synthesis; 6.5% of the placed cells (12,632 of 195,590) | synth_96, place_8529 |
 | banned kit-update cells | none after the ECO | 0 after placement | place_8529 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90% (18 of 20) | `signoff run --only design,bench,mutants` on the RTL of commit 8529a13 and the bench of commit 2215136 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90% (18 of 20) | `signoff run --only design,bench,mutants` on the RTL of commit 8529a13 and the bench of commit 692bcda |
 | RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run, commit 8529a13 |
 | CI run time | aim 20 minutes | 18 min 17 s (flow 840 s, beside it function 784 s) | clean-clone CI dry run, commit 8529a13 |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
@@ -47,7 +47,7 @@ design,bench,mutants,coverage` on the RTL and bench of 8529a13, and the
 placed slack from run place_8529 on the same RTL, and the clock tree and
 repair figures from run route_8529 on that placement. The mutant figures
 come instead from `signoff run --only design,bench,mutants` on the same RTL
-with the bench of 2215136. The routing figures
+with the bench of 692bcda. The routing figures
 come from run route_8c4b and the probes of route_probes, on the placement of
 the earlier RTL of 8c4b6c3.
 
