@@ -54,8 +54,8 @@ reason = "the AHB request and acknowledge toggles, and each domain's reset as th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.request_address", "u_cfg.request_write", "u_cfg.request_write_data", "map_write_entry", "map_write_table", "map_read_index"]
-reason = "the AHB side holds the access from its request toggle until the acknowledge returns, and the core uses it only in the cycle after the synchronized toggle changes"
+from = ["u_cfg.request_address", "u_cfg.request_write", "u_cfg.request_write_data", "map_write_entry", "map_write_table", "map_read_index", "u_host_ingress.map_enable_value"]
+reason = "the AHB side holds the access from its request toggle until the acknowledge returns, and the core uses it only in the cycle after the synchronized toggle changes. Bit 7 of map_write_entry keeps the name of the host ingress port that it drives (map_enable_value) in the flat netlist"
 
 [[crossing]]
 scheme = "qualified"
