@@ -30,12 +30,14 @@ proc overflow {messages} {
 }
 
 # With PNR_CLOCK_NDR_NETS=trunk, keep the rule only on nets that drive
-# nothing but clock buffers, above the clock gates. The router otherwise
-# drops it from congested nets a few dozen at a time and starts its
-# iterations again, which took about a minute a round on this netlist.
+# nothing but clock buffers, above the clock gates, and with none, on no
+# net. On a netlist that overflows, the router otherwise drops the rule from
+# congested nets a few at a time and starts its iterations again, at one to
+# two minutes a round on this netlist.
 set trunk_ruled 0
 set leaf_freed 0
-if {[setting PNR_CLOCK_NDR_NETS] eq "trunk"} {
+set rule_nets [setting PNR_CLOCK_NDR_NETS]
+if {$rule_nets in {trunk none}} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
       continue
@@ -46,14 +48,14 @@ if {[setting PNR_CLOCK_NDR_NETS] eq "trunk"} {
         set trunk 0
       }
     }
-    if {$trunk} {
+    if {$trunk && $rule_nets eq "trunk"} {
       incr trunk_ruled
     } else {
       $net setNonDefaultRule NULL
       incr leaf_freed
     }
   }
-  report_line $report "Clock rule kept on $trunk_ruled trunk nets, taken off $leaf_freed leaf nets"
+  report_line $report "Clock rule kept on $trunk_ruled nets, taken off $leaf_freed nets"
 }
 
 # Route, keeping the result even where it overflows, so that the
