@@ -57,6 +57,7 @@ export PNR_HOLD_MARGIN  ?= 10
 # Global route, and the gate to detailed routing
 export PNR_LAYER_ADJUSTMENT ?= 0.25
 export PNR_CONGESTION_ITERATIONS ?= 30
+export PNR_GLOBAL_ROUTE_REPAIR   ?= 1
 export PNR_ROUTE_MIN_WNS    ?= -50
 
 # With PNR_ROUTE_GATE=0 detailed routing runs past the gate, in at most

@@ -77,8 +77,11 @@ proc report_state {report when overflow} {
 report_state $report routed $overflow
 report_line $report "Clock nets whose double rule the router dropped for congestion: $dropped"
 
-# Repair what the routed wires broke, and route the changed nets again
-if {[setup_wns] < 0 || [hold_wns slow] < 0 || [hold_wns fast] < 0} {
+# Repair what the routed wires broke, and route the changed nets again.
+# With PNR_GLOBAL_ROUTE_REPAIR=0 the routed database is kept as it is: on a
+# netlist that overflows, repair_design alone ran for over half an hour on
+# the detoured wires.
+if {[setting PNR_GLOBAL_ROUTE_REPAIR] && ([setup_wns] < 0 || [hold_wns slow] < 0 || [hold_wns fast] < 0)} {
   global_route -start_incremental
   repair_design
   if {[setting PNR_REPAIR_SETUP]} {
