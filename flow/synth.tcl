@@ -34,8 +34,13 @@ if {[env_var_or_empty SYNTH_UNIT_REPORT] eq "1"} {
 }
 
 # Coarse and fine synthesis, flat
-lappend synth_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -top $top -run :fine {*}$synth_args
+# Memories become flip-flops before 'synth' can widen their words, and state
+# machines keep their encoding, so that every register keeps its RTL name.
+lappend synth_args -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -flatten -top $top -run :coarse {*}$synth_args
+memory_collect
+memory_map
+synth -flatten -top $top -run coarse:fine {*}$synth_args
 synth -top $top -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
