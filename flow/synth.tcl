@@ -40,11 +40,17 @@ lappend synth_args -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogg
 synth -flatten -top $top -run :coarse {*}$synth_args
 memory_collect
 memory_map
+
+# Start every flip-flop at 0 while it is optimized, as the rtl check does
+# Left unknown, a register that has no reset and always loads the same value
+# is replaced by that value, and its RTL register loses its partner.
+setundef -zero -init
 synth -flatten -top $top -run coarse:fine {*}$synth_args
 synth -top $top -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
 opt -purge
+setattr -unset init
 
 # Gate the clock of every enabled register group
 # Groups under four registers keep their enable mux, which is smaller than a gate.
