@@ -34,16 +34,17 @@ if {[env_var_or_empty SYNTH_UNIT_REPORT] eq "1"} {
 }
 
 # Coarse and fine synthesis, flat
-# Memories become flip-flops before 'synth' can widen their words, and state
-# machines keep their encoding, so that every register keeps its RTL name.
+# State machines keep their RTL encoding and names (-nofsm). Memories become
+# flip-flops before synth widens their words, because a widened word holds
+# several RTL words under one name.
 lappend synth_args -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -top $top -run :coarse {*}$synth_args
 memory_collect
 memory_map
 
-# Start every flip-flop at 0 while it is optimized, as the rtl check does
-# Left unknown, a register that has no reset and always loads the same value
-# is replaced by that value, and its RTL register loses its partner.
+# Optimize with every flip-flop starting at 0
+# An unknown start lets opt_dff replace a register without reset by the one
+# value that it loads, and the RTL register is then left without a partner.
 setundef -zero -init
 synth -flatten -top $top -run coarse:fine {*}$synth_args
 synth -top $top -run fine: {*}$synth_args
