@@ -160,7 +160,7 @@ reason = "requests to the home are single lines without CompAck, so size and Exp
 [[allow]]
 what = "constant_output"
 names = [
-    "host_tx_rsp_hdr[3]", "host_tx_rsp_hdr[4]", "chi_tx_rsp_hdr[0]", "chi_tx_rsp_hdr[2]",
+    "host_tx_rsp_hdr[3]", "host_tx_rsp_hdr[4]", "chi_tx_rsp_hdr[0]",
     "chi_tx_rsp_hdr[3]", "chi_tx_rsp_hdr[4]", "chi_tx_rsp_hdr[5]", "chi_tx_rsp_hdr[6]",
     "chi_tx_rsp_hdr[53]", "chi_tx_rsp_hdr[54]", "chi_tx_rsp_hdr[55]", "chi_tx_dat_hdr[3]",
     "chi_tx_dat_hdr[4]", "chi_tx_dat_hdr[5]", "chi_tx_dat_hdr[6]", "chi_tx_dat_hdr[55]",
