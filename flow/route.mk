@@ -71,8 +71,10 @@ export PNR_ROUTE_THREADS ?= 4
 
 # Fill and layout
 # Fill after routing takes no decap cell: their M1 obstructions would
-# meet the routed wires.
-export PNR_FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# meet the routed wires. Each Vt has its own implant, and the placer fills
+# a gap only with a filler of the implant beside it, so every Vt in use
+# needs its fillers.
+export PNR_FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 ROUTE_TOP      ?= ptb
 ROUTE_GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ROUTE_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
