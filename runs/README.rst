@@ -5,7 +5,33 @@ Each row is one run that decided something. Its record, with report lines and
 the worst paths, is the file of the same name. Slack is at the SS corner in
 ps; hold is at the FF corner; area is the placed standard-cell area.
 
-===================  ===========  =====================  ========  ===========  =====  ========  ===  ====
+===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
+run                  commit       stage reached          WNS (ps)  TNS (ns)     hold   overflow  DRC      area (um2)
+===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
+synth_first          see note     synthesis              n/a       n/a          n/a    n/a       n/a      24,421
+place_first          see note     detailed placement     -1,322    -10,590      n/a    n/a       n/a      31,298
+synth_96             79090f6      synthesis              n/a       n/a          n/a    n/a       n/a      19,737
+place_96             79090f6      detailed placement     -1,660    -18,313      n/a    n/a       n/a      23,262
+place_pipelined      99f6d83      detailed placement     -1,333    -5,505       n/a    n/a       n/a      24,310
+cts_first            see note     clock tree, repair     -1,494    -13,763      -76    n/a       n/a      29,186
+place_repair         3b04262      placement, repair      -778      -3,400       n/a    n/a       n/a      24,409
+cts_split            3b04262      clock tree (g3)        n/a       n/a          n/a    n/a       n/a      n/a
+place_0846           see note     placement, repair      -667      -1,794       n/a    n/a       n/a      24,208
+place_1058           fecbc1c      placement, repair      -438      -1,004       n/a    n/a       n/a      25,506
+place_td             b57f768      placement, repair      -226      -506         n/a    237,827   n/a      26,490
+route_r1             b57f768      global route (probe)   -586      -1,532       -20.7  401,080   n/a      23,472
+route_r2             b57f768      clock tree, repair     -346      -864         -4.9   257,979   n/a      n/a
+place_8c4b           8c4b6c3      placement, repair      -68       -5.6         n/a    186,037   n/a      26,785
+route_8c4b           8c4b6c3      clock tree, repair     -69       -18.4        -14.7  206,115   n/a      24,945
+place_8529           8529a13      placement, repair      -46.8     -1.45        n/a    173,842   n/a      26,893
+route_8529           8529a13      clock tree, repair     -81.2     -13.0        -14.2  n/a       n/a      24,984
+route_probes         b57f768      global route (probe)   n/a       n/a          n/a    see note  n/a      n/a
+synth_gates          b57f768      synthesis              n/a       n/a          n/a    n/a       n/a      23,553
+place_lane_channels  see note     placement, repair      -74.2     -23.2        n/a    216,096   n/a      26,923
+synth_names          b42e181      synthesis              n/a       n/a          n/a    n/a       n/a      22,221
+route_first_pass     8529a13      GDS, sign-off          -805.0    -1,266.6     -53.2  187,718   545,923  24,984
+===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
+
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
 overflow and DRC are not measured before the clock tree and routing (n/a).
 
@@ -56,3 +82,8 @@ overflow is the probe's on the placed database, against 173,842 for
 place_8529 with the rows back to back (a clean placement of the same RTL,
 probed the same way). Its record also holds 7.44 um gaps (-128.0 ps,
 207,145). Both are worse than the placement without gaps.
+
+route_first_pass took the repaired database of route_8529 to GDS with the
+detailed router run over the global-route gate for two passes; its DRC
+figure is the router's violation count, its overflow the global route's,
+and its slack and hold the final stage's on its own extraction.

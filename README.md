@@ -11,6 +11,9 @@ core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
 <img src="runs/place_8529.png" width="260" alt="Placement of 8529a13: the lane stack in the middle of the southern data band, the record and byte-valid macros in the north">
 
+The block is not signed off: its netlist does not route at the specification's
+starting utilization (see below).
+
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
 design, floorplan, clocking, budgets and sizing). The review table is
@@ -32,24 +35,29 @@ Figures name the run that gave them; runs are listed in
 | setup slack at SS after placement | -47 ps or better | -46.8 ps (TNS -1.45 ns) with timing-driven placement and the placement-stage repair on the RTL of 8529a13; -81.2 ps (TNS -13.0 ns) after the clock tree and the repair at both corners on the same placement | place_8529, route_8529 |
 | SLVT share of cells | at most 35% | 15.1% at synthesis; 6.5% of the placed cells (12,632 of 195,590) | synth_96, place_8529 |
 | banned kit-update cells | none after the ECO | 0 after placement | place_8529 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90% (18 of 20) | `signoff run --only design,bench,mutants` on the RTL of commit 8529a13 and the bench of commit 692bcda |
-| RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run, commit 8529a13 |
-| CI run time | aim 20 minutes | 18 min 17 s (flow 840 s, beside it function 784 s) | clean-clone CI dry run, commit 8529a13 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90% (18 of 20) | clean-clone CI dry run, commit 434d5e6 |
+| RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run |
+| CI run time | aim 20 minutes | about 25 minutes (flow 1,198 s, beside it function 962 s), while a detailed route used 12 of the 15 cores | the same run |
 | static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 344.8 ps and 57.3 ps over the 22,701 registers, placement parasitics, RTL of 8529a13 | route_8529 |
-| setup and hold in both modes, DRC, LVS, sign-off IR | the specification's | not measured yet | none |
+| global-route overflow, DRC | none | 187,718 of overflow, 545,923 router violations after two detailed-route passes, RTL of 8529a13 | route_first_pass |
+| setup and hold at SS and FF (func) | the specification's | -805.0 ps setup (TNS -1,267 ns), -53.2 ps hold at FF, on the final stage's own extraction of the dirty layout | route_first_pass |
+| core_clk insertion and skew after routing | at most 350 ps and 80 ps | 443.2 ps and 98.1 ps (`make check-layout`), clock nets routed without their rule | route_first_pass |
+| LVS | no open, short or port miss | 1,734 shorts (`signoff run --only drc,lvs`) | route_first_pass |
+| DRC, sign-off timing, power and IR | the specification's | not finished when this text was written (see the run record) | route_first_pass |
 
 ## What is closed and what is open
 
-At commit 8529a13 and the commit that carries this text. The bench, mutant
-and coverage figures come from one `signoff run --only
-design,bench,mutants,coverage` on the RTL and bench of 8529a13, and the
-placed slack from run place_8529 on the same RTL, and the clock tree and
-repair figures from run route_8529 on that placement. The mutant figures
-come instead from `signoff run --only design,bench,mutants` on the same RTL
-with the bench of 692bcda. The routing figures
-come from run route_8c4b and the probes of route_probes, on the placement of
-the earlier RTL of 8c4b6c3.
+At commit 434d5e6 and the commit that carries this text. The RTL is that of
+8529a13, unchanged since. The bench, mutant, coverage and CI figures come
+from a clean-clone CI dry run of 434d5e6, the placed slack from run
+place_8529, the clock tree and repair figures from run route_8529 on that
+placement, and the routing and sign-off figures from run route_first_pass,
+which took the repaired database of route_8529 to GDS with the flow of
+3452cb2 and the fill of 28f20f6, and was judged by the sign-off
+configuration of 84d3250. The synthesis of 162f0ad and later keeps the RTL
+name of every register (run synth_names); no layout of that netlist has been
+made yet.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -59,54 +67,69 @@ Closed:
   link enable of review finding 20 (LINK_CONTROL), the three copy-back snoop
   rules of findings 16 to 18, and synchronous resets driven only by the reset
   synchronizers;
-- the testbench: all twelve runs pass, with cases for findings 16 to 20 and
-  a bound on a Cmp's wait behind snoop answers (at most four in a row);
-- constraints by mode, synthesis, the own stages from floorplan to
-  detailed placement (timing-driven by default), scan stitching, and a clock
-  tree within the specification's caps (runs cts_split, route_r2,
-  route_8c4b and route_8529);
+- the testbench: all twelve runs pass, with cases for findings 16 to 20, a
+  bound on a Cmp's wait behind snoop answers, unexpected responses in every
+  entry, and the read-data limit applied to the fabric's CompData too;
+- constraints by mode, synthesis, the own stages from floorplan to GDS
+  (`make route` runs scan stitching, the clock tree, repair, global and
+  detailed routing, fill, the final database and the GDS), and a clock tree
+  within the specification's caps (runs cts_split, route_8c4b, route_8529);
 - placed timing: -46.8 ps at SS after timing-driven placement and the
   placement-stage repair on 8529a13 (run place_8529), within the goal of
-  -47 ps, with 148 failing endpoints and no banned kit-update cell;
+  -47 ps, with no banned kit-update cell;
+- the sign-off command's structure, equivalence, crossings, placement,
+  macros, grid and gate-level simulation checks pass on the layout of
+  route_first_pass (see its record), and its rtl check passes on the
+  synthesis of b42e181 (run synth_names);
 - the project's own checks (`make check-layout`, `check-scan`,
   `check-xprop`, `check-floorplan`), each refusing its bad inputs; `make
   signoff` builds to GDS and runs them after the sign-off command;
 - a global-route probe (`make route-probe`) that measures congestion in
-  minutes, with an overflow map (`flow/scripts/congestion_map.py`).
+  minutes, with an overflow map by 10 um column
+  (`flow/scripts/congestion_map.py`).
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
+- routing: the netlist does not route at the specification's starting
+  utilization of 50%. The first pass to GDS (run route_first_pass) left
+  187,718 of global-route overflow (usage 68.7% of M2 to M7) and 545,923
+  violations after two detailed-route passes, about 206,000 of them shorts.
+  Its GDS is a dirty layout, made so that every miss is known by class.
+  Three kinds of attempt have missed the target: placement settings and a
+  28% larger die (route_probes), thirty congestion iterations
+  (route_probes), and routing channels through the lane stack
+  (place_lane_channels). The hot region is where the tracker's 96-way reads
+  and broadcasts meet the data path's beat selects north of the lane stack,
+  and over the lane macros only M6 carries west-east wires. The netlist
+  needs less wire, which is a change of the tracker's structure (fewer and
+  narrower 96-way reads and broadcasts), and that change needs a design
+  review. RTL freeze is therefore not declared;
+- the clock nets of route_first_pass are routed without the double width
+  and spacing rule: the global router drops the rule from congested nets a
+  few at a time and restarts, which did not end in 35 minutes, so the pass
+  took it off every clock net (`PNR_CLOCK_NDR_NETS=none` at global route);
 - timing after the clock tree: -81.2 ps at SS (TNS -13.0 ns) after the tree
-  and the repair at both corners on 8529a13 (run route_8529), 34 ps worse
-  than after placement. The worst families run from the host snoop head
-  into the allocation registers and from the `chi_rx_dat` inputs into the
-  beat select and the clock-gate enables behind `chi_rx_dat_valid`. The
-  -46.8 ps of place_8529 is one placement; families that no change touched
-  moved by 20 to 30 ps between the placements of this round (see its
-  record), so the margin is thin;
-- routing: every global-route probe overflows, from 186,037 on the
-  placement of 8c4b6c3 (run place_8c4b) to 427,628, at the flow's layer
-  adjustment of 0.25 (runs route_r1, route_r2, route_probes, place_8c4b and
-  route_8c4b). On the repaired database of route_8c4b FastRoute leaves
-  206,115 and CUGR, even with the whole capacity (adjustment 0), leaves
-  half of the nets with overflow. A die with 28% more area than the
-  specification's 50% starting utilization allows still overflows by 86,181
-  (route_probes), and thirty congestion iterations on the placement of
-  8c4b6c3 removed only 16% of the overflow (156,947 left) while the demand
-  rose by 17%. The hot region is where the tracker's 96-way reads and
-  broadcasts meet the data path's beat selects north of the lane stack, so
-  the netlist needs less wire there; floorplan settings alone do not route
-  it. Detailed routing, fill, GDS and the full sign-off run
-  have therefore not been run, and RTL freeze is not declared;
+  and the repair at both corners on 8529a13 (run route_8529), and -551.4 ps
+  (TNS -453 ns) at global route because of the router's detours. The worst
+  families after the tree run from the host snoop head into the allocation
+  registers and from the `chi_rx_dat` inputs into the beat select and the
+  clock-gate enables behind `chi_rx_dat_valid`;
 - hold: after the tree the repair adds about 19,000 hold buffers (-14.2 ps
   left at FF in route_8529), a quarter of them on scan inputs between chain
   neighbours under different clock gates;
 - size: 2.7 times the planned 50,000 cells, under the ceiling;
-- mutant survivors: four that no port shows, namely a lane macro's read
-  enable, the copy-back checker's mux input for the absent entry 120, a
-  DBIDResp to entry 1 (always a FREQ entry), and a hold in entry 50's field
-  that no cycle reaches (Yenisei-PTB testbench, section Mutants that no port
-  shows);
+- synthesis: the ABC step inside Yosys's `synth` still runs although the
+  flow's settings ask for `-noabc` (run synth_names), and the records of the
+  earlier syntheses name `-noabc -nofsm` as if both had been applied;
+- mutant survivors: two of the thirty and two of the control twenty, each
+  one that no port shows, namely a lane macro's read enable, the copy-back
+  checker's mux input for the absent entry 120, a DBIDResp to entry 1
+  (always a FREQ entry), and a hold in entry 50's field that no cycle
+  reaches (Yenisei-PTB testbench, section Mutants that no port shows);
+- the bench reads the 5-cycle read-data limit as binding on the fabric's
+  CompData too, and a CompDBIDResp to an entry that already has its DBID as
+  an unexpected response; both are readings of the specification, listed
+  in the testbench's README;
 - the pickers that hold their pick rely on an argument, not a bench case:
   the wants that they hold end only with the entry's own commit. No bench
   run withdraws a held pick. The pickers of one channel now also keep their
@@ -117,7 +140,13 @@ it):
   128-byte request takes while a host header claims a shared entry;
 - the four-state simulation of the RTL fails because Icarus 13 rejects the
   tracker (listed in `signoff/pending`); the same check on the synthesized
-  netlist passes.
+  netlist passes;
+- the sign-off command's own judgement of the first pass: rtl fails on the
+  names of that synthesis (fixed since, run synth_names), lvs finds 1,734
+  shorts, and the checks that had not finished when this text was written
+  are named in the record of route_first_pass. No `make signoff` from a
+  clean checkout has been run; the first pass was built stage by stage
+  from the databases of route_8529.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
