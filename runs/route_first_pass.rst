@@ -179,3 +179,9 @@ The project's own checks on the same layout:
 The first start of the layout check failed with ``cannot run: cannot read
 build/pnr/6_final.spef``, because the checkout's build folder had been
 linked before the extraction was written; it passed that point once linked.
+
+Earlier runs of some checks on this run's databases, each with its own
+output folder: on the repaired database (before global routing) equiv,
+structure and gatesim passed and crossings failed as described above; on
+the global-route database placement, structure, grid, macros and equiv
+passed.

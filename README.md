@@ -77,10 +77,11 @@ Closed:
 - placed timing: -46.8 ps at SS after timing-driven placement and the
   placement-stage repair on 8529a13 (run place_8529), within the goal of
   -47 ps, with no banned kit-update cell;
-- the sign-off command's structure, equivalence, crossings, placement,
-  macros, grid and gate-level simulation checks pass on the layout of
-  route_first_pass (see its record), and its rtl check passes on the
-  synthesis of b42e181 (run synth_names);
+- the sign-off command's structure, equivalence, crossings, placement, grid
+  and gate-level simulation checks pass on the layout of route_first_pass,
+  and its macros check on that run's global-route database (see its
+  record); its rtl check passes on the synthesis of b42e181 (run
+  synth_names);
 - the project's own checks (`make check-layout`, `check-scan`,
   `check-xprop`, `check-floorplan`), each refusing its bad inputs; `make
   signoff` builds to GDS and runs them after the sign-off command;
