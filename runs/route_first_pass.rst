@@ -155,6 +155,23 @@ GDS. These lines were printed by the time this record was written:
   FAIL  lvs          6 of 7 items passed, 430 s
           fail shorts: 1734 shorts: VDD to VSS to _000219_ to _000225_, chi_rx_dat_data[216] to net42270, ...
   N/A   antenna      the kit has no antenna rules
+  FAIL  drc          3 of 22 items passed, 1823 s
+          fail rule/M4.S.2: 5266 of 'Min. horizontal spacing between M4 : 40nm' ...
+          fail rule/M5.S.2: 3435 of 'Min. vertical spacing between M5 : 40nm' ...
+          fail rule/V4.S.1-2-3: 2354 of 'Min. spacing between V4 : 33nm' ...
+          note: 138666 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The DRC check read 103 windows of 10 um, a fifth of the die, and found
+20,326 markers in 19 rules beyond a stock block's: spacing, width and
+bends on M3 to M7, and via spacing from V2 to V6, most of them around
+(110, 190) um, north-east of the lane stack.
+
+When this record was written, the first run had not finished the routing
+check (its router check runs tile by tile, the seventeenth after 40
+minutes), and had not reported macros, power, ir, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, levels, goals,
+faults or record. Those checks have no result from this pass, and
+runs/signoff.csv was not written.
 
 The crossings check passed only after the configuration named bit 7 of
 ``map_write_entry`` by the name that it takes in the flat netlist

@@ -44,7 +44,8 @@ Figures name the run that gave them; runs are listed in
 | setup and hold at SS and FF (func) | the specification's | -805.0 ps setup (TNS -1,267 ns), -53.2 ps hold at FF, on the final stage's own extraction of the dirty layout | route_first_pass |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 443.2 ps and 98.1 ps (`make check-layout`), clock nets routed without their rule | route_first_pass |
 | LVS | no open, short or port miss | 1,734 shorts (`signoff run --only drc,lvs`) | route_first_pass |
-| DRC, sign-off timing, power and IR | the specification's | not finished when this text was written (see the run record) | route_first_pass |
+| DRC | no marker beyond a stock block's | 20,326 markers in 19 rules over the sampled fifth of the die (the same run) | route_first_pass |
+| sign-off timing, routing check, power and IR | the specification's | not finished when this text was written (see the run record) | route_first_pass |
 
 ## What is closed and what is open
 
@@ -144,7 +145,7 @@ it):
   netlist passes;
 - the sign-off command's own judgement of the first pass: rtl fails on the
   names of that synthesis (fixed since, run synth_names), lvs finds 1,734
-  shorts, and the checks that had not finished when this text was written
+  shorts, drc 20,326 markers in 19 rules, and the checks that had not finished when this text was written
   are named in the record of route_first_pass. No `make signoff` from a
   clean checkout has been run; the first pass was built stage by stage
   from the databases of route_8529.
