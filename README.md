@@ -166,7 +166,7 @@ with pytest, KLayout for pictures and GDS, and rumur for `make model`.
 | `make ci` | what CI runs: the model and unit tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | ORFS synthesis to `build/orfs/results/asap7/ptb/base/1_2_yosys.v` (about 30 minutes) |
 | `make place` | the own stages from floorplan to detailed placement, one database per stage under `build/pnr/` |
-| `make route` | scan stitching, clock tree, repair, routing, fill and GDS |
+| `make route` | scan stitching, clock tree, repair, routing, fill and GDS; detailed routing stops on global-route overflow unless `PNR_ROUTE_GATE=0` is given (with `PNR_ROUTE_ITERATIONS`, `PNR_CLOCK_NDR_NETS=none` and `PNR_GLOBAL_ROUTE_REPAIR=0`, as run route_first_pass used them) |
 | `make route-probe` | a quick global route of one database (`PNR_PROBE_DB`), with its overflow map |
 | `make model` | the two Murphi models (outside CI) |
 | `make kit-update` | the build-time copy of the kit with the update applied |
