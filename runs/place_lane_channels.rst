@@ -139,4 +139,4 @@ orientation.
 
 Not run: the clock tree, the repair after it, the global-route and detailed
 routing stages, the 30-iteration probe and the CI flow. The gap of 7.44 um
-was given on the command line and is not the branch's setting.
+was given on the command line, not as the setting's default.
