@@ -166,11 +166,29 @@ The DRC check read 103 windows of 10 um, a fifth of the die, and found
 bends on M3 to M7, and via spacing from V2 to V6, most of them around
 (110, 190) um, north-east of the lane stack.
 
+The timing checks of the first run then reported (times in ns)::
+
+  FAIL  slack        29 of 45 items passed, 3347 s
+          fail setup/func/SS: -0.80498 ns, u_tracker.check_line_index[1]$_DFF_P_/QN to u_tracker.check_state[0]$_DFF_P_/D; 8068 of 48965 endpoints miss
+          fail output_setup/func/SS: -0.005776 ns, chi_tx_rsp_hdr[46]$_DFF_P_/QN to chi_tx_rsp_hdr[46]; 1 of 1577 endpoints miss
+          fail hold/func/SS: -0.032021 ns; 98 of 48958 endpoints miss
+          fail setup/func/FF: -0.19706 ns; 671 of 48965 endpoints miss
+          fail hold/func/FF: -0.053214 ns, u_line_buffer.u_lane[5].bypass_data[39]$_DFF_P_/QN to u_datapath.write_data[356]$_DFF_P_/SI; 982 of 48958 endpoints miss
+          fail removal/shift/SS: -0.045448 ns, core_rst_n to u_core_reset.release_second$_DFF_PN0_/RESETN; 2 of 4 endpoints miss
+          fail hold/shift/SS: -0.244 ns, u_cfg.request_toggle$_SDFFE_PN0P_/QN to u_cfg.u_registers.u_request_sync.sync_first$_DFF_P_/D; 709 of 48963 endpoints miss
+          fail output_hold/shift/SS: -0.1797 ns, ahb_hrdata[8]$_SDFFE_PN0P_/QN to ahb_hrdata[8]; 32 of 1577 endpoints miss
+  PASS  corners      11 of 11 items passed, 3348 s
+
+Its setup and hold at SS and FF in func agree with the final stage's own
+figures (-805.0 and -53.2 ps). The shift-mode hold misses (-244 ps at SS)
+and the removal of core_rst_n in shift were not seen by the flow, whose
+repair times one SDC with scan_en left free. The same items at TT fail as
+well, with smaller figures.
+
 When this record was written, the first run had not finished the routing
 check (its router check runs tile by tile, the seventeenth after 40
-minutes), and had not reported macros, power, ir, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions, levels, goals,
-faults or record. Those checks have no result from this pass, and
+minutes), and had not reported macros, power, ir, parasitics, clocks,
+electrical, sdc, constrained, exceptions, levels, goals, faults or record. Those checks have no result from this pass, and
 runs/signoff.csv was not written.
 
 The crossings check passed only after the configuration named bit 7 of

@@ -45,7 +45,8 @@ Figures name the run that gave them; runs are listed in
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 443.2 ps and 98.1 ps (`make check-layout`), clock nets routed without their rule | route_first_pass |
 | LVS | no open, short or port miss | 1,734 shorts (`signoff run --only drc,lvs`) | route_first_pass |
 | DRC | no marker beyond a stock block's | 20,326 markers in 19 rules over the sampled fifth of the die (the same run) | route_first_pass |
-| sign-off timing, routing check, power and IR | the specification's | not finished when this text was written (see the run record) | route_first_pass |
+| sign-off slack, both modes, SS, TT and FF | not negative | 16 of 45 items fail: setup in func -805 ps at SS, hold in func -53 ps at FF, hold in shift -244 ps at SS, removal of `core_rst_n` in shift -45 ps | route_first_pass |
+| routing check, power and IR at sign-off | the specification's | not finished when this text was written (see the run record) | route_first_pass |
 
 ## What is closed and what is open
 
@@ -145,7 +146,9 @@ it):
   netlist passes;
 - the sign-off command's own judgement of the first pass: rtl fails on the
   names of that synthesis (fixed since, run synth_names), lvs finds 1,734
-  shorts, drc 20,326 markers in 19 rules, and the checks that had not finished when this text was written
+  shorts, drc 20,326 markers in 19 rules, slack fails 16 of 45 items
+  (among them hold in shift mode, -244 ps at SS, which the flow's repair
+  does not see), and the checks that had not finished when this text was written
   are named in the record of route_first_pass. No `make signoff` from a
   clean checkout has been run; the first pass was built stage by stage
   from the databases of route_8529.
