@@ -15,6 +15,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # reset synchronizer in their own domain, so they have no clock. One core_clk
 # period bounds their path to the synchronizers.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-
-# An asynchronous reset has no hold relation to either clock.
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

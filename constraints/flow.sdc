@@ -26,6 +26,15 @@ set_max_delay 7000 -from [get_ports {scan_en scan_mode}]
 
 source constraints/crossings.sdc
 
+# Time the resets from each clock's mean arrival, as the tester drives them
+# in shift mode, so that hold repair also meets the removal checks of the
+# reset synchronizers there. The maximum delays below still bound every
+# path from the resets.
+set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside -max 0 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+
 # Give the resets' test bypass the shift budget as well. Past the
 # synchronizers the reset pins reach the registers only while scan_mode
 # selects the bypass, which functional mode never does. Their path to the

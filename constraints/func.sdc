@@ -19,3 +19,6 @@ source constraints/chi.sdc
 source constraints/ahb.sdc
 source constraints/scan.sdc
 source constraints/crossings.sdc
+
+# An asynchronous reset has no hold relation to either clock.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -39,6 +39,9 @@ export PNR_CLOCK_NDR_NETS   ?= all
 export PNR_INSERTION_TARGET ?= 300
 export PNR_SKEW_TARGET      ?= 60
 
+# Buffer of the delay line that brings the cfg_clk tree to core_clk's mean
+export PNR_CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
+
 # Clock gates with more registers, or registers further apart, than this
 # are split by location. With PNR_GATE_TREES=0 the gates drive their
 # registers with no tree below them.

@@ -30,6 +30,7 @@ synth_gates          b57f768      synthesis              n/a       n/a          
 place_lane_channels  see note     placement, repair      -74.2     -23.2        n/a    216,096   n/a      26,923
 synth_names          b42e181      synthesis              n/a       n/a          n/a    n/a       n/a      22,221
 route_first_pass     8529a13      GDS, sign-off          -805.0    -1,266.6     -53.2  187,718   545,923  24,984
+shift_balance        8529a13      clock tree, repair     -81.2     -13.0        -14.2  n/a       n/a      24,990
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
@@ -87,3 +88,9 @@ route_first_pass took the repaired database of route_8529 to GDS with the
 detailed router run over the global-route gate for two passes; its DRC
 figure is the router's violation count, its overflow the global route's,
 and its slack and hold the final stage's on its own extraction.
+
+shift_balance rebuilt the tree and the repair of route_8529 with the cfg_clk
+tree delayed to the core_clk mean and the resets timed for hold in the flow
+SDC. Its record gives the shift-mode hold read on each database (-186.3 ps
+before, +20.6 ps after the repair); its functional figures equal
+route_8529's.

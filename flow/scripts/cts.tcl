@@ -260,6 +260,53 @@ dict for {key terminals} $hung {
     [[[$nearest findITerm A] getNet] getName] [micron $distance]]
 }
 
+# Delay the cfg_clk tree to the core_clk tree's mean arrival. In shift mode
+# both clock ports carry the tester's clock, so the paths between the two
+# trees and the AHB ports are timed against one clock, and a cfg_clk tree
+# that arrives some 230 ps early misses hold on all of them. Each buffer goes
+# in right behind the port, until the next one would overshoot the mean.
+set core_mean [mean_clock_arrival [setting PNR_CORE_CLOCK]]
+set cfg_port [$block findBTerm [setting PNR_CFG_CLOCK]]
+set port_box [[lindex [$cfg_port getBPins] 0] getBBox]
+set delay_x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [dbu 5.0])}]
+set delay_y [expr {[$core yMin] + [dbu 2.0]}]
+set delay_master [[ord::get_db] findMaster [setting PNR_CLOCK_DELAY_BUFFER]]
+set cfg_mean [mean_clock_arrival [setting PNR_CFG_CLOCK]]
+set stage_delay 0.0
+set stages 0
+while {$cfg_mean + $stage_delay / 2.0 < $core_mean} {
+  if {$stages >= 40} {
+    error [format "cfg_clk still %.1f ps ahead of core_clk after %d delay buffers" \
+      [expr {$core_mean - $cfg_mean}] $stages]
+  }
+  set port_net [$cfg_port getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set delay_buffer [odb::dbInst_create $block $delay_master "cfg_clock_delay_$stages"]
+  $delay_buffer setLocation $delay_x $delay_y
+  $delay_buffer setPlacementStatus PLACED
+  $delay_buffer setSourceType TIMING
+  set delayed [odb::dbNet_create $block "cfg_clock_delayed_$stages"]
+  $delayed setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$delay_buffer findITerm A] connect $port_net
+  [$delay_buffer findITerm Y] connect $delayed
+  incr stages
+  estimate_parasitics -placement
+  set last_mean $cfg_mean
+  set cfg_mean [mean_clock_arrival [setting PNR_CFG_CLOCK]]
+  set stage_delay [expr {$cfg_mean - $last_mean}]
+}
+report_line $report [format "cfg_clk delayed by %d buffers to a mean of %.1f ps, core_clk mean %.1f ps" \
+  $stages $cfg_mean $core_mean]
+
 # Legalize the tree
 detailed_placement
 check_placement -verbose
