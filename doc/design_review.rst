@@ -6,9 +6,10 @@ work. Concrete cases were worked through it step by step: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were kept. Findings 1 to 11 came from that review,
-findings 12 to 15 and 20 from a later reading of the plan, and findings 16
+findings 12 to 15 and 20 from a later reading of the plan, findings 16
 to 19 from the two Murphi models (their counterexamples, see the models'
-guide). The fix of every finding is
+guide), and findings 21 and 22 from the first layouts, whose change to the
+floorplan was reviewed the same way. The fix of every finding is
 now part of the specification (Yenisei-PTB plan and Yenisei-PTB interface).
 
 A finding is serious when its case gives a wrong result, a deadlock, a lost
@@ -120,8 +121,8 @@ passes is recorded in ``runs/``, not here.
      - 100 mW over the 135 x 190 um core is 3.9 W/mm2, or 143 mA per rail at
        0.7 V (estimate). A mesh up to M9 fed at one point per bump 50 um apart
        reads 2.7% at 1.6 W/mm2, which scales to about 6.6% here, and to 3.2%
-       with each feed spread under a pad. The lane columns draw about
-       14 W/mm2 (estimate).
+       with each feed spread under a pad. The lane macros draw about
+       14 W/mm2 over their own area (estimate).
      - serious
      - A full M7 mesh, wide M8 and M9 straps, fine M5 straps over the macros,
        feeds at the assumed 40 um bump array spread under 16 um pads, and an
@@ -147,8 +148,8 @@ passes is recorded in ``runs/``, not here.
      - minor
      - Band heights derived from unit areas. Only the CAM and the entry state
        on the center line, the three control macros off it, the header
-       queues, maps and window beside the lane columns, and header pins on M4
-       and M6.
+       queues, maps and window at the top of the data band, and header pins
+       on M4 and M6.
      - flow runs: global placement in CI (``make synth place``) and the
        floorplan check (``make check-floorplan``)
    * - 12
@@ -246,3 +247,33 @@ passes is recorded in ``runs/``, not here.
      - ``review``, case ``review_link_enable`` (a core reset alone with a
        loaded table and credit registers: the links stay closed until
        ``ENABLE`` is set, then the reloaded entry and credit counts apply)
+   * - 21
+     - The eight lane macros stand in two back-to-back columns of four on the
+       center line, 134 um tall. They obstruct M1 to M4, so across the lane
+       column only M6 carries west-east wires: the global-route probe finds
+       about 10 horizontal tracks a gcell there against 21 elsewhere, and
+       177,894 of overflow gathered at the top of the columns.
+     - serious
+     - The lanes stand in one row above the south strip, 0 to 3 facing west
+       and 4 to 7 facing east, with a channel of 8.64 um on each pin side and
+       one on the center line. The data pins keep their four bands. The
+       channels come out 8.49 or 8.92 um wide, because each lane is snapped
+       to the 0.432 um grid on its own, and both widths hold a lane's 210
+       pins.
+     - flow runs: ``make route-probe`` on the placed database (run
+       place_lane_row, 129,601 against 177,894), and ``make
+       check-floorplan``, which holds each lane at its planned origin
+   * - 22
+     - In shift mode both clock ports carry the tester's clock. The cfg_clk
+       tree arrives at a mean of 82 ps and core_clk at 310 ps, so a cfg_clk
+       register launches about 230 ps before the core_clk register that
+       captures it: hold at SS fails by 244 ps on the crossing, by 180 ps on
+       ``ahb_hrdata`` against the tester, and removal at the reset
+       synchronizers by 45 ps.
+     - serious
+     - A line of buffers behind the cfg_clk port delays its tree to the
+       core_clk mean, and the flow SDC times both resets from their clock's
+       mean arrival for hold, so the repair meets the removal checks.
+     - ``signoff run`` (slack, shift mode, SS and FF) on the next full run;
+       run shift_balance read shift-mode hold on the repaired database
+       (+20.6 ps)

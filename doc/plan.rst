@@ -467,16 +467,24 @@ straight across from west to east. The control band in the north carries the
 headers through the tracker.
 
 Data band
-  The eight lane macros stand in two back-to-back columns of four on the
-  vertical center line. Lanes 0 to 3 form the west column (R0, pins facing
-  west) and lanes 4 to 7 the east column (MY, pins facing east). Lane k is in
-  row k, counted from the south, and each row is one macro tall (33.6 um), so
-  the columns are 4 x 33.6 = 134.4 um tall and 2 x 8.36 = 16.7 um wide. The
-  data pins of lanes k and k+4 stand in the height of row k on both edges, so
-  every byte lane runs straight from edge to edge. The macros block only M1
-  to M4, and lane wires cross them on M5 to M7. A strip 10 um tall under the
-  columns holds the AHB slave, the crossing and the clock entry. The data band
-  is therefore 144.4 um tall.
+  The eight lane macros stand in one row just above the south strip, in
+  order from west to east. Lanes 0 to 3 lie west of the
+  center line (R0, pins facing west) and lanes 4 to 7 east of it (MY, pins
+  facing east). Each lane has a channel of 8.64 um on its pin side, and one
+  more channel lies on the center line, so the row is 8 x (8.36 + 8.64) +
+  8.64 = 144.6 um wide and one macro (33.6 um) tall. The data band is four
+  lane heights above the strip, 134.4 um, and the data pins of lanes k and
+  k+4 stand in its k-th quarter on both edges, counted from the south. The
+  byte lanes cross the band from edge to edge above the row on every layer
+  and turn south to their lanes. The strip under the row, about 10 um tall,
+  holds the AHB slave, the crossing and the clock entry, so the data band is
+  144.4 um tall with it.
+
+  The lanes first stood in two back-to-back columns of four on the center
+  line. Because the macros block M1 to M4, only M6 then carried west-east
+  wires across 134 um of the data band, and global routing overflowed at the
+  top of the columns. The row took 27% off the probe's overflow and 40 ps
+  off the worst placed path (run place_lane_row).
 
 Control band
   The control band takes the rest of the height, 190 - 144.4 = 45.6 um. Its
@@ -489,15 +497,14 @@ Control band
   CHI-side header logic.
   Each is 33.6 um tall and fits the band with 12 um to spare.
 
-Beside the lane columns
+Above the lane row
   The header queues, the opcode maps and the write-combining window sit at
-  the top of the data band beside the lane columns, and the data path muxes,
-  port registers and bypass registers below them beside the rows that they
-  serve. The area beside the columns is (135 - 16.7) x 134.4 = 15,900 um2,
-  room for about 7,950 um2 of cells at 50%.
+  the top of the data band, and the data path muxes and port registers below
+  them, across the width of the band. The placer puts the lanes' bypass
+  registers and the read muxes between the row and the port registers.
 
-The band heights follow from these areas. The data band is fixed by the four
-lane macros and the strip. The control band must hold the CAM, the entry
+The band heights follow from these areas. The data band is fixed by four lane
+heights and the strip. The control band must hold the CAM, the entry
 state and the three control macros at 50%, and its edge length must hold the
 header pins (below). At the planned sizes the pins need more height than the
 logic (38.4 um against 31.4 um), and both fit in 45.6 um. If the first
@@ -613,6 +620,13 @@ the cap leaves little room for useful skew and the macro read path is budgeted
 at zero skew. A clock gate's clock arrives earlier than its registers', so
 its enable must come directly from a flop. The ``cfg_clk`` tree is local to
 the south strip and the AHB slave.
+
+In shift mode both clock ports carry the tester's clock, so the paths
+between the two trees and the AHB ports are timed against one clock. The
+``cfg_clk`` tree is therefore delayed to the mean arrival of ``core_clk`` by a
+line of buffers behind its port (12 BUFx2 at about 19 ps each, run
+shift_balance). Functional mode sees only a later ``cfg_clk``, whose AHB
+budgets follow the tree.
 
 Synthesis gives one clock gate to each enable, so a gate in front of a data
 queue drives about 600 registers, while most gates drive 16 or fewer. Before

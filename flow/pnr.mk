@@ -26,6 +26,7 @@ export PNR_CORE_MARGIN  ?= 2.16
 export PNR_MACRO_HALO   ?= 2.16
 export PNR_SOUTH_STRIP  ?= 10.8
 export PNR_EDGE_CHANNEL ?= 15.12
+export PNR_LANE_CHANNEL ?= 8.64
 
 # Pins, in tracks of each layer
 export PNR_PIN_PITCH_M4 ?= 3

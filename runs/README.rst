@@ -31,6 +31,7 @@ place_lane_channels  see note     placement, repair      -74.2     -23.2        
 synth_names          b42e181      synthesis              n/a       n/a          n/a    n/a       n/a      22,221
 route_first_pass     8529a13      GDS, sign-off          -805.0    -1,266.6     -53.2  187,718   545,923  24,984
 shift_balance        8529a13      clock tree, repair     -81.2     -13.0        -14.2  n/a       n/a      24,990
+place_lane_row       b42e181      placement, repair      -21.4     -0.35        n/a    129,601   n/a      26,675
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
@@ -94,3 +95,8 @@ tree delayed to the core_clk mean and the resets timed for hold in the flow
 SDC. Its record gives the shift-mode hold read on each database (-186.3 ps
 before, +20.6 ps after the repair); its functional figures equal
 route_8529's.
+
+place_lane_row put the lane macros in one row on the south strip, on the
+synthesis of b42e181 (RTL of 8529a13); its overflow is the probe's on the
+placed database, against 177,894 (WNS -61.9 ps) for the stack on the same
+netlist, the placement of the clean-checkout run of a6d25e4.

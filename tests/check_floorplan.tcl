@@ -151,12 +151,28 @@ foreach inst $macros {
 result "macro placement" [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "fixed, in the core, on the grid and tracks, no overlap"}]
 
-# Orientation and arrangement: lanes back to back on the centre line,
-# row k holding lanes k and k+4, control macros off the line above them
+# Orientation and arrangement: the lanes in one row on the south strip,
+# 0 to 3 facing west and 4 to 7 facing east, in order from west to east
+# with a channel between neighbours, and the control macros above the band
+# of four lane heights
 set problems {}
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set row_pitch 0
-set data_top 0
+set channel [expr {[dbu [setting PNR_LANE_CHANNEL]] - [dbu 0.432]}]
+set row_bottom ""
+set lane_height 0
+
+# Each lane's planned origin, snapped as the macro placement snaps it
+proc planned_origin {lane width} {
+  set grid 0.432
+  set core [[ord::get_db_block] getCoreArea]
+  set centre [expr {round(([micron [$core xMin]] + [micron [$core xMax]]) / 2.0 / $grid) * $grid}]
+  set half_channel [expr {round([setting PNR_LANE_CHANNEL] / $grid) * $grid / 2.0}]
+  set pitch [expr {$width + 2.0 * $half_channel}]
+  set offset [expr {$lane < 4 ? -(4 - $lane) * $pitch : ($lane - 4) * $pitch}]
+  set x [expr {round(($centre + $half_channel + $offset) / $grid) * $grid}]
+  set y [expr {round(([micron [$core yMin]] + [setting PNR_SOUTH_STRIP]) / 2.16) * 2.16}]
+  return [list [dbu $x] [dbu $y]]
+}
 for {set lane 0} {$lane < 8} {incr lane} {
   if {![dict exists $lanes $lane]} {
     lappend problems "lane $lane is missing"
@@ -164,31 +180,35 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
   set inst [dict get $lanes $lane]
   set box [$inst getBBox]
-  set data_top [expr {max($data_top, [$box yMax])}]
-  if {$lane < 4} {
-    set expected R0
-    set edge [$box xMax]
-  } else {
-    set expected MY
-    set edge [$box xMin]
+  set lane_height [$box getDY]
+  if {$row_bottom eq ""} {
+    set row_bottom [$box yMin]
+  } elseif {[$box yMin] != $row_bottom} {
+    lappend problems "lane $lane is not in the row of the lanes before it"
   }
+  lassign [planned_origin $lane [micron [$box getDX]]] planned_x planned_y
+  if {abs([$box xMin] - $planned_x) > [dbu 0.432] || abs([$box yMin] - $planned_y) > [dbu 0.432]} {
+    lappend problems [format "lane %d is at (%.3f, %.3f), not at (%.3f, %.3f)" $lane \
+      [micron [$box xMin]] [micron [$box yMin]] [micron $planned_x] [micron $planned_y]]
+  }
+  set expected [expr {$lane < 4 ? "R0" : "MY"}]
   if {[$inst getOrient] ne $expected} {
     lappend problems "lane $lane is [$inst getOrient], not $expected"
   }
-  if {abs($edge - $centre) > [dbu 0.5]} {
-    lappend problems "lane $lane is off the centre line"
+  if {([$box xMax] <= $centre) != ($lane < 4)} {
+    lappend problems "lane $lane is on the wrong side of the centre"
   }
-  set partner [dict get $lanes [expr {$lane % 4}]]
-  if {[[$partner getBBox] yMin] != [$box yMin]} {
-    lappend problems "lane $lane is not in row [expr {$lane % 4}]"
-  }
-  if {$lane > 0 && $lane < 4} {
-    set below [dict get $lanes [expr {$lane - 1}]]
-    if {[$box yMin] <= [[$below getBBox] yMin]} {
-      lappend problems "lane $lane is not above lane [expr {$lane - 1}]"
+  if {$lane > 0 && [dict exists $lanes [expr {$lane - 1}]]} {
+    set west [[dict get $lanes [expr {$lane - 1}]] getBBox]
+    if {[$box xMin] - [$west xMax] < $channel} {
+      lappend problems "no channel between lanes [expr {$lane - 1}] and $lane"
     }
   }
 }
+if {$row_bottom eq ""} {
+  set row_bottom [$core yMin]
+}
+set data_top [expr {$row_bottom + 4 * $lane_height}]
 foreach {role expected side} {u_record_host R0 west u_byte_valid MY west u_record_fabric MY east} {
   if {![dict exists $control $role]} {
     lappend problems "$role is missing"
@@ -207,7 +227,7 @@ foreach {role expected side} {u_record_host R0 west u_byte_valid MY west u_recor
   }
 }
 result "macro orientation" [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems "; "] : "lanes 0-3 R0 west, 4-7 MY east, control macros as planned"}]
+  [expr {[llength $problems] ? [join $problems "; "] : "lanes 0-3 R0 and 4-7 MY in one row with channels, control macros as planned"}]
 
 # Keep-outs: no standard cell within the halo of a macro
 set halo [dbu [setting PNR_MACRO_HALO]]
@@ -236,9 +256,9 @@ result "macro keep-outs" [expr {$intruders == 0}] \
 # Ports: side, layer, lane band, pitch and the clock in the middle
 set max_layer [setting PNR_MAX_LAYER]
 set lane_bands {}
-dict for {lane inst} $lanes {
-  set box [$inst getBBox]
-  dict set lane_bands $lane [list [$box yMin] [$box yMax]]
+for {set row 0} {$row < 4} {incr row} {
+  set low [expr {$row_bottom + $row * $lane_height}]
+  dict set lane_bands $row [list $low [expr {$low + $lane_height}]]
 }
 set pitch_tracks [dict create M4 [setting PNR_PIN_PITCH_M4] M6 [setting PNR_PIN_PITCH_M6] M5 [setting PNR_PIN_PITCH_M4]]
 set problems {}

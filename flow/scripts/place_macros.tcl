@@ -31,23 +31,30 @@ if {[llength $lanes] != 8} {
 set macro_width [micron [[[lindex $lanes 0] getMaster] getWidth]]
 set macro_height [micron [[[lindex $lanes 0] getMaster] getHeight]]
 
-# Stack the lanes back to back on the centre line above the south strip.
-# Row k holds lane k facing west and lane k+4 facing east.
+# Line the lanes up in one row on the south strip, lanes 0 to 3 west of the
+# centre facing west and lanes 4 to 7 east of it facing east, each with a pin
+# channel on its pin side and one more at the centre. A stack of lanes on
+# the centre line left only M6 for west-east wires across the data band.
 set center [snap [expr {($core_left + $core_right) / 2.0}] 0.432]
 set data_bottom [snap [expr {$core_bottom + [setting PNR_SOUTH_STRIP]}] 2.16]
+set channel_width [snap [setting PNR_LANE_CHANNEL] 0.432]
+set pitch [expr {$macro_width + $channel_width}]
 puts "Lane macros:"
 foreach inst $lanes {
   if {![regexp {u_lane\D*(\d+)} [$inst getName] -> lane]} {
     error "no lane index in [$inst getName]"
   }
-  set row [expr {$lane % 4}]
-  set y [expr {$data_bottom + $row * $macro_height}]
   if {$lane < 4} {
-    place $inst [expr {$center - $macro_width}] $y R0
+    set x [expr {$center + $channel_width / 2.0 - (4 - $lane) * $pitch}]
+    place $inst [snap $x 0.432] $data_bottom R0
   } else {
-    place $inst $center $y MY
+    set x [expr {$center + $channel_width / 2.0 + ($lane - 4) * $pitch}]
+    place $inst [snap $x 0.432] $data_bottom MY
   }
 }
+
+# The control band starts where a stack of four lanes would end, so that
+# the header pins keep the north part of the edges
 set data_top [expr {$data_bottom + 4 * $macro_height}]
 
 # Centre the control macros in the band above the lanes

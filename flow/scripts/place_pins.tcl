@@ -82,17 +82,18 @@ proc place_edge {side names layers low high} {
 set side_layers [list M4 [setting PNR_PIN_PITCH_M4] M6 [setting PNR_PIN_PITCH_M6]]
 set south_layers [list M5 [setting PNR_PIN_PITCH_M4]]
 
-# The lane rows give the data bands of the west and east edges
-set lanes {}
+# The data bands of the west and east edges are four lane heights above
+# the south strip, one for each pair of lanes k and k+4
+set lane_bottom {}
 foreach inst [macros_matching *u_lane*] {
-  regexp {u_lane\D*(\d+)} [$inst getName] -> lane
-  dict set lanes $lane [$inst getBBox]
+  lappend lane_bottom [micron [[$inst getBBox] yMin]]
+  set lane_height [micron [[$inst getMaster] getHeight]]
 }
+set data_bottom [tcl::mathfunc::min {*}$lane_bottom]
 puts "Pins:"
 for {set row 0} {$row < 4} {incr row} {
-  set box [dict get $lanes $row]
-  set low [micron [$box yMin]]
-  set high [micron [$box yMax]]
+  set low [expr {$data_bottom + $row * $lane_height}]
+  set high [expr {$low + $lane_height}]
   foreach {side prefix} {west host_rx_dat west host_tx_dat east chi_rx_dat east chi_tx_dat} {
     set names {}
     foreach lane [list $row [expr {$row + 4}]] {
@@ -106,7 +107,7 @@ for {set row 0} {$row < 4} {incr row} {
     dict unset band_pins $side
   }
 }
-set data_top [micron [[dict get $lanes 3] yMax]]
+set data_top [expr {$data_bottom + 4 * $lane_height}]
 
 # Headers, data control and link activation above the lanes
 set header_top [expr {$die_height - $margin}]
