@@ -9,7 +9,7 @@ in a line buffer of eight register-file macros, and drops stale responses.
 It is one flat block in ASAP7 with 11 `fakeregfile_128x64` macros, clocked by
 core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
-<img src="runs/place_8529.png" width="260" alt="Placement of 8529a13: the lane stack in the middle of the southern data band, the record and byte-valid macros in the north">
+<img src="runs/place_lane_row.png" width="260" alt="Placement of run place_lane_row: the eight lane macros in one row above the south strip, the record and byte-valid macros in the north">
 
 The block is not signed off: its netlist does not route at the specification's
 starting utilization (see below).
@@ -32,20 +32,21 @@ Figures name the run that gave them; runs are listed in
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8529a13 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8529a13 |
 | synthesized size (logic cells) | at most 150,000 | 1.35e+05 at 96 entries, as the check prints it (147,808 with buffers and ties) | `signoff run --only size` on the synthesis of 8529a13 |
-| setup slack at SS after placement | -47 ps or better | -46.8 ps (TNS -1.45 ns) with timing-driven placement and the placement-stage repair on the RTL of 8529a13; -81.2 ps (TNS -13.0 ns) after the clock tree and the repair at both corners on the same placement | place_8529, route_8529 |
-| SLVT share of cells | at most 35% | 15.1% at synthesis; 6.5% of the placed cells (12,632 of 195,590) | synth_96, place_8529 |
-| banned kit-update cells | none after the ECO | 0 after placement | place_8529 |
+| setup slack at SS after placement | -47 ps or better | -21.4 ps (TNS -0.35 ns) with the lanes in one row, synthesis of b42e181 (RTL of 8529a13); -61.9 ps with the earlier lane stack on the same netlist; -81.2 ps (TNS -13.0 ns) after the clock tree and the repair at both corners on the stack placement of 8529a13 | place_lane_row, route_8529 |
+| SLVT share of cells | at most 35% | 15.1% at synthesis; 5.8% of the placed cells (11,313 of 194,364) | synth_96, place_lane_row |
+| banned kit-update cells | none after the ECO | 0 after placement | place_lane_row |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90% (18 of 20) | clean-clone CI dry run, commit 434d5e6 |
 | RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run |
 | CI run time | aim 20 minutes | about 25 minutes (flow 1,198 s, beside it function 962 s), while a detailed route used 12 of the 15 cores | the same run |
-| static IR drop per rail | at most 2% | 0.69% VDD, 1.04% VSS (early estimate, planned power) | ir_estimate_first |
+| static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 344.8 ps and 57.3 ps over the 22,701 registers, placement parasitics, RTL of 8529a13 | route_8529 |
-| global-route overflow, DRC | none | 187,718 of overflow, 545,923 router violations after two detailed-route passes, RTL of 8529a13 | route_first_pass |
+| global-route overflow, DRC | none | 129,601 in the probe of the lane-row placement (177,894 with the stack on the same netlist); 187,718 of overflow and 545,923 router violations after two detailed-route passes in the first pass to GDS, RTL of 8529a13 | place_lane_row, route_first_pass |
 | setup and hold at SS and FF (func) | the specification's | -805.0 ps setup (TNS -1,267 ns), -53.2 ps hold at FF, on the final stage's own extraction of the dirty layout | route_first_pass |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 443.2 ps and 98.1 ps (`make check-layout`), clock nets routed without their rule | route_first_pass |
 | LVS | no open, short or port miss | 1,734 shorts (`signoff run --only drc,lvs`) | route_first_pass |
 | DRC | no marker beyond a stock block's | 20,326 markers in 19 rules over the sampled fifth of the die (the same run) | route_first_pass |
 | sign-off slack, both modes, SS, TT and FF | not negative | 16 of 45 items fail: setup in func -805 ps at SS, hold in func -53 ps at FF, hold in shift -244 ps at SS, removal of `core_rst_n` in shift -45 ps | route_first_pass |
+| shift-mode hold at SS after repair (own STA, placement parasitics, not the sign-off command) | not negative | +20.6 ps with the cfg_clk tree delayed to the core_clk mean and the resets timed in the flow SDC (-186.3 ps before) | shift_balance |
 | routing check, power and IR at sign-off | the specification's | not finished when this text was written (see the run record) | route_first_pass |
 
 ## What is closed and what is open
@@ -98,15 +99,20 @@ it):
   187,718 of global-route overflow (usage 68.7% of M2 to M7) and 545,923
   violations after two detailed-route passes, about 206,000 of them shorts.
   Its GDS is a dirty layout, made so that every miss is known by class.
-  Three kinds of attempt have missed the target: placement settings and a
-  28% larger die (route_probes), thirty congestion iterations
-  (route_probes), and routing channels through the lane stack
-  (place_lane_channels). The hot region is where the tracker's 96-way reads
-  and broadcasts meet the data path's beat selects north of the lane stack,
-  and over the lane macros only M6 carries west-east wires. The netlist
-  needs less wire, which is a change of the tracker's structure (fewer and
-  narrower 96-way reads and broadcasts), and that change needs a design
-  review. RTL freeze is therefore not declared;
+  Three kinds of attempt missed the target: placement settings and a 28%
+  larger die (route_probes), thirty congestion iterations (route_probes),
+  and routing channels through the lane stack (place_lane_channels). A
+  fourth, the lanes in one row on the south strip (place_lane_row), removed
+  the lane stack's west-east bottleneck and took the probe's overflow from
+  177,894 to 129,601 on the same netlist, and it is kept. What remains lies
+  in one region in the middle of the die, where the tracker's entries,
+  pickers and 96-way reads meet. The netlist needs less wire, which is a
+  change of the tracker's structure: the pickers' one-hot grants and the
+  one-hot beat selects carried as 7-bit indices, fewer flags of each entry
+  in the want and event terms, and at last banks of entries with a
+  two-level pick, so that no 96-way structure meets at one spot. These are
+  planned and not yet made, and the banks need a design review. RTL freeze
+  is therefore not declared;
 - the clock nets of route_first_pass are routed without the double width
   and spacing rule: the global router drops the rule from congested nets a
   few at a time and restarts, which did not end in 35 minutes, so the pass
@@ -148,10 +154,13 @@ it):
   names of that synthesis (fixed since, run synth_names), lvs finds 1,734
   shorts, drc 20,326 markers in 19 rules, slack fails 16 of 45 items
   (among them hold in shift mode, -244 ps at SS, which the flow's repair
-  does not see), and the checks that had not finished when this text was written
-  are named in the record of route_first_pass. No `make signoff` from a
-  clean checkout has been run; the first pass was built stage by stage
-  from the databases of route_8529.
+  did not see then), and the checks that had not finished when this text
+  was written are named in the record of route_first_pass. The first pass
+  was built stage by stage from the databases of route_8529;
+- shift mode: the flow now delays the cfg_clk tree to the core_clk mean and
+  times the resets for hold (run shift_balance), which met shift-mode hold
+  at SS in the project's own reading after repair (+20.6 ps). The sign-off
+  command has not judged it yet, and shift mode at FF was not read;
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
