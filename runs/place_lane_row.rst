@@ -77,6 +77,37 @@ and the horizontal capacity is now even across the die. It is kept.
 .. image:: place_lane_row_congestion.png
    :width: 150
 
+After the tree and the repair
+-----------------------------
+
+The row's placement was then taken through scan stitching, the clock tree
+and the repair at both corners with the flow of 64d6019 (the cfg_clk delay
+line and the reset timing of run shift_balance), at four threads. The stack
+figures are those of the clean-checkout run of a6d25e4 on the same netlist,
+whose global route ran with the same three iterations and adjustment::
+
+  row:   core_clk  22683 registers, insertion mean 298.0 ps, 273.6 to 327.3 ps, spread 53.8 ps
+         after   setup WNS    -19.7 ps, TNS     -140.3 ps (SS); hold WNS    17.5 ps (SS),    -9.5 ps (FF)
+         Total          6848247       4551882           66.47%            28 / 27 / 143417
+  stack: core_clk  22681 registers, insertion mean 308.7 ps, 286.7 to 355.5 ps, spread 68.8 ps
+         after   setup WNS   -104.0 ps, TNS    -7738.1 ps (SS); hold WNS    -0.1 ps (SS),   -19.4 ps (FF)
+         Total          6847925       4727291           69.03%            33 / 31 / 194662
+
+=====================================  ==============  ==============
+figure after the tree and repair       stack           row
+=====================================  ==============  ==============
+core_clk insertion and skew (SS)       355.5, 68.8 ps  327.3, 53.8 ps
+setup WNS and TNS (SS)                 -104.0, -7.74   -19.7, -0.14 ns
+hold WNS (FF)                          -19.4 ps        -9.5 ps
+cell area                              25,046.1 um2    24,766.5 um2
+global-route overflow                  194,662         143,417
+=====================================  ==============  ==============
+
+The shift-mode hold at SS on the row's repaired database, read as in run
+shift_balance, is +13.7 ps with no failing endpoint. The stack's tree broke
+the insertion cap of 350 ps on this netlist, and the row's meets it with
+23 ps to spare.
+
 What is left
 ------------
 
@@ -85,5 +116,5 @@ lists, at most 2,908 in a 10 um bin) lies in one region in the middle of
 the die, mostly between x 60 and 130 um, where the tracker's entries,
 pickers and 96-way reads sit. The stem along the lane column is
 gone. This netlist still does not route at 50% starting utilization, and
-the next step remains a tracker with less wire. No clock tree, repair or
-routing was run on the row placement in this run.
+the next step remains a tracker with less wire. The row was not taken
+through detailed routing.

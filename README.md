@@ -39,7 +39,7 @@ Figures name the run that gave them; runs are listed in
 | RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run |
 | CI run time | aim 20 minutes | about 25 minutes (flow 1,198 s, beside it function 962 s), while a detailed route used 12 of the 15 cores | the same run |
 | static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
-| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 344.8 ps and 57.3 ps over the 22,701 registers, placement parasitics, RTL of 8529a13 | route_8529 |
+| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 327.3 ps and 53.8 ps over the 22,683 registers with the lanes in one row (355.5 and 68.8 ps with the stack on the same netlist), placement parasitics | place_lane_row |
 | global-route overflow, DRC | none | 129,601 in the probe of the lane-row placement (177,894 with the stack on the same netlist); 187,718 of overflow and 545,923 router violations after two detailed-route passes in the first pass to GDS, RTL of 8529a13 | place_lane_row, route_first_pass |
 | setup and hold at SS and FF (func) | the specification's | -805.0 ps setup (TNS -1,267 ns), -53.2 ps hold at FF, on the final stage's own extraction of the dirty layout | route_first_pass |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 443.2 ps and 98.1 ps (`make check-layout`), clock nets routed without their rule | route_first_pass |
