@@ -189,21 +189,22 @@ Updates that reach every entry
   picker toward ``chi_tx_dat`` does the same with the channel that both of
   its sets share.
 
-  The data queues of ``host_rx_dat`` and ``chi_rx_dat`` hold each beat's
-  entry decoded to one-hot as well, and the head of the RwD order is kept as
-  a one-hot select, so R1 reads the entry's expected-beat flags and
-  generation as an AND-OR and compares the generation once. A merging beat
-  is checked against registered copies of the merge-queue head's flags. The
-  allocation candidates for I1 are searched over the free entries without
-  the five current candidates, and the candidates that I1 does not take are
-  merged back by compares of flops, so the late valid of a lookup port passes
-  only a few gates. A search result is ranked against a candidate by looking
-  for a searched entry below the candidate, so the search's encoder gives
-  only the index and stays out of the ranking. The L1 tags reach the entries
-  from four copies, one for each quarter, and L1 compares the next fabric request with the window
-  slots for L2. The request queues carry each header's partial tag, and the
-  host ingress keeps a copy of the enable bits of ``MAP_TO_FABRIC``, so
-  neither head waits for a lookup behind the choice between them.
+  R1 reads a beat's expected-beat flags and generation through muxes on the
+  entry index that the beat's header carries, or for RwD data on the head of
+  the RwD order, which is held as an index read ahead of the pop, and
+  compares the generation once. A merging beat is checked against registered
+  copies of the merge-queue head's flags. The allocation candidates for I1
+  are searched over the free entries without the five current candidates,
+  and the candidates that I1 does not take are merged back by compares of
+  flops, so the late valid of a lookup port passes only a few gates. A
+  search result is ranked against a candidate by looking for a searched
+  entry below the candidate, so the search's encoder gives only the index
+  and stays out of the ranking. The L1 tags reach the entries from four
+  copies, one for each quarter, and L1 compares the next fabric request with
+  the window slots for L2. The request queues carry each header's partial
+  tag, and the host ingress keeps a copy of the enable bits of
+  ``MAP_TO_FABRIC``, so neither head waits for a lookup behind the choice
+  between them.
 
   The ``chi_rx_rsp`` register also keeps the response's opcode, as one flag
   for each kind, and its generation once for each group of eight entries.

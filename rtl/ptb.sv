@@ -278,7 +278,6 @@ module ptb #(
     logic         host_beat_valid;
     logic         host_beat_vc;
     logic [11:0]  host_beat_id;
-    logic [127:0] host_beat_select;
     logic [63:0]  host_beat_be;
     logic [511:0] host_beat_data;
     logic         host_beat_pop;
@@ -333,7 +332,6 @@ module ptb #(
         .beat_valid        (host_beat_valid),
         .beat_vc           (host_beat_vc),
         .beat_id           (host_beat_id),
-        .beat_select       (host_beat_select),
         .beat_be           (host_beat_be),
         .beat_data         (host_beat_data),
         .beat_pop          (host_beat_pop),
@@ -364,7 +362,6 @@ module ptb #(
     logic [79:0]  chi_group_gen;
     logic         chi_beat_valid;
     logic [22:0]  chi_beat_hdr;
-    logic [127:0] chi_beat_select;
     logic [63:0]  chi_beat_be;
     logic [511:0] chi_beat_data;
     logic         chi_beat_pop;
@@ -417,7 +414,6 @@ module ptb #(
         .response_gen     (chi_group_gen),
         .beat_valid       (chi_beat_valid),
         .beat_hdr         (chi_beat_hdr),
-        .beat_select      (chi_beat_select),
         .beat_be          (chi_beat_be),
         .beat_data        (chi_beat_data),
         .beat_pop         (chi_beat_pop),
@@ -649,9 +645,7 @@ module ptb #(
         .beat_from_host          (beat_from_host),
         .beat_host_vc            (beat_host_vc),
         .beat_host_id            (beat_host_id),
-        .beat_host_select        (host_beat_select),
         .beat_chi_hdr            (beat_chi_hdr),
-        .beat_chi_select         (chi_beat_select),
         .beat_write              (beat_write),
         .beat_line               (beat_line),
         .beat_merge              (beat_merge),

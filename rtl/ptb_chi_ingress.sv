@@ -65,7 +65,6 @@ module ptb_chi_ingress #(
     // data toward the line buffer
     output logic         beat_valid,
     output logic [22:0]  beat_hdr,
-    output logic [127:0] beat_select,
     output logic [63:0]  beat_be,
     output logic [511:0] beat_data,
     input  logic         beat_pop,
@@ -78,7 +77,7 @@ module ptb_chi_ingress #(
     logic         req_head_valid;
     logic [85:0]  req_head;
     logic         req_pop;
-    logic [726:0] dat_head;
+    logic [598:0] dat_head;
 
     // Decode the request as it enters its queue, so the head's allocation
     // decision and its tag start from flops
@@ -107,32 +106,24 @@ module ptb_chi_ingress #(
         .pop        (req_pop)
     );
 
-    // Decode the beat's line as it enters its queue, so every entry's check
-    // of the head starts from a flop
-    // Only write data may name the upper line of a pair.
-    logic [6:0] port_beat_line;
-
-    assign port_beat_line = {chi_rx_dat_hdr[13:8], chi_rx_dat_hdr[7] | chi_rx_dat_hdr[56]};
-
+    // Queue the data beats
     ptb_in_queue #(
-        .WIDTH (727)
+        .WIDTH (599)
     ) u_dat_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (chi_rx_dat_valid),
         .in_ready   (chi_rx_dat_ready),
-        .in_data    ({index_one_hot(port_beat_line), chi_rx_dat_hdr[56:53], chi_rx_dat_hdr[18:0],
-                      chi_rx_dat_be, chi_rx_dat_data}),
+        .in_data    ({chi_rx_dat_hdr[56:53], chi_rx_dat_hdr[18:0], chi_rx_dat_be, chi_rx_dat_data}),
         .head_valid (beat_valid),
         .head_data  (dat_head),
         .pop        (beat_pop)
     );
 
-    assign beat_select = dat_head[726:599];
-    assign beat_hdr    = dat_head[598:576];
-    assign beat_be     = dat_head[575:512];
-    assign beat_data   = dat_head[511:0];
+    assign beat_hdr  = dat_head[598:576];
+    assign beat_be   = dat_head[575:512];
+    assign beat_data = dat_head[511:0];
 
     // Response port register, consumed in the next cycle
     // The entry is decoded here, a cycle ahead of its use in every entry.

@@ -69,7 +69,6 @@ module ptb_host_ingress (
     output logic         beat_valid,
     output logic         beat_vc,
     output logic [11:0]  beat_id,
-    output logic [127:0] beat_select,
     output logic [63:0]  beat_be,
     output logic [511:0] beat_data,
     input  logic         beat_pop,
@@ -85,7 +84,7 @@ module ptb_host_ingress (
     logic         snp_head_valid;
     logic [69:0]  snp_head;
     logic         snp_pop;
-    logic [716:0] dat_head;
+    logic [588:0] dat_head;
 
     // Decode the headers as they enter their queues
     // The flags and tags travel with each header, so the head's allocation
@@ -136,28 +135,25 @@ module ptb_host_ingress (
         .pop        (snp_pop)
     );
 
-    // Decode the CQID of H2D data as it enters its queue, so every entry's
-    // check of the head starts from a flop
+    // Queue the data beats
     ptb_in_queue #(
-        .WIDTH (717)
+        .WIDTH (589)
     ) u_dat_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .open       (link_open),
         .in_valid   (host_rx_dat_valid),
         .in_ready   (host_rx_dat_ready),
-        .in_data    ({index_one_hot(host_rx_dat_id[6:0]), host_rx_dat_vc, host_rx_dat_id[11:0], host_rx_dat_be,
-                      host_rx_dat_data}),
+        .in_data    ({host_rx_dat_vc, host_rx_dat_id[11:0], host_rx_dat_be, host_rx_dat_data}),
         .head_valid (beat_valid),
         .head_data  (dat_head),
         .pop        (beat_pop)
     );
 
-    assign beat_select = dat_head[716:589];
-    assign beat_vc     = dat_head[588];
-    assign beat_id     = dat_head[587:576];
-    assign beat_be     = dat_head[575:512];
-    assign beat_data   = dat_head[511:0];
+    assign beat_vc   = dat_head[588];
+    assign beat_id   = dat_head[587:576];
+    assign beat_be   = dat_head[575:512];
+    assign beat_data = dat_head[511:0];
 
     // Response port register, consumed in the next cycle
     // The entry is decoded here, a cycle ahead of its use in every entry.

@@ -60,9 +60,7 @@ module ptb_tracker #(
     input  logic         beat_from_host,
     input  logic         beat_host_vc,
     input  logic [11:0]  beat_host_id,
-    input  logic [127:0] beat_host_select,
     input  logic [22:0]  beat_chi_hdr,
-    input  logic [127:0] beat_chi_select,
     output logic         beat_write,
     output logic [6:0]   beat_line,
     output logic         beat_merge,
@@ -966,12 +964,12 @@ module ptb_tracker #(
         end
     end
 
-    // Hold the head's entry as a one-hot select for the RwD beat's check
+    // Hold the head's entry for the RwD beat's check
     // Both possible next heads are read ahead, so the pop only picks one.
-    logic [127:0] rwd_head_select;
-    logic [3:0]   rwd_second_pointer;
-    logic [6:0]   rwd_stay_head;
-    logic [6:0]   rwd_pop_head;
+    logic [6:0] rwd_head_index;
+    logic [3:0] rwd_second_pointer;
+    logic [6:0] rwd_stay_head;
+    logic [6:0] rwd_pop_head;
 
     assign rwd_second_pointer = rwd_read_pointer + 4'd1;
     assign rwd_stay_head      = (rwd_push && (rwd_write_pointer == rwd_read_pointer)) ? s1_host_index :
@@ -980,7 +978,7 @@ module ptb_tracker #(
                                 rwd_order[rwd_second_pointer];
 
     always_ff @(posedge clk) begin
-        rwd_head_select <= index_one_hot(rwd_pop ? rwd_pop_head : rwd_stay_head);
+        rwd_head_index <= rwd_pop ? rwd_pop_head : rwd_stay_head;
     end
 
     always_comb begin
@@ -1699,8 +1697,6 @@ module ptb_tracker #(
     logic         chi_beat_accept;
     logic [1:0]   beat_code;
     logic         beat_bogus;
-    logic [127:0] h2d_select;
-    logic [127:0] chi_beat_select;
 
     assign h2d_index = beat_host_id[6:0];
 
@@ -1717,14 +1713,10 @@ module ptb_tracker #(
 
     // Entries of both beats
     // Only write data may name the upper line of a pair, so the line is the
-    // entry itself for every other fabric beat. The selects of H2D data and
-    // of fabric beats are decoded as the beats enter their queues, and the
-    // RwD select is held beside the RwD order.
-    assign host_beat_line  = beat_host_vc ? h2d_index : rwd_head;
-    assign h2d_select      = beat_host_select;
-    assign chi_beat_select = beat_chi_select;
+    // entry itself for every other fabric beat.
+    assign host_beat_line = beat_host_vc ? h2d_index : rwd_head;
 
-    // Read both beats' entries through their selects
+    // Read both beats' entries by index
     // The entry's generation comes back to one compare, instead of the
     // beat's generation going out to every entry.
     logic [4:0] host_beat_gen;
@@ -1745,28 +1737,22 @@ module ptb_tracker #(
     logic       chi_beat_id_gen_ok;
     logic       chi_beat_upper_ok;
 
-    always_comb begin
-        for (int b = 0; b < 5; b++) begin
-            host_beat_gen[b]      = |(h2d_select & gen_column[b]);
-            chi_beat_entry_gen[b] = |(chi_beat_select & gen_column[b]);
-            host_beat_id_gen[b]   = |(h2d_select & id_gen_column[b]);
-            chi_beat_id_gen[b]    = |(chi_beat_select & id_gen_column[b]);
-        end
-        for (int b = 0; b < 2; b++) begin
-            host_beat_go_state[b] = |(h2d_select & field_column[b]);
-            chi_beat_go_state[b]  = |(chi_beat_select & field_column[b]);
-        end
-    end
+    assign host_beat_gen      = entry_gen[h2d_index];
+    assign chi_beat_entry_gen = entry_gen[chi_beat_line];
+    assign host_beat_id_gen   = entry_id_gen[h2d_index];
+    assign chi_beat_id_gen    = entry_id_gen[chi_beat_line];
+    assign host_beat_go_state = entry_field[h2d_index][1:0];
+    assign chi_beat_go_state  = entry_field[chi_beat_line][1:0];
 
     // Fields of a host beat matter only for H2D data, which alone takes the fast path
-    assign host_beat_upper          = |(h2d_select & entry_upper);
-    assign chi_beat_upper           = |(chi_beat_select & entry_upper);
-    assign host_beat_go_in          = |(h2d_select & entry_go_in);
-    assign host_beat_rwd            = |(rwd_head_select & expect_rwd);
-    assign host_beat_h2d            = |(h2d_select & expect_h2d);
-    assign chi_beat_expect_compdata = |(chi_beat_select & expect_compdata);
-    assign chi_beat_expect_answer   = |(chi_beat_select & expect_answer);
-    assign chi_beat_expect_write    = |(chi_beat_select & expect_write_line);
+    assign host_beat_upper          = entry_upper[h2d_index];
+    assign chi_beat_upper           = entry_upper[chi_beat_line];
+    assign host_beat_go_in          = entry_go_in[h2d_index];
+    assign host_beat_rwd            = expect_rwd[rwd_head_index];
+    assign host_beat_h2d            = expect_h2d[h2d_index];
+    assign chi_beat_expect_compdata = expect_compdata[chi_beat_line];
+    assign chi_beat_expect_answer   = expect_answer[chi_beat_line];
+    assign chi_beat_expect_write    = expect_write_line[chi_beat_line];
     assign chi_beat_gen_ok          = (chi_beat_entry_gen == chi_beat_gen);
     assign chi_beat_id_gen_ok       = (chi_beat_id_gen == chi_beat_gen);
     assign chi_beat_upper_ok        = chi_beat_upper_line ? (chi_beat_upper && !chi_beat_index[0]) : !chi_beat_upper;
