@@ -165,14 +165,15 @@ Updates that reach every entry
   The port registers of ``host_rx_rsp`` and ``chi_rx_rsp`` also hold the
   response's entry decoded to one-hot, and every entry compares its own
   generation, so a response reaches an entry as a few ANDs of flops. The
-  pickers hold their pick as a one-hot grant, the picked entry's fields are
-  read as an AND-OR over it, and the room in each output queue and each
-  outbound credit are known from flops before the arbitration starts. A
-  header queue's room follows from its count and its formation register, and
-  the data queues and the credit counters register their flags with both
-  outcomes of the commit compared ahead. Read data and a DBIDResp or Comp
-  that a picker holds claim their record macro before the pick is known to
-  commit. When the pick does not commit, the macro is idle for that cycle.
+  pickers hold their pick as a 7-bit index with a held flag, the picked
+  entry's fields are read through muxes on that index, and the room in each
+  output queue and each outbound credit are known from flops before the
+  arbitration starts. A header queue's room follows from its count and its
+  formation register, and the data queues and the credit counters register
+  their flags with both outcomes of the commit compared ahead. Read data and
+  a DBIDResp or Comp that a picker holds claim their record macro before the
+  pick is known to commit. When the pick does not commit, the macro is idle
+  for that cycle.
 
   Most wants end only with the entry's own commit: the issues, the snoop
   answers, Cmp, read data, snoop data and NonCopyBackWrData. Their pickers

@@ -17,37 +17,23 @@ module ptb_picker #(
     input  logic         advance,
     output logic         valid,
     output logic         held,
-    output logic [6:0]   index,
-    output logic [127:0] grant
+    output logic [6:0]   index
 );
 
     import ptb_pkg::*;
-
-    // Lowest set bit as a one-hot vector, from a prefix OR of log depth
-    function automatic logic [127:0] lowest_one_hot(logic [127:0] request);
-        logic [127:0] seen;
-        seen = request;
-        for (int span = 1; span < 128; span = span * 2) begin
-            seen = seen | (seen << span);
-        end
-        return request & ~(seen << 1);
-    endfunction
 
     logic [6:0]   last;
     logic [7:0]   first_after;
     logic [127:0] request;
     logic [127:0] after_last;
     logic [127:0] open;
-    logic [127:0] upper_grant;
-    logic [127:0] any_grant;
     logic         upper_found;
     logic         any_found;
-    logic [127:0] next_grant;
     logic [7:0]   upper_pick;
     logic [7:0]   any_pick;
     logic [6:0]   next_index;
     logic [6:0]   held_index;
-    logic [127:0] held_grant;
+    logic [127:0] held_entry;
     logic         held_ready;
     logic         held_good;
     logic         held_any;
@@ -59,7 +45,7 @@ module ptb_picker #(
     // A sticky picker serves wants that end only with their own commit or
     // with an event flagged on withdraw, so its held entry is still wanted and
     // only the channel of its set is checked (held_first names the set). Any
-    // other picker checks the wants on the registered one-hot grant.
+    // other picker checks the wants of the held entry.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             held_any <= 1'b0;
@@ -72,14 +58,14 @@ module ptb_picker #(
     // A picker of one set searches without its channel and keeps its pick
     // while the channel is closed, so the late open only gates valid. Nothing
     // else could take the channel meanwhile, and a held want ends only with
-    // its own commit or is checked on the grant.
+    // its own commit or is checked on the held entry.
     if (ONE_SET) begin : g_one_set
         assign request = want_first & ~skip;
 
         if (STICKY) begin : g_sticky_hold
             assign held_good = held_any && !withdraw;
         end else begin : g_checked_hold
-            assign held_good = ((want_first & held_grant) != '0);
+            assign held_good = held_any && want_first[held_index];
         end
 
         assign held_ready = held_good && open_first;
@@ -91,8 +77,8 @@ module ptb_picker #(
         if (STICKY) begin : g_sticky_hold
             assign held_ready = held_any && (held_first ? open_first : open_second) && !withdraw;
         end else begin : g_checked_hold
-            assign held_ready = (open_first && ((want_first & held_grant) != '0)) ||
-                                (open_second && ((want_second & held_grant) != '0));
+            assign held_ready = held_any && ((open_first && want_first[held_index]) ||
+                                             (open_second && want_second[held_index]));
         end
 
         assign held_good = held_ready;
@@ -103,31 +89,21 @@ module ptb_picker #(
     assign valid = held_ready && open_common;
     assign held  = held_any;
     assign index = held_index;
-    assign grant = held_grant;
 
-    // Entries above the last grant come first
+    // Leave the held entry out of the search
+    // The held index counts only while held_any is set, since it has no reset
+    // and loads whatever the search returns, found or not.
+    assign held_entry = held_any ? index_one_hot(held_index) : '0;
+    assign open       = request & ~held_entry;
+
+    // Search the entries above the last pick first
     assign first_after = {1'b0, last} + 8'd1;
     assign after_last  = ~below(first_after);
-    assign open        = request & ~held_grant;
-    assign upper_grant = lowest_one_hot(open & after_last);
-    assign any_grant   = lowest_one_hot(open);
-    assign upper_found = ((open & after_last) != '0);
-    assign any_found   = (open != '0);
-    assign next_grant  = upper_found ? upper_grant : any_grant;
-
-    // Find the index with its own tree, beside the grant, so it is not
-    // encoded from the grant
     assign upper_pick  = first_index(open & after_last);
     assign any_pick    = first_index(open);
+    assign upper_found = upper_pick[7];
+    assign any_found   = any_pick[7];
     assign next_index  = upper_found ? upper_pick[6:0] : any_pick[6:0];
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            held_grant <= '0;
-        end else if (load) begin
-            held_grant <= next_grant;
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (load) begin

@@ -1651,31 +1651,6 @@ module ptb_tracker #(
                                   (chi_response_opcode == CHI_SNPRESP);
     assign chi_response_compack = (compack_hit != '0);
 
-    // Entry fields by bit, read through one-hot selects
-    // A picked or looked-up entry is read as an AND-OR over a one-hot select,
-    // so no index drives a 96-way mux of every field.
-    logic [127:0] field_column  [23];
-    logic [127:0] gen_column    [5];
-    logic [127:0] id_gen_column [5];
-    logic [127:0] link_column   [7];
-    logic [127:0] kind_column   [3];
-
-    for (genvar i = 0; i < ENTRIES; i++) begin : g_column
-        for (genvar b = 0; b < 23; b++) begin : g_field
-            assign field_column[b][i] = entry_field[i][b];
-        end
-        for (genvar b = 0; b < 5; b++) begin : g_gen
-            assign gen_column[b][i]    = entry_gen[i][b];
-            assign id_gen_column[b][i] = entry_id_gen[i][b];
-        end
-        for (genvar b = 0; b < 7; b++) begin : g_link
-            assign link_column[b][i] = entry_link[i][b];
-        end
-        for (genvar b = 0; b < 3; b++) begin : g_kind
-            assign kind_column[b][i] = entry_data_kind[i][b];
-        end
-    end
-
     // Stage R1: line buffer write port
     // A host beat and a fabric beat are each checked against every entry,
     // and the alternation between them selects a result only at the end.
@@ -1873,11 +1848,9 @@ module ptb_tracker #(
 
     logic         pick_snoop_valid;
     logic [6:0]   pick_snoop_index;
-    logic [127:0] pick_snoop_grant;
     logic         pick_snoop_held;
     logic         pick_request_valid;
     logic [6:0]   pick_request_index;
-    logic [127:0] pick_request_grant;
     logic         pick_request_held;
 
     // Commits, applied by their entries one cycle later
@@ -1932,8 +1905,7 @@ module ptb_tracker #(
         .advance     (reissue_commit && reissue_snoop),
         .valid       (pick_snoop_valid),
         .held        (pick_snoop_held),
-        .index       (pick_snoop_index),
-        .grant       (pick_snoop_grant)
+        .index       (pick_snoop_index)
     );
 
     ptb_picker #(
@@ -1953,8 +1925,7 @@ module ptb_tracker #(
         .advance     (reissue_commit && !reissue_snoop),
         .valid       (pick_request_valid),
         .held        (pick_request_held),
-        .index       (pick_request_index),
-        .grant       (pick_request_grant)
+        .index       (pick_request_index)
     );
 
     assign reissue_waiting    = ((want_reissue_snoop | want_reissue_request) != '0);
@@ -1976,7 +1947,6 @@ module ptb_tracker #(
         end
     end
 
-    logic [127:0] host_issue_grant;
     logic         host_issue_held;
 
     ptb_picker #(
@@ -1996,11 +1966,8 @@ module ptb_tracker #(
         .advance     (host_issue_commit),
         .valid       (host_issue_valid),
         .held        (host_issue_held),
-        .index       (host_issue_index),
-        .grant       (host_issue_grant)
+        .index       (host_issue_index)
     );
-
-    logic [127:0] requester_grant;
 
     ptb_picker #(
         .ONE_SET (1'b1)
@@ -2018,17 +1985,14 @@ module ptb_tracker #(
         .advance     (requester_commit),
         .valid       (requester_valid),
         .held        (requester_held),
-        .index       (requester_index),
-        .grant       (requester_grant)
+        .index       (requester_index)
     );
 
     logic         pick_answer_valid;
     logic [6:0]   pick_answer_index;
-    logic [127:0] pick_answer_grant;
     logic         pick_answer_held;
     logic         pick_cmp_valid;
     logic [6:0]   pick_cmp_index;
-    logic [127:0] pick_cmp_grant;
     logic         pick_cmp_held;
 
     ptb_picker #(
@@ -2048,8 +2012,7 @@ module ptb_tracker #(
         .advance     (host_answer_commit && !host_answer_cmp),
         .valid       (pick_answer_valid),
         .held        (pick_answer_held),
-        .index       (pick_answer_index),
-        .grant       (pick_answer_grant)
+        .index       (pick_answer_index)
     );
 
     ptb_picker #(
@@ -2069,8 +2032,7 @@ module ptb_tracker #(
         .advance     (host_answer_commit && host_answer_cmp),
         .valid       (pick_cmp_valid),
         .held        (pick_cmp_held),
-        .index       (pick_cmp_index),
-        .grant       (pick_cmp_grant)
+        .index       (pick_cmp_index)
     );
 
     // Alternate between snoop answers and Cmp when both wait
@@ -2091,14 +2053,12 @@ module ptb_tracker #(
     // Data out: alternate between the two directions
     logic         pick_host_data_valid;
     logic [6:0]   pick_host_data_index;
-    logic [127:0] pick_host_data_grant;
     logic         pick_chi_data_valid;
     logic         pick_host_data_held;
     logic         pick_chi_data_held;
     logic         host_data_claim;
     logic         chi_data_claim;
     logic [6:0]   pick_chi_data_index;
-    logic [127:0] pick_chi_data_grant;
     logic         data_turn_chi;
     logic         data_take_chi;
 
@@ -2144,8 +2104,7 @@ module ptb_tracker #(
         .advance     (data_commit && !data_take_chi),
         .valid       (pick_host_data_valid),
         .held        (pick_host_data_held),
-        .index       (pick_host_data_index),
-        .grant       (pick_host_data_grant)
+        .index       (pick_host_data_index)
     );
 
     ptb_picker #(
@@ -2164,8 +2123,7 @@ module ptb_tracker #(
         .advance     (data_commit && data_take_chi),
         .valid       (pick_chi_data_valid),
         .held        (pick_chi_data_held),
-        .index       (pick_chi_data_index),
-        .grant       (pick_chi_data_grant)
+        .index       (pick_chi_data_index)
     );
 
     // Choose the direction from the held picks and their channels, which
@@ -2205,45 +2163,36 @@ module ptb_tracker #(
     logic [6:0]  host_data_line;
     logic [6:0]  chi_data_line;
 
-    always_comb begin
-        for (int b = 0; b < 5; b++) begin
-            snoop_gen[b]      = |(pick_snoop_grant & gen_column[b]);
-            request_gen[b]    = |(pick_request_grant & gen_column[b]);
-            host_issue_gen[b] = |(host_issue_grant & gen_column[b]);
-            requester_gen[b]  = |(requester_grant & gen_column[b]);
-            host_data_gen[b]  = |(pick_host_data_grant & id_gen_column[b]);
-            chi_data_gen[b]   = |(pick_chi_data_grant & id_gen_column[b]);
-        end
-        for (int b = 0; b < 5; b++) begin
-            host_issue_opcode[b] = |(host_issue_grant & field_column[13 + b]);
-        end
-        for (int b = 0; b < 14; b++) begin
-            host_answer_field[b] = |(pick_answer_grant & field_column[b]);
-        end
-        for (int b = 0; b < 23; b++) begin
-            host_data_field[b] = |(pick_host_data_grant & field_column[b]);
-            chi_data_field[b]  = |(pick_chi_data_grant & field_column[b]);
-        end
-        for (int b = 0; b < 7; b++) begin
-            host_data_link[b] = |(pick_host_data_grant & link_column[b]);
-            chi_data_link[b]  = |(pick_chi_data_grant & link_column[b]);
-        end
-        for (int b = 0; b < 3; b++) begin
-            host_data_kind[b] = |(pick_host_data_grant & kind_column[b]);
-            chi_data_kind[b]  = |(pick_chi_data_grant & kind_column[b]);
-        end
-    end
+    // Read the picked entries by their held indices
+    // A read of a picker that holds nothing returns some entry's field, which
+    // is used only with that picker's valid or held flag.
+    assign snoop_gen         = entry_gen[pick_snoop_index];
+    assign request_gen       = entry_gen[pick_request_index];
+    assign reissue_gen       = reissue_snoop ? snoop_gen : request_gen;
+    assign host_issue_gen    = entry_gen[host_issue_index];
+    assign host_issue_opcode = entry_field[host_issue_index][17:13];
+    assign host_issue_upper  = entry_upper[host_issue_index];
+    assign requester_gen     = entry_gen[requester_index];
+    assign requester_comp    = want_comp[requester_index];
 
     // A Cmp carries the host's tag from the record, so only a snoop answer needs the field
-    assign reissue_gen      = reissue_snoop ? snoop_gen : request_gen;
-    assign host_issue_upper = |(host_issue_grant & entry_upper);
-    assign requester_comp   = |(requester_grant & want_comp);
-    assign host_data_alone  = |(pick_host_data_grant & entry_alone);
-    assign chi_data_alone   = |(pick_chi_data_grant & entry_alone);
-    assign host_data_upper  = |(pick_host_data_grant & entry_upper);
-    assign chi_data_upper   = |(pick_chi_data_grant & entry_upper);
-    assign host_data_line   = host_data_alone ? host_data_link : pick_host_data_index;
-    assign chi_data_line    = chi_data_alone ? chi_data_link : pick_chi_data_index;
+    assign host_answer_field = entry_field[pick_answer_index][13:0];
+
+    // Read both data picks
+    assign host_data_field = entry_field[pick_host_data_index];
+    assign chi_data_field  = entry_field[pick_chi_data_index];
+    assign host_data_kind  = entry_data_kind[pick_host_data_index];
+    assign chi_data_kind   = entry_data_kind[pick_chi_data_index];
+    assign host_data_link  = entry_link[pick_host_data_index];
+    assign chi_data_link   = entry_link[pick_chi_data_index];
+    assign host_data_gen   = entry_id_gen[pick_host_data_index];
+    assign chi_data_gen    = entry_id_gen[pick_chi_data_index];
+    assign host_data_alone = entry_alone[pick_host_data_index];
+    assign chi_data_alone  = entry_alone[pick_chi_data_index];
+    assign host_data_upper = entry_upper[pick_host_data_index];
+    assign chi_data_upper  = entry_upper[pick_chi_data_index];
+    assign host_data_line  = host_data_alone ? host_data_link : pick_host_data_index;
+    assign chi_data_line   = chi_data_alone ? chi_data_link : pick_chi_data_index;
 
     // Held read data, whether or not it is still wanted, claims its record
     // port a cycle's worth of logic earlier than its commit would
@@ -2260,8 +2209,9 @@ module ptb_tracker #(
         end
     end
 
-    assign data_memdata_held  = ((pick_host_data_grant & memdata_kind) != '0);
-    assign data_compdata_held = ((pick_chi_data_grant & compdata_kind) != '0);
+    // The claims count only for a held pick
+    assign data_memdata_held  = pick_host_data_held && memdata_kind[pick_host_data_index];
+    assign data_compdata_held = pick_chi_data_held && compdata_kind[pick_chi_data_index];
 
     assign data_field    = data_take_chi ? chi_data_field : host_data_field;
     assign data_kind     = data_take_chi ? chi_data_kind : host_data_kind;
