@@ -213,14 +213,18 @@ Updates that reach every entry
   valid bit and the low three index bits for each group. A copy loads only
   for its own group, so it drives eight entries and synthesis cannot merge
   it with the others. Stale responses are found through one accept flag for
-  each group. In an entry, the free reaches only the valid and tail flags.
-  The rest of its state is held clear while the entry is not valid, since a
-  freed entry has no wait, pending message or lock left, and its generation
-  advances in the cycle after the free, which is still a cycle before the
-  entry can be allocated again. The copy-back check registers its outcome
-  (no match in the record, or the line's beat is in and whether the line is
-  bogus), and the entries apply it in the next cycle, so a snoop that the
-  check forwards or answers moves one cycle later.
+  each group. In an entry, the free reaches only the valid and tail flags
+  and five kind flags (HREQ read, HREQ write, FREQ read, FREQ write and host
+  snoop). They are set at allocation and cleared with valid, and the want,
+  expect and free terms read one of them in place of valid, the class and
+  the write bit. The rest of its state is held clear while the entry is not
+  valid, since a freed entry has no wait, pending message or lock left, and
+  its generation advances in the cycle after the free, which is still a
+  cycle before the entry can be allocated again. The copy-back check
+  registers its outcome (no match in the record, or the line's beat is in
+  and whether the line is bogus), and the entries apply it in the next
+  cycle, so a snoop that the check forwards or answers moves one cycle
+  later.
 
 Tracker
 ~~~~~~~

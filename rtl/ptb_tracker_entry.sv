@@ -205,6 +205,13 @@ module ptb_tracker_entry (
     logic        is_hreq;
     logic        is_freq;
     logic        is_hsnp;
+    logic        hreq_read;
+    logic        hreq_write;
+    logic        freq_read;
+    logic        freq_write;
+    logic        host_snoop;
+    logic        host_request;
+    logic        fabric_request;
     logic [6:0]  link_now;
     logic        link_match_a;
     logic        link_match_b;
@@ -224,6 +231,10 @@ module ptb_tracker_entry (
     assign is_hreq = (entry_class == CLASS_HREQ);
     assign is_freq = (entry_class == CLASS_FREQ);
     assign is_hsnp = (entry_class == CLASS_HSNP);
+
+    // Combine the kind flags
+    assign host_request   = hreq_read || hreq_write;
+    assign fabric_request = freq_read || freq_write;
 
     // CAM compare
     assign host_hit   = valid && (entry_class == host_class) && (tag == host_tag);
@@ -263,10 +274,10 @@ module ptb_tracker_entry (
     assign merge_wake = merged && !released && link_match_b;
 
     // Snoop answers
-    assign snoop_answer  = is_hsnp && (answer_event || data_event || check_alone || check_quiet);
+    assign snoop_answer  = host_snoop && (answer_event || data_event || check_alone || check_quiet);
     assign answered_next = answered || snoop_answer;
     assign rsp_pend_next = snoop_answer || (rsp_pend && !host_response_commit);
-    assign dat_pend_next = (is_hsnp && (data_event || check_alone)) || (dat_pend && !data_commit);
+    assign dat_pend_next = (host_snoop && (data_event || check_alone)) || (dat_pend && !data_commit);
     assign rsp_wait_next = (rsp_wait || host_response_commit) && !rsp_left;
     assign dat_wait_next = (dat_wait || data_commit) && !data_left;
 
@@ -298,32 +309,12 @@ module ptb_tracker_entry (
     end
 
     // Completion of this entry
-    always_comb begin
-        free = 1'b0;
-        if (valid) begin
-            case (entry_class)
-                CLASS_HREQ: begin
-                    if (write) begin
-                        free = rsp_left;
-                    end else begin
-                        free = data_left;
-                    end
-                end
-                CLASS_FREQ: begin
-                    if (write) begin
-                        free = rsp_left;
-                    end else begin
-                        free = compack_event || read_done_event;
-                    end
-                end
-                // A snoop is answered only once, so the free need not wait
-                // for this cycle's answer events, which come late
-                default: begin
-                    free = answered && rsp_clear && dat_clear;
-                end
-            endcase
-        end
-    end
+    // A snoop is answered only once, so the free need not wait for this
+    // cycle's answer events, which come late.
+    assign free = ((hreq_write || freq_write) && rsp_left) ||
+                  (hreq_read && data_left) ||
+                  (freq_read && (compack_event || read_done_event)) ||
+                  (host_snoop && answered && rsp_clear && dat_clear);
 
     // Transaction kind, written at allocation
     always_ff @(posedge clk) begin
@@ -341,6 +332,31 @@ module ptb_tracker_entry (
             pair        <= alloc_fabric && alloc_fabric_pair;
             upper       <= alloc_fabric && alloc_fabric_upper;
             no_ack      <= alloc_fabric && alloc_fabric_no_ack;
+        end
+    end
+
+    // Kind flags, set at allocation and cleared with valid
+    // They repeat valid, the class and the write bit, so that each want,
+    // expect and free term starts from one flop instead of three.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hreq_read  <= 1'b0;
+            hreq_write <= 1'b0;
+            freq_read  <= 1'b0;
+            freq_write <= 1'b0;
+            host_snoop <= 1'b0;
+        end else if (alloc_host || alloc_fabric) begin
+            hreq_read  <= alloc_host && !alloc_host_snoop && !alloc_host_write;
+            hreq_write <= alloc_host && !alloc_host_snoop && alloc_host_write;
+            freq_read  <= !alloc_host && !alloc_fabric_write;
+            freq_write <= !alloc_host && alloc_fabric_write;
+            host_snoop <= alloc_host && alloc_host_snoop;
+        end else if (free) begin
+            hreq_read  <= 1'b0;
+            hreq_write <= 1'b0;
+            freq_read  <= 1'b0;
+            freq_write <= 1'b0;
+            host_snoop <= 1'b0;
         end
     end
 
@@ -417,7 +433,7 @@ module ptb_tracker_entry (
             lock       <= 5'd0;
         end else begin
             // wait behind an older request or a fabric read
-            if (decide_host && decide_host_wait && !is_hsnp) begin
+            if (decide_host && decide_host_wait && !host_snoop) begin
                 chained <= 1'b1;
             end else if (decide_fabric && decide_fabric_wait) begin
                 chained <= 1'b1;
@@ -425,7 +441,7 @@ module ptb_tracker_entry (
                 chained <= 1'b0;
             end
 
-            if (decide_host && decide_host_wait && is_hsnp) begin
+            if (decide_host && decide_host_wait && host_snoop) begin
                 hold <= 1'b1;
             end else if (hold_wake) begin
                 hold <= 1'b0;
@@ -453,11 +469,11 @@ module ptb_tracker_entry (
             end
 
             // issue
-            if (fast_defer && !(is_freq && write)) begin
+            if (fast_defer && !freq_write) begin
                 issue_pend <= 1'b1;
             end else if (follow_defer) begin
                 issue_pend <= 1'b1;
-            end else if (wake && !(is_freq && write)) begin
+            end else if (wake && !freq_write) begin
                 issue_pend <= 1'b1;
             end else if (hold_wake || check_forward) begin
                 issue_pend <= 1'b1;
@@ -465,16 +481,16 @@ module ptb_tracker_entry (
                 issue_pend <= 1'b0;
             end
 
-            if (fast_commit && !(is_freq && (write || upper))) begin
+            if (fast_commit && !freq_write && !(freq_read && upper)) begin
                 issued <= 1'b1;
             end else if (issue_commit) begin
                 issued <= 1'b1;
             end
 
             // DBIDResp to the requester
-            if (fast_defer && is_freq && write && !upper) begin
+            if (fast_defer && freq_write && !upper) begin
                 dbid_pend <= 1'b1;
-            end else if (wake && is_freq && write && !upper) begin
+            end else if (wake && freq_write && !upper) begin
                 dbid_pend <= 1'b1;
             end else if (merge_dbid_event) begin
                 dbid_pend <= 1'b1;
@@ -482,7 +498,7 @@ module ptb_tracker_entry (
                 dbid_pend <= 1'b0;
             end
 
-            if ((fast_commit && is_freq && write) || dbid_commit) begin
+            if ((fast_commit && freq_write) || dbid_commit) begin
                 dbid_sent <= 1'b1;
             end
 
@@ -618,7 +634,7 @@ module ptb_tracker_entry (
         end
     end
 
-    assign snoop_old        = valid && is_hsnp && !answered && holds_copyback && (epoch != snoop_epoch);
+    assign snoop_old        = host_snoop && !answered && holds_copyback && (epoch != snoop_epoch);
     assign want_snoop_drain = valid && snoop_wait && !snoop_armed && dbid_pend;
     assign copyback_waiting = valid && copyback && !dbid_sent;
 
@@ -640,40 +656,40 @@ module ptb_tracker_entry (
     assign lock_busy     = (lock != 5'd0);
     assign lock_full     = (lock == 5'd31) || ((lock == 5'd30) && lock_add);
     assign lock_any      = upper ? partner_lock_busy : lock_busy;
-    assign go_hold       = &{valid, is_freq, !write, issued, go_in};
-    assign copyback_open = &{valid, is_freq, copyback, dbid_sent, !go_in};
+    assign go_hold       = &{freq_read, issued, go_in};
+    assign copyback_open = &{fabric_request, copyback, dbid_sent, !go_in};
 
     // Expected responses
-    assign expect_go         = &{valid, is_freq, !write, issued, !go_in};
-    assign expect_gowp       = &{valid, is_freq, write, !merged, issued, !go_in};
-    assign expect_compack    = &{valid, is_freq, !write, !no_ack, !upper, out_sent, (!pair || partner_out_sent)};
-    assign no_ack_last       = &{valid, is_freq, !write, no_ack, (!pair || partner_left)};
-    assign expect_comp       = &{valid, is_hreq, write, issued, !comp_in};
-    assign expect_dbid       = &{valid, is_hreq, write, issued, !dbid_in};
-    assign expect_answer     = &{valid, is_hsnp, issued, !answered};
-    assign expect_rwd        = &{valid, is_hreq, write, !data_in};
-    assign expect_h2d        = &{valid, is_freq, !write, issued, !data_in};
-    assign expect_compdata   = &{valid, is_hreq, !write, issued, !data_in};
-    assign expect_write_line = &{valid, is_freq, write, !merged, dbid_sent, !data_in};
-    assign expect_merge_beat = &{valid, is_freq, merged, dbid_sent, !data_in};
+    assign expect_go         = &{freq_read, issued, !go_in};
+    assign expect_gowp       = &{freq_write, !merged, issued, !go_in};
+    assign expect_compack    = &{freq_read, !no_ack, !upper, out_sent, (!pair || partner_out_sent)};
+    assign no_ack_last       = &{freq_read, no_ack, (!pair || partner_left)};
+    assign expect_comp       = &{hreq_write, issued, !comp_in};
+    assign expect_dbid       = &{hreq_write, issued, !dbid_in};
+    assign expect_answer     = &{host_snoop, issued, !answered};
+    assign expect_rwd        = &{hreq_write, !data_in};
+    assign expect_h2d        = &{freq_read, issued, !data_in};
+    assign expect_compdata   = &{hreq_read, issued, !data_in};
+    assign expect_write_line = &{freq_write, !merged, dbid_sent, !data_in};
+    assign expect_merge_beat = &{fabric_request, merged, dbid_sent, !data_in};
 
     // Picker requests
-    assign want_reissue_snoop   = valid && is_hsnp && issue_pend;
-    assign want_reissue_request = valid && is_hreq && issue_pend;
-    assign want_fabric_issue    = valid && is_freq && ((!write && issue_pend) ||
-                                  (write && !merged && dbid_sent && data_in && (!pair || partner_data_in) &&
-                                   !in_window && !issued));
-    assign want_dbid            = valid && is_freq && dbid_pend && !snoop_wait;
-    assign want_comp            = valid && is_freq && write && !upper &&
+    assign want_reissue_snoop   = host_snoop && issue_pend;
+    assign want_reissue_request = host_request && issue_pend;
+    assign want_fabric_issue    = (freq_read && issue_pend) ||
+                                  (freq_write && !merged && dbid_sent && data_in && (!pair || partner_data_in) &&
+                                   !in_window && !issued);
+    assign want_dbid            = fabric_request && dbid_pend && !snoop_wait;
+    assign want_comp            = freq_write && !upper &&
                                   !final_sent && ((merged && released) ||
                                    (!merged && left && (!pair || partner_left) && !lock_busy));
-    assign want_snoop_response  = valid && is_hsnp && rsp_pend;
-    assign want_cmp             = &{valid, is_hreq, write, comp_in, left, !final_sent};
-    assign want_memdata         = &{valid, is_hreq, !write, data_in, !out_sent};
-    assign want_write_data      = &{valid, is_freq, write, !merged, issued, go_in, !out_sent, !lock_any};
-    assign want_snoop_data      = valid && is_hsnp && dat_pend;
-    assign want_compdata        = &{valid, is_freq, !write, issued, go_in, data_in, !out_sent};
-    assign want_ncb             = &{valid, is_hreq, write, data_in, dbid_in, !out_sent};
-    assign want_check           = valid && is_hsnp && check && !link_host_write;
+    assign want_snoop_response  = host_snoop && rsp_pend;
+    assign want_cmp             = &{hreq_write, comp_in, left, !final_sent};
+    assign want_memdata         = &{hreq_read, data_in, !out_sent};
+    assign want_write_data      = &{freq_write, !merged, issued, go_in, !out_sent, !lock_any};
+    assign want_snoop_data      = host_snoop && dat_pend;
+    assign want_compdata        = &{freq_read, issued, go_in, data_in, !out_sent};
+    assign want_ncb             = &{hreq_write, data_in, dbid_in, !out_sent};
+    assign want_check           = host_snoop && check && !link_host_write;
 
 endmodule
