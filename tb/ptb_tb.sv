@@ -3824,6 +3824,12 @@ module ptb_tb;
     gen_rate[GEN_FABRIC_WRITE] = 600;
     fairness_phase("fabric writes behind chi_tx_rsp, host_tx_req and host_tx_dat", cycles);
 
+    // Only host_tx_req is slow, so written lines wait for their MemWr in
+    // the host issue picker rather than for DBIDResp or the data port.
+    channel_ready_percent[OC_HOST_REQ] = 25;
+    gen_rate[GEN_FABRIC_WRITE] = 600;
+    fairness_phase("fabric writes behind host_tx_req", cycles);
+
     // Cmp and snoop responses share host_tx_rsp and take turns when both
     // wait. chi_tx_snp stays fast, so that snoop responses come in faster
     // than host_tx_rsp drains, and HREQ keeps 16 entries of its own, so that
