@@ -146,6 +146,26 @@ if {[setting PNR_GATE_TREES] == 0} {
 }
 clock_tree_synthesis {*}$tree_options
 
+# Reconnect any gate copy whose clock pin the builder left unconnected to
+# the clock net of the gate it was split from. One copy in 1,364 lost its
+# clock this way on the netlist of b42e181, and its registers went unclocked.
+set reconnected 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
+  if {![regexp {^(.*)_part[0-9]+$} [$inst getName] -> original_name]} {
+    error "clock gate [$inst getName] has no clock after the tree"
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
+    error "clock gate [$inst getName] has no clock after the tree, nor has $original_name"
+  }
+  [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+  incr reconnected
+}
+report_line $report "Gate copies reconnected to their original's clock net after the tree: $reconnected"
+
 # The leaf buffers below a clock net: tree buffers that drive flops. The
 # walk stays above the clock gates, whose own trees come later.
 proc leaf_buffers {net} {

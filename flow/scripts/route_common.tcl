@@ -57,7 +57,11 @@ proc source_port {net} {
     INV* { error "net $name is inverted by [$inst getName] ($master)" }
     default { error "net $name comes from [$inst getName] ($master), neither a buffer nor a clock gate" }
   }
-  set port [source_port [[$inst findITerm $input] getNet]]
+  set input_net [[$inst findITerm $input] getNet]
+  if {$input_net eq "NULL"} {
+    error "net $name comes from [$inst getName] ($master), whose $input pin is unconnected"
+  }
+  set port [source_port $input_net]
   dict set source_ports $name $port
   return $port
 }
@@ -249,8 +253,9 @@ proc trace_chains {report stage} {
       }
       dict set visited $name $chain
       lappend flops $object
-      set flop_clock [source_port [[$object findITerm CLK] getNet]]
-      if {$flop_clock ne $clock} {
+      if {[catch {source_port [[$object findITerm CLK] getNet]} flop_clock]} {
+        lappend problems "chain $chain: $name has no clock from a port ($flop_clock)"
+      } elseif {$flop_clock ne $clock} {
         lappend problems "chain $chain ($clock) holds $name, which is clocked by $flop_clock"
       }
       # SDFH has only QN, so every flop inverts the shifted bit
