@@ -8,8 +8,8 @@ and power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were kept. Findings 1 to 11 came from that review,
 findings 12 to 15 and 20 from a later reading of the plan, findings 16
 to 19 from the two Murphi models (their counterexamples, see the models'
-guide), and findings 21 and 22 from the first layouts, whose change to the
-floorplan was reviewed the same way. The fix of every finding is
+guide), and findings 21 to 23 from the first layouts, whose changes were
+reviewed the same way. The fix of every finding is
 now part of the specification (Yenisei-PTB plan and Yenisei-PTB interface).
 
 A finding is serious when its case gives a wrong result, a deadlock, a lost
@@ -277,3 +277,17 @@ passes is recorded in ``runs/``, not here.
      - ``signoff run`` (slack, shift mode, SS and FF) on the next full run;
        run shift_balance read shift-mode hold on the repaired database
        (+20.6 ps)
+   * - 23
+     - With the lanes in one row, the global-route probe still leaves
+       129,601 of overflow in the middle of the die. Each picker holds its
+       pick as a 128-bit one-hot grant that reaches its entries and every
+       field it reads, and the data queues carry each beat's entry as a
+       one-hot select, so 96 wires meet at each picker and reading stage.
+     - serious
+     - Picks and beat selects are held as 7-bit indices, and fields are
+       read through index muxes. Each entry keeps five one-hot kind flags
+       for its want, expect and free terms. The ``+trace`` logs of all
+       twelve bench runs are unchanged by each step.
+     - flow run: ``make route-probe`` on the placed database (run
+       place_indices, 41,573 against 129,601); bench runs ``backpressure``
+       (host issue picker under load) and all others by trace comparison

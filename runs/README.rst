@@ -32,6 +32,8 @@ synth_names          b42e181      synthesis              n/a       n/a          
 route_first_pass     8529a13      GDS, sign-off          -805.0    -1,266.6     -53.2  187,718   545,923  24,984
 shift_balance        8529a13      clock tree, repair     -81.2     -13.0        -14.2  n/a       n/a      24,990
 place_lane_row       b42e181      placement, repair      -21.4     -0.35        n/a    129,601   n/a      26,675
+clean_a6d25e4        a6d25e4      fill, final stopped    -340.1    -327.2       -48.3  194,662   551,093  25,046
+place_indices        2464013      placement, repair      -106.4    -6.46        n/a    41,573    n/a      26,609
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
@@ -100,3 +102,11 @@ place_lane_row put the lane macros in one row on the south strip, on the
 synthesis of b42e181 (RTL of 8529a13); its overflow is the probe's on the
 placed database, against 177,894 (WNS -61.9 ps) for the stack on the same
 netlist, the placement of the clean-checkout run of a6d25e4.
+
+clean_a6d25e4 is the first ``make signoff`` from a clean checkout.
+It stopped in the final stage on a clock gate copy that the tree builder
+had left without a clock; its slack and hold are the global route's, its
+DRC figure the detailed router's, and its area the repair report's.
+place_indices carries the tracker's picks and beat selects as indices; its
+overflow is the probe's on the placed database, against 129,601 for
+place_lane_row.
