@@ -9,10 +9,10 @@ in a line buffer of eight register-file macros, and drops stale responses.
 It is one flat block in ASAP7 with 11 `fakeregfile_128x64` macros, clocked by
 core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
-<img src="runs/place_lane_row.png" width="260" alt="Placement of run place_lane_row: the eight lane macros in one row above the south strip, the record and byte-valid macros in the north">
+<img src="runs/place_indices.png" width="260" alt="Placement of run place_indices: the eight lane macros in one row above the south strip, the record and byte-valid macros in the north">
 
-The block is not signed off: its netlist does not route at the specification's
-starting utilization (see below).
+The block is not signed off: its netlist does not yet route at the
+specification's starting utilization (see below).
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
@@ -31,16 +31,16 @@ Figures name the run that gave them; runs are listed in
 | line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 8529a13 |
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8529a13 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8529a13 |
-| synthesized size (logic cells) | at most 150,000 | 1.35e+05 at 96 entries, as the check prints it (147,808 with buffers and ties) | `signoff run --only size` on the synthesis of 8529a13 |
-| setup slack at SS after placement | -47 ps or better | -21.4 ps (TNS -0.35 ns) with the lanes in one row, synthesis of b42e181 (RTL of 8529a13); -61.9 ps with the earlier lane stack on the same netlist; -81.2 ps (TNS -13.0 ns) after the clock tree and the repair at both corners on the stack placement of 8529a13 | place_lane_row, route_8529 |
-| SLVT share of cells | at most 35% | 15.1% at synthesis; 5.8% of the placed cells (11,313 of 194,364) | synth_96, place_lane_row |
-| banned kit-update cells | none after the ECO | 0 after placement | place_lane_row |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90% (18 of 20) | clean-clone CI dry run, commit 434d5e6 |
-| RTL coverage | 90% of lines and of branches | 99.57% and 99.46%, in CI | the same run |
-| CI run time | aim 20 minutes | about 25 minutes (flow 1,198 s, beside it function 962 s), while a detailed route used 12 of the 15 cores | the same run |
+| synthesized size (logic cells) | at most 150,000 | 143,233 by the synthesis statistics (158,512 with buffers and ties), not yet by the check; 1.35e+05 as the check printed it for 8529a13 | place_indices; `signoff run --only size` on the synthesis of 8529a13 |
+| setup slack at SS after placement | -47 ps or better | -106.4 ps (TNS -6.46 ns) with the tracker's picks as indices, which is not met; -21.4 ps (TNS -0.35 ns) before that change with the lanes in one row | place_indices, place_lane_row |
+| SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 5.2% of the placed cells (10,384 of 199,548) | synth_96, place_indices |
+| banned kit-update cells | none after the ECO | 0 after placement | place_indices |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 95% (19 of 20) | clean-clone CI dry run, commit 0b8b1ec |
+| RTL coverage | 90% of lines and of branches | 99.56% and 99.32%, in CI | the same run |
+| CI run time | aim 20 minutes | about 17 minutes (flow 793 s, beside it function 651 s), while a repair and a placement ran beside it | the same run |
 | static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 327.3 ps and 53.8 ps over the 22,683 registers with the lanes in one row (355.5 and 68.8 ps with the stack on the same netlist), placement parasitics | place_lane_row |
-| global-route overflow, DRC | none | 129,601 in the probe of the lane-row placement (177,894 with the stack on the same netlist); 187,718 of overflow and 545,923 router violations after two detailed-route passes in the first pass to GDS, RTL of 8529a13 | place_lane_row, route_first_pass |
+| global-route overflow, DRC | none | 41,573 in the probe of the placed database with the tracker's picks as indices (129,601 before, 177,894 with the lane stack); 551,093 router violations after two detailed-route passes on the stack (clean_a6d25e4) | place_indices, place_lane_row, clean_a6d25e4 |
 | setup and hold at SS and FF (func) | the specification's | -805.0 ps setup (TNS -1,267 ns), -53.2 ps hold at FF, on the final stage's own extraction of the dirty layout | route_first_pass |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 443.2 ps and 98.1 ps (`make check-layout`), clock nets routed without their rule | route_first_pass |
 | LVS | no open, short or port miss | 1,734 shorts (`signoff run --only drc,lvs`) | route_first_pass |
@@ -51,16 +51,14 @@ Figures name the run that gave them; runs are listed in
 
 ## What is closed and what is open
 
-At commit 434d5e6 and the commit that carries this text. The RTL is that of
-8529a13, unchanged since. The bench, mutant, coverage and CI figures come
-from a clean-clone CI dry run of 434d5e6, the placed slack from run
-place_8529, the clock tree and repair figures from run route_8529 on that
-placement, and the routing and sign-off figures from run route_first_pass,
-which took the repaired database of route_8529 to GDS with the flow of
-3452cb2 and the fill of 28f20f6, and was judged by the sign-off
-configuration of 84d3250. The synthesis of 162f0ad and later keeps the RTL
-name of every register (run synth_names); no layout of that netlist has been
-made yet.
+At commit 0b8b1ec and the commit that carries this text. The RTL is that of
+2464013: the RTL of 8529a13 with the tracker's picks and beat selects
+carried as indices and five kind flags in each entry. The bench, mutant,
+coverage and CI figures come from a clean-clone CI dry run of 0b8b1ec, the
+placed figures from run place_indices (lanes in one row, flow of 733a2b5),
+and the routing and sign-off figures from runs route_first_pass and
+clean_a6d25e4, both on the RTL of 8529a13 with the lane stack. No layout of
+the current RTL has been routed yet.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -94,25 +92,28 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- routing: the netlist does not route at the specification's starting
+- routing: the netlist does not yet route at the specification's starting
   utilization of 50%. The first pass to GDS (run route_first_pass) left
-  187,718 of global-route overflow (usage 68.7% of M2 to M7) and 545,923
-  violations after two detailed-route passes, about 206,000 of them shorts.
-  Its GDS is a dirty layout, made so that every miss is known by class.
-  Three kinds of attempt missed the target: placement settings and a 28%
-  larger die (route_probes), thirty congestion iterations (route_probes),
-  and routing channels through the lane stack (place_lane_channels). A
-  fourth, the lanes in one row on the south strip (place_lane_row), removed
-  the lane stack's west-east bottleneck and took the probe's overflow from
-  177,894 to 129,601 on the same netlist, and it is kept. What remains lies
-  in one region in the middle of the die, where the tracker's entries,
-  pickers and 96-way reads meet. The netlist needs less wire, which is a
-  change of the tracker's structure: the pickers' one-hot grants and the
-  one-hot beat selects carried as 7-bit indices, fewer flags of each entry
-  in the want and event terms, and at last banks of entries with a
-  two-level pick, so that no 96-way structure meets at one spot. These are
-  planned and not yet made, and the banks need a design review. RTL freeze
-  is therefore not declared;
+  187,718 of global-route overflow and 545,923 violations after two
+  detailed-route passes; the clean-checkout run of a6d25e4 (clean_a6d25e4)
+  gave 194,662 and 551,093 on the same RTL. Three kinds of attempt missed
+  the target on that netlist: placement settings and a 28% larger die
+  (route_probes), thirty congestion iterations (route_probes), and routing
+  channels through the lane stack (place_lane_channels). Two changes then
+  took the probe's overflow down: the lanes in one row on the south strip
+  (place_lane_row, 177,894 to 129,601) and the tracker's picks and beat
+  selects carried as 7-bit indices (place_indices, 129,601 to 41,573). What
+  remains lies in the middle of the die, where the tracker's 96-way reads
+  meet. The current RTL has not been routed in detail; a bank structure of
+  the entries with a two-level pick would take more wire out, and it needs
+  a design review. RTL freeze is therefore not declared;
+- placed timing: the index reads put seven mux levels and a wide fan-out
+  of the held index on the data-commit path, so the placed WNS went from
+  -21.4 ps to -106.4 ps (run place_indices), outside the goal of -47 ps;
+- the clean-checkout `make signoff` of a6d25e4 stopped in the final stage,
+  because the tree builder had left one split clock gate without a clock
+  (three registers unclocked). Commit 0b8b1ec reconnects such a gate; no
+  clean-checkout run has yet reached GDS or the sign-off command;
 - the clock nets of route_first_pass are routed without the double width
   and spacing rule: the global router drops the rule from congested nets a
   few at a time and restarts, which did not end in 35 minutes, so the pass
@@ -126,15 +127,16 @@ it):
 - hold: after the tree the repair adds about 19,000 hold buffers (-14.2 ps
   left at FF in route_8529), a quarter of them on scan inputs between chain
   neighbours under different clock gates;
-- size: 2.7 times the planned 50,000 cells, under the ceiling;
+- size: 143,233 logic cells by the synthesis statistics, 2.9 times the
+  planned 50,000 cells and 4.5% under the ceiling;
 - synthesis: the ABC step inside Yosys's `synth` still runs although the
   flow's settings ask for `-noabc` (run synth_names), and the records of the
   earlier syntheses name `-noabc -nofsm` as if both had been applied;
-- mutant survivors: two of the thirty and two of the control twenty, each
-  one that no port shows, namely a lane macro's read enable, the copy-back
-  checker's mux input for the absent entry 120, a DBIDResp to entry 1
-  (always a FREQ entry), and a hold in entry 50's field that no cycle
-  reaches (Yenisei-PTB testbench, section Mutants that no port shows);
+- mutant survivors: two of the thirty and one of the control twenty in the
+  CI dry run of 0b8b1ec, each one that no port shows: a lane macro's read
+  enable, the copy-back checker's mux input for the absent entry 120, and a
+  DBIDResp to entry 1, which is always a FREQ entry (Yenisei-PTB testbench,
+  section Mutants that no port shows);
 - the bench reads the 5-cycle read-data limit as binding on the fabric's
   CompData too, and a CompDBIDResp to an entry that already has its DBID as
   an unexpected response; both are readings of the specification, listed
