@@ -1,8 +1,9 @@
 // Round-robin picker over tracker entries
 
 module ptb_picker #(
-    parameter bit STICKY  = 1'b0,
-    parameter bit ONE_SET = 1'b0
+    parameter bit STICKY      = 1'b0,
+    parameter bit ONE_SET     = 1'b0,
+    parameter int READ_COPIES = 1
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -17,7 +18,7 @@ module ptb_picker #(
     input  logic         advance,
     output logic         valid,
     output logic         held,
-    output logic [6:0]   index
+    output logic [READ_COPIES-1:0][6:0] index
 );
 
     import ptb_pkg::*;
@@ -88,7 +89,6 @@ module ptb_picker #(
 
     assign valid = held_ready && open_common;
     assign held  = held_any;
-    assign index = held_index;
 
     // Leave the held entry out of the search
     // The held index counts only while held_any is set, since it has no reset
@@ -108,6 +108,22 @@ module ptb_picker #(
     always_ff @(posedge clk) begin
         if (load) begin
             held_index <= next_index;
+        end
+    end
+
+    // Copies of the held index above copy 0, each driving a share of the
+    // field reads. Each copy resets to its own value, because synthesis
+    // merges registers that are written alike. The copies differ from the
+    // held index only before the first load after reset, when nothing is held.
+    assign index[0] = held_index;
+
+    for (genvar copy = 1; copy < READ_COPIES; copy++) begin : g_read_copy
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                index[copy] <= 7'(copy * 37);
+            end else if (load) begin
+                index[copy] <= next_index;
+            end
         end
     end
 

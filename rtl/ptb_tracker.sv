@@ -2061,6 +2061,11 @@ module ptb_tracker #(
     logic [6:0]   pick_chi_data_index;
     logic         data_turn_chi;
     logic         data_take_chi;
+    logic [3:0][6:0] host_data_read_index;
+    logic [3:0][6:0] chi_data_read_index;
+
+    assign pick_host_data_index = host_data_read_index[0];
+    assign pick_chi_data_index  = chi_data_read_index[0];
 
     // Snoop locks applied at the last edge
     // A lock on a copy-back withdraws its held write data. Locks go to the
@@ -2089,7 +2094,8 @@ module ptb_tracker #(
 
     // Read data sent by the fast path is skipped as well until its entry knows
     ptb_picker #(
-        .STICKY (1'b1)
+        .STICKY      (1'b1),
+        .READ_COPIES (4)
     ) u_pick_host_data (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -2104,11 +2110,12 @@ module ptb_tracker #(
         .advance     (data_commit && !data_take_chi),
         .valid       (pick_host_data_valid),
         .held        (pick_host_data_held),
-        .index       (pick_host_data_index)
+        .index       (host_data_read_index)
     );
 
     ptb_picker #(
-        .STICKY (1'b1)
+        .STICKY      (1'b1),
+        .READ_COPIES (4)
     ) u_pick_chi_data (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -2123,7 +2130,7 @@ module ptb_tracker #(
         .advance     (data_commit && data_take_chi),
         .valid       (pick_chi_data_valid),
         .held        (pick_chi_data_held),
-        .index       (pick_chi_data_index)
+        .index       (chi_data_read_index)
     );
 
     // Choose the direction from the held picks and their channels, which
@@ -2179,18 +2186,21 @@ module ptb_tracker #(
     assign host_answer_field = entry_field[pick_answer_index][13:0];
 
     // Read both data picks
-    assign host_data_field = entry_field[pick_host_data_index];
-    assign chi_data_field  = entry_field[pick_chi_data_index];
-    assign host_data_kind  = entry_data_kind[pick_host_data_index];
-    assign chi_data_kind   = entry_data_kind[pick_chi_data_index];
-    assign host_data_link  = entry_link[pick_host_data_index];
-    assign chi_data_link   = entry_link[pick_chi_data_index];
-    assign host_data_gen   = entry_id_gen[pick_host_data_index];
-    assign chi_data_gen    = entry_id_gen[pick_chi_data_index];
-    assign host_data_alone = entry_alone[pick_host_data_index];
-    assign chi_data_alone  = entry_alone[pick_chi_data_index];
-    assign host_data_upper = entry_upper[pick_host_data_index];
-    assign chi_data_upper  = entry_upper[pick_chi_data_index];
+    // Each index copy drives about a quarter of the read muxes
+    assign host_data_field[11:0]  = entry_field[host_data_read_index[1]][11:0];
+    assign chi_data_field[11:0]   = entry_field[chi_data_read_index[1]][11:0];
+    assign host_data_field[22:12] = entry_field[host_data_read_index[2]][22:12];
+    assign chi_data_field[22:12]  = entry_field[chi_data_read_index[2]][22:12];
+    assign host_data_link         = entry_link[host_data_read_index[3]];
+    assign chi_data_link          = entry_link[chi_data_read_index[3]];
+    assign host_data_gen          = entry_id_gen[host_data_read_index[3]];
+    assign chi_data_gen           = entry_id_gen[chi_data_read_index[3]];
+    assign host_data_kind         = entry_data_kind[host_data_read_index[0]];
+    assign chi_data_kind          = entry_data_kind[chi_data_read_index[0]];
+    assign host_data_alone        = entry_alone[host_data_read_index[0]];
+    assign chi_data_alone         = entry_alone[chi_data_read_index[0]];
+    assign host_data_upper        = entry_upper[host_data_read_index[0]];
+    assign chi_data_upper         = entry_upper[chi_data_read_index[0]];
     assign host_data_line  = host_data_alone ? host_data_link : pick_host_data_index;
     assign chi_data_line   = chi_data_alone ? chi_data_link : pick_chi_data_index;
 
