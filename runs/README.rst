@@ -34,6 +34,7 @@ shift_balance        8529a13      clock tree, repair     -81.2     -13.0        
 place_lane_row       b42e181      placement, repair      -21.4     -0.35        n/a    129,601   n/a      26,675
 clean_a6d25e4        a6d25e4      fill, final stopped    -340.1    -327.2       -48.3  194,662   551,093  25,046
 place_indices        2464013      placement, repair      -106.4    -6.46        n/a    41,573    n/a      26,609
+place_index_copies   91b2693      placement, repair      -48.0     -0.70        n/a    54,847    n/a      26,486
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
@@ -110,3 +111,5 @@ DRC figure the detailed router's, and its area the repair report's.
 place_indices carries the tracker's picks and beat selects as indices; its
 overflow is the probe's on the placed database, against 129,601 for
 place_lane_row.
+place_index_copies gives the data pickers four copies of their held index;
+its overflow is the probe's on the placed database.
