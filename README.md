@@ -9,7 +9,7 @@ in a line buffer of eight register-file macros, and drops stale responses.
 It is one flat block in ASAP7 with 11 `fakeregfile_128x64` macros, clocked by
 core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
-<img src="runs/place_indices.png" width="260" alt="Placement of run place_indices: the eight lane macros in one row above the south strip, the record and byte-valid macros in the north">
+<img src="runs/place_index_copies.png" width="260" alt="Placement of run place_index_copies: the eight lane macros in one row above the south strip, the record and byte-valid macros in the north">
 
 The block is not signed off: its netlist does not yet route at the
 specification's starting utilization (see below).
@@ -31,16 +31,16 @@ Figures name the run that gave them; runs are listed in
 | line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 8529a13 |
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8529a13 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8529a13 |
-| synthesized size (logic cells) | at most 150,000 | 143,233 by the synthesis statistics (158,512 with buffers and ties), not yet by the check; 1.35e+05 as the check printed it for 8529a13 | place_indices; `signoff run --only size` on the synthesis of 8529a13 |
-| setup slack at SS after placement | -47 ps or better | -106.4 ps (TNS -6.46 ns) with the tracker's picks as indices, which is not met; -21.4 ps (TNS -0.35 ns) before that change with the lanes in one row | place_indices, place_lane_row |
-| SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 5.2% of the placed cells (10,384 of 199,548) | synth_96, place_indices |
-| banned kit-update cells | none after the ECO | 0 after placement | place_indices |
+| synthesized size (logic cells) | at most 150,000 | 143,639 by the synthesis statistics (158,919 with buffers and ties), not yet by the check; 1.35e+05 as the check printed it for 8529a13 | place_index_copies; `signoff run --only size` on the synthesis of 8529a13 |
+| setup slack at SS after placement | -47 ps or better | -48.0 ps (TNS -0.70 ns), 1 ps short of the goal; -106.4 ps before the data pickers' index copies, -21.4 ps before the tracker's index change | place_index_copies, place_indices, place_lane_row |
+| SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.7% of the placed cells (9,268 of 198,948) | synth_96, place_index_copies |
+| banned kit-update cells | none after the ECO | 0 after placement | place_index_copies |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 95% (19 of 20) | clean-clone CI dry run, commit 0b8b1ec |
 | RTL coverage | 90% of lines and of branches | 99.56% and 99.32%, in CI | the same run |
 | CI run time | aim 20 minutes | about 17 minutes (flow 793 s, beside it function 651 s), while a repair and a placement ran beside it | the same run |
 | static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 327.3 ps and 53.8 ps over the 22,683 registers with the lanes in one row (355.5 and 68.8 ps with the stack on the same netlist), placement parasitics | place_lane_row |
-| global-route overflow, DRC | none | 41,573 in the probe of the placed database with the tracker's picks as indices (129,601 before, 177,894 with the lane stack); 551,093 router violations after two detailed-route passes on the stack (clean_a6d25e4) | place_indices, place_lane_row, clean_a6d25e4 |
+| global-route overflow, DRC | none | 54,847 in the probe of the current placement (41,573 without the index copies, 129,601 before the tracker's index change, 177,894 with the lane stack); 551,093 router violations after two detailed-route passes on the stack (clean_a6d25e4) | place_index_copies, place_indices, place_lane_row, clean_a6d25e4 |
 | setup and hold at SS and FF (func) | the specification's | -805.0 ps setup (TNS -1,267 ns), -53.2 ps hold at FF, on the final stage's own extraction of the dirty layout | route_first_pass |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 443.2 ps and 98.1 ps (`make check-layout`), clock nets routed without their rule | route_first_pass |
 | LVS | no open, short or port miss | 1,734 shorts (`signoff run --only drc,lvs`) | route_first_pass |
@@ -51,11 +51,13 @@ Figures name the run that gave them; runs are listed in
 
 ## What is closed and what is open
 
-At commit 0b8b1ec and the commit that carries this text. The RTL is that of
-2464013: the RTL of 8529a13 with the tracker's picks and beat selects
-carried as indices and five kind flags in each entry. The bench, mutant,
-coverage and CI figures come from a clean-clone CI dry run of 0b8b1ec, the
-placed figures from run place_indices (lanes in one row, flow of 733a2b5),
+At commit 91b2693 and the commit that carries this text. The RTL is that of
+91b2693: the RTL of 8529a13 with the tracker's picks and beat selects
+carried as indices, five kind flags in each entry, and four copies of the
+data pickers' index. The bench, mutant, coverage and CI figures come from a
+clean-clone CI dry run of 0b8b1ec (the RTL before the index copies), the
+placed figures from run place_index_copies (lanes in one row, flow of
+0b8b1ec),
 and the routing and sign-off figures from runs route_first_pass and
 clean_a6d25e4, both on the RTL of 8529a13 with the lane stack. No layout of
 the current RTL has been routed yet.
@@ -75,9 +77,10 @@ Closed:
   (`make route` runs scan stitching, the clock tree, repair, global and
   detailed routing, fill, the final database and the GDS), and a clock tree
   within the specification's caps (runs cts_split, route_8c4b, route_8529);
-- placed timing: -46.8 ps at SS after timing-driven placement and the
-  placement-stage repair on 8529a13 (run place_8529), within the goal of
-  -47 ps, with no banned kit-update cell;
+- placed timing of the RTL of 8529a13: -46.8 ps at SS with the lane stack
+  (run place_8529) and -21.4 ps with the lanes in one row (run
+  place_lane_row), within the goal of -47 ps, with no banned kit-update
+  cell (the current RTL is listed under open);
 - the sign-off command's structure, equivalence, crossings, placement, grid
   and gate-level simulation checks pass on the layout of route_first_pass,
   and its macros check on that run's global-route database (see its
@@ -109,7 +112,10 @@ it):
   a design review. RTL freeze is therefore not declared;
 - placed timing: the index reads put seven mux levels and a wide fan-out
   of the held index on the data-commit path, so the placed WNS went from
-  -21.4 ps to -106.4 ps (run place_indices), outside the goal of -47 ps;
+  -21.4 ps to -106.4 ps (run place_indices). Four copies of the data
+  pickers' index brought it to -48.0 ps (run place_index_copies), 1 ps
+  short of the goal of -47 ps, with the worst path now in the allocation
+  logic;
 - the clean-checkout `make signoff` of a6d25e4 stopped in the final stage,
   because the tree builder had left one split clock gate without a clock
   (three registers unclocked). Commit 0b8b1ec reconnects such a gate; no
