@@ -35,9 +35,9 @@ Figures name the run that gave them; runs are listed in
 | setup slack at SS after placement | -47 ps or better | -48.0 ps (TNS -0.70 ns), 1 ps short of the goal; -106.4 ps before the data pickers' index copies, -21.4 ps before the tracker's index change | place_index_copies, place_indices, place_lane_row |
 | SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.7% of the placed cells (9,268 of 198,948) | synth_96, place_index_copies |
 | banned kit-update cells | none after the ECO | 0 after placement | place_index_copies |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 95% (19 of 20) | clean-clone CI dry run, commit 0b8b1ec |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 95% (19 of 20) | clean-clone CI dry run, commit 91b2693 |
 | RTL coverage | 90% of lines and of branches | 99.56% and 99.32%, in CI | the same run |
-| CI run time | aim 20 minutes | about 17 minutes (flow 793 s, beside it function 651 s), while a repair and a placement ran beside it | the same run |
+| CI run time | aim 20 minutes | about 17 minutes (flow 821 s, beside it function 687 s), while a detailed route ran beside it | the same run |
 | static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 327.3 ps and 53.8 ps over the 22,683 registers with the lanes in one row (355.5 and 68.8 ps with the stack on the same netlist), placement parasitics | place_lane_row |
 | global-route overflow, DRC | none | 54,847 in the probe of the current placement (41,573 without the index copies, 129,601 before the tracker's index change, 177,894 with the lane stack); 551,093 router violations after two detailed-route passes on the stack (clean_a6d25e4) | place_index_copies, place_indices, place_lane_row, clean_a6d25e4 |
@@ -55,7 +55,7 @@ At commit 91b2693 and the commit that carries this text. The RTL is that of
 91b2693: the RTL of 8529a13 with the tracker's picks and beat selects
 carried as indices, five kind flags in each entry, and four copies of the
 data pickers' index. The bench, mutant, coverage and CI figures come from a
-clean-clone CI dry run of 0b8b1ec (the RTL before the index copies), the
+clean-clone CI dry run of 91b2693, the
 placed figures from run place_index_copies (lanes in one row, flow of
 0b8b1ec),
 and the routing and sign-off figures from runs route_first_pass and
@@ -139,7 +139,7 @@ it):
   flow's settings ask for `-noabc` (run synth_names), and the records of the
   earlier syntheses name `-noabc -nofsm` as if both had been applied;
 - mutant survivors: two of the thirty and one of the control twenty in the
-  CI dry run of 0b8b1ec, each one that no port shows: a lane macro's read
+  CI dry run of 91b2693, each one that no port shows: a lane macro's read
   enable, the copy-back checker's mux input for the absent entry 120, and a
   DBIDResp to entry 1, which is always a FREQ entry (Yenisei-PTB testbench,
   section Mutants that no port shows);
