@@ -35,6 +35,7 @@ place_lane_row       b42e181      placement, repair      -21.4     -0.35        
 clean_a6d25e4        a6d25e4      fill, final stopped    -340.1    -327.2       -48.3  194,662   551,093  25,046
 place_indices        2464013      placement, repair      -106.4    -6.46        n/a    41,573    n/a      26,609
 place_index_copies   91b2693      placement, repair      -48.0     -0.70        n/a    54,847    n/a      26,486
+route_indices        2464013      GDS                    -780.4    -1,132.2     -77.4  25,490    177,947  24,391
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
@@ -113,3 +114,8 @@ overflow is the probe's on the placed database, against 129,601 for
 place_lane_row.
 place_index_copies gives the data pickers four copies of their held index;
 its overflow is the probe's on the placed database.
+route_indices took the placement of place_indices to GDS over the
+global-route gate; its overflow is the global route's (five iterations),
+its DRC figure the detailed router's after three passes, its slack and
+hold the final stage's on its own extraction, and its area the repair
+report's cell area.

@@ -40,7 +40,7 @@ Figures name the run that gave them; runs are listed in
 | CI run time | aim 20 minutes | about 17 minutes (flow 821 s, beside it function 687 s), while a detailed route ran beside it | the same run |
 | static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 327.3 ps and 53.8 ps over the 22,683 registers with the lanes in one row (355.5 and 68.8 ps with the stack on the same netlist), placement parasitics | place_lane_row |
-| global-route overflow, DRC | none | 54,847 in the probe of the current placement (41,573 without the index copies, 129,601 before the tracker's index change, 177,894 with the lane stack); 551,093 router violations after two detailed-route passes on the stack (clean_a6d25e4) | place_index_copies, place_indices, place_lane_row, clean_a6d25e4 |
+| global-route overflow, DRC | none | 25,490 of global-route overflow and 177,947 router violations after three detailed-route passes on the RTL of 2464013 (194,662 and 551,093 on the lane stack); 54,847 in the probe of the current placement | route_indices, clean_a6d25e4, place_index_copies |
 | setup and hold at SS and FF (func) | the specification's | -805.0 ps setup (TNS -1,267 ns), -53.2 ps hold at FF, on the final stage's own extraction of the dirty layout | route_first_pass |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 443.2 ps and 98.1 ps (`make check-layout`), clock nets routed without their rule | route_first_pass |
 | LVS | no open, short or port miss | 1,734 shorts (`signoff run --only drc,lvs`) | route_first_pass |
@@ -59,8 +59,8 @@ clean-clone CI dry run of 91b2693, the
 placed figures from run place_index_copies (lanes in one row, flow of
 0b8b1ec),
 and the routing and sign-off figures from runs route_first_pass and
-clean_a6d25e4, both on the RTL of 8529a13 with the lane stack. No layout of
-the current RTL has been routed yet.
+clean_a6d25e4 on the RTL of 8529a13 with the lane stack, and from run
+route_indices on the RTL of 2464013 with the lanes in one row.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -107,9 +107,12 @@ it):
   (place_lane_row, 177,894 to 129,601) and the tracker's picks and beat
   selects carried as 7-bit indices (place_indices, 129,601 to 41,573). What
   remains lies in the middle of the die, where the tracker's 96-way reads
-  meet. The current RTL has not been routed in detail; a bank structure of
-  the entries with a two-level pick would take more wire out, and it needs
-  a design review. RTL freeze is therefore not declared;
+  meet. A second pass to GDS of the RTL of 2464013 (run route_indices)
+  left 25,490 of global-route overflow and 177,947 router violations after
+  three passes, against 194,662 and 551,093 on the lane stack, so it is
+  still not routed. A bank structure of the entries with a two-level pick
+  would take more wire out, and it needs a design review. RTL freeze is
+  therefore not declared;
 - placed timing: the index reads put seven mux levels and a wide fan-out
   of the held index on the data-commit path, so the placed WNS went from
   -21.4 ps to -106.4 ps (run place_indices). Four copies of the data
