@@ -77,3 +77,19 @@ intended.
 
 .. image:: route_indices_congestion.png
    :width: 150
+
+Sign-off checks
+---------------
+
+Only the decks were run on this layout, in the worktree of the run
+(``signoff run signoff/ptb.toml --only lvs`` and ``--only drc``, each with
+its own output folder). The LVS check found 1,892 shorts (route_first_pass:
+1,734)::
+
+  fail shorts: 1892 shorts: VDD to VSS to _000424_ to _001102_, chi_rx_dat_data[139] to net40078, ...
+  note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+The check counts groups of nets that the metal joins, not router markers,
+so a fifth as many router shorts need not give fewer LVS shorts. Why the
+count rose slightly was not examined. The DRC result follows below if it
+finished in time; no other sign-off check was run on this layout.
