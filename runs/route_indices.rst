@@ -91,5 +91,16 @@ its own output folder). The LVS check found 1,892 shorts (route_first_pass:
 
 The check counts groups of nets that the metal joins, not router markers,
 so a fifth as many router shorts need not give fewer LVS shorts. Why the
-count rose slightly was not examined. The DRC result follows below if it
-finished in time; no other sign-off check was run on this layout.
+count rose slightly was not examined.
+
+The DRC check ran the deck on 103 of the die's 513 windows of 10 um and
+found 8,262 markers in 16 rules that stock blocks do not break, against
+20,326 in 19 rules on route_first_pass, mostly spacing and bends on M4 to
+M6 and via spacing on V3::
+
+  fail rule/M4.S.2: 2937 of 'Min. horizontal spacing between M4 : 40nm' ...
+  fail rule/M5.S.2: 1326 of 'Min. vertical spacing between M5 : 40nm' ...
+  note: the deck ran on 103 of the die's 513 windows; --seed draws others
+  note: 130522 markers lie in 18 rules that stock blocks break too, and are not judged
+
+No other sign-off check was run on this layout.

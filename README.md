@@ -43,8 +43,8 @@ Figures name the run that gave them; runs are listed in
 | global-route overflow, DRC | none | 25,490 of global-route overflow and 177,947 router violations after three detailed-route passes on the RTL of 2464013 (194,662 and 551,093 on the lane stack); 54,847 in the probe of the current placement | route_indices, clean_a6d25e4, place_index_copies |
 | setup and hold at SS and FF (func) | the specification's | -780.4 ps setup (TNS -1,132 ns), -77.4 ps hold at FF, on the final stage's own extraction of a layout that is not routed clean (-805.0 ps and -53.2 ps in route_first_pass) | route_indices, route_first_pass |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 470.2 ps and 122.0 ps by the final stage's report, clock nets routed without their rule (443.2 ps and 98.1 ps by `make check-layout` in route_first_pass) | route_indices, route_first_pass |
-| LVS | no open, short or port miss | 1,734 shorts (`signoff run --only drc,lvs`) | route_first_pass |
-| DRC | no marker beyond a stock block's | 20,326 markers in 19 rules over the sampled fifth of the die (the same run) | route_first_pass |
+| LVS | no open, short or port miss | 1,892 shorts (`signoff run --only lvs`); 1,734 in route_first_pass | route_indices, route_first_pass |
+| DRC | no marker beyond a stock block's | 8,262 markers in 16 rules over the sampled fifth of the die (`signoff run --only drc`); 20,326 in 19 rules in route_first_pass | route_indices, route_first_pass |
 | sign-off slack, both modes, SS, TT and FF | not negative | 16 of 45 items fail: setup in func -805 ps at SS, hold in func -53 ps at FF, hold in shift -244 ps at SS, removal of `core_rst_n` in shift -45 ps | route_first_pass |
 | shift-mode hold at SS after repair (own STA, placement parasitics, not the sign-off command) | not negative | +20.6 ps with the cfg_clk tree delayed to the core_clk mean and the resets timed in the flow SDC (-186.3 ps before) | shift_balance |
 | routing check, power and IR at sign-off | the specification's | not finished when this text was written (see the run record) | route_first_pass |
