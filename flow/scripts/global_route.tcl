@@ -87,7 +87,7 @@ if {[setting PNR_GLOBAL_ROUTE_REPAIR] && ([setup_wns] < 0 || [hold_wns slow] < 0
   if {[setting PNR_REPAIR_SETUP]} {
     repair_timing -setup -setup_margin [setting PNR_SETUP_MARGIN] -verbose
   }
-  repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -verbose
+  repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -max_passes 1000000 -verbose
   detailed_placement
   check_placement -verbose
   global_connect

@@ -23,7 +23,10 @@ repair_design
 if {[setting PNR_REPAIR_SETUP]} {
   repair_timing -setup -setup_margin [setting PNR_SETUP_MARGIN] -verbose
 }
-repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -verbose
+# Raise the pass limit, because the repair counts a pass for each endpoint
+# that it visits. At the default of 10,000 it stopped after one sweep over
+# this netlist's 10,263 failing endpoints, with hold still at -39.7 ps.
+repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -max_passes 1000000 -verbose
 
 # Legalize the new and resized cells
 detailed_placement
