@@ -38,6 +38,11 @@ place_index_copies   91b2693      placement, repair      -48.0     -0.70        
 route_indices        2464013      GDS                    -780.4    -1,132.2     -77.4  25,490    177,947  24,391
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
+hold_passes (record hold_passes.rst) continued the hold repair of
+route_indices with a higher pass limit, in memory: 19,201 hold buffers and
+hold at +10.0 ps (FF), with setup unchanged. It is not a row, because it
+wrote no database.
+
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
 overflow and DRC are not measured before the clock tree and routing (n/a).
 
