@@ -52,7 +52,9 @@ export PNR_TIMING_DRIVEN ?= 1
 export PNR_PLACE_REPAIR  ?= 1
 export PNR_PLACE_REPAIR_TNS    ?= 20
 export PNR_PLACE_REPAIR_PASSES ?= 6
-export PNR_ROUTABILITY_DRIVEN ?= 0
+# Inflate cells where the placer's estimate is congested, which took the
+# probe's overflow down by a factor of five (run place_routability)
+export PNR_ROUTABILITY_DRIVEN ?= 1
 export PNR_TIMING_OVERFLOW ?= 30
 export PNR_MIN_LAYER     ?= M2
 export PNR_MAX_LAYER     ?= M7

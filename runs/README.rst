@@ -36,6 +36,8 @@ clean_a6d25e4        a6d25e4      fill, final stopped    -340.1    -327.2       
 place_indices        2464013      placement, repair      -106.4    -6.46        n/a    41,573    n/a      26,609
 place_index_copies   91b2693      placement, repair      -48.0     -0.70        n/a    54,847    n/a      26,486
 route_indices        2464013      GDS                    -780.4    -1,132.2     -77.4  25,490    177,947  24,391
+place_density        91b2693      placement, repair      -31.0     -0.32        n/a    41,085    n/a      26,599
+place_routability    91b2693      placement, repair      -46.6     -0.84        n/a    10,299    n/a      26,892
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
