@@ -45,6 +45,10 @@ route_indices with a higher pass limit, in memory: 19,201 hold buffers and
 hold at +10.0 ps (FF), with setup unchanged. It is not a row, because it
 wrote no database.
 
+clock_rule_probe (record clock_rule_probe.rst) ran the global route of
+route_indices with the clock rule on every clock net and on the trunk nets
+only; neither finished, and it is not a row.
+
 The synthesis area includes the 11 macros (3,027 um2 by Liberty). Hold,
 overflow and DRC are not measured before the clock tree and routing (n/a).
 
