@@ -205,11 +205,7 @@ Updates that reach every entry
   the window slots for L2. The request queues carry each header's partial
   tag, and the host ingress keeps a copy of the enable bits of
   ``MAP_TO_FABRIC``, so neither head waits for a lookup behind the choice
-  between them. The fabric ingress reads ``MAP_TO_HOST`` a cycle ahead with
-  the opcode that its request head will hold after the next edge, and keeps
-  the entry in a register. A write to that entry, or a reset, at the same
-  edge goes into the register too, so it always equals the table's entry for
-  the current head, and the allocation decision starts from a flop.
+  between them.
 
   The ``chi_rx_rsp`` register also keeps the response's opcode, as one flag
   for each kind, and its generation once for each group of eight entries.

@@ -244,8 +244,7 @@ module ptb #(
     );
 
     ptb_opcode_map #(
-        .RESET_TABLE (ptb_cfg_pkg::MAP_TO_HOST_RESET),
-        .LOOKAHEAD   (1'b1)
+        .RESET_TABLE (ptb_cfg_pkg::MAP_TO_HOST_RESET)
     ) u_map_to_host (
         .clk          (core_clk),
         .rst_n        (core_reset_n),

@@ -76,7 +76,6 @@ module ptb_chi_ingress #(
 
     logic         req_head_valid;
     logic [85:0]  req_head;
-    logic [85:0]  req_head_next;
     logic         req_pop;
     logic [598:0] dat_head;
 
@@ -104,7 +103,6 @@ module ptb_chi_ingress #(
         .in_data    ({port_tag, port_known, port_read, chi_rx_req_hdr[82:41], chi_rx_req_hdr[29:0]}),
         .head_valid (req_head_valid),
         .head_data  (req_head),
-        .head_next  (req_head_next),
         .pop        (req_pop)
     );
 
@@ -120,7 +118,6 @@ module ptb_chi_ingress #(
         .in_data    ({chi_rx_dat_hdr[56:53], chi_rx_dat_hdr[18:0], chi_rx_dat_be, chi_rx_dat_data}),
         .head_valid (beat_valid),
         .head_data  (dat_head),
-        .head_next  (),
         .pop        (beat_pop)
     );
 
@@ -207,9 +204,7 @@ module ptb_chi_ingress #(
 
     // A request leaves when it can allocate, or when it is dropped
     assign go        = req_head_valid && (!known || (request_pair ? pair_available : single_available));
-    // The table is read a cycle ahead with the next head's opcode, so that
-    // the allocation decision starts from a registered entry
-    assign map_index = req_head_next[4:0];
+    assign map_index = opcode[4:0];
     assign supported = known && map_entry[7];
 
     assign req_pop       = go;

@@ -118,7 +118,6 @@ module ptb_host_ingress (
         .in_data    ({port_req_tag, port_req_write, port_req_read, host_rx_req_vc, host_rx_req_hdr[60:0]}),
         .head_valid (req_head_valid),
         .head_data  (req_head),
-        .head_next  (),
         .pop        (req_pop)
     );
 
@@ -133,7 +132,6 @@ module ptb_host_ingress (
         .in_data    ({port_snp_tag, port_snp_known, host_rx_snp_hdr[56:0]}),
         .head_valid (snp_head_valid),
         .head_data  (snp_head),
-        .head_next  (),
         .pop        (snp_pop)
     );
 
@@ -149,7 +147,6 @@ module ptb_host_ingress (
         .in_data    ({host_rx_dat_vc, host_rx_dat_id[11:0], host_rx_dat_be, host_rx_dat_data}),
         .head_valid (beat_valid),
         .head_data  (dat_head),
-        .head_next  (),
         .pop        (beat_pop)
     );
 

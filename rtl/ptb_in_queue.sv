@@ -15,7 +15,6 @@ module ptb_in_queue #(
     // head
     output logic             head_valid,
     output logic [WIDTH-1:0] head_data,
-    output logic [WIDTH-1:0] head_next,
     input  logic             pop
 );
 
@@ -54,9 +53,6 @@ module ptb_in_queue #(
             head_data <= skid_valid ? skid_data : in_data;
         end
     end
-
-    // Give the head as it will be after the next edge
-    assign head_next = head_load ? (skid_valid ? skid_data : in_data) : head_data;
 
     always_ff @(posedge clk) begin
         if (skid_load) begin

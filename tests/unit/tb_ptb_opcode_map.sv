@@ -19,19 +19,6 @@ module tb_ptb_opcode_map;
     logic [7:0] expected [32];
     int         errors = 0;
 
-    // Lookahead copy, checked against a direct copy that is given the same
-    // index a cycle later
-    logic       ahead_reset_n = 1'b0;
-    logic       ahead_write = 1'b0;
-    logic [4:0] ahead_write_index = '0;
-    logic [7:0] ahead_write_entry = '0;
-    logic [4:0] ahead_index = '0;
-    logic [4:0] direct_index = '0;
-    logic [7:0] ahead_entry;
-    logic [7:0] direct_entry;
-    logic       ahead_check = 1'b0;
-    int         ahead_checks = 0;
-
     ptb_opcode_map #(
         .RESET_TABLE (MAP_TO_FABRIC_RESET)
     ) dut (
@@ -46,51 +33,7 @@ module tb_ptb_opcode_map;
         .read_entry   (read_entry)
     );
 
-    ptb_opcode_map #(
-        .RESET_TABLE (MAP_TO_HOST_RESET),
-        .LOOKAHEAD   (1'b1)
-    ) ahead (
-        .clk          (clk),
-        .rst_n        (ahead_reset_n),
-        .lookup_index (ahead_index),
-        .lookup_entry (ahead_entry),
-        .write_enable (ahead_write),
-        .write_index  (ahead_write_index),
-        .write_entry  (ahead_write_entry),
-        .read_index   (5'd0),
-        .read_entry   ()
-    );
-
-    ptb_opcode_map #(
-        .RESET_TABLE (MAP_TO_HOST_RESET)
-    ) direct (
-        .clk          (clk),
-        .rst_n        (ahead_reset_n),
-        .lookup_index (direct_index),
-        .lookup_entry (direct_entry),
-        .write_enable (ahead_write),
-        .write_index  (ahead_write_index),
-        .write_entry  (ahead_write_entry),
-        .read_index   (5'd0),
-        .read_entry   ()
-    );
-
     always #0.5 clk = ~clk;
-
-    always @(posedge clk) begin
-        direct_index <= ahead_index;
-    end
-
-    always @(negedge clk) begin
-        if (ahead_check) begin
-            ahead_checks++;
-            if (ahead_entry !== direct_entry) begin
-                $display("ERROR lookahead: index %0d gives %h, the table holds %h", direct_index,
-                         ahead_entry, direct_entry);
-                errors++;
-            end
-        end
-    end
 
     task automatic check_all(input string step);
         for (int i = 0; i < 32; i++) begin
@@ -156,23 +99,6 @@ module tb_ptb_opcode_map;
             expected[i] = MAP_TO_FABRIC_RESET[8*i +: 8];
         end
         check_all("second reset");
-
-        // drive the lookahead copy with random indices, writes and resets,
-        // writing the looked-up entry often
-        @(posedge clk);
-        #0.1;
-        ahead_check = 1'b1;
-        for (int cycle = 0; cycle < 4000; cycle++) begin
-            ahead_index       = 5'($urandom_range(0, 7));
-            ahead_reset_n     = ($urandom_range(0, 99) != 0);
-            ahead_write       = ($urandom_range(0, 1) == 1);
-            ahead_write_index = ($urandom_range(0, 1) == 1) ? ahead_index : 5'($urandom_range(0, 7));
-            ahead_write_entry = 8'($urandom);
-            @(posedge clk);
-            #0.1;
-        end
-        ahead_check = 1'b0;
-        $display("lookahead: %0d cycles compared", ahead_checks);
 
         $display("ptb_opcode_map: %0d errors", errors);
         if (errors == 0) begin
