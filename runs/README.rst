@@ -38,6 +38,7 @@ place_index_copies   91b2693      placement, repair      -48.0     -0.70        
 route_indices        2464013      GDS                    -780.4    -1,132.2     -77.4  25,490    177,947  24,391
 place_density        91b2693      placement, repair      -31.0     -0.32        n/a    41,085    n/a      26,599
 place_routability    91b2693      placement, repair      -46.6     -0.84        n/a    10,299    n/a      26,892
+place_lookahead      a60061c      placement, repair      -314.5    -6.32        n/a    n/a       n/a      26,994
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
