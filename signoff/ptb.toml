@@ -49,17 +49,17 @@ reason = "asserted asynchronously at the pins, released through a reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.request_toggle", "u_cfg.acknowledge_toggle", "u_core_reset.release_second", "u_cfg_reset.release_second"]
+from = ["u_cfg.u_ahb.request_toggle", "u_cfg.u_registers.acknowledge_toggle", "u_core_reset.release_second", "u_cfg_reset.release_second"]
 reason = "the AHB request and acknowledge toggles, and each domain's reset as the other domain sees it, pass two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.request_address", "u_cfg.request_write", "u_cfg.request_write_data", "map_write_entry", "map_write_table", "map_read_index", "u_host_ingress.map_enable_value"]
-reason = "the AHB side holds the access from its request toggle until the acknowledge returns, and the core uses it only in the cycle after the synchronized toggle changes. Bit 7 of map_write_entry keeps the name of the host ingress port that it drives (map_enable_value) in the flat netlist"
+from = ["u_cfg.u_ahb.request_address", "u_cfg.u_ahb.request_write", "u_cfg.u_ahb.request_write_data", "map_write_table", "u_host_ingress.map_enable_value"]
+reason = "the AHB side holds the access from its request toggle until the acknowledge returns, and the core uses it only in the cycle after the synchronized toggle changes. In the flat netlist two of these registers take the names of the nets that they drive (map_write_table, and bit 7 of the written entry as the host ingress port map_enable_value)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.read_data"]
+from = ["u_cfg.u_registers.read_data"]
 reason = "the core holds the read data until the next request, and the AHB side takes it only once the synchronized acknowledge has returned"
 
 # Structure
