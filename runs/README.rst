@@ -39,7 +39,7 @@ route_indices        2464013      GDS                    -780.4    -1,132.2     
 place_density        91b2693      placement, repair      -31.0     -0.32        n/a    41,085    n/a      26,599
 place_routability    91b2693      placement, repair      -46.6     -0.84        n/a    10,299    n/a      26,892
 place_lookahead      a60061c      placement, repair      -314.5    -6.32        n/a    n/a       n/a      26,994
-route_routability    91b2693      global route           -275.2    -80.9        -18.0  8,616     n/a      25,048
+route_routability    91b2693      final (one pass)       -481.9    -371.4       -21.9  8,616     144,231  25,048
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of

@@ -12,7 +12,7 @@ three threads::
 
 The same stages ran on the placement of the flow before (target density
 0.62, no inflation) in the clean-checkout run clean_8023950, with eight
-threads. Both have the same netlist, so the table compares placements.
+threads, and its detailed route with twelve. Both have the same netlist, so the table compares placements.
 
 =============================  =====================  =====================
 figure                         clean_8023950          this run
@@ -53,5 +53,32 @@ The worst path after repair runs from one allocation candidate into
 another (``u_tracker.single_ready[4]`` to ``u_tracker.single_ready[2]``,
 -80.5 ps), through the ranking logic.
 
-Not run: detailed routing of this database. It was held back so that the
-clean-checkout run's sign-off could have the machine.
+Detailed route and final stage
+------------------------------
+
+Once the clean-checkout run had reached GDS, this database was routed with
+one router pass (``PNR_ROUTE_GATE=0 PNR_ROUTE_ITERATIONS=0``, six threads,
+35 minutes, peak 30.0 GB), filled, and timed by the final stage on its own
+extraction::
+
+  [INFO DRT-0199]   Number of violations = 144231.
+  Setup WNS -481.9 ps, TNS -371442.7 ps (SS); hold WNS 12.2 ps (SS), -21.9 ps (FF)
+  core_clk insertion 290.0 to 384.5 ps, spread 94.5 ps (SS)
+  Cells 197376, SLVT 14389 (7.3%)
+
+=============================  =====================  =====================
+figure                         clean_8023950          this run
+=============================  =====================  =====================
+router violations, pass 0      255,822                144,231
+router violations, pass 1      192,071                not run
+final setup WNS, TNS (SS)      -1,027.8 ps, -1,377 ns -481.9 ps, -371 ns
+final hold WNS (SS, FF)        -35.3 ps, -62.0 ps     +12.2 ps, -21.9 ps
+core_clk insertion, spread     501.1 ps, 149.6 ps     384.5 ps, 94.5 ps
+=============================  =====================  =====================
+
+The final figures of clean_8023950 are after two router passes, these
+after one. The layout is still far from routed, but every figure moves the
+same way as the overflow.
+
+Not run: a second router pass, the GDS and the sign-off command on this
+layout.
