@@ -40,6 +40,7 @@ place_density        91b2693      placement, repair      -31.0     -0.32        
 place_routability    91b2693      placement, repair      -46.6     -0.84        n/a    10,299    n/a      26,892
 place_lookahead      a60061c      placement, repair      -314.5    -6.32        n/a    n/a       n/a      26,994
 route_routability    91b2693      final (one pass)       -481.9    -371.4       -21.9  8,616     144,231  25,048
+clean_8023950        8023950      GDS, sign-off (part)   -1,027.8  -1,377.3     -62.0  35,110    192,071  24,517
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of

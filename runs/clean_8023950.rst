@@ -59,3 +59,91 @@ netlist (run route_routability) left 8,616 of overflow instead of 35,110.
 The layout picture shows M4 wiring over the whole core. The map is that of
 the global route (5 iterations), whose overflow lies in the middle of the
 die as in route_indices.
+
+Sign-off command
+----------------
+
+``make signoff`` started ``signoff run signoff/ptb.toml --record -j 12`` at
+21:53. These lines had been printed when this record was written, two
+hours later::
+
+  PASS  size         2 of 2 items passed, 33 s
+  PASS  structure    7 of 7 items passed, 78 s
+  PASS  bench        16 of 16 items passed, 126 s
+  PASS  design       14 of 14 items passed, 141 s
+  PASS  coverage     3 of 3 items passed, 184 s
+  PASS  equiv        6 of 6 items passed, 190 s
+  PASS  grid         7 of 7 items passed, 369 s
+  PASS  gatesim      24 of 24 items passed, 447 s
+  FAIL  crossings    3 of 7 items passed, 469 s
+  PASS  mutants      2 of 2 items passed, 798 s
+  PASS  placement    4 of 4 items passed, 821 s
+  PASS  rtl          7 of 7 items passed, 1179 s
+  PASS  macros       7 of 7 items passed, 1896 s
+  PASS  parasitics   3 of 3 items passed, 2731 s
+  FAIL  electrical   1 of 13 items passed, 2732 s
+          fail slew/func/SS: 15913 pins over; worst _273745_/B 1.975 ns (at most 0.32)
+          fail capacitance/func/SS: 67 pins over; worst place26139/Y 133.6 fF (at most 92.16)
+  OPEN  slack        31 of 45 items passed, 2736 s
+          fail setup/func/SS: -1.0278 ns, u_tracker.g_entry[1].g_live.u_entry.pair$_SDFFE_PN0P_/QN
+               to u_tracker.g_entry[0].g_live.u_entry.freed$_SDFF_PN0_/D; 8906 of 47131 endpoints miss
+          fail hold/func/FF: -0.062017 ns; 1477 of 47124 endpoints miss
+          fail hold/shift/SS: -0.09018 ns, u_cfg.u_ahb.request_toggle$_SDFFE_PN0P_/QN
+               to u_cfg.u_registers.u_request_sync.sync_first$_DFF_P_/D; 36 of 47129 endpoints miss
+  PASS  corners      11 of 11 items passed, 2737 s
+  PASS  power        4 of 4 items passed, 2992 s
+
+The lock check printed N/A, because the clone lay outside the project's
+folder. It passes in the project's own checkout. The frozen and rebuilt
+checks have nothing to judge, and the kit has no antenna rules.
+
+The crossings check failed because the configuration still named the
+AHB toggles and held registers as an older synthesis had named them
+(``u_cfg.request_toggle``). The synthesis keeps each register's
+hierarchical name since run synth_names (``u_cfg.u_ahb.request_toggle``).
+Commit be51353 names them so, and ``signoff run --only crossings`` on this
+layout then passed 7 of 7.
+
+The slack check fails 14 of 45 items, in the same classes as
+route_first_pass. Setup follows the router's detours. Hold in shift mode
+improved from -244 ps to -90.2 ps at SS with the cfg_clk tree at the
+core_clk mean (run shift_balance). The electrical misses are on nets that
+detour around the congested middle.
+
+When this record was written the run had not reported routing, ir, drc,
+lvs, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record. Its timing audit of func at SS had run for over an hour on one
+thread. The run was stopped at the landing, so those checks have no
+result from it, and ``make signoff`` did not reach the project's own
+checks.
+
+Decks and own checks run beside it
+----------------------------------
+
+The decks ran in a checkout of be51353 on the same build folder, with their
+own output folder (``signoff run --only lvs,drc -j 3``)::
+
+  OPEN  lvs          6 of 7 items passed, 375 s
+          fail shorts: 2017 shorts: VDD to VSS to _000318_ to _000344_, chi_rx_dat_data[198] to net32113, ...
+  OPEN  drc          3 of 19 items passed, 1566 s
+          fail rule/M4.S.2: 3112 of 'Min. horizontal spacing between M4 : 40nm' ...
+          fail rule/M5.S.2: 1368 of 'Min. vertical spacing between M5 : 40nm' ...
+          note: the deck ran on 103 of the die's 513 windows; --seed draws others
+
+The 16 failing rules hold 9,082 markers (route_indices: 8,262 in 16).
+
+The project's own checks ran in the same checkout, with ``make``, on this
+run's databases::
+
+  PASS xprop netlist: 600 cycles in 39 s
+  SCAN SHIFT PASS: 25 chains, 116442 bits compared
+  check_layout: FAIL clock insertion: 510.3 ps against at most 350 ps at u_datapath.write_data[350]$_DFF_P_/CLK
+  check_layout: FAIL clock skew: 152.9 ps against at most 80 ps
+  check_layout: PASS SLVT share: 6.8% against at most 35%, 13112 SLVT of 192737 standard cells
+  check_layout: PASS banned cells: no instance of the 121 banned masters
+  check_layout: PASS in mode shift
+  check_floorplan: PASS start utilization: 49.99% against 50% in 3_pdn.odb
+  check-floorplan: the turned macro was refused
+
+The clock-path slew is N/A in both modes, because neither SDC sets a
+clock-path transition limit.

@@ -80,5 +80,17 @@ The final figures of clean_8023950 are after two router passes, these
 after one. The layout is still far from routed, but every figure moves the
 same way as the overflow.
 
-Not run: a second router pass, the GDS and the sign-off command on this
+The GDS of this layout was written, and the decks ran on it in a checkout
+of be51353 (``signoff run --only lvs,drc -j 2``, own output folder)::
+
+  OPEN  lvs          6 of 7 items passed, 359 s
+          fail shorts: 5474 shorts: VDD to VSS to _000188_ to _000294_, ...
+  OPEN  drc          3 of 22 items passed, 2099 s
+
+The 19 failing DRC rules hold 3,388 markers in the sampled windows, against
+9,082 in 16 rules after two passes in clean_8023950. The LVS shorts are
+more (5,474 against 2,017), which fits one router pass against two; the
+check counts groups of nets that the metal joins, not router markers.
+
+Not run: a second router pass and the rest of the sign-off command on this
 layout.

@@ -32,35 +32,36 @@ Figures name the run that gave them; runs are listed in
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8529a13 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8529a13 |
 | synthesized size (logic cells) | at most 150,000 | 143,639 by the synthesis statistics (158,919 with buffers and ties), not yet by the check; 1.35e+05 as the check printed it for 8529a13 | place_index_copies; `signoff run --only size` on the synthesis of 8529a13 |
-| setup slack at SS after placement | -47 ps or better | -48.0 ps (TNS -0.70 ns), 1 ps short of the goal; -106.4 ps before the data pickers' index copies, -21.4 ps before the tracker's index change | place_index_copies, place_indices, place_lane_row |
-| SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.7% of the placed cells (9,268 of 198,948) | synth_96, place_index_copies |
-| banned kit-update cells | none after the ECO | 0 after placement | place_index_copies |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 95% (19 of 20) | clean-clone CI dry run, commit 91b2693 |
+| setup slack at SS after placement | -47 ps or better | -46.6 ps (TNS -0.84 ns) with placement for routability, the flow's default since 56b3008; -48.0 ps (TNS -0.70 ns) without it on the same RTL | place_routability, place_index_copies |
+| SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.5% of the placed cells (9,131 of 202,944) | synth_96, place_routability |
+| banned kit-update cells | none after the ECO | 0 after placement | place_routability |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run, commit ca3cb1a |
 | RTL coverage | 90% of lines and of branches | 99.56% and 99.32%, in CI | the same run |
-| CI run time | aim 20 minutes | about 17 minutes (flow 821 s, beside it function 687 s), while a detailed route ran beside it | the same run |
+| CI run time | aim 20 minutes | 22 minutes 25 s (flow 1,125 s, beside it function 736 s) while a detailed route took 12 of the 15 cores; 19 minutes 7 s for a60061c with the same flow | the same run |
 | static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
 | core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 327.3 ps and 53.8 ps over the 22,683 registers with the lanes in one row (355.5 and 68.8 ps with the stack on the same netlist), placement parasitics | place_lane_row |
-| global-route overflow, DRC | none | 25,490 of global-route overflow and 177,947 router violations after three detailed-route passes on the RTL of 2464013 (194,662 and 551,093 on the lane stack); 54,847 in the probe of the current placement | route_indices, clean_a6d25e4, place_index_copies |
-| setup and hold at SS and FF (func) | the specification's | -780.4 ps setup (TNS -1,132 ns), -77.4 ps hold at FF, on the final stage's own extraction of a layout that is not routed clean (-805.0 ps and -53.2 ps in route_first_pass) | route_indices, route_first_pass |
-| core_clk insertion and skew after routing | at most 350 ps and 80 ps | 470.2 ps and 122.0 ps by the final stage's report, clock nets routed without their rule (443.2 ps and 98.1 ps by `make check-layout` in route_first_pass) | route_indices, route_first_pass |
-| LVS | no open, short or port miss | 1,892 shorts (`signoff run --only lvs`); 1,734 in route_first_pass | route_indices, route_first_pass |
-| DRC | no marker beyond a stock block's | 8,262 markers in 16 rules over the sampled fifth of the die (`signoff run --only drc`); 20,326 in 19 rules in route_first_pass | route_indices, route_first_pass |
-| sign-off slack, both modes, SS, TT and FF | not negative | 16 of 45 items fail: setup in func -805 ps at SS, hold in func -53 ps at FF, hold in shift -244 ps at SS, removal of `core_rst_n` in shift -45 ps | route_first_pass |
-| shift-mode hold at SS after repair (own STA, placement parasitics, not the sign-off command) | not negative | +20.6 ps with the cfg_clk tree delayed to the core_clk mean and the resets timed in the flow SDC (-186.3 ps before) | shift_balance |
-| routing check, power and IR at sign-off | the specification's | not finished when this text was written (see the run record) | route_first_pass |
+| global-route overflow, DRC | none | 8,616 of global-route overflow after the tree with placement for routability, 144,231 router violations after one pass; 35,110 and 192,071 after two passes with the placement before, on the same RTL | route_routability, clean_8023950 |
+| setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean; -481.9 ps and -21.9 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
+| core_clk insertion and skew after routing | at most 350 ps and 80 ps | 510.3 ps and 152.9 ps by `make check-layout`, clock nets routed without their rule; 384.5 ps and 94.5 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
+| LVS | no open, short or port miss | 2,017 shorts (`signoff run --only lvs`); 5,474 after one router pass of the routability placement | clean_8023950, route_routability |
+| DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die (`signoff run --only drc`); 3,388 in 19 rules after one router pass of the routability placement | clean_8023950, route_routability |
+| sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
+| shift-mode hold at SS | not negative | -90.2 ps (36 endpoints) by the sign-off command on the routed layout, with the cfg_clk tree at the core_clk mean (-244 ps in route_first_pass); +20.6 ps in the project's own STA after repair | clean_8023950, shift_balance |
+| routing check, power and IR at sign-off | the specification's | power passes; routing and IR had not reported when the run was stopped at this landing | clean_8023950 |
 
 ## What is closed and what is open
 
-At commit 91b2693 and the commit that carries this text. The RTL is that of
-91b2693: the RTL of 8529a13 with the tracker's picks and beat selects
-carried as indices, five kind flags in each entry, and four copies of the
-data pickers' index. The bench, mutant, coverage and CI figures come from a
-clean-clone CI dry run of 91b2693, the
-placed figures from run place_index_copies (lanes in one row, flow of
-0b8b1ec),
-and the routing and sign-off figures from runs route_first_pass and
-clean_a6d25e4 on the RTL of 8529a13 with the lane stack, and from run
-route_indices on the RTL of 2464013 with the lanes in one row.
+At the commit that carries this text. The RTL is that of 91b2693: the RTL of
+8529a13 with the tracker's picks and beat selects carried as indices, five
+kind flags in each entry, and four copies of the data pickers' index (a
+registered opcode-table lookup was tried in a60061c and reverted in
+bba53ed, run place_lookahead). The bench, mutant, coverage and CI figures
+come from a clean-clone CI dry run of ca3cb1a, the placed figures from run
+place_routability (flow of 56b3008), the figures after the tree and at
+global route from runs route_routability and clean_8023950, and the routed
+and sign-off figures from run clean_8023950, the clean-checkout `make
+signoff` of 8023950 (placed at a density of 0.62, before placement for
+routability became the default).
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -76,16 +77,16 @@ Closed:
 - constraints by mode, synthesis, the own stages from floorplan to GDS
   (`make route` runs scan stitching, the clock tree, repair, global and
   detailed routing, fill, the final database and the GDS), and a clock tree
-  within the specification's caps (runs cts_split, route_8c4b, route_8529);
-- placed timing of the RTL of 8529a13: -46.8 ps at SS with the lane stack
-  (run place_8529) and -21.4 ps with the lanes in one row (run
-  place_lane_row), within the goal of -47 ps, with no banned kit-update
-  cell (the current RTL is listed under open);
-- the sign-off command's structure, equivalence, crossings, placement, grid
-  and gate-level simulation checks pass on the layout of route_first_pass,
-  and its macros check on that run's global-route database (see its
-  record); its rtl check passes on the synthesis of b42e181 (run
-  synth_names);
+  within the specification's caps after repair (335.0 ps and 60.1 ps in
+  clean_8023950, 343.5 ps and 65.7 ps in route_routability);
+- placed timing of the current RTL: -46.6 ps at SS (run place_routability),
+  within the goal of -47 ps, with no banned kit-update cell;
+- hold after the tree: the repair now runs until every endpoint meets its
+  margin (+8.4 ps at FF in clean_8023950, +9.8 ps in route_routability,
+  about 20,700 buffers). It had stopped at its default pass limit, which
+  it counts per endpoint, at -39.7 ps in route_indices (run hold_passes);
+- a clean-checkout `make signoff` that reaches GDS and runs the sign-off
+  command (run clean_8023950);
 - the project's own checks (`make check-layout`, `check-scan`,
   `check-xprop`, `check-floorplan`), each refusing its bad inputs; `make
   signoff` builds to GDS and runs them after the sign-off command;
@@ -96,53 +97,46 @@ Closed:
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
 - routing: the netlist does not yet route at the specification's starting
-  utilization of 50%. The first pass to GDS (run route_first_pass) left
-  187,718 of global-route overflow and 545,923 violations after two
-  detailed-route passes; the clean-checkout run of a6d25e4 (clean_a6d25e4)
-  gave 194,662 and 551,093 on the same RTL. Three kinds of attempt missed
-  the target on that netlist: placement settings and a 28% larger die
-  (route_probes), thirty congestion iterations (route_probes), and routing
-  channels through the lane stack (place_lane_channels). Two changes then
-  took the probe's overflow down: the lanes in one row on the south strip
-  (place_lane_row, 177,894 to 129,601) and the tracker's picks and beat
-  selects carried as 7-bit indices (place_indices, 129,601 to 41,573). What
-  remains lies in the middle of the die, where the tracker's 96-way reads
-  meet. A second pass to GDS of the RTL of 2464013 (run route_indices)
-  left 25,490 of global-route overflow and 177,947 router violations after
-  three passes, against 194,662 and 551,093 on the lane stack, so it is
-  still not routed. A bank structure of the entries with a two-level pick
-  would take more wire out, and it needs a design review. RTL freeze is
-  therefore not declared;
-- placed timing: the index reads put seven mux levels and a wide fan-out
-  of the held index on the data-commit path, so the placed WNS went from
-  -21.4 ps to -106.4 ps (run place_indices). Four copies of the data
-  pickers' index brought it to -48.0 ps (run place_index_copies), 1 ps
-  short of the goal of -47 ps, with the worst path now in the allocation
-  logic;
-- the clean-checkout `make signoff` of a6d25e4 stopped in the final stage,
-  because the tree builder had left one split clock gate without a clock
-  (three registers unclocked). Commit 0b8b1ec reconnects such a gate; no
-  clean-checkout run has yet reached GDS or the sign-off command;
-- the clock nets of route_first_pass are routed without the double width
-  and spacing rule: the global router drops the rule from congested nets a
-  few at a time and restarts, which did not end in 35 minutes, so the pass
-  took it off every clock net (`PNR_CLOCK_NDR_NETS=none` at global route);
-- timing after the clock tree: -81.2 ps at SS (TNS -13.0 ns) after the tree
-  and the repair at both corners on 8529a13 (run route_8529), and -551.4 ps
-  (TNS -453 ns) at global route because of the router's detours. The worst
-  families after the tree run from the host snoop head into the allocation
-  registers and from the `chi_rx_dat` inputs into the beat select and the
-  clock-gate enables behind `chi_rx_dat_valid`;
-- hold: after the tree the repair adds about 19,000 hold buffers (-14.2 ps
-  left at FF in route_8529), a quarter of them on scan inputs between chain
-  neighbours under different clock gates;
-- size: 143,233 logic cells by the synthesis statistics, 2.9 times the
-  planned 50,000 cells and 4.5% under the ceiling;
+  utilization of 50%. Three kinds of attempt missed the target on the lane
+  stack: placement settings and a 28% larger die (route_probes), thirty
+  congestion iterations (route_probes), and routing channels through the
+  lane stack (place_lane_channels). Three changes then took the overflow
+  down: the lanes in one row on the south strip (place_lane_row), the
+  tracker's picks and beat selects carried as 7-bit indices
+  (place_indices), and placement for routability (place_routability, probe
+  54,847 to 10,299). After the tree and repair the global route of the
+  routability placement leaves 8,616 (route_routability), against 35,110
+  for the placement before on the same netlist (clean_8023950). What is left
+  lies in one band at the height of the host request header pins on the
+  west edge. Spreading those pins is the next step, and a bank structure of
+  the tracker's entries with a two-level pick would take more wire out; it
+  needs a design review. RTL freeze is therefore not declared;
+- the layout of clean_8023950 is not routed clean: 192,071 router
+  violations after two passes, setup -1,027.8 ps (TNS -1,377 ns) and hold
+  -62.0 ps at FF by the final stage's own extraction, and core_clk
+  insertion 501.1 ps with 149.6 ps of spread, because nets and clock nets
+  detour around the congested middle;
+- the clock nets are routed without the double width and spacing rule:
+  with overflow left, the global router drops the rule a few nets at a time
+  and restarts its iterations, with every clock net ruled and with the 159
+  trunk nets only (run clock_rule_probe), so the passes take the rule off
+  every clock net (`PNR_CLOCK_NDR_NETS=none` at global route);
+- timing after the tree: -94.7 ps (TNS -9.6 ns) at SS after repair in
+  clean_8023950 and -80.5 ps (TNS -7.2 ns) in route_routability, in the
+  allocation candidates' ranking, and -275 to -710 ps at global route
+  because of the router's detours;
+- hold buffers: about 6,490 of the repair's buffers sit between chain
+  neighbours on different clock branches (run hold_passes). Ordering the
+  chains by clock branch would remove most of them, at the cost of longer
+  chains;
+- size: 143,639 logic cells by the synthesis statistics, 2.9 times the
+  planned 50,000 cells (the size check passes, with 1.5891e+05 cells as
+  it counts them, in clean_8023950);
 - synthesis: the ABC step inside Yosys's `synth` still runs although the
   flow's settings ask for `-noabc` (run synth_names), and the records of the
   earlier syntheses name `-noabc -nofsm` as if both had been applied;
 - mutant survivors: two of the thirty and one of the control twenty in the
-  CI dry run of 91b2693, each one that no port shows: a lane macro's read
+  CI dry run of ca3cb1a, each one that no port shows: a lane macro's read
   enable, the copy-back checker's mux input for the absent entry 120, and a
   DBIDResp to entry 1, which is always a FREQ entry (Yenisei-PTB testbench,
   section Mutants that no port shows);
@@ -161,17 +155,24 @@ it):
 - the four-state simulation of the RTL fails because Icarus 13 rejects the
   tracker (listed in `signoff/pending`); the same check on the synthesized
   netlist passes;
-- the sign-off command's own judgement of the first pass: rtl fails on the
-  names of that synthesis (fixed since, run synth_names), lvs finds 1,734
-  shorts, drc 20,326 markers in 19 rules, slack fails 16 of 45 items
-  (among them hold in shift mode, -244 ps at SS, which the flow's repair
-  did not see then), and the checks that had not finished when this text
-  was written are named in the record of route_first_pass. The first pass
-  was built stage by stage from the databases of route_8529;
-- shift mode: the flow now delays the cfg_clk tree to the core_clk mean and
-  times the resets for hold (run shift_balance), which met shift-mode hold
-  at SS in the project's own reading after repair (+20.6 ps). The sign-off
-  command has not judged it yet, and shift mode at FF was not read;
+- the sign-off command's judgement of the clean-checkout layout (run
+  clean_8023950): size, structure, design, bench, coverage, equivalence,
+  grid, gate-level simulation, mutants, placement, rtl, macros,
+  parasitics, corners and power pass. Crossings failed on register names
+  of an older synthesis in the configuration, fixed in be51353 and passing
+  7 of 7 on the same layout. Electrical fails (slew on 15,913 pins at SS),
+  slack fails 14 of 45 items (setup in func -1,027.8 ps at SS, hold in func
+  -62.0 ps at FF, hold in shift -90.2 ps at SS, removal of `core_rst_n` in
+  shift), and LVS finds 2,017 shorts. The run was stopped at this landing
+  before it reported routing, ir, drc, clocks, sdc, constrained,
+  exceptions, levels, goals, faults and record, because its timing audit
+  ran for over an hour on one thread. The DRC deck, run beside it on the same
+  layout, found 9,082 markers in 16 rules beyond a stock block's;
+- the project's own checks on that layout: the scan shift through all 25
+  chains, the four-state netlist simulation, the floorplan check and the
+  SLVT and banned-cell counts pass; core_clk insertion (510.3 ps) and skew
+  (152.9 ps) fail, and the clock-path slew is not measured because neither
+  SDC sets a clock-path limit;
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
