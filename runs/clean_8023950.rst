@@ -5,7 +5,7 @@ A fresh clone of commit 8d30658 (RTL of 91b2693) with an empty build folder
 ran synthesis and placement with four threads. Before the layout stages it
 was fast-forwarded to 8023950, whose only changes after 8d30658 are the
 hold pass limit in ``repair.tcl`` and ``global_route.tcl`` and run records,
-so every stage ran from the files of 8023950. The remaining stages and the
+so every stage ran from files equal to those of 8023950. The layout stages and the
 sign-off ran with the settings of the earlier dirty passes::
 
   make synth place PNR_THREADS=4

@@ -31,7 +31,7 @@ Figures name the run that gave them; runs are listed in
 | line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 8529a13 |
 | header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8529a13 |
 | read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8529a13 |
-| synthesized size (logic cells) | at most 150,000 | 143,639 by the synthesis statistics (158,919 with buffers and ties), not yet by the check; 1.35e+05 as the check printed it for 8529a13 | place_index_copies; `signoff run --only size` on the synthesis of 8529a13 |
+| synthesized size (logic cells) | at most 150,000 | 143,639 by the synthesis statistics (158,919 with buffers and ties); the size check passes, and its figure line reads `synth_cells=1.5891e+05` | place_index_copies, clean_8023950 |
 | setup slack at SS after placement | -47 ps or better | -46.6 ps (TNS -0.84 ns) with placement for routability, the flow's default since 56b3008; -48.0 ps (TNS -0.70 ns) without it on the same RTL | place_routability, place_index_copies |
 | SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.5% of the placed cells (9,131 of 202,944) | synth_96, place_routability |
 | banned kit-update cells | none after the ECO | 0 after placement | place_routability |
@@ -39,7 +39,7 @@ Figures name the run that gave them; runs are listed in
 | RTL coverage | 90% of lines and of branches | 99.56% and 99.32%, in CI | the same run |
 | CI run time | aim 20 minutes | 22 minutes 25 s (flow 1,125 s, beside it function 736 s) while a detailed route took 12 of the 15 cores; 19 minutes 7 s for a60061c with the same flow | the same run |
 | static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
-| core_clk insertion delay and skew at SS | at most 350 ps and 80 ps (300 and 60 at freeze) | 327.3 ps and 53.8 ps over the 22,683 registers with the lanes in one row (355.5 and 68.8 ps with the stack on the same netlist), placement parasitics | place_lane_row |
+| core_clk insertion delay and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 335.0 ps and 60.1 ps over 21,948 registers, placement parasitics; 343.5 ps and 65.7 ps with placement for routability | clean_8023950, route_routability |
 | global-route overflow, DRC | none | 8,616 of global-route overflow after the tree with placement for routability, 144,231 router violations after one pass; 35,110 and 192,071 after two passes with the placement before, on the same RTL | route_routability, clean_8023950 |
 | setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean; -481.9 ps and -21.9 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 510.3 ps and 152.9 ps by `make check-layout`, clock nets routed without their rule; 384.5 ps and 94.5 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
@@ -61,7 +61,8 @@ place_routability (flow of 56b3008), the figures after the tree and at
 global route from runs route_routability and clean_8023950, and the routed
 and sign-off figures from run clean_8023950, the clean-checkout `make
 signoff` of 8023950 (placed at a density of 0.62, before placement for
-routability became the default).
+routability became the default), and from route_routability for one router
+pass of the routability placement.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -190,7 +191,7 @@ with pytest, KLayout for pictures and GDS, and rumur for `make model`.
 | `make ci` | what CI runs: the model and unit tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | ORFS synthesis to `build/orfs/results/asap7/ptb/base/1_2_yosys.v` (about 30 minutes) |
 | `make place` | the own stages from floorplan to detailed placement, one database per stage under `build/pnr/` |
-| `make route` | scan stitching, clock tree, repair, routing, fill and GDS; detailed routing stops on global-route overflow unless `PNR_ROUTE_GATE=0` is given (with `PNR_ROUTE_ITERATIONS`, `PNR_CLOCK_NDR_NETS=none` and `PNR_GLOBAL_ROUTE_REPAIR=0`, as run route_first_pass used them) |
+| `make route` | scan stitching, clock tree, repair, routing, fill and GDS; detailed routing stops on global-route overflow unless `PNR_ROUTE_GATE=0` is given (with `PNR_ROUTE_ITERATIONS`, `PNR_CLOCK_NDR_NETS=none` and `PNR_GLOBAL_ROUTE_REPAIR=0`, as run clean_8023950 used them) |
 | `make route-probe` | a quick global route of one database (`PNR_PROBE_DB`), with its overflow map |
 | `make model` | the two Murphi models (outside CI) |
 | `make kit-update` | the build-time copy of the kit with the update applied |
