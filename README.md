@@ -35,9 +35,9 @@ Figures name the run that gave them; runs are listed in
 | setup slack at SS after placement | -47 ps or better | -46.6 ps (TNS -0.84 ns) with placement for routability, the flow's default since 56b3008; -48.0 ps (TNS -0.70 ns) without it on the same RTL | place_routability, place_index_copies |
 | SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.5% of the placed cells (9,131 of 202,944) | synth_96, place_routability |
 | banned kit-update cells | none after the ECO | 0 after placement | place_routability |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run, commit ca3cb1a |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run, commit 6d22009 |
 | RTL coverage | 90% of lines and of branches | 99.56% and 99.32%, in CI | the same run |
-| CI run time | aim 20 minutes | 22 minutes 25 s (flow 1,125 s, beside it function 736 s) while a detailed route took 12 of the 15 cores; 19 minutes 7 s for a60061c with the same flow | the same run |
+| CI run time | aim 20 minutes | 18 minutes 40 s (flow 922 s, beside it function 612 s), with the sign-off command of clean_8023950 on the machine; 22 minutes 25 s for ca3cb1a beside a detailed route | the same run |
 | static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
 | core_clk insertion delay and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 335.0 ps and 60.1 ps over 21,948 registers, placement parasitics; 343.5 ps and 65.7 ps with placement for routability | clean_8023950, route_routability |
 | global-route overflow, DRC | none | 8,616 of global-route overflow after the tree with placement for routability, 144,231 router violations after one pass; 35,110 and 192,071 after two passes with the placement before, on the same RTL | route_routability, clean_8023950 |
@@ -56,7 +56,7 @@ At the commit that carries this text. The RTL is that of 91b2693: the RTL of
 kind flags in each entry, and four copies of the data pickers' index (a
 registered opcode-table lookup was tried in a60061c and reverted in
 bba53ed, run place_lookahead). The bench, mutant, coverage and CI figures
-come from a clean-clone CI dry run of ca3cb1a, the placed figures from run
+come from a clean-clone CI dry run of 6d22009, the placed figures from run
 place_routability (flow of 56b3008), the figures after the tree and at
 global route from runs route_routability and clean_8023950, and the routed
 and sign-off figures from run clean_8023950, the clean-checkout `make
@@ -137,7 +137,7 @@ it):
   flow's settings ask for `-noabc` (run synth_names), and the records of the
   earlier syntheses name `-noabc -nofsm` as if both had been applied;
 - mutant survivors: two of the thirty and one of the control twenty in the
-  CI dry run of ca3cb1a, each one that no port shows: a lane macro's read
+  CI dry run of 6d22009, each one that no port shows: a lane macro's read
   enable, the copy-back checker's mux input for the absent entry 120, and a
   DBIDResp to entry 1, which is always a FREQ entry (Yenisei-PTB testbench,
   section Mutants that no port shows);
