@@ -110,9 +110,22 @@ improved from -244 ps to -90.2 ps at SS with the cfg_clk tree at the
 core_clk mean (run shift_balance). The electrical misses are on nets that
 detour around the congested middle.
 
-When this record was written the run had not reported routing, ir, drc,
-lvs, clocks, sdc, constrained, exceptions, levels, goals, faults and
-record. Its timing audit of func at SS had run for over an hour on one
+Two more checks reported about two hours after the start::
+
+  FAIL  sdc          21 of 23 items passed, 7017 s
+          fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 21 more: no [[timing.port]] gives input_ns
+          fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 21 more: no [[timing.port]] gives output_ns
+  FAIL  ir           0 of 2 items passed, 7344 s
+          fail drop/VDD: 2.5621 % (at most 2), 17.9 mV at u_line_buffer.u_lane[7].u_regfile.u_macro_clock_buffer (161.136, 45.09)
+          fail drop/VSS: 3.0484 % (at most 2), 21.3 mV at place15787 (58.752, 27)
+
+The static drop is above the early estimate of place_lane_row (0.73% and
+1.03%), which fed the planned 100 mW. The sdc check asks for a port budget
+for the scan ports, which the func SDC constrains. Both are listed in
+``signoff/pending``.
+
+When this record was written the run had not reported routing, drc, lvs,
+clocks, constrained, exceptions, levels, goals, faults and record. Its timing audit of func at SS had run for over an hour on one
 thread. The run was stopped at the landing, so those checks have no
 result from it, and ``make signoff`` did not reach the project's own
 checks.

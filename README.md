@@ -47,7 +47,7 @@ Figures name the run that gave them; runs are listed in
 | DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die (`signoff run --only drc`); 3,388 in 19 rules after one router pass of the routability placement | clean_8023950, route_routability |
 | sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
 | shift-mode hold at SS | not negative | -90.2 ps (36 endpoints) by the sign-off command on the routed layout, with the cfg_clk tree at the core_clk mean (-244 ps in route_first_pass); +20.6 ps in the project's own STA after repair | clean_8023950, shift_balance |
-| routing check, power and IR at sign-off | the specification's | power passes; routing and IR had not reported when the run was stopped at this landing | clean_8023950 |
+| routing check, power and IR at sign-off | the specification's | power passes; static IR drop 2.56% on VDD and 3.05% on VSS against 2% (0.73% and 1.03% in the early estimate with planned power); the routing check had not reported when the run was stopped at this landing | clean_8023950 |
 
 ## What is closed and what is open
 
@@ -164,10 +164,12 @@ it):
   7 of 7 on the same layout. Electrical fails (slew on 15,913 pins at SS),
   slack fails 14 of 45 items (setup in func -1,027.8 ps at SS, hold in func
   -62.0 ps at FF, hold in shift -90.2 ps at SS, removal of `core_rst_n` in
-  shift), and LVS finds 2,017 shorts. The run was stopped at this landing
-  before it reported routing, ir, drc, clocks, sdc, constrained,
-  exceptions, levels, goals, faults and record, because its timing audit
-  ran for over an hour on one thread. The DRC deck, run beside it on the same
+  shift), LVS finds 2,017 shorts, static IR drop is 2.56% on VDD and 3.05%
+  on VSS against 2%, and the sdc check finds no port budget for the scan
+  ports that the func SDC constrains. The run was stopped at this landing
+  before it reported routing, drc, clocks, constrained, exceptions, levels,
+  goals, faults and record, because its timing audit ran for over an hour
+  on one thread. The DRC deck, run beside it on the same
   layout, found 9,082 markers in 16 rules beyond a stock block's;
 - the project's own checks on that layout: the scan shift through all 25
   chains, the four-state netlist simulation, the floorplan check and the
