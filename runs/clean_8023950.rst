@@ -110,8 +110,11 @@ improved from -244 ps to -90.2 ps at SS with the cfg_clk tree at the
 core_clk mean (run shift_balance). The electrical misses are on nets that
 detour around the congested middle.
 
-Two more checks reported about two hours after the start::
+Three more checks reported about two hours after the start::
 
+  FAIL  clocks       10 of 13 items passed, 7015 s
+          fail port_skew/func/SS/core_clk: 0.047293 ns (at most 0.04715), u_chi_ingress.u_dat_queue.head_data[88]$_DFF_P_/CLK at 0.4381, mean 0.3908; 4 of 4862 port registers over
+          fail slew/func/TT: 104.51 ps (at most 60), u_datapath.write_data[350]$_DFF_P_/CLK; 126 of 22037 pins over
   FAIL  sdc          21 of 23 items passed, 7017 s
           fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 21 more: no [[timing.port]] gives input_ns
           fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 21 more: no [[timing.port]] gives output_ns
@@ -120,12 +123,12 @@ Two more checks reported about two hours after the start::
           fail drop/VSS: 3.0484 % (at most 2), 21.3 mV at place15787 (58.752, 27)
 
 The static drop is above the early estimate of place_lane_row (0.73% and
-1.03%), which fed the planned 100 mW. The sdc check asks for a port budget
-for the scan ports, which the func SDC constrains. Both are listed in
-``signoff/pending``.
+1.03%), which fed the planned 100 mW. The clock misses follow the clock
+nets' detours. The sdc check asks for a port budget for the scan ports,
+which the func SDC constrains. All three are listed in ``signoff/pending``.
 
 When this record was written the run had not reported routing, drc, lvs,
-clocks, constrained, exceptions, levels, goals, faults and record. Its timing audit of func at SS had run for over an hour on one
+constrained, exceptions, levels, goals, faults and record. Its timing audit of func at SS had run for over an hour on one
 thread. The run was stopped at the landing, so those checks have no
 result from it, and ``make signoff`` did not reach the project's own
 checks.

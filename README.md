@@ -165,10 +165,11 @@ it):
   slack fails 14 of 45 items (setup in func -1,027.8 ps at SS, hold in func
   -62.0 ps at FF, hold in shift -90.2 ps at SS, removal of `core_rst_n` in
   shift), LVS finds 2,017 shorts, static IR drop is 2.56% on VDD and 3.05%
-  on VSS against 2%, and the sdc check finds no port budget for the scan
-  ports that the func SDC constrains. The run was stopped at this landing
-  before it reported routing, drc, clocks, constrained, exceptions, levels,
-  goals, faults and record, because its timing audit ran for over an hour
+  on VSS against 2%, clock slew at TT reaches 104.5 ps against 60 ps at 126
+  clock pins, and the sdc check finds no port budget for the scan ports
+  that the func SDC constrains. The run was stopped at this landing before
+  it reported routing, drc, constrained, exceptions, levels, goals, faults
+  and record, because its timing audit ran for over an hour
   on one thread. The DRC deck, run beside it on the same
   layout, found 9,082 markers in 16 rules beyond a stock block's;
 - the project's own checks on that layout: the scan shift through all 25
