@@ -33,6 +33,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and functional mode holds the test controls off"
 
+# Scan ports in functional mode
+
+# Outside shift the scan ports carry no data. The functional SDC gives them
+# half a core_clk period outside, and chain 24 the AHB budget of cfg_clk.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
 # Crossings
 
 [[crossing]]
