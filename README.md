@@ -65,6 +65,10 @@ routability became the default), and from route_routability for one router
 pass of the routability placement.
 
 Closed:
+- RTL freeze: the RTL of 91b2693 with `TRACKER_ENTRIES` = 96, 158,919
+  cells after synthesis and a die of 189.486 x 265.410 um (50,291 um2),
+  as doc/plan.rst (section RTL freeze) gives them. From here on an RTL
+  change needs a reason from a report, a review finding or a failing test;
 - the port list, register map, message flows and ordering rules, with the
   reset lengths, in the interface specification;
 - a Python reference model (33 tests) and two Murphi models (`make model`);
@@ -109,9 +113,10 @@ it):
   routability placement leaves 8,616 (route_routability), against 35,110
   for the placement before on the same netlist (clean_8023950). What is left
   lies in one band at the height of the host request header pins on the
-  west edge. Spreading those pins is the next step, and a bank structure of
-  the tracker's entries with a two-level pick would take more wire out; it
-  needs a design review. RTL freeze is therefore not declared;
+  west edge. The nets in that band are the tracker's own (run
+  clean_signoff_79a8588 traces them). A bank structure of the tracker's
+  entries with a two-level pick would take most of that wire out; it
+  changes the service order, so it needs a design review first;
 - the layout of clean_8023950 is not routed clean: 192,071 router
   violations after two passes, setup -1,027.8 ps (TNS -1,377 ns) and hold
   -62.0 ps at FF by the final stage's own extraction, and core_clk
