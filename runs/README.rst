@@ -133,3 +133,7 @@ global-route gate; its overflow is the global route's (five iterations),
 its DRC figure the detailed router's after three passes, its slack and
 hold the final stage's on its own extraction, and its area the repair
 report's cell area.
+
+tracker_band (record tracker_band.rst) traced the nets of the probe's
+congested band on the placement of place_routability. It changed nothing
+in the design, so it has no row.

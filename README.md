@@ -113,8 +113,8 @@ it):
   routability placement leaves 8,616 (route_routability), against 35,110
   for the placement before on the same netlist (clean_8023950). What is left
   lies in one band at the height of the host request header pins on the
-  west edge. The nets in that band are the tracker's own (run
-  clean_signoff_79a8588 traces them). A bank structure of the tracker's
+  west edge, but the nets in that band are the tracker's own, not the
+  pins' (run tracker_band). A bank structure of the tracker's
   entries with a two-level pick would take most of that wire out; it
   changes the service order, so it needs a design review first;
 - the layout of clean_8023950 is not routed clean: 192,071 router
