@@ -9,12 +9,16 @@ with a failing case were kept. Findings 1 to 11 came from that review,
 findings 12 to 15 and 20 from a later reading of the plan, findings 16
 to 19 from the two Murphi models (their counterexamples, see the models'
 guide), and findings 21 to 23 from the first layouts, whose changes were
-reviewed the same way. The fix of every finding is
+reviewed the same way. The fix of every finding up to 23 is
 now part of the specification (Yenisei-PTB plan and Yenisei-PTB interface).
+Findings 24 to 27 come from the same kind of review of the planned entry
+banks (Tracker entry banks), which are not built yet, so their checks are
+still to be run.
 
 A finding is serious when its case gives a wrong result, a deadlock, a lost
 message or a missed target, and minor when it only forces rework of the
-floorplan. The last column names the check that fails without the fix: a
+floorplan, and moderate when its case breaks a stated rule or a planned check but
+loses no data and leaves no request waiting for long. The last column names the check that fails without the fix: a
 testbench run (``+test=NAME``), a model check, or a flow run. Whether a check
 passes is recorded in ``runs/``, not here.
 
@@ -291,3 +295,80 @@ passes is recorded in ``runs/``, not here.
      - flow run: ``make route-probe`` on the placed database (run
        place_indices, 41,573 against 129,601); bench runs ``backpressure``
        (host issue picker under load) and all others by trace comparison
+   * - 24
+     - ``host_tx_req`` has no credit, and bank 0 holds write A (entry 4) for
+       the host issue picker and is chosen. Fabric write W to line X
+       (entry 30) gets its beat, and bank 1 loads it. The first draft closed a
+       window slot only when its write was chosen to be sent, so W stays
+       open, and a WriteNoSnpPtl P to X merges into W and gets its DBIDResp.
+       When the credit returns, bank 1 offers W without a check, and W's
+       line can be pulled without P's bytes while P's RN still gets Comp.
+     - serious
+     - The window closes on data, as the RTL already does. A slot closes
+       when its write's beat and every merged beat are in, or when a younger
+       FREQ of its tag allocates, and the write wants the host issue picker
+       only after its slot is released. No bank can hold an open write, and
+       no logic is added. The interface and the plan now define the close by
+       this rule instead of by the choice to send. This replaces the
+       proposed compare of each slot with the four bank picks, which would
+       add 32 seven-bit compares and a bypass into L2.
+     - ``review``, new case (W gets its beat in bank 1 while A holds the
+       host issue picker without a credit, then P), to be run.
+       ``model/ptb_pipeline.m`` with the window closed on data, to be run.
+       ``backpressure`` (fabric writes behind a slow ``host_tx_req``), to be
+       run.
+   * - 25
+     - The only free shared entries are 30 (bank 1) and 50 (bank 2). A host
+       header takes 30 while a fabric 64-byte request allocates in the same
+       cycle. The first draft took the second shared entry from the cleared
+       search of the lowest bank that found one, which is empty in bank 1,
+       so the fabric request waits with 50 free, where today it gets 50.
+       With free shared pairs (26, 27) and (50, 51), the second shared pair
+       is lost in the same way. Both leave a request waiting while the
+       entry or pair that the interface gives it is free, and both fail the
+       planned equivalence check.
+     - moderate
+     - Taken as proposed. Each bank makes the shared entry and shared pair
+       searches with and without its own lowest result. The center takes
+       the cleared result and its below flags only from the lowest bank
+       whose uncleared search found one, takes the uncleared results and
+       below flags of the banks above it, and applies "lowest bank first"
+       and the OR of the below flags to that mix. The pair match comes from
+       the bank of the lowest shared entry. Each bank makes today's eight
+       searches on its 24 entries.
+     - EQY of the allocation logic, banked against today's, to be run.
+       ``review``, new case (a host header and a fabric request allocate in
+       one cycle with free shared entries 30 and 50, then with pairs), to
+       be run.
+   * - 26
+     - The first draft said that the Murphi models choose the served entry
+       freely in each cycle and need no change. The pipeline model closes a
+       window write only at its re-issue, in the same step that sends it,
+       so it could not reach the state of finding 24, in which a write
+       whose beat is in stays open while a bank holds it.
+     - moderate
+     - The pipeline model closes a write in the cycle after its beat and
+       every merged beat are in, as the RTL does, and re-issues it only once
+       it is closed. An invariant states that no open write is ready to be
+       re-issued, and the bypass from the re-issue select becomes an
+       assertion. With that invariant no rule depends on whether a pick is
+       held, so the free choice covers every picker order, and the model
+       needs no banks. This replaces the proposed two-bank picker in the
+       model. The picker's own rules are checked by its unit testbench.
+     - ``model/run_models.sh`` (``ptb_pipeline``), to be run. The invariant
+       must be seen to fail on a copy that closes the window at the
+       re-issue, to be run. ``tests/unit/tb_ptb_picker.sv``, new, to be
+       run.
+   * - 27
+     - At freeze the standard cells take about 21,080 um2 of the 48,345 um2
+       core (0.133 um2 a cell). The 2,000 to 4,000 added cells take about
+       265 to 530 um2, so the frozen core would start at 50.5 to 51.1%
+       against the 50% target.
+     - minor
+     - The outline is recomputed from the banked netlist at the same aspect
+       (1.41) and 50% start utilization, about 186.2 x 262.5 um to
+       187.2 x 263.9 um of core at the estimated counts, and the added
+       height goes to the control band. The chain lengths are recounted from
+       the same run (22,509 flops, about 930 per core_clk chain).
+     - flow runs: synthesis of the banked RTL, ``make check-floorplan``
+       (start utilization) and scan stitching, to be run

@@ -17,7 +17,9 @@ specification's starting utilization (see below).
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
 design, floorplan, clocking, budgets and sizing). The review table is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). The planned change of the
+tracker's entries into four banks, reviewed and not yet built, is
+[doc/tracker_banks.rst](doc/tracker_banks.rst).
 
 ## Targets and results
 
