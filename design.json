@@ -74,7 +74,9 @@
       "+test=full",
       "+test=pairs",
       "+test=tables",
-      "+test=review"
+      "+test=review",
+      "+test=snoop_order +order_layout=1 +order_offset=-2",
+      "+test=snoop_order +order_layout=3"
     ]
   },
   "spec": "doc/interface.rst",

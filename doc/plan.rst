@@ -330,6 +330,13 @@ Snoops
   responses (the CompAck, the copy-back beat, H2D data and ``chi_tx_dat``
   credits), so the snoop channel cannot deadlock behind requests.
 
+  The copy-back check answers the snoops of such a line one at a time, and
+  it takes the next snoop from its queue only after the answer that it last
+  gave from the buffer has been committed to ``host_tx_rsp``. The snoop
+  answer picker serves waiting answers in entry order, so without that wait
+  a younger snoop's answer could leave before an older one of the same line
+  (bench run ``snoop_order``).
+
 Core reset
   A core reset restarts every generation at zero, so IDs from before the
   reset appear again. The link activation keeps a late answer from reaching
@@ -891,7 +898,8 @@ to this section. Each counterexample becomes a case of the ``review`` run.
 
 The self-checking testbench (``tb/ptb_tb.sv``) is written from the
 specification and keeps its own program-order model of memory at byte level.
-It has twelve runs.
+It has thirteen runs, twelve of them listed below and ``snoop_order``
+(Yenisei-PTB testbench), of which the sign-off bench runs two narrowed forms.
 
 .. list-table::
    :header-rows: 1
@@ -965,7 +973,8 @@ command                                         what it runs
                                                 included, and runs both
 ==============================================  ================================
 
-Coverage and mutants are judged by the sign-off command over all twelve runs.
+Coverage and mutants are judged by the sign-off command over every run
+that the sign-off bench lists.
 CI runs both, beside the flow through placement.
 
 The project's own scripts cover the rest, and ``make signoff`` runs them

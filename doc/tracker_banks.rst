@@ -21,8 +21,8 @@ tracker_band).
 The change leaves ``ptb_tracker_entry``, the pipeline stages, the ID format,
 the write-combining window and the choice of entry at allocation as they are.
 It changes the order in which entries that wait for the same output channel
-are served, and it makes the copy-back check wait for the answer of a snoop
-that it has answered from the line buffer (section Order of snoop answers).
+are served. The answers of one buffered line keep their order through the
+copy-back check's own wait (section Order of snoop answers).
 
 Banks and indices
 -----------------
@@ -300,29 +300,12 @@ Order of snoop answers
 ----------------------
 
 The answers to snoops that wait for one copy-back's beat must leave on
-``host_tx_rsp`` in arrival order. The interface requires it (section
-Ordering, host snoop and fabric copy-back), and the bench fails a run when a
-buffered answer leaves before an older snoop of its line that is still
-unanswered and was not forwarded. Today the copy-back check answers these
-snoops one at a time, at least six cycles apart, and the snoop answer picker
-keeps their order only by timing. A younger answer can pass an older one
-when ``host_tx_rsp`` vc 1 stalls for that long while the picker holds a third
-answer, because the next pick is searched from the pointer before the held
-one. With banks, two answers in different banks can leave in either order
-with no third answer.
-
-The check therefore waits for its own answers. When the check has answered a
-snoop from the buffer (``check_alone`` or ``check_quiet``), it takes the next
-snoop from its queue only after that answer has committed
-(``host_answer_commit`` for a snoop answer whose ``host_answer_index`` equals
-``check_snoop``). The queue is held while ``check_line_data`` is set and
-after that by one flop, which the commit clears. The output queue of
-``host_tx_rsp`` keeps the order of commits for both VCs, so the answers leave
-in arrival order whatever the pickers do. The change costs that flop and one
-7-bit compare. It delays only a snoop that follows a buffered answer, by the
-time that answer waits for ``host_tx_rsp``, and the check queue of 16 holds
-the snoops meanwhile. A check that finds no
-match forwards its snoop to the fabric and does not wait.
+``host_tx_rsp`` in arrival order (Yenisei-PTB interface, section Ordering,
+host snoop and fabric copy-back). The copy-back check takes the next snoop
+only after its last buffered answer has committed (Yenisei-PTB plan,
+section Tracker, Snoops), so at most one such answer waits in the pickers at
+a time, and the banks cannot reorder them. Bench run ``snoop_order`` checks
+the order.
 
 Allocation
 ----------

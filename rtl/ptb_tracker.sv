@@ -2481,7 +2481,9 @@ module ptb_tracker #(
             check_queue_room <= (check_queue_count_kept <= 5'(CHECK_QUEUE - 3));
         end
     end
-    assign check_queue_take = (check_state == CHECK_IDLE) && (check_queue_count != 5'd0);
+    logic check_answer_open;
+    logic check_answer_block;
+    assign check_queue_take = (check_state == CHECK_IDLE) && (check_queue_count != 5'd0) && !check_answer_block;
 
     // Write the snoop in L2 at the write pointer in every cycle
     // That entry is free unless the queue is full, and only a checked snoop
@@ -2529,7 +2531,7 @@ module ptb_tracker #(
         end else begin
             case (check_state)
                 CHECK_IDLE: begin
-                    if (check_pick[7]) begin
+                    if (check_pick[7] && !check_answer_block) begin
                         check_state <= CHECK_HOST_READ;
                     end
                 end
@@ -2562,7 +2564,7 @@ module ptb_tracker #(
     end
 
     always_ff @(posedge clk) begin
-        if ((check_state == CHECK_IDLE) && check_pick[7]) begin
+        if ((check_state == CHECK_IDLE) && check_pick[7] && !check_answer_block) begin
             check_snoop        <= check_pick[6:0];
             check_target_index <= check_pick_link;
         end
@@ -2596,6 +2598,21 @@ module ptb_tracker #(
             check_line_data <= (check_state == CHECK_BEAT) && entry_data_in[check_line_index];
         end
     end
+
+    // Hold the next check until the buffered answer has committed
+    // The answer picker serves waiting answers in entry order, not in
+    // arrival order, so a second answer of the same line could leave first.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_answer_open <= 1'b0;
+        end else if (check_line_data) begin
+            check_answer_open <= 1'b1;
+        end else if (host_answer_commit && !host_answer_cmp && (host_answer_index == check_snoop)) begin
+            check_answer_open <= 1'b0;
+        end
+    end
+
+    assign check_answer_block = check_answer_open || check_line_data;
 
     always_ff @(posedge clk) begin
         check_line_bogus <= entry_field[check_line_index][12];

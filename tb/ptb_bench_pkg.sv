@@ -318,6 +318,7 @@ package ptb_bench_pkg;
     logic [2:0] fabric_resp;
     logic [511:0] fabric_data;
     bit host_rsp_seen;
+    longint c_host_rsp;
     bit host_data_seen;
     logic [4:0] host_rsp_opcode;
     bit bridge_answer;

@@ -1506,6 +1506,7 @@ module ptb_tb;
           return;
         end
         t.host_rsp_seen = 1'b1;
+        t.c_host_rsp = cycle;
         t.host_rsp_opcode = opcode;
         if (t.forwarded) begin
           if (!t.fabric_answered) begin
@@ -2056,6 +2057,17 @@ module ptb_tb;
         pending = inbound_queue[channel];
         foreach (pending.items[index]) begin
           if (pending.items[index].due == HELD && pending.items[index].serial == t.serial) pending.items[index].due = after(random_range(1, 8));
+        end
+      end
+    endfunction
+
+    // release what a partner held back for one transaction, after a fixed delay
+    static function void release_txn_after(Txn t, int delay);
+      for (int channel = 0; channel < IN_CHANNELS; channel++) begin
+        MessageQueue pending;
+        pending = inbound_queue[channel];
+        foreach (pending.items[index]) begin
+          if (pending.items[index].due == HELD && pending.items[index].serial == t.serial) pending.items[index].due = after(delay);
         end
       end
     endfunction
@@ -5273,6 +5285,218 @@ module ptb_tb;
     finish_test();
   endtask
 
+  // Answers of one buffered line behind other snoop answers
+  localparam int ORDER_LAYOUTS = 4;
+  localparam int ORDER_BUSY = 12;
+  localparam int ORDER_FIRST_OFFSET = -12;
+  localparam int ORDER_LAST_OFFSET = 12;
+  localparam int ORDER_LONGEST_STALL = 20;
+  localparam int ORDER_BEAT_DELAY = 140;
+  localparam int ORDER_ANSWER_LEAD = -6;
+  string order_layout_name[ORDER_LAYOUTS] = '{"line snoops in the lowest entries", "a snoop of another line between them",
+                                              "the second in a lower entry than the first",
+                                              "the second in a lower entry, answers of other lines in a burst"};
+
+  int order_cases = 0;
+  longint order_worst_spread = 0;
+
+  // Send one snoop and wait until it has its entry
+  task automatic order_snoop(input logic [39:0] line, input logic [4:0] opcode, input bit forward, output Txn t);
+    t = Bench::new_snoop(line, opcode, cycle);
+    if (forward) begin
+      t.snoop_answer = 0;
+      t.hold_answers = 1'b1;
+      wait_forwarded(t, 400);
+      if (!t.forwarded) Bench::fail($sformatf("snoop_order: %s did not reach the fabric", t.name));
+    end else begin
+      while (!t.accepted) wait_cycles(1);
+      wait_cycles(6);
+    end
+  endtask
+
+  // Check the entry that a forwarded snoop took
+  task automatic order_entry(Txn t, int expected, string role);
+    if (!t.forwarded) return;
+    if (int'(t.snoop_txnid[6:0]) != expected) begin
+      Bench::fail($sformatf("snoop_order: %s (%s) took entry %0d, the layout needs %0d", t.name, role, t.snoop_txnid[6:0], expected));
+    end
+  endtask
+
+  // Snoops of a buffered line beside snoops of other lines, whose fabric
+  // answers reach the answer picker just before the copy-back beat. A stall
+  // of host_tx_rsp then fills its queue and leaves the last of them held in
+  // the picker, and in the last layout a burst of answers keeps the picker
+  // busy without any stall. Snoops allocate the lowest free HSNP entry, and
+  // only the forwarded ones show their entry at the ports.
+  task automatic snoop_order_case(int layout, int offset, int stall, logic [39:0] base);
+    logic [39:0] line = base;
+    int first = 2 * int'(RESERVE_RESET[12:8]) + int'(RESERVE_RESET[5:0]);
+    longint beat_due;
+    longint stall_start;
+    longint stall_end;
+    Txn copy_back;
+    Txn placeholder;
+    Txn line_first;
+    Txn line_second;
+    Txn line_third;
+    Txn filler[2];
+    Txn busy;
+    Txn last_other;
+    Txn held_other;
+    Txn others[$];
+    Txn line_snoops[$];
+    string left_cycles;
+
+    // Open the copy-back and hold its pull
+    host_hold_pull[line] = 1'b1;
+    copy_back = Bench::new_fabric_write(order_cases % RN_COUNT, line, WRITE_BACK_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    copy_back.data_delay = ORDER_BEAT_DELAY;
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    beat_due = copy_back.c_dbid_out + longint'(ORDER_BEAT_DELAY);
+    wait_cycles(8);
+
+    // Place the snoops
+    case (layout)
+      0: begin
+        order_snoop(line, SNP_DATA, 1'b0, line_first);
+        order_snoop(line, SNP_INV, 1'b0, line_second);
+        order_snoop(line + 40'h2, SNP_INV, 1'b1, filler[0]);
+        order_snoop(line + 40'h4, SNP_INV, 1'b1, filler[1]);
+        order_snoop(line + 40'h6, SNP_INV, 1'b1, last_other);
+        order_entry(filler[0], first + 2, "first filler");
+      end
+      1: begin
+        order_snoop(line, SNP_DATA, 1'b0, line_first);
+        order_snoop(line + 40'h6, SNP_INV, 1'b1, last_other);
+        order_snoop(line, SNP_INV, 1'b0, line_second);
+        order_snoop(line + 40'h2, SNP_INV, 1'b1, filler[0]);
+        order_snoop(line + 40'h4, SNP_INV, 1'b1, filler[1]);
+        order_entry(last_other, first + 1, "snoop between the line's snoops");
+      end
+      2, 3: begin
+        // Free the placeholder's entry after the first snoop of the line
+        // has allocated, so that the second snoop takes the lower entry
+        order_snoop(line + 40'hA, SNP_INV, 1'b1, placeholder);
+        order_entry(placeholder, first, "placeholder");
+        order_snoop(line, SNP_DATA, 1'b0, line_first);
+        Bench::release_txn_after(placeholder, 1);
+        wait_done(placeholder, 400, "snoop_order");
+        wait_cycles(4);
+        order_snoop(line, SNP_INV, 1'b0, line_second);
+        order_snoop(line + 40'h2, SNP_INV, 1'b1, filler[0]);
+        order_snoop(line + 40'h4, SNP_INV, 1'b1, filler[1]);
+        order_snoop(line + 40'h6, SNP_INV, 1'b1, last_other);
+        order_entry(filler[0], first + 2, "first filler");
+      end
+    endcase
+    order_snoop(line + 40'h8, SNP_INV, 1'b1, held_other);
+    others = '{filler[0], filler[1], last_other, held_other};
+
+    // Add a burst of fabric answers, half of them with data, which come in
+    // on chi_rx_rsp and chi_rx_dat together
+    if (layout == 3) begin
+      for (int k = 0; k < ORDER_BUSY; k++) begin
+        busy = Bench::new_snoop(line + 40'(16 + 2 * k), SNP_DATA, cycle);
+        busy.snoop_answer = k[0] ? 2 : 0;
+        busy.snoop_data = random_line();
+        busy.hold_answers = 1'b1;
+        others.push_back(busy);
+      end
+      foreach (others[index]) begin
+        wait_forwarded(others[index], 400);
+        if (!others[index].forwarded) Bench::fail($sformatf("snoop_order: %s did not reach the fabric", others[index].name));
+      end
+    end
+    order_snoop(line, SNP_CUR, 1'b0, line_third);
+    order_entry(held_other, first + 5, "held answer");
+    line_snoops = '{line_first, line_second, line_third};
+
+    // Release the fabric answers, the burst two to a cycle
+    stall_start = beat_due + longint'(offset);
+    stall_end = stall_start + longint'(stall);
+    if (cycle + 2 > beat_due + longint'(ORDER_ANSWER_LEAD) || cycle + 2 > stall_start) begin
+      Bench::fail($sformatf("snoop_order: the snoops were placed only in cycle %0d, too late for the beat due in cycle %0d", cycle, beat_due));
+    end
+    foreach (others[index]) begin
+      int step = (layout == 3 && index >= 4) ? 4 + (index - 4) / 2 : index;
+      Bench::release_txn_after(others[index], int'(beat_due - cycle) + ORDER_ANSWER_LEAD + step);
+    end
+
+    // Stall host_tx_rsp around the beat
+    while (cycle < stall_end || cycle < beat_due + 40) begin
+      if (trace && stall > 0 && cycle == stall_start) Bench::note($sformatf("snoop_order: host_tx_rsp not ready for %0d cycles", stall));
+      force_not_ready[OC_HOST_RSP] = cycle >= stall_start && cycle < stall_end;
+      wait_cycles(1);
+    end
+    force_not_ready[OC_HOST_RSP] = 1'b0;
+    foreach (others[index]) wait_done(others[index], 400, "snoop_order");
+    foreach (line_snoops[index]) wait_done(line_snoops[index], 400, "snoop_order");
+
+    // Check that the case was built as planned
+    foreach (line_snoops[index]) begin
+      if (line_snoops[index].forwarded) Bench::fail($sformatf("snoop_order: %s went to the fabric", line_snoops[index].name));
+      if (index > 0 && line_snoops[index].c_req <= line_snoops[index - 1].c_req) begin
+        Bench::fail($sformatf("snoop_order: %s arrived out of its place", line_snoops[index].name));
+      end
+    end
+
+    // Log when the answers left
+    if (line_third.c_host_rsp - line_first.c_host_rsp > order_worst_spread) order_worst_spread = line_third.c_host_rsp - line_first.c_host_rsp;
+    if (trace) begin
+      left_cycles = "";
+      foreach (others[index]) left_cycles = {left_cycles, $sformatf(" %0d", others[index].c_host_rsp)};
+      left_cycles = {left_cycles, ", line answers"};
+      foreach (line_snoops[index]) left_cycles = {left_cycles, $sformatf(" %0d", line_snoops[index].c_host_rsp)};
+      Bench::note($sformatf("snoop_order: beat due in cycle %0d, other answers left in cycles%s", beat_due, left_cycles));
+    end
+
+    Bench::release_pulls(line);
+    wait_idle(1000, "snoop_order");
+    order_cases++;
+  endtask
+
+  task automatic test_snoop_order();
+    int layout_low = 0;
+    int layout_high = ORDER_LAYOUTS - 1;
+    int offset_low = ORDER_FIRST_OFFSET;
+    int offset_high = ORDER_LAST_OFFSET;
+    int stall_low = 0;
+    int stall_high = ORDER_LONGEST_STALL;
+    int chosen;
+    logic [39:0] base = COPY_BACK_REGION + 40'h4000;
+
+    // Narrow the sweep to single values on request
+    if ($value$plusargs("order_layout=%d", chosen)) begin
+      layout_low = chosen;
+      layout_high = chosen;
+    end
+    if ($value$plusargs("order_offset=%d", chosen)) begin
+      offset_low = chosen;
+      offset_high = chosen;
+    end
+    if ($value$plusargs("order_stall=%d", chosen)) begin
+      stall_low = chosen;
+      stall_high = chosen;
+    end
+    cycle_limit = 1000000;
+
+    bring_up(30.0);
+    set_quick_partners();
+    for (int layout = layout_low; layout <= layout_high; layout++) begin
+      for (int offset = offset_low; offset <= offset_high; offset++) begin
+        Bench::note($sformatf("snoop_order: %s, stall from %0d cycles after the beat is due, %0d to %0d cycles long",
+                              order_layout_name[layout], offset, stall_low, stall_high));
+        for (int stall = stall_low; stall <= stall_high; stall++) begin
+          snoop_order_case(layout, offset, stall, base);
+          base += 40'h40;
+        end
+      end
+    end
+    Bench::note($sformatf("snoop_order: %0d cases, line answers left in arrival order, at most %0d cycles from first to last",
+                          order_cases, order_worst_spread));
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -5287,6 +5511,7 @@ module ptb_tb;
       "pairs": test_pairs();
       "tables": test_tables();
       "review": test_review();
+      "snoop_order": test_snoop_order();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(2);
