@@ -809,36 +809,42 @@ per cycle, the tracker covers a round trip of 64 cycles at full rate.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the content of ``rtl/`` in commit 91b2693 (tree
-bf36fe7b), with ``TRACKER_ENTRIES`` = 96. From the freeze on, an RTL change
-needs a reason from a report, a review finding or a failing test, and its
-commit message and run record name that reason. The figures below come from
-the clean-checkout run clean_8023950 on that RTL.
+The RTL is frozen at the content of ``rtl/`` in commit 39bdfd6 (tree
+7cd27247), with ``TRACKER_ENTRIES`` = 96. That is the RTL of 91b2693 with
+the copy-back check's wait for its buffered answer (bench run
+``snoop_order``). From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit message and run
+record name that reason. The figures below come from the synthesis and
+floorplan of that commit in a clean-clone CI run.
 
 =============================================  ===========================
 item                                           value
 =============================================  ===========================
 ``TRACKER_ENTRIES``                            96
-cells after synthesis                          158,919 (143,639 logic cells,
-                                               the rest buffers and ties)
-flops                                          22,037 (22,033 scan flops in
-                                               25 chains)
-die, width x height                            189.486 x 265.410 um
-die area                                       50,291 um2
-core, from (2.16, 2.16) to (187.326, 263.25)   185.166 x 261.090 um,
-                                               48,345 um2
+cells after synthesis                          158,372 (143,036 logic cells,
+                                               the rest buffers and ties,
+                                               and 11 macros)
+cell area after synthesis                      22,503 um2
+flops                                          22,038
+die, width x height                            189.540 x 265.410 um
+die area                                       50,306 um2
+core, from (2.16, 2.16) to (187.38, 263.25)    185.220 x 261.090 um,
+                                               48,359 um2
 starting utilization                           50%, with the scan flops and
                                                macros counted
 =============================================  ===========================
 
 The outline follows the synthesized area of this netlist, so it is larger
 than the 181.5 x 254.1 um of the synthesis before the tracker's last
-changes. Note that the netlist does not yet route at this outline. The
-remaining global-route overflow lies inside the tracker, where its 96
-entries meet the 96-way picks, reads and searches. A bank structure of the
-entries with a two-level pick would remove most of that wire. It changes
-the order in which waiting entries are served, so it needs a design review
-before it can be made under the rule above.
+changes. The layouts recorded so far (runs clean_8023950 and
+route_routability) were made from the RTL of 91b2693, whose outline was
+189.486 x 265.410 um. Note that the netlist does not yet route at this
+outline. The remaining global-route overflow lies inside the tracker, where
+its 96 entries meet the 96-way picks, reads and searches (run
+tracker_band). A bank structure of the entries with a two-level pick
+(Tracker entry banks) would remove most of that wire. It changes the order
+in which waiting entries are served, so it is planned and reviewed before
+it can be made under the rule above.
 
 Kit update
 ----------

@@ -67,10 +67,12 @@ routability became the default), and from route_routability for one router
 pass of the routability placement.
 
 Closed:
-- RTL freeze: the RTL of 91b2693 with `TRACKER_ENTRIES` = 96, 158,919
-  cells after synthesis and a die of 189.486 x 265.410 um (50,291 um2),
-  as doc/plan.rst (section RTL freeze) gives them. From here on an RTL
-  change needs a reason from a report, a review finding or a failing test;
+- RTL freeze: the RTL of 39bdfd6 (that of 91b2693 with the copy-back
+  check's wait for its buffered answer, run snoop_order), `TRACKER_ENTRIES`
+  = 96, 158,372 cells after synthesis and a die of 189.540 x 265.410 um
+  (50,306 um2), as doc/plan.rst (section RTL freeze) gives them. From here
+  on an RTL change needs a reason from a report, a review finding or a
+  failing test;
 - the port list, register map, message flows and ordering rules, with the
   reset lengths, in the interface specification;
 - a Python reference model (33 tests) and two Murphi models (`make model`);
