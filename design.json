@@ -74,9 +74,7 @@
       "+test=full",
       "+test=pairs",
       "+test=tables",
-      "+test=review",
-      "+test=snoop_order +order_layout=1 +order_offset=-2",
-      "+test=snoop_order +order_layout=3"
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",

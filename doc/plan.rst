@@ -904,8 +904,9 @@ to this section. Each counterexample becomes a case of the ``review`` run.
 
 The self-checking testbench (``tb/ptb_tb.sv``) is written from the
 specification and keeps its own program-order model of memory at byte level.
-It has thirteen runs, twelve of them listed below and ``snoop_order``
-(Yenisei-PTB testbench), of which the sign-off bench runs two narrowed forms.
+It has twelve runs. A thirteenth, ``snoop_order``, sweeps the order of
+buffered snoop answers over 2,100 cases, and ``backpressure`` runs 546 of
+them (Yenisei-PTB testbench).
 
 .. list-table::
    :header-rows: 1
@@ -943,8 +944,9 @@ It has thirteen runs, twelve of them listed below and ``snoop_order``
      - both resets together at 20 ns from a random start state, and a core
        reset in each cycle of an AHB crossing
    * - ``backpressure``
-     - random ready deassertion on every outbound channel and slow credit
-       return, with every credit accounted for
+     - the order of buffered snoop answers behind ``host_tx_rsp`` stalls
+       (546 cases), then random ready deassertion on every outbound channel
+       and slow credit return, with every credit accounted for
    * - ``full``
      - more outstanding requests than entries with slow partners, reserved
        entries and aligned FREQ pairs, and forward progress of every class
@@ -979,8 +981,7 @@ command                                         what it runs
                                                 included, and runs both
 ==============================================  ================================
 
-Coverage and mutants are judged by the sign-off command over every run
-that the sign-off bench lists.
+Coverage and mutants are judged by the sign-off command over all twelve runs.
 CI runs both, beside the flow through placement.
 
 The project's own scripts cover the rest, and ``make signoff`` runs them

@@ -56,14 +56,17 @@ figure                                 RTL of 91b2693    with the fix
 ``snoop_order``, all 2,100 cases       fails             passes (62 s)
 ``+order_layout=3``                    fails at [255]    passes (18 s)
 ``+order_layout=1 +order_offset=-2``   fails at [2465]   passes (1 s)
-the twelve other runs                  pass              pass
+``backpressure`` (546 cases first)     fails at [255]    passes (22 s)
+the eleven other runs                  pass              pass
 header rate to the fabric (workload)   1.046             1.0453
 header rate to the host (workload)     1.039             1.0407
 buffer read rate (workload)            1.000             0.9997
 =====================================  ================  ===============
 
-The sign-off bench (design.json) runs the two narrowed forms, since the
-full sweep takes longer than the bench's time-out of 40 s a run.
+The sign-off command allows the bench at most twelve runs of 40 s each, so
+``snoop_order`` is not one of them. ``backpressure`` starts with the two
+narrowed sweeps instead (546 cases), and sign-off's bench, coverage and
+mutant checks see them there.
 
 Not run: the full sweep inside the sign-off command, and a measure of how
 long snoops behind a buffered answer wait under the workload mix.

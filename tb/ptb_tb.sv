@@ -3889,7 +3889,34 @@ module ptb_tb;
   endtask
 
   task automatic test_backpressure();
+    int comp_min;
+    int comp_max;
+    int data_min;
+    int data_max;
+    int ack_min;
+    int ack_max;
+    logic [39:0] order_base = COPY_BACK_REGION + 40'h4000;
+
     bring_up(30.0);
+
+    // Stall host_tx_rsp behind the answers of one buffered line
+    comp_min = home_comp_min;
+    comp_max = home_comp_max;
+    data_min = rn_data_min;
+    data_max = rn_data_max;
+    ack_min = rn_ack_min;
+    ack_max = rn_ack_max;
+    cycle_limit += 150000;
+    set_quick_partners();
+    snoop_order_sweep(3, 3, ORDER_FIRST_OFFSET, ORDER_LAST_OFFSET, 0, ORDER_LONGEST_STALL, order_base);
+    snoop_order_sweep(1, 1, -2, -2, 0, ORDER_LONGEST_STALL, order_base);
+    home_comp_min = comp_min;
+    home_comp_max = comp_max;
+    rn_data_min = data_min;
+    rn_data_max = data_max;
+    rn_ack_min = ack_min;
+    rn_ack_max = ack_max;
+
     slow_partners();
     random_traffic(150, 48);
     Bench::note("backpressure: random ready, slow credit return, default credits");
@@ -5455,6 +5482,23 @@ module ptb_tb;
     order_cases++;
   endtask
 
+  // Sweep the snoop order cases over layouts, stall starts and lengths
+  task automatic snoop_order_sweep(int layout_low, int layout_high, int offset_low, int offset_high,
+                                   int stall_low, int stall_high, inout logic [39:0] base);
+    for (int layout = layout_low; layout <= layout_high; layout++) begin
+      for (int offset = offset_low; offset <= offset_high; offset++) begin
+        Bench::note($sformatf("snoop_order: %s, stall from %0d cycles after the beat is due, %0d to %0d cycles long",
+                              order_layout_name[layout], offset, stall_low, stall_high));
+        for (int stall = stall_low; stall <= stall_high; stall++) begin
+          snoop_order_case(layout, offset, stall, base);
+          base += 40'h40;
+        end
+      end
+    end
+    Bench::note($sformatf("snoop_order: %0d cases, line answers left in arrival order, at most %0d cycles from first to last",
+                          order_cases, order_worst_spread));
+  endtask
+
   task automatic test_snoop_order();
     int layout_low = 0;
     int layout_high = ORDER_LAYOUTS - 1;
@@ -5482,18 +5526,7 @@ module ptb_tb;
 
     bring_up(30.0);
     set_quick_partners();
-    for (int layout = layout_low; layout <= layout_high; layout++) begin
-      for (int offset = offset_low; offset <= offset_high; offset++) begin
-        Bench::note($sformatf("snoop_order: %s, stall from %0d cycles after the beat is due, %0d to %0d cycles long",
-                              order_layout_name[layout], offset, stall_low, stall_high));
-        for (int stall = stall_low; stall <= stall_high; stall++) begin
-          snoop_order_case(layout, offset, stall, base);
-          base += 40'h40;
-        end
-      end
-    end
-    Bench::note($sformatf("snoop_order: %0d cases, line answers left in arrival order, at most %0d cycles from first to last",
-                          order_cases, order_worst_spread));
+    snoop_order_sweep(layout_low, layout_high, offset_low, offset_high, stall_low, stall_high, base);
     finish_test();
   endtask
 
