@@ -40,7 +40,8 @@ place_density        91b2693      placement, repair      -31.0     -0.32        
 place_routability    91b2693      placement, repair      -46.6     -0.84        n/a    10,299    n/a      26,892
 place_lookahead      a60061c      placement, repair      -314.5    -6.32        n/a    n/a       n/a      26,994
 route_routability    91b2693      final (one pass)       -481.9    -371.4       -21.9  8,616     144,231  25,048
-clean_8023950        8023950      GDS, sign-off (part)   -1,027.8  -1,377.3     -62.0  35,110    192,071  24,517
+clean_8023950        8023950      GDS, sign-off          -1,027.8  -1,377.3     -62.0  35,110    192,071  24,517
+route_iterations     91b2693      global route (30 it.)  -1,785.9  -654.7       -114   3,172     n/a      25,048
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -137,3 +138,7 @@ report's cell area.
 tracker_band (record tracker_band.rst) traced the nets of the probe's
 congested band on the placement of place_routability. It changed nothing
 in the design, so it has no row.
+
+route_iterations repeated the global route of route_routability with thirty
+congestion iterations; its slack and hold are the global route's on its own
+estimate, with no repair after it.
