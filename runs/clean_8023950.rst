@@ -1,5 +1,5 @@
 Clean-checkout ``make signoff`` to GDS
-=====================================
+======================================
 
 A fresh clone of commit 8d30658 (RTL of 91b2693) with an empty build folder
 ran synthesis and placement with four threads. Before the layout stages it
@@ -132,6 +132,77 @@ constrained, exceptions, levels, goals, faults and record. Its timing audit of f
 thread. The run was stopped at the landing, so those checks have no
 result from it, and ``make signoff`` did not reach the project's own
 checks.
+
+Complete sign-off run
+---------------------
+
+The stopped run above never reported routing, levels, goals, faults and
+record. On the next day ``make signoff`` ran again in the same clone on
+the same build folder, after a fast-forward to 79a8588. The commits in
+between change the flow's default placement, which is not a prerequisite
+of any stage, and the sign-off configuration (the crossings' register
+names of be51353, and a functional port budget for the scan ports), so
+make rebuilt nothing and went straight to the sign-off command
+(``signoff run signoff/ptb.toml --record -j 8``, then the own checks). It
+ran from 01:42 to 04:17 beside other work::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  size, structure, design, bench, equiv, coverage, placement,
+        crossings (7 of 7), gatesim, grid, rtl, mutants, parasitics,
+        corners, macros, exceptions, constrained, power, goals (6 of 6)
+  OPEN  lvs          6 of 7 items passed, 1050 s
+  OPEN  drc          3 of 19 items passed, 1245 s
+  OPEN  electrical   1 of 13 items passed, 3099 s
+  OPEN  slack        31 of 45 items passed, 3102 s
+  OPEN  clocks       10 of 13 items passed, 7492 s
+  FAIL  sdc          23 of 24 items passed, 7495 s
+          fail pending/*: nothing fails under the pending row ptb:sdc: remove the row
+  OPEN  ir           0 of 2 items passed, 8114 s
+  FAIL  routing      4 of 42 items passed, 9300 s
+          fail shorts: 45214 shorts: net23522 to net30516 on M2 at 2.889 172.071 um, ...
+          fail rules/Lef58EolKeepOut/M2: 12214 ...
+          fail rules/Short/M2: 12052 ...
+          fail rules/Metal_Spacing/M3: 11221 ...
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL ptb (not signed off): 19 passed; failed: routing, sdc; open: ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check ran in both modes and at every corner, and each one reported.
+The lock check is N/A because the clone lies outside the project's folder.
+It passes in the project's own checkout (``signoff run --only lock``).
+
+=====================  =======================================================
+check                  figure
+=====================  =======================================================
+routing                45,214 shorts and 117,724 rule markers in 37 rules; no
+                       open among 194,684 signal nets
+lvs                    2,017 shorts
+drc                    9,082 markers in 16 rules over the sampled windows
+                       (126,739 in the stock block's rules)
+slack                  setup -1,027.8 ps in func at SS; hold -62.0 ps in func
+                       at FF, -125.2 ps in shift at FF (1,656 endpoints, the
+                       AHB request toggle into its synchronizer)
+electrical             slew over the limit on 15,913 pins at SS
+clocks                 clock slew 104.5 ps at TT against 60 ps; port skew
+                       47.3 ps against 47.15 ps
+ir                     2.56% on VDD, 3.05% on VSS, at 190.0 mW of workload
+                       power (macro power 108.3 mW by the command's figure)
+sdc                    all 23 items pass; the command asks to remove the
+                       pending row, which 52289e4 did
+goals                  header rates 1.046 and 1.039, buffer rates 1 and 1,
+                       header latency 7 cycles, read data 4 cycles
+=====================  =======================================================
+
+The routing check reads the router's own rules on the routed database, so
+its shorts (45,214) are the router's markers, while LVS counts groups of
+nets that the metal joins in the GDS (2,017). All routing markers sit in
+the layout that the global route left overflowing. The workload power of 190.0 mW
+is nearly twice the plan's 100 mW. The command's macro power figure is
+108.3 mW, against the 44 mW that the plan assumes for eleven macros at
+4 mW each. How that figure is made up was not analysed. The higher power
+explains most of the IR drop. The
+figures went to ``runs/signoff.csv`` (``--record``).
 
 Decks and own checks run beside it
 ----------------------------------

@@ -28,51 +28,51 @@ Figures name the run that gave them; runs are listed in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.046 | `signoff --only bench`, commit 8529a13 |
-| header rate to the host | at least 0.98 per cycle | 1.039 | `signoff --only bench`, commit 8529a13 |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench`, commit 8529a13 |
-| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench`, commit 8529a13 |
-| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench`, commit 8529a13 |
-| synthesized size (logic cells) | at most 150,000 | 143,639 by the synthesis statistics (158,919 with buffers and ties); the size check passes, and its figure line reads `synth_cells=1.5891e+05` | place_index_copies, clean_8023950 |
+| header rate to the fabric | at least 0.98 per cycle | 1.046 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
+| header rate to the host | at least 0.98 per cycle | 1.039 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
+| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
+| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
+| synthesized size (logic cells) | at most 150,000 | 143,036 by the synthesis statistics at the frozen RTL (158,372 with buffers, ties and macros); the size check passes on the RTL of 91b2693, where its figure line reads `synth_cells=1.5891e+05` | CI dry run of 3911263, clean_8023950 |
 | setup slack at SS after placement | -47 ps or better | -46.6 ps (TNS -0.84 ns) with placement for routability, the flow's default since 56b3008; -48.0 ps (TNS -0.70 ns) without it on the same RTL | place_routability, place_index_copies |
 | SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.5% of the placed cells (9,131 of 202,944) | synth_96, place_routability |
 | banned kit-update cells | none after the ECO | 0 after placement | place_routability |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run, commit 6d22009 |
-| RTL coverage | 90% of lines and of branches | 99.56% and 99.32%, in CI | the same run |
-| CI run time | aim 20 minutes | 18 minutes 40 s (flow 922 s, beside it function 612 s), with the sign-off command of clean_8023950 on the machine; 22 minutes 25 s for ca3cb1a beside a detailed route | the same run |
-| static IR drop per rail | at most 2% | 0.73% VDD, 1.03% VSS (early estimate, planned power, lane row) | place_lane_row |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run of 3911263 |
+| RTL coverage | 90% of lines and of branches | 99.63% and 99.46%, in CI | the same run |
+| CI run time | aim 20 minutes | 17 minutes 51 s (flow 877 s, beside it function 778 s), with the sign-off command of clean_8023950 on the machine | the same run |
+| static IR drop per rail | at most 2% | 2.56% VDD, 3.05% VSS by the sign-off command at the workload power of 190.0 mW; 0.73% and 1.03% in the early estimate with the planned 100 mW | clean_8023950, place_lane_row |
 | core_clk insertion delay and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 335.0 ps and 60.1 ps over 21,948 registers, placement parasitics; 343.5 ps and 65.7 ps with placement for routability | clean_8023950, route_routability |
-| global-route overflow, DRC | none | 8,616 of global-route overflow after the tree with placement for routability, 144,231 router violations after one pass; 35,110 and 192,071 after two passes with the placement before, on the same RTL | route_routability, clean_8023950 |
+| global-route overflow, DRC | none | 8,616 of global-route overflow after the tree with placement for routability (3,172 with thirty congestion iterations, at setup -1,786 ps), 144,231 router violations after one pass; 35,110 and 192,071 after two passes with the placement before, on the same RTL | route_routability, route_iterations, clean_8023950 |
 | setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean; -481.9 ps and -21.9 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 510.3 ps and 152.9 ps by `make check-layout`, clock nets routed without their rule; 384.5 ps and 94.5 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
-| LVS | no open, short or port miss | 2,017 shorts (`signoff run --only lvs`); 5,474 after one router pass of the routability placement | clean_8023950, route_routability |
-| DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die (`signoff run --only drc`); 3,388 in 19 rules after one router pass of the routability placement | clean_8023950, route_routability |
-| sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
-| shift-mode hold at SS | not negative | -90.2 ps (36 endpoints) by the sign-off command on the routed layout, with the cfg_clk tree at the core_clk mean (-244 ps in route_first_pass); +20.6 ps in the project's own STA after repair | clean_8023950, shift_balance |
-| routing check, power and IR at sign-off | the specification's | power passes; static IR drop 2.56% on VDD and 3.05% on VSS against 2% (0.73% and 1.03% in the early estimate with planned power); the routing check had not reported when the run was stopped at this landing | clean_8023950 |
+| LVS | no open, short or port miss | 2,017 shorts; 5,474 after one router pass of the routability placement | clean_8023950, route_routability |
+| DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die; 3,388 in 19 rules after one router pass of the routability placement | clean_8023950, route_routability |
+| sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -125.2 ps at FF and -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
+| shift-mode hold | not negative | -90.2 ps at SS (36 endpoints) and -125.2 ps at FF (1,656) by the sign-off command on the routed layout, the worst from the AHB request toggle and request registers (cfg_clk) into core_clk registers, paths that the flow SDC leaves without a hold check because the clocks are unrelated outside shift, with the cfg_clk tree at the core_clk mean (-244 ps in route_first_pass); +20.6 ps in the project's own STA after repair | clean_8023950, shift_balance |
+| routing check and power at sign-off | the specification's | routing fails 38 of 42 items (45,214 shorts, 117,724 rule markers in 37 rules, no open); power passes at 190.0 mW | clean_8023950 |
+| the whole sign-off command, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing fails, and sdc fails only on its pending row, since removed; ir, drc, lvs, slack, clocks and electrical are open (listed in `signoff/pending`); lock, frozen, antenna, rebuilt, levels, faults and record are N/A | clean_8023950 |
 
 ## What is closed and what is open
 
-At the commit that carries this text. The RTL is that of 91b2693: the RTL of
-8529a13 with the tracker's picks and beat selects carried as indices, five
-kind flags in each entry, and four copies of the data pickers' index (a
-registered opcode-table lookup was tried in a60061c and reverted in
-bba53ed, run place_lookahead). The bench, mutant, coverage and CI figures
-come from a clean-clone CI dry run of 6d22009, the placed figures from run
-place_routability (flow of 56b3008), the figures after the tree and at
-global route from runs route_routability and clean_8023950, and the routed
+At the commit that carries this text. The RTL is frozen at 39bdfd6: the RTL
+of 91b2693 (the tracker's picks and beat selects carried as indices, five
+kind flags in each entry, four copies of the data pickers' index) with the
+copy-back check's wait for its buffered answer (run snoop_order). The
+bench, mutant, coverage and CI figures come from a clean-clone CI dry run
+of 3911263. Every layout figure comes from the RTL of 91b2693, which
+differs from the frozen RTL only by that wait: the placed figures from run
+place_routability, the figures after the tree and at global route from
+runs route_routability, route_iterations and clean_8023950, and the routed
 and sign-off figures from run clean_8023950, the clean-checkout `make
 signoff` of 8023950 (placed at a density of 0.62, before placement for
-routability became the default), and from route_routability for one router
-pass of the routability placement.
+routability became the default) with its complete sign-off run on the
+configuration of 79a8588.
 
 Closed:
-- RTL freeze: the RTL of 39bdfd6 (that of 91b2693 with the copy-back
-  check's wait for its buffered answer, run snoop_order), `TRACKER_ENTRIES`
-  = 96, 158,372 cells after synthesis and a die of 189.540 x 265.410 um
-  (50,306 um2), as doc/plan.rst (section RTL freeze) gives them. From here
-  on an RTL change needs a reason from a report, a review finding or a
-  failing test;
+- RTL freeze: the RTL of 39bdfd6, `TRACKER_ENTRIES` = 96, 158,372 cells
+  after synthesis and a die of 189.540 x 265.410 um (50,306 um2), as
+  doc/plan.rst (section RTL freeze) gives them. From here on an RTL change
+  needs a reason from a report, a review finding or a failing test;
 - the port list, register map, message flows and ordering rules, with the
   reset lengths, in the interface specification;
 - a Python reference model (33 tests) and two Murphi models (`make model`);
@@ -80,28 +80,42 @@ Closed:
   link enable of review finding 20 (LINK_CONTROL), the three copy-back snoop
   rules of findings 16 to 18, and synchronous resets driven only by the reset
   synchronizers;
+- the order of buffered snoop answers: the answers of one copy-back line
+  could leave out of arrival order behind a `host_tx_rsp` stall or a burst
+  of other answers (665 of 2,100 cases of the new run `snoop_order` on the
+  RTL of 91b2693). The copy-back check now waits for its last buffered
+  answer to commit, and all cases pass (run snoop_order);
 - the testbench: all twelve runs pass, with cases for findings 16 to 20, a
   bound on a Cmp's wait behind snoop answers, unexpected responses in every
-  entry, and the read-data limit applied to the fabric's CompData too;
+  entry, the read-data limit applied to the fabric's CompData too, and 546
+  cases of `snoop_order` at the start of `backpressure`;
 - constraints by mode, synthesis, the own stages from floorplan to GDS
   (`make route` runs scan stitching, the clock tree, repair, global and
   detailed routing, fill, the final database and the GDS), and a clock tree
   within the specification's caps after repair (335.0 ps and 60.1 ps in
   clean_8023950, 343.5 ps and 65.7 ps in route_routability);
-- placed timing of the current RTL: -46.6 ps at SS (run place_routability),
-  within the goal of -47 ps, with no banned kit-update cell;
-- hold after the tree: the repair now runs until every endpoint meets its
+- placed timing of the RTL of 91b2693: -46.6 ps at SS (run
+  place_routability), within the goal of -47 ps, with no banned kit-update
+  cell;
+- hold after the tree: the repair runs until every endpoint meets its
   margin (+8.4 ps at FF in clean_8023950, +9.8 ps in route_routability,
-  about 20,700 buffers). It had stopped at its default pass limit, which
-  it counts per endpoint, at -39.7 ps in route_indices (run hold_passes);
-- a clean-checkout `make signoff` that reaches GDS and runs the sign-off
-  command (run clean_8023950);
+  about 20,700 buffers; run hold_passes);
+- a clean-checkout `make signoff` that reaches GDS and a complete run of the
+  sign-off command in both modes at every corner, with every check
+  reporting (run clean_8023950). Its figures are in `runs/signoff.csv`
+  (`--record`) and each miss is in `signoff/pending`;
+- the sdc check: it passes all 23 items since the scan ports have a
+  functional port budget (79a8588);
 - the project's own checks (`make check-layout`, `check-scan`,
   `check-xprop`, `check-floorplan`), each refusing its bad inputs; `make
   signoff` builds to GDS and runs them after the sign-off command;
 - a global-route probe (`make route-probe`) that measures congestion in
   minutes, with an overflow map by 10 um column
-  (`flow/scripts/congestion_map.py`).
+  (`flow/scripts/congestion_map.py`), and a trace of the nets in a
+  congested region (`flow/scripts/congestion_nets.tcl`);
+- the plan of the tracker's entries in four banks with two-level picks
+  (doc/tracker_banks.rst) and its review (findings 24 to 27 of the design
+  review). It is not built.
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
@@ -115,17 +129,30 @@ it):
   (place_indices), and placement for routability (place_routability, probe
   54,847 to 10,299). After the tree and repair the global route of the
   routability placement leaves 8,616 (route_routability), against 35,110
-  for the placement before on the same netlist (clean_8023950). What is left
-  lies in one band at the height of the host request header pins on the
-  west edge, but the nets in that band are the tracker's own, not the
-  pins' (run tracker_band). A bank structure of the tracker's
-  entries with a two-level pick would take most of that wire out; it
-  changes the service order, so it needs a design review first;
-- the layout of clean_8023950 is not routed clean: 192,071 router
-  violations after two passes, setup -1,027.8 ps (TNS -1,377 ns) and hold
-  -62.0 ps at FF by the final stage's own extraction, and core_clk
-  insertion 501.1 ps with 149.6 ps of spread, because nets and clock nets
-  detour around the congested middle;
+  for the placement before on the same netlist (clean_8023950). Thirty
+  congestion iterations take it to 3,172, but only by detours that cost
+  1.5 ns of setup (route_iterations). What is left lies in one band across
+  the west two thirds of the die, and the nets in it are the tracker's own
+  (run tracker_band). The bank structure of doc/tracker_banks.rst is the
+  next step, an RTL change that this report and its review allow under the
+  freeze rule;
+- the layout of clean_8023950 is not routed clean. The sign-off command
+  finds 45,214 shorts and 117,724 rule markers in 37 rules in the routing
+  check (no open), 2,017 shorts in LVS and 9,082 DRC markers in 16 rules
+  beyond a stock block's. Setup is -1,027.8 ps at SS, hold -62.0 ps in func
+  at FF, slew is over the limit on 15,913 pins at SS, and clock slew at TT
+  reaches 104.5 ps against 60 ps, because nets and clock nets detour around
+  the congested middle;
+- hold in shift mode: -125.2 ps at FF and -90.2 ps at SS by the sign-off
+  command, worst on paths from cfg_clk registers (the AHB request toggle and
+  request registers) into core_clk registers. Outside shift the two clocks
+  are unrelated, so the flow SDC gives those paths no hold check, and the
+  repair does not see them. A hold requirement on them in the flow SDC is
+  the planned fix; it is not written yet;
+- static IR drop: 2.56% on VDD and 3.05% on VSS against 2%, at a workload
+  power of 190.0 mW, nearly twice the planned 100 mW. The command's macro
+  power figure is 108.3 mW, against the plan's 44 mW; how it is made up was
+  not analysed, and the grid was not changed for it;
 - the clock nets are routed without the double width and spacing rule:
   with overflow left, the global router drops the rule a few nets at a time
   and restarts its iterations, with every clock net ruled and with the 159
@@ -139,14 +166,17 @@ it):
   neighbours on different clock branches (run hold_passes). Ordering the
   chains by clock branch would remove most of them, at the cost of longer
   chains;
-- size: 143,639 logic cells by the synthesis statistics, 2.9 times the
-  planned 50,000 cells (the size check passes, with 1.5891e+05 cells as
-  it counts them, in clean_8023950);
+- size: 143,036 logic cells by the synthesis statistics at the frozen RTL,
+  2.9 times the planned 50,000 cells (the size check passes, with
+  1.5891e+05 cells as it counts them on the RTL of 91b2693, in
+  clean_8023950);
+- no layout of the frozen RTL has been made yet. Its only change, the
+  copy-back check's wait, is one flop and a 7-bit compare;
 - synthesis: the ABC step inside Yosys's `synth` still runs although the
   flow's settings ask for `-noabc` (run synth_names), and the records of the
   earlier syntheses name `-noabc -nofsm` as if both had been applied;
 - mutant survivors: two of the thirty and one of the control twenty in the
-  CI dry run of 6d22009, each one that no port shows: a lane macro's read
+  CI dry run of 3911263, each one that no port shows: a lane macro's read
   enable, the copy-back checker's mux input for the absent entry 120, and a
   DBIDResp to entry 1, which is always a FREQ entry (Yenisei-PTB testbench,
   section Mutants that no port shows);
@@ -162,30 +192,20 @@ it):
   only in a scratch simulation of the bench's tests (about 330,000 cycles,
   no mismatch), not by a proof, and the bench does not check which pair a
   128-byte request takes while a host header claims a shared entry;
+- the wait of the copy-back check was not measured under the workload mix,
+  and the full `snoop_order` sweep (2,100 cases, about 60 s) runs only by
+  hand, since the sign-off command allows twelve bench runs of 40 s;
 - the four-state simulation of the RTL fails because Icarus 13 rejects the
   tracker (listed in `signoff/pending`); the same check on the synthesized
   netlist passes;
-- the sign-off command's judgement of the clean-checkout layout (run
-  clean_8023950): size, structure, design, bench, coverage, equivalence,
-  grid, gate-level simulation, mutants, placement, rtl, macros,
-  parasitics, corners and power pass. Crossings failed on register names
-  of an older synthesis in the configuration, fixed in be51353 and passing
-  7 of 7 on the same layout. Electrical fails (slew on 15,913 pins at SS),
-  slack fails 14 of 45 items (setup in func -1,027.8 ps at SS, hold in func
-  -62.0 ps at FF, hold in shift -90.2 ps at SS, removal of `core_rst_n` in
-  shift), LVS finds 2,017 shorts, static IR drop is 2.56% on VDD and 3.05%
-  on VSS against 2%, clock slew at TT reaches 104.5 ps against 60 ps at 126
-  clock pins, and the sdc check finds no port budget for the scan ports
-  that the func SDC constrains. The run was stopped at this landing before
-  it reported routing, drc, constrained, exceptions, levels, goals, faults
-  and record, because its timing audit ran for over an hour
-  on one thread. The DRC deck, run beside it on the same
-  layout, found 9,082 markers in 16 rules beyond a stock block's;
-- the project's own checks on that layout: the scan shift through all 25
-  chains, the four-state netlist simulation, the floorplan check and the
-  SLVT and banned-cell counts pass; core_clk insertion (510.3 ps) and skew
-  (152.9 ps) fail, and the clock-path slew is not measured because neither
-  SDC sets a clock-path limit;
+- the project's own checks on the layout of clean_8023950: the scan shift
+  through all 25 chains, the four-state netlist simulation, the floorplan
+  check and the SLVT and banned-cell counts pass; core_clk insertion
+  (510.3 ps) and skew (152.9 ps) fail, and the clock-path slew is not
+  measured because neither SDC sets a clock-path limit;
+- the lock check is N/A in a clone outside the project's folder, so the
+  clean-checkout run did not compare it; it passes in the project's own
+  checkout.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
