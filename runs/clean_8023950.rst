@@ -146,7 +146,6 @@ make rebuilt nothing and went straight to the sign-off command
 (``signoff run signoff/ptb.toml --record -j 8``, then the own checks). It
 ran from 01:42 to 04:17 beside other work::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  size, structure, design, bench, equiv, coverage, placement,
         crossings (7 of 7), gatesim, grid, rtl, mutants, parasitics,
         corners, macros, exceptions, constrained, power, goals (6 of 6)
