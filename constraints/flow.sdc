@@ -26,6 +26,15 @@ set_max_delay 7000 -from [get_ports {scan_en scan_mode}]
 
 source constraints/crossings.sdc
 
+# Give the paths between the two clocks a hold check from one edge. In
+# shift mode both clock ports carry scan_clk, so sign-off times these paths
+# for hold, and the repair must see them. Outside shift the clocks are
+# unrelated, and the check only adds a few buffers on the crossings.
+unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_min_delay 0 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
 # Time the resets from each clock's mean arrival, as the tester drives them
 # in shift mode, so that hold repair also meets the removal checks of the
 # reset synchronizers there. The maximum delays below still bound every

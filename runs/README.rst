@@ -142,3 +142,7 @@ in the design, so it has no row.
 route_iterations repeated the global route of route_routability with thirty
 congestion iterations; its slack and hold are the global route's on its own
 estimate, with no repair after it.
+
+shift_crossings (record shift_crossings.rst) tried the flow SDC's hold
+check between the two clocks on the repaired database of route_routability;
+it changed no stage of a full run, so it has no row.

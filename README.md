@@ -146,9 +146,13 @@ it):
 - hold in shift mode: -125.2 ps at FF and -90.2 ps at SS by the sign-off
   command, worst on paths from cfg_clk registers (the AHB request toggle and
   request registers) into core_clk registers. Outside shift the two clocks
-  are unrelated, so the flow SDC gives those paths no hold check, and the
-  repair does not see them. A hold requirement on them in the flow SDC is
-  the planned fix; it is not written yet;
+  are unrelated, so the flow SDC gave those paths no hold check, and the
+  repair did not see them. The flow SDC now gives them a minimum delay of 0
+  each way, which is the hold check of one edge. On the repaired database
+  of route_routability the repair then took shift-mode hold from -20.9 ps
+  to +10.0 ps with 22 buffers (run shift_crossings). It has not run in a
+  full flow yet, and most of the routed misses come from the clock trees'
+  detours;
 - static IR drop: 2.56% on VDD and 3.05% on VSS against 2%, at a workload
   power of 190.0 mW, nearly twice the planned 100 mW. The command's macro
   power figure is 108.3 mW, against the plan's 44 mW; how it is made up was
