@@ -48,7 +48,7 @@ Figures name the run that gave them; runs are listed in
 | LVS | no open, short or port miss | 2,017 shorts; 5,474 after one router pass of the routability placement | clean_8023950, route_routability |
 | DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die; 3,388 in 19 rules after one router pass of the routability placement | clean_8023950, route_routability |
 | sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -125.2 ps at FF and -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
-| shift-mode hold | not negative | -90.2 ps at SS (36 endpoints) and -125.2 ps at FF (1,656) by the sign-off command on the routed layout, the worst from the AHB request toggle and request registers (cfg_clk) into core_clk registers, paths that the flow SDC leaves without a hold check because the clocks are unrelated outside shift, with the cfg_clk tree at the core_clk mean (-244 ps in route_first_pass); +20.6 ps in the project's own STA after repair | clean_8023950, shift_balance |
+| shift-mode hold | not negative | -90.2 ps at SS (36 endpoints) and -125.2 ps at FF (1,656) by the sign-off command on the routed layout, the worst from the AHB request toggle and request registers (cfg_clk) into core_clk registers, which the flow SDC gave no hold check until c0479a0 (-244 ps in route_first_pass, before the cfg_clk tree was delayed to the core_clk mean); -20.9 ps before and +10.0 ps after the repair with that check, in the project's own STA of shift mode on the repaired database of route_routability | clean_8023950, shift_crossings |
 | routing check and power at sign-off | the specification's | routing fails 38 of 42 items (45,214 shorts, 117,724 rule markers in 37 rules, no open); power passes at 190.0 mW | clean_8023950 |
 | the whole sign-off command, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing fails, and sdc fails only on its pending row, since removed; ir, drc, lvs, slack, clocks and electrical are open (listed in `signoff/pending`); lock, frozen, antenna, rebuilt, levels, faults and record are N/A | clean_8023950 |
 
