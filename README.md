@@ -28,18 +28,18 @@ Figures name the run that gave them; runs are listed in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.046 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
-| header rate to the host | at least 0.98 per cycle | 1.039 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
-| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
-| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench` in the clean-clone CI dry run of 3911263 (RTL of 39bdfd6) |
-| synthesized size (logic cells) | at most 150,000 | 143,036 by the synthesis statistics at the frozen RTL (158,372 with buffers, ties and macros); the size check passes on the RTL of 91b2693, where its figure line reads `synth_cells=1.5891e+05` | CI dry run of 3911263, clean_8023950 |
+| header rate to the fabric | at least 0.98 per cycle | 1.046 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
+| header rate to the host | at least 0.98 per cycle | 1.039 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
+| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
+| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
+| synthesized size (logic cells) | at most 150,000 | 143,036 by the synthesis statistics at the frozen RTL (158,372 with buffers, ties and macros); the size check passes on the RTL of 91b2693, where its figure line reads `synth_cells=1.5891e+05` | CI dry run of c0479a0, clean_8023950 |
 | setup slack at SS after placement | -47 ps or better | -46.6 ps (TNS -0.84 ns) with placement for routability, the flow's default since 56b3008; -48.0 ps (TNS -0.70 ns) without it on the same RTL | place_routability, place_index_copies |
 | SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.5% of the placed cells (9,131 of 202,944) | synth_96, place_routability |
 | banned kit-update cells | none after the ECO | 0 after placement | place_routability |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run of 3911263 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run of c0479a0 |
 | RTL coverage | 90% of lines and of branches | 99.63% and 99.46%, in CI | the same run |
-| CI run time | aim 20 minutes | 17 minutes 51 s (flow 877 s, beside it function 778 s), with the sign-off command of clean_8023950 on the machine | the same run |
+| CI run time | aim 20 minutes | 19 minutes 14 s (flow 937 s, beside it function 846 s); 17 minutes 51 s for 3911263, with the sign-off command of clean_8023950 on the machine | the same run |
 | static IR drop per rail | at most 2% | 2.56% VDD, 3.05% VSS by the sign-off command at the workload power of 190.0 mW; 0.73% and 1.03% in the early estimate with the planned 100 mW | clean_8023950, place_lane_row |
 | core_clk insertion delay and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 335.0 ps and 60.1 ps over 21,948 registers, placement parasitics; 343.5 ps and 65.7 ps with placement for routability | clean_8023950, route_routability |
 | global-route overflow, DRC | none | 8,616 of global-route overflow after the tree with placement for routability (3,172 with thirty congestion iterations, at setup -1,786 ps), 144,231 router violations after one pass; 35,110 and 192,071 after two passes with the placement before, on the same RTL | route_routability, route_iterations, clean_8023950 |
@@ -59,7 +59,7 @@ of 91b2693 (the tracker's picks and beat selects carried as indices, five
 kind flags in each entry, four copies of the data pickers' index) with the
 copy-back check's wait for its buffered answer (run snoop_order). The
 bench, mutant, coverage and CI figures come from a clean-clone CI dry run
-of 3911263. Every layout figure comes from the RTL of 91b2693, which
+of c0479a0. Every layout figure comes from the RTL of 91b2693, which
 differs from the frozen RTL only by that wait: the placed figures from run
 place_routability, the figures after the tree and at global route from
 runs route_routability, route_iterations and clean_8023950, and the routed
@@ -180,7 +180,7 @@ it):
   flow's settings ask for `-noabc` (run synth_names), and the records of the
   earlier syntheses name `-noabc -nofsm` as if both had been applied;
 - mutant survivors: two of the thirty and one of the control twenty in the
-  CI dry run of 3911263, each one that no port shows: a lane macro's read
+  CI dry run of c0479a0, each one that no port shows: a lane macro's read
   enable, the copy-back checker's mux input for the absent entry 120, and a
   DBIDResp to entry 1, which is always a FREQ entry (Yenisei-PTB testbench,
   section Mutants that no port shows);
