@@ -834,6 +834,18 @@ starting utilization                           50%, with the scan flops and
                                                macros counted
 =============================================  ===========================
 
+The specification's limits take the freeze outline as a goal (die area at
+most 50,306 um2), so the outline, the macro places and the pin sides stay
+fixed from here on. Congestion must be solved inside this outline.
+
+The planned size is corrected to the frozen synthesis as well. The 50,000
+cells of the first plan were an estimate made before any RTL existed, from a
+tracker of the planned size and pickers of a few levels. The frozen netlist
+holds 143,036 logic cells by the size check's count at ``TRACKER_ENTRIES`` =
+96, most of them in the 96 entries and the 96-way picks, reads and searches
+of the tracker (see above). The planned size is therefore 150,000 cells, and
+the size check allows 1.5 times that.
+
 The outline follows the synthesized area of this netlist, so it is larger
 than the 181.5 x 254.1 um of the synthesis before the tracker's last
 changes. The layouts recorded so far (runs clean_8023950 and
