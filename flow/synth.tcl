@@ -34,10 +34,12 @@ if {[env_var_or_empty SYNTH_UNIT_REPORT] eq "1"} {
 }
 
 # Coarse and fine synthesis, flat
-# State machines keep their RTL encoding and names (-nofsm). Memories become
+# SYNTH_ARGS keeps the state machines' RTL encoding and names (-nofsm) and
+# leaves the logic to the one ABC run below (-noabc). Memories become
 # flip-flops before synth widens their words, because a widened word holds
 # several RTL words under one name.
-lappend synth_args -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set synth_args [env_var_or_empty SYNTH_ARGS]
+lappend synth_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -top $top -run :coarse {*}$synth_args
 memory_collect
 memory_map

@@ -42,6 +42,7 @@ place_lookahead      a60061c      placement, repair      -314.5    -6.32        
 route_routability    91b2693      final (one pass)       -481.9    -371.4       -21.9  8,616     144,231  25,048
 clean_8023950        8023950      GDS, sign-off          -1,027.8  -1,377.3     -62.0  35,110    192,071  24,517
 route_iterations     91b2693      global route (30 it.)  -1,785.9  -654.7       -114   3,172     n/a      25,048
+synth_noabc          39bdfd6      synthesis              n/a       n/a          n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of

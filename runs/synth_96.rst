@@ -3,8 +3,13 @@ Synthesis at 96 entries
 
 The RTL of commit 79090f6 (``TRACKER_ENTRIES`` = 96, picks registered and
 committed a cycle later) was synthesized by ``make synth`` in a clean checkout,
-as CI runs it: flat, slow corner, LVT with SLVT allowed, ``-noabc -nofsm``, no
+as CI runs it: flat, slow corner, LVT with SLVT allowed, no
 adder map, the ABC speed script at 943 ps, without the per-unit area pass.
+
+Correction: ``flow/config.mk`` set ``SYNTH_ARGS`` to ``-noabc -nofsm``, but the
+synthesis script of that commit passed it only to the per-unit area pass. The
+netlist of this run therefore went through Yosys's own ABC step and FSM
+recoding inside ``synth`` (run synth_names, run synth_noabc).
 
 ==========================================  ===========  ============
 figure                                      synth_first  synth_96

@@ -2,11 +2,15 @@ First synthesis
 ===============
 
 The first complete RTL was synthesized flat with ``make synth`` (OpenROAD-flow-scripts
-through ``1_synth.odb``, Yosys 0.69, slow corner, LVT with SLVT allowed, SYNTH_ARGS
-``-noabc -nofsm``, no adder map, ABC speed script, 943 ps target). Every enabled register
+through ``1_synth.odb``, Yosys 0.69, slow corner, LVT with SLVT allowed, no adder map, ABC speed script, 943 ps target). Every enabled register
 group of four or more got an ICGx1 clock gate with its test enable on ``scan_en``, and
 flip-flops map to DFFHQNx1 because DFFHQx4, which has no scan twin, is not used. A second
 run with ``ABC_AREA=1`` (``FLOW_VARIANT=abc_area``) was made for comparison.
+
+Correction: ``flow/config.mk`` set ``SYNTH_ARGS`` to ``-noabc -nofsm``, but the
+synthesis script of that commit passed it only to the per-unit area pass. The
+netlist of this run therefore went through Yosys's own ABC step and FSM
+recoding inside ``synth`` (run synth_names, run synth_noabc).
 
 Results
 -------

@@ -179,9 +179,6 @@ it):
   clean_8023950;
 - no layout of the frozen RTL has been made yet. Its only change, the
   copy-back check's wait, is one flop and a 7-bit compare;
-- synthesis: the ABC step inside Yosys's `synth` still runs although the
-  flow's settings ask for `-noabc` (run synth_names), and the records of the
-  earlier syntheses name `-noabc -nofsm` as if both had been applied;
 - mutant survivors: two of the thirty and one of the control twenty in the
   CI dry run of c0479a0, each one that no port shows: a lane macro's read
   enable, the copy-back checker's mux input for the absent entry 120, and a
