@@ -26,16 +26,16 @@ synthesis folder. The first column is the synthesis of the clean-clone CI dry
 run of c0479a0. Logic cells are counted as the size check counts them, without
 buffers, ties and macros.
 
-================================  ===============  ===============
+================================  ================  ==================
 figure                            ABC inside synth  SYNTH_ARGS applied
-================================  ===============  ===============
-cells                             158,372          159,376
-logic cells                       143,036          143,847
-buffers                           15,323           15,516
-flops                             22,038           22,051
-cell area (um2)                   22,503.3         22,552.6
-synthesis time                    about 7 min      6 min 2 s
-================================  ===============  ===============
+================================  ================  ==================
+cells                             158,372           159,376
+logic cells                       143,036           143,847
+buffers                           15,323            15,516
+flops                             22,038            22,051
+cell area (um2)                   22,503.3          22,552.6
+synthesis time                    about 7 min       6 min 2 s
+================================  ================  ==================
 
 The netlist is 0.2% larger. The start utilization of the freeze outline moves
 by about 0.1 point.
