@@ -57,6 +57,7 @@ type
     after_generation: Generation;
     -- write combining
     open: boolean;
+    window: boolean;
     target: Index;
     beat: boolean;
     answered: boolean;
@@ -158,6 +159,16 @@ begin
   return Live(b, m) & !isundefined(b.entry[m].target);
 end;
 
+function Open(var b: Bridge; i: Index): boolean;
+begin
+  return Live(b, i) & !isundefined(b.entry[i].open) & b.entry[i].open;
+end;
+
+function InWindow(var b: Bridge; i: Index): boolean;
+begin
+  return Live(b, i) & !isundefined(b.entry[i].window) & b.entry[i].window;
+end;
+
 -- a write and the writes merged into it, or the two entries of a pair,
 -- complete together
 function InGroup(var b: Bridge; j: Index; t: Index): boolean;
@@ -184,6 +195,13 @@ begin
       endforall;
 end;
 
+-- The host issue checks only the write's own beat, as in the RTL. The
+-- window keeps the write until every merged beat is in.
+function HostReady(var b: Bridge; i: Index): boolean;
+begin
+  return b.entry[i].kind = Write & b.entry[i].beat & !Merged(b, i) & !InWindow(b, i);
+end;
+
 function ReissueReady(var b: Bridge; i: Index): boolean;
 begin
   if !Live(b, i) | b.entry[i].upper then
@@ -195,7 +213,7 @@ begin
   case Merging:
     return MergeReady(b, i);
   case Issued:
-    return b.entry[i].kind = Write & b.entry[i].beat & !Merged(b, i) & MergedBeatsIn(b, i);
+    return HostReady(b, i);
   else
     return false;
   endswitch;
@@ -272,6 +290,7 @@ begin
   undefine b.entry[i].after;
   undefine b.entry[i].after_generation;
   undefine b.entry[i].open;
+  undefine b.entry[i].window;
   undefine b.entry[i].target;
   undefine b.entry[i].beat;
   undefine b.entry[i].answered;
@@ -374,7 +393,6 @@ begin
       endif;
     case Issued:
       b.entry[i].phase := HostIssued;
-      b.entry[i].open := false;
     endswitch;
 
   case Late:
@@ -421,20 +439,22 @@ begin
     return;
   endif;
 
-  -- Merge into an open write of the same full line address. A write that
-  -- goes to the host in this cycle is closed to the merge check already,
-  -- because its line would otherwise leave without the merged beat.
+  -- merge into an open write of the same full line address
   merge := false;
   if r.kind = Write & !(r.mask[0] & r.mask[1]) then
     for j: Index do
-      if !merge & Live(before, j) & !isundefined(before.entry[j].open) & before.entry[j].open
-         & before.entry[j].line = r.line & !LeavesNow(before, j) then
+      if !merge & Open(before, j) & before.entry[j].line = r.line then
         merge := true;
         t := j;
       endif;
     endfor;
   endif;
+
+  -- A write goes to the host only after it has closed, so the merge check
+  -- needs no bypass from the re-issue select. A merge into a write that
+  -- leaves in this cycle would lose its beat.
   if merge then
+    assert !LeavesNow(before, t) "merge joined a write that goes to the host in this cycle";
     b.entry[i].phase := Merging;
     b.entry[i].target := t;
     return;
@@ -457,13 +477,13 @@ begin
   -- a younger request of the tag closes the window
   if r.class = FREQ then
     for j: Index do
-      if Live(before, j) & !isundefined(before.entry[j].open) & before.entry[j].open
-         & TagOf(before.entry[j].line) = TagOf(r.line) & Live(b, j) then
+      if Open(before, j) & TagOf(before.entry[j].line) = TagOf(r.line) & Live(b, j) then
         b.entry[j].open := false;
       endif;
     endfor;
     if r.kind = Write & !r.pair then
       b.entry[i].open := true;
+      b.entry[i].window := true;
     endif;
   endif;
 
@@ -476,6 +496,25 @@ begin
       b.entry[i + 1].phase := Waiting;
     endif;
   endif;
+end;
+
+-- Window: close a write in the cycle after its beat and every merged beat
+-- are in, and release it once it is closed with every merged beat in. A
+-- merge decided in the cycle of the close still joins and holds the release
+-- until its beat is in. The write leaves the window at its release, a cycle
+-- earlier than in the RTL, which only widens the cycles in which the free
+-- re-issue event may send it.
+procedure Window(var before: Bridge; var b: Bridge);
+begin
+  for i: Index do
+    if InWindow(before, i) & Live(b, i) & before.entry[i].beat & MergedBeatsIn(before, i) then
+      if before.entry[i].open then
+        b.entry[i].open := false;
+      else
+        b.entry[i].window := false;
+      endif;
+    endif;
+  endfor;
 end;
 
 procedure Enter(var b: Bridge; i: Index; r: Request; line: Line; upper: boolean);
@@ -612,6 +651,7 @@ begin
     Lookup(before, bridge, p);
     bridge.stage[p].l1 := before.stage[p].i1;
   endfor;
+  Window(before, bridge);
   Ingress(before, bridge);
 
   undefine event;
@@ -752,6 +792,14 @@ invariant "no lost tail"
             & TagOf(bridge.entry[j].line) = TagOf(bridge.entry[i].line)
             & bridge.entry[j].arrival > bridge.entry[i].arrival
           endexists
+  endforall;
+
+-- A write that could go to the host while open would make the merges
+-- depend on the picker order. With this, the free choice of the re-issue
+-- event covers every picker order.
+invariant "no open write is ready to be re-issued to the host"
+  forall i: Index do
+    Open(bridge, i) -> !(bridge.entry[i].phase = Issued & HostReady(bridge, i))
   endforall;
 
 invariant "a request waits only on its own class"
