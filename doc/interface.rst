@@ -307,14 +307,15 @@ Write combining
   A fabric write with a byte mask (WriteNoSnpPtl, WriteUniquePtl) of 64 bytes
   whose line address equals that of an open fabric write merges into it
   instead of going to the host on its own. Only 64-byte writes other than
-  copy-backs open: a write is open from its allocation until it is chosen to
-  be sent to the host (even while a missing credit still holds it), or until any younger fabric request of the same partial tag allocates,
-  and at most eight writes are open at a time (a ninth simply does not open).
+  copy-backs open. A write is open from its allocation until its own beat and
+  the beat of every write merged into it are in, or until any younger fabric
+  request of the same partial tag allocates. At most eight writes are open at
+  a time, and a ninth does not open.
   A merging write neither joins the chain of its tag nor closes the write it
-  joins. A write that is sent to the host in the cycle in which a later write
-  checks for a merge counts as closed. Which writes merge depends on timing,
-  so the number of D2H writes is not part of the specification; memory
-  contents and read data are.
+  joins. A write is sent to the host only after it has closed, so a merge
+  never joins a write that is being sent. Which writes merge depends on
+  timing, so the number of D2H writes is not part of the specification, but
+  memory contents and read data are.
   A merging write gets its own entry and DBIDResp, but only after every beat
   of the write it joins, and of each write merged before it, has been written.
   Its beat is written into the joined line under its byte mask, so the line
@@ -383,8 +384,9 @@ Host snoop and fabric copy-back
   * After the buffered line has answered one snoop with RspIFwdM, later snoops
     of that line while the copy-back is still open are answered RspIHitI
     without data, because the host may have written the line since. Snoops
-    waiting for one copy-back's beat are answered in arrival order, so the
-    first of them gets the line.
+    waiting for one copy-back's beat are answered in arrival order, and their
+    responses leave on host_tx_rsp in that order, so the first of them gets
+    the line.
 
   Snoops that meet a buffered copy-back wait for their turn in a queue of 16.
   While 14 or more wait there, new snoops stay in the host_rx_snp input queue.
@@ -412,6 +414,8 @@ Shared resources
   them in turn, so while a Cmp waits with a vc 0 credit, at most four snoop
   responses leave on vc 1 before some Cmp does (the three already queued for
   the port and one more).
+  When messages of several entries wait for one output channel, they may
+  leave in any order that the rules of this section allow.
   The line buffer takes at most one beat in and one beat out per cycle; the
   order between the two inbound data channels is free.
 

@@ -300,10 +300,13 @@ Returned IDs
 
 Write combining
   The window holds the full line addresses of up to eight fabric writes that
-  have not been sent to the host. A write leaves the window when it is sent,
-  or when any younger FREQ of its tag allocates, so only a tail can be merged
-  into. A 64-byte byte-masked write (WriteNoSnpPtl or WriteUniquePtl) whose
-  full line address matches a window entry merges into that entry's line.
+  have not been sent to the host. A write closes when its own beat and every
+  merged beat are in, or when any younger FREQ of its tag allocates, so only
+  a tail can be merged into. Its slot is released once the write has closed
+  and all of these beats are in, and the write leaves the window one cycle
+  later. Only then is it offered to the host. A 64-byte byte-masked write
+  (WriteNoSnpPtl or WriteUniquePtl) whose full line address matches an open
+  write merges into that write's line.
   Only one merge is in flight. The merging write gets its DBIDResp only after
   the target's beat and every earlier merged beat have been written, and the
   target goes to the host only after every merged beat is in. Beats are
