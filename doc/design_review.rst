@@ -13,7 +13,7 @@ reviewed the same way. The fix of every finding up to 23 is
 now part of the specification (Yenisei-PTB plan and Yenisei-PTB interface).
 Findings 24 to 27 come from the same kind of review of the planned entry
 banks (Tracker entry banks), which are not built yet, so their checks are
-still to be run.
+still to be run, apart from the pipeline model's.
 
 A finding is serious when its case gives a wrong result, a deadlock, a lost
 message or a missed target, and minor when it only forces rework of the
@@ -314,7 +314,8 @@ passes is recorded in ``runs/``, not here.
        add 32 seven-bit compares and a bypass into L2.
      - ``review``, new case (W gets its beat in bank 1 while A holds the
        host issue picker without a credit, then P), to be run.
-       ``model/ptb_pipeline.m`` with the window closed on data, to be run.
+       ``model/run_models.sh`` (``ptb_pipeline``, invariant "no open write is
+       ready to be re-issued to the host").
        ``backpressure`` (fabric writes behind a slow ``host_tx_req``), to be
        run.
    * - 25
@@ -355,9 +356,10 @@ passes is recorded in ``runs/``, not here.
        held, so the free choice covers every picker order, and the model
        needs no banks. This replaces the proposed two-bank picker in the
        model. The picker's own rules are checked by its unit testbench.
-     - ``model/run_models.sh`` (``ptb_pipeline``), to be run. The invariant
-       must be seen to fail on a copy that closes the window at the
-       re-issue, to be run. ``tests/unit/tb_ptb_picker.sv``, new, to be
+     - ``model/run_models.sh`` (``ptb_pipeline``, invariant "no open write
+       is ready to be re-issued to the host"), and ``model/cases/run.sh``,
+       whose case ``close_at_reissue`` closes the window at the re-issue and
+       must fail that invariant. ``tests/unit/tb_ptb_picker.sv``, new, to be
        run.
    * - 27
      - At freeze the standard cells take about 21,080 um2 of the 48,345 um2
