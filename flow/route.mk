@@ -31,6 +31,10 @@ export PNR_SCAN_BUFFER   ?= BUFx2_ASAP7_75t_L
 export PNR_SYNC_FIRST    ?= *sync_first*
 export PNR_SYNC_DEPTH    ?= 3
 
+# Chains restitched after the tree: a flop's branch is its clock ancestor
+# this many stages up (run chain_branches)
+export PNR_CHAIN_BRANCH_LEVEL ?= 2
+
 # Clock tree, targets in ps at SS
 export PNR_CLOCK_BUFFER     ?= BUFx16f_ASAP7_75t_SL
 export PNR_CLOCK_WIRE_LAYER ?= M5

@@ -332,6 +332,144 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Restitch the core_clk chains in the order of the clock tree. Chain
+# neighbours on branches that part near the root get no common-path credit,
+# so the 5% derates on about 300 ps of insertion miss hold on the shift path
+# and the repair pays for it with buffers. Each flop is keyed by its clock
+# ancestor PNR_CHAIN_BRANCH_LEVEL stages up (a gate counts as a stage), the
+# keys follow a Hilbert curve over the core, and the curve is cut into chains
+# of equal length.
+proc clock_ancestor {flop level} {
+  set net [[$flop findITerm CLK] getNet]
+  set ancestor ""
+  for {set stage 0} {$stage <= $level} {incr stage} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set ancestor [$driver getInst]
+    set pin [expr {[string match ICG* [[$ancestor getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$ancestor findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  if {$ancestor eq ""} {
+    error "scan flop [$flop getName] has no clock driver"
+  }
+  return $ancestor
+}
+
+proc hilbert_index {x y} {
+  global core
+  set size 1024
+  set hx [expr {min($size - 1, int(double($x - [$core xMin]) / [$core dx] * $size))}]
+  set hy [expr {min($size - 1, int(double($y - [$core yMin]) / [$core dy] * $size))}]
+  set index 0
+  for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set rx [expr {($hx & $step) > 0}]
+    set ry [expr {($hy & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+    if {$ry == 0} {
+      if {$rx == 1} {
+        set hx [expr {$step - 1 - $hx}]
+        set hy [expr {$step - 1 - $hy}]
+      }
+      lassign [list $hy $hx] hx hy
+    }
+  }
+  return $index
+}
+
+proc chain_wire {flops} {
+  set wire 0
+  set last ""
+  foreach flop $flops {
+    lassign [center [$flop getBBox]] x y
+    if {$last ne ""} {
+      set wire [expr {$wire + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+    }
+    set last [list $x $y]
+  }
+  return $wire
+}
+
+set core_chains [setting PNR_CORE_CHAINS]
+set branch_level [setting PNR_CHAIN_BRANCH_LEVEL]
+set keyed {}
+set wire_before 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set successors [chain_successors $net]
+    if {[llength $successors] != 1} {
+      error "chain $chain: [$net getName] reaches [llength $successors] scan inputs or outputs"
+    }
+    lassign [lindex $successors 0] kind object through
+    if {$kind eq "port"} {
+      break
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+  set wire_before [expr {$wire_before + [chain_wire $flops]}]
+  foreach flop $flops {
+    set ancestor [clock_ancestor $flop $branch_level]
+    lassign [center [$ancestor getBBox]] ancestor_x ancestor_y
+    lassign [center [$flop getBBox]] x y
+    lappend keyed [list [hilbert_index $ancestor_x $ancestor_y] [$ancestor getName] [hilbert_index $x $y] $flop]
+  }
+}
+set keyed [lsort -integer -index 2 $keyed]
+set keyed [lsort -index 1 $keyed]
+set keyed [lsort -integer -index 0 $keyed]
+
+# Cut the order into chains, each ending on a flop that is no synchronizer
+# stage
+set total [llength $keyed]
+set wire_after 0
+set branch_changes 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  set flops [lmap item [lrange $keyed $first $last] {lindex $item 3}]
+  set ancestors [lmap item [lrange $keyed $first $last] {lindex $item 1}]
+  for {set end [expr {[llength $flops] - 1}]} {$end >= 0} {incr end -1} {
+    if {![is_sync_first [lindex $flops $end]]} {
+      break
+    }
+  }
+  if {$end < 0} {
+    error "every flop of chain $chain is a synchronizer stage"
+  }
+  set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
+  for {set index 1} {$index < [llength $ancestors]} {incr index} {
+    if {[lindex $ancestors $index] ne [lindex $ancestors [expr {$index - 1}]]} {
+      incr branch_changes
+    }
+  }
+  set wire_after [expr {$wire_after + [chain_wire $flops]}]
+
+  # Take every SI off its net, then hang each on its predecessor's QN
+  set input_net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+  set output_pin [[$block findInst scan_out_buffer_$chain] findITerm A]
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+  $output_pin disconnect
+  set net $input_net
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $output_pin connect $net
+}
+report_line $report [format "Scan chains restitched by clock branch (%d stages up): %d branch changes, flop-to-flop wire %.0f um against %.0f um" \
+  $branch_level $branch_changes [micron $wire_after] [micron $wire_before]]
+set stitched [trace_chains $results_dir/reports/scan_chains.txt "the restitched netlist"]
+report_line $report "Restitched $stitched scan flops"
+
 # Route every clock net with double width and spacing on the clock layers
 set tech [ord::get_db_tech]
 lassign [split [setting PNR_CLOCK_LAYERS] -] bottom top
