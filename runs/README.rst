@@ -44,6 +44,7 @@ clean_8023950        8023950      GDS, sign-off          -1,027.8  -1,377.3     
 route_iterations     91b2693      global route (30 it.)  -1,785.9  -654.7       -114   3,172     n/a      25,048
 synth_noabc          39bdfd6      synthesis              n/a       n/a          n/a    n/a       n/a      n/a
 chain_branches       91b2693      clock tree (trial)     n/a       n/a          n/a    n/a       n/a      n/a
+input_early          91b2693      clock tree (trial)     n/a       n/a          n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
