@@ -581,18 +581,69 @@ middle of the south edge.
 Power
 -----
 
-The planned power at TT (0.7 V) is about 100 mW (estimate), of which 44 mW is
-the eleven macros at 4 mW each at full rate (estimate).
+The block takes 146.0 mW at TT (0.7 V) in the sign-off command's power check
+of run clean_8023950, with the activity of the command's workload (the
+bench's ``workload`` test: host reads, fabric reads and snoops at 0.5 per
+cycle each and writes at 0.04, with core_clk at 943 ps). The register files
+take 44% of it, and the clock tree and the registers' clock pins most of the
+rest. The table splits the command's per-instance figures by class.
 
-=================================================  ========================
-item                                               value
-=================================================  ========================
-planned power                                      100 mW (estimate)
-current per rail, 100 mW / 0.7 V                   143 mA (estimate)
-average density, 100 mW / 0.02565 mm2              3.9 W/mm2 (estimate)
-lane columns, 8 x 4 mW / 2,247 um2                 14 W/mm2 (estimate)
-IR budget per rail, 2% of 0.7 V                    14 mV
-=================================================  ========================
+============================  =========  ========  =========  =======  ======  ======
+class                         instances  internal  switching  leakage  total   share
+                                         (mW)      (mW)       (mW)     (mW)
+============================  =========  ========  =========  =======  ======  ======
+register files                11         62.79     0.07       1.42     64.27   44.0%
+clock tree buffers            1,559      13.43     9.46       0.06     22.95   15.7%
+clock gates                   1,674      2.19      2.09       0.06     4.34    3.0%
+registers                     22,037     20.81     1.55       0.06     22.41   15.3%
+hold buffers                  20,607     2.25      1.51       0.02     3.78    2.6%
+other buffers and inverters   39,380     2.61      13.83      0.06     16.50   11.3%
+logic                         107,480    6.37      5.21       0.20     11.78   8.1%
+total                         192,748    110.45    33.71      1.88     146.04  100%
+============================  =========  ========  =========  =======  ======  ======
+
+The clock tree buffers are the buffers and inverters between a clock port and
+a clock pin, found by connection, with the tree builder's load cells. They
+include the eleven macro clock buffers and the twelve ``cfg_clk`` delay
+buffers. The hold buffers are the repair's ``hold*`` cells. Fill and tap
+cells draw nothing and are left out of the count.
+
+Each register file takes 5.84 mW. Its Liberty charges 1.345 pJ on every edge
+of ``rclk`` and of ``wclk``, whatever the enables, which is 5.7 mW at full
+rate, and 0.13 mW of leakage. The specification assumed 4 mW for each, so the
+first plan of 100 mW was low. The specification's limits add no macro power
+to the measured figure, because the Liberty already counts it.
+
+The power can be reduced at three causes. The savings below are estimates
+from the same figures, and none of the changes has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - cause
+     - change
+     - saving (estimate)
+   * - 8,390 of the 22,037 registers (38%) have no clock gate: 5,664 in the
+       tracker's 96 entries (59 each), 1,410 elsewhere in the tracker, and
+       the lanes' 512 bypass registers, which load in every cycle by design
+     - a clock gate for each tracker entry on its update events, so that
+       these registers come down to the 0.68 uW mean of the gated ones
+       (1.37 uW today)
+     - about 4.6 mW
+   * - the register files' clocks run in every cycle. The enables are high
+       92% of the time on the lanes and the byte-valid macro, 49% and 53% on
+       ``u_record_fabric``, and 88% and 43% on ``u_record_host`` (write,
+       read)
+     - gate ``rclk`` with the read enable and ``wclk`` with the write
+       enable, each enable taken from a flop one cycle ahead, because a
+       gate's enable must come from a flop (see Clock tree)
+     - about 9 mW in this workload, up to 63 mW with no traffic
+   * - 20,607 hold buffers (3.78 mW), 8,158 of them on scan inputs only
+       (0.81 mW)
+     - order the scan chains by clock branch, which removes most of the
+       scan-only ones
+     - about 0.8 mW
 
 Rails run on M1 and M2. Straps run on M5 and M6 across the core, with M5
 straps at a fine pitch over every macro to reach its M4 supply pins. M7
