@@ -645,23 +645,136 @@ from the same figures, and none of the changes has been made.
        scan-only ones
      - about 0.8 mW
 
-Rails run on M1 and M2. Straps run on M5 and M6 across the core, with M5
-straps at a fine pitch over every macro to reach its M4 supply pins. M7
-carries a full mesh of straps, and wide M8 and M9 straps form the top mesh.
-Signals never use M8 or M9, and the block's supply pins are on M9.
+=================================================  ========================
+item                                               value
+=================================================  ========================
+power at TT, run clean_8023950                     146.0 mW
+current per rail, 146.0 mW / 0.7 V                 209 mA
+average density, 146.0 mW / 50,306 um2             2.9 W/mm2
+register file, 5.84 mW / (8.36 x 33.6 um)          20.8 W/mm2
+IR budget per rail, 2% of 0.7 V                    14 mV
+=================================================  ========================
 
 ASAP7 has no metal above M9, so the chip's bumps land directly on the M9
 straps. The IR analysis feeds each rail at an assumed bump array of one bump
 per rail every 40 um in each direction, with the two rails' arrays offset by
 20 um, and spreads each feed under a 16 um pad. This array is an integration
-assumption of this specification, and the chip must provide it. Over the
-135 x 190 um core it gives 12 to 15 feeds per rail, depending on where the
-array's origin falls, so each feed carries about 10 mA (estimate). The whole
+assumption of this specification, and the chip must provide it. On the
+189.5 x 265.4 um die it gives 30 bumps for VDD and 24 for VSS, whose array
+starts 20 um further in, so a VSS bump carries 8.7 mA on average. The whole
 2% per rail belongs to this block, and the drop in the package and bumps is
-outside it.
+outside it. The feed points are generated from the grid by
+``flow/scripts/bump_sources.py``, and you must generate them again after a
+change of outline or grid.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2. Straps run on M5 and M6 across the core, with M5
+straps at a fine pitch over every macro to reach its M4 supply pins. M7
+carries a mesh of straps, and M8 and M9 form the top mesh. Signals never use
+M8 or M9, and the block's supply pins are on M9.
+
+The grid is sized from the drop map of the sign-off command's analysis at
+the workload power. On the layout of clean_8023950, with each instance at its
+own power (146.0 mW), the first grid dropped 15.7 mV (2.24%) on VDD and
+16.7 mV (2.38%) on VSS. The table follows the worst instance of each rail
+down the grid, from the voltage solved at every node of the network.
+
+=============================  =======================  =======================
+share of the drop              VDD                      VSS
+=============================  =======================  =======================
+worst instance                 lane 7's macro clock     a repair buffer in the
+                               buffer, (161.1, 45.1)    lane 1 to 2 channel,
+                                                        (58.8, 27.0)
+bump to the M9 and M8 above    7.4 mV (47%)             7.7 mV (46%)
+M7, M6 and M5, with their      1.2 mV (7%)              2.1 mV (13%)
+vias
+M5 to M2 via stack             2.0 mV (13%)             2.2 mV (13%)
+M2 and M1 rail to the cell     5.1 mV (33%)             4.7 mV (28%)
+=============================  =======================  =======================
+
+Neither point lies under a dense cluster: within 10 um the power density is
+0.6 and 0.5 times the mean. Two causes add up instead. First, the bumps over
+the lane row carry 2 to 3 times the mean current (up to 21 mA on VDD and
+24 mA on VSS), because eight register files stand in that row, and the M8
+and M9 straps of 1.6 um at 8 um spread it poorly. Second, both worst cells
+sit where a rail ends at a macro's halo, 3.5 and 3.1 um from the nearest M5
+strap of their net, so the rail feeds them from one side only. The VDD
+figure is also high because the command's feed list was generated for the
+earlier 181.5 x 254.1 um outline and misses the east column of VDD bumps.
+With the feed list of this outline, the first grid drops 2.02% on VDD and
+2.38% on VSS.
+
+Each layer of the new grid follows from that map.
+
+M8 and M9
+  They carry each bump's current out over its 40 um square, and take no
+  signal tracks. Their sheet resistance per net is 0.401 ohm times pitch over
+  width, 2.0 ohm per square at 1.6 um on 8 um. The kit allows 2.0 um at most,
+  with 1.0 um between wide straps, so both layers carry 2.0 um straps at a
+  6.0 um pitch (1.2 ohm per square). This alone took the drop to 1.66% on
+  VDD and 1.68% on VSS.
+
+M5
+  The rails carry the cells' current to the M5 straps, 27.9 ohm per um with
+  M1 and M2 in parallel. A macro clock buffer draws 52 uA, so every um of
+  one-sided rail costs it 1.5 mV. The pitch and offset are chosen for the
+  fixed macro places (8.304 um, offset 1.068 um): every lane channel holds a
+  pair, and no row end lies more than 3.6 um from a strap of each net. The
+  longer pitch adds about 1 mV between straps at three times the mean
+  density, and it takes 32% of the M2 to M5 via stacks away from M3 and M4.
+
+M6
+  M6 stays at 0.288 um on 5.4 um. A trial at 0.16 um, together with M7 at
+  0.288 um, added 2.6 to 2.7 mV on both rails, more than the margin allows.
+
+M7
+  M7 drops from 0.544 um to 0.288 um at the same 10.8 um pitch. It only
+  lifts the current from M6 to M8 over 3 um or less, and the narrower
+  straps added 1.3 mV on VDD.
+
+=========  ===========================  ===========================
+layer      first grid                   new grid
+=========  ===========================  ===========================
+M1, M2     0.018 um rails               unchanged
+M5         0.12 um pairs at 5.4 um      0.12 um pairs at 8.304 um,
+                                        offset 1.068 um
+M6         0.288 um at 5.4 um           unchanged
+M7         0.544 um at 10.8 um          0.288 um at 10.8 um
+M8, M9     1.6 um at 8.0 um             2.0 um at 6.0 um
+macros     0.12 um M5 at 1.08 um        unchanged
+=========  ===========================  ===========================
+
+The new grid was analyzed the same way on a copy of the same layout, its
+supply wires removed and the grid built again, with every instance at its
+measured power and the feed list of this outline (run grid_from_ir).
+
+==================================  ==========  ==========
+figure                              first grid  new grid
+==================================  ==========  ==========
+VDD drop                            2.02%       1.70%
+VSS drop                            2.38%       1.63%
+M2 to M5 via stacks                 30,502      20,713
+M2 track length taken               12.8%       12.8%
+M3 track length taken               0.8%        0.5%
+M4 track length taken               1.3%        0.9%
+M5 track length taken               7.6%        5.3%
+M6 track length taken               14.3%       14.2%
+M7 track length taken               11.4%       6.8%
+==================================  ==========  ==========
+
+A track's length is taken where a supply wire or via, widened by the
+layer's spacing and half its wire width, covers it. The via stacks are what
+cut M3 and M4: a quarter of the M4 tracks lie along the rails, and a stack
+breaks them at every strap crossing, 5.4 um apart before and 8.3 um now.
+Both rails keep at least 0.3 points of margin below 2%. The worst cells of
+both rails still lie at a row end in the channel between lanes 1 and 2, so
+a macro that moves needs a new M5 offset.
 
 The first placed database gets an early drop estimate, so that the grid is
-sized before routing.
+sized before routing. It spreads the measured 146 mW with each register
+file at its Liberty figure and the rest by cell area.
 
 Clock tree
 ----------

@@ -10,15 +10,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails on M1 and M2, straps on M5 and M6, a full M7 mesh and
-# wide M8 and M9 straps, with the block's supply pins on M9
+# M8 and M9 straps, with the block's supply pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Stand an M5 pair in every lane channel and near every row end beside a
+# macro. The offset holds for the fixed macro places only: a rail that ends
+# at a macro is fed from one side, so a moved macro needs a new offset.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.304 -offset 1.068
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.0
+
+# Draw M8 and M9 at their maximum width, 2.0 um, with the 1.0 um spacing of
+# wide metal: they carry each bump's current out over its 40 um square and
+# take no signal tracks
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # Space the V6 and V8 cuts apart: pdngen's default arrays break the
 # deck's via spacing above M6
