@@ -39,9 +39,9 @@ export PNR_CORE_CHAINS ?= 24
 export PNR_CFG_CHAINS ?= 1
 export PNR_CHAIN_LENGTH ?= 1000
 
-# IR estimate, in mW and V
-export PNR_POWER_MW ?= 100
-export PNR_MACRO_MW ?= 4
+# IR estimate, in mW and V: the workload power of run clean_8023950, of which
+# the register files take their Liberty figure
+export PNR_POWER_MW ?= 146
 export PNR_SUPPLY_V ?= 0.70
 
 # Placement and routing layers

@@ -9,39 +9,47 @@ read_stage 5_detail_place
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Spread the planned power as instance power: each register file at its
-# own figure, the rest over the standard cells by area. No clock is
-# defined and every net is held still, so Liberty adds only leakage.
+# Spread the measured power as instance power: each register file at its
+# own Liberty figure, clocked at the flow SDC's period, the rest over the
+# standard cells by area. Every other net is held still, so Liberty adds
+# only the register files' clock pins and leakage.
+read_constraints
 set_power_activity -global -density 0 -duty 0.5
-set leakage [lindex [sta::design_power [sta::cmd_scene]] 3]
+set leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
 
-set macro_mw [setting PNR_MACRO_MW]
 set total_mw [setting PNR_POWER_MW]
 set macros {}
+set macros_mw 0.0
 set cells {}
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    lappend macros $inst
+    set macro_mw [expr {[lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3] * 1e3}]
+    if {$macro_mw < 1.0} {
+      error "[$inst getName] has no clock power in its Liberty ($macro_mw mW)"
+    }
+    lappend macros $inst $macro_mw
+    set macros_mw [expr {$macros_mw + $macro_mw}]
   } elseif {[$master getType] eq "CORE"} {
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     lappend cells $inst $area
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set cells_mw [expr {$total_mw - $macro_mw * [llength $macros]}]
+set cells_mw [expr {$total_mw - $macros_mw}]
 if {$cells_mw <= 0} {
-  error "the register files alone take the planned $total_mw mW"
+  error "the register files alone take $macros_mw mW of the $total_mw mW"
 }
-foreach inst $macros {
+foreach {inst macro_mw} $macros {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$macro_mw * 1e-3}]
 }
 foreach {inst area} $cells {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cells_mw * 1e-3 * $area / $cell_area}]
 }
+set macro_count [expr {[llength $macros] / 2}]
 puts [format "Power: %.1f mW over %d cells by area, %d register files at %.1f mW, %.2f mW of leakage" \
-  $cells_mw [expr {[llength $cells] / 2}] [llength $macros] $macro_mw [expr {$leakage * 1e3}]]
+  $cells_mw [expr {[llength $cells] / 2}] $macro_count [expr {$macros_mw / $macro_count}] [expr {$leakage * 1e3}]]
 
 # Feed each rail at the assumed bumps: one every 40 um in each direction,
 # the rails 20 um apart, each spread under a 16 um pad on the M9 straps
@@ -87,11 +95,11 @@ if {![regexp {\[limits\][^\[]*ir_drop_pct\s*=\s*([0-9.]+)} $text -> limit]} {
 set report $results_dir/reports/ir_estimate.rpt
 set channel [open $report w]
 puts $channel "Static IR drop, early estimate on [file tail [setting PNR_RESULTS]]/5_detail_place.odb"
-puts $channel "Estimate only: placement database, the planned power spread by area instead"
-puts $channel "of a workload, and assumed bump positions."
+puts $channel "Estimate only: placement database, the measured total spread by cell area"
+puts $channel "instead of by instance, and assumed bump positions."
 puts $channel ""
 puts $channel [format "Power: cells %.1f mW, register files %d x %.1f mW, leakage %.2f mW, at %.2f V" \
-  $cells_mw [llength $macros] $macro_mw [expr {$leakage * 1e3}] $supply]
+  $cells_mw $macro_count [expr {$macros_mw / $macro_count}] [expr {$leakage * 1e3}] $supply]
 puts $channel [format "Feed points: bumps every %.0f um, rails %.0f um apart, %.0f um pads on M9" \
   $pitch [expr {$pitch / 2}] $pad]
 puts $channel ""
