@@ -688,8 +688,7 @@ worst instance                 lane 7's macro clock     a repair buffer in the
                                buffer, (161.1, 45.1)    lane 1 to 2 channel,
                                                         (58.8, 27.0)
 bump to the M9 and M8 above    7.4 mV (47%)             7.7 mV (46%)
-M7, M6 and M5, with their      1.2 mV (7%)              2.1 mV (13%)
-vias
+M8 down to M5 with the vias    1.2 mV (7%)              2.1 mV (13%)
 M5 to M2 via stack             2.0 mV (13%)             2.2 mV (13%)
 M2 and M1 rail to the cell     5.1 mV (33%)             4.7 mV (28%)
 =============================  =======================  =======================
@@ -773,8 +772,12 @@ both rails still lie at a row end in the channel between lanes 1 and 2, so
 a macro that moves needs a new M5 offset.
 
 The first placed database gets an early drop estimate, so that the grid is
-sized before routing. It spreads the measured 146 mW with each register
-file at its Liberty figure and the rest by cell area.
+sized before routing. It gives each register file its Liberty figure and
+spreads the rest of the measured 146 mW by cell area. On the placement of
+place_routability it reads 3.78% on VDD and 3.21% on VSS with the first grid
+and 3.88% and 3.08% with the new one, far above the routed analysis, so it
+cannot stand in for the analysis of a routed layout at each instance's
+power.
 
 Clock tree
 ----------

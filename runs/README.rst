@@ -42,6 +42,7 @@ place_lookahead      a60061c      placement, repair      -314.5    -6.32        
 route_routability    91b2693      final (one pass)       -481.9    -371.4       -21.9  8,616     144,231  25,048
 clean_8023950        8023950      GDS, sign-off          -1,027.8  -1,377.3     -62.0  35,110    192,071  24,517
 route_iterations     91b2693      global route (30 it.)  -1,785.9  -654.7       -114   3,172     n/a      25,048
+grid_from_ir         e46b60e      IR analysis            n/a       n/a          n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -146,3 +147,9 @@ estimate, with no repair after it.
 shift_crossings (record shift_crossings.rst) tried the flow SDC's hold
 check between the two clocks on the repaired database of route_routability;
 it changed no stage of a full run, so it has no row.
+
+grid_from_ir built the new power grid on a copy of the final database of
+clean_8023950 and repeated the sign-off command's static IR analysis with
+every instance at its measured power: 2.02% on VDD and 2.38% on VSS with
+the first grid, 1.70% and 1.63% with the new one (limit 2%). It placed and
+routed nothing, so its timing, overflow, DRC and area columns are n/a.
