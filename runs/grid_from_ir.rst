@@ -82,7 +82,8 @@ M7 track length taken              11.4%       6.8%
 
 The flow's ``pdn.tcl`` with the new grid builds ``3_pdn.odb`` from the
 tapcell database of clean_8023950, and its ``check_power_grid`` passes on
-both nets. The early estimate now takes the measured 146 mW with each
+both nets. ``make check-floorplan`` passes on the placed database of
+place_routability with the new grid, and still refuses the turned macro. The early estimate now takes the measured 146 mW with each
 register file at its Liberty figure (5.8 mW). On the placed database of
 place_routability it reads 3.78% on VDD and 3.21% on VSS with the first
 grid, and with the new grid (built on a copy the same way)::
