@@ -45,6 +45,7 @@ route_iterations     91b2693      global route (30 it.)  -1,785.9  -654.7       
 synth_noabc          39bdfd6      synthesis              n/a       n/a          n/a    n/a       n/a      n/a
 chain_branches       91b2693      clock tree (trial)     n/a       n/a          n/a    n/a       n/a      n/a
 input_early          91b2693      clock tree (trial)     n/a       n/a          n/a    n/a       n/a      n/a
+grid_from_ir         e46b60e      IR analysis            n/a       n/a          n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -149,3 +150,9 @@ estimate, with no repair after it.
 shift_crossings (record shift_crossings.rst) tried the flow SDC's hold
 check between the two clocks on the repaired database of route_routability;
 it changed no stage of a full run, so it has no row.
+
+grid_from_ir built the new power grid on a copy of the final database of
+clean_8023950 and repeated the sign-off command's static IR analysis with
+every instance at its measured power: 2.02% on VDD and 2.38% on VSS with
+the first grid, 1.70% and 1.63% with the new one (limit 2%). It placed and
+routed nothing, so its timing, overflow, DRC and area columns are n/a.
