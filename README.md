@@ -40,7 +40,7 @@ Figures name the run that gave them; runs are listed in
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run of c0479a0 |
 | RTL coverage | 90% of lines and of branches | 99.63% and 99.46%, in CI | the same run |
 | CI run time | aim 20 minutes | 19 minutes 14 s (flow 937 s, beside it function 846 s); 17 minutes 51 s for 3911263, with the sign-off command of clean_8023950 on the machine | the same run |
-| static IR drop per rail | at most 2% | 2.56% VDD, 3.05% VSS by the sign-off command at the workload power of 190.0 mW; 0.73% and 1.03% in the early estimate with the planned 100 mW | clean_8023950, place_lane_row |
+| static IR drop per rail | at most 2% | 2.56% VDD, 3.05% VSS by the sign-off command at 190.0 mW, a figure that counted the register files twice and fed VDD from the bump points of an earlier outline; 2.02% and 2.38% at the layout's 146.0 mW with the freeze outline's feed points, and 1.70% and 1.63% with the grid designed from that map, on a copy of the same layout | clean_8023950, grid_from_ir |
 | core_clk insertion delay and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 335.0 ps and 60.1 ps over 21,948 registers, placement parasitics; 343.5 ps and 65.7 ps with placement for routability | clean_8023950, route_routability |
 | global-route overflow, DRC | none | 8,616 of global-route overflow after the tree with placement for routability (3,172 with thirty congestion iterations, at setup -1,786 ps), 144,231 router violations after one pass; 35,110 and 192,071 after two passes with the placement before, on the same RTL | route_routability, route_iterations, clean_8023950 |
 | setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean; -481.9 ps and -21.9 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
