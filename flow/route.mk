@@ -103,7 +103,7 @@ $(ROUTE_DIR)/6_scan_stitch.odb: $(ROUTE_START) $(PNR_SCRIPTS)/scan_stitch.tcl $(
 $(ROUTE_DIR)/7_cts.odb: $(ROUTE_DIR)/6_scan_stitch.odb $(PNR_SDC) $(PNR_SCRIPTS)/cts.tcl | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/7_cts.log $(PNR_SCRIPTS)/cts.tcl
 
-$(ROUTE_DIR)/8_repair.odb: $(ROUTE_DIR)/7_cts.odb $(PNR_SCRIPTS)/repair.tcl | $(ROUTE_LOGS)
+$(ROUTE_DIR)/8_repair.odb: $(ROUTE_DIR)/7_cts.odb $(PNR_SCRIPTS)/repair.tcl $(PNR_SCRIPTS)/hold_classes.tcl | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/8_repair.log $(PNR_SCRIPTS)/repair.tcl
 
 $(ROUTE_DIR)/9_global_route.odb: $(ROUTE_DIR)/8_repair.odb $(PNR_SCRIPTS)/global_route.tcl | $(ROUTE_LOGS)

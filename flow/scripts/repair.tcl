@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/hold_classes.tcl
 read_corners
 read_stage 7_cts
 read_tree_constraints
@@ -41,5 +42,6 @@ report_line $report "figure setup_wns_ps [format %.1f [setup_wns]]"
 report_line $report "figure setup_tns_ps [format %.1f [setup_tns]]"
 report_line $report "figure hold_wns_ps [format %.1f [expr {min([hold_wns slow], [hold_wns fast])}]]"
 report_line $report "figure area_um2 [format %.1f [cell_area]]"
+hold_buffer_classes $report
 
 write_stage 8_repair
