@@ -1,138 +1,200 @@
-// Round-robin picker over tracker entries
+// Banked round-robin picker over tracker entries
 
 module ptb_picker #(
-    parameter bit STICKY      = 1'b0,
-    parameter bit ONE_SET     = 1'b0,
-    parameter int READ_COPIES = 1
+    parameter bit STICKY  = 1'b0,
+    parameter bit ONE_SET = 1'b0,
+    parameter int ENTRIES = 96
 ) (
-    input  logic         clk,
-    input  logic         rst_n,
-    input  logic [127:0] want_first,
-    input  logic         open_first,
-    input  logic [127:0] want_second,
-    input  logic         open_second,
-    input  logic         open_common,
-    input  logic [127:0] skip,
-    input  logic         held_first,
-    input  logic         withdraw,
-    input  logic         advance,
-    output logic         valid,
-    output logic         held,
-    output logic [READ_COPIES-1:0][6:0] index
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic [127:0]      want_first,
+    input  logic              open_first,
+    input  logic [127:0]      want_second,
+    input  logic              open_second,
+    input  logic              open_common,
+    input  logic [127:0]      skip,
+    input  logic [3:0]        held_first,
+    input  logic [3:0]        withdraw,
+    input  logic              advance,
+    output logic              valid,
+    output logic              held,
+    output logic [6:0]        index,
+    output logic [3:0]        choice,
+    output logic [3:0]        bank_held,
+    output logic [3:0][6:0]   bank_index
 );
 
-    import ptb_pkg::*;
+    localparam int BANKS        = 4;
+    localparam int BANK_ENTRIES = 2 * ((ENTRIES + 7) / 8);
+    localparam int SLICE        = 32;
 
-    logic [6:0]   last;
-    logic [7:0]   first_after;
-    logic [127:0] request;
-    logic [127:0] after_last;
-    logic [127:0] open;
-    logic         upper_found;
-    logic         any_found;
-    logic [7:0]   upper_pick;
-    logic [7:0]   any_pick;
-    logic [6:0]   next_index;
-    logic [6:0]   held_index;
-    logic [127:0] held_entry;
-    logic         held_ready;
-    logic         held_good;
-    logic         held_any;
-    logic         load;
+    logic [127:0]    request;
+    logic [3:0][6:0] bank_last;
+    logic [3:0]      bank_good;
+    logic [3:0]      bank_ready;
+    logic [3:0]      bank_load;
+    logic [1:0]      last_bank;
+    logic [1:0]      chosen_bank;
 
-    // The pick is registered and offered in the next cycle, so it leaves the
-    // tree out of the commit path. A held pick that is no longer requested is
-    // dropped, and the held entry is not picked a second time.
-    // A sticky picker serves wants that end only with their own commit or
-    // with an event flagged on withdraw, so its held entry is still wanted and
-    // only the channel of its set is checked (held_first names the set). Any
-    // other picker checks the wants of the held entry.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            held_any <= 1'b0;
-        end else if (load) begin
-            held_any <= any_found;
+    // Lowest set bit of a bank's slice as {found, index}, with a binary tree
+    // The leaves carry the entries' own indices, so no adder follows the tree.
+    function automatic logic [7:0] first_in_bank(logic [SLICE-1:0] bits, int low);
+        logic       found    [2*SLICE-1];
+        logic [6:0] position [2*SLICE-1];
+        int         base;
+        int         next;
+        for (int i = 0; i < SLICE; i++) begin
+            found[i]    = bits[i];
+            position[i] = 7'(low + i);
         end
-    end
+        base = 0;
+        next = SLICE;
+        for (int width = SLICE / 2; width >= 1; width = width / 2) begin
+            for (int i = 0; i < width; i++) begin
+                found[next + i] = found[base + 2*i] || found[base + 2*i + 1];
+                position[next + i] = found[base + 2*i] ? position[base + 2*i] : position[base + 2*i + 1];
+            end
+            base = next;
+            next = next + width;
+        end
+        return {found[2*SLICE-2], position[2*SLICE-2]};
+    endfunction
 
     // Requests of entries whose last commit is still being applied are skipped
-    // A picker of one set searches without its channel and keeps its pick
-    // while the channel is closed, so the late open only gates valid. Nothing
-    // else could take the channel meanwhile, and a held want ends only with
-    // its own commit or is checked on the held entry.
+    // A picker of one set searches whether or not its channel is open, so the
+    // channel gates only the offer. The channel that both sets of a two-set
+    // picker share (open_common) stays out of the search for the same reason.
     if (ONE_SET) begin : g_one_set
         assign request = want_first & ~skip;
-
-        if (STICKY) begin : g_sticky_hold
-            assign held_good = held_any && !withdraw;
-        end else begin : g_checked_hold
-            assign held_good = held_any && want_first[held_index];
-        end
-
-        assign held_ready = held_good && open_first;
     end else begin : g_two_sets
-        // The channel that both sets share is left out of the search in
-        // the same way, because it closes both sets at once.
         assign request = ((want_first & {128{open_first}}) | (want_second & {128{open_second}})) & ~skip;
-
-        if (STICKY) begin : g_sticky_hold
-            assign held_ready = held_any && (held_first ? open_first : open_second) && !withdraw;
-        end else begin : g_checked_hold
-            assign held_ready = held_any && ((open_first && want_first[held_index]) ||
-                                             (open_second && want_second[held_index]));
-        end
-
-        assign held_good = held_ready;
     end
 
-    assign load = !held_good || advance;
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        localparam int LOW  = bank * BANK_ENTRIES;
+        localparam int HIGH = (LOW + BANK_ENTRIES < ENTRIES) ? LOW + BANK_ENTRIES : ENTRIES;
+        localparam int SIZE = (HIGH > LOW) ? HIGH - LOW : 0;
+        localparam int TOP  = (HIGH > LOW) ? HIGH - 1 : LOW;
 
-    assign valid = held_ready && open_common;
-    assign held  = held_any;
+        logic [SLICE-1:0] members;
+        logic [SLICE-1:0] held_entry;
+        logic [SLICE-1:0] open;
+        logic [SLICE-1:0] after_last;
+        logic [7:0]       upper_pick;
+        logic [7:0]       any_pick;
+        logic             found;
+        logic [6:0]       next_index;
+        logic             first_wanted;
+        logic             second_wanted;
 
-    // Leave the held entry out of the search
-    // The held index counts only while held_any is set, since it has no reset
-    // and loads whatever the search returns, found or not.
-    assign held_entry = held_any ? index_one_hot(held_index) : '0;
-    assign open       = request & ~held_entry;
+        // Entries of this bank, as a slice from its lowest entry
+        assign members = SLICE'((64'd1 << SIZE) - 64'd1);
 
-    // Search the entries above the last pick first
-    assign first_after = {1'b0, last} + 8'd1;
-    assign after_last  = ~below(first_after);
-    assign upper_pick  = first_index(open & after_last);
-    assign any_pick    = first_index(open);
-    assign upper_found = upper_pick[7];
-    assign any_found   = any_pick[7];
-    assign next_index  = upper_found ? upper_pick[6:0] : any_pick[6:0];
-
-    always_ff @(posedge clk) begin
-        if (load) begin
-            held_index <= next_index;
+        // Decode the held index and the pointer within the bank
+        for (genvar i = 0; i < SLICE; i++) begin : g_entry
+            assign held_entry[i] = bank_held[bank] && members[i] && (bank_index[bank] == 7'(LOW + i));
+            assign after_last[i] = ({1'b0, bank_last[bank]} + 8'd1 <= 8'(LOW + i));
         end
-    end
 
-    // Copies of the held index above copy 0, each driving a share of the
-    // field reads. Each copy resets to its own value, because synthesis
-    // merges registers that are written alike. The copies differ from the
-    // held index only before the first load after reset, when nothing is held.
-    assign index[0] = held_index;
+        // Read the wants of the held entry within the bank
+        assign first_wanted  = (held_entry & want_first[LOW +: SLICE]) != '0;
+        assign second_wanted = (held_entry & want_second[LOW +: SLICE]) != '0;
 
-    for (genvar copy = 1; copy < READ_COPIES; copy++) begin : g_read_copy
+        // Check the held pick
+        // A sticky picker serves wants that end only with their own commit,
+        // so only the set of its pick and a withdrawal are checked. A checked
+        // picker reads the wants of its pick again in every cycle, because a
+        // snoop or a lock can end them. Every bank checks its own pick, not
+        // only the chosen one, since a pick that is not chosen can go stale.
+        if (ONE_SET && STICKY) begin : g_sticky_one
+            assign bank_good[bank]  = bank_held[bank] && !withdraw[bank];
+            assign bank_ready[bank] = bank_good[bank] && open_first;
+        end else if (ONE_SET) begin : g_checked_one
+            assign bank_good[bank]  = first_wanted;
+            assign bank_ready[bank] = bank_good[bank] && open_first;
+        end else if (STICKY) begin : g_sticky_two
+            assign bank_ready[bank] = bank_held[bank] && !withdraw[bank] &&
+                                      (held_first[bank] ? open_first : open_second);
+            assign bank_good[bank]  = bank_ready[bank];
+        end else begin : g_checked_two
+            assign bank_ready[bank] = (open_first && first_wanted) || (open_second && second_wanted);
+            assign bank_good[bank]  = bank_ready[bank];
+        end
+
+        assign bank_load[bank] = !bank_good[bank] || (advance && choice[bank]);
+
+        // Search the bank above its last pick first
+        assign open       = request[LOW +: SLICE] & members & ~held_entry;
+        assign upper_pick = first_in_bank(open & after_last, LOW);
+        assign any_pick   = first_in_bank(open, LOW);
+        assign found      = any_pick[7];
+        assign next_index = upper_pick[7] ? upper_pick[6:0] : any_pick[6:0];
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                index[copy] <= 7'(copy * 37);
-            end else if (load) begin
-                index[copy] <= next_index;
+                bank_held[bank] <= 1'b0;
+            end else if (bank_load[bank]) begin
+                bank_held[bank] <= found;
+            end
+        end
+
+        // Load the index whether or not the search found an entry
+        // It counts only while bank_held is set, so it needs no reset.
+        always_ff @(posedge clk) begin
+            if (bank_load[bank]) begin
+                bank_index[bank] <= next_index;
+            end
+        end
+
+        // Move the pointer with every pick that the bank loads
+        // A pick that drops while the bank finds nothing else puts the pointer
+        // just below it, so the entry comes first again once it can be sent.
+        // Otherwise every closure of its channel would send the held entry to
+        // the back of the bank's round. The first search after reset starts at
+        // the bank's lowest entry.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                bank_last[bank] <= 7'(TOP);
+            end else if (bank_load[bank] && found) begin
+                bank_last[bank] <= next_index;
+            end else if (bank_held[bank] && !bank_good[bank]) begin
+                bank_last[bank] <= bank_index[bank] - 7'd1;
+            end
+        end
+    end
+
+    // Choose the first holding bank after the last one served
+    // The choice looks only at the held flags and last_bank, all flops, so
+    // the index and the fields read through it settle early in the cycle. The
+    // ready flags of the checked pickers come through a read and stay out.
+    always_comb begin
+        choice      = '0;
+        chosen_bank = last_bank;
+        for (int step = BANKS; step >= 1; step--) begin
+            if (bank_held[2'(int'(last_bank) + step)]) begin
+                choice      = 4'b0001 << (2'(int'(last_bank) + step));
+                chosen_bank = 2'(int'(last_bank) + step);
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            last <= 7'd127;
-        end else if (advance) begin
-            last <= held_index;
+            last_bank <= 2'd3;
+        end else if (advance && held) begin
+            last_bank <= chosen_bank;
         end
     end
+
+    // Offer the chosen bank's pick
+    always_comb begin
+        index = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            index |= choice[bank] ? bank_index[bank] : '0;
+        end
+    end
+
+    assign held  = (choice != '0);
+    assign valid = ((choice & bank_ready) != '0) && open_common;
 
 endmodule

@@ -1849,9 +1849,15 @@ module ptb_tracker #(
     logic         pick_snoop_valid;
     logic [6:0]   pick_snoop_index;
     logic         pick_snoop_held;
+    logic [3:0]   pick_snoop_choice;
+    logic [3:0]   pick_snoop_bank_held;
+    logic [3:0][6:0] pick_snoop_bank_index;
     logic         pick_request_valid;
     logic [6:0]   pick_request_index;
     logic         pick_request_held;
+    logic [3:0]   pick_request_choice;
+    logic [3:0]   pick_request_bank_held;
+    logic [3:0][6:0] pick_request_bank_index;
 
     // Commits, applied by their entries one cycle later
     // The arbitration of a cycle ends in these few flops instead of in every
@@ -1890,7 +1896,8 @@ module ptb_tracker #(
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1)
+        .ONE_SET (1'b1),
+        .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_reissue_snoop (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -1900,17 +1907,21 @@ module ptb_tracker #(
         .open_second (1'b0),
         .open_common (1'b1),
         .skip        (late_reissue),
-        .held_first  (1'b1),
-        .withdraw    (1'b0),
+        .held_first  ('1),
+        .withdraw    ('0),
         .advance     (reissue_commit && reissue_snoop),
         .valid       (pick_snoop_valid),
         .held        (pick_snoop_held),
-        .index       (pick_snoop_index)
+        .index       (pick_snoop_index),
+        .choice      (pick_snoop_choice),
+        .bank_held   (pick_snoop_bank_held),
+        .bank_index  (pick_snoop_bank_index)
     );
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1)
+        .ONE_SET (1'b1),
+        .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_reissue_request (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -1920,12 +1931,15 @@ module ptb_tracker #(
         .open_second (1'b0),
         .open_common (1'b1),
         .skip        (late_reissue),
-        .held_first  (1'b1),
-        .withdraw    (1'b0),
+        .held_first  ('1),
+        .withdraw    ('0),
         .advance     (reissue_commit && !reissue_snoop),
         .valid       (pick_request_valid),
         .held        (pick_request_held),
-        .index       (pick_request_index)
+        .index       (pick_request_index),
+        .choice      (pick_request_choice),
+        .bank_held   (pick_request_bank_held),
+        .bank_index  (pick_request_bank_index)
     );
 
     assign reissue_waiting    = ((want_reissue_snoop | want_reissue_request) != '0);
@@ -1948,10 +1962,17 @@ module ptb_tracker #(
     end
 
     logic         host_issue_held;
+    logic [3:0]   host_issue_choice;
+    logic [3:0]   host_issue_bank_held;
+    logic [3:0][6:0] host_issue_bank_index;
+    logic [3:0]   requester_choice;
+    logic [3:0]   requester_bank_held;
+    logic [3:0][6:0] requester_bank_index;
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1)
+        .ONE_SET (1'b1),
+        .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_host_issue (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -1961,16 +1982,20 @@ module ptb_tracker #(
         .open_second (1'b0),
         .open_common (1'b1),
         .skip        (late_host_issue),
-        .held_first  (1'b1),
-        .withdraw    (1'b0),
+        .held_first  ('1),
+        .withdraw    ('0),
         .advance     (host_issue_commit),
         .valid       (host_issue_valid),
         .held        (host_issue_held),
-        .index       (host_issue_index)
+        .index       (host_issue_index),
+        .choice      (host_issue_choice),
+        .bank_held   (host_issue_bank_held),
+        .bank_index  (host_issue_bank_index)
     );
 
     ptb_picker #(
-        .ONE_SET (1'b1)
+        .ONE_SET (1'b1),
+        .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_requester (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -1980,24 +2005,34 @@ module ptb_tracker #(
         .open_second (1'b0),
         .open_common (1'b1),
         .skip        (late_requester),
-        .held_first  (1'b1),
-        .withdraw    (1'b0),
+        .held_first  ('1),
+        .withdraw    ('0),
         .advance     (requester_commit),
         .valid       (requester_valid),
         .held        (requester_held),
-        .index       (requester_index)
+        .index       (requester_index),
+        .choice      (requester_choice),
+        .bank_held   (requester_bank_held),
+        .bank_index  (requester_bank_index)
     );
 
     logic         pick_answer_valid;
     logic [6:0]   pick_answer_index;
     logic         pick_answer_held;
+    logic [3:0]   pick_answer_choice;
+    logic [3:0]   pick_answer_bank_held;
+    logic [3:0][6:0] pick_answer_bank_index;
     logic         pick_cmp_valid;
     logic [6:0]   pick_cmp_index;
     logic         pick_cmp_held;
+    logic [3:0]   pick_cmp_choice;
+    logic [3:0]   pick_cmp_bank_held;
+    logic [3:0][6:0] pick_cmp_bank_index;
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1)
+        .ONE_SET (1'b1),
+        .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_snoop_answer (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -2007,17 +2042,21 @@ module ptb_tracker #(
         .open_second (1'b0),
         .open_common (1'b1),
         .skip        (late_answer),
-        .held_first  (1'b1),
-        .withdraw    (1'b0),
+        .held_first  ('1),
+        .withdraw    ('0),
         .advance     (host_answer_commit && !host_answer_cmp),
         .valid       (pick_answer_valid),
         .held        (pick_answer_held),
-        .index       (pick_answer_index)
+        .index       (pick_answer_index),
+        .choice      (pick_answer_choice),
+        .bank_held   (pick_answer_bank_held),
+        .bank_index  (pick_answer_bank_index)
     );
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1)
+        .ONE_SET (1'b1),
+        .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_cmp (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -2027,12 +2066,15 @@ module ptb_tracker #(
         .open_second (1'b0),
         .open_common (1'b1),
         .skip        (late_answer),
-        .held_first  (1'b1),
-        .withdraw    (1'b0),
+        .held_first  ('1),
+        .withdraw    ('0),
         .advance     (host_answer_commit && host_answer_cmp),
         .valid       (pick_cmp_valid),
         .held        (pick_cmp_held),
-        .index       (pick_cmp_index)
+        .index       (pick_cmp_index),
+        .choice      (pick_cmp_choice),
+        .bank_held   (pick_cmp_bank_held),
+        .bank_index  (pick_cmp_bank_index)
     );
 
     // Alternate between snoop answers and Cmp when both wait
@@ -2061,11 +2103,14 @@ module ptb_tracker #(
     logic [6:0]   pick_chi_data_index;
     logic         data_turn_chi;
     logic         data_take_chi;
-    logic [3:0][6:0] host_data_read_index;
-    logic [3:0][6:0] chi_data_read_index;
-
-    assign pick_host_data_index = host_data_read_index[0];
-    assign pick_chi_data_index  = chi_data_read_index[0];
+    logic [3:0]   pick_host_data_choice;
+    logic [3:0]   pick_host_data_bank_held;
+    logic [3:0][6:0] pick_host_data_bank_index;
+    logic [3:0]   pick_chi_data_choice;
+    logic [3:0]   pick_chi_data_bank_held;
+    logic [3:0][6:0] pick_chi_data_bank_index;
+    logic [3:0]   pick_host_data_first;
+    logic [3:0]   pick_chi_data_first;
 
     // Snoop locks applied at the last edge
     // A lock on a copy-back withdraws its held write data. Locks go to the
@@ -2074,7 +2119,7 @@ module ptb_tracker #(
     // pair. For an odd entry without a pair that costs one cycle.
     logic       lock_seen_valid;
     logic [6:0] lock_seen_entry;
-    logic       host_data_withdraw;
+    logic [3:0] host_data_withdraw;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -2088,14 +2133,23 @@ module ptb_tracker #(
         lock_seen_entry <= late_link_host_value;
     end
 
-    assign host_data_withdraw = lock_seen_valid && !data_memdata_held &&
-                                ((lock_seen_entry == pick_host_data_index) ||
-                                 (lock_seen_entry == {pick_host_data_index[6:1], 1'b0}));
+    // Compare the lock with the pick of every bank
+    // A pick that is not chosen must drop as well, or it would be offered
+    // later without its check.
+    for (genvar bank = 0; bank < 4; bank++) begin : g_lock_compare
+        logic [6:0] pick;
+
+        assign pick = pick_host_data_bank_index[bank];
+
+        assign host_data_withdraw[bank] = lock_seen_valid && !pick_host_data_first[bank] &&
+                                          ((lock_seen_entry == pick) ||
+                                           (lock_seen_entry == {pick[6:1], 1'b0}));
+    end
 
     // Read data sent by the fast path is skipped as well until its entry knows
     ptb_picker #(
-        .STICKY      (1'b1),
-        .READ_COPIES (4)
+        .STICKY  (1'b1),
+        .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_host_data (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -2105,17 +2159,20 @@ module ptb_tracker #(
         .open_second (open_host_dat_vc1),
         .open_common (1'b1),
         .skip        (late_data | late_fast),
-        .held_first  (data_memdata_held),
+        .held_first  (pick_host_data_first),
         .withdraw    (host_data_withdraw),
         .advance     (data_commit && !data_take_chi),
         .valid       (pick_host_data_valid),
         .held        (pick_host_data_held),
-        .index       (host_data_read_index)
+        .index       (pick_host_data_index),
+        .choice      (pick_host_data_choice),
+        .bank_held   (pick_host_data_bank_held),
+        .bank_index  (pick_host_data_bank_index)
     );
 
     ptb_picker #(
-        .STICKY      (1'b1),
-        .READ_COPIES (4)
+        .STICKY  (1'b1),
+        .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_chi_data (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -2125,17 +2182,29 @@ module ptb_tracker #(
         .open_second (1'b1),
         .open_common (open_chi_dat_ncb),
         .skip        (late_data | late_fast),
-        .held_first  (data_compdata_held),
-        .withdraw    (1'b0),
+        .held_first  (pick_chi_data_first),
+        .withdraw    ('0),
         .advance     (data_commit && data_take_chi),
         .valid       (pick_chi_data_valid),
         .held        (pick_chi_data_held),
-        .index       (chi_data_read_index)
+        .index       (pick_chi_data_index),
+        .choice      (pick_chi_data_choice),
+        .bank_held   (pick_chi_data_bank_held),
+        .bank_index  (pick_chi_data_bank_index)
     );
+
+    // Take the kinds and the withdrawal of the chosen data picks
+    // Held read data, whether or not it is still wanted, claims its record
+    // port a cycle's worth of logic earlier than its commit would.
+    logic host_data_dropped;
+
+    assign data_memdata_held  = (pick_host_data_choice & pick_host_data_first) != '0;
+    assign data_compdata_held = (pick_chi_data_choice & pick_chi_data_first) != '0;
+    assign host_data_dropped  = (pick_host_data_choice & host_data_withdraw) != '0;
 
     // Choose the direction from the held picks and their channels, which
     // are known early, and commit only if the chosen pick is still wanted.
-    assign host_data_claim = pick_host_data_held && !host_data_withdraw &&
+    assign host_data_claim = pick_host_data_held && !host_data_dropped &&
                              (data_memdata_held ? open_host_dat_memdata : open_host_dat_vc1);
     assign chi_data_claim  = pick_chi_data_held &&
                              (data_compdata_held ? open_chi_dat_compdata : open_chi_dat_ncb);
@@ -2170,48 +2239,12 @@ module ptb_tracker #(
     logic [6:0]  host_data_line;
     logic [6:0]  chi_data_line;
 
-    // Read the picked entries by their held indices
-    // A read of a picker that holds nothing returns some entry's field, which
-    // is used only with that picker's valid or held flag.
-    assign snoop_gen         = entry_gen[pick_snoop_index];
-    assign request_gen       = entry_gen[pick_request_index];
-    assign reissue_gen       = reissue_snoop ? snoop_gen : request_gen;
-    assign host_issue_gen    = entry_gen[host_issue_index];
-    assign host_issue_opcode = entry_field[host_issue_index][17:13];
-    assign host_issue_upper  = entry_upper[host_issue_index];
-    assign requester_gen     = entry_gen[requester_index];
-    assign requester_comp    = want_comp[requester_index];
-
-    // A Cmp carries the host's tag from the record, so only a snoop answer needs the field
-    assign host_answer_field = entry_field[pick_answer_index][13:0];
-
-    // Read both data picks
-    // Each index copy drives about a quarter of the read muxes
-    assign host_data_field[11:0]  = entry_field[host_data_read_index[1]][11:0];
-    assign chi_data_field[11:0]   = entry_field[chi_data_read_index[1]][11:0];
-    assign host_data_field[22:12] = entry_field[host_data_read_index[2]][22:12];
-    assign chi_data_field[22:12]  = entry_field[chi_data_read_index[2]][22:12];
-    assign host_data_link         = entry_link[host_data_read_index[3]];
-    assign chi_data_link          = entry_link[chi_data_read_index[3]];
-    assign host_data_gen          = entry_id_gen[host_data_read_index[3]];
-    assign chi_data_gen           = entry_id_gen[chi_data_read_index[3]];
-    assign host_data_kind         = entry_data_kind[host_data_read_index[0]];
-    assign chi_data_kind          = entry_data_kind[chi_data_read_index[0]];
-    assign host_data_alone        = entry_alone[host_data_read_index[0]];
-    assign chi_data_alone         = entry_alone[chi_data_read_index[0]];
-    assign host_data_upper        = entry_upper[host_data_read_index[0]];
-    assign chi_data_upper         = entry_upper[chi_data_read_index[0]];
-    assign host_data_line  = host_data_alone ? host_data_link : pick_host_data_index;
-    assign chi_data_line   = chi_data_alone ? chi_data_link : pick_chi_data_index;
-
-    // Held read data, whether or not it is still wanted, claims its record
-    // port a cycle's worth of logic earlier than its commit would
-    logic [127:0] memdata_kind;
-    logic [127:0] compdata_kind;
-
     // Register the kinds next to the pickers
     // A kind changes only at allocation, and a new entry wants no data in its
     // first cycle, so the copy is exact for every pick that can commit.
+    logic [127:0] memdata_kind;
+    logic [127:0] compdata_kind;
+
     for (genvar i = 0; i < ENTRIES; i++) begin : g_read_kind
         always_ff @(posedge clk) begin
             memdata_kind[i]  <= (entry_data_kind[i] == DATA_MEMDATA);
@@ -2219,9 +2252,157 @@ module ptb_tracker #(
         end
     end
 
-    // The claims count only for a held pick
-    assign data_memdata_held  = pick_host_data_held && memdata_kind[pick_host_data_index];
-    assign data_compdata_held = pick_chi_data_held && compdata_kind[pick_chi_data_index];
+    // Read the held pick of each bank
+    // A bank reads only its own entries, on its own held index, and the
+    // choice then takes one of the four results. A read of a bank that holds
+    // nothing returns some field, which is used only with the picker's valid
+    // or held flag.
+    logic [3:0][4:0]  snoop_gen_bank;
+    logic [3:0][4:0]  request_gen_bank;
+    logic [3:0][4:0]  host_issue_gen_bank;
+    logic [3:0][4:0]  host_issue_opcode_bank;
+    logic [3:0]       host_issue_upper_bank;
+    logic [3:0][4:0]  requester_gen_bank;
+    logic [3:0]       requester_comp_bank;
+    logic [3:0][13:0] answer_field_bank;
+    logic [3:0][22:0] host_data_field_bank;
+    logic [3:0][22:0] chi_data_field_bank;
+    logic [3:0][6:0]  host_data_link_bank;
+    logic [3:0][6:0]  chi_data_link_bank;
+    logic [3:0][4:0]  host_data_gen_bank;
+    logic [3:0][4:0]  chi_data_gen_bank;
+    logic [3:0][2:0]  host_data_kind_bank;
+    logic [3:0][2:0]  chi_data_kind_bank;
+    logic [3:0]       host_data_alone_bank;
+    logic [3:0]       chi_data_alone_bank;
+    logic [3:0]       host_data_upper_bank;
+    logic [3:0]       chi_data_upper_bank;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_pick_bank
+        localparam int SIZE  = 2 * ((TRACKER_ENTRIES + 7) / 8);
+        localparam int LOW   = bank * SIZE;
+        localparam int HIGH  = (LOW + SIZE < TRACKER_ENTRIES) ? LOW + SIZE : TRACKER_ENTRIES;
+        localparam int SLICE = 32;
+
+        logic [SLICE-1:0] snoop_select;
+        logic [SLICE-1:0] request_select;
+        logic [SLICE-1:0] host_issue_select;
+        logic [SLICE-1:0] requester_select;
+        logic [SLICE-1:0] answer_select;
+        logic [SLICE-1:0] host_data_select;
+        logic [SLICE-1:0] chi_data_select;
+
+        // Decode each held index within the bank
+        // A Cmp carries the host's tag from the record, so of the two answer
+        // pickers only the snoop answers read their entries.
+        for (genvar i = 0; i < SLICE; i++) begin : g_entry
+            localparam bit MEMBER = (LOW + i < HIGH);
+
+            assign snoop_select[i]      = MEMBER && (pick_snoop_bank_index[bank] == 7'(LOW + i));
+            assign request_select[i]    = MEMBER && (pick_request_bank_index[bank] == 7'(LOW + i));
+            assign host_issue_select[i] = MEMBER && (host_issue_bank_index[bank] == 7'(LOW + i));
+            assign requester_select[i]  = MEMBER && (requester_bank_index[bank] == 7'(LOW + i));
+            assign answer_select[i]     = MEMBER && (pick_answer_bank_index[bank] == 7'(LOW + i));
+            assign host_data_select[i]  = MEMBER && (pick_host_data_bank_index[bank] == 7'(LOW + i));
+            assign chi_data_select[i]   = MEMBER && (pick_chi_data_bank_index[bank] == 7'(LOW + i));
+        end
+
+        // Read the flags
+        assign host_issue_upper_bank[bank] = (host_issue_select & entry_upper[LOW +: SLICE]) != '0;
+        assign requester_comp_bank[bank]   = (requester_select & want_comp[LOW +: SLICE]) != '0;
+        assign host_data_alone_bank[bank]  = (host_data_select & entry_alone[LOW +: SLICE]) != '0;
+        assign chi_data_alone_bank[bank]   = (chi_data_select & entry_alone[LOW +: SLICE]) != '0;
+        assign host_data_upper_bank[bank]  = (host_data_select & entry_upper[LOW +: SLICE]) != '0;
+        assign chi_data_upper_bank[bank]   = (chi_data_select & entry_upper[LOW +: SLICE]) != '0;
+        assign pick_host_data_first[bank]  = (host_data_select & memdata_kind[LOW +: SLICE]) != '0;
+        assign pick_chi_data_first[bank]   = (chi_data_select & compdata_kind[LOW +: SLICE]) != '0;
+
+        // Read the fields
+        // The selects are one-hot, so the reads are OR trees rather than
+        // chains of muxes.
+        always_comb begin
+            snoop_gen_bank[bank]         = '0;
+            request_gen_bank[bank]       = '0;
+            host_issue_gen_bank[bank]    = '0;
+            host_issue_opcode_bank[bank] = '0;
+            requester_gen_bank[bank]     = '0;
+            answer_field_bank[bank]      = '0;
+            host_data_field_bank[bank]   = '0;
+            chi_data_field_bank[bank]    = '0;
+            host_data_link_bank[bank]    = '0;
+            chi_data_link_bank[bank]     = '0;
+            host_data_gen_bank[bank]     = '0;
+            chi_data_gen_bank[bank]      = '0;
+            host_data_kind_bank[bank]    = '0;
+            chi_data_kind_bank[bank]     = '0;
+            for (int i = LOW; i < HIGH; i++) begin
+                snoop_gen_bank[bank]         |= snoop_select[i-LOW] ? entry_gen[i] : '0;
+                request_gen_bank[bank]       |= request_select[i-LOW] ? entry_gen[i] : '0;
+                host_issue_gen_bank[bank]    |= host_issue_select[i-LOW] ? entry_gen[i] : '0;
+                host_issue_opcode_bank[bank] |= host_issue_select[i-LOW] ? entry_field[i][17:13] : '0;
+                requester_gen_bank[bank]     |= requester_select[i-LOW] ? entry_gen[i] : '0;
+                answer_field_bank[bank]      |= answer_select[i-LOW] ? entry_field[i][13:0] : '0;
+                host_data_field_bank[bank]   |= host_data_select[i-LOW] ? entry_field[i] : '0;
+                chi_data_field_bank[bank]    |= chi_data_select[i-LOW] ? entry_field[i] : '0;
+                host_data_link_bank[bank]    |= host_data_select[i-LOW] ? entry_link[i] : '0;
+                chi_data_link_bank[bank]     |= chi_data_select[i-LOW] ? entry_link[i] : '0;
+                host_data_gen_bank[bank]     |= host_data_select[i-LOW] ? entry_id_gen[i] : '0;
+                chi_data_gen_bank[bank]      |= chi_data_select[i-LOW] ? entry_id_gen[i] : '0;
+                host_data_kind_bank[bank]    |= host_data_select[i-LOW] ? entry_data_kind[i] : '0;
+                chi_data_kind_bank[bank]     |= chi_data_select[i-LOW] ? entry_data_kind[i] : '0;
+            end
+        end
+    end
+
+    // Take the chosen bank's fields
+    always_comb begin
+        snoop_gen         = '0;
+        request_gen       = '0;
+        host_issue_gen    = '0;
+        host_issue_opcode = '0;
+        host_issue_upper  = 1'b0;
+        requester_gen     = '0;
+        requester_comp    = 1'b0;
+        host_answer_field = '0;
+        host_data_field   = '0;
+        chi_data_field    = '0;
+        host_data_link    = '0;
+        chi_data_link     = '0;
+        host_data_gen     = '0;
+        chi_data_gen      = '0;
+        host_data_kind    = '0;
+        chi_data_kind     = '0;
+        host_data_alone   = 1'b0;
+        chi_data_alone    = 1'b0;
+        host_data_upper   = 1'b0;
+        chi_data_upper    = 1'b0;
+        for (int bank = 0; bank < 4; bank++) begin
+            snoop_gen         |= pick_snoop_choice[bank] ? snoop_gen_bank[bank] : '0;
+            request_gen       |= pick_request_choice[bank] ? request_gen_bank[bank] : '0;
+            host_issue_gen    |= host_issue_choice[bank] ? host_issue_gen_bank[bank] : '0;
+            host_issue_opcode |= host_issue_choice[bank] ? host_issue_opcode_bank[bank] : '0;
+            host_issue_upper  |= host_issue_choice[bank] && host_issue_upper_bank[bank];
+            requester_gen     |= requester_choice[bank] ? requester_gen_bank[bank] : '0;
+            requester_comp    |= requester_choice[bank] && requester_comp_bank[bank];
+            host_answer_field |= pick_answer_choice[bank] ? answer_field_bank[bank] : '0;
+            host_data_field   |= pick_host_data_choice[bank] ? host_data_field_bank[bank] : '0;
+            chi_data_field    |= pick_chi_data_choice[bank] ? chi_data_field_bank[bank] : '0;
+            host_data_link    |= pick_host_data_choice[bank] ? host_data_link_bank[bank] : '0;
+            chi_data_link     |= pick_chi_data_choice[bank] ? chi_data_link_bank[bank] : '0;
+            host_data_gen     |= pick_host_data_choice[bank] ? host_data_gen_bank[bank] : '0;
+            chi_data_gen      |= pick_chi_data_choice[bank] ? chi_data_gen_bank[bank] : '0;
+            host_data_kind    |= pick_host_data_choice[bank] ? host_data_kind_bank[bank] : '0;
+            chi_data_kind     |= pick_chi_data_choice[bank] ? chi_data_kind_bank[bank] : '0;
+            host_data_alone   |= pick_host_data_choice[bank] && host_data_alone_bank[bank];
+            chi_data_alone    |= pick_chi_data_choice[bank] && chi_data_alone_bank[bank];
+            host_data_upper   |= pick_host_data_choice[bank] && host_data_upper_bank[bank];
+            chi_data_upper    |= pick_chi_data_choice[bank] && chi_data_upper_bank[bank];
+        end
+    end
+
+    assign reissue_gen    = reissue_snoop ? snoop_gen : request_gen;
+    assign host_data_line = host_data_alone ? host_data_link : pick_host_data_index;
+    assign chi_data_line  = chi_data_alone ? chi_data_link : pick_chi_data_index;
 
     assign data_field    = data_take_chi ? chi_data_field : host_data_field;
     assign data_kind     = data_take_chi ? chi_data_kind : host_data_kind;
