@@ -35,6 +35,7 @@ module ptb_picker #(
     logic [3:0]      bank_load;
     logic [1:0]      last_bank;
     logic [1:0]      chosen_bank;
+    logic [1:0]      candidate;
 
     // Lowest set bit of a bank's slice as {found, index}, with a binary tree
     // The leaves carry the entries' own indices, so no adder follows the tree.
@@ -167,13 +168,17 @@ module ptb_picker #(
     // The choice looks only at the held flags and last_bank, all flops, so
     // the index and the fields read through it settle early in the cycle. The
     // ready flags of the checked pickers come through a read and stay out.
+    // Count the step as an unsigned 2-bit value, because a signed bank number
+    // of 2 or 3 would select outside bank_held.
     always_comb begin
         choice      = '0;
         chosen_bank = last_bank;
+        candidate   = last_bank;
         for (int step = BANKS; step >= 1; step--) begin
-            if (bank_held[2'(int'(last_bank) + step)]) begin
-                choice      = 4'b0001 << (2'(int'(last_bank) + step));
-                chosen_bank = 2'(int'(last_bank) + step);
+            candidate = last_bank + 2'(unsigned'(step));
+            if (bank_held[candidate]) begin
+                choice      = 4'b0001 << candidate;
+                chosen_bank = candidate;
             end
         end
     end
