@@ -164,11 +164,11 @@ Updates that reach every entry
 
   The port registers of ``host_rx_rsp`` and ``chi_rx_rsp`` also hold the
   response's entry decoded to one-hot, and every entry compares its own
-  generation, so a response reaches an entry as a few ANDs of flops. The
-  pickers hold their pick as a 7-bit index with a held flag, the picked
-  entry's fields are read through muxes on that index, and the room in each
-  output queue and each outbound credit are known from flops before the
-  arbitration starts. A header queue's room follows from its count and its
+  generation, so a response reaches an entry as a few ANDs of flops. Each
+  bank of a picker holds its pick as a 7-bit index with a held flag, the
+  picked entry's fields are read through muxes on that index, and the room
+  in each output queue and each outbound credit are known from flops before
+  the arbitration starts. A header queue's room follows from its count and its
   formation register, and the data queues and the credit counters register
   their flags with both outcomes of the commit compared ahead. Read data and
   a DBIDResp or Comp that a picker holds claim their record macro before the
@@ -180,15 +180,15 @@ Updates that reach every entry
   check only the channel of the held pick, not the entry, so a commit does
   not wait on a search of the entries. Write data to the host can also be
   withdrawn by a snoop's lock on its copy-back, so its picker compares the
-  lock applied at the last edge with the held entry. The DBIDResp and Comp
-  picker still checks the entries, because a snoop or a lock can withdraw
-  those messages as well. The data direction is chosen from the held picks
-  and their channels, and only the port register of an output queue loads
-  on the port's ready. A picker that serves one channel searches its entries
-  whether or not the channel is open and keeps its pick while the channel is
-  closed, so the channel gates only the offer and not the search. The data
-  picker toward ``chi_tx_dat`` does the same with the channel that both of
-  its sets share.
+  lock applied at the last edge with the held entry of each bank. The
+  DBIDResp and Comp picker still checks the entries, because a snoop or a
+  lock can withdraw those messages as well. The data direction is chosen
+  from the held picks and their channels, and only the port register of an
+  output queue loads on the port's ready. A picker that serves one channel
+  searches its entries whether or not the channel is open and keeps its pick
+  while the channel is closed, so the channel gates only the offer and not
+  the search. The data picker toward ``chi_tx_dat`` does the same with the
+  channel that both of its sets share.
 
   R1 reads a beat's expected-beat flags and generation through muxes on the
   entry index that the beat's header carries, or for RwD data on the head of
@@ -298,6 +298,20 @@ Returned IDs
   kept in the entry's returned-ID field until that message leaves, because the
   output may be held back by the partner.
 
+Pickers
+  Eight pickers choose the entries whose messages are offered to the
+  arbiter: re-issued snoops, re-issued requests, host issues, DBIDResp and
+  Comp, snoop answers, Cmp, and data toward each link. Each picker splits the
+  entries into four banks of ``BANK_ENTRIES`` = 2 x ceil(``TRACKER_ENTRIES``
+  / 8) consecutive indices (24 at 96). A bank searches its own entries round
+  robin from its pointer and holds one pick, and in the offer cycle the
+  picker offers the pick of the first holding bank after the bank that it
+  served last. A commit loads the next pick of the served bank at the same
+  edge, so a picker still commits one message per cycle. An entry that can
+  be sent waits for at most 4 x ``BANK_ENTRIES`` - 1 messages of other
+  entries (95 at 96). The registers and rules are given in Tracker entry
+  banks, sections Pickers and Fairness.
+
 Write combining
   The window holds the full line addresses of up to eight fabric writes that
   have not been sent to the host. A write leaves the window when it is sent,
@@ -333,9 +347,9 @@ Snoops
   The copy-back check answers the snoops of such a line one at a time, and
   it takes the next snoop from its queue only after the answer that it last
   gave from the buffer has been committed to ``host_tx_rsp``. The snoop
-  answer picker serves waiting answers in entry order, so without that wait
-  a younger snoop's answer could leave before an older one of the same line
-  (bench run ``snoop_order``).
+  answer picker serves waiting answers by bank and index, not by age, so
+  without that wait a younger snoop's answer could leave before an older one
+  of the same line (bench run ``snoop_order``).
 
 Core reset
   A core reset restarts every generation at zero, so IDs from before the

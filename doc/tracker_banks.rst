@@ -1,7 +1,8 @@
 Tracker entry banks
 ===================
 
-This document plans a change of the frozen RTL. It is not built yet. The
+This document plans a change of the frozen RTL. The pickers are built as
+section Pickers describes, and the rest is not built yet. The
 global route of the frozen netlist overflows in one band that is the
 tracker's own wiring (runs route_routability and tracker_band), which is the
 report that the change answers under the freeze rule (Yenisei-PTB plan,
@@ -152,7 +153,8 @@ levels add no cycle. The registers of one picker are listed below.
      - 7
      - highest index of bank *b* (23, 47, 71, 95)
      - with the search result, when bank *b* loads and the search found an
-       entry
+       entry, or with the index below its pick, when bank *b* drops its pick
+       and the search found none
    * - ``last_bank``
      - 2
      - 3
@@ -213,6 +215,15 @@ searched from the pick before the one being committed, and an entry that
 starts wanting behind the pointer can be served twice in one round. Loading
 the pointer with the pick removes that lag.
 
+A pick that drops while its bank finds no other entry moves ``bank_last`` to
+the index below the dropped entry (``bank_index[b]`` - 1), so the entry is
+found first again once it can be sent. A data pick drops at every closure of
+its channel. Without this rule the pointer stays on the dropped entry, which
+then goes to the back of its bank at each closure, and in run
+``backpressure`` a snoop's data waited behind 193 younger snoops (the bench's
+limit is 192). The rule was added when the pickers were built, and it is the
+only change to the registers of the first plan.
+
 The alternations above the pickers (snoops and requests for re-issue, snoop
 answers and Cmp, host and fabric data) stay as they are and use each
 picker's ``valid``. The data pickers lose their four read copies of the index
@@ -239,6 +250,8 @@ B = ``BANK_ENTRIES`` and K = 4. For an eligible entry e in bank b:
   each service of bank b.
 * e is served at the first service of its bank after e is loaded. A dropped
   pick in any bank serves nobody and does not let the choice pass bank b.
+* The pointer steps back below a dropped pick only when the bank finds no
+  eligible entry, which never happens while e is eligible.
 
 The number of picks of other entries that can come before e's is therefore
 at most (B - 1) + (K - 1) x B = K x B - 1, which is N - 1 at 96 and 128
@@ -572,6 +585,14 @@ A picker today holds 15 flops (``held_any``, ``held_index``, ``last``), and the
 two data pickers 21 more for their index copies. A banked picker holds
 4 x (1 + 7 + 7) + 2 = 62. At about 930 flops per chain, the 24 core_clk scan
 chains stay under their limit of 1,000.
+
+Synthesis removes or merges the index and pointer bits that cannot change
+within a bank, and keeps the pointer's step below a dropped pick (section
+Pickers) only in the pickers that can drop a pick, the two data pickers and
+the DBIDResp and Comp picker. That leaves 54 or 57 flops per picker. With
+the pickers built and the rest of this plan not yet, the synthesized netlist
+has 441 picker flops against 146 at freeze, 22,333 flops in all (295 more),
+and 134,821 logic cells against 143,036.
 
 Most of the saving comes from the span of an entry rather than from the
 trees. A tree over spread points costs about the same however it is split,
