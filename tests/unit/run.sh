@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Periphery unit tests: lint, synthesis check and Verilator simulations
+# Unit tests: lint, synthesis check and Verilator simulations
 
 set -u
 
@@ -134,6 +134,10 @@ simulate tb_ptb_opcode_map "$rtl_dir/ptb_cfg_pkg.sv" "$rtl_dir/ptb_opcode_map.sv
 simulate tb_fakeregfile_128x64 "$sim_dir/fakeregfile_128x64.sv" "$unit_dir/tb_fakeregfile_128x64.sv" -- +verilator+seed+11
 simulate tb_ptb_regfile_128x64 "$rtl_dir/ptb_regfile_128x64.sv" "$sim_dir/fakeregfile_128x64.sv" \
     "$unit_dir/tb_ptb_regfile_128x64.sv"
+for seed in 1 2 3 4; do
+    RUN_TAG=_seed$seed simulate tb_ptb_picker "$rtl_dir/ptb_pkg.sv" "$rtl_dir/ptb_picker.sv" "$unit_dir/tb_ptb_picker.sv" \
+        -- +seed=$seed +cycles=40000
+done
 if [ -f "$unit_dir/tb_ptb_cfg.sv" ]; then
     for seed in 1 2 3; do
         # shellcheck disable=SC2086
