@@ -94,7 +94,9 @@ else
     fail "synthesis check" "see $build_dir/yosys_periphery_top.log"
 fi
 
-# Build and run one simulation; extra arguments after -- go to the simulation
+# Build and run one simulation; extra arguments after -- go to the simulation.
+# With REUSE=1 the last build is run again if it was of the same top.
+built=
 simulate() {
     local top=$1
     shift
@@ -105,13 +107,19 @@ simulate() {
     done
     [ $# -gt 0 ] && shift
     local name=$top${RUN_TAG:-}
-    echo "build $top"
-    if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-            --x-assign unique --x-initial unique "$unit_dir/kit_cells.vlt" \
-            --Mdir "$build_dir/obj_$top" --top-module "$top" "${files[@]}" \
-            > "$build_dir/build_$top.log" 2>&1; then
-        fail "$name" "build failed, see $build_dir/build_$top.log"
-        return
+    if [ "${REUSE:-0}" = 1 ] && [ "$built" = "$top" ]; then
+        echo "reuse the build of $top"
+    else
+        built=
+        echo "build $top"
+        if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                --x-assign unique --x-initial unique "$unit_dir/kit_cells.vlt" \
+                --Mdir "$build_dir/obj_$top" --top-module "$top" "${files[@]}" \
+                > "$build_dir/build_$top.log" 2>&1; then
+            fail "$name" "build failed, see $build_dir/build_$top.log"
+            return
+        fi
+        built=$top
     fi
     echo "run $name $*"
     timeout "$sim_timeout" "$build_dir/obj_$top/V$top" +verilator+rand+reset+2 "$@" \
@@ -135,7 +143,7 @@ simulate tb_fakeregfile_128x64 "$sim_dir/fakeregfile_128x64.sv" "$unit_dir/tb_fa
 simulate tb_ptb_regfile_128x64 "$rtl_dir/ptb_regfile_128x64.sv" "$sim_dir/fakeregfile_128x64.sv" \
     "$unit_dir/tb_ptb_regfile_128x64.sv"
 for seed in 1 2 3 4; do
-    RUN_TAG=_seed$seed simulate tb_ptb_picker "$rtl_dir/ptb_pkg.sv" "$rtl_dir/ptb_picker.sv" "$unit_dir/tb_ptb_picker.sv" \
+    REUSE=1 RUN_TAG=_seed$seed simulate tb_ptb_picker "$rtl_dir/ptb_pkg.sv" "$rtl_dir/ptb_picker.sv" "$unit_dir/tb_ptb_picker.sv" \
         -- +seed=$seed +cycles=40000
 done
 if [ -f "$unit_dir/tb_ptb_cfg.sv" ]; then
