@@ -63,13 +63,16 @@ module tb_ptb_picker;
             $finish;
         end else begin
             $display("UNIT FAIL");
-            $fatal(1, "picker checks failed");
+            $fatal(1, "%0d failed picker checks", total);
         end
     end
 
     // Stop a hung run
     initial begin
-        #10ms;
+        int cycles;
+        cycles = 20000;
+        void'($value$plusargs("cycles=%d", cycles));
+        repeat (2 * cycles + 10000) @(posedge clk);
         $display("ERROR time limit");
         $display("UNIT FAIL");
         $fatal(1, "time limit");
