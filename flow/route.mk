@@ -60,6 +60,8 @@ export PNR_CTS_OPTIONS      ?=
 export PNR_REPAIR_SETUP ?= 1
 export PNR_SETUP_MARGIN ?= 0
 export PNR_HOLD_MARGIN  ?= 10
+# A cell that only the hold repair may use (run hold_buffer_vt)
+export PNR_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
 
 # Global route, and the gate to detailed routing
 export PNR_LAYER_ADJUSTMENT ?= 0.25

@@ -87,7 +87,10 @@ if {[setting PNR_GLOBAL_ROUTE_REPAIR] && ([setup_wns] < 0 || [hold_wns slow] < 0
   if {[setting PNR_REPAIR_SETUP]} {
     repair_timing -setup -setup_margin [setting PNR_SETUP_MARGIN] -verbose
   }
+  # Delay with the RVT buffer, as in the repair after the tree
+  unset_dont_use [setting PNR_HOLD_BUFFER]
   repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -max_passes 1000000 -verbose
+  set_dont_use [setting PNR_HOLD_BUFFER]
   detailed_placement
   check_placement -verbose
   global_connect

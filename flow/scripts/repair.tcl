@@ -27,7 +27,11 @@ if {[setting PNR_REPAIR_SETUP]} {
 # Raise the pass limit, because the repair counts a pass for each endpoint
 # that it visits. At the default of 10,000 it stopped after one sweep over
 # this netlist's 10,263 failing endpoints, with hold still at -39.7 ps.
+# Delay with the kit's RVT buffer, which the rest of the flow leaves out.
+# It gives more delay for its area and leaks less than the LVT one.
+unset_dont_use [setting PNR_HOLD_BUFFER]
 repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -max_passes 1000000 -verbose
+set_dont_use [setting PNR_HOLD_BUFFER]
 
 # Legalize the new and resized cells
 detailed_placement
