@@ -4,6 +4,8 @@
     "rtl/ptb_cfg_pkg.sv",
     "rtl/ptb_pkg.sv",
     "rtl/ptb.sv",
+    "rtl/ptb_allocator.sv",
+    "rtl/ptb_allocator_bank.sv",
     "rtl/ptb_arbiter.sv",
     "rtl/ptb_cfg.sv",
     "rtl/ptb_cfg_ahb.sv",

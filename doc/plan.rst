@@ -200,7 +200,10 @@ Updates that reach every entry
   flops, so the late valid of a lookup port passes only a few gates. A
   search result is ranked against a candidate by looking for a searched
   entry below the candidate, so the search's encoder gives only the index
-  and stays out of the ranking. The L1 tags reach the entries from four
+  and stays out of the ranking. The searches run in four banks of
+  consecutive entries (``ptb_allocator_bank``), and each result is taken
+  from the lowest bank that found one, which gives the same index as one
+  search over all entries (Tracker entry banks, section Allocation). The L1 tags reach the entries from four
   copies, one for each quarter, and L1 compares the next fabric request with
   the window slots for L2. The request queues carry each header's partial
   tag, and the host ingress keeps a copy of the enable bits of
@@ -844,7 +847,8 @@ its 96 entries meet the 96-way picks, reads and searches (run
 tracker_band). A bank structure of the entries with a two-level pick
 (Tracker entry banks) would remove most of that wire. It changes the order
 in which waiting entries are served, so it is planned and reviewed before
-it can be made under the rule above.
+it can be made under the rule above. Its allocation searches, which keep
+every allocated index, are built.
 
 Kit update
 ----------

@@ -1,7 +1,8 @@
 Tracker entry banks
 ===================
 
-This document plans a change of the frozen RTL. It is not built yet. The
+This document plans a change of the frozen RTL. Of it, only the allocation
+searches (section Allocation) are built so far. The
 global route of the frozen netlist overflows in one band that is the
 tracker's own wiring (runs route_routability and tracker_band), which is the
 report that the change answers under the freeze rule (Yenisei-PTB plan,
@@ -311,21 +312,34 @@ Allocation
 ----------
 
 The allocation returns the same index as today for the same free entries,
-candidates and ``RESERVE``. Only the searches are split. Each bank makes the
-eight searches of today on its 24 entries (HREQ, HSNP, reserved FREQ
-entries, shared entries, reserved FREQ pairs, shared pairs, and the second
-shared entry and second shared pair). Its inputs are its slice of the free
-flags (``entry_valid``, ``in_flight``), the region masks and the candidate
-mask. For each search it gives its lowest searched entry with a found flag,
-and for each of the five candidates whether one of its searched entries lies
-below that candidate. A bank decodes its 24 bits of ``candidate_mask`` and of
-the below masks from the five candidate registers.
+candidates and ``RESERVE``. Only the searches are split. They are built in
+``ptb_allocator``, which the tracker instantiates as ``u_allocator``, with
+one ``ptb_allocator_bank`` for each bank. Each bank makes the eight searches
+of today on its 24 entries (HREQ, HSNP, reserved FREQ entries, shared
+entries, reserved FREQ pairs, shared pairs, and the second shared entry and
+second shared pair). Its inputs are its slice of the free flags
+(``entry_valid``, ``in_flight``) and of the region masks, and the five
+candidate registers, from which it decodes its 24 bits of
+``candidate_mask`` and of the below masks. For each search it gives its
+lowest searched entry with a found flag, and for each of the first four
+candidates whether one of its searched entries lies below that candidate.
+
+The banks hold no flops. The region masks and limits, the in-flight flags
+and the five candidate registers stay in ``ptb_allocator`` under their
+frozen names, and each bank reads and writes only its own bits of them. A
+bank decodes its share of the candidates that are taken now (``take_hreq``,
+``take_hsnp``, ``take_single``, ``take_pair``) for the in-flight flags, and
+reads whether the pair of each single candidate is free, which the center
+ORs over the banks in place of the 64:1 read of today.
 
 In the same cycle the center takes, for each search, the result of the
 lowest bank that found one. Because the banks hold consecutive indices in
 ascending order, that entry is the lowest searched entry overall, and
-"lowest index first" holds. The center ORs the four below flags of each
-candidate and ranks the results against the candidates with today's logic
+"lowest index first" holds. An empty search reads index 127, as
+``first_index`` gives it. The center ORs the four below flags of each
+candidate and repeats the fourth for the upper entry of the pair candidate,
+which today's search does as well, so a bank sends four flags and not five.
+It then ranks the results against the candidates with today's logic
 (``rank_lowest``, ``ranked_value``, the host claim and the pair claim). The
 candidates are registered at the end of the cycle for I1, as today, and an
 entry freed at an edge can still be allocated by I1 in the next cycle.
@@ -357,9 +371,10 @@ candidates are counted once (``candidate_repeat``, ``pair_repeat``), the
 fabric passes over the shared entry that a waiting host header takes
 (``host_claim``), and the fabric port holds off while a host header is
 pending and its candidate equals a host candidate
-(``single_ready_hreq_hit`` and the three like it). The in-flight flags are
-set in each bank from its decode of the candidates and the four take flags
-(``take_hreq``, ``take_hsnp``, ``take_single``, ``take_pair``).
+(``single_ready_hreq_hit`` and the three like it).
+
+The banked allocation is proved equivalent to the frozen one by EQY, with
+the registers matched by name (Allocation equivalence check).
 
 Lookup and L2
 -------------
@@ -798,7 +813,8 @@ Verification
   picks of other entries (95 at 96), that every bank keeps its pick while
   ``open_common`` is low, and the order after reset given in section Pickers.
 * The allocation is compared with today's by an equivalence check (EQY) of
-  the allocation logic alone, since it must give the same index.
+  the allocation logic alone, since it must give the same index. The check
+  is ``tests/eqy/run.sh`` (Allocation equivalence check).
 * The pipeline model (``model/ptb_pipeline.m``) closes a write in the cycle
   after its beat and every merged beat are in, as the RTL does, and lets a
   write be re-issued to the host only once it is closed. The bypass from the
