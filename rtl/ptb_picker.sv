@@ -118,13 +118,17 @@ module ptb_picker #(
     assign index[0] = held_index;
 
     for (genvar copy = 1; copy < READ_COPIES; copy++) begin : g_read_copy
+        logic [6:0] copy_index;
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                index[copy] <= 7'(copy * 37);
+                copy_index <= 7'(copy * 37);
             end else if (load) begin
-                index[copy] <= next_index;
+                copy_index <= next_index;
             end
         end
+
+        assign index[copy] = copy_index;
     end
 
     always_ff @(posedge clk) begin
