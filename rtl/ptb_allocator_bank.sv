@@ -160,7 +160,7 @@ module ptb_allocator_bank #(
     always_comb begin
         free_pairs   = '0;
         search_pairs = '0;
-        for (int i = 0; i + 1 < COUNT; i += 2) begin
+        for (int i = 0; i < COUNT - 1; i += 2) begin
             free_pairs[i]   = free_entries[i] && free_entries[i+1] && allow_freq[i] && allow_freq[i+1];
             search_pairs[i] = search_entries[i] && search_entries[i+1] && allow_freq[i] && allow_freq[i+1];
         end

@@ -158,31 +158,38 @@ module ptb_chi_ingress #(
     // Groups without a live entry have no copy.
     localparam int GROUPS = (TRACKER_ENTRIES + 7) / 8;
 
-    logic [6:0] port_rsp_opcode;
+    logic [6:0]          port_rsp_opcode;
+    logic [GROUPS-1:0]   group_compack;
+    logic [GROUPS-1:0]   group_comp;
+    logic [GROUPS-1:0]   group_dbid;
+    logic [GROUPS-1:0]   group_compdbid;
+    logic [GROUPS-1:0]   group_snpresp;
+    logic [5*GROUPS-1:0] group_gen;
 
     assign port_rsp_opcode = chi_rx_rsp_hdr[6:0];
 
     always_ff @(posedge clk) begin
         for (int g = 0; g < GROUPS; g++) begin
             if (chi_rx_rsp_hdr[13:10] == 4'(g)) begin
-                response_compack[g]    <= (port_rsp_opcode == CHI_COMPACK);
-                response_comp[g]       <= (port_rsp_opcode == CHI_COMP);
-                response_dbid[g]       <= (port_rsp_opcode == CHI_DBIDRESP);
-                response_compdbid[g]   <= (port_rsp_opcode == CHI_COMPDBIDRSP);
-                response_snpresp[g]    <= (port_rsp_opcode == CHI_SNPRESP);
-                response_gen[5*g +: 5] <= chi_rx_rsp_hdr[18:14];
+                group_compack[g]    <= (port_rsp_opcode == CHI_COMPACK);
+                group_comp[g]       <= (port_rsp_opcode == CHI_COMP);
+                group_dbid[g]       <= (port_rsp_opcode == CHI_DBIDRESP);
+                group_compdbid[g]   <= (port_rsp_opcode == CHI_COMPDBIDRSP);
+                group_snpresp[g]    <= (port_rsp_opcode == CHI_SNPRESP);
+                group_gen[5*g +: 5] <= chi_rx_rsp_hdr[18:14];
             end
         end
     end
 
-    for (genvar g = GROUPS; g < 16; g++) begin : g_no_group
-        assign response_compack[g]    = 1'b0;
-        assign response_comp[g]       = 1'b0;
-        assign response_dbid[g]       = 1'b0;
-        assign response_compdbid[g]   = 1'b0;
-        assign response_snpresp[g]    = 1'b0;
-        assign response_gen[5*g +: 5] = '0;
-    end
+    // Tie off the groups above the last entry
+    // The copies are registers of their own, because Icarus takes no
+    // procedural and continuous drivers on one vector.
+    assign response_compack  = 16'(group_compack);
+    assign response_comp     = 16'(group_comp);
+    assign response_dbid     = 16'(group_dbid);
+    assign response_compdbid = 16'(group_compdbid);
+    assign response_snpresp  = 16'(group_snpresp);
+    assign response_gen      = 80'(group_gen);
 
     // Decode the request head
     logic [6:0]  opcode;

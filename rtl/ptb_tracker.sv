@@ -2106,7 +2106,11 @@ module ptb_tracker #(
                     end
                 end
                 CHECK_FABRIC_DATA: begin
-                    check_state <= check_match ? CHECK_BEAT : CHECK_IDLE;
+                    if (check_match) begin
+                        check_state <= CHECK_BEAT;
+                    end else begin
+                        check_state <= CHECK_IDLE;
+                    end
                 end
                 CHECK_BEAT: begin
                     if (entry_data_in[check_line_index]) begin
@@ -2191,6 +2195,11 @@ module ptb_tracker #(
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         if (i < TRACKER_ENTRIES) begin : g_live
             localparam int PARTNER = i ^ 1;
+
+            // Give the parity as a parameter, because Icarus misreads i in
+            // the output ports that follow a compare of i in a port expression
+            localparam bit UPPER = (i % 2 == 1);
+
             logic [4:0] partner_gen;
             logic       partner_data_in;
             logic       partner_out_sent;
@@ -2229,7 +2238,7 @@ module ptb_tracker #(
                 .alloc_fabric_write    (s1_fabric_write),
                 .alloc_fabric_copyback (s1_fabric_copyback),
                 .alloc_fabric_pair     (s1_fabric_pair),
-                .alloc_fabric_upper    (s1_fabric_pair && (i % 2 == 1)),
+                .alloc_fabric_upper    (s1_fabric_pair && UPPER),
                 .alloc_fabric_no_ack   (!s1_fabric_ack && !s1_fabric_write),
                 .alloc_fabric_opcode   (s1_fabric_opcode),
                 .alloc_fabric_tag      (s1_fabric_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),

@@ -199,9 +199,6 @@ it):
 - the wait of the copy-back check was not measured under the workload mix,
   and the full `snoop_order` sweep (2,100 cases, about 60 s) runs only by
   hand, since the sign-off command allows twelve bench runs of 40 s;
-- the four-state simulation of the RTL fails because Icarus 13 rejects the
-  tracker (listed in `signoff/pending`); the same check on the synthesized
-  netlist passes;
 - the project's own checks on the layout of clean_8023950: the scan shift
   through all 25 chains, the four-state netlist simulation, the floorplan
   check and the SLVT and banned-cell counts pass; core_clk insertion
