@@ -166,6 +166,32 @@ foreach inst [$block getInsts] {
 }
 report_line $report "Gate copies reconnected to their original's clock net after the tree: $reconnected"
 
+# Drive the core_clk trunk from a tree buffer at the port. The port sits on
+# the south edge and the tree's root near the middle of the core, so the
+# port's own driver would otherwise charge some 130 um of trunk, which took
+# about 44 ps at FF.
+set core [$block getCoreArea]
+set clock_port [$block findBTerm [setting PNR_CORE_CLOCK]]
+set port_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_master [[ord::get_db] findMaster [setting PNR_CLOCK_BUFFER]]
+set root_x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$root_master getWidth])}]
+set root_buffer [odb::dbInst_create $block $root_master "clkbuf_port_[setting PNR_CORE_CLOCK]"]
+$root_buffer setLocation $root_x [$core yMin]
+$root_buffer setPlacementStatus PLACED
+$root_buffer setSourceType TIMING
+set trunk [odb::dbNet_create $block "[setting PNR_CORE_CLOCK]_trunk"]
+$trunk setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $trunk
+report_line $report "Trunk of [setting PNR_CORE_CLOCK] driven from [$root_buffer getName] at the port"
+
 # The leaf buffers below a clock net: tree buffers that drive flops. The
 # walk stays above the clock gates, whose own trees come later.
 proc leaf_buffers {net} {
@@ -219,7 +245,6 @@ foreach pin $macro_pins {
   lassign $pin inst terminal net_name
   dict lappend hung [list [$inst getName] $net_name] $terminal
 }
-set core [$block getCoreArea]
 set reach [dbu 40.0]
 dict for {key terminals} $hung {
   lassign $key inst_name net_name
