@@ -20,6 +20,9 @@ export PNR_ASYNC_INPUTS ?= core_rst_n cfg_rst_n
 # Floorplan
 export PNR_UTILIZATION  ?= 0.50
 export PNR_ASPECT_RATIO ?= 1.4
+# Die frozen at RTL freeze, width and height in um, or auto to size it from
+# the netlist at PNR_UTILIZATION
+export PNR_DIE_SIZE     ?= 189.540 265.410
 export PNR_CORE_MARGIN  ?= 2.16
 
 # Macros, in um

@@ -31,14 +31,20 @@ foreach inst [$block getInsts] {
 puts [format "Cells %.1f um2 (%d flops counted as scan flops), macros %.1f um2" \
   $cell_area $flops $macro_area]
 
-# Size the die as width by 1.4 width around a core of the target utilization
+# Take the die frozen at RTL freeze, or else size it as width by 1.4 width
+# around a core of the target utilization
 set utilization [setting PNR_UTILIZATION]
 set aspect [setting PNR_ASPECT_RATIO]
 set margin [setting PNR_CORE_MARGIN]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+if {[setting PNR_DIE_SIZE] ne "auto"} {
+  lassign [setting PNR_DIE_SIZE] width frozen_height
+  set aspect [expr {$frozen_height / $width}]
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $utilization}]
+  set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
+  set c [expr {4.0 * $margin * $margin - $core_target}]
+  set width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+}
 
 # Snap the core to whole sites and rows, and the die around it
 set site_width 0.054
