@@ -71,19 +71,11 @@ foreach inst [$start_block getInsts] {
 set start_core [$start_block getCoreArea]
 set start_core_area [expr {[micron [$start_core dx]] * [micron [$start_core dy]]}]
 set utilization [expr {$start_area / $start_core_area}]
-# A die frozen at RTL freeze was sized at the target for the frozen netlist,
-# and a later netlist must still fit it at no more than the target.
 set target [setting PNR_UTILIZATION]
-if {[setting PNR_DIE_SIZE] eq "auto"} {
-  set fits [expr {abs($utilization - $target) <= 0.01}]
-  set rule "against"
-} else {
-  set fits [expr {$utilization <= $target + 0.01}]
-  set rule "at most"
-}
+set fits [expr {abs($utilization - $target) <= 0.01}]
 result "start utilization" [expr {$fits && $start_core_area == $core_area}] \
-  [format "%.2f%% %s %.0f%% in %s (cells and macros %.1f um2, core %.1f um2%s)" \
-    [expr {100 * $utilization}] $rule [expr {100 * $target}] [file tail $start_database] $start_area \
+  [format "%.2f%% against %.0f%% in %s (cells and macros %.1f um2, core %.1f um2%s)" \
+    [expr {100 * $utilization}] [expr {100 * $target}] [file tail $start_database] $start_area \
     $start_core_area [expr {$start_core_area == $core_area ? "" : ", not the placed core"}]]
 
 # Die frozen at RTL freeze
