@@ -1,8 +1,10 @@
 Tracker entry banks
 ===================
 
-This document plans a change of the frozen RTL. Of it, only the allocation
-searches (section Allocation) are built so far. The
+This document plans a change of the frozen RTL. Of it, the allocation
+searches (section Allocation), the bank encodes and counts of L2 (section
+Lookup and L2) and the bank copies of the completion indices and link values
+(section Reads and broadcasts) are built so far. The
 global route of the frozen netlist overflows in one band that is the
 tracker's own wiring (runs route_routability and tracker_band), which is the
 report that the change answers under the freeze rule (Yenisei-PTB plan,
@@ -395,6 +397,15 @@ so synthesis removes them and 30 flops remain. A bank count of up to 24
 needs 5 bits, so the four bank counts take 20 flops at 96, which saves 10.
 At 128 a bank count reaches 32 and needs 6 bits, which saves 16.
 
+As built, the tag copies are indexed by bank (entry *i* takes copy
+*i* / ``BANK_ENTRIES``), the tail index and the two snoop targets are
+encoded per bank in L2 (``banked_index``, ``banked_first``), and
+``snoop_drain_needed`` and ``snoop_old_live`` are ORed per bank and then
+over the banks (``banked_any``). The waiting flags of the arbiter
+(``reissue_waiting``, ``host_issue_waiting``, ``requester_waiting``) belong
+to the pickers and are still single ORs. The bank counts of ``OCCUPANCY``
+are ``occupancy_bank``.
+
 Reads and broadcasts
 --------------------
 
@@ -491,6 +502,14 @@ The copies are written in four different ways, as the tag copies are (with or
 without an enable, with or without a reset), because synthesis merges
 registers that are written alike. The copies differ only while their valid
 flag is low, when no entry uses them.
+
+As built, the five completion indices and the two link values have their
+bank copies (``host_free_a_copy`` to ``fabric_free_c_copy``,
+``link_host_copy``, ``link_fabric_copy``). Copy 0 is the register of today,
+copy 1 loads only with its valid flag's next value, copy 2 has a reset and
+no enable, and copy 3 has both. That adds 147 flops at any size. The reads
+by index and the index strobes are still decoded in the center from one
+register each, and their bank copies are not built yet.
 
 Latency
 -------

@@ -414,11 +414,13 @@ module ptb_tracker #(
         end
     end
 
-    // Copies of the tags for the entries' compares, one per group of entries
+    // Copies of the tags for the entries' compares, one per bank
     // Each copy is written in its own way, with or without an enable or a
     // reset, because synthesis merges registers that are written alike. The
     // copies differ only while stage L1 is empty, when no entry uses them.
-    localparam int TAG_COPIES = 4;
+    localparam int TAG_COPIES   = 4;
+    localparam int BANKS        = 4;
+    localparam int BANK_ENTRIES = 2 * ((TRACKER_ENTRIES + 7) / 8);
 
     logic [11:0] s1_host_tag_copy   [TAG_COPIES];
     logic [11:0] s1_fabric_tag_copy [TAG_COPIES];
@@ -646,6 +648,53 @@ module ptb_tracker #(
 
     // Stage L2: select the tail, merge check, snoop rules
 
+    // Encode a one-hot vector in each bank and OR the four indices
+    function automatic logic [6:0] banked_index(logic [127:0] grant);
+        logic [127:0] bank_grant;
+        logic [6:0]   index;
+        index = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            bank_grant = '0;
+            for (int i = b * BANK_ENTRIES; i < (b + 1) * BANK_ENTRIES && i < 128; i++) begin
+                bank_grant[i] = grant[i];
+            end
+            index = index | one_hot_index(bank_grant);
+        end
+        return index;
+    endfunction
+
+    // OR each bank's flags, then the four banks
+    function automatic logic banked_any(logic [127:0] flags);
+        logic [BANKS-1:0] bank_any;
+        for (int b = 0; b < BANKS; b++) begin
+            bank_any[b] = 1'b0;
+            for (int i = b * BANK_ENTRIES; i < (b + 1) * BANK_ENTRIES && i < 128; i++) begin
+                bank_any[b] = bank_any[b] | flags[i];
+            end
+        end
+        return bank_any != '0;
+    endfunction
+
+    // Take the lowest set bit of the lowest bank that has one
+    // An empty vector reads 127, as first_index gives it.
+    function automatic logic [7:0] banked_first(logic [127:0] request);
+        logic [127:0] bank_request;
+        logic [7:0]   bank_first;
+        logic [7:0]   first;
+        first = {1'b0, 7'd127};
+        for (int b = BANKS - 1; b >= 0; b--) begin
+            bank_request = '0;
+            for (int i = b * BANK_ENTRIES; i < (b + 1) * BANK_ENTRIES && i < 128; i++) begin
+                bank_request[i] = request[i];
+            end
+            bank_first = first_index(bank_request);
+            if (bank_first[7]) begin
+                first = bank_first;
+            end
+        end
+        return first;
+    endfunction
+
     logic [127:0] host_select;
     logic [127:0] hold_targets;
     logic [127:0] check_targets;
@@ -663,8 +712,8 @@ module ptb_tracker #(
     // Snoop: a fabric read between GO and CompAck, or a copy-back waiting for its pull
     assign hold_targets  = to_lower(s2_host_hits & entry_go_hold, entry_upper);
     assign check_targets = to_lower(s2_host_hits & entry_copyback_open, entry_upper) & ~entry_lock_full;
-    assign hold_target   = first_index(hold_targets);
-    assign check_target  = first_index(check_targets);
+    assign hold_target   = banked_first(hold_targets);
+    assign check_target  = banked_first(check_targets);
 
     always_comb begin
         host_wait  = 1'b0;
@@ -673,7 +722,7 @@ module ptb_tracker #(
         host_link  = '0;
         if (s2_host_valid && !s2_host_snoop) begin
             host_wait = (host_select != '0);
-            host_link = one_hot_index(host_select);
+            host_link = banked_index(host_select);
         end else if (s2_host_valid && hold_target[7]) begin
             host_hold = 1'b1;
             host_link = hold_target[6:0];
@@ -777,7 +826,7 @@ module ptb_tracker #(
     assign fabric_select = s2_fabric_hits & entry_tail;
     assign fabric_wait   = s2_fabric_valid && !fabric_merge && (fabric_select != '0);
     assign fabric_go     = s2_fabric_valid && !fabric_merge && !fabric_wait;
-    assign fabric_link   = fabric_merge ? slot_entry[merge_slot] : one_hot_index(fabric_select);
+    assign fabric_link   = fabric_merge ? slot_entry[merge_slot] : banked_index(fabric_select);
 
     // Decisions into the entries
     always_comb begin
@@ -833,6 +882,53 @@ module ptb_tracker #(
         late_link_fabric_pair  <= s2_fabric_pair;
         late_link_fabric_index <= s2_fabric_index;
         late_link_fabric_value <= fabric_link;
+    end
+
+    // Copies of the link values for the entries, one per bank
+    // Each copy is written in its own way, as the tag copies are. The copies
+    // differ only while their valid flag is low, when no entry uses them.
+    logic [6:0] link_host_copy   [BANKS];
+    logic [6:0] link_fabric_copy [BANKS];
+    logic       link_host_load;
+    logic       link_fabric_load;
+
+    assign link_host_load   = host_wait || host_hold || host_check;
+    assign link_fabric_load = fabric_wait || fabric_merge;
+
+    assign link_host_copy[0]   = late_link_host_value;
+    assign link_fabric_copy[0] = late_link_fabric_value;
+
+    always_ff @(posedge clk) begin
+        if (link_host_load) begin
+            link_host_copy[1] <= host_link;
+        end
+        if (link_fabric_load) begin
+            link_fabric_copy[1] <= fabric_link;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_host_copy[2]   <= '0;
+            link_fabric_copy[2] <= '0;
+        end else begin
+            link_host_copy[2]   <= host_link;
+            link_fabric_copy[2] <= fabric_link;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_host_copy[3]   <= '0;
+            link_fabric_copy[3] <= '0;
+        end else begin
+            if (link_host_load) begin
+                link_host_copy[3] <= host_link;
+            end
+            if (link_fabric_load) begin
+                link_fabric_copy[3] <= fabric_link;
+            end
+        end
     end
 
     always_comb begin
@@ -905,8 +1001,8 @@ module ptb_tracker #(
             snoop_drain_needed  <= 1'b0;
             snoop_old_live      <= 1'b0;
         end else begin
-            snoop_drain_needed <= (want_snoop_drain != '0);
-            snoop_old_live     <= (snoop_old != '0);
+            snoop_drain_needed <= banked_any(want_snoop_drain);
+            snoop_old_live     <= banked_any(snoop_old);
             if (snoop_drain_start) begin
                 snoop_epoch         <= !snoop_epoch;
                 snoop_drain_busy    <= 1'b1;
@@ -1989,6 +2085,81 @@ module ptb_tracker #(
         fabric_free_c_index <= read_done_lower;
     end
 
+    // Copies of the completion indices, one per bank
+    // A waiter can lie in any bank, so every bank gets all five. Each copy is
+    // written in its own way and differs only while its valid flag is low.
+    logic [6:0] host_free_a_copy   [BANKS];
+    logic [6:0] host_free_b_copy   [BANKS];
+    logic [6:0] fabric_free_a_copy [BANKS];
+    logic [6:0] fabric_free_b_copy [BANKS];
+    logic [6:0] fabric_free_c_copy [BANKS];
+
+    assign host_free_a_copy[0]   = host_free_a_index;
+    assign host_free_b_copy[0]   = host_free_b_index;
+    assign fabric_free_a_copy[0] = fabric_free_a_index;
+    assign fabric_free_b_copy[0] = fabric_free_b_index;
+    assign fabric_free_c_copy[0] = fabric_free_c_index;
+
+    always_ff @(posedge clk) begin
+        if (seen_host_dat_valid) begin
+            host_free_a_copy[1] <= seen_host_dat_index;
+        end
+        if (seen_host_rsp_valid) begin
+            host_free_b_copy[1] <= seen_host_rsp_index;
+        end
+        if (chi_response_compack) begin
+            fabric_free_a_copy[1] <= chi_response_index;
+        end
+        if (seen_chi_rsp_valid) begin
+            fabric_free_b_copy[1] <= seen_chi_rsp_index;
+        end
+        if (read_done) begin
+            fabric_free_c_copy[1] <= read_done_lower;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            host_free_a_copy[2]   <= '0;
+            host_free_b_copy[2]   <= '0;
+            fabric_free_a_copy[2] <= '0;
+            fabric_free_b_copy[2] <= '0;
+            fabric_free_c_copy[2] <= '0;
+        end else begin
+            host_free_a_copy[2]   <= seen_host_dat_index;
+            host_free_b_copy[2]   <= seen_host_rsp_index;
+            fabric_free_a_copy[2] <= chi_response_index;
+            fabric_free_b_copy[2] <= seen_chi_rsp_index;
+            fabric_free_c_copy[2] <= read_done_lower;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            host_free_a_copy[3]   <= '0;
+            host_free_b_copy[3]   <= '0;
+            fabric_free_a_copy[3] <= '0;
+            fabric_free_b_copy[3] <= '0;
+            fabric_free_c_copy[3] <= '0;
+        end else begin
+            if (seen_host_dat_valid) begin
+                host_free_a_copy[3] <= seen_host_dat_index;
+            end
+            if (seen_host_rsp_valid) begin
+                host_free_b_copy[3] <= seen_host_rsp_index;
+            end
+            if (chi_response_compack) begin
+                fabric_free_a_copy[3] <= chi_response_index;
+            end
+            if (seen_chi_rsp_valid) begin
+                fabric_free_b_copy[3] <= seen_chi_rsp_index;
+            end
+            if (read_done) begin
+                fabric_free_c_copy[3] <= read_done_lower;
+            end
+        end
+    end
+
     // Copy-back check of a snoop by full line address
 
     typedef enum logic [2:0] {
@@ -2199,6 +2370,7 @@ module ptb_tracker #(
             // Give the parity as a parameter, because Icarus misreads i in
             // the output ports that follow a compare of i in a port expression
             localparam bit UPPER = (i % 2 == 1);
+            localparam int BANK  = i / BANK_ENTRIES;
 
             logic [4:0] partner_gen;
             logic       partner_data_in;
@@ -2223,16 +2395,16 @@ module ptb_tracker #(
             ptb_tracker_entry u_entry (
                 .clk                   (clk),
                 .rst_n                 (rst_n),
-                .host_tag              (s1_host_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),
+                .host_tag              (s1_host_tag_copy[BANK]),
                 .host_class            (host_match_class),
-                .fabric_tag            (s1_fabric_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),
+                .fabric_tag            (s1_fabric_tag_copy[BANK]),
                 .host_hit              (host_hit[i]),
                 .fabric_hit            (fabric_hit[i]),
                 .fabric_snoop_hit      (fabric_snoop_hit[i]),
                 .alloc_host            (alloc_host[i]),
                 .alloc_host_snoop      (s1_host_snoop),
                 .alloc_host_write      (s1_host_write),
-                .alloc_host_tag        (s1_host_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),
+                .alloc_host_tag        (s1_host_tag_copy[BANK]),
                 .alloc_host_uqid       (s1_host_origin[11:0]),
                 .alloc_fabric          (alloc_fabric[i]),
                 .alloc_fabric_write    (s1_fabric_write),
@@ -2241,7 +2413,7 @@ module ptb_tracker #(
                 .alloc_fabric_upper    (s1_fabric_pair && UPPER),
                 .alloc_fabric_no_ack   (!s1_fabric_ack && !s1_fabric_write),
                 .alloc_fabric_opcode   (s1_fabric_opcode),
-                .alloc_fabric_tag      (s1_fabric_tag_copy[i * TAG_COPIES / TRACKER_ENTRIES]),
+                .alloc_fabric_tag      (s1_fabric_tag_copy[BANK]),
                 .decide_host           (decide_host[i]),
                 .decide_host_wait      (host_wait || host_hold),
                 .decide_host_check     (host_check),
@@ -2251,24 +2423,24 @@ module ptb_tracker #(
                 .decide_fabric_window  (fabric_window),
                 .link_host_write       (link_host_write[i]),
                 .link_host_check       (late_link_host_check),
-                .link_host_value       (late_link_host_value),
+                .link_host_value       (link_host_copy[BANK]),
                 .link_fabric_write     (link_fabric_write[i]),
-                .link_fabric_value     (late_link_fabric_value),
+                .link_fabric_value     (link_fabric_copy[BANK]),
                 .tail_clear            (tail_clear[i]),
                 .lock_add              (lock_add[i]),
                 .fast_commit           (fast_commit[i]),
                 .fast_defer            (fast_defer[i]),
                 .follow_defer          (follow_event[i]),
                 .host_free_a_valid     (host_free_a_valid),
-                .host_free_a_index     (host_free_a_index),
+                .host_free_a_index     (host_free_a_copy[BANK]),
                 .host_free_b_valid     (host_free_b_valid),
-                .host_free_b_index     (host_free_b_index),
+                .host_free_b_index     (host_free_b_copy[BANK]),
                 .fabric_free_a_valid   (fabric_free_a_valid),
-                .fabric_free_a_index   (fabric_free_a_index),
+                .fabric_free_a_index   (fabric_free_a_copy[BANK]),
                 .fabric_free_b_valid   (fabric_free_b_valid),
-                .fabric_free_b_index   (fabric_free_b_index),
+                .fabric_free_b_index   (fabric_free_b_copy[BANK]),
                 .fabric_free_c_valid   (fabric_free_c_valid),
-                .fabric_free_c_index   (fabric_free_c_index),
+                .fabric_free_c_index   (fabric_free_c_copy[BANK]),
                 .go_event              (go_event[i]),
                 .go_value              (host_response_state),
                 .gowp_event            (gowp_event[i]),
@@ -2467,40 +2639,33 @@ module ptb_tracker #(
                            chi_response_valid && !chi_response_known,
                            host_response_valid && !host_response_go && !host_response_gowp};
 
-    // Count live entries over two cycles
-    logic [4:0] occupancy_group [8];
-    logic [127:0] live_entries;
+    // Count live entries over two cycles, per bank and then over the banks
+    localparam int BANK_COUNT_BITS = $clog2(BANK_ENTRIES + 1);
+
+    logic [BANK_COUNT_BITS-1:0] occupancy_bank [BANKS];
+    logic [BANK_COUNT_BITS-1:0] bank_sum       [BANKS];
 
     always_comb begin
-        for (int i = 0; i < ENTRIES; i++) begin
-            live_entries[i] = entry_valid[i] && (i < TRACKER_ENTRIES);
-        end
-    end
-
-    logic [4:0] group_sum [8];
-
-    always_comb begin
-        for (int g = 0; g < 8; g++) begin
-            group_sum[g] = '0;
-            for (int b = 0; b < 16; b++) begin
-                group_sum[g] = group_sum[g] + {4'd0, live_entries[16*g + b]};
+        for (int b = 0; b < BANKS; b++) begin
+            bank_sum[b] = '0;
+            for (int i = b * BANK_ENTRIES; i < (b + 1) * BANK_ENTRIES && i < TRACKER_ENTRIES; i++) begin
+                bank_sum[b] = bank_sum[b] + BANK_COUNT_BITS'(entry_valid[i]);
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            for (int g = 0; g < 8; g++) begin
-                occupancy_group[g] <= '0;
+            for (int b = 0; b < BANKS; b++) begin
+                occupancy_bank[b] <= '0;
             end
             occupancy <= '0;
         end else begin
-            for (int g = 0; g < 8; g++) begin
-                occupancy_group[g] <= group_sum[g];
+            for (int b = 0; b < BANKS; b++) begin
+                occupancy_bank[b] <= bank_sum[b];
             end
-            occupancy <= 8'(occupancy_group[0]) + 8'(occupancy_group[1]) + 8'(occupancy_group[2]) +
-                         8'(occupancy_group[3]) + 8'(occupancy_group[4]) + 8'(occupancy_group[5]) +
-                         8'(occupancy_group[6]) + 8'(occupancy_group[7]);
+            occupancy <= 8'(occupancy_bank[0]) + 8'(occupancy_bank[1]) + 8'(occupancy_bank[2]) +
+                         8'(occupancy_bank[3]);
         end
     end
 
