@@ -358,8 +358,10 @@ entry or shared pair search. It then applies "lowest bank first" and the OR
 of the below flags to that mix, as for the other searches. The pair match
 (``base_pair_match``) is taken from the bank that holds the lowest shared
 entry, and ``shared_below_pair`` is ORed over the banks like every other
-below flag. Only the center's selection uses the found flags of other banks,
-so no bank waits for another.
+below flag. For the pair candidate it equals ``shared_below``, because that
+candidate's position is even, so a bank sends it for the three single
+candidates only. Only the center's selection uses the found flags of other
+banks, so no bank waits for another.
 
 For example, if the only free shared entries are 30 (bank 1) and 50
 (bank 2) and a host header takes 30, bank 1's cleared search finds nothing

@@ -164,7 +164,7 @@ module ptb_allocator #(
     logic [4*BANKS-1:0] own_pair_belows;
     logic [4*BANKS-1:0] shared_pair_belows;
     logic [4*BANKS-1:0] shared_pair_rest_belows;
-    logic [4*BANKS-1:0] shared_below_pairs;
+    logic [3*BANKS-1:0] shared_below_pairs;
     logic [3*BANKS-1:0] pair_frees;
     logic [BANKS-1:0]   hreq_region_frees;
     logic [BANKS-1:0]   hsnp_region_frees;
@@ -209,7 +209,7 @@ module ptb_allocator #(
             .shared_pair_rest_below (shared_pair_rest_belows[4*b +: 4]),
             .hreq_region_free       (hreq_region_frees[b]),
             .hsnp_region_free       (hsnp_region_frees[b]),
-            .shared_below_pair      (shared_below_pairs[4*b +: 4]),
+            .shared_below_pair      (shared_below_pairs[3*b +: 3]),
             .base_pair_match        (base_pair_matches[b]),
             .pair_free              (pair_frees[3*b +: 3])
         );
@@ -289,7 +289,13 @@ module ptb_allocator #(
     assign shared_below      = any_bank(shared_belows);
     assign own_pair_below    = any_bank(own_pair_belows);
     assign shared_pair_below = any_bank(shared_pair_belows);
-    assign shared_below_pair = any_bank(shared_below_pairs);
+    // Take the pair candidate's flags from its entry, whose position is even
+    always_comb begin
+        shared_below_pair = {shared_below[4:3], 3'b000};
+        for (int b = 0; b < BANKS; b++) begin
+            shared_below_pair[2:0] = shared_below_pair[2:0] | shared_below_pairs[3*b +: 3];
+        end
+    end
     assign hreq_region_base  = hreq_region_frees != '0;
     assign hsnp_region_base  = hsnp_region_frees != '0;
 

@@ -41,7 +41,7 @@ module ptb_allocator_bank #(
 
     output logic             hreq_region_free,
     output logic             hsnp_region_free,
-    output logic [3:0]       shared_below_pair,
+    output logic [2:0]       shared_below_pair,
     output logic             base_pair_match,
     output logic [2:0]       pair_free
 );
@@ -193,7 +193,13 @@ module ptb_allocator_bank #(
     assign own_pair_below         = searched_below(own_pair_search, candidate_pair_below);
     assign shared_pair_below      = searched_below(shared_pair_search, candidate_pair_below);
     assign shared_pair_rest_below = searched_below(shared_pair_rest, candidate_pair_below);
-    assign shared_below_pair      = searched_below(shared_search, candidate_pair_below);
+
+    // Look for a searched entry below the pair of each single candidate
+    // The pair candidate's position is even, so its flags are shared_below.
+    logic [3:0] shared_below_pairs;
+
+    assign shared_below_pairs = searched_below(shared_search, candidate_pair_below);
+    assign shared_below_pair  = shared_below_pairs[2:0];
 
     assign hreq_region_free = (search_entries & hreq_region) != '0;
     assign hsnp_region_free = (search_entries & hsnp_region) != '0;
