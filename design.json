@@ -19,6 +19,7 @@
     "rtl/ptb_datapath.sv",
     "rtl/ptb_host_ingress.sv",
     "rtl/ptb_in_queue.sv",
+    "rtl/ptb_index_copies.sv",
     "rtl/ptb_line_buffer.sv",
     "rtl/ptb_opcode_map.sv",
     "rtl/ptb_out_queue.sv",

@@ -3,8 +3,9 @@ Tracker entry banks
 
 This document plans a change of the frozen RTL. Of it, the allocation
 searches (section Allocation), the bank encodes and counts of L2 (section
-Lookup and L2) and the bank copies of the completion indices and link values
-(section Reads and broadcasts) are built so far. The
+Lookup and L2), and the bank copies of the completion indices, the link
+values and six of the strobe indices (section Reads and broadcasts) are
+built so far. The
 global route of the frozen netlist overflows in one band that is the
 tracker's own wiring (runs route_routability and tracker_band), which is the
 report that the change answers under the freeze rule (Yenisei-PTB plan,
@@ -509,9 +510,18 @@ As built, the five completion indices and the two link values have their
 bank copies (``host_free_a_copy`` to ``fabric_free_c_copy``,
 ``link_host_copy``, ``link_fabric_copy``). Copy 0 is the register of today,
 copy 1 loads only with its valid flag's next value, copy 2 has a reset and
-no enable, and copy 3 has both. That adds 147 flops at any size. The reads
-by index and the index strobes are still decoded in the center from one
-register each, and their bank copies are not built yet.
+no enable, and copy 3 has both. That adds 147 flops at any size.
+
+Six of the registered indices also have bank copies, from which each bank
+decodes its own strobes (``banked_one_hot``): the allocated indices of L1
+(``s1_host_index``, ``s1_fabric_index``, for ``alloc_host`` and
+``alloc_fabric``), the decided indices of L2 (``s2_host_index``,
+``s2_fabric_index``, for ``decide_host`` and ``decide_fabric``) and the
+linked entries (``late_link_host_index``, ``late_link_fabric_index``, for
+``link_host_write`` and ``link_fabric_write``). The copies are made by
+``ptb_index_copies`` in the three ways that the original register is not
+written, and they add 126 flops. The other registered indices and the reads
+by index are still decoded in the center from one register each.
 
 Latency
 -------

@@ -196,7 +196,9 @@ module ptb_tracker #(
 
     import ptb_pkg::*;
 
-    localparam int ENTRIES = 128;
+    localparam int ENTRIES      = 128;
+    localparam int BANKS        = 4;
+    localparam int BANK_ENTRIES = 2 * ((TRACKER_ENTRIES + 7) / 8);
 
     // Entry state, flattened per index
     logic [127:0] entry_valid;
@@ -294,6 +296,20 @@ module ptb_tracker #(
             expanded[i] = expanded[i] | (lower_event[i-1] & upper_flags[i]);
         end
         return expanded;
+    endfunction
+
+    // Decode an index in each bank from the bank's own copy
+    function automatic logic [127:0] banked_one_hot(logic [7*BANKS-1:0] copies);
+        logic [127:0] decoded;
+        logic [127:0] strobes;
+        strobes = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            decoded = index_one_hot(copies[7*b +: 7]);
+            for (int i = b * BANK_ENTRIES; i < (b + 1) * BANK_ENTRIES && i < 128; i++) begin
+                strobes[i] = decoded[i];
+            end
+        end
+        return strobes;
     endfunction
 
     // Move a hit on the upper entry of a pair to the lower entry
@@ -418,9 +434,7 @@ module ptb_tracker #(
     // Each copy is written in its own way, with or without an enable or a
     // reset, because synthesis merges registers that are written alike. The
     // copies differ only while stage L1 is empty, when no entry uses them.
-    localparam int TAG_COPIES   = 4;
-    localparam int BANKS        = 4;
-    localparam int BANK_ENTRIES = 2 * ((TRACKER_ENTRIES + 7) / 8);
+    localparam int TAG_COPIES = 4;
 
     logic [11:0] s1_host_tag_copy   [TAG_COPIES];
     logic [11:0] s1_fabric_tag_copy [TAG_COPIES];
@@ -491,17 +505,43 @@ module ptb_tracker #(
     // A snoop looks for fabric requests, a host request for host requests
     assign host_match_class = s1_host_snoop ? CLASS_FREQ : CLASS_HREQ;
 
+    // Copy the allocated indices for the banks' strobes
+    logic [27:0] s1_host_index_copies;
+    logic [27:0] s1_fabric_index_copies;
+
+    ptb_index_copies #(
+        .ORIGINAL_ENABLED (1'b1)
+    ) u_s1_host_index_copies (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .load     (host_request_valid),
+        .next     (host_candidate_index),
+        .original (s1_host_index),
+        .copies   (s1_host_index_copies)
+    );
+
+    ptb_index_copies #(
+        .ORIGINAL_ENABLED (1'b1)
+    ) u_s1_fabric_index_copies (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .load     (fabric_request_valid),
+        .next     (fabric_candidate_index),
+        .original (s1_fabric_index),
+        .copies   (s1_fabric_index_copies)
+    );
+
     always_comb begin
         alloc_host   = '0;
         alloc_fabric = '0;
         if (s1_host_valid) begin
-            alloc_host = index_one_hot(s1_host_index);
+            alloc_host = banked_one_hot(s1_host_index_copies);
         end
         if (s1_fabric_valid) begin
-            alloc_fabric = index_one_hot(s1_fabric_index);
+            alloc_fabric = banked_one_hot(s1_fabric_index_copies);
         end
         if (s1_fabric_valid && s1_fabric_pair) begin
-            alloc_fabric = alloc_fabric | index_one_hot(s1_fabric_index | 7'd1);
+            alloc_fabric = alloc_fabric | banked_one_hot(s1_fabric_index_copies | {BANKS{7'd1}});
         end
     end
 
@@ -829,18 +869,44 @@ module ptb_tracker #(
     assign fabric_link   = fabric_merge ? slot_entry[merge_slot] : banked_index(fabric_select);
 
     // Decisions into the entries
+    // Copy the decided indices for the banks' strobes
+    logic [27:0] s2_host_index_copies;
+    logic [27:0] s2_fabric_index_copies;
+
+    ptb_index_copies #(
+        .ORIGINAL_ENABLED (1'b1)
+    ) u_s2_host_index_copies (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .load     (s1_host_valid),
+        .next     (s1_host_index),
+        .original (s2_host_index),
+        .copies   (s2_host_index_copies)
+    );
+
+    ptb_index_copies #(
+        .ORIGINAL_ENABLED (1'b1)
+    ) u_s2_fabric_index_copies (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .load     (s1_fabric_valid),
+        .next     (s1_fabric_index),
+        .original (s2_fabric_index),
+        .copies   (s2_fabric_index_copies)
+    );
+
     always_comb begin
         decide_host   = '0;
         decide_fabric = '0;
         tail_clear    = '0;
         if (s2_host_valid) begin
-            decide_host = index_one_hot(s2_host_index);
+            decide_host = banked_one_hot(s2_host_index_copies);
         end
         if (s2_fabric_valid) begin
-            decide_fabric = index_one_hot(s2_fabric_index);
+            decide_fabric = banked_one_hot(s2_fabric_index_copies);
         end
         if (s2_fabric_valid && s2_fabric_pair) begin
-            decide_fabric = decide_fabric | index_one_hot(s2_fabric_index | 7'd1);
+            decide_fabric = decide_fabric | banked_one_hot(s2_fabric_index_copies | {BANKS{7'd1}});
         end
         if (host_wait) begin
             tail_clear = tail_clear | host_select;
@@ -931,18 +997,41 @@ module ptb_tracker #(
         end
     end
 
+    // Copy the linked entries' indices for the banks' strobes
+    logic [27:0] late_link_host_index_copies;
+    logic [27:0] late_link_fabric_index_copies;
+
+    ptb_index_copies u_late_link_host_index_copies (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .load     (link_host_load),
+        .next     (s2_host_index),
+        .original (late_link_host_index),
+        .copies   (late_link_host_index_copies)
+    );
+
+    ptb_index_copies u_late_link_fabric_index_copies (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .load     (link_fabric_load),
+        .next     (s2_fabric_index),
+        .original (late_link_fabric_index),
+        .copies   (late_link_fabric_index_copies)
+    );
+
     always_comb begin
         link_host_write   = '0;
         link_fabric_write = '0;
         lock_add          = '0;
         if (late_link_host_valid) begin
-            link_host_write = index_one_hot(late_link_host_index);
+            link_host_write = banked_one_hot(late_link_host_index_copies);
         end
         if (late_link_fabric_valid) begin
-            link_fabric_write = index_one_hot(late_link_fabric_index);
+            link_fabric_write = banked_one_hot(late_link_fabric_index_copies);
         end
         if (late_link_fabric_valid && late_link_fabric_pair) begin
-            link_fabric_write = link_fabric_write | index_one_hot(late_link_fabric_index | 7'd1);
+            link_fabric_write = link_fabric_write |
+                                banked_one_hot(late_link_fabric_index_copies | {BANKS{7'd1}});
         end
         if (late_link_host_valid && late_link_host_check) begin
             lock_add = index_one_hot(late_link_host_value);
