@@ -19,7 +19,7 @@ registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
 design, floorplan, clocking, budgets and sizing). The review table is
 [doc/design_review.rst](doc/design_review.rst). The planned change of the
 tracker's entries into four banks, reviewed and built so far only in its
-allocation searches, L2 encodes and bank copies of the completion indices, is
+allocation searches, L2 encodes and bank copies of some indices, is
 [doc/tracker_banks.rst](doc/tracker_banks.rst).
 
 ## Targets and results
@@ -118,8 +118,8 @@ Closed:
   (doc/tracker_banks.rst) and its review (findings 24 to 27 of the design
   review). Its allocation searches are built and proved equivalent to the
   frozen allocation by EQY (`tests/eqy/run.sh`), and its L2 encodes and
-  bank copies of the completion indices and link values are built. The
-  banked pickers and reads are not.
+  bank copies of the completion indices, the link values and six strobe
+  indices are built. The banked pickers and reads are not.
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
