@@ -203,12 +203,12 @@ Updates that reach every entry
   and stays out of the ranking. The searches run in four banks of
   consecutive entries (``ptb_allocator_bank``), and each result is taken
   from the lowest bank that found one, which gives the same index as one
-  search over all entries (Tracker entry banks, section Allocation). The L1 tags reach the entries from four
-  copies, one for each quarter, and L1 compares the next fabric request with
-  the window slots for L2. The request queues carry each header's partial
-  tag, and the host ingress keeps a copy of the enable bits of
-  ``MAP_TO_FABRIC``, so neither head waits for a lookup behind the choice
-  between them.
+  search over all entries (Tracker entry banks, section Allocation). The
+  L1 tags reach the entries from four copies, one for each bank, and L1
+  compares the next fabric request with the window slots for L2. The
+  request queues carry each header's partial tag, and the host ingress
+  keeps a copy of the enable bits of ``MAP_TO_FABRIC``, so neither head
+  waits for a lookup behind the choice between them.
 
   The ``chi_rx_rsp`` register also keeps the response's opcode, as one flag
   for each kind, and its generation once for each group of eight entries.

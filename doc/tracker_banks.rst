@@ -5,11 +5,11 @@ This document plans a change of the frozen RTL. Of it, the allocation
 searches (section Allocation), the bank encodes and counts of L2 (section
 Lookup and L2), and the bank copies of the completion indices, the link
 values and six of the strobe indices (section Reads and broadcasts) are
-built so far. The
-global route of the frozen netlist overflows in one band that is the
-tracker's own wiring (runs route_routability and tracker_band), which is the
-report that the change answers under the freeze rule (Yenisei-PTB plan,
-section RTL freeze). Its review findings are 24 to 27 of the design review.
+built so far. The global route of the frozen netlist overflows in one band
+that is the tracker's own wiring (runs route_routability and tracker_band),
+which is the report that the change answers under the freeze rule
+(Yenisei-PTB plan, section RTL freeze). Its review findings are 24 to 27 of
+the design review.
 
 The tracker's entries are split into four banks of consecutive indices. Each
 picker searches each bank separately and holds one pick per bank, and the
