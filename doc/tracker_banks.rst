@@ -1,13 +1,15 @@
 Tracker entry banks
 ===================
 
-This document plans a change of the frozen RTL. The pickers (section Pickers)
-and the allocation searches (section Allocation) are built, and the rest is
-not built yet. The
-global route of the frozen netlist overflows in one band that is the
-tracker's own wiring (runs route_routability and tracker_band), which is the
-report that the change answers under the freeze rule (Yenisei-PTB plan,
-section RTL freeze). Its review findings are 24 to 27 of the design review.
+This document plans a change of the frozen RTL. Of it, the pickers (section
+Pickers), the allocation searches (section Allocation), the bank encodes and
+counts of L2 (section Lookup and L2), and the bank copies of the completion
+indices, the link values and six of the strobe indices (section Reads and
+broadcasts) are built so far. The global route of the frozen netlist
+overflows in one band that is the tracker's own wiring (runs
+route_routability and tracker_band), which is the report that the change
+answers under the freeze rule (Yenisei-PTB plan, section RTL freeze). Its
+review findings are 24 to 27 of the design review.
 
 The tracker's entries are split into four banks of consecutive indices. Each
 picker searches each bank separately and holds one pick per bank, and the
@@ -369,8 +371,10 @@ entry or shared pair search. It then applies "lowest bank first" and the OR
 of the below flags to that mix, as for the other searches. The pair match
 (``base_pair_match``) is taken from the bank that holds the lowest shared
 entry, and ``shared_below_pair`` is ORed over the banks like every other
-below flag. Only the center's selection uses the found flags of other banks,
-so no bank waits for another.
+below flag. For the pair candidate it equals ``shared_below``, because that
+candidate's position is even, so a bank sends it for the three single
+candidates only. Only the center's selection uses the found flags of other
+banks, so no bank waits for another.
 
 For example, if the only free shared entries are 30 (bank 1) and 50
 (bank 2) and a host header takes 30, bank 1's cleared search finds nothing
@@ -407,6 +411,15 @@ flops). At 96 entries the two upper counts cover no entry and stay at zero,
 so synthesis removes them and 30 flops remain. A bank count of up to 24
 needs 5 bits, so the four bank counts take 20 flops at 96, which saves 10.
 At 128 a bank count reaches 32 and needs 6 bits, which saves 16.
+
+As built, the tag copies are indexed by bank (entry *i* takes copy
+*i* / ``BANK_ENTRIES``), the tail index and the two snoop targets are
+encoded per bank in L2 (``banked_index``, ``banked_first``), and
+``snoop_drain_needed`` and ``snoop_old_live`` are ORed per bank and then
+over the banks (``banked_any``). The waiting flags of the arbiter
+(``reissue_waiting``, ``host_issue_waiting``, ``requester_waiting``) belong
+to the pickers and are still single ORs. The bank counts of ``OCCUPANCY``
+are ``occupancy_bank``.
 
 Reads and broadcasts
 --------------------
@@ -504,6 +517,23 @@ The copies are written in four different ways, as the tag copies are (with or
 without an enable, with or without a reset), because synthesis merges
 registers that are written alike. The copies differ only while their valid
 flag is low, when no entry uses them.
+
+As built, the five completion indices and the two link values have their
+bank copies (``host_free_a_copy`` to ``fabric_free_c_copy``,
+``link_host_copy``, ``link_fabric_copy``). Copy 0 is the register of today,
+copy 1 loads only with its valid flag's next value, copy 2 has a reset and
+no enable, and copy 3 has both. That adds 147 flops at any size.
+
+Six of the registered indices also have bank copies, from which each bank
+decodes its own strobes (``banked_one_hot``): the allocated indices of L1
+(``s1_host_index``, ``s1_fabric_index``, for ``alloc_host`` and
+``alloc_fabric``), the decided indices of L2 (``s2_host_index``,
+``s2_fabric_index``, for ``decide_host`` and ``decide_fabric``) and the
+linked entries (``late_link_host_index``, ``late_link_fabric_index``, for
+``link_host_write`` and ``link_fabric_write``). The copies are made by
+``ptb_index_copies`` in the three ways that the original register is not
+written, and they add 126 flops. The other registered indices and the reads
+by index are still decoded in the center from one register each.
 
 Latency
 -------
