@@ -42,6 +42,12 @@ module xprop_tb;
     logic                chi_tx_snp_valid;
     logic                chi_tx_dat_valid;
     logic                chi_link_active_req;
+    logic                ahb_hsel = 1'b0;
+    logic [11:0]         ahb_haddr = 12'd0;
+    logic [1:0]          ahb_htrans = 2'd0;
+    logic                ahb_hwrite = 1'b0;
+    logic [2:0]          ahb_hsize = 3'd0;
+    logic [31:0]         ahb_hwdata = 32'd0;
     logic                ahb_hreadyout;
     logic                ahb_hresp;
     logic [24:0]         scan_out;
@@ -143,12 +149,12 @@ module xprop_tb;
         .chi_tx_dat_crd       (1'b0),
         .chi_link_active_req  (chi_link_active_req),
         .chi_link_active_ack  (chi_ack_delay[ACK_DELAY-1]),
-        .ahb_hsel             (1'b0),
-        .ahb_haddr            (12'd0),
-        .ahb_htrans           (2'd0),
-        .ahb_hwrite           (1'b0),
-        .ahb_hsize            (3'd0),
-        .ahb_hwdata           (32'd0),
+        .ahb_hsel             (ahb_hsel),
+        .ahb_haddr            (ahb_haddr),
+        .ahb_htrans           (ahb_htrans),
+        .ahb_hwrite           (ahb_hwrite),
+        .ahb_hsize            (ahb_hsize),
+        .ahb_hwdata           (ahb_hwdata),
         .ahb_hready           (1'b1),
         .ahb_hrdata           (),
         .ahb_hreadyout        (ahb_hreadyout),
@@ -230,6 +236,7 @@ module xprop_tb;
 
     initial begin
         int failed;
+        logic links_closed;
 
         if ($value$plusargs("cycles=%d", check_cycles)) begin
         end
@@ -248,6 +255,31 @@ module xprop_tb;
         checking = 1'b1;
         $display("xprop: resets released at %0.3f ns, checking %0d outputs for %0d core_clk cycles", $realtime,
                  CONTROLS, check_cycles);
+
+        // Enable both links by a write of LINK_CONTROL over AHB-Lite
+        if (!$test$plusargs("skip_link_enable")) begin
+            fork
+                begin
+                    repeat (4) @(posedge cfg_clk);
+                    #0.1;
+                    ahb_hsel = 1'b1;
+                    ahb_haddr = 12'h024;
+                    ahb_htrans = 2'b10;
+                    ahb_hwrite = 1'b1;
+                    ahb_hsize = 3'd2;
+                    @(posedge cfg_clk);
+                    #0.1;
+                    ahb_hsel = 1'b0;
+                    ahb_htrans = 2'b00;
+                    ahb_hwrite = 1'b0;
+                    ahb_hwdata = 32'd1;
+                    do @(posedge cfg_clk); while (ahb_hreadyout !== 1'b1);
+                    #0.1;
+                    ahb_hwdata = 32'd0;
+                    $display("xprop: LINK_CONTROL written at %0.3f ns", $realtime);
+                end
+            join_none
+        end
 
         // Check every control output until the end
         for (int cycle = 1; cycle <= check_cycles; cycle++) begin
@@ -269,9 +301,16 @@ module xprop_tb;
                 failed++;
             end
         end
-        if (failed == 0) begin
+        // A run whose links never opened checks only the idle state
+        links_closed = (ones[11] == 0 || ones[22] == 0);
+        if (links_closed) begin
+            $display("xprop: FAIL: a link never requested activation, so the links did not open");
+        end
+        if (failed == 0 && !links_closed) begin
             $display("XPROP PASS: %0d control outputs known for %0d core_clk cycles after reset", CONTROLS,
                      check_cycles);
+        end else if (failed == 0) begin
+            $display("XPROP FAIL: the links did not open, so only the idle state was checked");
         end else begin
             $display("XPROP FAIL: %0d of %0d control outputs unknown after reset", failed, CONTROLS);
         end
