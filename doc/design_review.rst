@@ -337,7 +337,9 @@ passes is recorded in ``runs/``, not here.
        and the OR of the below flags to that mix. The pair match comes from
        the bank of the lowest shared entry. Each bank makes today's eight
        searches on its 24 entries.
-     - EQY of the allocation logic, banked against today's, to be run.
+     - EQY of the allocation logic, banked against today's
+       (``tests/eqy/run.sh``), proved at 96 and 128 entries, and seen to
+       fail on a copy that takes the highest bank first.
        ``review``, new case (a host header and a fabric request allocate in
        one cycle with free shared entries 30 and 50, then with pairs), to
        be run.
@@ -359,18 +361,20 @@ passes is recorded in ``runs/``, not here.
      - ``model/run_models.sh`` (``ptb_pipeline``, invariant "no open write
        is ready to be re-issued to the host"), and ``model/cases/run.sh``,
        whose case ``close_at_reissue`` closes the window at the re-issue and
-       must fail that invariant. ``tests/unit/tb_ptb_picker.sv``, new, to be
-       run.
+       must fail that invariant. ``tests/unit/tb_ptb_picker.sv`` (in
+       ``make unit``), which passes on the banked picker and fails on the
+       old picker and on ten broken copies.
    * - 27
      - At freeze the standard cells take about 21,080 um2 of the 48,345 um2
        core (0.133 um2 a cell). The 2,000 to 4,000 added cells take about
        265 to 530 um2, so the frozen core would start at 50.5 to 51.1%
        against the 50% target.
      - minor
-     - The outline is recomputed from the banked netlist at the same aspect
-       (1.41) and 50% start utilization, about 186.2 x 262.5 um to
-       187.2 x 263.9 um of core at the estimated counts, and the added
-       height goes to the control band. The chain lengths are recounted from
-       the same run (22,509 flops, about 930 per core_clk chain).
-     - flow runs: synthesis of the banked RTL, ``make check-floorplan``
-       (start utilization) and scan stitching, to be run
+     - The outline stays as frozen, since the specification's limits now
+       hold the die to the freeze outline. The estimate did not hold: the
+       banked netlist has 134,921 logic cells, 8,100 fewer than the frozen
+       one, and starts at 49.02% of the frozen core. The chains are stitched
+       from the same netlist (22,349 flops).
+     - synthesis and floorplan of the banked RTL at efacdca (the flow's
+       floorplan log reads 49.02%), ``make check-floorplan`` and scan
+       stitching on its layout, to be run
