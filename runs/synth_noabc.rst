@@ -40,9 +40,32 @@ synthesis time                    about 7 min       6 min 2 s
 The netlist is 0.2% larger. The start utilization of the freeze outline moves
 by about 0.1 point.
 
+Placement
+---------
+
+Both netlists were then placed by ``make place`` at the same commit
+(f272231, the frozen RTL and the routability placement), once with the
+synthesis script of this change (run route_chains) and once with the script
+before it in the working tree (run place_abc). Each ran on four threads
+beside other runs.
+
+================================  ================  ==================
+figure after detailed placement   ABC inside synth  SYNTH_ARGS applied
+================================  ================  ==================
+setup WNS at SS                   -101.7 ps         -146.5 ps
+setup TNS at SS                   -5.86 ns          -4.12 ns
+================================  ================  ==================
+
+Neither figure decides. The worst path of the second placement runs from a
+credit counter through a repair buffer into a gate with 145 ps of delay on a
+long wire, which is placement rather than mapping, and TNS moves the other
+way. The placement of the RTL of 91b2693 in run place_routability read
+-46.6 ps with ABC inside synth, so two placements of nearly the same netlist
+differ by more than the change makes. ``-noabc`` stays, as the settings
+say.
+
 Not run
 -------
 
-Placement and timing of the new netlist were not run here. The next layout
-of the flow carries it, and its placed slack is the comparison that decides
-whether ``-noabc`` stays in the settings.
+No placement was repeated with another seed, so the spread of placed slack
+between runs is known only from these three placements.
