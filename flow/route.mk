@@ -141,11 +141,20 @@ route-probe: | $(ROUTE_LOGS)
 	$(PYTHON_EXE) $(PNR_SCRIPTS)/congestion_map.py $(PNR_PROBE_DIR)/congestion.rpt \
 	  $$(cut -d' ' -f1 $(PNR_DIR)/OUTLINE) $$(cut -d' ' -f2 $(PNR_DIR)/OUTLINE) $(PNR_PROBE_DIR)/congestion.png
 
+# Picture of a placed or routed database with the cells coloured by unit.
+# It does not build the database, so that a picture never starts the flow.
+PICTURE_DB    ?= $(ROUTE_DIR)/6_final.odb
+PICTURE_PNG   ?= $(PNR_DIR)/unit_picture.png
+PICTURE_WIDTH ?= 800
+
+picture:
+	$(PYTHON_EXE) $(PNR_SCRIPTS)/unit_picture.py $(PICTURE_DB) $(PICTURE_PNG) --width $(PICTURE_WIDTH) --openroad $(OPENROAD)
+
 # Run figures of every stage that has run
 $(ROUTE_DIR)/reports/route.rpt: $(PNR_SCRIPTS)/report_route.tcl FORCE | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/report_route.log $(PNR_SCRIPTS)/report_route.tcl
 
-.PHONY: scan-stitch cts repair global-route detail-route fill final gds route route-report route-probe clean-route FORCE
+.PHONY: scan-stitch cts repair global-route detail-route fill final gds route route-report route-probe picture clean-route FORCE
 
 FORCE:
 

@@ -38,6 +38,7 @@ UNIT_OF.update({
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|cfg_clock_delay_|_\d+__part\d+$)")
 BUFFER_NAME = re.compile(r"^(place|hold|rebuffer|wire|load_slew|clone|split|input|output|max_length|max_cap)\d+$")
 UNNAMED = re.compile(r"^_\d+_(_\d+)?$")
+PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
 
 # Nets with more sinks than this carry no unit in the first spread
 SPREAD_FANOUT = 32
@@ -82,7 +83,7 @@ def dump(database, output):
 
     # Sort the instances into macros, skipped cells and drawn cells
     macros, cells, classes, nodes = [], [], [], {}
-    unplaced = physical = 0
+    unplaced = physical = ties = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         box = inst.getBBox()
@@ -90,17 +91,23 @@ def dump(database, output):
         if master.isBlock():
             macros.append((inst.getName(), corners))
             continue
-        if master.getType() != "CORE":
+        if master.getType() in PHYSICAL or master.getType().startswith("ENDCAP"):
             physical += 1
             continue
         if not inst.isPlaced():
             unplaced += 1
             continue
-        nodes[inst.getId()] = len(cells)
+        # Keep tie cells out of the netlist, since one constant net
+        # reaches several units
+        if master.getType().startswith("CORE_TIE"):
+            ties += 1
+            classes.append("other")
+        else:
+            nodes[inst.getId()] = len(cells)
+            classes.append(class_of(inst.getName(), master.getName()))
         cells.append(corners)
-        classes.append(class_of(inst.getName(), master.getName()))
     print(f"unit_picture: {len(cells)} placed cells, {len(macros)} macros, "
-          f"{unplaced} unplaced cells and {physical} physical-only cells left out")
+          f"{unplaced} unplaced cells and {physical} taps, fill and diodes left out")
     if not cells:
         fail(f"{database} has no placed standard cell")
 
@@ -131,7 +138,7 @@ def dump(database, output):
     # local nets and then over every net. Buffers and clock cells keep
     # their own class but pass the unit on.
     carried = [cls if cls not in (None, "buffers", "clock tree") else None for cls in classes]
-    named = sum(cls is not None for cls in classes)
+    named = sum(cls is not None for cls in classes) - ties
     for limit in (SPREAD_FANOUT, len(cells)):
         expanded = [False] * len(nets)
         frontier = [node for node, unit in enumerate(carried) if unit is not None]
@@ -153,8 +160,8 @@ def dump(database, output):
         if cls is None:
             classes[node] = carried[node] or "other"
             unreached += carried[node] is None
-    print(f"unit_picture: {named} cells classed by name, {len(cells) - named - unreached} "
-          f"by their netlist neighbours, {unreached} unreached")
+    print(f"unit_picture: {named} cells classed by name, {len(cells) - named - ties - unreached} "
+          f"by their netlist neighbours, {ties} tie cells, {unreached} unreached")
 
     # Write the boxes
     die = block.getDieArea()
@@ -240,7 +247,7 @@ def draw(boxes_path, png, width):
         node.fill_color = int(fill[1:], 16)
         node.frame_color = int(frame[1:], 16)
         node.dither_pattern = dither
-        node.width = 1 if dither else 0
+        node.width = 1
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
@@ -253,7 +260,8 @@ def draw(boxes_path, png, width):
     view.save_image(png, width, height)
     print(f"unit_picture: wrote {png} ({width} x {height} px)")
     print("unit_picture: legend: " + ", ".join(f"{name} {colour}" for name, colour in CLASSES)
-          + "; macros and the die outlined in black, power grid not shown")
+          + "; other holds the top level's cells, tie cells and cells that no named cell reaches;"
+          + " macros and the die outlined in black, well taps, fill and power grid not shown")
 
 
 def main():
@@ -285,12 +293,16 @@ def main():
         command = [arguments.openroad, "-python", "-no_splash", "-exit", os.path.abspath(__file__),
                    "--dump", arguments.database, boxes]
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        reasons = []
         for line in result.stdout.splitlines():
-            if line.startswith("unit_picture:") or "ERROR" in line:
+            if line.startswith("unit_picture:"):
                 print(line)
+            elif "ERROR" in line or "what():" in line:
+                reasons.append(line.strip())
         if result.returncode != 0 or not os.path.isfile(boxes):
-            tail = "\n".join(result.stdout.splitlines()[-5:])
-            fail(f"OpenROAD could not read {arguments.database} (exit {result.returncode})\n{tail}")
+            if "unit_picture: error:" in result.stdout:
+                sys.exit(1)
+            fail(f"OpenROAD could not read {arguments.database} (exit {result.returncode}) {' '.join(reasons)}")
         os.makedirs(os.path.dirname(os.path.abspath(arguments.png)), exist_ok=True)
         draw(boxes, arguments.png, arguments.width)
     print(f"unit_picture: done in {time.time() - start:.0f} s")

@@ -230,6 +230,7 @@ with pytest, KLayout for pictures and GDS, and rumur for `make model`.
 | `make place` | the own stages from floorplan to detailed placement, one database per stage under `build/pnr/` |
 | `make route` | scan stitching, clock tree, repair, routing, fill and GDS; detailed routing stops on global-route overflow unless `PNR_ROUTE_GATE=0` is given (with `PNR_ROUTE_ITERATIONS`, `PNR_CLOCK_NDR_NETS=none` and `PNR_GLOBAL_ROUTE_REPAIR=0`, as run clean_8023950 used them) |
 | `make route-probe` | a quick global route of one database (`PNR_PROBE_DB`), with its overflow map |
+| `make picture` | a picture of one database (`PICTURE_DB`, the final one unless given) with the standard cells coloured by unit and the macros outlined, in `build/pnr/unit_picture.png`; the legend is in the picture and in the command's last lines |
 | `make model` | the two Murphi models (outside CI) |
 | `make kit-update` | the build-time copy of the kit with the update applied |
 | `make signoff` | builds to GDS, then every check of the sign-off command and the own checks |
