@@ -239,13 +239,12 @@ def draw(boxes_path, png, width):
                           ("cell-box-visible", "false"), ("text-visible", "true"),
                           ("text-font", "2"), ("apply-text-trans", "true")):
         view.set_config(config, value)
-    styles = [(f"{number + 1}/0", colour, colour, 0) for number, (_, colour) in enumerate(CLASSES)]
-    styles += [("100/0", "#000000", "#000000", 1), ("101/0", "#000000", "#000000", 1)]
-    for source, fill, frame, dither in styles:
+    styles = [(f"{number + 1}/0", colour, 0) for number, (_, colour) in enumerate(CLASSES)]
+    styles += [("100/0", "#000000", 1), ("101/0", "#000000", 1)]
+    for source, colour, dither in styles:
         node = lay.LayerPropertiesNode()
         node.source = source
-        node.fill_color = int(fill[1:], 16)
-        node.frame_color = int(frame[1:], 16)
+        node.fill_color = node.frame_color = int(colour[1:], 16)
         node.dither_pattern = dither
         node.width = 1
         view.insert_layer(view.end_layers(), node)
@@ -292,7 +291,10 @@ def main():
         boxes = os.path.join(folder, "boxes.txt")
         command = [arguments.openroad, "-python", "-no_splash", "-exit", os.path.abspath(__file__),
                    "--dump", arguments.database, boxes]
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        try:
+            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        except OSError as error:
+            fail(f"cannot run {arguments.openroad}: {error}")
         reasons = []
         for line in result.stdout.splitlines():
             if line.startswith("unit_picture:"):
