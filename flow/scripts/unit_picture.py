@@ -135,8 +135,10 @@ def dump(database, output):
             nets_of[node].append(number)
 
     # Spread each named cell's unit through the netlist, first over
-    # local nets and then over every net. Buffers and clock cells keep
-    # their own class but pass the unit on.
+    # local nets and then over every net. The flat netlist keeps the
+    # hierarchical names of registers only, so a gate takes the unit of the
+    # nearest register. Buffers and clock cells keep their own class but
+    # pass the unit on.
     carried = [cls if cls not in (None, "buffers", "clock tree") else None for cls in classes]
     named = sum(cls is not None for cls in classes) - ties
     for limit in (SPREAD_FANOUT, len(cells)):
