@@ -111,6 +111,11 @@ def dump(database, output):
     if not cells:
         fail(f"{database} has no placed standard cell")
 
+    # Refuse a partly placed database too, since its picture would look
+    # complete
+    if unplaced:
+        fail(f"{database} has {unplaced} standard cells that are not placed")
+
     # Collect each net's cells, leaving out clock nets and scan pins
     nets = []
     for net in block.getNets():
