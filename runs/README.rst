@@ -49,6 +49,7 @@ grid_from_ir         e46b60e      IR analysis            n/a       n/a          
 hold_buffer_vt       91b2693      clock tree, repair     -80.5     -7.3         +8.8   n/a       n/a      n/a
 place_abc            f272231      detailed placement     -101.7    -5.86        n/a    n/a       n/a      n/a
 route_chains         f272231      repair (GR stopped)    -95.7     -18.9        +9.5   n/a       n/a      24,658
+place_banks          efacdca      placement, probe       -83.3     -3.21        n/a    720       n/a      26,340
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
