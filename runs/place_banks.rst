@@ -36,8 +36,8 @@ The probe's last lines::
 
 The overflow map (10 um bins) has one hot spot left, 114 vertical markers at
 x 90 to 130 um and y 150 to 160 um. ``flow/scripts/congestion_nets.tcl`` on
-that box finds 1,516 nets, 205 of them reaching named tracker registers and
-about 40 other units, with pins spread mostly under 75 um in y, so the spot
+that box finds 1,516 nets, 205 of them reaching named tracker registers and 44
+reaching other units' registers or a port, with pins spread mostly under 75 um in y, so the spot
 is local wiring rather than a trunk. The banks took the overflow down by a
 factor of 14 and the wirelength by 11.5%, without placement guidance, so no
 region or cluster per bank is set.
