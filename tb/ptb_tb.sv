@@ -5275,9 +5275,331 @@ module ptb_tb;
     wait_idle(6000, "review");
   endtask
 
+  //--------------------------------------------------------------------------
+  // review: the cases of the tracker banks
+  //--------------------------------------------------------------------------
+
+  // The listed entries must be free and every other entry of the range
+  // held. Entries of snoops that the bridge answers alone show at no port,
+  // so the case names them.
+  function automatic bit entries_as_planned(int first, int last, int free_entries[$], int unseen[$], string what);
+    foreach (free_entries[index]) begin
+      if (live_owner[free_entries[index]] != 0) begin
+        Bench::fail($sformatf("%s: entry %0d is not free", what, free_entries[index]));
+        return 1'b0;
+      end
+    end
+    for (int entry = first; entry <= last; entry++) begin
+      int found[$] = free_entries.find_first_index(x) with (x == entry);
+      int held[$] = unseen.find_first_index(x) with (x == entry);
+      if (found.size() == 0 && held.size() == 0 && live_owner[entry] == 0) begin
+        Bench::fail($sformatf("%s: entry %0d is free, the case needs it held", what, entry));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Finding 24: W's beat is in while write A holds the host issue picker
+  // without a host_tx_req credit, and the masked write P to W's line follows
+  task automatic review_bank_window();
+    logic [39:0] base = HOST_REGION + 40'h2400;
+    logic [39:0] line = base + 40'h80;
+    int planned[$] = '{0, 1, 2, 3, 5, 6, 7, 24, 25, 26, 27, 28, 29};
+    Txn fillers[$];
+    Txn first_write;
+    Txn write;
+    Txn masked;
+    Txn read;
+    logic [511:0] expected;
+    Bench::note("review: a masked write follows a write whose beat came in while the host issue picker had no credit");
+
+    // Spend host_tx_req credits down to one for each filler
+    credit_return_hold = 1'b1;
+    while (bridge_credits[OV_HOST_REQ] > planned.size()) begin
+      Txn spend = Bench::new_fabric_read(0, base + 40'h100, READ_SHARED, 1'b0, cycle);
+      wait_done(spend, 400, "review");
+    end
+
+    // Fill entries 0 to 3, put A in 4, then fill the rest up to 29
+    for (int k = 0; k < planned.size(); k++) begin
+      Txn t;
+      if (k == 4) begin
+        first_write = Bench::new_fabric_write(1, base + 40'h82, WRITE_NO_SNP_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+        first_write.data_delay = 60;
+      end
+      t = Bench::new_fabric_read(k % RN_COUNT, base + 40'(2 * k), READ_SHARED, 1'b0, cycle);
+      t.hold_answers = 1'b1;
+      fillers.push_back(t);
+    end
+    wait_for(first_write, SEEN_DBID_OUT, 400);
+    foreach (fillers[index]) wait_for(fillers[index], SEEN_ISSUED, 400);
+    foreach (fillers[index]) begin
+      if (int'(fillers[index].bridge_id[6:0]) != planned[index]) begin
+        Bench::fail($sformatf("review: filler %s took entry %0d, the case needs %0d", fillers[index].name, fillers[index].bridge_id[6:0],
+                              planned[index]));
+      end
+    end
+    if (int'(first_write.bridge_id[6:0]) != 4) Bench::fail($sformatf("review: write A took entry %0d, the case needs 4", first_write.bridge_id[6:0]));
+
+    // A's beat comes in with no credit left
+    while (first_write.beats_sent == 0) wait_cycles(1);
+    wait_cycles(8);
+    if (bridge_credits[OV_HOST_REQ] != 0 || first_write.access[0].issued) begin
+      Bench::fail($sformatf("review: write A was issued or host_tx_req has %0d credits after A's beat", bridge_credits[OV_HOST_REQ]));
+    end
+
+    // W to line X in entry 30, bank 1, gets its beat
+    write = Bench::new_fabric_write(2, line, WRITE_NO_SNP_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    write.data_delay = 2;
+    wait_for(write, SEEN_DBID_OUT, 400);
+    if (int'(write.bridge_id[6:0]) != 30) Bench::fail($sformatf("review: write W took entry %0d, the case needs 30", write.bridge_id[6:0]));
+    while (write.beats_sent == 0) wait_cycles(1);
+    wait_cycles(8);
+
+    // P's beat comes late, so that W leaves first if P joined it
+    masked = Bench::new_fabric_write(3, line, WRITE_NO_SNP_PTL, 1'b0, random_mask(), random_line(), '0, '0, cycle);
+    masked.data_delay = 60;
+    while (!masked.accepted) wait_cycles(1);
+    wait_cycles(12);
+    if (bridge_credits[OV_HOST_REQ] != 0 || first_write.access[0].issued || write.access[0].issued) begin
+      Bench::fail("review: A or W was issued before P came in, or host_tx_req had a credit");
+    end
+    credit_return_hold = 1'b0;
+    wait_done(masked, 800, "review");
+    wait_done(write, 400, "review");
+
+    // The line holds W's bytes under P's
+    expected = write.data[0];
+    for (int b = 0; b < 64; b++) if (masked.be[0][b]) expected[8*b+:8] = masked.data[0][8*b+:8];
+    if (Bench::host_line(line) != expected) Bench::fail("review: the host's copy of line X lacks bytes of W or P");
+    read = Bench::new_fabric_read(0, line, READ_ONCE, 1'b0, cycle);
+    wait_done(read, 400, "review");
+    if (read.access[0].received != expected) Bench::fail("review: a read of line X after W and P returned other bytes");
+    foreach (fillers[index]) Bench::release_txn(fillers[index]);
+    wait_idle(2000, "review");
+  endtask
+
+  // Header latencies of a host read and a fabric read sent in one cycle
+  task automatic same_cycle_latencies(Txn host_read, Txn fabric_read, output int host_latency, output int fabric_latency);
+    wait_for(host_read, SEEN_ISSUED, 200);
+    wait_for(fabric_read, SEEN_ISSUED, 200);
+    host_latency = int'(host_read.access[0].c_issue - host_read.c_req);
+    fabric_latency = int'(fabric_read.access[0].c_issue - fabric_read.c_req);
+    if (fabric_read.pair && fabric_read.access[1].issued && fabric_read.access[1].c_issue < fabric_read.access[0].c_issue) begin
+      fabric_latency = int'(fabric_read.access[1].c_issue - fabric_read.c_req);
+    end
+    if (host_read.c_req != fabric_read.c_req) begin
+      Bench::fail($sformatf("review: %s and %s came in in cycles %0d and %0d, the case needs one cycle", host_read.name, fabric_read.name,
+                            host_read.c_req, fabric_read.c_req));
+    end
+  endtask
+
+  // Finding 25: a host header and a fabric request allocate in one cycle,
+  // with the only free shared entries, or pairs, in two banks. The host
+  // header follows one that takes the last free HREQ entry (15), so that
+  // the fabric's candidate is prepared beside a waiting host header.
+  task automatic review_bank_shared(bit pair);
+    logic [39:0] base = DEVICE_REGION + 40'h2800;
+    logic [39:0] fabric_base = HOST_REGION + 40'h2800;
+    string what = pair ? "pairs (26, 27) and (50, 51)" : "entries 30 and 50";
+    int free_entries[$];
+    int unseen[$];
+    int host_entry = pair ? 26 : 30;
+    Txn fabric_fillers[8];
+    Txn host_fillers[$];
+    Txn last_hreq;
+    Txn host_read;
+    Txn next_read;
+    Txn fabric_read;
+    int idle_host;
+    int idle_fabric;
+    int host_latency;
+    int fabric_latency;
+    if (pair) free_entries = '{15, 26, 27, 50, 51};
+    else free_entries = '{15, 30, 50};
+    Bench::note($sformatf("review: a host read and a fabric read allocate in one cycle, free shared %s", what));
+
+    // Latencies on the idle tracker
+    host_read = Bench::new_host_read(base, MEM_RD, cycle + 2);
+    fabric_read = Bench::new_fabric_read(0, fabric_base, READ_SHARED, pair, cycle + 2);
+    same_cycle_latencies(host_read, fabric_read, idle_host, idle_fabric);
+    wait_idle(400, "review");
+
+    // Fill FREQ with held fabric reads and the rest with held host reads
+    home_hold = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      fabric_fillers[k] = Bench::new_fabric_read(k % RN_COUNT, fabric_base + 40'(4 + 2 * k), READ_SHARED, 1'b0, cycle);
+      fabric_fillers[k].hold_answers = 1'b1;
+    end
+    for (int k = 0; k < Bench::entries() - 16; k++) host_fillers.push_back(Bench::new_host_read(base + 40'(4 + 2 * k), MEM_RD, cycle));
+    foreach (fabric_fillers[index]) wait_for(fabric_fillers[index], SEEN_ISSUED, 400);
+    foreach (host_fillers[index]) wait_for(host_fillers[index], SEEN_ISSUED, 400);
+
+    // Free the planned entries
+    foreach (host_fillers[index]) begin
+      int found[$] = free_entries.find_first_index(x) with (x == int'(host_fillers[index].bridge_id[6:0]));
+      if (found.size() != 0) Bench::release_txn(host_fillers[index]);
+    end
+    foreach (host_fillers[index]) begin
+      int found[$] = free_entries.find_first_index(x) with (x == int'(host_fillers[index].bridge_id[6:0]));
+      if (found.size() != 0) wait_done(host_fillers[index], 400, "review");
+    end
+    wait_cycles(4);
+    void'(entries_as_planned(0, 15, free_entries, unseen, "review"));
+    void'(entries_as_planned(24, Bench::entries() - 1, free_entries, unseen, "review"));
+    reg_expect(REG_OCCUPANCY, 32'(Bench::entries() - 8 - free_entries.size()), 32'hFF, "OCCUPANCY with the planned entries free");
+
+    // Two host reads back to back, the fabric read beside the second, and
+    // a third host read behind
+    last_hreq = Bench::new_host_read(base + 40'h3FE, MEM_RD, cycle + 2);
+    host_read = Bench::new_host_read(base + 40'h400, MEM_RD, cycle + 2);
+    fabric_read = Bench::new_fabric_read(1, fabric_base + 40'h400, READ_SHARED, pair, cycle + 3);
+    fabric_read.hold_answers = 1'b1;
+    next_read = Bench::new_host_read(base + 40'h402, MEM_RD, cycle + 2);
+    same_cycle_latencies(host_read, fabric_read, host_latency, fabric_latency);
+    if (last_hreq.c_req + 1 != host_read.c_req || int'(last_hreq.bridge_id[6:0]) != 15) begin
+      Bench::fail($sformatf("review: %s came in in cycle %0d and took entry %0d, the case needs cycle %0d and entry 15", last_hreq.name,
+                            last_hreq.c_req, last_hreq.bridge_id[6:0], host_read.c_req - 1));
+    end
+    if (int'(host_read.bridge_id[6:0]) != host_entry) begin
+      Bench::fail($sformatf("review: %s took entry %0d, expected %0d", host_read.name, host_read.bridge_id[6:0], host_entry));
+    end
+    if (Bench::reached(fabric_read, SEEN_ISSUED) && (pair ? int'(fabric_read.access[0].out_id[6:1]) != 25
+                                                          : int'(fabric_read.access[0].out_id[6:0]) != 50)) begin
+      Bench::fail($sformatf("review: %s took entry %0d, expected %s", fabric_read.name, fabric_read.access[0].out_id[6:0],
+                            pair ? "the pair (50, 51)" : "50"));
+    end
+    if (host_latency != idle_host || fabric_latency != idle_fabric) begin
+      Bench::fail($sformatf("review: headers left %0d and %0d cycles after the requests, %0d and %0d on an idle tracker",
+                            host_latency, fabric_latency, idle_host, idle_fabric));
+    end
+
+    // The host read behind finds 27 or nothing
+    wait_cycles(30);
+    if (pair) begin
+      if (!Bench::reached(next_read, SEEN_ISSUED) || int'(next_read.bridge_id[6:0]) != 27) begin
+        Bench::fail($sformatf("review: %s did not take entry 27", next_read.name));
+      end
+    end else if (Bench::reached(next_read, SEEN_ISSUED)) begin
+      Bench::fail($sformatf("review: %s took entry %0d, no shared entry should be left", next_read.name, next_read.bridge_id[6:0]));
+    end
+
+    home_hold = 1'b0;
+    Bench::release_held(CH_CHI_DAT, -1);
+    foreach (fabric_fillers[index]) Bench::release_txn(fabric_fillers[index]);
+    Bench::release_txn(fabric_read);
+    wait_idle(4000, "review");
+  endtask
+
+  // The three snoops of one buffered line sit in entries 50, 30 and 20, in
+  // banks 2, 1 and 0, and arrive in that order. Snoops held at the fabric
+  // take entries 16 to 49 first, and two of them leave to free 30 and 20.
+  task automatic review_bank_answers();
+    logic [39:0] line = COPY_BACK_REGION + 40'h2100;
+    logic [39:0] base = SNOOP_REGION + 40'h4000;
+    int planned[3] = '{50, 30, 20};
+    int beat_delay = 200;
+    Txn fillers[$];
+    Txn copy_back;
+    Txn line_snoops[$];
+    Txn ahead[$];
+    longint beat_due;
+    int passed;
+    Bench::note("review: three snoops in entries 50, 30 and 20 wait for one copy-back beat, host_tx_rsp ready one cycle in ten");
+
+    // Hold snoops at the fabric in entries 16 to 49
+    for (int k = 0; k < 34; k++) begin
+      Txn t = Bench::new_snoop(base + 40'(2 * k), SNP_INV, cycle);
+      t.snoop_answer = 0;
+      t.hold_answers = 1'b1;
+      fillers.push_back(t);
+    end
+    foreach (fillers[index]) begin
+      wait_forwarded(fillers[index], 400);
+      if (!fillers[index].forwarded || int'(fillers[index].snoop_txnid[6:0]) != 16 + index) begin
+        Bench::fail($sformatf("review: %s did not reach the fabric from entry %0d", fillers[index].name, 16 + index));
+      end
+    end
+
+    // Open the copy-back, with its beat due after the snoops are placed
+    host_hold_pull[line] = 1'b1;
+    copy_back = Bench::new_fabric_write(0, line, WRITE_BACK_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    copy_back.data_delay = beat_delay;
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    beat_due = copy_back.c_dbid_out + longint'(beat_delay);
+    wait_cycles(8);
+
+    // Place each snoop of the line in the one free entry
+    foreach (planned[index]) begin
+      Txn t;
+      int placed[$];
+      for (int k = 0; k < index; k++) placed.push_back(planned[k]);
+      if (index > 0) begin
+        Txn freed = fillers[planned[index] - 16];
+        Bench::release_txn_after(freed, 1);
+        wait_done(freed, 400, "review");
+        wait_cycles(2);
+      end
+      void'(entries_as_planned(16, planned[0], '{planned[index]}, placed, "review"));
+      t = Bench::new_snoop(line, index == 0 ? SNP_DATA : index == 1 ? SNP_INV : SNP_CUR, cycle);
+      while (!t.accepted) wait_cycles(1);
+      wait_cycles(6);
+      line_snoops.push_back(t);
+    end
+    reg_expect(REG_OCCUPANCY, 32'(fillers.size() - 2 + 1 + line_snoops.size()), 32'hFF, "OCCUPANCY with the line's snoops placed");
+    if (cycle + 20 > beat_due) Bench::fail($sformatf("review: the snoops were placed only in cycle %0d, the beat is due in %0d", cycle, beat_due));
+
+    // Answers of entries 40 to 45 reach the picker just before the beat
+    for (int k = 0; k < 6; k++) begin
+      ahead.push_back(fillers[24 + k]);
+      Bench::release_txn_after(fillers[24 + k], int'(beat_due - cycle) - 6 + k);
+    end
+
+    // Let host_tx_rsp take one message every ten cycles
+    while (!line_snoops[2].done && cycle < beat_due + 600) begin
+      force_not_ready[OC_HOST_RSP] = cycle + 20 >= beat_due && cycle % 10 != 0;
+      wait_cycles(1);
+    end
+    force_not_ready[OC_HOST_RSP] = 1'b0;
+    foreach (line_snoops[index]) wait_done(line_snoops[index], 400, "review");
+
+    // The line's answers waited behind others and left in arrival order
+    passed = 0;
+    foreach (ahead[index]) passed += int'(ahead[index].c_host_rsp > copy_back.access[0].c_data && ahead[index].c_host_rsp < line_snoops[0].c_host_rsp);
+    if (passed < 2) Bench::fail($sformatf("review: only %0d other answers left between the beat and the line's first answer", passed));
+    foreach (line_snoops[index]) begin
+      if (line_snoops[index].forwarded) Bench::fail($sformatf("review: %s went to the fabric", line_snoops[index].name));
+      if (index > 0 && line_snoops[index].c_host_rsp <= line_snoops[index - 1].c_host_rsp) begin
+        Bench::fail($sformatf("review: %s left host_tx_rsp before the older %s", line_snoops[index].name, line_snoops[index - 1].name));
+      end
+    end
+    Bench::note($sformatf("review: the line's answers left in cycles %0d, %0d and %0d, the beat came in cycle %0d", line_snoops[0].c_host_rsp,
+                          line_snoops[1].c_host_rsp, line_snoops[2].c_host_rsp, copy_back.access[0].c_data));
+
+    foreach (fillers[index]) if (!fillers[index].done) Bench::release_txn(fillers[index]);
+    Bench::release_pulls(line);
+    wait_idle(2000, "review");
+  endtask
+
+  task automatic review_banks();
+    reg_write_ok(REG_RESERVE, RESERVE_RESET);
+    review_bank_window();
+    review_bank_shared(1'b0);
+    review_bank_shared(1'b1);
+    review_bank_answers();
+  endtask
+
   task automatic test_review();
     bring_up(30.0);
     set_quick_partners();
+
+    // +review_banks runs only the cases of the tracker banks
+    if ($test$plusargs("review_banks")) begin
+      learn_with_snoops(SNOOP_REGION + 40'h2000);
+      review_banks();
+      finish_test();
+    end
     review_shared_lowest();
     review_record_ports();
     review_tail();
@@ -5305,7 +5627,7 @@ module ptb_tb;
     fabric_snoop_round(32'h0020_0100, 32, COPY_BACK_REGION + 40'h1400, "2 to 33");
     fabric_snoop_round(32'h0020_0120, 32, COPY_BACK_REGION + 40'h1500, "34 to 65");
     fabric_snoop_round(32'h0000_1F04, Bench::entries() - 66, COPY_BACK_REGION + 40'h1600, "66 and up");
-    reg_write_ok(REG_RESERVE, RESERVE_RESET);
+    review_banks();
     review_reset_late();
     review_pair_reservation();
     review_link_enable();
