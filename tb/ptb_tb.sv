@@ -5315,6 +5315,8 @@ module ptb_tb;
     Bench::note("review: a masked write follows a write whose beat came in while the host issue picker had no credit");
 
     // Spend host_tx_req credits down to one for each filler
+    // Every outbound credit return is held, not only host_tx_req's. The
+    // case sends a few messages on the other VCs, far below their counts.
     credit_return_hold = 1'b1;
     while (bridge_credits[OV_HOST_REQ] > planned.size()) begin
       Txn spend = Bench::new_fabric_read(0, base + 40'h100, READ_SHARED, 1'b0, cycle);
@@ -5395,10 +5397,23 @@ module ptb_tb;
     end
   endtask
 
+  // The entry of a fabric read, the lower one for 128 bytes
+  function automatic int fabric_read_entry(Txn t);
+    for (int half = 0; half < t.lines(); half++) begin
+      if (t.accepted && t.access[half].issued) return t.pair ? int'(t.access[half].out_id[6:1]) * 2 : int'(t.access[half].out_id[6:0]);
+    end
+    return -1;
+  endfunction
+
   // Finding 25: a host header and a fabric request allocate in one cycle,
-  // with the only free shared entries, or pairs, in two banks. The host
-  // header follows one that takes the last free HREQ entry (15), so that
-  // the fabric's candidate is prepared beside a waiting host header.
+  // with the only free shared entries, or pairs, in two banks.
+  // Both must find the shared entries among the searched ones, not among
+  // the candidates prepared a cycle ahead. A host read and a fabric write
+  // therefore take the last free HREQ entry (15) and the last FREQ entry
+  // or pair one cycle before, and only then are the shared entries ranked
+  // for a waiting host header. The write sends nothing on host_tx_req
+  // before its late beat, so the fabric read's header does not queue
+  // behind it.
   task automatic review_bank_shared(bit pair);
     logic [39:0] base = DEVICE_REGION + 40'h2800;
     logic [39:0] fabric_base = HOST_REGION + 40'h2800;
@@ -5406,9 +5421,10 @@ module ptb_tb;
     int free_entries[$];
     int unseen[$];
     int host_entry = pair ? 26 : 30;
-    Txn fabric_fillers[8];
-    Txn host_fillers[$];
+    int last_freq = pair ? 6 : 7;
+    Txn fillers[$];
     Txn last_hreq;
+    Txn last_fabric;
     Txn host_read;
     Txn next_read;
     Txn fabric_read;
@@ -5416,8 +5432,8 @@ module ptb_tb;
     int idle_fabric;
     int host_latency;
     int fabric_latency;
-    if (pair) free_entries = '{15, 26, 27, 50, 51};
-    else free_entries = '{15, 30, 50};
+    if (pair) free_entries = '{6, 7, 15, 26, 27, 50, 51};
+    else free_entries = '{7, 15, 30, 50};
     Bench::note($sformatf("review: a host read and a fabric read allocate in one cycle, free shared %s", what));
 
     // Latencies on the idle tracker
@@ -5429,46 +5445,51 @@ module ptb_tb;
     // Fill FREQ with held fabric reads and the rest with held host reads
     home_hold = 1'b1;
     for (int k = 0; k < 8; k++) begin
-      fabric_fillers[k] = Bench::new_fabric_read(k % RN_COUNT, fabric_base + 40'(4 + 2 * k), READ_SHARED, 1'b0, cycle);
-      fabric_fillers[k].hold_answers = 1'b1;
+      Txn t = Bench::new_fabric_read(k % RN_COUNT, fabric_base + 40'(4 + 2 * k), READ_SHARED, 1'b0, cycle);
+      t.hold_answers = 1'b1;
+      fillers.push_back(t);
     end
-    for (int k = 0; k < Bench::entries() - 16; k++) host_fillers.push_back(Bench::new_host_read(base + 40'(4 + 2 * k), MEM_RD, cycle));
-    foreach (fabric_fillers[index]) wait_for(fabric_fillers[index], SEEN_ISSUED, 400);
-    foreach (host_fillers[index]) wait_for(host_fillers[index], SEEN_ISSUED, 400);
+    for (int k = 0; k < Bench::entries() - 16; k++) fillers.push_back(Bench::new_host_read(base + 40'(4 + 2 * k), MEM_RD, cycle));
+    foreach (fillers[index]) wait_for(fillers[index], SEEN_ISSUED, 400);
 
     // Free the planned entries
-    foreach (host_fillers[index]) begin
-      int found[$] = free_entries.find_first_index(x) with (x == int'(host_fillers[index].bridge_id[6:0]));
-      if (found.size() != 0) Bench::release_txn(host_fillers[index]);
+    foreach (fillers[index]) begin
+      int found[$] = free_entries.find_first_index(x) with (x == int'(fillers[index].bridge_id[6:0]));
+      if (found.size() != 0) Bench::release_txn(fillers[index]);
     end
-    foreach (host_fillers[index]) begin
-      int found[$] = free_entries.find_first_index(x) with (x == int'(host_fillers[index].bridge_id[6:0]));
-      if (found.size() != 0) wait_done(host_fillers[index], 400, "review");
+    foreach (fillers[index]) begin
+      int found[$] = free_entries.find_first_index(x) with (x == int'(fillers[index].bridge_id[6:0]));
+      if (found.size() != 0) wait_done(fillers[index], 400, "review");
     end
     wait_cycles(4);
     void'(entries_as_planned(0, 15, free_entries, unseen, "review"));
     void'(entries_as_planned(24, Bench::entries() - 1, free_entries, unseen, "review"));
     reg_expect(REG_OCCUPANCY, 32'(Bench::entries() - 8 - free_entries.size()), 32'hFF, "OCCUPANCY with the planned entries free");
 
-    // Two host reads back to back, the fabric read beside the second, and
-    // a third host read behind
+    // Two host reads and two fabric requests back to back, side by side,
+    // and a third host read behind
     last_hreq = Bench::new_host_read(base + 40'h3FE, MEM_RD, cycle + 2);
     host_read = Bench::new_host_read(base + 40'h400, MEM_RD, cycle + 2);
+    next_read = Bench::new_host_read(base + 40'h402, MEM_RD, cycle + 2);
+    last_fabric = Bench::new_fabric_write(2, fabric_base + 40'h3FC, WRITE_NO_SNP_FULL, pair, '1, random_line(), '1, random_line(), cycle + 2);
+    last_fabric.data_delay = 40;
     fabric_read = Bench::new_fabric_read(1, fabric_base + 40'h400, READ_SHARED, pair, cycle + 3);
     fabric_read.hold_answers = 1'b1;
-    next_read = Bench::new_host_read(base + 40'h402, MEM_RD, cycle + 2);
+    wait_for(last_fabric, SEEN_DBID_OUT, 200);
     same_cycle_latencies(host_read, fabric_read, host_latency, fabric_latency);
-    if (last_hreq.c_req + 1 != host_read.c_req || int'(last_hreq.bridge_id[6:0]) != 15) begin
-      Bench::fail($sformatf("review: %s came in in cycle %0d and took entry %0d, the case needs cycle %0d and entry 15", last_hreq.name,
-                            last_hreq.c_req, last_hreq.bridge_id[6:0], host_read.c_req - 1));
+    if (last_hreq.c_req != last_fabric.c_req || last_hreq.c_req + 1 != host_read.c_req) begin
+      Bench::fail($sformatf("review: the first requests came in in cycles %0d and %0d, the case needs cycle %0d for both", last_hreq.c_req,
+                            last_fabric.c_req, host_read.c_req - 1));
+    end
+    if (int'(last_hreq.bridge_id[6:0]) != 15 || int'(last_fabric.bridge_id[6:0]) != last_freq) begin
+      Bench::fail($sformatf("review: the first requests took entries %0d and %0d, the case needs 15 and %0d", last_hreq.bridge_id[6:0],
+                            last_fabric.bridge_id[6:0], last_freq));
     end
     if (int'(host_read.bridge_id[6:0]) != host_entry) begin
       Bench::fail($sformatf("review: %s took entry %0d, expected %0d", host_read.name, host_read.bridge_id[6:0], host_entry));
     end
-    if (Bench::reached(fabric_read, SEEN_ISSUED) && (pair ? int'(fabric_read.access[0].out_id[6:1]) != 25
-                                                          : int'(fabric_read.access[0].out_id[6:0]) != 50)) begin
-      Bench::fail($sformatf("review: %s took entry %0d, expected %s", fabric_read.name, fabric_read.access[0].out_id[6:0],
-                            pair ? "the pair (50, 51)" : "50"));
+    if (fabric_read_entry(fabric_read) != 50) begin
+      Bench::fail($sformatf("review: %s took entry %0d, expected 50", fabric_read.name, fabric_read_entry(fabric_read)));
     end
     if (host_latency != idle_host || fabric_latency != idle_fabric) begin
       Bench::fail($sformatf("review: headers left %0d and %0d cycles after the requests, %0d and %0d on an idle tracker",
@@ -5487,7 +5508,7 @@ module ptb_tb;
 
     home_hold = 1'b0;
     Bench::release_held(CH_CHI_DAT, -1);
-    foreach (fabric_fillers[index]) Bench::release_txn(fabric_fillers[index]);
+    foreach (fillers[index]) Bench::release_txn(fillers[index]);
     Bench::release_txn(fabric_read);
     wait_idle(4000, "review");
   endtask
