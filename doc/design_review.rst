@@ -312,8 +312,11 @@ passes is recorded in ``runs/``, not here.
        this rule instead of by the choice to send. This replaces the
        proposed compare of each slot with the four bank picks, which would
        add 32 seven-bit compares and a bypass into L2.
-     - ``review``, new case (W gets its beat in bank 1 while A holds the
-       host issue picker without a credit, then P), to be run.
+     - ``review``, case ``review_bank_window`` (W gets its beat in entry
+       30, bank 1, while A in entry 4 holds the host issue picker without
+       a credit, then P). It passes, and it fails on a copy of the RTL that
+       closes the window at the re-issue, where P's RN gets Comp before
+       P's beat is in.
        ``model/run_models.sh`` (``ptb_pipeline``, invariant "no open write is
        ready to be re-issued to the host").
        ``backpressure`` (fabric writes behind a slow ``host_tx_req``), to be
@@ -338,9 +341,12 @@ passes is recorded in ``runs/``, not here.
        the bank of the lowest shared entry. Each bank makes today's eight
        searches on its 24 entries.
      - EQY of the allocation logic, banked against today's, to be run.
-       ``review``, new case (a host header and a fabric request allocate in
-       one cycle with free shared entries 30 and 50, then with pairs), to
-       be run.
+       ``review``, case ``review_bank_shared`` (after requests that take
+       the last free HREQ and FREQ entries, a host header and a fabric
+       request allocate in one cycle with free shared entries 30 and 50,
+       then with free pairs (26, 27) and (50, 51)). It passes, and it
+       fails on a copy of the RTL that takes the second shared entry and
+       pair only from the cleared search of the lowest bank.
    * - 26
      - The first draft said that the Murphi models choose the served entry
        freely in each cycle and need no change. The pipeline model closes a
