@@ -12,8 +12,9 @@ guide), and findings 21 to 23 from the first layouts, whose changes were
 reviewed the same way. The fix of every finding up to 23 is
 now part of the specification (Yenisei-PTB plan and Yenisei-PTB interface).
 Findings 24 to 27 come from the same kind of review of the planned entry
-banks (Tracker entry banks), which are not built yet, so their checks are
-still to be run, apart from the pipeline model's.
+banks (Tracker entry banks). The pickers, the allocation searches and part
+of the broadcasts are built, and each row names the checks that now cover
+it and those still to be run.
 
 A finding is serious when its case gives a wrong result, a deadlock, a lost
 message or a missed target, and minor when it only forces rework of the
@@ -312,8 +313,11 @@ passes is recorded in ``runs/``, not here.
        this rule instead of by the choice to send. This replaces the
        proposed compare of each slot with the four bank picks, which would
        add 32 seven-bit compares and a bypass into L2.
-     - ``review``, new case (W gets its beat in bank 1 while A holds the
-       host issue picker without a credit, then P), to be run.
+     - ``review``, case ``review_bank_window`` (W gets its beat in entry
+       30, bank 1, while A in entry 4 holds the host issue picker without
+       a credit, then P). It passes, and it fails on a copy of the RTL that
+       closes the window at the re-issue, where P's RN gets Comp before
+       P's beat is in.
        ``model/run_models.sh`` (``ptb_pipeline``, invariant "no open write is
        ready to be re-issued to the host").
        ``backpressure`` (fabric writes behind a slow ``host_tx_req``), to be
@@ -340,9 +344,12 @@ passes is recorded in ``runs/``, not here.
      - EQY of the allocation logic, banked against today's
        (``tests/eqy/run.sh``), proved at 96 and 128 entries, and seen to
        fail on a copy that takes the highest bank first.
-       ``review``, new case (a host header and a fabric request allocate in
-       one cycle with free shared entries 30 and 50, then with pairs), to
-       be run.
+       ``review``, case ``review_bank_shared`` (after requests that take
+       the last free HREQ and FREQ entries, a host header and a fabric
+       request allocate in one cycle with free shared entries 30 and 50,
+       then with free pairs (26, 27) and (50, 51)). It passes, and it
+       fails on a copy of the RTL that takes the second shared entry and
+       pair only from the cleared search of the lowest bank.
    * - 26
      - The first draft said that the Murphi models choose the served entry
        freely in each cycle and need no change. The pipeline model closes a
