@@ -383,5 +383,7 @@ passes is recorded in ``runs/``, not here.
        one, and starts at 49.02% of the frozen core. The chains are stitched
        from the same netlist (22,349 flops).
      - synthesis and floorplan of the banked RTL at efacdca (the flow's
-       floorplan log reads 49.02%), ``make check-floorplan`` and scan
-       stitching on its layout, to be run
+       floorplan log reads 49.02%), and ``make check-floorplan`` on its
+       placement (run place_banks), which passes with 49.21% start
+       utilization, the frozen die and 22,520 core_clk scan flops in 24
+       chains of at most 939
