@@ -4120,6 +4120,67 @@ module ptb_tb;
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
   endtask
 
+  function automatic int lowest_free_fabric(logic [31:0] reserve, bit taken[int]);
+    for (int index = 0; index < Bench::entries(); index++) begin
+      if (!taken.exists(index) && Bench::index_allowed_by(reserve, CLASS_FREQ, index)) return index;
+    end
+    return -1;
+  endfunction
+
+  // Fabric reads stream in while RESERVE moves the FREQ region over free HSNP
+  // entries. The candidates prepared before the change still follow the old
+  // regions for a cycle, and each read must still take the lowest free entry
+  // under the old value or the new one, never the old after the new.
+  task automatic reserve_change_stream();
+    logic [31:0] old_reserve = 32'h0028_0400;
+    logic [31:0] new_reserve = 32'h0028_1800;
+    Txn reads[$];
+    bit taken[int];
+    int moved = -1;
+    int waited = 0;
+    bit wrong = 1'b0;
+    Bench::note("full: RESERVE grows FREQ over free HSNP entries under a stream of fabric reads");
+    reg_write_ok(REG_RESERVE, old_reserve);
+    host_hold = 1'b1;
+    for (int k = 0; k < 64; k++) reads.push_back(Bench::new_fabric_read(k % RN_COUNT, HOST_REGION + 40'('h2000 + 2 * k), READ_ONCE, 1'b0, cycle));
+    wait_for(reads[10], SEEN_ISSUED, 600);
+    reg_write_ok(REG_RESERVE, new_reserve);
+    while (!Bench::reached(reads[63], SEEN_ISSUED) && waited < 600) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // replay the allocations in arrival order
+    foreach (reads[index]) begin
+      int entry = int'(reads[index].bridge_id[6:0]);
+      int old_choice = lowest_free_fabric(old_reserve, taken);
+      int new_choice = lowest_free_fabric(new_reserve, taken);
+      if (!Bench::reached(reads[index], SEEN_ISSUED)) begin
+        Bench::fail($sformatf("full: %s was not issued", reads[index].name));
+        wrong = 1'b1;
+        break;
+      end
+      if (entry == new_choice && new_choice != old_choice && moved < 0) moved = index;
+      if (entry != new_choice && (entry != old_choice || moved >= 0)) begin
+        Bench::fail($sformatf("full: %s took entry %0d, the lowest free entry is %0d before the change of RESERVE and %0d after it",
+                              reads[index].name, entry, old_choice, new_choice));
+        wrong = 1'b1;
+        break;
+      end
+      taken[entry] = 1'b1;
+    end
+    if (!wrong && moved < 9) begin
+      Bench::fail($sformatf("full: the change of RESERVE took effect at read %0d, not after the old FREQ entries had filled", moved));
+    end else if (!wrong) begin
+      Bench::note($sformatf("full: the new RESERVE took effect at read %0d", moved));
+    end
+
+    host_hold = 1'b0;
+    Bench::release_held(CH_HOST_RSP, -1);
+    Bench::release_held(CH_HOST_DAT, -1);
+    wait_idle(6000, "full");
+  endtask
+
   task automatic test_full();
     Txn others[$];
     int count;
@@ -4230,6 +4291,26 @@ module ptb_tb;
     home_hold = 1'b0;
     Bench::release_held(CH_CHI_DAT, -1);
     wait_idle(6000, "full");
+
+    // HREQ and HSNP regions that span several groups of eight and banks
+    Bench::note("full: RESERVE with FREQ pairs 1, HREQ 62, HSNP 30");
+    reg_write_ok(REG_RESERVE, 32'h001E_013E);
+    home_hold = 1'b1;
+    for (int k = 0; k < 140; k++) void'(Bench::new_host_read(DEVICE_REGION + 40'('h800 + 2 * k), MEM_RD, cycle));
+    wait_plateau(HOST_READ, 4000, count);
+    Bench::learn_entries(count + 32, "full, host reads beside one FREQ pair and 30 HSNP entries");
+    home_hold = 1'b0;
+    Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(6000, "full");
+    snoop_hold = 1'b1;
+    for (int k = 0; k < 140; k++) void'(Bench::new_snoop(SNOOP_REGION + 40'('hA00 + 2 * k), SNP_CUR, cycle));
+    wait_plateau(HOST_SNOOP, 4000, count);
+    Bench::learn_entries(count + 64, "full, snoops beside one FREQ pair and 62 HREQ entries");
+    snoop_hold = 1'b0;
+    Bench::release_held(CH_CHI_RSP, -1);
+    Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(6000, "full");
+    reserve_change_stream();
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
 
     // every entry in a chain, and every pair
@@ -4336,6 +4417,78 @@ module ptb_tb;
     reg_expect(REG_ERROR_COUNT, 32'(expected_errors), 32'h0000_FFFF, $sformatf("ERROR_COUNT after %s", what));
   endtask
 
+  // Send every unlisted chi_rx_rsp opcode that differs from a listed one in
+  // a single bit to a host write that waits for DBIDResp and Comp, a snoop
+  // at the fabric and a fabric read that waits for its CompAck, each with its
+  // entry's current TxnID. An opcode decode that ignores a bit takes one of
+  // them as the response the entry waits for.
+  function automatic void release_comp_ack(Txn t);
+    MessageQueue pending = inbound_queue[CH_CHI_RSP];
+    foreach (pending.items[index]) begin
+      if (pending.items[index].kind == MSG_COMP_ACK && pending.items[index].serial == t.serial) pending.items[index].due = cycle;
+    end
+  endfunction
+
+  task automatic unlisted_responses();
+    logic [6:0] listed[5] = '{SNP_RESP, COMP_ACK, COMP, COMP_DBID_RESP, DBID_RESP};
+    logic [6:0] opcodes[$];
+    logic [11:0] targets[3];
+    Txn write;
+    Txn snoop;
+    Txn read;
+    int waited;
+    Bench::note("tables: unlisted response opcodes to entries that wait for a response");
+
+    // collect the opcodes one bit away from a listed one
+    foreach (listed[index]) begin
+      for (int b = 0; b < 7; b++) begin
+        logic [6:0] opcode = listed[index] ^ 7'(1 << b);
+        if (!(opcode inside {listed}) && !(opcode inside {opcodes})) opcodes.push_back(opcode);
+      end
+    end
+
+    // hold three entries at the response they wait for
+    home_hold = 1'b1;
+    snoop_hold = 1'b1;
+    write = Bench::new_host_write(DEVICE_REGION + 40'h940, MEM_WR, '1, random_line(), cycle);
+    snoop = Bench::new_snoop(SNOOP_REGION + 40'h940, SNP_INV, cycle);
+    snoop.snoop_answer = 0;
+    read = Bench::new_fabric_read(0, HOST_REGION + 40'h940, READ_SHARED, 1'b0, cycle);
+    read.ack_delay = 5000;
+    wait_for(write, SEEN_ISSUED, 600);
+    waited = 0;
+    while ((!snoop.forwarded || !read.ack_queued) && waited < 600) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!snoop.forwarded || !read.ack_queued) Bench::fail("tables: the snoop or the read did not reach its response");
+    targets = '{write.bridge_id, snoop.snoop_txnid, read.bridge_id};
+
+    // send the unlisted opcodes
+    foreach (targets[target]) begin
+      foreach (opcodes[index]) begin
+        Bench::push_raw(VC_CHI_RSP, {56'h0, chi_rsp_header(opcodes[index], targets[target], Bench::home_id(), Bench::node_id(), 12'h0, 3'd0)},
+                        '0, '0, '0, RAW_UNSUPPORTED, cycle);
+      end
+    end
+    wait_raw_sent(CH_CHI_RSP, 2000, "tables");
+    wait_cycles(40);
+    Bench::note($sformatf("tables: %0d unlisted responses sent", 3 * opcodes.size()));
+    reg_expect(REG_ERROR_COUNT, 32'(expected_errors), 32'h0000_FFFF, "ERROR_COUNT after unlisted responses");
+    reg_expect(REG_OCCUPANCY, 32'd3, 32'hFF, "OCCUPANCY after unlisted responses");
+    if (write.done || snoop.done) Bench::fail("tables: an unlisted response was taken as the entry's response");
+
+    // the real responses complete all three
+    home_hold = 1'b0;
+    snoop_hold = 1'b0;
+    Bench::release_held(CH_CHI_RSP, -1);
+    Bench::release_held(CH_CHI_DAT, -1);
+    release_comp_ack(read);
+    wait_done(write, 600, "tables");
+    wait_done(snoop, 600, "tables");
+    wait_done(read, 600, "tables");
+  endtask
+
   task automatic test_tables();
     logic [11:0] unlisted[4] = '{12'h028, 12'h0FC, 12'h200, 12'hFFC};
     logic [31:0] value;
@@ -4383,6 +4536,7 @@ module ptb_tb;
     reg_write_ok(REG_MAP_TO_FABRIC + 12'h044, 32'h07);
     unsupported("SnpInv with its table entry disabled", VC_HOST_SNP, {48'h0, host_snoop_header(SNP_INV, 12'h7F1, SNOOP_REGION + 40'h1)});
     reg_write_ok(REG_MAP_TO_FABRIC + 12'h044, 32'h87);
+    unlisted_responses();
     reg_write_ok(REG_ERROR_COUNT, 32'h0);
     reg_expect(REG_ERROR_COUNT, 32'h0, 32'h0000_FFFF, "ERROR_COUNT after a write");
 
