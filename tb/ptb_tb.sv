@@ -3303,6 +3303,42 @@ module ptb_tb;
   //--------------------------------------------------------------------------
 
   // issue one request at a time until the watched entry comes back
+  function automatic void release_comp_ack(Txn t);
+    MessageQueue pending = inbound_queue[CH_CHI_RSP];
+    foreach (pending.items[index]) begin
+      if (pending.items[index].kind == MSG_COMP_ACK && pending.items[index].serial == t.serial) pending.items[index].due = cycle;
+    end
+  endfunction
+
+  // Send each unlisted chi_rx_rsp opcode that is one bit away from one of
+  // the given listed opcodes to the first waiting entry of every group of
+  // eight, whose response flags have a copy of their own. Each must only
+  // count in ERROR_COUNT, so a group whose decode ignores a bit shows it.
+  task automatic unlisted_to_groups(Txn waiting[$], logic [6:0] near[$]);
+    logic [6:0] listed[5] = '{SNP_RESP, COMP_ACK, COMP, COMP_DBID_RESP, DBID_RESP};
+    logic [6:0] opcodes[$];
+    bit group_done[int];
+    foreach (near[index]) begin
+      for (int b = 0; b < 7; b++) begin
+        logic [6:0] opcode = near[index] ^ 7'(1 << b);
+        if (!(opcode inside {listed}) && !(opcode inside {opcodes})) opcodes.push_back(opcode);
+      end
+    end
+    foreach (waiting[index]) begin
+      logic [11:0] id = waiting[index].kind == HOST_SNOOP ? waiting[index].snoop_txnid : waiting[index].bridge_id;
+      if (group_done.exists(int'(id[6:3]))) continue;
+      group_done[int'(id[6:3])] = 1'b1;
+      foreach (opcodes[k]) begin
+        Bench::push_raw(VC_CHI_RSP, {56'h0, chi_rsp_header(opcodes[k], id, Bench::home_id(), Bench::node_id(), 12'h0, 3'd0)},
+                        '0, '0, '0, RAW_UNSUPPORTED, cycle);
+      end
+    end
+    if (group_done.num() != (Bench::entries() + 7) / 8) Bench::fail($sformatf("stale: waiting entries in %0d groups of eight only", group_done.num()));
+    Bench::note($sformatf("stale: %0d unlisted opcodes to each of %0d groups of eight", opcodes.size(), group_done.num()));
+    wait_raw_sent(CH_CHI_RSP, 3000, "stale");
+    wait_cycles(10);
+  endtask
+
   task automatic stale_case(string title, int watch_kind, int request_kind);
     Txn first;
     Txn t;
@@ -3380,6 +3416,7 @@ module ptb_tb;
     wait_plateau(HOST_WRITE, 4000, count);
     Bench::learn_entries(count + 2, "stale, host writes beside one FREQ pair");
     foreach (writes[index]) if (writes[index].accepted && writes[index].access[0].issued) held.push_back(writes[index]);
+    unlisted_to_groups(held, '{COMP, COMP_DBID_RESP, DBID_RESP});
 
     // release the DBIDResps first
     release_home_responses(DBID_RESP);
@@ -3433,9 +3470,36 @@ module ptb_tb;
     end
     wait_raw_sent(CH_CHI_RSP, 2000, "stale");
     wait_cycles(10);
+    unlisted_to_groups(snoops, '{SNP_RESP});
     snoop_hold = 1'b0;
     Bench::release_held(CH_CHI_RSP, -1);
     Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(6000, "stale");
+    reg_write_ok(REG_RESERVE, RESERVE_RESET);
+  endtask
+
+  // Fabric reads in every entry get unlisted responses while they wait for
+  // their CompAck.
+  task automatic stale_compack_sweep();
+    Txn reads[$];
+    int waited = 0;
+    bit all_out;
+    Bench::note("stale: unlisted responses to fabric reads that wait for their CompAck");
+    reg_write_ok(REG_RESERVE, RESERVE_OPEN);
+    for (int k = 0; k < Bench::entries(); k++) begin
+      Txn t = Bench::new_fabric_read(k % RN_COUNT, HOST_REGION + 40'('h900 + 2 * k), READ_SHARED, 1'b0, cycle);
+      t.ack_delay = 1000000;
+      reads.push_back(t);
+    end
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      all_out = 1'b1;
+      foreach (reads[index]) all_out &= reads[index].ack_queued;
+    end while (!all_out && waited < 3000);
+    if (!all_out) Bench::fail("stale: CompData did not leave for every fabric read");
+    unlisted_to_groups(reads, '{COMP_ACK});
+    foreach (reads[index]) release_comp_ack(reads[index]);
     wait_idle(6000, "stale");
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
   endtask
@@ -3473,6 +3537,7 @@ module ptb_tb;
     wait_done(t, 600, "stale");
     stale_compdbid_sweep();
     stale_snoop_sweep();
+    stale_compack_sweep();
     Bench::note($sformatf("stale: %0d stale messages sent", expected_stale));
     reg_expect(REG_STALE_COUNT, 32'(expected_stale), 32'h0000_FFFF, "STALE_COUNT");
 
@@ -4422,73 +4487,6 @@ module ptb_tb;
   // at the fabric and a fabric read that waits for its CompAck, each with its
   // entry's current TxnID. An opcode decode that ignores a bit takes one of
   // them as the response the entry waits for.
-  function automatic void release_comp_ack(Txn t);
-    MessageQueue pending = inbound_queue[CH_CHI_RSP];
-    foreach (pending.items[index]) begin
-      if (pending.items[index].kind == MSG_COMP_ACK && pending.items[index].serial == t.serial) pending.items[index].due = cycle;
-    end
-  endfunction
-
-  task automatic unlisted_responses();
-    logic [6:0] listed[5] = '{SNP_RESP, COMP_ACK, COMP, COMP_DBID_RESP, DBID_RESP};
-    logic [6:0] opcodes[$];
-    logic [11:0] targets[3];
-    Txn write;
-    Txn snoop;
-    Txn read;
-    int waited;
-    Bench::note("tables: unlisted response opcodes to entries that wait for a response");
-
-    // collect the opcodes one bit away from a listed one
-    foreach (listed[index]) begin
-      for (int b = 0; b < 7; b++) begin
-        logic [6:0] opcode = listed[index] ^ 7'(1 << b);
-        if (!(opcode inside {listed}) && !(opcode inside {opcodes})) opcodes.push_back(opcode);
-      end
-    end
-
-    // hold three entries at the response they wait for
-    home_hold = 1'b1;
-    snoop_hold = 1'b1;
-    write = Bench::new_host_write(DEVICE_REGION + 40'h940, MEM_WR, '1, random_line(), cycle);
-    snoop = Bench::new_snoop(SNOOP_REGION + 40'h940, SNP_INV, cycle);
-    snoop.snoop_answer = 0;
-    read = Bench::new_fabric_read(0, HOST_REGION + 40'h940, READ_SHARED, 1'b0, cycle);
-    read.ack_delay = 5000;
-    wait_for(write, SEEN_ISSUED, 600);
-    waited = 0;
-    while ((!snoop.forwarded || !read.ack_queued) && waited < 600) begin
-      wait_cycles(1);
-      waited++;
-    end
-    if (!snoop.forwarded || !read.ack_queued) Bench::fail("tables: the snoop or the read did not reach its response");
-    targets = '{write.bridge_id, snoop.snoop_txnid, read.bridge_id};
-
-    // send the unlisted opcodes
-    foreach (targets[target]) begin
-      foreach (opcodes[index]) begin
-        Bench::push_raw(VC_CHI_RSP, {56'h0, chi_rsp_header(opcodes[index], targets[target], Bench::home_id(), Bench::node_id(), 12'h0, 3'd0)},
-                        '0, '0, '0, RAW_UNSUPPORTED, cycle);
-      end
-    end
-    wait_raw_sent(CH_CHI_RSP, 2000, "tables");
-    wait_cycles(40);
-    Bench::note($sformatf("tables: %0d unlisted responses sent", 3 * opcodes.size()));
-    reg_expect(REG_ERROR_COUNT, 32'(expected_errors), 32'h0000_FFFF, "ERROR_COUNT after unlisted responses");
-    reg_expect(REG_OCCUPANCY, 32'd3, 32'hFF, "OCCUPANCY after unlisted responses");
-    if (write.done || snoop.done) Bench::fail("tables: an unlisted response was taken as the entry's response");
-
-    // the real responses complete all three
-    home_hold = 1'b0;
-    snoop_hold = 1'b0;
-    Bench::release_held(CH_CHI_RSP, -1);
-    Bench::release_held(CH_CHI_DAT, -1);
-    release_comp_ack(read);
-    wait_done(write, 600, "tables");
-    wait_done(snoop, 600, "tables");
-    wait_done(read, 600, "tables");
-  endtask
-
   task automatic test_tables();
     logic [11:0] unlisted[4] = '{12'h028, 12'h0FC, 12'h200, 12'hFFC};
     logic [31:0] value;
@@ -4536,7 +4534,6 @@ module ptb_tb;
     reg_write_ok(REG_MAP_TO_FABRIC + 12'h044, 32'h07);
     unsupported("SnpInv with its table entry disabled", VC_HOST_SNP, {48'h0, host_snoop_header(SNP_INV, 12'h7F1, SNOOP_REGION + 40'h1)});
     reg_write_ok(REG_MAP_TO_FABRIC + 12'h044, 32'h87);
-    unlisted_responses();
     reg_write_ok(REG_ERROR_COUNT, 32'h0);
     reg_expect(REG_ERROR_COUNT, 32'h0, 32'h0000_FFFF, "ERROR_COUNT after a write");
 
