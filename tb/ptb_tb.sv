@@ -3302,7 +3302,6 @@ module ptb_tb;
   // stale: late responses after entry reuse
   //--------------------------------------------------------------------------
 
-  // issue one request at a time until the watched entry comes back
   function automatic void release_comp_ack(Txn t);
     MessageQueue pending = inbound_queue[CH_CHI_RSP];
     foreach (pending.items[index]) begin
@@ -3339,6 +3338,7 @@ module ptb_tb;
     wait_cycles(10);
   endtask
 
+  // issue one request at a time until the watched entry comes back
   task automatic stale_case(string title, int watch_kind, int request_kind);
     Txn first;
     Txn t;
@@ -4482,11 +4482,6 @@ module ptb_tb;
     reg_expect(REG_ERROR_COUNT, 32'(expected_errors), 32'h0000_FFFF, $sformatf("ERROR_COUNT after %s", what));
   endtask
 
-  // Send every unlisted chi_rx_rsp opcode that differs from a listed one in
-  // a single bit to a host write that waits for DBIDResp and Comp, a snoop
-  // at the fabric and a fabric read that waits for its CompAck, each with its
-  // entry's current TxnID. An opcode decode that ignores a bit takes one of
-  // them as the response the entry waits for.
   task automatic test_tables();
     logic [11:0] unlisted[4] = '{12'h028, 12'h0FC, 12'h200, 12'hFFC};
     logic [31:0] value;
