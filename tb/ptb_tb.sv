@@ -3302,6 +3302,42 @@ module ptb_tb;
   // stale: late responses after entry reuse
   //--------------------------------------------------------------------------
 
+  function automatic void release_comp_ack(Txn t);
+    MessageQueue pending = inbound_queue[CH_CHI_RSP];
+    foreach (pending.items[index]) begin
+      if (pending.items[index].kind == MSG_COMP_ACK && pending.items[index].serial == t.serial) pending.items[index].due = cycle;
+    end
+  endfunction
+
+  // Send each unlisted chi_rx_rsp opcode that is one bit away from one of
+  // the given listed opcodes to the first waiting entry of every group of
+  // eight, whose response flags have a copy of their own. Each must only
+  // count in ERROR_COUNT, so a group whose decode ignores a bit shows it.
+  task automatic unlisted_to_groups(Txn waiting[$], logic [6:0] near[$]);
+    logic [6:0] listed[5] = '{SNP_RESP, COMP_ACK, COMP, COMP_DBID_RESP, DBID_RESP};
+    logic [6:0] opcodes[$];
+    bit group_done[int];
+    foreach (near[index]) begin
+      for (int b = 0; b < 7; b++) begin
+        logic [6:0] opcode = near[index] ^ 7'(1 << b);
+        if (!(opcode inside {listed}) && !(opcode inside {opcodes})) opcodes.push_back(opcode);
+      end
+    end
+    foreach (waiting[index]) begin
+      logic [11:0] id = waiting[index].kind == HOST_SNOOP ? waiting[index].snoop_txnid : waiting[index].bridge_id;
+      if (group_done.exists(int'(id[6:3]))) continue;
+      group_done[int'(id[6:3])] = 1'b1;
+      foreach (opcodes[k]) begin
+        Bench::push_raw(VC_CHI_RSP, {56'h0, chi_rsp_header(opcodes[k], id, Bench::home_id(), Bench::node_id(), 12'h0, 3'd0)},
+                        '0, '0, '0, RAW_UNSUPPORTED, cycle);
+      end
+    end
+    if (group_done.num() != (Bench::entries() + 7) / 8) Bench::fail($sformatf("stale: waiting entries in %0d groups of eight only", group_done.num()));
+    Bench::note($sformatf("stale: %0d unlisted opcodes to each of %0d groups of eight", opcodes.size(), group_done.num()));
+    wait_raw_sent(CH_CHI_RSP, 3000, "stale");
+    wait_cycles(10);
+  endtask
+
   // issue one request at a time until the watched entry comes back
   task automatic stale_case(string title, int watch_kind, int request_kind);
     Txn first;
@@ -3380,6 +3416,7 @@ module ptb_tb;
     wait_plateau(HOST_WRITE, 4000, count);
     Bench::learn_entries(count + 2, "stale, host writes beside one FREQ pair");
     foreach (writes[index]) if (writes[index].accepted && writes[index].access[0].issued) held.push_back(writes[index]);
+    unlisted_to_groups(held, '{COMP, COMP_DBID_RESP, DBID_RESP});
 
     // release the DBIDResps first
     release_home_responses(DBID_RESP);
@@ -3433,9 +3470,36 @@ module ptb_tb;
     end
     wait_raw_sent(CH_CHI_RSP, 2000, "stale");
     wait_cycles(10);
+    unlisted_to_groups(snoops, '{SNP_RESP});
     snoop_hold = 1'b0;
     Bench::release_held(CH_CHI_RSP, -1);
     Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(6000, "stale");
+    reg_write_ok(REG_RESERVE, RESERVE_RESET);
+  endtask
+
+  // Fabric reads in every entry get unlisted responses while they wait for
+  // their CompAck.
+  task automatic stale_compack_sweep();
+    Txn reads[$];
+    int waited = 0;
+    bit all_out;
+    Bench::note("stale: unlisted responses to fabric reads that wait for their CompAck");
+    reg_write_ok(REG_RESERVE, RESERVE_OPEN);
+    for (int k = 0; k < Bench::entries(); k++) begin
+      Txn t = Bench::new_fabric_read(k % RN_COUNT, HOST_REGION + 40'('h900 + 2 * k), READ_SHARED, 1'b0, cycle);
+      t.ack_delay = 1000000;
+      reads.push_back(t);
+    end
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      all_out = 1'b1;
+      foreach (reads[index]) all_out &= reads[index].ack_queued;
+    end while (!all_out && waited < 3000);
+    if (!all_out) Bench::fail("stale: CompData did not leave for every fabric read");
+    unlisted_to_groups(reads, '{COMP_ACK});
+    foreach (reads[index]) release_comp_ack(reads[index]);
     wait_idle(6000, "stale");
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
   endtask
@@ -3473,6 +3537,7 @@ module ptb_tb;
     wait_done(t, 600, "stale");
     stale_compdbid_sweep();
     stale_snoop_sweep();
+    stale_compack_sweep();
     Bench::note($sformatf("stale: %0d stale messages sent", expected_stale));
     reg_expect(REG_STALE_COUNT, 32'(expected_stale), 32'h0000_FFFF, "STALE_COUNT");
 
@@ -4120,6 +4185,67 @@ module ptb_tb;
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
   endtask
 
+  function automatic int lowest_free_fabric(logic [31:0] reserve, bit taken[int]);
+    for (int index = 0; index < Bench::entries(); index++) begin
+      if (!taken.exists(index) && Bench::index_allowed_by(reserve, CLASS_FREQ, index)) return index;
+    end
+    return -1;
+  endfunction
+
+  // Fabric reads stream in while RESERVE moves the FREQ region over free HSNP
+  // entries. The candidates prepared before the change still follow the old
+  // regions for a cycle, and each read must still take the lowest free entry
+  // under the old value or the new one, never the old after the new.
+  task automatic reserve_change_stream();
+    logic [31:0] old_reserve = 32'h0028_0400;
+    logic [31:0] new_reserve = 32'h0028_1800;
+    Txn reads[$];
+    bit taken[int];
+    int moved = -1;
+    int waited = 0;
+    bit wrong = 1'b0;
+    Bench::note("full: RESERVE grows FREQ over free HSNP entries under a stream of fabric reads");
+    reg_write_ok(REG_RESERVE, old_reserve);
+    host_hold = 1'b1;
+    for (int k = 0; k < 64; k++) reads.push_back(Bench::new_fabric_read(k % RN_COUNT, HOST_REGION + 40'('h2000 + 2 * k), READ_ONCE, 1'b0, cycle));
+    wait_for(reads[10], SEEN_ISSUED, 600);
+    reg_write_ok(REG_RESERVE, new_reserve);
+    while (!Bench::reached(reads[63], SEEN_ISSUED) && waited < 600) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // replay the allocations in arrival order
+    foreach (reads[index]) begin
+      int entry = int'(reads[index].bridge_id[6:0]);
+      int old_choice = lowest_free_fabric(old_reserve, taken);
+      int new_choice = lowest_free_fabric(new_reserve, taken);
+      if (!Bench::reached(reads[index], SEEN_ISSUED)) begin
+        Bench::fail($sformatf("full: %s was not issued", reads[index].name));
+        wrong = 1'b1;
+        break;
+      end
+      if (entry == new_choice && new_choice != old_choice && moved < 0) moved = index;
+      if (entry != new_choice && (entry != old_choice || moved >= 0)) begin
+        Bench::fail($sformatf("full: %s took entry %0d, the lowest free entry is %0d before the change of RESERVE and %0d after it",
+                              reads[index].name, entry, old_choice, new_choice));
+        wrong = 1'b1;
+        break;
+      end
+      taken[entry] = 1'b1;
+    end
+    if (!wrong && moved < 9) begin
+      Bench::fail($sformatf("full: the change of RESERVE took effect at read %0d, not after the old FREQ entries had filled", moved));
+    end else if (!wrong) begin
+      Bench::note($sformatf("full: the new RESERVE took effect at read %0d", moved));
+    end
+
+    host_hold = 1'b0;
+    Bench::release_held(CH_HOST_RSP, -1);
+    Bench::release_held(CH_HOST_DAT, -1);
+    wait_idle(6000, "full");
+  endtask
+
   task automatic test_full();
     Txn others[$];
     int count;
@@ -4230,6 +4356,26 @@ module ptb_tb;
     home_hold = 1'b0;
     Bench::release_held(CH_CHI_DAT, -1);
     wait_idle(6000, "full");
+
+    // HREQ and HSNP regions that span several groups of eight and banks
+    Bench::note("full: RESERVE with FREQ pairs 1, HREQ 62, HSNP 30");
+    reg_write_ok(REG_RESERVE, 32'h001E_013E);
+    home_hold = 1'b1;
+    for (int k = 0; k < 140; k++) void'(Bench::new_host_read(DEVICE_REGION + 40'('h800 + 2 * k), MEM_RD, cycle));
+    wait_plateau(HOST_READ, 4000, count);
+    Bench::learn_entries(count + 32, "full, host reads beside one FREQ pair and 30 HSNP entries");
+    home_hold = 1'b0;
+    Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(6000, "full");
+    snoop_hold = 1'b1;
+    for (int k = 0; k < 140; k++) void'(Bench::new_snoop(SNOOP_REGION + 40'('hA00 + 2 * k), SNP_CUR, cycle));
+    wait_plateau(HOST_SNOOP, 4000, count);
+    Bench::learn_entries(count + 64, "full, snoops beside one FREQ pair and 62 HREQ entries");
+    snoop_hold = 1'b0;
+    Bench::release_held(CH_CHI_RSP, -1);
+    Bench::release_held(CH_CHI_DAT, -1);
+    wait_idle(6000, "full");
+    reserve_change_stream();
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
 
     // every entry in a chain, and every pair
