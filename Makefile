@@ -14,6 +14,7 @@ all: place
 include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
+include flow/eco.mk
 include tests/layout.mk
 include tests/sim.mk
 

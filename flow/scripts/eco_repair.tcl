@@ -1,0 +1,114 @@
+# ECO: timing repair on the updated RC
+
+source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/eco_common.tcl
+read_corners
+read_stage 1_swap
+read_tree_constraints
+
+set block [ord::get_db_block]
+set report $results_dir/reports/2_repair.rpt
+file delete $report
+set_dont_use [setting PNR_DONT_USE]
+set_route_layers
+
+# Extract with the updated rules and time both corners on it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+write_spef $results_dir/1_swap.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results_dir/1_swap.spef
+}
+eco_slacks $report before
+
+# Record the clock tree, which the repair must leave in place
+proc clock_figures {report when} {
+  foreach clock [list [setting PNR_CORE_CLOCK] [setting PNR_CFG_CLOCK]] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+      lappend arrivals [sta::time_sta_ui [dict get $corners slow]]
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    report_line $report [format "%-7s %-8s insertion %.1f to %.1f ps, spread %.1f ps (SS)" \
+      $when $clock $low $high [expr {$high - $low}]]
+  }
+}
+clock_figures $report before
+
+# Keep the clock network as it is: no buffer on it and no cell of it sized
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr clock_cells
+    }
+  }
+}
+if {$clock_cells == 0} {
+  error "no clock net found in the database"
+}
+report_line $report "Clock network cells kept: $clock_cells"
+
+# Route changed nets globally as the repair goes, and estimate only those
+# from their global routes; the others keep the extraction
+remove_fillers
+set before [eco_snapshot]
+global_route -start_incremental
+est::set_parasitics_src global_routing
+
+# Repair slew, capacitance and fanout, then setup at SS, then hold at both
+# corners without giving back setup
+repair_design
+repair_timing -setup -repair_tns [setting ECO_SETUP_TNS] -max_passes [setting ECO_SETUP_PASSES] -verbose
+repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -max_passes [setting ECO_HOLD_PASSES] -verbose
+
+# Legalize the new and resized cells, moving only them
+eco_legalize $before
+global_connect
+
+# Take the wires off every net that changed here or in the swap, then
+# route them globally
+set nets [eco_touched_nets $before]
+set swap_list $results_dir/reports/1_swap_nets.txt
+if {[file exists $swap_list]} {
+  set channel [open $swap_list]
+  set nets [lsort -unique [concat $nets [split [string trim [read $channel]] "\n"]]]
+  close $channel
+}
+set destroyed [eco_destroy_wires $nets]
+report_line $report "Nets to route again: [llength $nets], wires taken off $destroyed"
+tee -variable messages {global_route -end_incremental -allow_congestion -verbose}
+
+set changed [eco_changed_insts $before]
+set added 0
+foreach inst $changed {
+  if {![dict exists $before insts [$inst getName]]} {
+    incr added
+  }
+}
+report_line $report "Cells added $added, resized or moved [expr {[llength $changed] - $added}]"
+set removed 0
+dict for {name record} [dict get $before insts] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+report_line $report "Cells removed: $removed"
+
+eco_slacks $report after
+clock_figures $report after
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1
+report_line $report "figure setup_wns_ps [format %.1f [setup_wns]]"
+report_line $report "figure setup_tns_ps [format %.1f [setup_tns]]"
+report_line $report "figure hold_wns_ps [format %.1f [expr {min([hold_wns slow], [hold_wns fast])}]]"
+report_line $report "figure area_um2 [format %.1f [cell_area]]"
+
+write_stage 2_repair

@@ -1,0 +1,61 @@
+# ECO: detailed route of the changed nets
+
+source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/eco_common.tcl
+read_stage 2_repair
+
+set report $results_dir/reports/3_route.rpt
+file delete $report
+set passes [setting ECO_ROUTE_ITERATIONS]
+report_line $report "At most $passes router passes"
+
+# Route what has no wires and mend what the new wires break. The router can
+# stop on a pin without an access point (DRT-1231) on a net that was not
+# touched: take that net's wires off too and route once more.
+set_thread_count [setting PNR_ROUTE_THREADS]
+set_route_layers
+proc route {} {
+  global results_dir passes
+  detailed_route \
+    -output_drc $results_dir/reports/3_route_drc.rpt \
+    -output_maze $results_dir/reports/3_maze.log \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $passes \
+    -verbose 1
+}
+if {[catch {tee -variable messages route} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+  if {[llength $pins] == 0} {
+    error $message
+  }
+  set nets {}
+  foreach {line pin} $pins {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  report_line $report "DRT-1231 on [llength $nets] nets, wires taken off [eco_destroy_wires $nets]: [join $nets {, }]"
+  route
+}
+
+# Every signal net must have wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    if {$unrouted < 5} {
+      puts "Unrouted: [$net getName]"
+    }
+    incr unrouted
+  }
+}
+report_line $report "Unrouted nets: $unrouted"
+report_line $report "figure drc_count [drt::detailed_route_num_drvs]"
+if {$unrouted > 0} {
+  error "$unrouted nets are left unrouted"
+}
+
+write_stage 3_route
