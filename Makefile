@@ -15,6 +15,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
 include flow/eco.mk
+include flow/views.mk
 include tests/layout.mk
 include tests/sim.mk
 
