@@ -2,12 +2,10 @@
 
 ECO_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-# The ECO starts from the frozen final database as it stands, so that a
-# newer flow script does not rebuild the frozen layout. Only a checkout
-# without it builds it first.
+# The ECO starts from the frozen final database. To take one copied from
+# another build as it stands, give make '-o build/pnr/6_final.odb'.
 ECO_DIR     ?= build/eco
 ECO_START   ?= $(PNR_DIR)/6_final.odb
-ECO_START_BUILD = $(if $(wildcard $(ECO_START)),,$(ECO_START))
 ECO_LOGS     = $(ECO_DIR)/logs
 ECO_KIT      = $(KIT_UPDATE)/asap7
 ECO_KIT_DONE = $(KIT_UPDATE)/banned_cells.txt
@@ -35,7 +33,7 @@ $(ECO_KIT_DONE): flow/kit_update.py
 	$(MAKE) --no-print-directory kit-update
 
 # One database for each step
-$(ECO_DIR)/1_swap.odb: $(ECO_KIT_DONE) $(PNR_SCRIPTS)/eco_swap.tcl | $(ECO_START_BUILD) $(ECO_LOGS)
+$(ECO_DIR)/1_swap.odb: $(ECO_START) $(ECO_KIT_DONE) $(PNR_SCRIPTS)/eco_swap.tcl | $(ECO_LOGS)
 	$(ECO_RUN) -log $(ECO_LOGS)/1_swap.log $(PNR_SCRIPTS)/eco_swap.tcl
 
 $(ECO_DIR)/2_repair.odb: $(ECO_DIR)/1_swap.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco_repair.tcl | $(ECO_LOGS)
@@ -58,7 +56,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(PNR_SCRIPTS)/stream_gds.py | $(
 	  --gds $(ROUTE_GDS_FILES) --allow-empty 'fakeregfile_.*' 2>&1 | tee $(ECO_LOGS)/6_gds.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: eco eco-swap eco-repair eco-route eco-fill eco-final clean-eco
+.PHONY: eco eco-swap eco-repair eco-route eco-fill eco-final check-eco check-eco-swap clean-eco
 
 eco: $(ECO_DIR)/6_final.gds
 eco-swap: $(ECO_DIR)/1_swap.odb
@@ -69,5 +67,50 @@ eco-final: $(ECO_DIR)/6_final.odb
 
 clean-eco:
 	rm -rf $(ECO_DIR)
+
+
+# The project's own checks on the ECO layout: banned cells, the tree and
+# the SLVT share on the updated extraction, the scan shift, and the
+# four-state run on the ECO netlist
+check-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory check-layout LAYOUT_CHECK_DB=$(ECO_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(ECO_DIR)/6_final.v || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-eco: FAIL"; exit 1; fi; \
+	echo "check-eco: PASS"
+
+# The swap must replace banned cells of the design by function, and refuse
+# one that has no allowed master of the same function
+ECO_CASES = $(ECO_DIR)/cases
+ECO_CASE_RUN = PLATFORM_DIR=$(ECO_KIT) PNR_SLOW_LIBS="$(ECO_SLOW_LIBS)" PNR_FAST_LIBS="$(ECO_FAST_LIBS)" \
+               ECO_BANNED=$(ECO_KIT_DONE) $(PNR_RUN)
+
+check-eco-swap: $(ECO_START) $(ECO_KIT_DONE)
+	mkdir -p $(ECO_CASES)
+	for case in swappable unswappable; do \
+	  ECO_CASE=$$case ECO_CASE_BASE=$(ECO_START) ECO_CASE_OUTPUT=$(ECO_CASES)/$$case/start.odb \
+	    $(PNR_RUN) -log $(ECO_CASES)/$${case}_write.log tests/cases/eco_banned.tcl > /dev/null || exit 1; \
+	  grep -E '^(Swapped|Added)' $(ECO_CASES)/$${case}_write.log; \
+	done
+	@echo "check-eco-swap: the swappable case must swap five cells and leave none"
+	@PNR_RESULTS=$(ECO_CASES)/swappable ECO_START=$(ECO_CASES)/swappable/start.odb $(ECO_CASE_RUN) \
+	  $(PNR_SCRIPTS)/eco_swap.tcl > $(ECO_CASES)/swappable.log 2>&1; \
+	status=$$?; cat $(ECO_CASES)/swappable/reports/1_swap.rpt; \
+	if [ $$status -eq 0 ] && grep -q '^figure banned_replaced 5$$' $(ECO_CASES)/swappable/reports/1_swap.rpt \
+	    && grep -q '^figure banned_left 0$$' $(ECO_CASES)/swappable/reports/1_swap.rpt; then \
+	  echo "check-eco-swap: the swappable case was swapped"; \
+	else \
+	  echo "check-eco-swap: FAIL: the swappable case was not swapped clean"; exit 1; \
+	fi
+	@echo "check-eco-swap: the unswappable case must fail"
+	@PNR_RESULTS=$(ECO_CASES)/unswappable ECO_START=$(ECO_CASES)/unswappable/start.odb $(ECO_CASE_RUN) \
+	  $(PNR_SCRIPTS)/eco_swap.tcl > $(ECO_CASES)/unswappable.log 2>&1; \
+	status=$$?; grep -E 'no allowed cell' $(ECO_CASES)/unswappable.log; \
+	if [ $$status -ne 0 ] && grep -q 'no allowed cell of the same function, such as case_banned_aoi31' $(ECO_CASES)/unswappable.log; then \
+	  echo "check-eco-swap: the unswappable case was refused"; \
+	else \
+	  echo "check-eco-swap: FAIL: the unswappable case was not refused"; exit 1; \
+	fi
 
 .DEFAULT_GOAL := $(ECO_SAVED_GOAL)

@@ -105,6 +105,6 @@ proc eco_destroy_wires {names} {
 proc eco_slacks {report when} {
   report_line $report [format "%-7s setup WNS %8.1f ps, TNS %11.1f ps (SS); hold WNS %7.1f ps (SS), %7.1f ps (FF)" \
     $when [setup_wns] [setup_tns] [hold_wns slow] [hold_wns fast]]
-  report_line $report [format "%-7s slew violations %d, capacitance violations %d, fanout violations %d" $when \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  report_line $report [format "%-7s slew violations %d, capacitance violations %d" $when \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }

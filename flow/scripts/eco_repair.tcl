@@ -12,12 +12,16 @@ file delete $report
 set_dont_use [setting PNR_DONT_USE]
 set_route_layers
 
-# Extract with the updated rules and time both corners on it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
-write_spef $results_dir/1_swap.spef
+# Extract the swapped database once with the updated rules, and time both
+# corners on it
+set spef $results_dir/1_swap.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $results_dir/1_swap.odb]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+  write_spef $spef
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/1_swap.spef
+  read_spef -corner $corner $spef
 }
 eco_slacks $report before
 
@@ -56,12 +60,13 @@ if {$clock_cells == 0} {
 }
 report_line $report "Clock network cells kept: $clock_cells"
 
-# Route changed nets globally as the repair goes, and estimate only those
-# from their global routes; the others keep the extraction
+# Track the changed nets for the global router. The repair estimates the
+# nets from the placement: built from the stored guides, the trees of some
+# nets miss a pin (RSZ-0074).
 remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
-est::set_parasitics_src global_routing
+est::set_parasitics_src placement
 
 # Repair slew, capacitance and fanout, then setup at SS, then hold at both
 # corners without giving back setup

@@ -72,7 +72,7 @@ proc replacement {master} {
     set delta [expr {[get_property $other area] - $area}]
     lappend ranked [list [expr {[vt_of $name] ne [vt_of $master]}] [expr {$delta < 0}] [expr {abs($delta)}] $name]
   }
-  return [lindex [lsort -index 2 -real [lsort -index 1 -integer [lsort -index 0 -integer $ranked]]] 0 3]
+  return [lindex [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $ranked]]] 0 3]
 }
 
 # Swap every banned instance
