@@ -45,14 +45,15 @@ signoff-early: build/pnr/5_detail_place.odb
 ci:
 	tests/ci.sh
 
-# Build to GDS, then run every check of the sign-off command and the
-# project's own checks on the final layout. Every step runs, and the target
-# fails if any of them failed.
+# Build the frozen layout to GDS and the kit-update ECO on it, then run
+# every check of the sign-off command and the project's own checks on both
+# layouts. Every step runs, and the target fails if any of them failed.
 SIGNOFF_CORES ?= 8
-signoff: $(PNR_DIR)/6_final.gds
+signoff: $(PNR_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 	@status=0; \
 	signoff run signoff/ptb.toml --record -j $(SIGNOFF_CORES) || status=1; \
-	for check in check-floorplan check-layout check-scan check-xprop; do \
+	signoff run signoff/ptb_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in check-floorplan check-layout check-scan check-xprop check-eco; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -14,13 +14,15 @@ ECO_KIT_DONE = $(KIT_UPDATE)/banned_cells.txt
 ECO_SLOW_LIBS = $(subst $(PLATFORM_DIR)/,$(ECO_KIT)/,$(PNR_SLOW_LIBS))
 ECO_FAST_LIBS = $(subst $(PLATFORM_DIR)/,$(ECO_KIT)/,$(PNR_FAST_LIBS))
 
-# Repair limits. The defaults repair until done; a layout that cannot close
-# is bounded with ECO_SETUP_PASSES and ECO_SETUP_TNS (percent of the
-# failing endpoints).
+# Repair and route limits. The defaults repair until done; a layout that
+# cannot close is bounded with ECO_SETUP_PASSES, ECO_SETUP_TNS (percent of
+# the failing endpoints), the global router's congestion iterations and the
+# detailed router's passes.
 export ECO_SETUP_TNS    ?= 100
 export ECO_SETUP_PASSES ?= 10000
 export ECO_HOLD_PASSES  ?= 1000000
 export ECO_ROUTE_ITERATIONS ?= 64
+export ECO_CONGESTION_ITERATIONS ?= 50
 
 ECO_RUN = PLATFORM_DIR=$(ECO_KIT) PNR_SLOW_LIBS="$(ECO_SLOW_LIBS)" PNR_FAST_LIBS="$(ECO_FAST_LIBS)" \
           PNR_RESULTS=$(ECO_DIR) ECO_START=$(ECO_START) ECO_BANNED=$(ECO_KIT_DONE) \

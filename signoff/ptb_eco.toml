@@ -3,11 +3,16 @@
 include = "signoff/ptb.limits.toml"
 design = "design.json"
 
+# The ECO's final layout by default; an earlier step's database can be
+# judged with -D eco_odb=build/eco/STEP.odb
+[vars]
+eco_odb = "build/eco/6_final.odb"
+
 # The ECO keeps the frozen netlist's logic, so the synthesized netlist stays
 # the frozen one.
 [files]
 synth = "build/orfs/results/asap7/ptb/base/1_2_yosys.v"
-odb = "build/eco/6_final.odb"
+odb = "$eco_odb"
 gds = "build/eco/6_final.gds"
 
 # Corners, with the updated kit's extraction rules

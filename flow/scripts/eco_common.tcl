@@ -28,17 +28,39 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 
-# Instances that are new, resized or moved since the snapshot
-proc eco_changed_insts {before} {
+# Instances that are new, resized or moved since the snapshot. With
+# footprint set, a swap to a master of the same outline and pin shapes (a
+# Vt swap) does not count.
+proc eco_changed_insts {before {footprint 0}} {
+  set db [ord::get_db]
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before insts $name] || [dict get $before insts $name] ne $now} {
+    if {![dict exists $before insts $name]} {
       lappend changed $inst
+      continue
     }
+    set was [dict get $before insts $name]
+    if {$was eq $now} {
+      continue
+    }
+    if {$footprint && [lrange $was 1 end] eq [lrange $now 1 end] \
+        && [eco_footprint [$db findMaster [lindex $was 0]]] eq [eco_footprint [$inst getMaster]]} {
+      continue
+    }
+    lappend changed $inst
   }
   return $changed
+}
+
+proc eco_footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set box [$mterm getBBox]
+    lappend shapes [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shapes
 }
 
 # Legalize with every unchanged cell locked, so that only new and resized
@@ -63,7 +85,8 @@ proc eco_legalize {before} {
   puts "Legalized with [llength $locked] cells locked"
 }
 
-# Signal nets whose pins changed, and every net of a changed instance
+# Signal nets whose pins changed, and every net of a moved, new or
+# reshaped instance
 proc eco_touched_nets {before} {
   set touched [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -75,7 +98,7 @@ proc eco_touched_nets {before} {
       dict set touched $name 1
     }
   }
-  foreach inst [eco_changed_insts $before] {
+  foreach inst [eco_changed_insts $before 1] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {

@@ -41,24 +41,20 @@ proc clock_figures {report when} {
 }
 clock_figures $report before
 
-# Keep the clock network as it is: no buffer on it and no cell of it sized
-set clock_cells 0
+# Keep the clock nets as they are, with no buffer on them. Their cells stay
+# free, because a clock gate's enable is a data pin that the repair may
+# buffer, and a tree may be resized in place.
+set clock_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
-      incr clock_cells
-    }
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr clock_nets
   }
 }
-if {$clock_cells == 0} {
+if {$clock_nets == 0} {
   error "no clock net found in the database"
 }
-report_line $report "Clock network cells kept: $clock_cells"
+report_line $report "Clock nets kept: $clock_nets"
 
 # Track the changed nets for the global router. The repair estimates the
 # nets from the placement: built from the stored guides, the trees of some
@@ -69,9 +65,11 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # Repair slew, capacitance and fanout, then setup at SS, then hold at both
-# corners without giving back setup
+# corners without giving back setup. Buffers are not removed, because
+# merging two nets' stored routes stops the global router (GRT-0703).
 repair_design
-repair_timing -setup -repair_tns [setting ECO_SETUP_TNS] -max_passes [setting ECO_SETUP_PASSES] -verbose
+repair_timing -setup -repair_tns [setting ECO_SETUP_TNS] -max_passes [setting ECO_SETUP_PASSES] \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -max_passes [setting ECO_HOLD_PASSES] -verbose
 
 # Legalize the new and resized cells, moving only them
@@ -89,7 +87,8 @@ if {[file exists $swap_list]} {
 }
 set destroyed [eco_destroy_wires $nets]
 report_line $report "Nets to route again: [llength $nets], wires taken off $destroyed"
-tee -variable messages {global_route -end_incremental -allow_congestion -verbose}
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_iterations [setting ECO_CONGESTION_ITERATIONS]
 
 set changed [eco_changed_insts $before]
 set added 0
@@ -115,5 +114,12 @@ report_line $report "figure setup_wns_ps [format %.1f [setup_wns]]"
 report_line $report "figure setup_tns_ps [format %.1f [setup_tns]]"
 report_line $report "figure hold_wns_ps [format %.1f [expr {min([hold_wns slow], [hold_wns fast])}]]"
 report_line $report "figure area_um2 [format %.1f [cell_area]]"
+
+# Free the clock nets again for later steps
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 0
+  }
+}
 
 write_stage 2_repair
