@@ -42,6 +42,7 @@ place_lookahead      a60061c      placement, repair      -314.5    -6.32        
 route_routability    91b2693      final (one pass)       -481.9    -371.4       -21.9  8,616     144,231  25,048
 clean_8023950        8023950      GDS, sign-off          -1,027.8  -1,377.3     -62.0  35,110    192,071  24,517
 route_iterations     91b2693      global route (30 it.)  -1,785.9  -654.7       -114   3,172     n/a      25,048
+eco_first            160bf79      ECO repair             -178.6    -74.3        +10.0  n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -142,6 +143,12 @@ in the design, so it has no row.
 route_iterations repeated the global route of route_routability with thirty
 congestion iterations; its slack and hold are the global route's on its own
 estimate, with no repair after it.
+
+eco_first took the final database of clean_8023950 through the kit-update
+ECO. Its slack, TNS (at the endpoints) and hold are the repair's placement
+estimates after the repair; on the updated extraction before it they were
+-1,109.1 ps, -1,694.4 ns and -132.0 ps. Its incremental global route did
+not finish, so it has no routed figures.
 
 shift_crossings (record shift_crossings.rst) tried the flow SDC's hold
 check between the two clocks on the repaired database of route_routability;

@@ -36,7 +36,7 @@ Figures name the run that gave them; runs are listed in
 | synthesized size (logic cells) | at most 150,000 | 143,036 by the synthesis statistics at the frozen RTL (158,372 with buffers, ties and macros); the size check passes on the RTL of 91b2693, where its figure line reads `synth_cells=1.5891e+05` | CI dry run of c0479a0, clean_8023950 |
 | setup slack at SS after placement | -47 ps or better | -46.6 ps (TNS -0.84 ns) with placement for routability, the flow's default since 56b3008; -48.0 ps (TNS -0.70 ns) without it on the same RTL | place_routability, place_index_copies |
 | SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.5% of the placed cells (9,131 of 202,944) | synth_96, place_routability |
-| banned kit-update cells | none after the ECO | 0 after placement | place_routability |
+| banned kit-update cells | none after the ECO | 0 after placement; 0 in the final layout of clean_8023950, so the ECO's swap replaced none | place_routability, eco_first |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run of c0479a0 |
 | RTL coverage | 90% of lines and of branches | 99.63% and 99.46%, in CI | the same run |
 | CI run time | aim 20 minutes | 19 minutes 14 s (flow 937 s, beside it function 846 s); 17 minutes 51 s for 3911263, with the sign-off command of clean_8023950 on the machine | the same run |
@@ -209,7 +209,14 @@ it):
   measured because neither SDC sets a clock-path limit;
 - the lock check is N/A in a clone outside the project's folder, so the
   clean-checkout run did not compare it; it passes in the project's own
-  checkout.
+  checkout;
+- the kit-update ECO (`make eco`) has not reached a routed database. On the
+  layout of clean_8023950 the swap found no banned cell and the repair
+  ran, but the incremental global route of its 14,901 touched nets was
+  still in maze routing after 55 minutes, because every route crosses the
+  overflowing middle of the die (run eco_first). The ECO's views, its
+  sign-off run and `make check-eco` wait for that route. The hand-off
+  views of the frozen layout are written (`make views-frozen`).
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -231,6 +238,84 @@ with pytest, KLayout for pictures and GDS, and rumur for `make model`.
 | `make route-probe` | a quick global route of one database (`PNR_PROBE_DB`), with its overflow map |
 | `make model` | the two Murphi models (outside CI) |
 | `make kit-update` | the build-time copy of the kit with the update applied |
-| `make signoff` | builds to GDS, then every check of the sign-off command and the own checks |
+| `make eco` | the kit update taken by an ECO on the frozen final database, under `build/eco/` |
+| `make check-eco` | the own checks on the ECO layout |
+| `make views` | the hand-off views of the frozen and the ECO layout, under `build/views/` |
+| `make signoff` | builds the frozen layout to GDS and the ECO on it, then every check of the sign-off command and the own checks on both |
 
 The test command is `make ci`.
+
+## Kit update and hand-off views
+
+The kit update bans every xp33 and xp67 drive in LVT, RVT and SLVT and the
+SLVT full adders and majority gates, and raises wire capacitance by 8% on
+M1 to M3 and by 5% on M4 to M7. `make kit-update` applies it to a copy of
+the platform in `build/kit_update/asap7`, with the banned cells marked
+dont_use in every Liberty file and the capacitance scaled in both the
+extraction rules and the layer RC. The installed kit is never changed.
+
+The frozen design takes the update by an ECO on its final database. The
+RTL, the testbench, the constraints and the frozen flow stay as they are,
+and `make` still rebuilds the frozen database from them, so a kit update
+needs no RTL or test change. `make eco` runs the steps below, each of which
+saves its database under `build/eco/`, so a rerun starts from the step
+whose script or input changed.
+
+| step | what it does |
+|---|---|
+| `1_swap` | swaps each banned instance for an allowed cell of the same Liberty function, the same Vt first (a size swap), then another Vt; `reports/1_swap.rpt` lists the replacements by type and count |
+| `2_repair` | extracts with the updated rules, repairs slew, capacitance and fanout, setup at SS and hold at SS and FF, legalizes with every unchanged cell locked, takes the wires off each touched net and routes those nets globally (`global_route -start_incremental` and `-end_incremental`) |
+| `3_route` | detailed route of the nets without wires |
+| `4_fill` | filler cells |
+| `6_final` | database, DEF, netlist, SPEF on the updated rules, scan chain trace, timing and tree figures, then the GDS |
+
+The die, the macros, the pins and their order stay where they are. The
+clock nets are set dont_touch during the repair, so the tree gets no new
+buffer and keeps its targets, and its cells may only be resized in place.
+Setup repair removes no buffer, because merging two nets' stored global
+routes stops the router (GRT-0703).
+
+The repair runs to completion by default. On a layout that cannot close,
+bound it with `ECO_SETUP_TNS` (the
+share of failing endpoints that setup repair works on, in percent),
+`ECO_SETUP_PASSES`, `ECO_HOLD_PASSES`, `ECO_CONGESTION_ITERATIONS` (the
+global router's) and `ECO_ROUTE_ITERATIONS` (the detailed router's passes).
+The detailed router's first three passes route only the nets without wires
+and leave the others alone. Later passes also mend rule markers near the
+new wires, which on a layout full of markers means most of the die.
+
+Note that the ECO's steps depend on the frozen `build/pnr/6_final.odb`. To
+take a frozen layout copied from another build as it stands, tell make not
+to rebuild it:
+
+    make eco views -o build/pnr/6_final.odb -o build/pnr/6_final.gds
+
+`signoff/ptb_eco.toml` judges the ECO layout: the same limits, modes and
+settings as `signoff/ptb.toml`, the updated extraction rules at SS, TT and
+FF, and a `[frozen]` table that compares the ECO database with the frozen
+one for logic, pins, pin order and outline. `make check-eco` runs the own
+layout check (banned cells, core_clk insertion and skew at SS on the
+updated extraction, SLVT share), the scan shift and the four-state run on
+the ECO netlist. `make check-eco-swap` plants banned cells in a copy of the
+frozen database and must see the swap replace them, and refuse a cell that
+has no allowed master of the same function.
+
+`make views` writes the hand-off views of both layouts, to
+`build/views/frozen/` and `build/views/eco/`:
+
+| file | contents |
+|---|---|
+| `ptb.gds` | the layout |
+| `ptb.lef` | abstract LEF (`write_abstract_lef`) |
+| `ptb_SS.lib`, `ptb_TT.lib`, `ptb_FF.lib` | timing models, each written in an OpenROAD session of its own with only that corner loaded, from `constraints/views.sdc` |
+| `ptb.v`, `ptb_physical.v` | netlist without and with the cells that have no signal pin (taps and fill) |
+| `ptb_SS.spef`, `ptb_TT.spef`, `ptb_FF.spef` | parasitics of each corner |
+| `ptb_func.sdc`, `ptb_shift.sdc` | the constraints of each mode as read on the routed layout, with the port budgets resolved |
+| `ptb_pins.csv` | one row per port with the columns `port,direction,edge,layer,order,x_um,y_um`: edge N, E, S or W (`area` for the supply straps, order 0), order counted from 1 along the edge (west to east on N and S, south to north on E and W), and the pin centre |
+
+Each corner's model comes from a session of its own, because with several
+corners loaded every model gets the slow clock-to-output. The views SDC
+gives the clock ports no driving cell, which the model would otherwise add
+to every arc. ASAP7 has one set of extraction rules, so the three SPEF
+files of a layout hold the same extraction: the kit's rules for the frozen
+layout and the updated rules for the ECO.
