@@ -19,9 +19,10 @@ misses by a nanosecond. The router's three first passes only route nets
 that have no wires, so ``ECO_ROUTE_ITERATIONS=2`` keeps the detailed route
 to the ECO's own nets.
 
-The ECO did not reach a routed database. The incremental global route of
-the touched nets did not finish, so no ECO GDS, no ECO views and no ECO
-sign-off figures exist yet.
+The ECO did not reach a routed database within the run. The repair step
+ended after 93 minutes, 62 of them in the incremental global route of the
+touched nets, and the detailed route was only started. So no ECO GDS, no
+ECO views and no sign-off figures of the ECO layout exist yet.
 
 Kit update
 ----------
@@ -81,9 +82,11 @@ Timing on the updated extraction
 --------------------------------
 
 The repair step extracts the swapped database with the updated rules
-before it changes anything. Against the final stage of clean_8023950,
-which timed the same layout on the kit's rules, the 8% and 5% of wire
-capacitance cost about 80 ps of setup and 70 ps of hold at FF:
+before it changes anything, and times it on the flow SDC. The table sets
+that against the final stage of clean_8023950, which timed the same layout
+on the kit's rules. Note that the hold rows do not compare like with like:
+since c0479a0 the flow SDC also checks hold between the two clocks, and
+the worst hold path at FF is now the AHB request toggle's crossing.
 
 =================================  =====================  =====================
 figure                             kit's rules (frozen)   updated rules
@@ -97,6 +100,21 @@ capacitance violations             67 (sign-off, SS)      101
 core_clk insertion (SS)            501.1 ps               516.4 ps
 core_clk spread (SS)               149.6 ps               156.6 ps
 cfg_clk insertion (SS)             313.1 ps               314.8 ps
+=================================  =====================  =====================
+
+The sign-off command with the ECO configuration, whose corners name the
+updated rules, gave the same setup figure on the swapped database (``--only
+slack -j 3 -D eco_odb=build/eco/1_swap.odb``, 38 minutes). It fails 14 of
+45 items, the same kinds as in clean_8023950. Like for like, the 8% and 5%
+of wire capacitance cost 81 ps of setup at SS and 4 to 9 ps of hold:
+
+=================================  =====================  =====================
+sign-off item                      clean_8023950          updated rules
+=================================  =====================  =====================
+setup, func, SS                    -1,027.8 ps            -1,109.1 ps
+hold, func, FF                     -62.0 ps               -66.2 ps
+hold, shift, FF                    -125.2 ps              -132.0 ps
+hold, shift, SS                    -90.2 ps               -99.0 ps
 =================================  =====================  =====================
 
 ``make check-layout`` on the swapped database with its extraction on the
@@ -137,13 +155,25 @@ detours of this layout: setup read -608.7 ps at its start against
 how much of the gain is real.
 
 The step then took the wires off 9,179 of the 16,995 touched nets (the
-others were new) and ended the incremental global route, which reroutes
-14,901 nets. With the router's default of 50 congestion iterations it was
-still in maze routing after 55 minutes and was stopped. With
-``ECO_CONGESTION_ITERATIONS=3`` it was still in maze routing after 40
-minutes, at the time of this record. On this layout every route
-crosses the overflowing middle of the die, so the router keeps working on
-overflow that the ECO did not cause.
+others were new; Vt swaps keep their wires, since their pins do not move)
+and ended the incremental global route, which rerouted 14,901 nets. With
+the router's default of 50 congestion iterations it was still in maze
+routing after 55 minutes and was stopped. With
+``ECO_CONGESTION_ITERATIONS=3`` it took 62 minutes. On this layout every
+route crosses the overflowing middle of the die, so the router spends its
+time on overflow that the ECO did not cause. The step's report::
+
+  Nets to route again: 16995, wires taken off 9179
+  Cells added 7816, resized or moved 4267
+  Cells removed: 0
+  after   setup WNS   -178.6 ps, TNS    -74189.1 ps (SS); hold WNS    25.9 ps (SS),    10.0 ps (FF)
+  after   slew violations 1421, capacitance violations 0
+  after   core_clk insertion 359.8 to 516.4 ps, spread 156.6 ps (SS)
+  figure area_um2 25483.2
+
+The clock figures are unchanged, as the tree was kept. The detailed route
+(``make eco-route ECO_ROUTE_ITERATIONS=2``) was started on this database
+and had not finished at the time of this record.
 
 Failures on the way
 -------------------
@@ -168,14 +198,17 @@ Hand-off views
 
 ``make -j 2 views-frozen`` wrote every view of the frozen layout in 10
 minutes: the timing models took 4 to 5 minutes each, one corner in each
-session. The pin file lists 3,364 signal ports (1,719 on the east edge,
+session. Each corner keeps its own clock-to-output, for example
+``host_tx_req_valid`` at the smallest load rises 541.1 ps after core_clk
+at SS, 427.0 ps at TT and 365.5 ps at FF. The pin file lists 3,364 signal ports (1,719 on the east edge,
 1,503 on the west and 142 on the south) and the two supply ports.
 
 What failed or went unchecked
 -----------------------------
 
-- The ECO's detailed route, fill, final database, SPEF and GDS were not
-  reached, so nothing judges the ECO layout yet: the sign-off command on
+- The ECO's detailed route was started but not finished, and its fill,
+  final database, SPEF and GDS were not reached, so nothing judges the ECO
+  layout yet: the sign-off command on
   ``signoff/ptb_eco.toml`` (beyond the frozen check on the swap case), the
   own checks of ``make check-eco`` (banned cells, core_clk insertion and
   skew on the updated extraction, SLVT share, scan shift, four-state run)
