@@ -212,11 +212,12 @@ it):
   checkout;
 - the kit-update ECO (`make eco`) has not reached a routed database. On the
   layout of clean_8023950 the swap found no banned cell and the repair
-  ran, but the incremental global route of its 14,901 touched nets was
-  still in maze routing after 55 minutes, because every route crosses the
-  overflowing middle of the die (run eco_first). The ECO's views, its
-  sign-off run and `make check-eco` wait for that route. The hand-off
-  views of the frozen layout are written (`make views-frozen`).
+  ran, but the incremental global route of its 14,901 touched nets took 62
+  minutes with three congestion iterations, because every route crosses
+  the overflowing middle of the die, and the detailed route did not finish
+  within the run (run eco_first). The ECO's views, its sign-off run and
+  `make check-eco` wait for that route. The hand-off views of the frozen
+  layout are written (`make views-frozen`).
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
