@@ -50,6 +50,7 @@ hold_buffer_vt       91b2693      clock tree, repair     -80.5     -7.3         
 place_abc            f272231      detailed placement     -101.7    -5.86        n/a    n/a       n/a      n/a
 route_chains         f272231      repair (GR stopped)    -95.7     -18.9        +9.5   n/a       n/a      24,658
 place_banks          efacdca      placement, probe       -83.3     -3.21        n/a    720       n/a      26,340
+eco_first            160bf79      ECO repair             -178.6    -74.3        +10.0  n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -150,6 +151,12 @@ in the design, so it has no row.
 route_iterations repeated the global route of route_routability with thirty
 congestion iterations; its slack and hold are the global route's on its own
 estimate, with no repair after it.
+
+eco_first took the final database of clean_8023950 through the kit-update
+ECO. Its slack, TNS (at the endpoints) and hold are the repair's placement
+estimates after the repair; on the updated extraction before it they were
+-1,109.1 ps, -1,694.4 ns and -132.0 ps. Its detailed route did not
+finish within the run, so it has no routed figures.
 
 shift_crossings (record shift_crossings.rst) tried the flow SDC's hold
 check between the two clocks on the repaired database of route_routability;
