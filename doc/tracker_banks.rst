@@ -588,6 +588,14 @@ placement made before the grant indices,
 the beat indices and the kind flags went into the RTL, and each must be
 checked by synthesis, placement and ``make route-probe``.
 
+The built parts were measured at commit efacdca (run place_banks): the
+pickers, the allocation searches, the L2 encodes and counts, and the bank
+copies of the completion indices, link values and six strobe indices. The
+netlist has 134,921 logic cells and 22,349 flops, against 143,036 and
+22,038 at freeze, so the cells fell where the table below expected them to
+rise. The global-route probe of the placed database reads 2.52 m of wire and
+720 of overflow, against 2.85 m and 10,299 for run place_routability.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 30 42
