@@ -460,7 +460,12 @@ There are 25 chains. Chains 0 to 23 are on ``core_clk`` and chain 24 is on
 ``cfg_clk``. No chain may be longer than 1,000 flops. The planned 19,000 core
 flops give about 800 per chain, and the 24 chains hold up to 24,000 before the
 limit is reached. No chain ends on a synchronizer's first stage. Chains are
-stitched after synthesis, and ``scan_out`` is tied low in the RTL until then.
+stitched after placement, and ``scan_out`` is tied low in the RTL until then.
+Once the clock tree is built, the core_clk chains are stitched again in the
+order of the tree: each flop is keyed by its clock ancestor two stages up,
+and the keys follow a Hilbert curve over the core. Chain neighbours then
+share most of their clock path, so the shift paths need few hold buffers
+(run chain_branches), for about 40% more chain wire.
 
 Clock gates are ICG cells behind ``ptb_clock_gate``, and their test enable is
 ``scan_en``, so every gated flop shifts. ``scan_mode`` bypasses both reset
@@ -837,6 +842,10 @@ buffers, so that a gate drives its registers directly and sits where a leaf
 buffer would. A tree below each gate, as the builder makes by default, adds
 two levels on gated branches, which the builder then matches by delaying
 every plain branch.
+
+The trunk is driven from a BUFx16f placed at the port, so that the port's
+own driver does not charge the 130 um of trunk to the root of the tree. That
+took 17 ps off every register's insertion at SS (run route_chains's tree).
 
 Timing budgets
 --------------
