@@ -58,7 +58,7 @@ Note which layouts exist today.
 The views that you can read today are therefore those of clean_8023950.
 No port changes between these RTL states (Tracker entry banks, section At
 the ports), and the same flow places the pins, so the pin order and the
-port budgets below hold for each of them. Its timing and supply figures do
+port budgets below hold for each of them. The timing and supply figures do
 change, and you must take them again from the delivered layout.
 
 Outline
@@ -80,9 +80,9 @@ signal routing layers           M2 to M7                              flow setti
 supply grid                     M1, M2 and M5 to M9, pins on M9       plan, section Power grid
 ==============================  ====================================  ==========================
 
-The layout of clean_8023950 was made before the freeze, at 189.486 x
-265.410 um, one placement site narrower. Its LEF and pin file carry that
-width. Run place_banks placed the banked netlist at the frozen die (49.21%
+The layout of clean_8023950 was made from the RTL of 91b2693, whose outline
+is 189.486 x 265.410 um, one placement site (0.054 um) narrower than the
+frozen die. Its LEF and pin file carry that width. Run place_banks placed the banked netlist at the frozen die (49.21%
 starting utilization).
 
 ASAP7 has no metal above M9, and the block's M8 and M9 carry its own supply
@@ -243,7 +243,7 @@ TT and 365.5 ps at FF in the models of clean_8023950 (run eco_first).
 Port budgets
 ------------
 
-The block was closed to the budgets below. Each port has its register at
+The block is timed to the budgets below. Each port has its register at
 the block's edge. The outside delays of the SDC count from the mean arrival
 of the clock at the block's registers, so the time left inside is the
 period less the outside delay, the uncertainty and the flop's setup
@@ -495,8 +495,8 @@ that depends on its timing or power is an estimate.
 ============================================  ===================================================
 figure                                        why it is an estimate
 ============================================  ===================================================
-workload power 146.0 mW, current 209 mA per   the register files' 64.27 mW is their typical
-rail, 8.7 mA per VSS bump                     clock-pin energy, 5.84 mW each
+workload power 146.0 mW, current 209 mA per   the register files' 64.27 mW comes from their
+rail, 8.7 mA per VSS bump                     typical Liberty, 5.84 mW each
 every IR drop figure above                    fed by that power, with each register file at
                                               its typical figure
 macro read, 218 ps clock-to-output (240 ps    the typical arc, used at SS and FF with a 10%
