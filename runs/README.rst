@@ -147,8 +147,8 @@ estimate, with no repair after it.
 eco_first took the final database of clean_8023950 through the kit-update
 ECO. Its slack, TNS (at the endpoints) and hold are the repair's placement
 estimates after the repair; on the updated extraction before it they were
--1,109.1 ps, -1,694.4 ns and -132.0 ps. Its detailed route did not
-finish within the run, so it has no routed figures.
+-1,109.1 ps, -1,694.4 ns and -132.0 ps. Its detailed route was stopped
+in its first pass for its memory, so it has no routed figures.
 
 shift_crossings (record shift_crossings.rst) tried the flow SDC's hold
 check between the two clocks on the repaired database of route_routability;

@@ -21,7 +21,8 @@ to the ECO's own nets.
 
 The ECO did not reach a routed database within the run. The repair step
 ended after 93 minutes, 62 of them in the incremental global route of the
-touched nets, and the detailed route was only started. So no ECO GDS, no
+touched nets, and the detailed route was stopped in its first pass when it
+outgrew the memory that one session may take. So no ECO GDS, no
 ECO views and no sign-off figures of the ECO layout exist yet.
 
 Kit update
@@ -171,9 +172,19 @@ time on overflow that the ECO did not cause. The step's report::
   after   core_clk insertion 359.8 to 516.4 ps, spread 156.6 ps (SS)
   figure area_um2 25483.2
 
-The clock figures are unchanged, as the tree was kept. The detailed route
-(``make eco-route ECO_ROUTE_ITERATIONS=2``) was started on this database
-and had not finished at the time of this record.
+The clock figures are unchanged, as the tree was kept.
+
+The detailed route (``make eco-route ECO_ROUTE_ITERATIONS=2``) was started
+on this database. Pin access took 16.5 minutes, and the first pass, which
+only routes the nets without wires, reached 10% in 5.8 minutes::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 10% with 0 violations.
+      elapsed time = 00:05:47, memory = 14200.18 (MB).
+
+The session had grown to 16.8 GB by then, over the 16 GB that one
+OpenROAD session may take on this machine, and it was stopped. A pass at
+that rate would take about an hour.
 
 Failures on the way
 -------------------
@@ -206,7 +217,8 @@ at SS, 427.0 ps at TT and 365.5 ps at FF. The pin file lists 3,364 signal ports 
 What failed or went unchecked
 -----------------------------
 
-- The ECO's detailed route was started but not finished, and its fill,
+- The ECO's detailed route was stopped in its first pass for its memory,
+  and its fill,
   final database, SPEF and GDS were not reached, so nothing judges the ECO
   layout yet: the sign-off command on
   ``signoff/ptb_eco.toml`` (beyond the frozen check on the swap case), the

@@ -214,8 +214,8 @@ it):
   layout of clean_8023950 the swap found no banned cell and the repair
   ran, but the incremental global route of its 14,901 touched nets took 62
   minutes with three congestion iterations, because every route crosses
-  the overflowing middle of the die, and the detailed route did not finish
-  within the run (run eco_first). The ECO's views, its sign-off run and
+  the overflowing middle of the die, and the detailed route was stopped in
+  its first pass at 16.8 GB (run eco_first). The ECO's views, its sign-off run and
   `make check-eco` wait for that route. The hand-off views of the frozen
   layout are written (`make views-frozen`).
 
