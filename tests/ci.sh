@@ -41,8 +41,10 @@ signoff_step() {
 step model_tests python3 -m pytest -q model
 step unit_tests tests/unit/run.sh
 
-# Judge lock, design.json, the bench, its mutants and coverage, beside the flow
-signoff_step signoff_function signoff/ptb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 4 > build/ci/function.out 2>&1 &
+# Judge lock, design.json, the bench, its mutants and coverage, beside the flow.
+# Eight jobs, because the mutant check is the longest step once the twelve
+# runs take 40 s, and the flow beside it uses four threads.
+signoff_step signoff_function signoff/ptb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8 > build/ci/function.out 2>&1 &
 function_job=$!
 
 # Take the design through placement; the timing repair after placement is
