@@ -9,216 +9,160 @@ in a line buffer of eight register-file macros, and drops stale responses.
 It is one flat block in ASAP7 with 11 `fakeregfile_128x64` macros, clocked by
 core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
-<img src="runs/place_index_copies.png" width="260" alt="Placement of run place_index_copies: the eight lane macros in one row above the south strip, the record and byte-valid macros in the north">
+<img src="runs/place_banks.png" width="300" alt="Placement of run place_banks, cells coloured by unit: the tracker (blue) over most of the core, the eight lane macros in one row above the south strip, the record and byte-valid macros in the north, the ingress units along the west and east edges">
 
-The block is not signed off: its netlist does not yet route at the
-specification's starting utilization (see below).
+The block is not signed off. The tracker is now built in four banks, which
+took the global-route probe of the placed netlist from 10,299 to 720 of
+overflow, but no layout of the banked RTL has been routed in detail yet,
+and the only complete sign-off run is of an earlier, congested layout (see
+below).
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
-design, floorplan, clocking, budgets and sizing). The review table is
-[doc/design_review.rst](doc/design_review.rst). The planned change of the
-tracker's entries into four banks, reviewed and built so far only in its
-allocation searches, L2 encodes and bank copies of some indices, is
-[doc/tracker_banks.rst](doc/tracker_banks.rst).
+design, floorplan, clocking, power, budgets and sizing). The review table is
+[doc/design_review.rst](doc/design_review.rst). The tracker's bank structure
+is [doc/tracker_banks.rst](doc/tracker_banks.rst).
 
 ## Targets and results
 
 Figures name the run that gave them; runs are listed in
-[runs/README.rst](runs/README.rst).
+[runs/README.rst](runs/README.rst). The RTL has changed since the frozen RTL
+of 39bdfd6 by the tracker's banks (reason: run tracker_band and review
+findings 24 to 27), so each row also says which RTL its run used.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.046 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
-| header rate to the host | at least 0.98 per cycle | 1.039 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
-| header latency, uncontended | at most 7 cycles | 7 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
-| read data latency, uncontended | at most 5 cycles | 4 | `signoff --only bench` in the clean-clone CI dry run of c0479a0 (RTL of 39bdfd6) |
-| synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 143,036 by the synthesis statistics at the frozen RTL (158,372 with buffers, ties and macros); the size check passes on the RTL of 91b2693, where its figure line reads `synth_cells=1.5891e+05` | CI dry run of c0479a0, clean_8023950 |
-| setup slack at SS after placement | -47 ps or better | -46.6 ps (TNS -0.84 ns) with placement for routability, the flow's default since 56b3008; -48.0 ps (TNS -0.70 ns) without it on the same RTL | place_routability, place_index_copies |
-| SLVT share of cells | at most 35% | 15.1% at synthesis of 79090f6; 4.5% of the placed cells (9,131 of 202,944) | synth_96, place_routability |
-| banned kit-update cells | none after the ECO | 0 after placement; 0 in the final layout of clean_8023950, so the ECO's swap replaced none | place_routability, eco_first |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 95% (19 of 20) | clean-clone CI dry run of c0479a0 |
-| RTL coverage | 90% of lines and of branches | 99.63% and 99.46%, in CI | the same run |
-| CI run time | aim 20 minutes | 19 minutes 14 s (flow 937 s, beside it function 846 s); 17 minutes 51 s for 3911263, with the sign-off command of clean_8023950 on the machine | the same run |
-| static IR drop per rail | at most 2% | 2.56% VDD, 3.05% VSS by the sign-off command at 190.0 mW, a figure that counted the register files twice and fed VDD from the bump points of an earlier outline; 2.02% and 2.38% at the layout's 146.0 mW with the freeze outline's feed points, and 1.70% and 1.63% with the grid designed from that map, on a copy of the same layout | clean_8023950, grid_from_ir |
-| core_clk insertion delay and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 335.0 ps and 60.1 ps over 21,948 registers, placement parasitics; 343.5 ps and 65.7 ps with placement for routability | clean_8023950, route_routability |
-| global-route overflow, DRC | none | 8,616 of global-route overflow after the tree with placement for routability (3,172 with thirty congestion iterations, at setup -1,786 ps), 144,231 router violations after one pass; 35,110 and 192,071 after two passes with the placement before, on the same RTL | route_routability, route_iterations, clean_8023950 |
-| setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean; -481.9 ps and -21.9 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
+| header rate to the fabric | at least 0.98 per cycle | 1.047 | `signoff --only bench` in the clean-clone CI dry run of 80ed231 (banked RTL) |
+| header rate to the host | at least 0.98 per cycle | 1.039 | the same run |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | the same run |
+| header latency, uncontended | at most 7 cycles | 7 | the same run |
+| read data latency, uncontended | at most 5 cycles | 4 | the same run |
+| synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
+| setup slack at SS after placement | -47 ps or better | -83.3 ps (TNS -3.21 ns) for the banked RTL; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_banks, place_routability, place_abc, route_chains |
+| SLVT share of cells | at most 35% | 6.4% of the placed cells (12,291 of 191,938) | place_banks |
+| banned kit-update cells | none after the ECO | 0 after placement; 0 in the final layout of clean_8023950, so the ECO's swap replaced none | place_banks, eco_first |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 90% (18 of 20) | clean-clone CI dry run of 80ed231 |
+| RTL coverage | 90% of lines and of branches | 99.63% and 99.38%, in CI | the same run |
+| CI run time | aim 20 minutes | 21 minutes 46 s (flow 1,030 s, beside it the sign-off step 899 s with eight jobs), with a layout run of this project on the machine; 25 minutes 14 s with four sign-off jobs at ea415ca | the same run |
+| static IR drop per rail | at most 2% | 1.70% VDD and 1.63% VSS with the grid designed from the IR map, on a copy of clean_8023950's layout at its 146.0 mW; 2.02% and 2.38% with the earlier grid on the same copy; 2.56% and 3.05% by the sign-off command at 190.0 mW, a figure that counted the register files twice and fed VDD from the bump points of an earlier outline | grid_from_ir, clean_8023950 |
+| workload power at TT | the specification's | 146.0 mW, 44% of it in the register files' clock pins (5.84 mW each against the specification's 4 mW), breakdown in the plan's Power section | grid_from_ir (clean_8023950's activity) |
+| core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_banks, route_chains |
+| setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS, placement parasitics, banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | route_banks, route_chains |
+| hold buffers after the repair | a few thousand (aim) | 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_banks, route_chains, hold_buffer_vt |
+| global-route overflow | none | {GR_FIG} | {GR_RUN} |
+| setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean | clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 510.3 ps and 152.9 ps by `make check-layout`, clock nets routed without their rule; 384.5 ps and 94.5 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
-| LVS | no open, short or port miss | 2,017 shorts; 5,474 after one router pass of the routability placement | clean_8023950, route_routability |
-| DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die; 3,388 in 19 rules after one router pass of the routability placement | clean_8023950, route_routability |
+| LVS | no open, short or port miss | 2,017 shorts | clean_8023950 |
+| DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die | clean_8023950 |
 | sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -125.2 ps at FF and -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
-| shift-mode hold | not negative | -90.2 ps at SS (36 endpoints) and -125.2 ps at FF (1,656) by the sign-off command on the routed layout, the worst from the AHB request toggle and request registers (cfg_clk) into core_clk registers, which the flow SDC gave no hold check until c0479a0 (-244 ps in route_first_pass, before the cfg_clk tree was delayed to the core_clk mean); -20.9 ps before and +10.0 ps after the repair with that check, in the project's own STA of shift mode on the repaired database of route_routability | clean_8023950, shift_crossings |
-| routing check and power at sign-off | the specification's | routing fails 38 of 42 items (45,214 shorts, 117,724 rule markers in 37 rules, no open); power passes at 190.0 mW | clean_8023950 |
-| the whole sign-off command, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing fails, and sdc fails only on its pending row, since removed; ir, drc, lvs, slack, clocks and electrical are open (listed in `signoff/pending`); lock, frozen, antenna, rebuilt, levels, faults and record are N/A | clean_8023950 |
+| routing check | the specification's | 38 of 42 items fail (45,214 shorts, 117,724 rule markers in 37 rules, no open) | clean_8023950 |
+| the whole sign-off command, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing fails; ir, drc, lvs, slack, clocks and electrical are open (listed in `signoff/pending`); lock, frozen, antenna, rebuilt, levels, faults and record are N/A | clean_8023950 (RTL of 91b2693) |
+| kit-update ECO | SIGNOFF PASS of `signoff/ptb_eco.toml` | not run to the end: on clean_8023950's layout the swap found no banned cell and the repair took setup from -608.7 to -178.6 ps on placement estimates and its incremental global route of 14,901 nets ended after 62 minutes, but the detailed route was stopped in its first pass, so no ECO GDS exists | eco_first |
 
 ## What is closed and what is open
 
-At the commit that carries this text. The RTL is frozen at 39bdfd6: the RTL
-of 91b2693 (the tracker's picks and beat selects carried as indices, five
-kind flags in each entry, four copies of the data pickers' index) with the
-copy-back check's wait for its buffered answer (run snoop_order). The
-bench, mutant, coverage and CI figures come from a clean-clone CI dry run
-of c0479a0. Every layout figure comes from the RTL of 91b2693, which
-differs from the frozen RTL only by that wait: the placed figures from run
-place_routability, the figures after the tree and at global route from
-runs route_routability, route_iterations and clean_8023950, and the routed
-and sign-off figures from run clean_8023950, the clean-checkout `make
-signoff` of 8023950 (placed at a density of 0.62, before placement for
-routability became the default) with its complete sign-off run on the
-configuration of 79a8588.
+At the commit that carries this text. The layout figures come from runs
+whose commits the table gives: the banked RTL from place_banks and
+route_banks (commit efacdca), the frozen RTL from route_chains and place_abc
+(f272231), and the routed and sign-off figures from clean_8023950 (the RTL
+of 91b2693). The bench, mutant, coverage and CI figures come from the
+clean-clone CI dry run of 80ed231.
 
 Closed:
-- RTL freeze: the RTL of 39bdfd6, `TRACKER_ENTRIES` = 96, 158,372 cells
-  after synthesis and a die of 189.540 x 265.410 um (50,306 um2), as
-  doc/plan.rst (section RTL freeze) gives them. From here on an RTL change
-  needs a reason from a report, a review finding or a failing test;
 - the port list, register map, message flows and ordering rules, with the
-  reset lengths, in the interface specification;
-- a Python reference model (33 tests) and two Murphi models (`make model`);
-- the whole RTL at full size, 11 macros, `TRACKER_ENTRIES` = 96, with the
-  link enable of review finding 20 (LINK_CONTROL), the three copy-back snoop
-  rules of findings 16 to 18, and synchronous resets driven only by the reset
-  synchronizers;
-- the order of buffered snoop answers: the answers of one copy-back line
-  could leave out of arrival order behind a `host_tx_rsp` stall or a burst
-  of other answers (665 of 2,100 cases of the new run `snoop_order` on the
-  RTL of 91b2693). The copy-back check now waits for its last buffered
-  answer to commit, and all cases pass (run snoop_order);
-- the testbench: all twelve runs pass, with cases for findings 16 to 20, a
-  bound on a Cmp's wait behind snoop answers, unexpected responses in every
-  entry, the read-data limit applied to the fabric's CompData too, and 546
-  cases of `snoop_order` at the start of `backpressure`;
-- constraints by mode, synthesis, the own stages from floorplan to GDS
-  (`make route` runs scan stitching, the clock tree, repair, global and
-  detailed routing, fill, the final database and the GDS), and a clock tree
-  within the specification's caps after repair (335.0 ps and 60.1 ps in
-  clean_8023950, 343.5 ps and 65.7 ps in route_routability);
-- placed timing of the RTL of 91b2693: -46.6 ps at SS (run
-  place_routability), within the goal of -47 ps, with no banned kit-update
-  cell;
-- hold after the tree: the repair runs until every endpoint meets its
-  margin (+8.4 ps at FF in clean_8023950, +9.8 ps in route_routability,
-  about 20,700 buffers; run hold_passes);
-- a clean-checkout `make signoff` that reaches GDS and a complete run of the
-  sign-off command in both modes at every corner, with every check
-  reporting (run clean_8023950). Its figures are in `runs/signoff.csv`
-  (`--record`) and each miss is in `signoff/pending`;
-- the sdc check: it passes all 23 items since the scan ports have a
-  functional port budget (79a8588);
-- the project's own checks (`make check-layout`, `check-scan`,
-  `check-xprop`, `check-floorplan`), each refusing its bad inputs; `make
-  signoff` builds to GDS and runs them after the sign-off command;
-- a global-route probe (`make route-probe`) that measures congestion in
-  minutes, with an overflow map by 10 um column
-  (`flow/scripts/congestion_map.py`), and a trace of the nets in a
-  congested region (`flow/scripts/congestion_nets.tcl`);
-- the plan of the tracker's entries in four banks with two-level picks
-  (doc/tracker_banks.rst) and its review (findings 24 to 27 of the design
-  review). Its allocation searches are built and proved equivalent to the
-  frozen allocation by EQY (`tests/eqy/run.sh`), and its L2 encodes and
-  bank copies of the completion indices, the link values and six strobe
-  indices are built. The banked pickers and reads are not.
+  reset lengths, in the interface specification; a Python reference model
+  (33 tests) and two Murphi models (`make model`), the pipeline model now
+  closing a write's window on data, with two kept failing cases
+  (`model/cases/run.sh`);
+- the RTL at full size, 11 macros, `TRACKER_ENTRIES` = 96. It was frozen at
+  39bdfd6 and changed after that only by the tracker's banks, which run
+  tracker_band and review findings 24 to 27 called for: four banks of 24
+  entries for the eight pickers (each bank holds its own pick, and the
+  choice among the four is made in the offer cycle), the allocation
+  searches (`rtl/ptb_allocator.sv`, proved equal to the frozen allocation
+  by EQY at 96 and 128 entries, `tests/eqy/run.sh`), the L2 encodes and
+  occupancy counts, and bank copies of the completion indices, link values
+  and six strobe indices. The netlist fell to 134,921 logic cells, and the
+  global-route probe of its placement to 720 of overflow from 10,299 (run
+  place_banks). The order in which waiting entries are served changed, as
+  the interface now allows, and the fairness bound halved (95 picks at 96
+  entries);
+- the testbench: all twelve runs pass, with the review run's new cases for
+  findings 24 and 25 and the answers of one buffered line from three banks,
+  each seen to fail on a broken copy of the RTL; a unit testbench of the
+  banked picker written from its plan (`tests/unit/tb_ptb_picker.sv`, seen
+  to fail on the old picker and on ten broken copies); the four-state run on
+  the RTL in Icarus, which now also opens the links by a write of
+  `LINK_CONTROL` and fails if they stay closed (before, only the idle state
+  was checked);
+- the mutant check: the banked RTL left five survivors of thirty, three of
+  which now fail a bench check (unlisted response opcodes to every group of
+  eight in `stale`, RESERVE fills and a RESERVE change under traffic in
+  `full`); the four that no port can show are argued in the testbench's
+  README, section Mutants that no port shows;
+- the frozen outline (189.540 x 265.410 um) as a flow setting
+  (`PNR_DIE_SIZE`), held by the floorplan check, which starts the banked
+  netlist at 49.21%;
+- synthesis as its settings say: `SYNTH_ARGS` (`-noabc -nofsm`) now reaches
+  the main pass, so ABC runs once (run synth_noabc, placements compared in
+  place_abc);
+- hold buffers at their causes: the core_clk chains are restitched after the
+  tree in the order of the clock branches (run chain_branches), which took
+  the scan-input hold buffers from 8,758 to 2,828 and all hold buffers from
+  20,935 to 14,362 on the frozen RTL (run route_chains), and the hold repair
+  uses the RVT BUFx2, 14% fewer buffers on the same database (run
+  hold_buffer_vt). With both, the repair of the banked RTL took 9,313
+  (run route_banks). The repair reports its buffers by class. Clocking the
+  input registers early was tried and not taken (run input_early);
+- the clock trunk is driven from a buffer at the port, 17 ps less insertion
+  at every register;
+- the power grid designed from the IR map (run grid_from_ir): wider M8 and
+  M9 straps, sparser M5 and narrower M7 straps, 1.70% and 1.63% of drop on
+  a copy of the routed layout, with fewer tracks taken on M3 to M7; the
+  sign-off configuration's feed points regenerated for the frozen outline;
+  the power breakdown in the plan;
+- the kit-update ECO (`make eco`), its sign-off configuration
+  `signoff/ptb_eco.toml` with its frozen table, `make check-eco` and
+  `make check-eco-swap`, the hand-off views (`make views`), the integration
+  guide (doc/integration.rst) and the kit-update note (doc/kit_update.rst);
+- a clean-checkout `make signoff` that reached GDS and a complete sign-off
+  run (run clean_8023950, RTL of 91b2693), whose misses are in
+  `signoff/pending`.
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- routing: the netlist does not yet route at the specification's starting
-  utilization of 50%. Three kinds of attempt missed the target on the lane
-  stack: placement settings and a 28% larger die (route_probes), thirty
-  congestion iterations (route_probes), and routing channels through the
-  lane stack (place_lane_channels). Three changes then took the overflow
-  down: the lanes in one row on the south strip (place_lane_row), the
-  tracker's picks and beat selects carried as 7-bit indices
-  (place_indices), and placement for routability (place_routability, probe
-  54,847 to 10,299). After the tree and repair the global route of the
-  routability placement leaves 8,616 (route_routability), against 35,110
-  for the placement before on the same netlist (clean_8023950). Thirty
-  congestion iterations take it to 3,172, but only by detours that cost
-  1.5 ns of setup (route_iterations). What is left lies in one band across
-  the west two thirds of the die, and the nets in it are the tracker's own
-  (run tracker_band). The bank structure of doc/tracker_banks.rst is the
-  next step, an RTL change that this report and its review allow under the
-  freeze rule;
-- the layout of clean_8023950 is not routed clean. The sign-off command
-  finds 45,214 shorts and 117,724 rule markers in 37 rules in the routing
-  check (no open), 2,017 shorts in LVS and 9,082 DRC markers in 16 rules
-  beyond a stock block's. Setup is -1,027.8 ps at SS, hold -62.0 ps in func
-  at FF, slew is over the limit on 15,913 pins at SS, and clock slew at TT
-  reaches 104.5 ps against 60 ps, because nets and clock nets detour around
-  the congested middle;
-- hold in shift mode: -125.2 ps at FF and -90.2 ps at SS by the sign-off
-  command, worst on paths from cfg_clk registers (the AHB request toggle and
-  request registers) into core_clk registers. Outside shift the two clocks
-  are unrelated, so the flow SDC gave those paths no hold check, and the
-  repair did not see them. The flow SDC now gives them a minimum delay of 0
-  each way, which is the hold check of one edge. On the repaired database
-  of route_routability the repair then took shift-mode hold from -20.9 ps
-  to +10.0 ps with 22 buffers (run shift_crossings). It has not run in a
-  full flow yet, and most of the routed misses come from the clock trees'
-  detours;
-- static IR drop: 2.56% on VDD and 3.05% on VSS against 2%, at a workload
-  power of 190.0 mW, nearly twice the planned 100 mW. The command's macro
-  power figure is 108.3 mW, against the plan's 44 mW; how it is made up was
-  not analysed, and the grid was not changed for it;
-- the clock nets are routed without the double width and spacing rule:
-  with overflow left, the global router drops the rule a few nets at a time
-  and restarts its iterations, with every clock net ruled and with the 159
-  trunk nets only (run clock_rule_probe), so the passes take the rule off
-  every clock net (`PNR_CLOCK_NDR_NETS=none` at global route);
-- timing after the tree: -94.7 ps (TNS -9.6 ns) at SS after repair in
-  clean_8023950 and -80.5 ps (TNS -7.2 ns) in route_routability, in the
-  allocation candidates' ranking, and -275 to -710 ps at global route
-  because of the router's detours;
-- hold buffers: about 6,490 of the repair's buffers sit between chain
-  neighbours on different clock branches (run hold_passes). Ordering the
-  chains by clock branch would remove most of them, at the cost of longer
-  chains;
-- size: the planned 50,000 cells of the first plan were an estimate made
-  before the RTL existed. The planned size is now 150,000 cells, from the
-  frozen synthesis (143,036 logic cells at `TRACKER_ENTRIES` = 96, most of
-  them the tracker's 96 entries and its 96-way picks, reads and searches;
-  Yenisei-PTB plan, section RTL freeze). The size check passes, with
-  1.5891e+05 cells as it counts them on the RTL of 91b2693, in
-  clean_8023950;
-- no layout of the frozen RTL has been made yet. Its only change, the
-  copy-back check's wait, is one flop and a 7-bit compare;
-- mutant survivors: two of the thirty and one of the control twenty in the
-  CI dry run of c0479a0, each one that no port shows: a lane macro's read
-  enable, the copy-back checker's mux input for the absent entry 120, and a
-  DBIDResp to entry 1, which is always a FREQ entry (Yenisei-PTB testbench,
-  section Mutants that no port shows);
+{ROUTE_OPEN}
+- no layout of the banked RTL has been routed in detail or judged by the
+  sign-off command. Every routed, DRC, LVS, slack, electrical and clock
+  figure above is of the congested layout of clean_8023950;
+- placed setup: -83.3 ps against the goal of -47 ps on the banked RTL;
+  placements of one netlist differ by 50 ps and more between runs (runs
+  place_abc, route_chains);
+- core_clk insertion: 319.9 ps for the latest register at SS after the tree of the banked RTL, on placement parasitics, against the aim of 300 ps (the cap is 350 ps); routed, the clock nets of clean_8023950 detoured to 510.3 ps, and the clock rule on M5 to M7 has not yet been routed on a layout without overflow;
+- hold buffers: 9,313 after the repair of the banked RTL, against the aim of a few thousand; the largest class left is the input ports'
+  (7,561 on the frozen RTL), which run input_early did not remove;
+- power: 146.0 mW at TT against the plan's 100 mW. Gating the register
+  files' clocks by their enables would save about 9 mW in the workload and
+  the 8,390 ungated registers about 4.6 mW (estimates in the plan's Power
+  section); neither is built. The new grid's drop was measured on a copy of
+  clean_8023950's layout, not by the sign-off command on a layout routed
+  with it;
+- the kit-update ECO did not reach a routed database on clean_8023950's
+  layout: its detailed route was stopped in the first pass, at about an
+  hour a pass over that congested layout (run eco_first). It has not run on
+  a layout of the banked RTL;
+- the picker index reads by bank and the bank copies of the remaining
+  registered indices in the bank plan are not built;
 - the bench reads the 5-cycle read-data limit as binding on the fabric's
   CompData too, and a CompDBIDResp to an entry that already has its DBID as
   an unexpected response; both are readings of the specification, listed
-  in the testbench's README;
-- the pickers that hold their pick rely on an argument, not a bench case:
-  the wants that they hold end only with the entry's own commit. No bench
-  run withdraws a held pick. The pickers of one channel now also keep their
-  pick while the channel is closed, on the same argument;
-- the allocation search's new ranking was compared with the previous logic
-  only in a scratch simulation of the bench's tests (about 330,000 cycles,
-  no mismatch), not by a proof, and the bench does not check which pair a
-  128-byte request takes while a host header claims a shared entry;
-- the wait of the copy-back check was not measured under the workload mix,
-  and the full `snoop_order` sweep (2,100 cases, about 60 s) runs only by
-  hand, since the sign-off command allows twelve bench runs of 40 s;
-- the project's own checks on the layout of clean_8023950: the scan shift
-  through all 25 chains, the four-state netlist simulation, the floorplan
-  check and the SLVT and banned-cell counts pass; core_clk insertion
-  (510.3 ps) and skew (152.9 ps) fail, and the clock-path slew is not
-  measured because neither SDC sets a clock-path limit;
-- the lock check is N/A in a clone outside the project's folder, so the
-  clean-checkout run did not compare it; it passes in the project's own
-  checkout;
-- the kit-update ECO (`make eco`) has not reached a routed database. On the
-  layout of clean_8023950 the swap found no banned cell and the repair
-  ran, but the incremental global route of its 14,901 touched nets took 62
-  minutes with three congestion iterations, because every route crosses
-  the overflowing middle of the die, and the detailed route was stopped in
-  its first pass at 16.8 GB (run eco_first). The ECO's views, its sign-off run and
-  `make check-eco` wait for that route. The hand-off views of the frozen
-  layout are written (`make views-frozen`).
+  in the testbench's README. The review case for the shared entries shows
+  that a fabric request arriving with a host header holds off one cycle, as
+  the RTL documents; the interface does not order the two;
+- the twelve bench runs take about 38 to 43 s, at the sign-off command's
+  40 s mark, which slows its gatesim and mutant checks;
+- the lock check is N/A in a clone outside the project's folder; it passes
+  in the project's own checkout.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -227,7 +171,9 @@ The block is one flat level, so no flat-timing script across levels is needed.
 The project needs the installed sign-off command `signoff` (only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator, Python 3
-with pytest, KLayout for pictures and GDS, and rumur for `make model`.
+with pytest, KLayout for pictures and GDS, rumur for `make model`, EQY with
+Yosys for the allocation's equivalence proof, and Icarus Verilog 13 for the
+four-state runs.
 
 ## Running
 
@@ -240,6 +186,7 @@ with pytest, KLayout for pictures and GDS, and rumur for `make model`.
 | `make route-probe` | a quick global route of one database (`PNR_PROBE_DB`), with its overflow map |
 | `make picture` | a picture of one database (`PICTURE_DB`, the final one unless given) with the standard cells coloured by unit and the macros outlined, in `build/pnr/unit_picture.png`; the legend is in the picture and in the command's last lines |
 | `make model` | the two Murphi models (outside CI) |
+| `tests/eqy/run.sh` | the equivalence proof of the banked allocation against the frozen one (outside CI, about 10 minutes) |
 | `make kit-update` | the build-time copy of the kit with the update applied |
 | `make eco` | the kit update taken by an ECO on the frozen final database, under `build/eco/` |
 | `make check-eco` | the own checks on the ECO layout |
