@@ -51,6 +51,7 @@ place_abc            f272231      detailed placement     -101.7    -5.86        
 route_chains         f272231      repair (GR stopped)    -95.7     -18.9        +9.5   n/a       n/a      24,658
 place_banks          efacdca      placement, probe       -83.3     -3.21        n/a    720       n/a      26,340
 eco_first            160bf79      ECO repair             -178.6    -74.3        +10.0  n/a       n/a      n/a
+route_banks          efacdca      repair, GR unfinished  -51.6     -1.31        +9.6   see note  n/a      23,729
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -167,3 +168,10 @@ clean_8023950 and repeated the sign-off command's static IR analysis with
 every instance at its measured power: 2.02% on VDD and 2.38% on VSS with
 the first grid, 1.70% and 1.63% with the new one (limit 2%). It placed and
 routed nothing, so its timing, overflow, DRC and area columns are n/a.
+
+place_banks is the placement of the banked tracker; its overflow is the
+probe's on the placed database. route_banks continued it through the tree,
+the repair and the global route; its slack, hold and area are the repair
+report's, its overflow is unknown because the global route had not
+finished (the probe of its tree database read 1,303), and route_chains is
+the same stages on the frozen RTL, with the global route stopped.

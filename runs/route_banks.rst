@@ -62,7 +62,12 @@ TNS for most of that time, at over 4,000 passes, and -1.3 ns at the end.
 Global route
 ------------
 
-{GR_SECTION}
+The stage runs the router with the clock rule on M5 to M7 and 30 congestion
+iterations on the repaired database. It reported the routing resources and
+started its congestion iterations at about 10:12, and it was in the 17th of
+them at 10:46 without an overflow figure in its log. It had not finished
+when this record was written, so the overflow after the tree and repair
+with the clock rule on is not known.
 
 Not run
 -------

@@ -49,7 +49,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 | core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_banks, route_chains |
 | setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS, placement parasitics, banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | route_banks, route_chains |
 | hold buffers after the repair | a few thousand (aim) | 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_banks, route_chains, hold_buffer_vt |
-| global-route overflow | none | {GR_FIG} | {GR_RUN} |
+| global-route overflow | none | not known for the banked RTL: its global route after the tree and repair, with the clock rule on M5 to M7, was still in its congestion iterations (17 of 30 after 35 minutes) when this text was written. Congestion probes without the clock rule read 720 after placement and 1,303 after the tree; 8,616 after the tree and repair of the frozen netlist | route_banks, place_banks, route_routability |
 | setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean | clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 510.3 ps and 152.9 ps by `make check-layout`, clock nets routed without their rule; 384.5 ps and 94.5 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
 | LVS | no open, short or port miss | 2,017 shorts | clean_8023950 |
@@ -131,7 +131,11 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-{ROUTE_OPEN}
+- routing: whether the banked RTL routes without overflow after the tree and
+  repair, with the clock rule on, is not known, because that global route
+  had not finished (run route_banks). The probes read 720 after placement
+  and 1,303 after the tree without the clock rule, all in one spot at x 80
+  to 140 um and y 150 to 160 um;
 - no layout of the banked RTL has been routed in detail or judged by the
   sign-off command. Every routed, DRC, LVS, slack, electrical and clock
   figure above is of the congested layout of clean_8023950;
