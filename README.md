@@ -142,9 +142,14 @@ it):
 - placed setup: -83.3 ps against the goal of -47 ps on the banked RTL;
   placements of one netlist differ by 50 ps and more between runs (runs
   place_abc, route_chains);
-- core_clk insertion: 319.9 ps for the latest register at SS after the tree of the banked RTL, on placement parasitics, against the aim of 300 ps (the cap is 350 ps); routed, the clock nets of clean_8023950 detoured to 510.3 ps, and the clock rule on M5 to M7 has not yet been routed on a layout without overflow;
-- hold buffers: 9,313 after the repair of the banked RTL, against the aim of a few thousand; the largest class left is the input ports'
-  (7,561 on the frozen RTL), which run input_early did not remove;
+- core_clk insertion: 319.9 ps for the latest register at SS after the
+  tree of the banked RTL, on placement parasitics, against the aim of
+  300 ps (the cap is 350 ps); routed, the clock nets of clean_8023950
+  detoured to 510.3 ps, and the clock rule on M5 to M7 has not yet been
+  routed on a layout without overflow;
+- hold buffers: 9,313 after the repair of the banked RTL, against the aim
+  of a few thousand; the largest class left is the input ports' (4,194),
+  which run input_early did not remove;
 - power: 146.0 mW at TT against the plan's 100 mW. Gating the register
   files' clocks by their enables would save about 9 mW in the workload and
   the 8,390 ungated registers about 4.6 mW (estimates in the plan's Power
