@@ -495,23 +495,9 @@ report_line $report [format "Scan chains restitched by clock branch (%d stages u
 set stitched [trace_chains $results_dir/reports/scan_chains.txt "the restitched netlist"]
 report_line $report "Restitched $stitched scan flops"
 
-# Route every clock net with double width and spacing on the clock layers
-set tech [ord::get_db_tech]
-lassign [split [setting PNR_CLOCK_LAYERS] -] bottom top
-set widths {}
-set spacings {}
-set low [[$tech findLayer $bottom] getRoutingLevel]
-set high [[$tech findLayer $top] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  set level [$layer getRoutingLevel]
-  if {$level == 0} {
-    continue
-  }
-  set factor [expr {$level >= $low && $level <= $high ? 2 : 1}]
-  lappend widths [$layer getName] [expr {$factor * [micron [$layer getWidth]]}]
-  lappend spacings [$layer getName] [expr {$factor * [micron [$layer getSpacing]]}]
-}
-create_ndr -name clock_double -width $widths -spacing $spacings
+# Route every clock net with double spacing on the clock layers, and double
+# width on the wide ones among them (clock_rule in route_common.tcl)
+clock_rule
 assign_ndr -ndr clock_double -all_clocks
 
 # With PNR_CLOCK_NDR_NETS=trunk the leaf nets, which reach every flop's
@@ -534,7 +520,7 @@ foreach net [$block getNets] {
   }
   incr ruled
 }
-report_line $report "Clock nets on the double width and spacing rule of [setting PNR_CLOCK_LAYERS]: $ruled"
+report_line $report "Clock nets on the clock rule (double spacing on [setting PNR_CLOCK_LAYERS], double width on [setting PNR_CLOCK_WIDE_LAYERS]): $ruled"
 
 # Read the constraints again, with port budgets from the built tree
 read_tree_constraints

@@ -26,6 +26,68 @@ proc read_tree_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# Routing levels of a layer span such as M5-M7, or {0 -1} for none
+proc layer_span {span} {
+  set tech [ord::get_db_tech]
+  if {$span eq ""} {
+    return {0 -1}
+  }
+  lassign [split $span -] bottom top
+  if {$top eq ""} {
+    set top $bottom
+  }
+  set levels {}
+  foreach name [list $bottom $top] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+      error "$name in the layer span $span is not a routing layer"
+    }
+    lappend levels [$layer getRoutingLevel]
+  }
+  return $levels
+}
+# The clock nets' rule, clock_double: double spacing on the layers of
+# PNR_CLOCK_LAYERS and double width on those of PNR_CLOCK_WIDE_LAYERS, the
+# default elsewhere. Creates the rule, or sets the layers of one that the
+# database already has.
+proc clock_rule {} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  lassign [layer_span [setting PNR_CLOCK_LAYERS]] space_low space_high
+  lassign [layer_span [setting PNR_CLOCK_WIDE_LAYERS]] wide_low wide_high
+  if {$wide_low <= $wide_high && ($wide_low < $space_low || $wide_high > $space_high)} {
+    error "the wide clock layers [setting PNR_CLOCK_WIDE_LAYERS] are not all clock layers ([setting PNR_CLOCK_LAYERS])"
+  }
+  set widths {}
+  set spacings {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level == 0} {
+      continue
+    }
+    set width [expr {$level >= $wide_low && $level <= $wide_high ? 2 : 1}]
+    set space [expr {$level >= $space_low && $level <= $space_high ? 2 : 1}]
+    lappend widths [$layer getName] [expr {$width * [$layer getWidth]}]
+    lappend spacings [$layer getName] [expr {$space * [$layer getSpacing]}]
+  }
+  set rule [$block findNonDefaultRule clock_double]
+  if {$rule eq "NULL"} {
+    set widths_um {}
+    set spacings_um {}
+    foreach {name width} $widths {name space} $spacings {
+      lappend widths_um $name [micron $width]
+      lappend spacings_um $name [micron $space]
+    }
+    create_ndr -name clock_double -width $widths_um -spacing $spacings_um
+    return
+  }
+  foreach {name width} $widths {name space} $spacings {
+    set layer_rule [$rule getLayerRule [$tech findLayer $name]]
+    $layer_rule setWidth $width
+    $layer_rule setSpacing $space
+  }
+}
+
 proc set_route_layers {} {
   set_routing_layers -signal [setting PNR_MIN_LAYER]-[setting PNR_MAX_LAYER] \
     -clock [setting PNR_CLOCK_LAYERS]
