@@ -136,6 +136,18 @@ $(ROUTE_DIR)/9_global_route.odb: $(ROUTE_DIR)/9_1_global_route.odb $(PNR_SCRIPTS
 $(ROUTE_DIR)/10_detail_route.odb: $(ROUTE_DIR)/9_global_route.odb $(PNR_SCRIPTS)/detail_route.tcl | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/10_detail_route.log $(PNR_SCRIPTS)/detail_route.tcl
 
+# Continue a detailed route from the newest database that a run of it wrote
+# (its snapshot after a pass, or 10_detail_route.odb), or from
+# PNR_ROUTE_RESUME when given. The log of each continuation is kept.
+ROUTE_NEWEST = $(shell ls -t $(ROUTE_DIR)/10_detail_route_snapshots/*/drt_iter*.odb \
+                 $(wildcard $(ROUTE_DIR)/10_detail_route.odb) 2>/dev/null | head -1)
+detail-route-resume: | $(ROUTE_LOGS)
+	@resume="$${PNR_ROUTE_RESUME:-$(ROUTE_NEWEST)}"; \
+	if [ -z "$$resume" ]; then echo "no detailed-route database to continue from in $(ROUTE_DIR)"; exit 1; fi; \
+	log=$(ROUTE_LOGS)/10_detail_route_resume_$$(date +%Y%m%d_%H%M%S).log; \
+	echo "Continuing the detailed route from $$resume, log $$log"; \
+	PNR_ROUTE_RESUME=$$resume $(ROUTE_RUN) -log $$log $(PNR_SCRIPTS)/detail_route.tcl
+
 # Post-route repair: the ECO's repair and route steps (flow/eco.mk) on the
 # routed database, with the installed kit and its extraction, for what
 # the routed wires broke
@@ -199,7 +211,7 @@ picture:
 $(ROUTE_DIR)/reports/route.rpt: $(PNR_SCRIPTS)/report_route.tcl FORCE | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/report_route.log $(PNR_SCRIPTS)/report_route.tcl
 
-.PHONY: scan-stitch cts repair global-route detail-route fix fill final gds route route-report route-probe picture clean-route FORCE
+.PHONY: scan-stitch cts repair global-route detail-route detail-route-resume fix fill final gds route route-report route-probe picture clean-route FORCE
 
 FORCE:
 
@@ -218,5 +230,6 @@ route-report: $(ROUTE_DIR)/reports/route.rpt
 clean-route:
 	rm -f $(foreach stage,6_scan_stitch 7_cts 8_repair 9_1_global_route 9_global_route 10_detail_route 10_1_fix 10_2_fix_route 11_fill 6_final, \
 	        $(ROUTE_DIR)/$(stage).odb) $(ROUTE_DIR)/6_final.{def,v,gds,spef}
+	rm -rf $(ROUTE_DIR)/10_detail_route_snapshots
 
 .DEFAULT_GOAL := $(ROUTE_SAVED_GOAL)

@@ -1,7 +1,22 @@
 # Detailed route
 
 source [file dirname [info script]]/route_common.tcl
-read_stage 9_global_route
+
+# A route that did not end in its session continues from a database that a
+# run of this stage wrote: a snapshot after one of its passes, or the stage's
+# own output. The router then treats the wires it finds as its own first
+# routing, so its first three passes only add what is missing and mark
+# what breaks a rule, and the passes after them mend the marks.
+if {[info exists ::env(PNR_ROUTE_RESUME)] && $::env(PNR_ROUTE_RESUME) ne ""} {
+  set resume $::env(PNR_ROUTE_RESUME)
+  if {![file exists $resume]} {
+    error "no database $resume to continue the detailed route from"
+  }
+  read_db $resume
+} else {
+  set resume ""
+  read_stage 9_global_route
+}
 
 set report $results_dir/reports/10_detail_route.rpt
 file delete $report
@@ -34,6 +49,22 @@ if {$overflow != 0 || $wns < $least} {
   report_line $report "Routed over the gate: global route left overflow $overflow and setup WNS $wns ps, against 0 and $least ps"
 }
 report_line $report "Global route: overflow $overflow, setup WNS $wns ps; at most $passes router passes"
+if {$resume ne ""} {
+  report_line $report "Continued from $resume"
+}
+
+# The router writes the database after each pass that leaves markers, into
+# a folder of its own for each run of this stage, so that a route stopped
+# by the end of a session loses at most one pass
+set snapshots $results_dir/10_detail_route_snapshots
+set run 1
+while {[file exists $snapshots/$run]} {
+  incr run
+}
+file mkdir $snapshots/$run
+detailed_route_debug -snapshot_dir $snapshots/$run
+set_debug_level DRT snapshot 1
+report_line $report "Snapshots after each pass: $snapshots/$run/drt_iter<pass>.odb"
 
 # Route with the fixed thread count, signals no higher than M7
 set_thread_count [setting PNR_ROUTE_THREADS]
