@@ -56,6 +56,8 @@ route_resistance     efacdca      global route           -24.1     -0.70        
 route_final          efacdca      detailed route (2 of   n/a       n/a          n/a    0         91,211   23,729
                                   4 passes, stopped)
 route_rule_m5        efacdca      DR pass 1 (trial)      n/a       n/a          n/a    0         143,247  23,729
+route_resume         05354ed      DR continued (small    n/a       n/a          n/a    n/a       0        n/a
+                                  example design)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -196,3 +198,8 @@ route_rule_m5 repeated route_final's first pass with the clock rule's width
 taken off M5 in a scratch copy of the global route (spacing still double):
 143,247 markers against 194,142, and none of them Rect Only on M5 against
 37,691. The flow was not changed by it.
+
+route_resume tried the continuation of a stopped detailed route on the
+installed flow's small example design: the route went from 9 markers in
+the written database to none after the three incremental passes and one
+ordinary pass. Its DRC column is the router's count at the end.
