@@ -819,8 +819,12 @@ because the cells' intrinsic delay does not grow. On 300 ps that is at most
 24 ps, and on 60 ps of skew at most 5 ps. The 50 ps and 20 ps of margin cover
 that and leave room for the repair that follows.
 
-Clock nets route on M5 to M7 with double width and double spacing. The
-macros' clock pins hang on the register tree, not on an early branch, because
+Clock nets route on M5 to M7 with double spacing, and with double width on
+M6 and M7. At double width on M5 the detailed router could not make the
+wires and their vias into plain rectangles, and that class of marker
+hardly fell from one pass to the next (runs route_final and route_rule_m5),
+so M5 keeps the default width. The tree's delay estimate uses the M5
+default wire in any case. The macros' clock pins hang on the register tree, not on an early branch, because
 the cap leaves little room for useful skew and the macro read path is budgeted
 at zero skew. A clock gate's clock arrives earlier than its registers', so
 its enable must come directly from a flop. The ``cfg_clk`` tree is local to

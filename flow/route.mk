@@ -198,6 +198,15 @@ route-probe: | $(ROUTE_LOGS)
 	$(PYTHON_EXE) $(PNR_SCRIPTS)/congestion_map.py $(PNR_PROBE_DIR)/congestion.rpt \
 	  $$(cut -d' ' -f1 $(PNR_DIR)/OUTLINE) $$(cut -d' ' -f2 $(PNR_DIR)/OUTLINE) $(PNR_PROBE_DIR)/congestion.png
 
+# Usage map of a global route, rebuilt from its stored guides
+export PNR_USAGE_DB   ?= $(ROUTE_DIR)/9_1_global_route.odb
+export PNR_USAGE_FILE ?= $(ROUTE_DIR)/reports/9_usage.txt
+USAGE_PNG ?= $(ROUTE_DIR)/usage_map.png
+
+usage-map: | $(ROUTE_LOGS)
+	$(ROUTE_RUN) -log $(ROUTE_LOGS)/usage_map.log $(PNR_SCRIPTS)/route_usage.tcl
+	$(PYTHON_EXE) $(PNR_SCRIPTS)/usage_map.py $(PNR_USAGE_FILE) $(USAGE_PNG)
+
 # Picture of a placed or routed database with the cells coloured by unit.
 # It does not build the database, so that a picture never starts the flow.
 PICTURE_DB    ?= $(ROUTE_DIR)/6_final.odb
@@ -211,7 +220,7 @@ picture:
 $(ROUTE_DIR)/reports/route.rpt: $(PNR_SCRIPTS)/report_route.tcl FORCE | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/report_route.log $(PNR_SCRIPTS)/report_route.tcl
 
-.PHONY: scan-stitch cts repair global-route detail-route detail-route-resume fix fill final gds route route-report route-probe picture clean-route FORCE
+.PHONY: scan-stitch cts repair global-route detail-route detail-route-resume fix fill final gds route route-report route-probe usage-map picture clean-route FORCE
 
 FORCE:
 
