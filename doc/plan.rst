@@ -819,12 +819,16 @@ because the cells' intrinsic delay does not grow. On 300 ps that is at most
 24 ps, and on 60 ps of skew at most 5 ps. The 50 ps and 20 ps of margin cover
 that and leave room for the repair that follows.
 
-Clock nets route on M5 to M7 with double spacing, and with double width on
-M6 and M7. At double width on M5 the detailed router could not make the
-wires and their vias into plain rectangles, and that class of marker
-hardly fell from one pass to the next (runs route_final and route_rule_m5),
-so M5 keeps the default width. The tree's delay estimate uses the M5
-default wire in any case. The macros' clock pins hang on the register tree, not on an early branch, because
+Clock nets route on M5 to M7 with double spacing and the default width.
+The kit's width tables allow only the default width and five times it or
+more on M4 to M7 (0.024 um and 0.120 um on M5, 0.032 um and 0.160 um on M6
+and M7), so a double-width wire there is illegal. The detailed router
+marked such wires as Rect Only, and on M5 that class hardly fell from one
+pass to the next (runs route_final, route_rule_m5 and route_clock_rule). A
+wire of five times the width would take five tracks for each clock net.
+The tree's delay estimate uses the default M5 wire.
+
+The macros' clock pins hang on the register tree, not on an early branch, because
 the cap leaves little room for useful skew and the macro read path is budgeted
 at zero skew. A clock gate's clock arrives earlier than its registers', so
 its enable must come directly from a flop. The ``cfg_clk`` tree is local to

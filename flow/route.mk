@@ -39,13 +39,13 @@ export PNR_CHAIN_BRANCH_LEVEL ?= 2
 export PNR_CLOCK_BUFFER     ?= BUFx16f_ASAP7_75t_SL
 export PNR_CLOCK_WIRE_LAYER ?= M5
 export PNR_CLOCK_LAYERS     ?= M5-M7
-# The clock rule doubles the spacing on every clock layer and the width on
-# these. At double width on M5 the detailed router left 37,691 Rect Only
-# markers on M5 after its first pass, and that class fell by 14% in the
-# second (run route_final); with the width taken off M5 it was gone (run
-# route_rule_m5). On M6 and M7 the class fell by 39% and 69% in the second
-# pass, so the width stays there.
-export PNR_CLOCK_WIDE_LAYERS ?= M6-M7
+# The clock rule doubles the spacing on every clock layer, and the width on
+# the layers given here (none). The kit allows only the default width and
+# five times it and more on M4 to M7 (their width tables), so a double-width
+# wire there is illegal. The detailed router marked such wires as Rect
+# Only, and on M5 that class hardly fell between passes (runs route_final,
+# route_rule_m5, route_clock_rule).
+export PNR_CLOCK_WIDE_LAYERS ?= none
 export PNR_CLOCK_NDR_NETS   ?= all
 export PNR_INSERTION_TARGET ?= 300
 export PNR_SKEW_TARGET      ?= 60

@@ -58,5 +58,5 @@ areas::
    :alt: Usage of the global route by gcell: green over most of the core, yellow to red in the middle of the tracker, dark over the eight lane macros in the south and the record and byte-valid macros in the north
 
 The busiest gcells are in the middle of the core, where the tracker's
-banks meet, and along the west and east ingress units. No region stands
+banks meet, and in two patches near the west and east edges. No region stands
 out as a band.

@@ -29,7 +29,7 @@ proc read_tree_constraints {} {
 # Routing levels of a layer span such as M5-M7, or {0 -1} for none
 proc layer_span {span} {
   set tech [ord::get_db_tech]
-  if {$span eq ""} {
+  if {$span eq "none"} {
     return {0 -1}
   }
   lassign [split $span -] bottom top
