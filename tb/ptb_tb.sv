@@ -5804,10 +5804,12 @@ module ptb_tb;
   // Answers of one buffered line behind other snoop answers
   localparam int ORDER_LAYOUTS = 4;
   localparam int ORDER_BUSY = 12;
-  localparam int ORDER_FIRST_OFFSET = -12;
+  localparam int ORDER_EARLIEST_STALL = -12;
+  localparam int ORDER_FIRST_OFFSET = -2;
   localparam int ORDER_LAST_OFFSET = 12;
   localparam int ORDER_LONGEST_STALL = 20;
   localparam int ORDER_BEAT_DELAY = 140;
+  localparam int ORDER_BEAT_LEAD = 16;
   localparam int ORDER_ANSWER_LEAD = -6;
   string order_layout_name[ORDER_LAYOUTS] = '{"line snoops in the lowest entries", "a snoop of another line between them",
                                               "the second in a lower entry than the first",
@@ -5829,6 +5831,19 @@ module ptb_tb;
       wait_cycles(6);
     end
   endtask
+
+  // Move the waiting beat of a write to another cycle
+  function automatic bit move_beat(Txn t, longint due);
+    MessageQueue pending = inbound_queue[CH_CHI_DAT];
+    bit moved = 1'b0;
+    foreach (pending.items[index]) begin
+      if (pending.items[index].serial == t.serial && pending.items[index].kind == MSG_WRITE_DATA) begin
+        pending.items[index].due = due;
+        moved = 1'b1;
+      end
+    end
+    return moved;
+  endfunction
 
   // Check the entry that a forwarded snoop took
   task automatic order_entry(Txn t, int expected, string role);
@@ -5868,7 +5883,6 @@ module ptb_tb;
     copy_back = Bench::new_fabric_write(order_cases % RN_COUNT, line, WRITE_BACK_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
     copy_back.data_delay = ORDER_BEAT_DELAY;
     wait_for(copy_back, SEEN_DBID_OUT, 400);
-    beat_due = copy_back.c_dbid_out + longint'(ORDER_BEAT_DELAY);
     wait_cycles(8);
 
     // Place the snoops
@@ -5927,10 +5941,17 @@ module ptb_tb;
     order_entry(held_other, first + 5, "held answer");
     line_snoops = '{line_first, line_second, line_third};
 
+    // Pull the beat in once the snoops are placed. The bridge is quiet from
+    // then until the answers are released, so a longer wait only adds cycles.
+    if (!move_beat(copy_back, cycle + longint'(ORDER_BEAT_LEAD))) begin
+      Bench::fail($sformatf("snoop_order: the copy-back's beat was sent before the snoops were placed in cycle %0d", cycle));
+    end
+    beat_due = cycle + longint'(ORDER_BEAT_LEAD);
+
     // Release the fabric answers, the burst two to a cycle
     stall_start = beat_due + longint'(offset);
     stall_end = stall_start + longint'(stall);
-    if (cycle + 2 > beat_due + longint'(ORDER_ANSWER_LEAD) || cycle + 2 > stall_start) begin
+    if (cycle + 2 > beat_due + longint'(ORDER_EARLIEST_STALL) || cycle + 2 > stall_start) begin
       Bench::fail($sformatf("snoop_order: the snoops were placed only in cycle %0d, too late for the beat due in cycle %0d", cycle, beat_due));
     end
     foreach (others[index]) begin
@@ -5938,8 +5959,14 @@ module ptb_tb;
       Bench::release_txn_after(others[index], int'(beat_due - cycle) + ORDER_ANSWER_LEAD + step);
     end
 
-    // Stall host_tx_rsp around the beat
-    while (cycle < stall_end || cycle < beat_due + 40) begin
+    // Stall host_tx_rsp around the beat. Check that host_tx_rsp is idle
+    // before ORDER_FIRST_OFFSET, where ready changes nothing in the bridge,
+    // because the sweep takes an earlier stall as a later, shorter one.
+    while (cycle < stall_end || cycle <= beat_due + longint'(ORDER_FIRST_OFFSET)) begin
+      if (host_tx_rsp_valid && cycle >= beat_due + longint'(ORDER_EARLIEST_STALL) && cycle <= beat_due + longint'(ORDER_FIRST_OFFSET)) begin
+        Bench::fail($sformatf("snoop_order: host_tx_rsp offered a message in cycle %0d, %0d cycles before the beat, where the sweep takes it as idle",
+                              cycle, beat_due - cycle));
+      end
       if (trace && stall > 0 && cycle == stall_start) Bench::note($sformatf("snoop_order: host_tx_rsp not ready for %0d cycles", stall));
       force_not_ready[OC_HOST_RSP] = cycle >= stall_start && cycle < stall_end;
       wait_cycles(1);
@@ -5976,9 +6003,11 @@ module ptb_tb;
                                    int stall_low, int stall_high, inout logic [39:0] base);
     for (int layout = layout_low; layout <= layout_high; layout++) begin
       for (int offset = offset_low; offset <= offset_high; offset++) begin
+        // Run the case without a stall once, at the first offset
+        int first_stall = (stall_low == 0 && offset > offset_low && stall_high > 0) ? 1 : stall_low;
         Bench::note($sformatf("snoop_order: %s, stall from %0d cycles after the beat is due, %0d to %0d cycles long",
-                              order_layout_name[layout], offset, stall_low, stall_high));
-        for (int stall = stall_low; stall <= stall_high; stall++) begin
+                              order_layout_name[layout], offset, first_stall, stall_high));
+        for (int stall = first_stall; stall <= stall_high; stall++) begin
           snoop_order_case(layout, offset, stall, base);
           base += 40'h40;
         end
