@@ -1114,7 +1114,7 @@ to this section. Each counterexample becomes a case of the ``review`` run.
 The self-checking testbench (``tb/ptb_tb.sv``) is written from the
 specification and keeps its own program-order model of memory at byte level.
 It has twelve runs. A thirteenth, ``snoop_order``, sweeps the order of
-buffered snoop answers over 2,100 cases, and ``backpressure`` runs 546 of
+buffered snoop answers over 1,204 cases, and ``backpressure`` runs 322 of
 them (Yenisei-PTB testbench).
 
 .. list-table::
@@ -1154,7 +1154,7 @@ them (Yenisei-PTB testbench).
        reset in each cycle of an AHB crossing
    * - ``backpressure``
      - the order of buffered snoop answers behind ``host_tx_rsp`` stalls
-       (546 cases), then random ready deassertion on every outbound channel
+       (322 cases), then random ready deassertion on every outbound channel
        and slow credit return, with every credit accounted for
    * - ``full``
      - more outstanding requests than entries with slow partners, reserved
