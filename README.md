@@ -13,9 +13,9 @@ core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
 The block is not signed off. The tracker is now built in four banks, and
 the banked layout's global route after the tree and repair ends with no
-overflow and the clock rule on every clock net (run route_resistance), but
-its detailed route has not yet run to the end (run route_final), and the
-only complete sign-off run is of an earlier, congested layout (see below).
+overflow and the clock rule on every clock net (run route_clock_rule), but
+its detailed route has not yet run to the end, and the only complete
+sign-off run is of an earlier, congested layout (see below).
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
@@ -32,7 +32,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.047 | `signoff --only bench` in the clean-clone CI dry run of dc8dfe0 (banked RTL) |
+| header rate to the fabric | at least 0.98 per cycle | 1.047 | `signoff --only bench` in the clean-clone CI dry run of 9ba7d5b (banked RTL) |
 | header rate to the host | at least 0.98 per cycle | 1.039 | the same run |
 | line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 | the same run |
 | header latency, uncontended | at most 7 cycles | 7 | the same run |
@@ -41,16 +41,16 @@ findings 24 to 27), so each row also says which RTL its run used.
 | setup slack at SS after placement | -47 ps or better | -83.3 ps (TNS -3.21 ns) for the banked RTL; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_banks, place_routability, place_abc, route_chains |
 | SLVT share of cells | at most 35% | 6.4% of the placed cells (12,291 of 191,938) | place_banks |
 | banned kit-update cells | none after the ECO | 0 after placement; 0 in the final layout of clean_8023950, so the ECO's swap replaced none | place_banks, eco_first |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 90% (18 of 20) | clean-clone CI dry run of dc8dfe0 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 90% (18 of 20) | clean-clone CI dry run of 9ba7d5b |
 | RTL coverage | 90% of lines and of branches | 99.63% and 99.38%, in CI | the same run |
-| CI run time | aim 20 minutes | 25 minutes 12 s at dc8dfe0 (flow 1,216 s, beside it the sign-off step 999 s with eight jobs, with the twelve bench runs at 48 s in all), beside a twelve-thread detailed route of this project on the machine; 21 minutes 46 s at 80ed231 beside a lighter layout run | clean-clone CI dry runs of dc8dfe0 and 80ed231 |
+| CI run time | aim 20 minutes | 20 minutes 48 s at 9ba7d5b (flow 1,004 s, beside it the sign-off step 801 s with eight jobs, with the twelve bench runs at 31.1 s in all), beside a twelve-thread detailed route of this project on the machine; 25 minutes 12 s at dc8dfe0 with the bench runs at 48 s | clean-clone CI dry runs of 9ba7d5b and dc8dfe0 |
 | static IR drop per rail | at most 2% | 1.70% VDD and 1.63% VSS with the grid designed from the IR map, on a copy of clean_8023950's layout at its 146.0 mW; 2.02% and 2.38% with the earlier grid on the same copy; 2.56% and 3.05% by the sign-off command at 190.0 mW, a figure that counted the register files twice and fed VDD from the bump points of an earlier outline | grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 146.0 mW, 44% of it in the register files' clock pins (5.84 mW each against the specification's 4 mW), breakdown in the plan's Power section | grid_from_ir (clean_8023950's activity) |
 | core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_banks, route_chains |
 | setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS, placement parasitics, banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | route_banks, route_chains |
 | hold buffers after the repair | a few thousand (aim) | 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_banks, route_chains, hold_buffer_vt |
-| global-route overflow | none | 0 for the banked RTL after the tree and repair, with the clock rule on all 3,180 clock nets (none dropped), at a layer adjustment of 0.15 with resistance-aware layers; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_resistance (efacdca), route_banks |
-| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -24.1 ps (TNS -0.70 ns), hold -3.9 ps at SS and +1.6 ps at FF, with resistance-aware layers; -300.6 ps (TNS -159.5 ns) without them | route_resistance (efacdca) |
+| global-route overflow | none | 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
+| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_clock_rule, route_resistance (efacdca) |
 | detailed-route markers | none | 91,211 after the second of four passes (194,142 after the first), 32,473 of them Rect Only on M5 at the double-width clock wires; stopped early in the third pass | route_final (efacdca) |
 | setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean | clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps | 510.3 ps and 152.9 ps by `make check-layout`, clock nets routed without their rule; 384.5 ps and 94.5 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
@@ -69,7 +69,7 @@ route_banks, route_resistance and route_final (RTL efacdca; the route
 stages of c0bce3b and later), the frozen RTL from route_chains and place_abc
 (f272231), and the routed and sign-off figures from clean_8023950 (the RTL
 of 91b2693). The bench, mutant, coverage and CI figures come from the
-clean-clone CI dry run of dc8dfe0.
+clean-clone CI dry run of 9ba7d5b.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -104,13 +104,31 @@ Closed:
   `full`); the four that no port can show are argued in the testbench's
   README, section Mutants that no port shows;
 - the global route of the banked layout after the tree and repair: no
-  overflow, with the double width and spacing rule kept on all 3,180 clock
-  nets, at a layer adjustment of 0.15 with resistance-aware layers, which
-  also took setup on the routed estimate from -300.6 to -24.1 ps (run
-  route_resistance). The repair on the routed estimate is now a stage of
-  its own (off, since the incremental router stopped inside it with
-  GRT-0229), and a post-route repair stage reuses the ECO's repair and
-  route steps on the installed kit's extraction;
+  overflow, with the clock rule kept on all 3,180 clock nets, at a layer
+  adjustment of 0.15 with resistance-aware layers, which also took setup
+  on the routed estimate from -300.6 to -24.1 ps (run route_resistance).
+  The clock rule doubles the spacing on M5 to M7 at the default width,
+  because the kit's width tables allow only the default width and five
+  times it on M4 to M7; the double-width wires were illegal, and the
+  router's Rect Only markers at them did not clear (runs route_final,
+  route_rule_m5, route_clock_rule). With that rule the global route has
+  no overflow and reads -27.8 ps (run route_clock_rule), and `make
+  usage-map` draws its usage by gcell from the stored guides
+  ([runs/route_clock_rule_usage.png](runs/route_clock_rule_usage.png)).
+  The repair on the routed estimate is a stage of its own (off, since the
+  incremental router stopped inside it with GRT-0229), and a post-route
+  repair stage reuses the ECO's repair and route steps on the installed
+  kit's extraction;
+- the detailed route writes its database after every pass, and `make
+  detail-route-resume` continues a route that a session's end stopped
+  from the newest of them (tried on the installed flow's small example
+  design, run route_resume);
+- the twelve bench runs take about 30 s together standalone, down from
+  about 40 s, and 31.1 s in the CI dry run of 9ba7d5b beside a detailed
+  route, with the same bench, coverage and mutant figures: the
+  snoop_order sweep in `backpressure` no longer repeats cases whose port
+  traces are the same (the testbench's README gives the evidence and the
+  idle check that stands for the dropped cases);
 - the frozen outline (189.540 x 265.410 um) as a flow setting
   (`PNR_DIE_SIZE`), held by the floorplan check, which starts the banked
   netlist at 49.21%;
@@ -191,8 +209,6 @@ it):
   in the testbench's README. The review case for the shared entries shows
   that a fabric request arriving with a host header holds off one cycle, as
   the RTL documents; the interface does not order the two;
-- the twelve bench runs take about 38 to 43 s, at the sign-off command's
-  40 s mark, which slows its gatesim and mutant checks;
 - the lock check is N/A in a clone outside the project's folder; it passes
   in the project's own checkout.
 
