@@ -99,3 +99,41 @@ Detailed route
 
 The detailed route of the second attempt runs on twelve threads, with the
 database written after each pass.
+The first pass took 35 min 46 s (peak 29.2 GB) and left 131,400 markers,
+none of them Rect Only::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Corner Spacing       0      0      1      0      2      0      0      0      0      0      0      0      0
+  CutSpcTbl            0      0      0      0      0   1726      0   1555      0    412      0    934      0
+  EOL                  0      0   7388      0   3397      0   1285      0    315      0    212      0     64
+  Metal Spacing      128      0   3493      0   6467      0   1396      0   1944      0   1633      0   1105
+  Recheck             38      0   7114      0   5341      0   2425      0    916      0    311      0     68
+  Short                0      1  13414    914   6866    129   2187    154   1594     71   1359     37    851
+  eolKeepOut           0      0  34356      0  10736      0   6387      0   1587      0    877      0    210
+
+===============================  ============  =============  =============  ==============
+after the first pass             route_final   route_rule_m5  first attempt  second attempt
+===============================  ============  =============  =============  ==============
+clock rule width M5 / M6 / M7    2x / 2x / 2x  1x / 2x / 2x   1x / 2x / 2x   1x / 1x / 1x
+markers                          194,142       143,247        148,207        131,400
+Rect Only on M5 / M6 / M7        37,691 /      0 / 4,576 /    0 / 7,159 /    0 / 0 / 0
+                                 4,414 / 854   873            1,502
+time of the pass                 40 min 23 s   35 min 26 s    36 min 53 s    35 min 46 s
+===============================  ============  =============  =============  ==============
+
+A scratch OpenROAD session timed the snapshot after the first pass on the
+kit's extraction (``rcx_patterns.rules``), with its shorts and markers
+still in it, so the figures are an early read and not a sign-off::
+
+  snapshot setup WNS   -125.2 ps, TNS    -55082.7 ps (SS); hold WNS     6.8 ps (SS),    -1.6 ps (FF)
+  snapshot slew violations 3053, capacitance violations 1
+  core_clk slow   22522 pins, insertion 242.3 to 293.2 ps, spread 51.0 ps
+  core_clk fast   22522 pins, insertion 171.2 to 206.1 ps, spread 34.8 ps
+  cfg_clk  slow      89 pins, insertion 269.0 to 285.7 ps, spread 16.7 ps
+
+With the default width and double spacing on M5 to M7, the routed tree
+reads 293.2 ps of insertion and 51.0 ps of skew at SS, inside the aims of
+300 ps and 60 ps (319.9 ps and 59.6 ps on the placement estimate, run
+route_banks). The worst setup path runs through a NOR3x1 and an AOI21x1
+of 163 ps and 204 ps inside a tracker entry, with its capture clock 38 ps
+earlier than its launch clock. The post-route repair has not run on it.
