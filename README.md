@@ -53,7 +53,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 | setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_clock_rule, route_resistance (efacdca) |
 | detailed-route markers | none | 91,211 after the second of four passes (194,142 after the first), 32,473 of them Rect Only on M5 at the double-width clock wires; stopped early in the third pass | route_final (efacdca) |
 | setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean | clean_8023950 |
-| core_clk insertion and skew after routing | at most 350 ps and 80 ps | 510.3 ps and 152.9 ps by `make check-layout`, clock nets routed without their rule; 384.5 ps and 94.5 ps by the final stage after one router pass of the routability placement | clean_8023950, route_routability |
+| core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 293.2 ps and 51.0 ps at SS on the kit's extraction of the banked layout's first detailed-route pass (its snapshot, markers still in it), with the clock rule on; 510.3 ps and 152.9 ps by `make check-layout` on clean_8023950, clock nets routed without their rule | route_clock_rule (efacdca), clean_8023950 |
 | LVS | no open, short or port miss | 2,017 shorts | clean_8023950 |
 | DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die | clean_8023950 |
 | sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -125.2 ps at FF and -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
