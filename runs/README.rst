@@ -58,6 +58,8 @@ route_final          efacdca      detailed route (2 of   n/a       n/a          
 route_rule_m5        efacdca      DR pass 1 (trial)      n/a       n/a          n/a    0         143,247  23,729
 route_resume         05354ed      DR continued (small    n/a       n/a          n/a    n/a       0        n/a
                                   example design)
+route_clock_rule     9609b16      DR pass 16 of 64       -27.8     -0.72        -0.1   0         117      23,729
+                                  (stopped)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -203,3 +205,10 @@ route_resume tried the continuation of a stopped detailed route on the
 installed flow's small example design: the route went from 9 markers in
 the written database to none after the three incremental passes and one
 ordinary pass. Its DRC column is the router's count at the end.
+
+route_clock_rule routed route_banks' repaired database with the clock
+rule at double spacing and the default width, after a first attempt with
+double width on M6 and M7 had left 8,661 Rect Only markers there in its
+first pass. Its WNS, TNS and hold are the global route's routed estimate;
+its DRC column is the router's count after the last pass before it was
+stopped at the landing.

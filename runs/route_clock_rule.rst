@@ -137,3 +137,79 @@ reads 293.2 ps of insertion and 51.0 ps of skew at SS, inside the aims of
 route_banks). The worst setup path runs through a NOR3x1 and an AOI21x1
 of 163 ps and 204 ps inside a tracker entry, with its capture clock 38 ps
 earlier than its launch clock. The post-route repair has not run on it.
+
+The second pass took 47 min 41 s (peak 31.6 GB) and left 44,781 markers,
+against 91,211 after the second pass of run route_final::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Corner Spacing       0      0      0      1      0      0      0      0      0      0      0      0
+  CutSpcTbl            0      0      0      0   1148      0    774      0    116      0    252      0
+  EOL                  0   2500      0   1657      0    851      0    222      0     21      0     10
+  Metal Spacing      119   1011      0   3965      0    654      0    602      0    251      0    151
+  Recheck             14    423      0    311      0     40      0      2      0      1      0      0
+  Short                0   3238    275   2902     38   1333     44    425      1     78      7     22
+  eolKeepOut           0  10464      0   5257      0   4344      0   1113      0    111      0     33
+
+The same read of the snapshot after the second pass::
+
+  snapshot setup WNS   -148.8 ps, TNS    -59979.9 ps (SS); hold WNS     4.9 ps (SS),    -1.1 ps (FF)
+  snapshot slew violations 3283, capacitance violations 1
+  core_clk slow   22522 pins, insertion 242.7 to 293.2 ps, spread 50.6 ps
+  core_clk fast   22522 pins, insertion 169.4 to 206.4 ps, spread 37.0 ps
+
+The tree holds its figures, but setup on the routed wires is worse than
+the routed estimate's -27.8 ps. The worst path is the enable of a split
+clock gate, broadcast from ``u_tracker.s1_fabric_valid`` through seven
+buffers, where the flop's QN takes 169.8 ps and a BUFx2 in the chain
+154.9 ps on their routed loads. This is the kind of path that the
+post-route repair (resizing on the extraction) is for; it has not run.
+
+The third pass, the last of the router's full passes, left 41,176. From
+the fourth pass on the router reroutes only around its markers, and the
+count fell quickly:
+
+======  =========  ==========  ======  =========  ==========
+pass    markers    time        pass    markers    time
+======  =========  ==========  ======  =========  ==========
+1       131,400    35 min 46   9       508        3 min 39
+2       44,781     47 min 41   10      354        3 min 57
+3       41,176     41 min 46   11      278        3 min 52
+4       5,613      24 min 21   12      175        3 min 58
+5       2,000      6 min 49    13      153        5 min 26
+6       1,101      3 min 39    14      128        6 min 12
+7       794        2 min 48    15      126        7 min 43
+8       596        2 min 47    16      117        8 min 19
+======  =========  ==========  ======  =========  ==========
+
+After the ninth pass the markers lay in a few 10 um squares, 348 of 508
+in one of them near (105, 155) um inside the tracker, where the usage map
+also peaks. The 400 cells placed in that square are mostly flattened
+logic (OA22x2, AND4x1, OA33x2) with registers of tracker entries 40 to 47.
+After the sixteenth pass 106 of the 117 markers lay in that same square.
+By class and layer they were::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0      3      0      2      0
+  EOL                  0      3      0      6      0      2      0      2
+  Metal Spacing        4      0      0     16      0      0      0      5
+  Short                0     13      3      9      0      2      0      2
+  eolKeepOut           0      9      0     18      0      9      0      9
+
+The route was stopped at the landing, 3 h 36 min after it started, during
+its seventeenth pass and before the router's next full pass (its
+eighteenth), which would have taken about 40 minutes. The newest snapshot
+(``drt_iter15.odb``, 117 markers) is kept for ``make detail-route-resume``.
+No ``10_detail_route.odb`` was written.
+
+What it does not settle
+-----------------------
+
+* The route is not finished. Whether the last markers clear, in the
+  continuation or in the router's next full pass, was not run.
+* The post-route repair, fill, the final stage and the sign-off command
+  have not run on this layout. The timing figures above are read from
+  snapshots with markers in them, on the kit's extraction, by a scratch
+  session and not by the sign-off command.
+* The kit update's +5% on M4 to M7 was not applied to the tree's figures.
+* The continuation has been tried only on a small design (run
+  route_resume), not on this one.

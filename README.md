@@ -51,7 +51,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 | hold buffers after the repair | a few thousand (aim) | 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_banks, route_chains, hold_buffer_vt |
 | global-route overflow | none | 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
 | setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_clock_rule, route_resistance (efacdca) |
-| detailed-route markers | none | 91,211 after the second of four passes (194,142 after the first), 32,473 of them Rect Only on M5 at the double-width clock wires; stopped early in the third pass | route_final (efacdca) |
+| detailed-route markers | none | 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped at the landing, not finished; with the double-width rule 91,211 after two passes | route_clock_rule (efacdca, scripts of 9609b16), route_final |
 | setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean | clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 293.2 ps and 51.0 ps at SS on the kit's extraction of the banked layout's first detailed-route pass (its snapshot, markers still in it), with the clock rule on; 510.3 ps and 152.9 ps by `make check-layout` on clean_8023950, clock nets routed without their rule | route_clock_rule (efacdca), clean_8023950 |
 | LVS | no open, short or port miss | 2,017 shorts | clean_8023950 |
@@ -160,18 +160,22 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- detailed routing of the banked layout: the router took 40 minutes for
-  its first pass on twelve threads (194,142 markers) and 55 for its second
-  (91,211), and it was stopped early in the third, before writing a
-  database (run route_final). Over a third of the markers after the
-  second pass are Rect Only on M5, most of them at the clock nets'
-  double-width wires, and that class fell by only 14% in the second pass.
-  A trial with the rule's width taken off M5 (spacing kept double) left
-  143,247 markers after the first pass against 194,142, none of them Rect
-  Only on M5 against 37,691 (run route_rule_m5). The closure asks for
-  double width on M5 to M7, so the flow keeps it until that choice is
-  made; the route also needs to be written out in chunks of passes that
-  later sessions can continue;
+- detailed routing of the banked layout: with the clock rule at the
+  default width the router went from 131,400 markers after its first pass
+  to 117 after its sixteenth (run route_clock_rule, 3 h 36 min on
+  twelve threads), and was stopped at the landing before its next full
+  pass. 106 of the 117 lie in one 10 um square inside the tracker, where
+  the global route's usage also peaks. The newest snapshot is kept for
+  `make detail-route-resume`; the post-route repair, fill, final stage and
+  GDS of the banked layout have not run. On the extraction of a snapshot
+  with markers in it, setup at SS reads -148.8 ps (TNS -60.0 ns) before
+  any post-route repair, with 3,283 slew violations;
+- the clock rule's width: the closure asks for double width and double
+  spacing on M5 to M7, but the kit's width tables make a double-width wire
+  illegal on M4 to M7 (the legal widths there are the default and five
+  times it), so the flow routes the clock nets at the default width with
+  double spacing (run route_clock_rule). This stays listed as a departure
+  from the closure's rule;
 - no layout of the banked RTL has been judged by the sign-off command.
   Every sign-off, DRC, LVS, electrical and routed clock figure above is of
   the congested layout of clean_8023950;
@@ -182,12 +186,12 @@ it):
 - placed setup: -83.3 ps against the goal of -47 ps on the banked RTL;
   placements of one netlist differ by 50 ps and more between runs (runs
   place_abc, route_chains);
-- core_clk insertion: 319.9 ps for the latest register at SS after the
-  tree of the banked RTL, on placement parasitics, against the aim of
-  300 ps (the cap is 350 ps); routed, the clock nets of clean_8023950
-  detoured to 510.3 ps. The clock rule on M5 to M7 now holds through the
-  global route of the banked layout, but it has not been routed in detail
-  to the end;
+- core_clk insertion and skew: 319.9 ps and 59.6 ps at SS after the tree
+  of the banked RTL on placement parasitics, and 293.2 ps and 51.0 ps on
+  the extraction of the first detailed-route pass's snapshot (run
+  route_clock_rule), against aims of 300 ps and 60 ps and caps of 350 ps
+  and 80 ps. Neither is a routed, clean layout, and the kit update's
+  +5% on M4 to M7 has not been applied to it;
 - hold buffers: 9,313 after the repair of the banked RTL, against the aim
   of a few thousand; the largest class left is the input ports' (4,194),
   which run input_early did not remove;
