@@ -51,8 +51,9 @@ Note which layouts exist today.
    * - banked tracker
      - efacdca
      - placed in run place_banks, tree and repair in run route_banks,
-       global route with no overflow in run route_resistance, detailed
-       route in its first passes in run route_final. No views.
+       global and detailed route in run route_clock_rule (clock nets at
+       double spacing and the default width), stopped at 117 router
+       markers after sixteen passes. No views.
    * - kit-update ECO
      - 91b2693
      - repair only, detailed route not finished (run eco_first). No views.

@@ -65,8 +65,9 @@ findings 24 to 27), so each row also says which RTL its run used.
 
 At the commit that carries this text. The layout figures come from runs
 whose commits the table gives: the banked RTL from place_banks,
-route_banks, route_resistance and route_final (RTL efacdca; the route
-stages of c0bce3b and later), the frozen RTL from route_chains and place_abc
+route_banks, route_resistance, route_final and route_clock_rule (RTL
+efacdca; the route stages of c0bce3b and later, the clock rule of
+9609b16), the frozen RTL from route_chains and place_abc
 (f272231), and the routed and sign-off figures from clean_8023950 (the RTL
 of 91b2693). The bench, mutant, coverage and CI figures come from the
 clean-clone CI dry run of 9ba7d5b.
