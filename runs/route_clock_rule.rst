@@ -211,5 +211,9 @@ What it does not settle
   snapshots with markers in them, on the kit's extraction, by a scratch
   session and not by the sign-off command.
 * The kit update's +5% on M4 to M7 was not applied to the tree's figures.
-* The continuation has been tried only on a small design (run
-  route_resume), not on this one.
+* The continuation was started once on this layout from
+  ``drt_iter15.odb``: it read the snapshot and took about 6 minutes for
+  pin access and track assignment, and its first incremental pass had
+  covered half of the die in 12 min 28 s, with 54 markers found there,
+  when it was stopped at the landing. Whether the continued route clears
+  the markers was not seen.

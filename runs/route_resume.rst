@@ -38,11 +38,14 @@ What it shows and what it does not
 * The wires of the snapshot are kept, and the marks are found again and
   mended by the first ordinary pass. The three incremental passes mend
   nothing, so a continuation costs the pin access and three such passes
-  before it gains anything. Their time on the banked layout was not
-  measured.
+  before it gains anything.
 * The continuation starts the router's schedule of costs from the
   beginning, so its passes are not the same as the passes of a route that
   was never stopped; the result can differ from one.
-* The continuation has not yet been run on the banked layout.
+* On the banked layout (run route_clock_rule) one continuation was
+  started and stopped at the landing inside its first incremental pass,
+  after about 6 minutes of pin access and track assignment and 12 min
+  28 s of that pass (half of the die, 54 markers found), so three such
+  passes cost about 75 minutes there.
 * Each snapshot of the banked layout is a full database (a few hundred
   megabytes); ``make clean-route`` removes them.

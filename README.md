@@ -167,7 +167,9 @@ it):
   twelve threads), and was stopped at the landing before its next full
   pass. 106 of the 117 lie in one 10 um square inside the tracker, where
   the global route's usage also peaks. The newest snapshot is kept for
-  `make detail-route-resume`; the post-route repair, fill, final stage and
+  `make detail-route-resume`, whose three incremental passes take about
+  25 minutes each on this layout (estimated from one continuation that
+  was stopped halfway through its first pass); the post-route repair, fill, final stage and
   GDS of the banked layout have not run. On the extraction of a snapshot
   with markers in it, setup at SS reads -148.8 ps (TNS -60.0 ns) before
   any post-route repair, with 3,283 slew violations;
