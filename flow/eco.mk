@@ -23,6 +23,16 @@ export ECO_SETUP_PASSES ?= 10000
 export ECO_HOLD_PASSES  ?= 1000000
 export ECO_ROUTE_ITERATIONS ?= 64
 export ECO_CONGESTION_ITERATIONS ?= 50
+# With ECO_REPAIR_SETUP=0 the repair mends slew, capacitance and hold only.
+export ECO_REPAIR_SETUP ?= 1
+# The repair's wire estimate is scaled to the extraction of its input
+# (eco_calibrate_rc in eco_common.tcl) over the nets of ECO_RC_MIN_UM and
+# more; ECO_RC_CALIBRATION=0 keeps the platform's figures.
+export ECO_RC_CALIBRATION ?= 1
+export ECO_RC_MIN_UM ?= 10
+# Routes again after a pin without an access point (DRT-1231) at most this
+# many times, each time with that pin's net taken off
+export ECO_ROUTE_RETRIES ?= 4
 
 ECO_RUN = PLATFORM_DIR=$(ECO_KIT) PNR_SLOW_LIBS="$(ECO_SLOW_LIBS)" PNR_FAST_LIBS="$(ECO_FAST_LIBS)" \
           PNR_RESULTS=$(ECO_DIR) ECO_START=$(ECO_START) ECO_BANNED=$(ECO_KIT_DONE) \

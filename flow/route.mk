@@ -133,7 +133,7 @@ $(ROUTE_DIR)/9_1_global_route.odb: $(ROUTE_DIR)/8_repair.odb $(PNR_SCRIPTS)/glob
 $(ROUTE_DIR)/9_global_route.odb: $(ROUTE_DIR)/9_1_global_route.odb $(PNR_SCRIPTS)/global_route_repair.tcl | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/9_global_route.log $(PNR_SCRIPTS)/global_route_repair.tcl
 
-$(ROUTE_DIR)/10_detail_route.odb: $(ROUTE_DIR)/9_global_route.odb $(PNR_SCRIPTS)/detail_route.tcl | $(ROUTE_LOGS)
+$(ROUTE_DIR)/10_detail_route.odb: $(ROUTE_DIR)/9_global_route.odb $(PNR_SCRIPTS)/detail_route.tcl $(PNR_SCRIPTS)/eco_common.tcl | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/10_detail_route.log $(PNR_SCRIPTS)/detail_route.tcl
 
 # Continue a detailed route from the newest database that a run of it wrote
@@ -167,7 +167,7 @@ else
 $(ROUTE_DIR)/10_1_fix.odb: $(ROUTE_DIR)/10_detail_route.odb $(PNR_SCRIPTS)/eco_repair.tcl $(PNR_SCRIPTS)/eco_common.tcl | $(ROUTE_LOGS)
 	$(ROUTE_FIX_RUN) -log $(ROUTE_LOGS)/10_1_fix.log $(PNR_SCRIPTS)/eco_repair.tcl
 
-$(ROUTE_DIR)/10_2_fix_route.odb: $(ROUTE_DIR)/10_1_fix.odb $(PNR_SCRIPTS)/eco_route.tcl | $(ROUTE_LOGS)
+$(ROUTE_DIR)/10_2_fix_route.odb: $(ROUTE_DIR)/10_1_fix.odb $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/eco_common.tcl | $(ROUTE_LOGS)
 	$(ROUTE_FIX_RUN) -log $(ROUTE_LOGS)/10_2_fix_route.log $(PNR_SCRIPTS)/eco_route.tcl
 endif
 

@@ -1,6 +1,7 @@
 # Detailed route
 
 source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # A route that did not end in its session continues from a database that a
 # run of this stage wrote: a snapshot after one of its passes, or the stage's
@@ -67,14 +68,21 @@ set_debug_level DRT snapshot 1
 report_line $report "Snapshots after each pass: $snapshots/$run/drt_iter<pass>.odb"
 
 # Route with the fixed thread count, signals no higher than M7
+# A continuation can stop on a pin without an access point (DRT-1231), on
+# a net that the snapshot has routed: route_retrying takes that net's
+# wires off and routes again.
 set_thread_count [setting PNR_ROUTE_THREADS]
 set_route_layers
-detailed_route \
-  -output_drc $results_dir/reports/10_route_drc.rpt \
-  -output_maze $results_dir/reports/10_maze.log \
-  -drc_report_iter_step 1 \
-  -droute_end_iter $passes \
-  -verbose 1
+proc route {} {
+  global results_dir passes
+  detailed_route \
+    -output_drc $results_dir/reports/10_route_drc.rpt \
+    -output_maze $results_dir/reports/10_maze.log \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $passes \
+    -verbose 1
+}
+route_retrying route $report
 
 # Every signal net must have wires
 set unrouted 0

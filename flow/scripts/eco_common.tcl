@@ -140,3 +140,97 @@ proc eco_slacks {report when} {
   report_line $report [format "%-7s slew violations %d, capacitance violations %d" $when \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# Calibrate the repair's wire estimate to the extraction. With the
+# extraction read, record the wire capacitance of every signal net, then
+# estimate every net from the placement and scale the signal wire's
+# resistance and capacitance per micron by the ratio of the two totals over
+# the nets of at least ECO_RC_MIN_UM of estimated wire. The repair then
+# estimates the nets that it changes at the load that the routed wires
+# showed. The platform's figures (0.173 fF/um) read about a quarter low on
+# the banked layout's routed wires, and the long nets' slews half or less.
+# Returns the ratio; with ECO_RC_CALIBRATION=0 it returns 1 and scales
+# nothing.
+proc eco_calibrate_rc {report} {
+  set scene [sta::find_scene slow]
+  if {![setting ECO_RC_CALIBRATION]} {
+    estimate_parasitics -placement
+    report_line $report "Wire estimate: the platform's signal RC, not calibrated"
+    return 1.0
+  }
+  set names {}
+  set extracted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+      continue
+    }
+    lappend names [$net getName]
+    lappend extracted [$sta_net wire_capacitance $scene max]
+  }
+  estimate_parasitics -placement
+  set resistance [est::wire_signal_resistance $scene]
+  set capacitance [est::wire_signal_capacitance $scene]
+  set least [expr {$capacitance * [setting ECO_RC_MIN_UM] * 1e-6}]
+  set total_extracted 0.0
+  set total_estimated 0.0
+  set counted 0
+  foreach name $names value $extracted {
+    set estimated [[sta::find_net $name] wire_capacitance $scene max]
+    if {$estimated < $least} {
+      continue
+    }
+    set total_extracted [expr {$total_extracted + $value}]
+    set total_estimated [expr {$total_estimated + $estimated}]
+    incr counted
+  }
+  if {$counted == 0 || $total_estimated <= 0} {
+    error "no net of [setting ECO_RC_MIN_UM] um or more to calibrate the wire estimate on"
+  }
+  set ratio [expr {$total_extracted / $total_estimated}]
+  # Back to the user units that set_wire_rc takes
+  set r_unit [expr {[sta::resistance_ui_sta 1.0] / [sta::distance_ui_sta 1.0]}]
+  set c_unit [expr {[sta::capacitance_ui_sta 1.0] / [sta::distance_ui_sta 1.0]}]
+  set_wire_rc -signal -resistance [expr {$resistance * $ratio / $r_unit}] \
+    -capacitance [expr {$capacitance * $ratio / $c_unit}]
+  estimate_parasitics -placement
+  report_line $report [format "Wire estimate: extraction over placement estimate %.3f on %d nets of %s um and more; signal RC scaled from %.4g ohm/um and %.4g fF/um to %.4g and %.4g" \
+    $ratio $counted [setting ECO_RC_MIN_UM] [expr {$resistance * 1e-6}] [expr {$capacitance * 1e9}] \
+    [expr {$resistance * $ratio * 1e-6}] [expr {$capacitance * $ratio * 1e9}]]
+  return $ratio
+}
+
+# Run a detailed route (the procedure named by route), and when the router
+# stops on a pin without an access point (DRT-1231), take the wires off
+# that pin's net and route again, at most ECO_ROUTE_RETRIES times. This
+# happens on a database that already has wires, on nets that no step
+# changed.
+proc route_retrying {route report} {
+  set retries [setting ECO_ROUTE_RETRIES]
+  for {set round 0} {1} {incr round} {
+    if {![catch {tee -variable messages $route} message]} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    if {[llength $pins] == 0 || $round >= $retries} {
+      error $message
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+      if {$iterm eq "NULL"} {
+        set iterm [[ord::get_db_block] findITerm $pin]
+      }
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "DRT-1231 on pins that the database does not have: [join $pins { }]"
+    }
+    report_line $report "DRT-1231, round [expr {$round + 1}]: wires taken off [eco_destroy_wires $nets] of [llength $nets] nets: [join $nets {, }]"
+  }
+}

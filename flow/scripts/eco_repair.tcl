@@ -61,19 +61,27 @@ if {$clock_nets == 0} {
 report_line $report "Clock nets kept: $clock_nets"
 
 # Track the changed nets for the global router. The repair estimates the
-# nets from the placement: built from the stored guides, the trees of some
-# nets miss a pin (RSZ-0074).
+# nets from the placement, at the wire RC that the extraction gives for
+# them: built from the stored guides, the trees of some nets miss a pin
+# (RSZ-0074), and the platform's RC reads the routed load low (8 slew
+# violations against 3,397 on one routed snapshot).
 remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
 est::set_parasitics_src placement
+eco_calibrate_rc $report
+eco_slacks $report estimate
 
 # Repair slew, capacitance and fanout, then setup at SS, then hold at both
 # corners without giving back setup. Buffers are not removed, because
 # merging two nets' stored routes stops the global router (GRT-0703).
 repair_design
-repair_timing -setup -repair_tns [setting ECO_SETUP_TNS] -max_passes [setting ECO_SETUP_PASSES] \
-  -skip_buffer_removal -verbose
+if {[setting ECO_REPAIR_SETUP]} {
+  repair_timing -setup -repair_tns [setting ECO_SETUP_TNS] -max_passes [setting ECO_SETUP_PASSES] \
+    -skip_buffer_removal -verbose
+} else {
+  report_line $report "Setup repair: not run (ECO_REPAIR_SETUP=0)"
+}
 # Delay with the RVT buffer that only hold repair may use, as in the flow
 unset_dont_use [setting PNR_HOLD_BUFFER]
 repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -max_passes [setting ECO_HOLD_PASSES] -verbose

@@ -14,7 +14,7 @@ report_line $report "At most $passes router passes"
 
 # Route what has no wires and mend what the new wires break. The router can
 # stop on a pin without an access point (DRT-1231) on a net that was not
-# touched: take that net's wires off too and route once more.
+# touched: route_retrying takes that net's wires off too and routes again.
 set_thread_count [setting PNR_ROUTE_THREADS]
 set_route_layers
 proc route {} {
@@ -26,21 +26,7 @@ proc route {} {
     -droute_end_iter $passes \
     -verbose 1
 }
-if {[catch {tee -variable messages route} message]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-  if {[llength $pins] == 0} {
-    error $message
-  }
-  set nets {}
-  foreach {line pin} $pins {
-    set iterm [[ord::get_db_block] findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  report_line $report "DRT-1231 on [llength $nets] nets, wires taken off [eco_destroy_wires $nets]: [join $nets {, }]"
-  route
-}
+route_retrying route $report
 
 # Every signal net must have wires
 set unrouted 0
