@@ -58,6 +58,8 @@ route_final          efacdca      detailed route (2 of   n/a       n/a          
 route_rule_m5        efacdca      DR pass 1 (trial)      n/a       n/a          n/a    0         143,247  23,729
 route_resume         05354ed      DR continued (small    n/a       n/a          n/a    n/a       0        n/a
                                   example design)
+route_fix            4a0b557      repair, DR stalled     -132.8    -62.18       -2.1   0         13,869   23,837
+final_snapshot       16200fa      GDS, checks by group   -132.8    -61.38       -7.4   0         117      23,729
 route_clock_rule     9609b16      DR pass 16 of 64       -27.8     -0.72        -0.1   0         117      23,729
                                   (stopped)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
@@ -212,3 +214,17 @@ double width on M6 and M7 had left 8,661 Rect Only markers there in its
 first pass. Its WNS, TNS and hold are the global route's routed estimate;
 its DRC column is the router's count after the last pass before it was
 stopped at the landing.
+
+route_fix took route_clock_rule's snapshot after its sixteenth pass through
+the post-route repair, with the repair's wire estimate scaled to the
+extraction and setup repair left out. Its WNS, TNS and hold are the
+extraction of that snapshot before the repair; its DRC column is the
+router's count after the eighth pass of the repair's route, which was
+stopped as it no longer converged; its area is the repair's.
+
+final_snapshot took the same snapshot, without post-route repair, through
+fill, the final stage and GDS, and ran the sign-off command's checks on it
+one group at a time. Its WNS, TNS and hold are the final stage's timing of
+its own extraction; its DRC column is the router's markers left in the
+snapshot (the DRC deck found 10 in its sampled windows).
+

@@ -9,13 +9,18 @@ in a line buffer of eight register-file macros, and drops stale responses.
 It is one flat block in ASAP7 with 11 `fakeregfile_128x64` macros, clocked by
 core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
-<img src="runs/place_banks.png" width="300" alt="Placement of run place_banks, cells coloured by unit: the tracker (blue) over most of the core, the eight lane macros in one row above the south strip, the record and byte-valid macros in the north, the ingress units along the west and east edges">
+<img src="runs/final_snapshot.png" width="300" alt="Final-stage layout of run final_snapshot, cells coloured by unit and macros outlined, power grid hidden: the tracker (blue) over most of the core, the eight lane macros in one row above the south strip, the record and byte-valid macros near the north corners, the ingress units along the west and east edges">
 
-The block is not signed off. The tracker is now built in four banks, and
-the banked layout's global route after the tree and repair ends with no
-overflow and the clock rule on every clock net (run route_clock_rule), but
-its detailed route has not yet run to the end, and the only complete
-sign-off run is of an earlier, congested layout (see below).
+The block is not signed off. The picture is the banked layout after fill
+and the final stage (run final_snapshot), taken from the detailed route's
+snapshot after sixteen passes, which still holds 117 router markers in one
+corner of the tracker; no detailed route of the banked layout has run to
+the end. On that layout the sign-off command's IR drop (1.31% and 1.51%
+at 143.5 mW) and power checks pass; its DRC finds 10 markers, all at the
+router's unfinished markers, and its LVS 15 shorts, whose named nets the
+router's report also marks as shorted; and the final stage's timing reads
+-132.8 ps of setup at SS, with no post-route repair. Its checks were run one group at a
+time, not as one complete run (see below).
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
@@ -39,23 +44,23 @@ findings 24 to 27), so each row also says which RTL its run used.
 | read data latency, uncontended | at most 5 cycles | 4 | the same run |
 | synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
 | setup slack at SS after placement | -47 ps or better | -83.3 ps (TNS -3.21 ns) for the banked RTL; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_banks, place_routability, place_abc, route_chains |
-| SLVT share of cells | at most 35% | 6.4% of the placed cells (12,291 of 191,938) | place_banks |
-| banned kit-update cells | none after the ECO | 0 after placement; 0 in the final layout of clean_8023950, so the ECO's swap replaced none | place_banks, eco_first |
+| SLVT share of cells | at most 35% | 9.9% of the final standard cells (17,354 of 174,738) by `make check-layout`; 6.4% of the placed cells | final_snapshot, place_banks |
+| banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 90% (18 of 20) | clean-clone CI dry run of 9ba7d5b |
 | RTL coverage | 90% of lines and of branches | 99.63% and 99.38%, in CI | the same run |
 | CI run time | aim 20 minutes | 20 minutes 48 s at 9ba7d5b (flow 1,004 s, beside it the sign-off step 801 s with eight jobs, with the twelve bench runs at 31.1 s in all), beside a twelve-thread detailed route of this project on the machine; 25 minutes 12 s at dc8dfe0 with the bench runs at 48 s | clean-clone CI dry runs of 9ba7d5b and dc8dfe0 |
-| static IR drop per rail | at most 2% | 1.70% VDD and 1.63% VSS with the grid designed from the IR map, on a copy of clean_8023950's layout at its 146.0 mW; 2.02% and 2.38% with the earlier grid on the same copy; 2.56% and 3.05% by the sign-off command at 190.0 mW, a figure that counted the register files twice and fed VDD from the bump points of an earlier outline | grid_from_ir, clean_8023950 |
-| workload power at TT | the specification's | 146.0 mW, 44% of it in the register files' clock pins (5.84 mW each against the specification's 4 mW), breakdown in the plan's Power section | grid_from_ir (clean_8023950's activity) |
+| static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
+| workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
 | core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_banks, route_chains |
 | setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS, placement parasitics, banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | route_banks, route_chains |
 | hold buffers after the repair | a few thousand (aim) | 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_banks, route_chains, hold_buffer_vt |
 | global-route overflow | none | 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
 | setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_clock_rule, route_resistance (efacdca) |
-| detailed-route markers | none | 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped at the landing, not finished; with the double-width rule 91,211 after two passes | route_clock_rule (efacdca, scripts of 9609b16), route_final |
+| detailed-route markers | none | 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557) |
 | setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean | clean_8023950 |
-| core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 293.2 ps and 51.0 ps at SS on the kit's extraction of the banked layout's first detailed-route pass (its snapshot, markers still in it), with the clock rule on; 510.3 ps and 152.9 ps by `make check-layout` on clean_8023950, clock nets routed without their rule | route_clock_rule (efacdca), clean_8023950 |
-| LVS | no open, short or port miss | 2,017 shorts | clean_8023950 |
-| DRC | no marker beyond a stock block's | 9,082 markers in 16 rules over the sampled fifth of the die | clean_8023950 |
+| core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 304.4 ps and 54.8 ps at SS over 22,522 register and 22 macro clock pins by `make check-layout` on the final stage's extraction of the banked layout (117 router markers left in it); 510.3 ps and 152.9 ps on clean_8023950, clock nets routed without their rule | final_snapshot (efacdca), clean_8023950 |
+| LVS | no open, short or port miss | 15 shorts on the banked layout (117 router markers left in it); 2,017 on clean_8023950 | final_snapshot, clean_8023950 |
+| DRC | no marker beyond a stock block's | 10 markers in 3 rules, all within 3 um of (104.5, 156) um, over 103 of 513 windows of the banked layout; 9,082 in 16 rules on clean_8023950 | final_snapshot, clean_8023950 |
 | sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -125.2 ps at FF and -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
 | routing check | the specification's | 38 of 42 items fail (45,214 shorts, 117,724 rule markers in 37 rules, no open) | clean_8023950 |
 | the whole sign-off command, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing fails; ir, drc, lvs, slack, clocks and electrical are open (listed in `signoff/pending`); lock, frozen, antenna, rebuilt, levels, faults and record are N/A | clean_8023950 (RTL of 91b2693) |
@@ -68,9 +73,11 @@ whose commits the table gives: the banked RTL from place_banks,
 route_banks, route_resistance, route_final and route_clock_rule (RTL
 efacdca; the route stages of c0bce3b and later, the clock rule of
 9609b16), the frozen RTL from route_chains and place_abc
-(f272231), and the routed and sign-off figures from clean_8023950 (the RTL
-of 91b2693). The bench, mutant, coverage and CI figures come from the
-clean-clone CI dry run of 9ba7d5b.
+(f272231), the banked layout's final-stage and sign-off-check figures
+from final_snapshot (RTL efacdca, scripts of 16200fa) and route_fix
+(scripts of 4a0b557), and the complete sign-off run from clean_8023950
+(the RTL of 91b2693). The bench, mutant, coverage and CI figures come from
+the clean-clone CI dry run of 9ba7d5b.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -147,10 +154,12 @@ Closed:
 - the clock trunk is driven from a buffer at the port, 17 ps less insertion
   at every register;
 - the power grid designed from the IR map (run grid_from_ir): wider M8 and
-  M9 straps, sparser M5 and narrower M7 straps, 1.70% and 1.63% of drop on
-  a copy of the routed layout, with fewer tracks taken on M3 to M7; the
-  sign-off configuration's feed points regenerated for the frozen outline;
-  the power breakdown in the plan;
+  M9 straps, sparser M5 and narrower M7 straps, with fewer tracks taken on
+  M3 to M7; the sign-off configuration's feed points regenerated for the
+  frozen outline; the power breakdown in the plan. On the banked layout
+  routed with it the sign-off command's IR check passes, 1.31% on VDD and
+  1.51% on VSS at 143.5 mW (run final_snapshot), and its pending row is
+  removed;
 - the kit-update ECO (`make eco`), its sign-off configuration
   `signoff/ptb_eco.toml` with its frozen table, `make check-eco` and
   `make check-eco-swap`, the hand-off views (`make views`), the integration
@@ -164,46 +173,54 @@ it):
 - detailed routing of the banked layout: with the clock rule at the
   default width the router went from 131,400 markers after its first pass
   to 117 after its sixteenth (run route_clock_rule, 3 h 36 min on
-  twelve threads), and was stopped at the landing before its next full
-  pass. 106 of the 117 lie in one 10 um square inside the tracker, where
-  the global route's usage also peaks. The newest snapshot is kept for
-  `make detail-route-resume`, whose three incremental passes take about
-  25 minutes each on this layout (estimated from one continuation that
-  was stopped halfway through its first pass); the post-route repair, fill, final stage and
-  GDS of the banked layout have not run. On the extraction of a snapshot
-  with markers in it, setup at SS reads -148.8 ps (TNS -60.0 ns) before
-  any post-route repair, with 3,283 slew violations;
+  twelve threads), 106 of them in one 10 um square inside the tracker,
+  where the global route's usage also peaks. A continuation from that
+  snapshot stopped on DRT-1231 (a pin without an access point, on a net
+  that the snapshot had routed); both route stages now take such a net's
+  wires off and route again. The post-route repair's route from the same
+  snapshot then went through, but stalled at 13,869 markers after eight
+  passes, most of them on the nets that the repair's 456 new buffers made,
+  and was stopped (run route_fix). Its passes took 34, 32, 9 and 6
+  minutes, then about 2 minutes each while the count stood still;
 - the clock rule's width: the closure asks for double width and double
   spacing on M5 to M7, but the kit's width tables make a double-width wire
   illegal on M4 to M7 (the legal widths there are the default and five
   times it), so the flow routes the clock nets at the default width with
   double spacing (run route_clock_rule). This stays listed as a departure
   from the closure's rule;
-- no layout of the banked RTL has been judged by the sign-off command.
-  Every sign-off, DRC, LVS, electrical and routed clock figure above is of
-  the congested layout of clean_8023950;
-- the post-route repair stage (`10_1_fix`, `10_2_fix_route`) has not run,
-  since no complete route exists, and the repair on the routed estimate as
-  a stage of its own was stopped before its end in its only run with
-  repair on (run route_resistance);
+- the sign-off command on the banked layout: its checks were run one
+  group at a time on the layout taken to GDS from the route snapshot with
+  117 markers (run final_snapshot), since the whole command, run beside
+  the post-route repair's route, was stopped by the kernel for memory after
+  gatesim. DRC (10 markers) and LVS (15 shorts) are open at the router's
+  unfinished markers; the results of the other groups are in the run
+  record. No complete sign-off run of a banked layout exists;
+- the post-route repair: on the extraction the routed snapshot has 3,397
+  pins over the slew limit and setup of -132.8 ps at SS, which the
+  platform's wire estimate, used by the repair, read as 8 and -51.6 ps.
+  The repair now scales its estimate to the extraction (1.285 on this
+  layout; run route_fix) and mended 1,674 slew violations with 406
+  buffers, but its route did not converge, so no repaired layout exists.
+  The calibrated estimate reads setup 116 ps worse than the extraction,
+  and setup repair was left out; the repair on the routed estimate as a
+  stage of its own was stopped before its end in its only run with repair
+  on (run route_resistance);
 - placed setup: -83.3 ps against the goal of -47 ps on the banked RTL;
   placements of one netlist differ by 50 ps and more between runs (runs
   place_abc, route_chains);
-- core_clk insertion and skew: 319.9 ps and 59.6 ps at SS after the tree
-  of the banked RTL on placement parasitics, and 293.2 ps and 51.0 ps on
-  the extraction of the first detailed-route pass's snapshot (run
-  route_clock_rule), against aims of 300 ps and 60 ps and caps of 350 ps
-  and 80 ps. Neither is a routed, clean layout, and the kit update's
-  +5% on M4 to M7 has not been applied to it;
+- core_clk insertion and skew: 304.4 ps and 54.8 ps at SS by `make
+  check-layout` on the final stage's extraction of the banked layout (run
+  final_snapshot), inside the caps of 350 ps and 80 ps and 4.4 ps over the
+  300 ps aim; that layout still holds 117 router markers and no post-route
+  repair, and the kit update's +5% on M4 to M7 has not been applied to it;
 - hold buffers: 9,313 after the repair of the banked RTL, against the aim
   of a few thousand; the largest class left is the input ports' (4,194),
   which run input_early did not remove;
-- power: 146.0 mW at TT against the plan's 100 mW. Gating the register
-  files' clocks by their enables would save about 9 mW in the workload and
-  the 8,390 ungated registers about 4.6 mW (estimates in the plan's Power
-  section); neither is built. The new grid's drop was measured on a copy of
-  clean_8023950's layout, not by the sign-off command on a layout routed
-  with it;
+- power: 143.5 mW at TT by the sign-off command on the banked layout
+  (run final_snapshot; 64.3 mW of it in the register files) against the
+  plan's 100 mW. Gating the register files' clocks by their enables would
+  save about 9 mW in the workload and the 8,390 ungated registers about
+  4.6 mW (estimates in the plan's Power section); neither is built;
 - the kit-update ECO did not reach a routed database on clean_8023950's
   layout: its detailed route was stopped in the first pass, at about an
   hour a pass over that congested layout (run eco_first). It has not run on
