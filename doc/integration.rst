@@ -53,7 +53,9 @@ Note which layouts exist today.
      - placed in run place_banks, tree and repair in run route_banks,
        global and detailed route in run route_clock_rule (clock nets at
        double spacing and the default width), stopped at 117 router
-       markers after sixteen passes. No views.
+       markers after sixteen passes; that snapshot taken through the final
+       stage and GDS without post-route repair in run final_snapshot. No
+       views.
    * - kit-update ECO
      - 91b2693
      - repair only, detailed route not finished (run eco_first). No views.
@@ -222,13 +224,16 @@ the insertion delay at TT or FF.
      - 525.5 ps
      - 159.9 ps
      - eco_first
-   * - banked tracker
-     - not measured
-     - not measured
-     - place_banks placed only
+   * - banked tracker, final stage of the route snapshot (117 router
+       markers left)
+     - 304.4 ps
+     - 54.8 ps
+     - final_snapshot
 
-The routed figures miss the caps because the clock nets detour around the
-overflowing middle of the die and carry no width or spacing rule. The
+The routed figures of the earlier layouts miss the caps because their
+clock nets detour around the overflowing middle of the die and carry no
+width or spacing rule. The banked layout, whose global route has no
+overflow and whose clock nets carry double spacing, is inside them. The
 clocks check of clean_8023950 also found the port registers' spread about
 their mean at 47.3 ps against 47.15 ps (5% of the period), on 4 of 4,862
 port registers, with the mean at 390.8 ps.
@@ -515,13 +520,15 @@ What has not been measured
 --------------------------
 
 - Clock insertion and skew at TT and FF, on any layout.
-- Any routed figure of the frozen RTL (39bdfd6) or of the banked tracker
-  (efacdca). The banked netlist was only placed and probed (run
-  place_banks), so its insertion, skew, slack and IR drop are unknown.
+- Any routed figure of the frozen RTL (39bdfd6). The banked tracker
+  (efacdca) has routed figures only from a route snapshot that still holds
+  117 router markers (run final_snapshot): insertion and skew above, the
+  sign-off command's IR drop of 1.31% on VDD and 1.51% on VSS at 143.5 mW,
+  and setup of -132.8 ps at SS by the final stage, before any post-route
+  repair.
 - A layout routed clean at the frozen outline. Every routed figure above
-  comes from layouts that overflow in global routing.
-- A layout built with the new power grid, and the sign-off command's IR
-  check on it.
+  comes from layouts that overflow in global routing or, for the banked
+  tracker, from a detailed route that still holds router markers.
 - The views of the kit-update ECO, whose detailed route did not finish (run
   eco_first).
 - The chain lengths of any layout after the restitch in clock order.

@@ -139,6 +139,19 @@ around markers, did not find room for them. Before the repair's route is
 run again, its buffers need places and routes that the layout has room
 for; that was not tried.
 
+The square that holds the snapshot's markers
+--------------------------------------------
+
+106 of the snapshot's 117 markers lie in the square (100 to 110, 150 to
+160) um. An odb query of the snapshot counted 382 standard cells there,
+48.5 um2 of cell area in the 100 um2 (mostly OA22x2, BUFx2, SDFHx1,
+AND4x1, OA33x2), against 59.1 um2 in (60 to 70, 60 to 70) um and 50.4 in
+(40 to 50, 200 to 210) um, which route clean. The square is not denser in
+cells than its surroundings; it is where the global route's usage peaks
+(run route_clock_rule's usage map), so the markers there come from the
+wires that cross it. Lowering the cell density there alone would not be
+expected to clear them; this was not tried.
+
 What this run leaves
 --------------------
 
