@@ -78,6 +78,28 @@ violations, but reads setup 116 ps worse than the extraction. One ratio
 for both R and C overstates short and medium nets; a better model (the
 ratio by length, or R and C apart) was not tried.
 
+A later scratch session timed the same snapshot on the placement estimate
+with other scalings of the signal wire (R and C by separate factors):
+
+=========================  =============  ===========  ================
+signal wire scaling        setup WNS      setup TNS    slew violations
+=========================  =============  ===========  ================
+none (platform's RC)       -51.6 ps       -1.3 ns      8
+C by 1.285                 -144.2 ps      -92.9 ns     854
+R by 1.285                 -135.4 ps      -20.6 ns     542
+R and C by 1.134           -138.3 ps      -42.0 ns     701
+R and C by 1.285 (flow)    -248.8 ps      -231.1 ns    1,677
+extraction                 -132.8 ps      -62.2 ns     3,397
+=========================  =============  ===========  ================
+
+No single scaling matches both: the scalings that read setup near the
+extraction find a fifth to a quarter of its slew violations, and the one
+that finds half of them reads setup 116 ps too low. The slew violations
+come from particular nets whose routes detour, which a per-micron factor
+cannot place. A repair that works from the extraction net by net (for
+example, the extraction's slews picking the nets that ``repair_design``
+mends) would serve better; it was not built.
+
 The repair
 ----------
 

@@ -48,7 +48,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 90% (18 of 20) | clean-clone CI dry run of 9ba7d5b |
 | RTL coverage | 90% of lines and of branches | 99.63% and 99.38%, in CI | the same run |
-| CI run time | aim 20 minutes | 20 minutes 48 s at 9ba7d5b (flow 1,004 s, beside it the sign-off step 801 s with eight jobs, with the twelve bench runs at 31.1 s in all), beside a twelve-thread detailed route of this project on the machine; 25 minutes 12 s at dc8dfe0 with the bench runs at 48 s | clean-clone CI dry runs of 9ba7d5b and dc8dfe0 |
+| CI run time | aim 20 minutes | 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in both | clean-clone CI dry runs of 4a0b557 and 9ba7d5b |
 | static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
 | core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_banks, route_chains |
@@ -202,7 +202,10 @@ it):
   layout; run route_fix) and mended 1,674 slew violations with 406
   buffers, but its route did not converge, so no repaired layout exists.
   The calibrated estimate reads setup 116 ps worse than the extraction,
-  and setup repair was left out; the repair on the routed estimate as a
+  and setup repair was left out. No per-micron scaling of the estimate
+  matches both the extraction's slews and its setup, since the slews come
+  from particular detoured nets; a repair that picks its nets from the
+  extraction is not built; the repair on the routed estimate as a
   stage of its own was stopped before its end in its only run with repair
   on (run route_resistance);
 - placed setup: -83.3 ps against the goal of -47 ps on the banked RTL;
