@@ -633,6 +633,14 @@ include the eleven macro clock buffers and the twelve ``cfg_clk`` delay
 buffers. The hold buffers are the repair's ``hold*`` cells. Fill and tap
 cells draw nothing and are left out of the count.
 
+On the banked layout (run final_snapshot: the detailed route's snapshot
+with 117 router markers, taken through the final stage with the grid
+below) the command measured 143.5 mW with the same workload, and gives
+these classes of its own: register files 64.3 mW, clock network 28.7 mW,
+combinational 27.5 mW, sequential 23.1 mW, and leakage 2.0 mW (internal
+109.8 mW, switching 31.7 mW). The per-instance split of the table above
+was not made for that layout.
+
 Each register file takes 5.84 mW. Its Liberty charges 1.345 pJ on every edge
 of ``rclk`` and of ``wclk``, whatever the enables, which is 5.7 mW at full
 rate, and 0.13 mW of leakage. The specification assumed 4 mW for each, so the
@@ -787,6 +795,12 @@ M5 track length taken               7.6%        5.3%
 M6 track length taken               14.3%       14.2%
 M7 track length taken               11.4%       6.8%
 ==================================  ==========  ==========
+
+On the banked layout, built with the new grid from the floorplan on and
+routed with it, the sign-off command's IR check read 1.31% on VDD (worst at
+a core_clk tree buffer at (76.0, 37.0) um) and 1.51% on VSS (worst at the
+host record macro's clock buffer at (14.4, 221.9) um) at 143.5 mW (run
+final_snapshot, a layout that still holds 117 router markers).
 
 A track's length is taken where a supply wire or via, widened by the
 layer's spacing and half its wire width, covers it. The via stacks are what

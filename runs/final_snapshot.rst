@@ -126,3 +126,51 @@ database. With this, the clock caps hold on a routed, extracted layout of
 the banked RTL for the first time, though that layout still has its
 router markers and no post-route repair, and the kit update's wire
 capacitance is not applied.
+
+The remaining groups (``--only placement,macros,grid,routing,crossings,
+rtl,mutants,corners,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions,goals -j 10``), started once the route of run route_fix had
+been stopped::
+
+  PASS  placement    4 of 4 items passed, 199 s
+  PASS  mutants      2 of 2 items passed, 670 s
+  PASS  rtl          7 of 7 items passed, 958 s
+  PASS  grid         7 of 7 items passed, 1465 s
+  PASS  crossings    7 of 7 items passed, 1875 s
+  OPEN  electrical   1 of 13 items passed, 2609 s
+    fail slew/func/SS: 3347 pins over; worst _244724_/B2 0.7269 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst _216552_/Y 24.52 fF (at most 23.04)
+    fail slew/func/TT: 1837 pins over; fail slew/func/FF: 1838 pins over (and the same in shift)
+  PASS  parasitics   3 of 3 items passed, 2614 s
+  OPEN  slack        39 of 45 items passed, 2618 s
+    fail setup/func/SS: -0.13284 ns, u_tracker.g_entry[60].g_live.u_entry.gen[0]$_SDFFE_PN0P_/QN
+         to u_tracker.g_entry[60].g_live.u_entry.field[1]$_DFFE_PP_/D; 1811 of 48517 endpoints miss, by 61.37 ns in all
+    fail output_setup/func/SS: -0.023365 ns, chi_tx_rsp_hdr[44]$_DFF_P_/QN to chi_tx_rsp_hdr[44]; 1 of 1578 endpoints miss
+    fail hold/func/SS: -0.003013 ns, scan_in[22] to u_arbiter.u_out_host_dat.skid[1][421]$_DFF_P_/SI; 1 endpoint
+    fail hold/func/FF: -0.007451 ns, host_link_active_ack to u_cfg.u_host_link.link_start$_SDFF_PN0_/D; 88 of 48510 endpoints miss, by 0.1361 ns in all
+    fail hold/shift/SS: -0.002537 ns (the same path); fail hold/shift/FF: -0.00744 ns, 88 endpoints
+  PASS  corners      11 of 11 items passed, 2618 s
+  PASS  macros       7 of 7 items passed, 2651 s
+
+Against the congested layout of clean_8023950, setup at SS goes from
+-1,027.8 ps (8,906 endpoints) to -132.8 ps (1,811), hold at FF from
+-62.0 ps (1,477) to -7.5 ps (88), the shift mode's hold from -125.2 ps to
+-7.4 ps, and the pins over the slew limit at SS from 15,913 to 3,347. TT
+passes setup and hold. The setup and slew misses are the ones that the
+post-route repair was for (run route_fix): weak drivers on long, detoured
+nets. No post-route repair is in this layout.
+
+Hand-off views
+--------------
+
+``make -j 3 views-frozen`` (with ``-o`` on the final files, so that make
+took them as they were) wrote the views of this layout into the clone's
+``build/views/frozen/`` in 8 min 45 s: ``ptb.gds``, the abstract
+``ptb.lef``, ``ptb_SS.lib``, ``ptb_TT.lib`` and ``ptb_FF.lib`` (one corner
+in each session), ``ptb.v`` and ``ptb_physical.v``, ``ptb_SS.spef``,
+``ptb_TT.spef`` and ``ptb_FF.spef`` (the one extraction, since one set of
+RC rules serves every corner), ``ptb_func.sdc`` and ``ptb_shift.sdc``, and
+the pin file ``ptb_pins.csv`` (3,366 ports with edge, layer and order).
+They are views of a layout that still holds router markers and has no
+post-route repair, so they are not for chip integration; they show that
+the views build from a final database of the banked RTL.

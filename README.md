@@ -57,13 +57,14 @@ findings 24 to 27), so each row also says which RTL its run used.
 | global-route overflow | none | 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
 | setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_clock_rule, route_resistance (efacdca) |
 | detailed-route markers | none | 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557) |
-| setup and hold at SS and FF (func) | the specification's | -1,027.8 ps setup (TNS -1,377 ns), -62.0 ps hold at FF, by the sign-off command on a layout that is not routed clean | clean_8023950 |
+| setup and hold at SS and FF (func) | the specification's | -132.8 ps setup at SS (1,811 endpoints, TNS -61.4 ns) and -7.5 ps hold at FF (88 endpoints) by the sign-off command on the banked layout with 117 router markers left and no post-route repair; -1,027.8 ps and -62.0 ps on the congested layout of clean_8023950 | final_snapshot, clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 304.4 ps and 54.8 ps at SS over 22,522 register and 22 macro clock pins by `make check-layout` on the final stage's extraction of the banked layout (117 router markers left in it); 510.3 ps and 152.9 ps on clean_8023950, clock nets routed without their rule | final_snapshot (efacdca), clean_8023950 |
 | LVS | no open, short or port miss | 15 shorts on the banked layout (117 router markers left in it); 2,017 on clean_8023950 | final_snapshot, clean_8023950 |
 | DRC | no marker beyond a stock block's | 10 markers in 3 rules, all within 3 um of (104.5, 156) um, over 103 of 513 windows of the banked layout; 9,082 in 16 rules on clean_8023950 | final_snapshot, clean_8023950 |
-| sign-off slack, both modes, SS, TT and FF | not negative | 14 of 45 items fail: setup in func -1,027.8 ps at SS, hold in func -62.0 ps at FF, hold in shift -125.2 ps at FF and -90.2 ps at SS, removal of `core_rst_n` in shift -16.1 ps at FF | clean_8023950 |
+| sign-off slack, both modes, SS, TT and FF | not negative | 6 of 45 items fail on the banked layout: setup in func -132.8 ps at SS, output setup -23.4 ps at SS, hold -3.0 and -2.5 ps at SS and -7.5 and -7.4 ps at FF in func and shift; TT passes. 14 of 45 on clean_8023950 | final_snapshot, clean_8023950 |
+| slew and capacitance (electrical) | the specification's | 3,347 pins over the slew limit at SS (worst 727 ps against 320 ps), 1 over the capacitance limit, on the banked layout with no post-route repair; 15,913 on clean_8023950 | final_snapshot, clean_8023950 |
 | routing check | the specification's | 38 of 42 items fail (45,214 shorts, 117,724 rule markers in 37 rules, no open) | clean_8023950 |
-| the whole sign-off command, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing fails; ir, drc, lvs, slack, clocks and electrical are open (listed in `signoff/pending`); lock, frozen, antenna, rebuilt, levels, faults and record are N/A | clean_8023950 (RTL of 91b2693) |
+| the whole sign-off command, both modes, every corner | SIGNOFF PASS | not judged as one run on the banked layout: by group on the route snapshot with 117 markers, size, structure, design, equiv, bench, coverage, gatesim, power, placement, mutants, rtl, grid, crossings, parasitics, corners and macros pass, IR passes its drops; drc, lvs, slack and electrical are open (ROUTINGCLOCKS). On clean_8023950: SIGNOFF FAIL, 19 checks pass | final_snapshot, clean_8023950 (RTL of 91b2693) |
 | kit-update ECO | SIGNOFF PASS of `signoff/ptb_eco.toml` | not run to the end: on clean_8023950's layout the swap found no banned cell and the repair took setup from -608.7 to -178.6 ps on placement estimates and its incremental global route of 14,901 nets ended after 62 minutes, but the detailed route was stopped in its first pass, so no ECO GDS exists | eco_first |
 
 ## What is closed and what is open
