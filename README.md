@@ -228,7 +228,10 @@ it):
 - the kit-update ECO did not reach a routed database on clean_8023950's
   layout: its detailed route was stopped in the first pass, at about an
   hour a pass over that congested layout (run eco_first). It has not run on
-  a layout of the banked RTL;
+  a layout of the banked RTL. `make views-frozen` built every hand-off view
+  of the banked route snapshot's final layout in 8 min 45 s (run
+  final_snapshot), but those views are not for integration, since that
+  layout has router markers and no post-route repair; no release exists;
 - the picker index reads by bank and the bank copies of the remaining
   registered indices in the bank plan are not built;
 - the bench reads the 5-cycle read-data limit as binding on the fabric's
