@@ -261,7 +261,7 @@ four-state runs.
 | `make ci` | what CI runs: the model and unit tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | ORFS synthesis to `build/orfs/results/asap7/ptb/base/1_2_yosys.v` (about 30 minutes) |
 | `make place` | the own stages from floorplan to detailed placement, one database per stage under `build/pnr/` |
-| `make route` | scan stitching, clock tree, repair, global route (`9_1_global_route`, resistance-aware layers at an adjustment of 0.15), the optional repair on the routed estimate (`9_global_route`, off unless `PNR_GLOBAL_ROUTE_REPAIR=1`), detailed routing on twelve threads with a snapshot of the database after each pass, the post-route repair on the extraction (`10_1_fix` and `10_2_fix_route`, the ECO's repair and route steps on the installed kit; `PNR_POST_ROUTE_REPAIR=0` copies the routed database instead), fill, final stage and GDS; detailed routing stops on global-route overflow or setup below -50 ps unless `PNR_ROUTE_GATE=0` is given |
+| `make route` | scan stitching, clock tree, repair, global route (`9_1_global_route`, resistance-aware layers at an adjustment of 0.15), the optional repair on the routed estimate (`9_global_route`, off unless `PNR_GLOBAL_ROUTE_REPAIR=1`), detailed routing on twelve threads with a snapshot of the database after each pass, the post-route repair on the extraction (`10_1_fix` and `10_2_fix_route`, the ECO's repair and route steps on the installed kit, with the repair's wire estimate scaled to the extraction unless `ECO_RC_CALIBRATION=0`, and setup repair unless `ECO_REPAIR_SETUP=0`; `PNR_POST_ROUTE_REPAIR=0` copies the routed database instead); both route stages take the wires off a net whose pin the router finds no access point for (DRT-1231) and route again, at most `ECO_ROUTE_RETRIES` times, fill, final stage and GDS; detailed routing stops on global-route overflow or setup below -50 ps unless `PNR_ROUTE_GATE=0` is given |
 | `make detail-route-resume` | continues a detailed route that was stopped, from the newest snapshot or routed database under `build/pnr/` (or `PNR_ROUTE_RESUME`) |
 | `make route-probe` | a quick global route of one database (`PNR_PROBE_DB`), with its overflow map |
 | `make picture` | a picture of one database (`PICTURE_DB`, the final one unless given) with the standard cells coloured by unit and the macros outlined, in `build/pnr/unit_picture.png`; the legend is in the picture and in the command's last lines |
