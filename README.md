@@ -78,7 +78,8 @@ efacdca; the route stages of c0bce3b and later, the clock rule of
 from final_snapshot (RTL efacdca, scripts of 16200fa) and route_fix
 (scripts of 4a0b557), and the complete sign-off run from clean_8023950
 (the RTL of 91b2693). The bench, mutant, coverage and CI figures come from
-the clean-clone CI dry run of 9ba7d5b.
+the clean-clone CI dry runs of 9ba7d5b and 4a0b557, which gave the same
+bench, mutant and coverage figures.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
