@@ -152,6 +152,21 @@ been stopped::
   PASS  corners      11 of 11 items passed, 2618 s
   PASS  macros       7 of 7 items passed, 2651 s
 
+Later lines of the same run::
+
+  PASS  exceptions   3 of 3 items passed, 7672 s
+  OPEN  clocks       11 of 13 items passed, 7672 s
+    fail slew/func/TT: 73.475 ps (at most 60), u_tracker.check_line_index[6]$_DFF_P_/CLK; 7 of 22611 pins over
+    fail slew/shift/TT: 73.475 ps (at most 60), the same pin; 7 of 22611 pins over
+  PASS  constrained  19 of 19 items passed, 7672 s
+  PASS  sdc          23 of 23 items passed, 7676 s
+
+The port-register skew now passes (4 port registers over on
+clean_8023950), and the clock slew at TT is over the limit on 7 clock pins
+(126 on clean_8023950). When this record was written, at 04:36, routing
+and goals had not reported; the run was stopped at the landing, so they
+have no result from it.
+
 Against the congested layout of clean_8023950, setup at SS goes from
 -1,027.8 ps (8,906 endpoints) to -132.8 ps (1,811), hold at FF from
 -62.0 ps (1,477) to -7.5 ps (88), the shift mode's hold from -125.2 ps to

@@ -63,8 +63,9 @@ findings 24 to 27), so each row also says which RTL its run used.
 | DRC | no marker beyond a stock block's | 10 markers in 3 rules, all within 3 um of (104.5, 156) um, over 103 of 513 windows of the banked layout; 9,082 in 16 rules on clean_8023950 | final_snapshot, clean_8023950 |
 | sign-off slack, both modes, SS, TT and FF | not negative | 6 of 45 items fail on the banked layout: setup in func -132.8 ps at SS, output setup -23.4 ps at SS, hold -3.0 and -2.5 ps at SS and -7.5 and -7.4 ps at FF in func and shift; TT passes. 14 of 45 on clean_8023950 | final_snapshot, clean_8023950 |
 | slew and capacitance (electrical) | the specification's | 3,347 pins over the slew limit at SS (worst 727 ps against 320 ps), 1 over the capacitance limit, on the banked layout with no post-route repair; 15,913 on clean_8023950 | final_snapshot, clean_8023950 |
+| clock slew at TT and port-register skew | at most 60 ps; inside the window | 73.5 ps at 7 of 22,611 clock pins; port-register skew passes, on the banked layout with 117 router markers left; 104.5 ps at 126 pins and 4 port registers over on clean_8023950 | final_snapshot, clean_8023950 |
 | routing check | the specification's | 38 of 42 items fail (45,214 shorts, 117,724 rule markers in 37 rules, no open) | clean_8023950 |
-| the whole sign-off command, both modes, every corner | SIGNOFF PASS | not judged as one run on the banked layout: by group on the route snapshot with 117 markers, size, structure, design, equiv, bench, coverage, gatesim, power, placement, mutants, rtl, grid, crossings, parasitics, corners and macros pass, IR passes its drops; drc, lvs, slack and electrical are open; routing, clocks, sdc, constrained, exceptions and goals had not reported by the landing. On clean_8023950: SIGNOFF FAIL, 19 checks pass | final_snapshot, clean_8023950 (RTL of 91b2693) |
+| the whole sign-off command, both modes, every corner | SIGNOFF PASS | not judged as one run on the banked layout: by group on the route snapshot with 117 markers, size, structure, design, equiv, bench, coverage, gatesim, power, placement, mutants, rtl, grid, crossings, parasitics, corners, macros, exceptions, constrained and sdc pass, IR passes its drops; drc, lvs, slack, electrical and clocks (clock slew at TT 73.5 ps at 7 pins) are open; routing and goals had not reported when the run was stopped at the landing. On clean_8023950: SIGNOFF FAIL, 19 checks pass | final_snapshot, clean_8023950 (RTL of 91b2693) |
 | kit-update ECO | SIGNOFF PASS of `signoff/ptb_eco.toml` | not run to the end: on clean_8023950's layout the swap found no banned cell and the repair took setup from -608.7 to -178.6 ps on placement estimates and its incremental global route of 14,901 nets ended after 62 minutes, but the detailed route was stopped in its first pass, so no ECO GDS exists | eco_first |
 
 ## What is closed and what is open
