@@ -60,6 +60,7 @@ route_resume         05354ed      DR continued (small    n/a       n/a          
                                   example design)
 route_fix            4a0b557      repair, DR stalled     -132.8    -62.18       -2.1   0         13,869   23,837
 final_snapshot       16200fa      GDS, checks by group   -132.8    -61.38       -7.4   0         117      23,729
+route_incremental    see note     DR continuation        n/a       n/a          n/a    0         2,659    n/a
 route_clock_rule     9609b16      DR pass 16 of 64       -27.8     -0.72        -0.1   0         117      23,729
                                   (stopped)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
@@ -228,3 +229,10 @@ one group at a time. Its WNS, TNS and hold are the final stage's timing of
 its own extraction; its DRC column is the router's markers left in the
 snapshot (the DRC deck found 10 in its sampled windows).
 
+route_incremental continued the same snapshot with scratch scripts, the
+guides of every routed net held back and the wires of the 64 nets named
+by its markers taken off, to learn whether a continuation can keep the
+wires that it finds. Its DRC column is the router's count after the first
+pass; it was stopped in the second. Its scripts are not in the
+repository; the guide holding that it tried is in the flow's
+``eco_common.tcl`` from the commit that records it.

@@ -7,7 +7,11 @@ source [file dirname [info script]]/eco_common.tcl
 # run of this stage wrote: a snapshot after one of its passes, or the stage's
 # own output. The router then treats the wires it finds as its own first
 # routing, so its first three passes only add what is missing and mark
-# what breaks a rule, and the passes after them mend the marks.
+# what breaks a rule, and the passes after them mend the marks. On the
+# banked layout that is no shortcut: even with the guides held (below), the
+# first pass of a continuation took as long as a pass from scratch and
+# marked some 2,500 violations on wires that it kept (run
+# route_incremental).
 if {[info exists ::env(PNR_ROUTE_RESUME)] && $::env(PNR_ROUTE_RESUME) ne ""} {
   set resume $::env(PNR_ROUTE_RESUME)
   if {![file exists $resume]} {
@@ -54,6 +58,59 @@ if {$resume ne ""} {
   report_line $report "Continued from $resume"
 }
 
+# The marker report of the pass after which a snapshot was written, or of
+# the stage's last route for its own output, or PNR_ROUTE_RESUME_MARKERS
+proc resume_marker_report {resume} {
+  global results_dir
+  if {[info exists ::env(PNR_ROUTE_RESUME_MARKERS)] && $::env(PNR_ROUTE_RESUME_MARKERS) ne ""} {
+    set file $::env(PNR_ROUTE_RESUME_MARKERS)
+  } elseif {[regexp {drt_iter(\d+)\.odb$} $resume -> pass]} {
+    set file $results_dir/reports/10_route_drc.rpt-$pass.rpt
+  } else {
+    set file $results_dir/reports/10_route_drc.rpt
+  }
+  if {![file exists $file]} {
+    error "no marker report $file for the database $resume"
+  }
+  return $file
+}
+# The signal nets that a router marker report names, clock nets left out
+proc marker_nets {file} {
+  set block [ord::get_db_block]
+  set channel [open $file]
+  set names [dict create]
+  set markers 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type:} $line]} {
+      incr markers
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the marker report names a net $name that the database does not have"
+      }
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set names [$net getName] 1
+    }
+  }
+  close $channel
+  if {$markers == 0} {
+    error "no marker in $file"
+  }
+  return [lsort [dict keys $names]]
+}
+
 # The router writes the database after each pass that leaves markers, into
 # a folder of its own for each run of this stage, so that a route stopped
 # by the end of a session loses at most one pass
@@ -82,7 +139,20 @@ proc route {} {
     -droute_end_iter $passes \
     -verbose 1
 }
+# A continuation routes incrementally: the nets that the snapshot's last
+# marker report names lose their wires, and every other routed net keeps
+# its wires and lends its guides until the route ends (route_hold_guides)
+if {$resume ne ""} {
+  set markers [resume_marker_report $resume]
+  set names [marker_nets $markers]
+  report_line $report "Markers of the continued database: $markers, naming [llength $names] signal nets; their wires taken off: [eco_destroy_wires $names]"
+  lassign [route_hold_guides] held kept
+  report_line $report "Guides lent by $held routed nets; $kept nets without wires keep theirs"
+}
 route_retrying route $report
+if {$resume ne ""} {
+  report_line $report "Guides put back: [route_restore_guides]"
+}
 
 # Every signal net must have wires
 set unrouted 0

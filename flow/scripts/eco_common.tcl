@@ -231,6 +231,82 @@ proc route_retrying {route report} {
     if {[llength $nets] == 0} {
       error "DRT-1231 on pins that the database does not have: [join $pins { }]"
     }
-    report_line $report "DRT-1231, round [expr {$round + 1}]: wires taken off [eco_destroy_wires $nets] of [llength $nets] nets: [join $nets {, }]"
+    set taken [eco_destroy_wires $nets]
+    route_restore_guides $nets
+    report_line $report "DRT-1231, round [expr {$round + 1}]: wires taken off $taken of [llength $nets] nets: [join $nets {, }]"
   }
+}
+
+# Incremental detailed route. The router assigns tracks to every net that
+# has guides, also to a net that already has wires, and adds those track
+# shapes to the net; on a routed database its first pass then marked
+# thousands of violations among nets that no step had changed (13,751 at
+# 60% of the first pass on an unchanged snapshot with 117 markers, and
+# 39,569 after the post-route repair, run route_fix). So before an
+# incremental route every net that keeps its wires gives up its guides,
+# which are stored here and put back after the route, and only the nets
+# without wires keep theirs. The router's first three passes then route
+# those nets and leave the others as they are; the later passes mend the
+# markers, rerouting any net that a marker names.
+set ::route_held_guides [dict create]
+proc route_hold_guides {} {
+  set held 0
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr kept
+      continue
+    }
+    set records {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend records [list [[$guide getLayer] getName] \
+        [expr {$via eq "NULL" ? [[$guide getLayer] getName] : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+    dict set ::route_held_guides [$net getName] $records
+    incr held
+  }
+  if {$kept == 0} {
+    error "no net without wires to route"
+  }
+  return [list $held $kept]
+}
+# Put back the guides of the named nets, or of every held net
+proc route_restore_guides {{names ""}} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  if {$names eq ""} {
+    set names [dict keys $::route_held_guides]
+  }
+  set restored 0
+  foreach name $names {
+    if {![dict exists $::route_held_guides $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name, whose guides were held, is gone"
+    }
+    foreach record [dict get $::route_held_guides $name] {
+      lassign $record layer via x0 y0 x1 y1 congested jumper term
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+      incr restored
+    }
+    dict unset ::route_held_guides $name
+  }
+  return $restored
 }

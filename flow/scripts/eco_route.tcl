@@ -26,7 +26,10 @@ proc route {} {
     -droute_end_iter $passes \
     -verbose 1
 }
+lassign [route_hold_guides] held kept
+report_line $report "Guides lent by $held routed nets; $kept nets without wires keep theirs"
 route_retrying route $report
+report_line $report "Guides put back: [route_restore_guides]"
 
 # Every signal net must have wires
 set unrouted 0
