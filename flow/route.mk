@@ -70,6 +70,11 @@ export PNR_HOLD_MARGIN  ?= 10
 # A cell that only the hold repair may use (run hold_buffer_vt)
 export PNR_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
 
+# Slew repair once more before global routing, with the signal wire RC per
+# micron scaled by the ratio of the extraction's wire capacitance to the
+# placement estimate's on the routed banked layout (run route_fix)
+export PNR_SIGNAL_RC_SCALE ?= 1.285
+
 # Global route, and the gate to detailed routing (run route_resistance).
 # At an adjustment of 0.25 the route after the tree and repair, with the
 # clock rule on, overflowed in one spot and ran its congestion iterations
@@ -79,6 +84,13 @@ export PNR_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
 # to -24.1 ps.
 export PNR_LAYER_ADJUSTMENT ?= 0.15
 export PNR_CONGESTION_ITERATIONS ?= 30
+# The square that held 107 of the 117 markers that the detailed route of
+# the banked layout left after sixteen passes (run route_clock_rule): long
+# nets from the west and east end there on a cluster of AND-OR gates, and
+# its cells are no denser than in squares that route clean (runs
+# final_snapshot, route_derate)
+export PNR_ROUTE_DERATE  ?= 100 145 114 166 0.5
+export PNR_DERATE_LAYERS ?= M2-M5
 export PNR_GLOBAL_ROUTE_OPTIONS ?= -resistance_aware -critical_nets_percentage 10
 # The repair on the routed estimate is off: with the clock rule on, the
 # incremental router stopped inside it (GRT-0229), and the post-route
@@ -94,8 +106,10 @@ export PNR_ROUTE_ITERATIONS ?= 64
 
 # Detailed route on a fixed thread count, so that a rerun gives the same wires.
 # The router held 29 GB on eight threads in its second pass over the banked
-# layout (run route_final), and each thread adds about 2 GB.
-export PNR_ROUTE_THREADS ?= 12
+# layout (run route_final), and each thread adds about 2 GB; on twelve it
+# held 31 GB of the machine's 47 (run route_clock_rule). Fourteen of the
+# fifteen cores, with nothing else running beside it (run route_derate).
+export PNR_ROUTE_THREADS ?= 14
 
 # Fill and layout
 # Fill after routing takes no decap cell: their M1 obstructions would
@@ -127,7 +141,10 @@ $(ROUTE_DIR)/7_cts.odb: $(ROUTE_DIR)/6_scan_stitch.odb $(PNR_SDC) $(PNR_SCRIPTS)
 $(ROUTE_DIR)/8_repair.odb: $(ROUTE_DIR)/7_cts.odb $(PNR_SCRIPTS)/repair.tcl $(PNR_SCRIPTS)/hold_classes.tcl | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/8_repair.log $(PNR_SCRIPTS)/repair.tcl
 
-$(ROUTE_DIR)/9_1_global_route.odb: $(ROUTE_DIR)/8_repair.odb $(PNR_SCRIPTS)/global_route.tcl | $(ROUTE_LOGS)
+$(ROUTE_DIR)/8_1_slew.odb: $(ROUTE_DIR)/8_repair.odb $(PNR_SCRIPTS)/slew_repair.tcl $(PNR_SCRIPTS)/eco_common.tcl | $(ROUTE_LOGS)
+	$(ROUTE_RUN) -log $(ROUTE_LOGS)/8_1_slew.log $(PNR_SCRIPTS)/slew_repair.tcl
+
+$(ROUTE_DIR)/9_1_global_route.odb: $(ROUTE_DIR)/8_1_slew.odb $(PNR_SCRIPTS)/global_route.tcl | $(ROUTE_LOGS)
 	$(ROUTE_RUN) -log $(ROUTE_LOGS)/9_1_global_route.log $(PNR_SCRIPTS)/global_route.tcl
 
 $(ROUTE_DIR)/9_global_route.odb: $(ROUTE_DIR)/9_1_global_route.odb $(PNR_SCRIPTS)/global_route_repair.tcl | $(ROUTE_LOGS)

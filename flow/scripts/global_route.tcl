@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/route_common.tcl
 read_corners
-read_stage 8_repair
+read_stage 8_1_slew
 read_tree_constraints
 
 set report $results_dir/reports/9_1_global_route.rpt
@@ -14,6 +14,33 @@ set_dont_use [setting PNR_DONT_USE]
 set_route_layers
 set_global_routing_layer_adjustment [setting PNR_MIN_LAYER]-[setting PNR_MAX_LAYER] \
   [setting PNR_LAYER_ADJUSTMENT]
+
+# Less capacity in the squares where the detailed router could not place
+# the wires that the global route sent through them (PNR_ROUTE_DERATE: x0
+# y0 x1 y1 in um and the adjustment on PNR_DERATE_LAYERS, one group of
+# five for each square, or none). The global route then takes the wires
+# that only cross such a square round it.
+set derate [setting PNR_ROUTE_DERATE]
+if {$derate ne "none"} {
+  if {[llength $derate] % 5 != 0} {
+    error "PNR_ROUTE_DERATE needs groups of five numbers: $derate"
+  }
+  set tech [[ord::get_db] getTech]
+  lassign [split [setting PNR_DERATE_LAYERS] -] low high
+  set low [[$tech findLayer $low] getRoutingLevel]
+  set high [[$tech findLayer $high] getRoutingLevel]
+  foreach {x0 y0 x1 y1 adjustment} $derate {
+    foreach layer [$tech getLayers] {
+      set level [$layer getRoutingLevel]
+      if {$level < $low || $level > $high} {
+        continue
+      }
+      set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] \
+        -layer [$layer getName] -adjustment $adjustment
+    }
+    report_line $report "Capacity derated by $adjustment on [setting PNR_DERATE_LAYERS] in ($x0, $y0) to ($x1, $y1) um"
+  }
+}
 
 # The overflow that the router reports on its last congestion table
 proc overflow {messages} {

@@ -1,0 +1,70 @@
+New route with slew repair at the routed wire load and the marker square derated
+=================================================================================
+
+Since a continuation of a routed snapshot marks thousands of new violations
+(run route_incremental), the route of the banked layout was started again
+from the repaired database, with two changes aimed at what the last route
+and its extraction showed (runs route_clock_rule, route_fix,
+final_snapshot):
+
+- **Slew at the routed wire load** (new stage ``8_1_slew``,
+  ``flow/scripts/slew_repair.tcl``). The extraction of the routed layout
+  loaded the signal wires 1.285 times the placement estimate, and the
+  final layout had 3,347 pins over the slew limit at SS. Post-route repair
+  needs a second detailed route, so slew, capacitance and fanout are
+  repaired once more before global routing, at the signal wire RC scaled
+  by ``PNR_SIGNAL_RC_SCALE`` = 1.285, with only new and resized cells
+  legalized and the clock nets left alone; hold is repaired after it.
+- **The marker square derated** (``PNR_ROUTE_DERATE``, in
+  ``flow/scripts/global_route.tcl``). 107 of the 117 markers that the last
+  route left lay in one square, (102, 147) to (112, 164) um. Its cells
+  hold no more pins than elsewhere: by 5 um bins of the repaired
+  placement, its bins rank 299th to 1,640th of 1,893 by signal pins (414
+  at most, against a median of 350 and 542 in the densest bin). Its
+  markers name long nets that end there, for example ``net20748`` (a
+  BUFx6f driving 20 pins from x = 43 to 105 um) with 18 markers,
+  ``net20596``, ``net20773`` and ``net28409``, on a cluster of OA22 and
+  OA33 gates. The global route put more wire through the square than the
+  detailed router could place. Its capacity on M2 to M5 is now derated by
+  0.5 over (100, 145) to (114, 166) um, against 0.15 elsewhere, so that the
+  global route takes wires that only cross it round it.
+
+The detailed route runs on 14 threads (12 before), as nothing runs beside
+it.
+
+Slew stage
+----------
+
+``build/pnr/reports/8_1_slew.rpt``::
+
+  platform setup WNS    -51.6 ps, TNS    -1305.6 ps (SS); hold WNS    19.2 ps (SS),     9.6 ps (FF); slew violations 8, capacitance violations 0
+  Signal wire RC scaled by 1.285: 32.32 ohm/um and 0.1733 fF/um to 41.52 and 0.2227
+  scaled  setup WNS   -248.8 ps, TNS  -231053.5 ps (SS); hold WNS    24.7 ps (SS),     8.0 ps (FF); slew violations 1677, capacitance violations 0
+  Cells added 457, resized or moved 4
+  repaired setup WNS   -248.8 ps, TNS  -208219.5 ps (SS); hold WNS    24.7 ps (SS),    10.0 ps (FF); slew violations 0, capacitance violations 0
+
+407 buffers for slew and 50 for hold. A first run without the hold repair
+left hold at FF at -12.4 ps on the scaled estimate, since the new buffers
+sharpen some slews. The setup figures are the scaled estimate's, which
+reads about 116 ps worse than the extraction (run route_fix); setup is not
+repaired here.
+
+Global route
+------------
+
+With the derated square the global route needed 19 of its extra
+iterations (14 before) and 36 min 33 s (15 min 23 s), and ended with no
+overflow::
+
+  Capacity derated by 0.5 on M2-M5 in (100, 145) to (114, 166) um
+  routed        overflow      0; setup WNS    -39.9 ps, TNS    -1402.0 ps (SS); hold WNS     6.1 ps (SS),    -3.5 ps (FF)
+
+against overflow 0, -27.8 ps, -723.9 ps and -0.1 ps at FF for the route
+of route_clock_rule. The global wirelength went from 2,648,200 to
+2,674,932 um (1.0% more) over 176,925 nets (176,468 before), and the
+routing resource in use from 50.62% to 51.34%.
+
+Detailed route
+--------------
+
+Started at 08:08 on 14 threads, at most 64 passes.
