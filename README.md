@@ -48,14 +48,14 @@ findings 24 to 27), so each row also says which RTL its run used.
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 90% (18 of 20) | clean-clone CI dry run of 9ba7d5b |
 | RTL coverage | 90% of lines and of branches | 99.63% and 99.38%, in CI | the same run |
-| CI run time | aim 20 minutes | 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in both | clean-clone CI dry runs of 4a0b557 and 9ba7d5b |
+| CI run time | aim 20 minutes | 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of 11b5a3e, 4a0b557 and 9ba7d5b |
 | static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
 | core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_banks, route_chains |
 | setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS, placement parasitics, banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | route_banks, route_chains |
 | hold buffers after the repair | a few thousand (aim) | 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_banks, route_chains, hold_buffer_vt |
-| global-route overflow | none | 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
-| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_clock_rule, route_resistance (efacdca) |
+| global-route overflow | none | 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; 0 also with the marker square derated to 0.5 on M2 to M5 and the slew stage's 457 cells, after 19 extra iterations in 36 min 33 s; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_derate (11b5a3e), route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
+| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
 | detailed-route markers | none | 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557) |
 | setup and hold at SS and FF (func) | the specification's | -132.8 ps setup at SS (1,811 endpoints, TNS -61.4 ns) and -7.5 ps hold at FF (88 endpoints) by the sign-off command on the banked layout with 117 router markers left and no post-route repair; -1,027.8 ps and -62.0 ps on the congested layout of clean_8023950 | final_snapshot, clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 304.4 ps and 54.8 ps at SS over 22,522 register and 22 macro clock pins by `make check-layout` on the final stage's extraction of the banked layout (117 router markers left in it); 510.3 ps and 152.9 ps on clean_8023950, clock nets routed without their rule | final_snapshot (efacdca), clean_8023950 |
@@ -263,8 +263,8 @@ four-state runs.
 | `make ci` | what CI runs: the model and unit tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | ORFS synthesis to `build/orfs/results/asap7/ptb/base/1_2_yosys.v` (about 30 minutes) |
 | `make place` | the own stages from floorplan to detailed placement, one database per stage under `build/pnr/` |
-| `make route` | scan stitching, clock tree, repair, global route (`9_1_global_route`, resistance-aware layers at an adjustment of 0.15), the optional repair on the routed estimate (`9_global_route`, off unless `PNR_GLOBAL_ROUTE_REPAIR=1`), detailed routing on twelve threads with a snapshot of the database after each pass, the post-route repair on the extraction (`10_1_fix` and `10_2_fix_route`, the ECO's repair and route steps on the installed kit, with the repair's wire estimate scaled to the extraction unless `ECO_RC_CALIBRATION=0`, and setup repair unless `ECO_REPAIR_SETUP=0`; `PNR_POST_ROUTE_REPAIR=0` copies the routed database instead); both route stages take the wires off a net whose pin the router finds no access point for (DRT-1231) and route again, at most `ECO_ROUTE_RETRIES` times, fill, final stage and GDS; detailed routing stops on global-route overflow or setup below -50 ps unless `PNR_ROUTE_GATE=0` is given |
-| `make detail-route-resume` | continues a detailed route that was stopped, from the newest snapshot or routed database under `build/pnr/` (or `PNR_ROUTE_RESUME`) |
+| `make route` | scan stitching, clock tree, repair, a second slew repair at the routed wire load (`8_1_slew`, signal wire RC scaled by `PNR_SIGNAL_RC_SCALE`, with hold repaired after it), global route (`9_1_global_route`, resistance-aware layers at an adjustment of 0.15, and 0.5 on M2 to M5 in the squares that `PNR_ROUTE_DERATE` names), the optional repair on the routed estimate (`9_global_route`, off unless `PNR_GLOBAL_ROUTE_REPAIR=1`), detailed routing on fourteen threads with a snapshot of the database after each pass, the post-route repair on the extraction (`10_1_fix` and `10_2_fix_route`, the ECO's repair and route steps on the installed kit, with the repair's wire estimate scaled to the extraction unless `ECO_RC_CALIBRATION=0`, and setup repair unless `ECO_REPAIR_SETUP=0`; `PNR_POST_ROUTE_REPAIR=0` copies the routed database instead); both route stages take the wires off a net whose pin the router finds no access point for (DRT-1231) and route again, at most `ECO_ROUTE_RETRIES` times, and the post-route repair's route holds back the guides of every net that keeps its wires; fill, final stage and GDS; detailed routing stops on global-route overflow or setup below -50 ps unless `PNR_ROUTE_GATE=0` is given |
+| `make detail-route-resume` | continues a detailed route that was stopped, from the newest snapshot or routed database under `build/pnr/` (or `PNR_ROUTE_RESUME`), with the wires taken off the nets that its marker report names and the guides of the other nets held back; on the banked layout a continuation costs as much as a new route (run route_incremental) |
 | `make route-probe` | a quick global route of one database (`PNR_PROBE_DB`), with its overflow map |
 | `make picture` | a picture of one database (`PICTURE_DB`, the final one unless given) with the standard cells coloured by unit and the macros outlined, in `build/pnr/unit_picture.png`; the legend is in the picture and in the command's last lines |
 | `make model` | the two Murphi models (outside CI) |
