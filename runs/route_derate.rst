@@ -67,4 +67,48 @@ routing resource in use from 50.62% to 51.34%.
 Detailed route
 --------------
 
-Started at 08:08 on 14 threads, at most 64 passes.
+Started at 08:08 on 14 threads, at most 64 passes, with a clean-clone CI
+dry run beside it from 08:38 to 09:15. Passes so far, against the route
+of route_clock_rule (twelve threads, nothing beside it):
+
+====  ==================  ==================  ==================
+pass  markers (router)    this run's time     route_clock_rule
+====  ==================  ==================  ==================
+0     138,291             48 min 42 s         131,400, 35 min 36 s
+1     51,476              64 min 35 s         44,781, 47 min 31 s
+====  ==================  ==================  ==================
+
+The passes ran slower on fourteen threads than the earlier route's on
+twelve, also after the CI run had ended (about 7 minutes for each tenth of
+the second pass, against 5).
+
+Where the markers are, from the router's report after pass 1
+(``reports/10_route_drc.rpt-1.rpt``, which lists 37,405 markers; the
+previous route's lists 33,459), drawn by ``flow/scripts/marker_map.py``
+in 5 um bins with the derated square outlined:
+
+.. image:: route_derate_pass1.png
+   :width: 240
+
+.. image:: route_clock_rule_pass1.png
+   :width: 240
+
+(left: this run; right: route_clock_rule after the same pass)
+
+==============================================  =========  ================
+region (um)                                     this run   route_clock_rule
+==============================================  =========  ================
+the derated square, (100, 145) to (114, 166)    67         1,220
+around it, (70, 130) to (140, 180)              10,713     6,629
+the rest of the die                             26,625     25,610
+==============================================  =========  ================
+
+The derating did what it was for: the square that held 107 of the last
+route's 117 markers holds 67 after the second pass, against 1,220. But the
+wires that the global route took round it now crowd its surroundings,
+which hold about 4,100 more markers than before, most in the 10 um bins
+west and east of it at y = 140 to 170 um; the rest of the die is within
+4% of the earlier route. Whether those surroundings clear in the marker
+passes, as the rest of the die did in the earlier route, or stall as the
+square did, is not known at the landing: the earlier route showed its
+stalled square from about the fifth pass on.

@@ -22,6 +22,15 @@ router's report also marks as shorted; and the final stage's timing reads
 -132.8 ps of setup at SS, with no post-route repair. Its checks were run one group at a
 time, not as one complete run (see below).
 
+A continuation of that snapshot, even with the guides of the routed nets
+held back, marked some 2,500 new violations in its first pass (run
+route_incremental), so the route was started again from the repaired
+database, after a second slew repair at the routed wire load and with the
+marker square derated in the global route (run route_derate, 11b5a3e).
+After its second pass the square held 67 markers against 1,220 in the
+earlier route, but its surroundings about 4,100 more; that route was still
+running at the landing and has no result beyond its second pass.
+
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
 design, floorplan, clocking, power, budgets and sizing). The review table is
@@ -56,7 +65,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 | hold buffers after the repair | a few thousand (aim) | 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_banks, route_chains, hold_buffer_vt |
 | global-route overflow | none | 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; 0 also with the marker square derated to 0.5 on M2 to M5 and the slew stage's 457 cells, after 19 extra iterations in 36 min 33 s; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_derate (11b5a3e), route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
 | setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
-| detailed-route markers | none | 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557) |
+| detailed-route markers | none | 51,476 after the second pass of the new route with the slew stage and the derated square (44,781 in the earlier route): 67 markers left in the derated square against 1,220, about 4,100 more around it, still running at the landing; 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557), route_derate (11b5a3e) |
 | setup and hold at SS and FF (func) | the specification's | -132.8 ps setup at SS (1,811 endpoints, TNS -61.4 ns) and -7.5 ps hold at FF (88 endpoints) by the sign-off command on the banked layout with 117 router markers left and no post-route repair; -1,027.8 ps and -62.0 ps on the congested layout of clean_8023950 | final_snapshot, clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 304.4 ps and 54.8 ps at SS over 22,522 register and 22 macro clock pins by `make check-layout` on the final stage's extraction of the banked layout (117 router markers left in it); 510.3 ps and 152.9 ps on clean_8023950, clock nets routed without their rule | final_snapshot (efacdca), clean_8023950 |
 | LVS | no open, short or port miss | 15 shorts on the banked layout (117 router markers left in it); 2,017 on clean_8023950 | final_snapshot, clean_8023950 |
@@ -77,10 +86,12 @@ efacdca; the route stages of c0bce3b and later, the clock rule of
 9609b16), the frozen RTL from route_chains and place_abc
 (f272231), the banked layout's final-stage and sign-off-check figures
 from final_snapshot (RTL efacdca, scripts of 16200fa) and route_fix
-(scripts of 4a0b557), and the complete sign-off run from clean_8023950
-(the RTL of 91b2693). The bench, mutant, coverage and CI figures come from
-the clean-clone CI dry runs of 9ba7d5b and 4a0b557, which gave the same
-bench, mutant and coverage figures.
+(scripts of 4a0b557), the continuation and the new route from
+route_incremental (scratch scripts on the snapshot) and route_derate (RTL
+efacdca, scripts of 11b5a3e), and the complete sign-off run from
+clean_8023950 (the RTL of 91b2693). The bench, mutant, coverage and CI
+figures come from the clean-clone CI dry runs of 11b5a3e, 9ba7d5b and
+4a0b557, which gave the same bench, mutant and coverage figures.
 
 Closed:
 - the port list, register map, message flows and ordering rules, with the
@@ -184,7 +195,18 @@ it):
   snapshot then went through, but stalled at 13,869 markers after eight
   passes, most of them on the nets that the repair's 456 new buffers made,
   and was stopped (run route_fix). Its passes took 34, 32, 9 and 6
-  minutes, then about 2 minutes each while the count stood still;
+  minutes, then about 2 minutes each while the count stood still. With
+  the guides of every routed net held back, so that track assignment adds
+  no shapes to them, a continuation's first pass still took as long as a
+  pass from scratch and left 2,659 markers on wires that it kept, against
+  the snapshot's 117 (run route_incremental): continuing a snapshot is no
+  shorter than a new route. The new route (run route_derate, 11b5a3e)
+  adds a slew repair at the routed wire load before the global route (457
+  cells) and derates the global route's capacity in the marker square by
+  0.5 on M2 to M5; after two passes the square held 67 markers against
+  1,220, its surroundings about 4,100 more, the rest of the die within 4%
+  of the earlier route. It was still running at the landing, at about an
+  hour a pass for its first passes;
 - the clock rule's width: the closure asks for double width and double
   spacing on M5 to M7, but the kit's width tables make a double-width wire
   illegal on M4 to M7 (the legal widths there are the default and five
