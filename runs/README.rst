@@ -61,7 +61,7 @@ route_resume         05354ed      DR continued (small    n/a       n/a          
 route_fix            4a0b557      repair, DR stalled     -132.8    -62.18       -2.1   0         13,869   23,837
 final_snapshot       16200fa      GDS, checks by group   -132.8    -61.38       -7.4   0         117      23,729
 route_incremental    see note     DR continuation        n/a       n/a          n/a    0         2,659    n/a
-route_derate         see note     DR (under way)         -39.9     -1.40        -3.5   0         n/a      23,837
+route_derate         see note     DR, 2 passes           -39.9     -1.40        -3.5   0         51,476   23,837
 route_clock_rule     9609b16      DR pass 16 of 64       -27.8     -0.72        -0.1   0         117      23,729
                                   (stopped)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
@@ -241,5 +241,6 @@ repository; the guide holding that it tried is in the flow's
 route_derate routed route_banks' repaired database again after the new
 slew stage (``8_1_slew``) and with the marker square derated in the
 global route, at the commit that adds both. Its WNS, TNS and hold are the
-global route's routed estimate; its DRC column is filled in from the
-detailed route, which its record follows pass by pass.
+global route's routed estimate; its DRC column is the router's count
+after the second pass, the last that had ended at the landing, when the
+route was still running.
