@@ -59,6 +59,9 @@ export PNR_PLACE_REPAIR_PASSES ?= 6
 # probe's overflow down by a factor of five (run place_routability)
 export PNR_ROUTABILITY_DRIVEN ?= 1
 export PNR_TIMING_OVERFLOW ?= 30
+# Guide regions for global placement, as name x0 y0 x1 y1 (um) and instance
+# patterns, guides separated by semicolons, or none
+export PNR_PLACE_GUIDES ?= none
 export PNR_MIN_LAYER     ?= M2
 export PNR_MAX_LAYER     ?= M7
 

@@ -9,6 +9,47 @@ read_constraints
 set_dont_use [setting PNR_DONT_USE]
 set_routing_layers -signal [setting PNR_MIN_LAYER]-[setting PNR_MAX_LAYER]
 
+# Hold named registers inside guide regions
+# Each guide is a name, a box in um and the patterns of the instances that
+# it holds. The region is inclusive, so other cells may use its room too.
+proc place_guides {guides} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  foreach guide [split $guides ";"] {
+    set guide [string trim $guide]
+    if {$guide eq ""} {
+      continue
+    }
+    set patterns [lassign $guide name x0 y0 x1 y1]
+    if {[llength $patterns] == 0} {
+      error "guide $name names no instances"
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
+      [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr count
+          break
+        }
+      }
+    }
+    if {$count == 0} {
+      error "guide $name matches no instance"
+    }
+    utl::report "Guide $name holds $count instances in ($x0 $y0) to ($x1 $y1) um"
+  }
+}
+
+if {[setting PNR_PLACE_GUIDES] ne "none"} {
+  place_guides [setting PNR_PLACE_GUIDES]
+}
+
 # Buffer every port that switches, then place for timing, and for
 # congestion where the settings ask for it. A timing pass rebuffers the
 # whole netlist, which takes most of an hour at 170,000 cells, so only one
