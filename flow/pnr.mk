@@ -62,6 +62,8 @@ export PNR_TIMING_OVERFLOW ?= 30
 # Guide regions for global placement, as name x0 y0 x1 y1 (um) and instance
 # patterns, guides separated by semicolons, or none
 export PNR_PLACE_GUIDES ?= none
+# More global placement options, appended to the ones above
+export PNR_PLACE_OPTIONS ?=
 export PNR_MIN_LAYER     ?= M2
 export PNR_MAX_LAYER     ?= M7
 

@@ -11,7 +11,7 @@ set_routing_layers -signal [setting PNR_MIN_LAYER]-[setting PNR_MAX_LAYER]
 
 # Hold named registers inside guide regions
 # Each guide is a name, a box in um and the patterns of the instances that
-# it holds. The region is inclusive, so other cells may use its room too.
+# it holds. The guides hold only during global placement.
 proc place_guides {guides} {
   set block [ord::get_db_block]
   set scale [$block getDbUnitsPerMicron]
@@ -62,6 +62,9 @@ if {[setting PNR_TIMING_DRIVEN]} {
 if {[setting PNR_ROUTABILITY_DRIVEN]} {
   lappend options -routability_driven
 }
+if {[info exists ::env(PNR_PLACE_OPTIONS)]} {
+  lappend options {*}$::env(PNR_PLACE_OPTIONS)
+}
 global_placement {*}$options
 
 # Repair slew, capacitance and fanout, the scan enable's above all
@@ -75,5 +78,12 @@ check_constraints
 # Report setup at SS
 report_worst_slack -max
 report_tns
+
+# Drop the guides once the cells are placed
+# The detailed placer keeps every cell outside a group out of a region's
+# box, so a guide left in place would push the other cells out of it.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 write_stage 4_global_place
