@@ -435,6 +435,10 @@ module ptb_tb;
   int gen_no_ack_percent = 30;
   int gen_repeat_every = 0;
   int gen_host_reads = 0;
+  int gen_fabric_reads = 0;
+  bit gen_snoop_after_go = 1'b0;
+  logic [39:0] chain_line = '0;
+  bit chain_hold = 1'b0;
   longint gen_stream[5];
   int gen_live[5];
 
@@ -468,8 +472,9 @@ module ptb_tb;
   // Turns on an output: a watched message counts the messages of other
   // entries that leave its port after it could be sent. COMP_SENDABLE is the
   // margin after a write's last line has left on host_tx_dat, and
-  // REISSUE_SENDABLE the margin after the MemData of the older host read of
-  // a line, which covers the wake, the pick and the forced record read.
+  // REISSUE_SENDABLE the margin after the end of the older read of a line
+  // (the MemData of a host read, the CompAck of a fabric read), which covers
+  // the wake, the pick and the forced record read.
   localparam int COMP_SENDABLE = 8;
   localparam int REISSUE_SENDABLE = 24;
   bit watch_turns = 1'b0;
@@ -785,15 +790,30 @@ module ptb_tb;
       if (turn_follower.exists(t.serial)) begin
         Txn follower = turn_follower[t.serial];
         turn_follower.delete(t.serial);
-        if (follower.accepted && !follower.access[0].issued) begin
-          turn_wait(-follower.serial - 1, OC_CHI_REQ, cycle + longint'(REISSUE_SENDABLE), $sformatf("re-issue of %s", follower.name));
-        end
+        follower_sendable(follower);
       end
       if (live.exists(t.serial)) live.delete(t.serial);
       if (overtake_limit > 0 && t.accepted) count_overtakes(t);
       for (int kind = 0; kind < 5; kind++) begin
         if (gen_kind_of(t) == kind && gen_live[kind] > 0) gen_live[kind]--;
       end
+    endfunction
+
+    // Watch a request or snoop that waited for the end of another transaction
+    static function void follower_sendable(Txn follower);
+      if (!follower.accepted) return;
+      case (follower.kind)
+        HOST_READ: if (!follower.access[0].issued) begin
+          turn_wait(-follower.serial - 1, OC_CHI_REQ, cycle + longint'(REISSUE_SENDABLE), $sformatf("re-issue of %s", follower.name));
+        end
+        FABRIC_READ: if (!follower.access[0].issued) begin
+          turn_wait(-follower.serial - 1, OC_HOST_REQ, cycle + longint'(REISSUE_SENDABLE), $sformatf("re-issue of %s", follower.name));
+        end
+        HOST_SNOOP: if (!follower.forwarded) begin
+          turn_wait(-follower.serial - 1, OC_CHI_SNP, cycle + longint'(REISSUE_SENDABLE), $sformatf("held %s", follower.name));
+        end
+        default: ;
+      endcase
     endfunction
 
     static function int gen_kind_of(Txn t);
@@ -1288,6 +1308,10 @@ module ptb_tb;
           access.go_in = 1'b1;
           access.c_go = cycle;
           if (access.h2d_data_in) turn_wait(access.serial, OC_CHI_DAT, cycle + 5, $sformatf("CompData of line 0x%010h for %s", access.line, t.name));
+          if (gen_snoop_after_go && !t.pair && !snoop_by_line.exists(t.line)) begin
+            turn_follower[t.serial] = new_snoop(t.line, SNP_INV, after(SNOOP_AFTER_GO));
+            gen_live[GEN_SNOOP]++;
+          end
         end
         MSG_GO_PULL: begin
           access.pull_in = 1'b1;
@@ -1452,6 +1476,7 @@ module ptb_tb;
       end
       if (access.is_write && !access.data_known) fail($sformatf("host_tx_req for %s before its write data arrived", t.name));
       if (host_by_cqid.exists(cqid)) fail($sformatf("CQID 0x%03h of %s is still in use by %s", cqid, t.name, host_by_cqid[cqid].txn.name));
+      turn_taken(-t.serial - 1);
       access.issued = 1'b1;
       access.c_issue = cycle;
       access.out_id = cqid;
@@ -1749,6 +1774,7 @@ module ptb_tb;
       if (t.kind == HOST_READ && hdr[82]) fail($sformatf("ReadNoSnp for %s expects a CompAck", t.name));
       if (home_by_txnid.exists(txnid)) fail($sformatf("TxnID 0x%03h of %s is still in use by %s", txnid, t.name, home_by_txnid[txnid].name));
       claim_entry(t, txnid, 1'b0);
+      if (turn_sendable.exists(-t.serial - 1) && chain_hold && line == chain_line) chain_pairs[int'(txnid[6:1])] = 1'b1;
       turn_taken(-t.serial - 1);
       access.issued = 1'b1;
       access.c_issue = cycle;
@@ -1776,7 +1802,7 @@ module ptb_tb;
         message_t data = blank_message(VC_CHI_DAT, MSG_COMP_DATA, t.serial, 0);
         data.hdr = {48'h0, chi_dat_header(COMP_DATA, txnid, home_id(), node_id(), 12'(random_range(0, 4095)), RESP_UC, 1'b0)};
         data.be = '1;
-        data.due = home_hold ? HELD : after(random_range(home_read_min, home_read_max));
+        data.due = (home_hold || (chain_hold && line == chain_line)) ? HELD : after(random_range(home_read_min, home_read_max));
         push_message(CH_CHI_DAT, data);
       end else begin
         message_t dbid = blank_message(VC_CHI_RSP, MSG_HOME_RSP, t.serial, 0);
@@ -2049,6 +2075,7 @@ module ptb_tb;
       end
 
       claim_entry(t, txnid, 1'b0);
+      turn_taken(-t.serial - 1);
       if (snoop_by_txnid.exists(txnid)) fail($sformatf("snoop TxnID 0x%03h of %s still in use", txnid, t.name));
       t.forwarded = 1'b1;
       t.c_forward = cycle;
@@ -2268,6 +2295,8 @@ module ptb_tb;
         if (fire[OV_CHI_DAT]) turn_passes(OC_CHI_DAT);
         if (fire[OV_CHI_RSP]) turn_passes(OC_CHI_RSP);
         if (fire[OV_CHI_REQ]) turn_passes(OC_CHI_REQ);
+        if (fire[OV_HOST_REQ]) turn_passes(OC_HOST_REQ);
+        if (fire[OV_CHI_SNP]) turn_passes(OC_CHI_SNP);
       end
 
       // credits that the bridge took in at this edge
@@ -2565,6 +2594,7 @@ module ptb_tb;
     //--------------------------------------------------------------------------
 
     static Txn gen_last_host_read = null;
+    static Txn gen_last_fabric_read = null;
 
     static function logic [39:0] pick_line(int kind, logic [39:0] region);
       logic [39:0] offset;
@@ -2596,8 +2626,16 @@ module ptb_tb;
         end
         GEN_FABRIC_READ: begin
           logic [6:0] opcodes[4] = '{READ_NO_SNP, READ_ONCE, READ_SHARED, READ_UNIQUE};
+          Txn last = gen_last_fabric_read;
           bit pair = chance(gen_pair_percent);
-          void'(new_fabric_read(random_range(0, RN_COUNT - 1), pick_line(kind, HOST_REGION), opcodes[random_range(0, 3)], pair, cycle));
+          bit repeat_line = 1'b0;
+          gen_fabric_reads++;
+          if (gen_repeat_every > 0 && last != null) begin
+            if (gen_fabric_reads % gen_repeat_every == 0 && !last.done && !last.pair) repeat_line = 1'b1;
+          end
+          gen_last_fabric_read = new_fabric_read(random_range(0, RN_COUNT - 1), repeat_line ? last.line : pick_line(kind, HOST_REGION),
+                                                 opcodes[random_range(0, 3)], pair && !repeat_line, cycle);
+          if (repeat_line) turn_follower[last.serial] = gen_last_fabric_read;
         end
         GEN_FABRIC_WRITE: begin
           if (chance(gen_copy_back_percent)) begin
@@ -4239,20 +4277,25 @@ module ptb_tb;
   endtask
 
   // A stream of requests, one offered in every cycle, while every credit
-  // comes back at once. The first three outputs are ready in one cycle of
-  // every four. chi_tx_req stays ready, and every 120th host read repeats
-  // the line of the read before it, so that its re-issue waits alone while
-  // a first issue comes in every cycle.
-  localparam int FAST_PATH_PHASES = 4;
-  int fast_path_cycles[FAST_PATH_PHASES] = '{600, 600, 600, 800};
+  // comes back at once. host_tx_dat, chi_tx_dat and chi_tx_rsp are ready in
+  // one cycle of every four. Then every 120th host read repeats the line of
+  // the read before it with chi_tx_req always ready, so that its re-issue
+  // waits alone while a first issue comes in every cycle. Every 20th fabric
+  // read repeats the line of the one before it while host_tx_req is ready
+  // one cycle in four, and a snoop follows the GO of a fabric read of its
+  // line while chi_tx_snp is ready one cycle in four.
+  localparam int FAST_PATH_PHASES = 6;
+  localparam int SNOOP_AFTER_GO = 4;
+  int fast_path_cycles[FAST_PATH_PHASES] = '{600, 600, 600, 800, 600, 600};
   string fast_path_name[FAST_PATH_PHASES] = '{"MemData on host_tx_dat", "CompData on chi_tx_dat", "Comp on chi_tx_rsp",
-                                              "re-issued host reads on chi_tx_req"};
+                                              "re-issued host reads on chi_tx_req", "re-issued fabric reads on host_tx_req",
+                                              "held snoops on chi_tx_snp"};
 
   task automatic fast_path_phase(int phase);
-    int ports[FAST_PATH_PHASES] = '{OC_HOST_DAT, OC_CHI_DAT, OC_CHI_RSP, OC_CHI_REQ};
-    int kinds[FAST_PATH_PHASES] = '{GEN_HOST_READ, GEN_FABRIC_READ, GEN_FABRIC_WRITE, GEN_HOST_READ};
-    int periods[FAST_PATH_PHASES] = '{4, 4, 4, 1};
-    int repeats[FAST_PATH_PHASES] = '{0, 0, 0, 120};
+    int ports[FAST_PATH_PHASES] = '{OC_HOST_DAT, OC_CHI_DAT, OC_CHI_RSP, OC_CHI_REQ, OC_HOST_REQ, OC_CHI_SNP};
+    int kinds[FAST_PATH_PHASES] = '{GEN_HOST_READ, GEN_FABRIC_READ, GEN_FABRIC_WRITE, GEN_HOST_READ, GEN_FABRIC_READ, GEN_SNOOP};
+    int periods[FAST_PATH_PHASES] = '{4, 4, 4, 1, 4, 4};
+    int repeats[FAST_PATH_PHASES] = '{0, 0, 0, 120, 20, 0};
     int port = ports[phase];
     int length = fast_path_cycles[phase];
     int every = repeats[phase];
@@ -4265,6 +4308,17 @@ module ptb_tb;
     channel_ready_period[port] = periods[phase];
     gen_repeat_every = every;
     gen_host_reads = 0;
+    gen_fabric_reads = 0;
+
+    // Hold a snoop behind each fabric read until its late CompAck
+    if (phase == 5) begin
+      gen_no_ack_percent = 0;
+      rn_ack_min = 150;
+      rn_ack_max = 150;
+      gen_snoop_after_go = 1'b1;
+      gen_rate[GEN_FABRIC_READ] = 25;
+    end
+
     watch_turns = 1'b1;
     gen_rate[kinds[phase]] = 1000;
     wait_cycles(length);
@@ -4273,8 +4327,108 @@ module ptb_tb;
     gen_repeat_every = 0;
     wait_idle(20000, "backpressure");
     watch_turns = 1'b0;
+    gen_snoop_after_go = 1'b0;
+    gen_no_ack_percent = 30;
+    rn_ack_min = 1;
+    rn_ack_max = 3;
     Bench::note($sformatf("backpressure: %0d of %s, each passed by at most %0d messages of other entries after it could be sent",
                           turns_taken[port], fast_path_name[phase], worst_turn_passed[port]));
+  endtask
+
+  // A chain of host reads of one line lies in entries 2, 3, 5, 7 and so on
+  // up to the last entry, one in every entry pair. Fillers take the even
+  // entries from 4 while the chain is placed and then leave, and a stream of
+  // host reads to other lines takes their place with chi_tx_req always
+  // ready. The home holds the CompData of the chain's line. Each read of the
+  // chain is re-issued when the one before it has ended, and its CompData is
+  // let go only once the first issues that it held back have left and the
+  // stream is back on the fast path, so that the next re-issue waits alone.
+  localparam int CHAIN_PLACE_CYCLES = 110;
+  localparam int CHAIN_RESUME_CYCLES = 4;
+  bit chain_pairs[int];
+
+  function automatic bit read_issued(Txn t);
+    return t.accepted && t.access[0] != null && t.access[0].issued;
+  endfunction
+
+  // Tell whether every host read outside the chain has been issued
+  function automatic bit first_issues_left();
+    MessageQueue pending = inbound_queue[CH_HOST_REQ];
+    if (pending.items.size() != 0) return 1'b0;
+    foreach (live[serial]) begin
+      if (live[serial].kind == HOST_READ && live[serial].line != chain_line && !read_issued(live[serial])) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_first_issues(string what);
+    int waited = 0;
+    while (!first_issues_left() && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!first_issues_left()) Bench::fail($sformatf("backpressure: first issues still wait 4000 cycles after %s", what));
+  endtask
+
+  task automatic lone_reissue_phase();
+    Txn chain[$];
+    Txn fillers[$];
+    int links = Bench::entries() / 2;
+    int waited;
+    Bench::note($sformatf("backpressure: lone re-issues of a chain of %0d host reads, one in every entry pair, beside first issues",
+                          links));
+    worst_turn_passed[OC_CHI_REQ] = 0;
+    turns_taken[OC_CHI_REQ] = 0;
+    chain_pairs.delete();
+
+    // Place the chain while every read stays for longer than the placing
+    chain_line = DEVICE_REGION + 40'h1001;
+    chain_hold = 1'b1;
+    home_read_min = CHAIN_PLACE_CYCLES;
+    home_read_max = CHAIN_PLACE_CYCLES;
+    watch_turns = 1'b1;
+    chain.push_back(Bench::new_host_read(chain_line, MEM_RD, cycle));
+    for (int link = 1; link < links; link++) begin
+      chain.push_back(Bench::new_host_read(chain_line, MEM_RD, cycle));
+      turn_follower[chain[link - 1].serial] = chain[link];
+      if (link < links - 1) fillers.push_back(Bench::new_host_read(Bench::pick_line(GEN_HOST_READ, DEVICE_REGION), MEM_RD, cycle));
+    end
+
+    // Start the stream once the fillers have been issued, and let them leave
+    waited = 0;
+    while (!(read_issued(fillers[fillers.size() - 1]) && chain[links - 1].accepted) && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    home_read_min = 12;
+    home_read_max = 12;
+    gen_rate[GEN_HOST_READ] = 1000;
+    foreach (fillers[index]) while (!fillers[index].done) wait_cycles(1);
+    wait_cycles(CHAIN_RESUME_CYCLES);
+
+    // End each read of the chain once the stream is back on the fast path
+    Bench::release_txn_after(chain[0], 1);
+    for (int link = 1; link < links; link++) begin
+      waited = 0;
+      while (!read_issued(chain[link]) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!read_issued(chain[link])) Bench::fail($sformatf("backpressure: %s was not re-issued", chain[link].name));
+      gen_rate[GEN_HOST_READ] = 0;
+      wait_first_issues($sformatf("the re-issue of %s", chain[link].name));
+      gen_rate[GEN_HOST_READ] = 1000;
+      wait_cycles(CHAIN_RESUME_CYCLES);
+      Bench::release_txn_after(chain[link], 1);
+    end
+    Bench::stop_generators();
+    wait_idle(20000, "backpressure");
+    watch_turns = 1'b0;
+    chain_hold = 1'b0;
+    Bench::note($sformatf("backpressure: %0d lone re-issues from %0d entry pairs, each passed by at most %0d messages of other entries after it could be sent",
+                          turns_taken[OC_CHI_REQ], chain_pairs.num(), worst_turn_passed[OC_CHI_REQ]));
+    if (chain_pairs.num() != links - 1) Bench::fail($sformatf("backpressure: the chain was re-issued from %0d entry pairs, not %0d",
+                                                              chain_pairs.num(), links - 1));
   endtask
 
   // Every outbound credit count at 31, loaded before ENABLE, and RESERVE at
@@ -4311,6 +4465,7 @@ module ptb_tb;
     gen_partial_percent = 0;
     gen_copy_back_percent = 0;
     for (int phase = 0; phase < FAST_PATH_PHASES; phase++) if (only < 0 || only == phase) fast_path_phase(phase);
+    if (only < 0 || only == FAST_PATH_PHASES) lone_reissue_phase();
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
   endtask
 
