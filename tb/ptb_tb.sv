@@ -4280,10 +4280,10 @@ module ptb_tb;
   // comes back at once. host_tx_dat, chi_tx_dat and chi_tx_rsp are ready in
   // one cycle of every four. Then every 120th host read repeats the line of
   // the read before it with chi_tx_req always ready, so that its re-issue
-  // waits alone while a first issue comes in every cycle. Every 20th fabric
+  // waits alone while a first issue comes in every cycle. Every 10th fabric
   // read repeats the line of the one before it while host_tx_req is ready
-  // one cycle in four, and a snoop follows the GO of a fabric read of its
-  // line while chi_tx_snp is ready one cycle in four.
+  // one cycle in two, and a snoop follows the GO of a fabric read of its
+  // line while chi_tx_snp is ready one cycle in two.
   localparam int FAST_PATH_PHASES = 6;
   localparam int SNOOP_AFTER_GO = 4;
   int fast_path_cycles[FAST_PATH_PHASES] = '{600, 600, 600, 800, 600, 600};
@@ -4294,8 +4294,8 @@ module ptb_tb;
   task automatic fast_path_phase(int phase);
     int ports[FAST_PATH_PHASES] = '{OC_HOST_DAT, OC_CHI_DAT, OC_CHI_RSP, OC_CHI_REQ, OC_HOST_REQ, OC_CHI_SNP};
     int kinds[FAST_PATH_PHASES] = '{GEN_HOST_READ, GEN_FABRIC_READ, GEN_FABRIC_WRITE, GEN_HOST_READ, GEN_FABRIC_READ, GEN_SNOOP};
-    int periods[FAST_PATH_PHASES] = '{4, 4, 4, 1, 4, 4};
-    int repeats[FAST_PATH_PHASES] = '{0, 0, 0, 120, 20, 0};
+    int periods[FAST_PATH_PHASES] = '{4, 4, 4, 1, 2, 2};
+    int repeats[FAST_PATH_PHASES] = '{0, 0, 0, 120, 10, 0};
     int port = ports[phase];
     int length = fast_path_cycles[phase];
     int every = repeats[phase];
@@ -4313,15 +4313,27 @@ module ptb_tb;
     // Hold a snoop behind each fabric read until its late CompAck
     if (phase == 5) begin
       gen_no_ack_percent = 0;
-      rn_ack_min = 150;
-      rn_ack_max = 150;
+      rn_ack_min = 60;
+      rn_ack_max = 60;
       gen_snoop_after_go = 1'b1;
-      gen_rate[GEN_FABRIC_READ] = 25;
+      gen_rate[GEN_FABRIC_READ] = 50;
     end
 
     watch_turns = 1'b1;
     gen_rate[kinds[phase]] = 1000;
-    wait_cycles(length);
+    if (phase == 5) begin
+      // Answer snoops after 5 cycles, then after 6
+      // One of the two halves puts the first issues of new snoops into the
+      // cycles in which chi_tx_snp is ready, whatever the bridge's pipeline.
+      snoop_resp_min = 5;
+      snoop_resp_max = 5;
+      wait_cycles(length / 2);
+      snoop_resp_min = 6;
+      snoop_resp_max = 6;
+      wait_cycles(length - length / 2);
+    end else begin
+      wait_cycles(length);
+    end
     Bench::stop_generators();
     channel_ready_period[port] = 1;
     gen_repeat_every = 0;
@@ -4331,6 +4343,8 @@ module ptb_tb;
     gen_no_ack_percent = 30;
     rn_ack_min = 1;
     rn_ack_max = 3;
+    snoop_resp_min = 2;
+    snoop_resp_max = 6;
     Bench::note($sformatf("backpressure: %0d of %s, each passed by at most %0d messages of other entries after it could be sent",
                           turns_taken[port], fast_path_name[phase], worst_turn_passed[port]));
   endtask
