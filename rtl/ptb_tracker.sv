@@ -2017,25 +2017,24 @@ module ptb_tracker #(
         .bank_index  (pick_chi_data_bank_index)
     );
 
-    // Take the kinds and the withdrawal of the chosen data picks
+    // Take the kinds of the chosen data picks
     // Held read data of the chosen direction, whether or not it is still
     // wanted, claims its record port a cycle's worth of logic earlier than its
     // commit would.
-    logic host_data_dropped;
-    logic chi_data_dropped;
     logic memdata_pick;
     logic compdata_pick;
 
-    assign memdata_pick      = (pick_host_data_choice & pick_host_data_first) != '0;
-    assign compdata_pick     = (pick_chi_data_choice & pick_chi_data_first) != '0;
-    assign host_data_dropped = (pick_host_data_choice & host_data_withdraw) != '0;
-    assign chi_data_dropped  = (pick_chi_data_choice & chi_data_withdraw) != '0;
+    assign memdata_pick  = (pick_host_data_choice & pick_host_data_first) != '0;
+    assign compdata_pick = (pick_chi_data_choice & pick_chi_data_first) != '0;
 
-    // Choose the direction from the held picks and their channels, which
-    // are known early, and commit only if the chosen pick is still wanted.
-    assign host_data_claim = pick_host_data_held && !host_data_dropped &&
+    // Choose the direction from the held picks and their channels alone
+    // A withdrawn pick still claims, and its picker offers nothing valid, so
+    // that cycle is lost. Its compare stays out of the claim because the
+    // claim steers the record ports and the fast paths, whose commits reach
+    // the credit counters at the ports.
+    assign host_data_claim = pick_host_data_held &&
                              (memdata_pick ? open_host_dat_memdata : open_host_dat_vc1);
-    assign chi_data_claim  = pick_chi_data_held && !chi_data_dropped &&
+    assign chi_data_claim  = pick_chi_data_held &&
                              (compdata_pick ? open_chi_dat_compdata : open_chi_dat_ncb);
 
     assign data_take_chi = chi_data_claim && (!host_data_claim || data_turn_chi);
