@@ -60,8 +60,13 @@ export PNR_PLACE_REPAIR_PASSES ?= 6
 export PNR_ROUTABILITY_DRIVEN ?= 1
 export PNR_TIMING_OVERFLOW ?= 30
 # Guide regions for global placement, as name x0 y0 x1 y1 (um) and instance
-# patterns, guides separated by semicolons, or none
-export PNR_PLACE_GUIDES ?= none
+# patterns, guides separated by semicolons, or none. The data pickers are
+# held over the tracker's middle: left alone they went to the north edge,
+# 200 um from the lanes whose read address they drive, and placed setup
+# was -288 ps on that address (runs place_repairs and place_guide).
+export PNR_PLACE_GUIDES ?= data_pickers 55 115 125 175 \
+  u_tracker.u_pick_chi_data.* u_tracker.u_pick_host_data.* \
+  u_tracker.late_fast* u_tracker.retry* u_arbiter.retry*
 # More global placement options, appended to the ones above
 export PNR_PLACE_OPTIONS ?=
 export PNR_MIN_LAYER     ?= M2
