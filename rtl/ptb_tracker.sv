@@ -1939,7 +1939,6 @@ module ptb_tracker #(
     logic       lock_seen_valid;
     logic [6:0] lock_seen_entry;
     logic [3:0] host_data_withdraw;
-    logic [3:0] chi_data_withdraw;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1956,21 +1955,19 @@ module ptb_tracker #(
     // Compare the lock with the pick of every bank
     // A pick that is not chosen must drop as well, or it would be offered
     // later without its check.
-    // A bank may load the entry of a second try in the cycle in which that
-    // try commits, so such a pick drops while the commit is applied.
     for (genvar bank = 0; bank < 4; bank++) begin : g_lock_compare
         logic [6:0] pick;
 
         assign pick = pick_host_data_bank_index[bank];
 
-        assign host_data_withdraw[bank] = (lock_seen_valid && !pick_host_data_first[bank] &&
-                                           ((lock_seen_entry == pick) ||
-                                            (lock_seen_entry == {pick[6:1], 1'b0}))) ||
-                                          (late_fast_valid && (late_fast_index == pick));
-        assign chi_data_withdraw[bank]  = late_fast_valid && (late_fast_index == pick_chi_data_bank_index[bank]);
+        assign host_data_withdraw[bank] = lock_seen_valid && !pick_host_data_first[bank] &&
+                                          ((lock_seen_entry == pick) ||
+                                           (lock_seen_entry == {pick[6:1], 1'b0}));
     end
 
     // Read data sent by the fast path is skipped as well until its entry knows
+    // A beat that waits for its second try is skipped too, so that no bank
+    // loads the entry in the cycle in which that try commits.
     ptb_picker #(
         .STICKY  (1'b1),
         .ENTRIES (TRACKER_ENTRIES)
@@ -1982,7 +1979,7 @@ module ptb_tracker #(
         .want_second (want_write_data | want_snoop_data),
         .open_second (open_host_dat_vc1),
         .open_common (1'b1),
-        .skip        (late_data | late_fast),
+        .skip        (skip_data),
         .held_first  (pick_host_data_first),
         .withdraw    (host_data_withdraw),
         .advance     (data_commit && !data_take_chi),
@@ -2005,9 +2002,9 @@ module ptb_tracker #(
         .want_second (want_ncb),
         .open_second (1'b1),
         .open_common (open_chi_dat_ncb),
-        .skip        (late_data | late_fast),
+        .skip        (skip_data),
         .held_first  (pick_chi_data_first),
-        .withdraw    (chi_data_withdraw),
+        .withdraw    ('0),
         .advance     (data_commit && data_take_chi),
         .valid       (pick_chi_data_valid),
         .held        (pick_chi_data_held),
@@ -2028,10 +2025,10 @@ module ptb_tracker #(
     assign compdata_pick = (pick_chi_data_choice & pick_chi_data_first) != '0;
 
     // Choose the direction from the held picks and their channels alone
-    // A withdrawn pick still claims, and its picker offers nothing valid, so
-    // that cycle is lost. Its compare stays out of the claim because the
-    // claim steers the record ports and the fast paths, whose commits reach
-    // the credit counters at the ports.
+    // A pick withdrawn for a lock still claims, and its picker offers nothing
+    // valid, so that cycle is lost. The lock compare stays out of the claim
+    // because the claim steers the record ports and the fast paths, whose
+    // commits reach the credit counters at the ports.
     assign host_data_claim = pick_host_data_held &&
                              (memdata_pick ? open_host_dat_memdata : open_host_dat_vc1);
     assign chi_data_claim  = pick_chi_data_held &&
