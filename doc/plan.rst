@@ -188,7 +188,10 @@ Updates that reach every entry
   lock applied at the last edge with the held entry of each bank. The
   DBIDResp and Comp picker still checks the entries, because a snoop or a
   lock can withdraw those messages as well. The data direction is chosen
-  from the held picks and their channels, and only the port register of an
+  from the held picks and their channels, without the lock compare, so a
+  pick that the lock withdraws still claims and its cycle is lost. The
+  claim steers the record macros and the fast paths, whose commits reach
+  the credit counters, and only the port register of an
   output queue loads on the port's ready. The CompData channel flag also
   drops while a held host issue can be sent, which is known from flops, and
   read data on the fast path waits on the same early claims. A picker that
@@ -341,8 +344,8 @@ Pickers
   A read data beat that loses the read port in its first cycle is offered
   once more in the next cycle from a register, under the same rules, while
   its entry joins its picker as well. The second try goes ahead of a new
-  beat. If it goes, a bank that loaded the entry in that cycle drops the
-  pick in the next one.
+  beat. The data pickers skip the entry while its second try is offered, so
+  no bank loads an entry whose try may commit.
 
   A fabric read that joins the host issue picker needs the fabric record
   macro, which CompData reads as well. While that picker holds an issue and
@@ -586,6 +589,14 @@ Above the lane row
   the top of the data band, and the data path muxes and port registers below
   them, across the width of the band. The placer puts the lanes' bypass
   registers and the read muxes between the row and the port registers.
+
+Data pickers
+  The two data pickers and the registers of read data's second try are
+  guided into the tracker's middle, 55 to 125 um by 115 to 175 um, during
+  global placement only. They pick the line buffer's read address, which
+  goes to all eight lanes. Left to the placer they went to the north edge,
+  about 200 um from the lane row, and that address missed setup by 288 ps
+  after placement.
 
 The band heights follow from these areas. The data band is fixed by four lane
 heights and the strip. The control band must hold the CAM, the entry

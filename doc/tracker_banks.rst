@@ -207,14 +207,13 @@ Read data sent on the fast path needs nothing from the pickers. The fast path
 offers a beat in the cycle in which the beat is written, before its entry
 applies ``data_in``, so no data picker can hold that entry then. A beat that
 does not commit is offered once more in the next cycle from the arbiter's
-register, and a bank can load the entry in that same cycle. A fast commit,
-first or second try, puts the entry in the skip vector (``late_fast``) for the
-one cycle until the entry applies ``out_sent``, and each bank takes its 24
-bits of ``skip`` as it does for ``late_data``. In that cycle every bank also
-compares its pick with ``late_fast`` and drops a pick of that entry
-(``host_data_withdraw``, ``chi_data_withdraw``), which only the second try can
-leave. The data wants end only with a commit, so no held data pick outlives
-its entry.
+register, and the entry is in the skip vector of both data pickers in that
+cycle (``retry_hold``), so no bank loads it while the try may commit. A fast
+commit, first or second try, puts the entry in the skip vector (``late_fast``)
+for the one cycle until the entry applies ``out_sent``, and each bank takes
+its 24 bits of ``skip`` as it does for ``late_data``. A second try that does
+not commit leaves the entry to its picker from the next cycle on. The data
+wants end only with a commit, so no held data pick outlives its entry.
 
 ``bank_last`` loads with each pick that the bank loads, while today's
 ``last`` loads only when a pick commits. Today's next pick is therefore
