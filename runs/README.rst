@@ -69,7 +69,11 @@ vt_repair            f56e09b      Vt repair, GDS,        -68.1     -1.83        
 eco_vt               f56e09b      ECO (Vt repair), GDS   -96.9     -5.79        +1.2   0         117      23,729
 place_check_derate   665c226      detailed placement     -88.8     -3.59        n/a    n/a       n/a      26,345
 route_repairs        208aa16      global route           -40.5     -0.56        -2.4   0         n/a      23,955
-place_repairs        2d63246      global placement       n/a       n/a          n/a    n/a       n/a      n/a
+place_repairs        2d63246      clock tree, repair     -294.4    -99.53       9.3    n/a       n/a      n/a
+place_guide          db443a2      global route           -116.3    -19.60       4.5    0         n/a      24,807
+place_guide_beat     7b2c84d      detailed placement     -188.8    -56.54       n/a    n/a       n/a      26,514
+place_claims         38182fd      global placement       n/a       n/a          n/a    n/a       n/a      n/a
+place_claims_free    38182fd      global placement       n/a       n/a          n/a    n/a       n/a      n/a
                                   (unfinished)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
@@ -275,5 +279,11 @@ tree, the repair, the slew stage and the global route; its WNS, TNS and
 hold are the global route's estimate, and its area the repaired cells.
 Its detailed route was started and had not finished its first pass when
 the session's runs ended.
-place_repairs placed the RTL of 2d63246, which adds the fast paths' turns;
-it was still in global placement when the session's runs ended.
+place_repairs, place_guide, place_guide_beat, place_claims and
+place_claims_free share one record, place_guide.rst. place_repairs placed
+the RTL of 2d63246 and took it through the tree and repair (its WNS, TNS
+and hold). place_guide placed it with the data pickers guided and went on
+to the first global route stage (its figures are that estimate, its area
+the repaired cells). place_claims and place_claims_free place the RTL of
+38182fd with and without the guide and had not finished their global
+placement when the session's runs ended.
