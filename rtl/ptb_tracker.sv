@@ -1116,10 +1116,9 @@ module ptb_tracker #(
     end
 
     // Release held copy-backs once every older marked snoop has been answered
-    // Each snoop takes the epoch at allocation, and a drain flips the epoch and
-    // ends when no marked snoop of the old epoch is left unanswered. The live flag is a
-    // cycle late, so a drain waits one cycle before it looks.
-    logic snoop_epoch;
+    // A drain waits for the marked snoops that were allocated before it
+    // started, however many drains they have lived through. The live flag is
+    // a cycle late, so a drain waits one cycle before it looks.
     logic snoop_drain_busy;
     logic snoop_drain_settled;
     logic snoop_drain_needed;
@@ -1132,7 +1131,6 @@ module ptb_tracker #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            snoop_epoch         <= 1'b0;
             snoop_drain_busy    <= 1'b0;
             snoop_drain_settled <= 1'b0;
             snoop_drain_needed  <= 1'b0;
@@ -1141,7 +1139,6 @@ module ptb_tracker #(
             snoop_drain_needed <= banked_any(want_snoop_drain);
             snoop_old_live     <= banked_any(snoop_old);
             if (snoop_drain_start) begin
-                snoop_epoch         <= !snoop_epoch;
                 snoop_drain_busy    <= 1'b1;
                 snoop_drain_settled <= 1'b0;
             end else if (snoop_drain_done) begin
@@ -2843,7 +2840,6 @@ module ptb_tracker #(
                 .check_quiet           (check_quiet[i]),
                 .snoop_block           (snoop_block[i]),
                 .snoop_mark            (snoop_mark[i]),
-                .snoop_epoch           (snoop_epoch),
                 .snoop_drain_start     (snoop_drain_start),
                 .snoop_drain_done      (snoop_drain_done),
                 .snoop_old             (snoop_old[i]),

@@ -107,7 +107,6 @@ module ptb_tracker_entry (
     // copy-back DBIDResp held behind snoops of its tag
     input  logic        snoop_block,
     input  logic        snoop_mark,
-    input  logic        snoop_epoch,
     input  logic        snoop_drain_start,
     input  logic        snoop_drain_done,
     output logic        snoop_old,
@@ -201,7 +200,7 @@ module ptb_tracker_entry (
     logic [4:0]  lock;
     logic        snoop_wait;
     logic        snoop_armed;
-    logic        epoch;
+    logic        drain_member;
     logic        holds_copyback;
 
     logic        is_hreq;
@@ -633,13 +632,17 @@ module ptb_tracker_entry (
         end
     end
 
+    // Join every drain that starts after allocation
+    // A snoop allocated at the edge that starts a drain joins it too.
     always_ff @(posedge clk) begin
-        if (alloc_host) begin
-            epoch <= snoop_epoch;
+        if (snoop_drain_start) begin
+            drain_member <= 1'b1;
+        end else if (alloc_host) begin
+            drain_member <= 1'b0;
         end
     end
 
-    assign snoop_old        = host_snoop && !answered && holds_copyback && (epoch != snoop_epoch);
+    assign snoop_old        = host_snoop && !answered && holds_copyback && drain_member;
     assign want_snoop_drain = valid && snoop_wait && !snoop_armed && dbid_pend;
     assign copyback_waiting = valid && copyback && !dbid_sent;
 
