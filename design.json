@@ -16,6 +16,7 @@
     "rtl/ptb_clock_gate.sv",
     "rtl/ptb_credit_counter.sv",
     "rtl/ptb_credit_return.sv",
+    "rtl/ptb_data_picker.sv",
     "rtl/ptb_datapath.sv",
     "rtl/ptb_host_ingress.sv",
     "rtl/ptb_in_queue.sv",

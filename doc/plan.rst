@@ -331,6 +331,13 @@ Pickers
   is the first cycle in which its picker can offer it. The registers and
   rules are given in Tracker entry banks, sections Pickers and Fairness.
 
+  The two data pickers have two sets each: MemData and write or snoop data
+  toward the host, CompData and NonCopyBackWrData toward the fabric. Each
+  set has its own banks and picks, which are kept while its channel is
+  closed, and the picker alternates between the sets while both can go. For
+  these pickers the bound above counts the messages of the entry's own set,
+  over the whole wait, whatever the credits of either channel.
+
   Read data in the cycle in which it is written, a first issue, and the
   DBIDResp of a write that did not wait take a fast path beside their
   picker. A fast path may take its output only if no message for that

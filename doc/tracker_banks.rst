@@ -111,11 +111,10 @@ held picks and offers it.
      - what it does
      - cycle
    * - bank search
-     - Searches the bank's wants (for a data picker, those of the sets that
-       are open, see below), without the entries that are skipped (commit
-       not yet applied) and without the bank's held entry. It takes the
-       lowest open entry above ``bank_last``, or else the lowest open entry
-       of the bank.
+     - Searches the bank's wants, without the entries that are skipped
+       (commit not yet applied) and without the bank's held entry. It takes
+       the lowest wanting entry above ``bank_last``, or else the lowest
+       wanting entry of the bank.
      - t, the cycle in which the want is first seen or the bank's pick
        commits or is dropped
    * - bank pick
@@ -167,21 +166,18 @@ Bank *b* loads when its pick is no longer good or when it is advanced
 (``advance`` and the choice of *b*). Its pick is good under the same rule as
 today's held pick, evaluated separately for each bank:
 
-* A sticky picker of one set keeps its pick until it commits.
+* A sticky picker keeps its pick until it commits.
 * The DBIDResp and Comp picker checks the want of its held entry
   (``want_dbid | want_comp``) through a 24:1 read in the bank.
-* The two data pickers check the set of the held entry from the kind flag of
-  the bank's pick (``memdata_kind``, ``compdata_kind`` read on
-  ``bank_index[b]``). The host data picker also compares the snoop lock seen
-  at the last edge (``lock_seen_entry`` and the lower entry of its pair) with
-  each bank's held index and drops a pick that the lock withdraws.
+* The write and snoop data set of the host data picker compares the snoop
+  lock seen at the last edge (``lock_seen_entry`` and the lower entry of its
+  pair) with each bank's held index and drops a pick that the lock
+  withdraws.
 
-A bank is ready when its pick is good and, for a picker of one set, its
-channel is open. ``valid`` is set when the chosen bank is ready and
+A bank is ready when its pick is good and its channel is open. ``valid`` is set when the chosen bank is ready and
 ``open_common`` is set. ``held`` is the chosen bank's ``bank_held``, and
-``index`` is the chosen bank's ``bank_index``. A closed channel of a picker
-of one set holds back all banks alike, and every bank keeps its pick
-meanwhile. When the chosen bank drops its pick,
+``index`` is the chosen bank's ``bank_index``. A closed channel holds back
+all banks alike, and every bank keeps its pick meanwhile. When the chosen bank drops its pick,
 nothing is offered in that cycle even if another bank is ready. The bank
 reloads at the edge and offers in the next cycle, which is the one cycle that
 today's picker also loses when it drops a pick. The choice looks only at
@@ -191,17 +187,20 @@ macro claim and the fields. Note that the choice can move to another bank
 without a commit, when a bank nearer ``last_bank`` gains a pick. Nothing
 outside the picker may therefore treat ``index`` as a pick that stays chosen.
 
-The data pickers keep today's rule for their two sets, applied in each bank.
-A set is open for the search and for a held pick by its own condition
-(``open_first``, ``open_second``), and a bank drops a pick whose set closes.
-For the host data picker these are the two channels, MemData on
-``host_tx_dat`` vc 0 (closed also while the host record is forced) and write
-and snoop data on vc 1. For the ``chi_tx_dat`` picker the CompData set is
-closed only while the fabric record macro is forced to a re-issue read
-(``fabric_record_forced``), and the NonCopyBackWrData set is always open. The
-channel that both of its sets share, the ready of ``chi_tx_dat``, is
-``open_common``. It gates only ``valid``, takes no part in the searches, and
-every bank keeps its pick while it is closed.
+The two data pickers (``ptb_data_picker``) have two sets, and each set is a
+sticky picker of its own, with its own banks, pointers and picks. For the
+host data picker the sets are MemData on ``host_tx_dat`` vc 0 (closed also
+while the host record is forced) and write and snoop data on vc 1. For the
+``chi_tx_dat`` picker they are CompData, closed only while the fabric record
+macro is forced to a re-issue read (``fabric_record_forced``), and
+NonCopyBackWrData, which is always open. A set keeps its picks while its
+channel is closed, so a closure never moves an entry back in its round, and
+the other set goes on meanwhile. The picker offers the chosen pick of a set
+that is held with its channel open, and alternates between the sets
+(``turn_second``, flipped by each commit) when both can go. The choice reads
+only the held flags and the two channel opens. The ready of ``chi_tx_dat``,
+which both of its sets share, is ``open_common``. It gates only ``valid``
+and takes no part in the searches.
 
 Read data sent on the fast path needs nothing from the pickers. The fast path
 offers a beat in the cycle in which the beat is written, before its entry
@@ -223,12 +222,8 @@ the pointer with the pick removes that lag.
 
 A pick that drops while its bank finds no other entry moves ``bank_last`` to
 the index below the dropped entry (``bank_index[b]`` - 1), so the entry is
-found first again once it can be sent. A data pick drops at every closure of
-its channel. Without this rule the pointer stays on the dropped entry, which
-then goes to the back of its bank at each closure, and in run
-``backpressure`` a snoop's data waited behind 193 younger snoops (the bench's
-limit is 192). The rule was added when the pickers were built, and it is the
-only change to the registers of the first plan.
+found first again once it is wanted again. Picks drop only in the DBIDResp
+and Comp picker, whose wants can end, and for a snoop lock on write data.
 
 The alternations above the pickers (snoops and requests for re-issue, snoop
 answers and Cmp, host and fabric data) stay as they are and use each
@@ -243,8 +238,11 @@ holds 2 and bank 1 holds 30. Bank 0 is chosen first because ``last_bank`` is
 Fairness
 --------
 
-An entry is eligible for a picker while it wants the picker's message and,
-for a data picker, while its set is open. Let N be ``TRACKER_ENTRIES``,
+An entry is eligible for a picker while it wants the picker's message. For
+a data picker the bound below applies to each set alone and counts the
+messages of e's own set. Closures of e's channel pause the wait but do not
+restart it, and while both sets can go, at most one message of the other set
+leaves between two of e's set. Let N be ``TRACKER_ENTRIES``,
 B = ``BANK_ENTRIES`` and K = 4. For an eligible entry e in bank b:
 
 * The picks that bank b loads go round the bank from ``bank_last`` and never
@@ -283,8 +281,8 @@ picker claims the buffer's read port, and CompData does not claim the
 fabric record macro while a held host issue can be sent. Neither rule lets
 a message of another entry leave on e's output. The record guards of the
 arbiter (a forced slot after 16 lost cycles) only move the cycle in which a
-held pick commits, except that a forced slot closes the MemData or CompData
-set for that cycle, which ends e's eligibility as any other closure does.
+held pick commits. A forced slot closes the MemData or CompData set for that
+cycle, and every bank of that set keeps its pick.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +473,7 @@ four bank results are ORed, since only one bank holds the index.
        ``entry_data_kind``, ``entry_alone``, ``want_comp``
      - held pick
      - 24:1 per bank on ``bank_index[b]``, then 4:1 on the choice
-   * - checks of a held pick: the checked want, ``memdata_kind``,
-       ``compdata_kind``, the lock compare
+   * - checks of a held pick: the checked want, the lock compare
      - held pick
      - 24:1 or a compare per bank, no choice
    * - generation of a new entry (``entry_gen`` for L2)

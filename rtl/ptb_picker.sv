@@ -2,18 +2,14 @@
 
 module ptb_picker #(
     parameter bit STICKY  = 1'b0,
-    parameter bit ONE_SET = 1'b0,
     parameter int ENTRIES = 96
 ) (
     input  logic              clk,
     input  logic              rst_n,
-    input  logic [127:0]      want_first,
-    input  logic              open_first,
-    input  logic [127:0]      want_second,
-    input  logic              open_second,
+    input  logic [127:0]      want,
+    input  logic              open,
     input  logic              open_common,
     input  logic [127:0]      skip,
-    input  logic [3:0]        held_first,
     input  logic [3:0]        withdraw,
     input  logic              advance,
     output logic              valid,
@@ -62,14 +58,9 @@ module ptb_picker #(
     endfunction
 
     // Requests of entries whose last commit is still being applied are skipped
-    // A picker of one set searches whether or not its channel is open, so the
-    // channel gates only the offer. The channel that both sets of a two-set
-    // picker share (open_common) stays out of the search for the same reason.
-    if (ONE_SET) begin : g_one_set
-        assign request = want_first & ~skip;
-    end else begin : g_two_sets
-        assign request = ((want_first & {128{open_first}}) | (want_second & {128{open_second}})) & ~skip;
-    end
+    // The search runs whether or not the channel is open, so the channel
+    // gates only the offer.
+    assign request = want & ~skip;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
         localparam int LOW  = bank * BANK_ENTRIES;
@@ -79,14 +70,12 @@ module ptb_picker #(
 
         logic [SLICE-1:0] members;
         logic [SLICE-1:0] held_entry;
-        logic [SLICE-1:0] open;
+        logic [SLICE-1:0] candidates;
         logic [SLICE-1:0] after_last;
         logic [7:0]       upper_pick;
         logic [7:0]       any_pick;
         logic             found;
         logic [6:0]       next_index;
-        logic             first_wanted;
-        logic             second_wanted;
 
         // Entries of this bank, as a slice from its lowest entry
         assign members = SLICE'((64'd1 << SIZE) - 64'd1);
@@ -97,37 +86,26 @@ module ptb_picker #(
             assign after_last[i] = ({1'b0, bank_last[bank]} + 8'd1 <= 8'(LOW + i));
         end
 
-        // Read the wants of the held entry within the bank
-        assign first_wanted  = (held_entry & want_first[LOW +: SLICE]) != '0;
-        assign second_wanted = (held_entry & want_second[LOW +: SLICE]) != '0;
-
         // Check the held pick
         // A sticky picker serves wants that end only with their own commit,
-        // so only the set of its pick and a withdrawal are checked. A checked
-        // picker reads the wants of its pick again in every cycle, because a
-        // snoop or a lock can end them. Every bank checks its own pick, not
-        // only the chosen one, since a pick that is not chosen can go stale.
-        if (ONE_SET && STICKY) begin : g_sticky_one
-            assign bank_good[bank]  = bank_held[bank] && !withdraw[bank];
-            assign bank_ready[bank] = bank_good[bank] && open_first;
-        end else if (ONE_SET) begin : g_checked_one
-            assign bank_good[bank]  = first_wanted;
-            assign bank_ready[bank] = bank_good[bank] && open_first;
-        end else if (STICKY) begin : g_sticky_two
-            assign bank_ready[bank] = bank_held[bank] && !withdraw[bank] &&
-                                      (held_first[bank] ? open_first : open_second);
-            assign bank_good[bank]  = bank_ready[bank];
-        end else begin : g_checked_two
-            assign bank_ready[bank] = (open_first && first_wanted) || (open_second && second_wanted);
-            assign bank_good[bank]  = bank_ready[bank];
+        // so only a withdrawal is checked. A checked picker reads the want of
+        // its pick again in every cycle, because a snoop or a lock can end
+        // it. Every bank checks its own pick, not only the chosen one, since
+        // a pick that is not chosen can go stale.
+        if (STICKY) begin : g_sticky
+            assign bank_good[bank] = bank_held[bank] && !withdraw[bank];
+        end else begin : g_checked
+            assign bank_good[bank] = (held_entry & want[LOW +: SLICE]) != '0;
         end
+
+        assign bank_ready[bank] = bank_good[bank] && open;
 
         assign bank_load[bank] = !bank_good[bank] || (advance && choice[bank]);
 
         // Search the bank above its last pick first
-        assign open       = request[LOW +: SLICE] & members & ~held_entry;
-        assign upper_pick = first_in_bank(open & after_last, LOW);
-        assign any_pick   = first_in_bank(open, LOW);
+        assign candidates = request[LOW +: SLICE] & members & ~held_entry;
+        assign upper_pick = first_in_bank(candidates & after_last, LOW);
+        assign any_pick   = first_in_bank(candidates, LOW);
         assign found      = any_pick[7];
         assign next_index = upper_pick[7] ? upper_pick[6:0] : any_pick[6:0];
 
@@ -149,10 +127,8 @@ module ptb_picker #(
 
         // Move the pointer with every pick that the bank loads
         // A pick that drops while the bank finds nothing else puts the pointer
-        // just below it, so the entry comes first again once it can be sent.
-        // Otherwise every closure of its channel would send the held entry to
-        // the back of the bank's round. The first search after reset starts at
-        // the bank's lowest entry.
+        // just below it, so the entry comes first again if it is wanted again.
+        // The first search after reset starts at the bank's lowest entry.
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 bank_last[bank] <= 7'(TOP);
@@ -167,7 +143,7 @@ module ptb_picker #(
     // Choose the first holding bank after the last one served
     // The choice looks only at the held flags and last_bank, all flops, so
     // the index and the fields read through it settle early in the cycle. The
-    // ready flags of the checked pickers come through a read and stay out.
+    // ready flags of a checked picker come through a read and stay out.
     // Count the step as an unsigned 2-bit value, because a signed bank number
     // of 2 or 3 would select outside bank_held.
     always_comb begin

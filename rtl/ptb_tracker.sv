@@ -1710,18 +1710,14 @@ module ptb_tracker #(
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1),
         .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_reissue_snoop (
         .clk         (clk),
         .rst_n       (rst_n),
-        .want_first  (want_reissue_snoop),
-        .open_first  (open_chi_snp),
-        .want_second ('0),
-        .open_second (1'b0),
+        .want        (want_reissue_snoop),
+        .open        (open_chi_snp),
         .open_common (1'b1),
         .skip        (late_reissue),
-        .held_first  ('1),
         .withdraw    ('0),
         .advance     (reissue_commit && reissue_snoop),
         .valid       (pick_snoop_valid),
@@ -1734,18 +1730,14 @@ module ptb_tracker #(
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1),
         .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_reissue_request (
         .clk         (clk),
         .rst_n       (rst_n),
-        .want_first  (want_reissue_request),
-        .open_first  (open_chi_req),
-        .want_second ('0),
-        .open_second (1'b0),
+        .want        (want_reissue_request),
+        .open        (open_chi_req),
         .open_common (1'b1),
         .skip        (late_reissue),
-        .held_first  ('1),
         .withdraw    ('0),
         .advance     (reissue_commit && !reissue_snoop),
         .valid       (pick_request_valid),
@@ -1789,18 +1781,14 @@ module ptb_tracker #(
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1),
         .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_host_issue (
         .clk         (clk),
         .rst_n       (rst_n),
-        .want_first  (want_fabric_issue),
-        .open_first  (open_host_req),
-        .want_second ('0),
-        .open_second (1'b0),
+        .want        (want_fabric_issue),
+        .open        (open_host_req),
         .open_common (1'b1),
         .skip        (late_host_issue),
-        .held_first  ('1),
         .withdraw    ('0),
         .advance     (host_issue_commit),
         .valid       (host_issue_valid),
@@ -1812,18 +1800,14 @@ module ptb_tracker #(
     );
 
     ptb_picker #(
-        .ONE_SET (1'b1),
         .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_requester (
         .clk         (clk),
         .rst_n       (rst_n),
-        .want_first  (want_dbid | want_comp),
-        .open_first  (open_chi_rsp),
-        .want_second ('0),
-        .open_second (1'b0),
+        .want        (want_dbid | want_comp),
+        .open        (open_chi_rsp),
         .open_common (1'b1),
         .skip        (late_requester),
-        .held_first  ('1),
         .withdraw    ('0),
         .advance     (requester_commit),
         .valid       (requester_valid),
@@ -1849,18 +1833,14 @@ module ptb_tracker #(
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1),
         .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_snoop_answer (
         .clk         (clk),
         .rst_n       (rst_n),
-        .want_first  (want_snoop_response),
-        .open_first  (open_host_rsp_snoop),
-        .want_second ('0),
-        .open_second (1'b0),
+        .want        (want_snoop_response),
+        .open        (open_host_rsp_snoop),
         .open_common (1'b1),
         .skip        (late_answer),
-        .held_first  ('1),
         .withdraw    ('0),
         .advance     (host_answer_commit && !host_answer_cmp),
         .valid       (pick_answer_valid),
@@ -1873,18 +1853,14 @@ module ptb_tracker #(
 
     ptb_picker #(
         .STICKY  (1'b1),
-        .ONE_SET (1'b1),
         .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_cmp (
         .clk         (clk),
         .rst_n       (rst_n),
-        .want_first  (want_cmp),
-        .open_first  (open_host_rsp_cmp),
-        .want_second ('0),
-        .open_second (1'b0),
+        .want        (want_cmp),
+        .open        (open_host_rsp_cmp),
         .open_common (1'b1),
         .skip        (late_answer),
-        .held_first  ('1),
         .withdraw    ('0),
         .advance     (host_answer_commit && host_answer_cmp),
         .valid       (pick_cmp_valid),
@@ -1920,13 +1896,13 @@ module ptb_tracker #(
     logic         data_turn_chi;
     logic         data_take_chi;
     logic [3:0]   pick_host_data_choice;
-    logic [3:0]   pick_host_data_bank_held;
     logic [3:0][6:0] pick_host_data_bank_index;
     logic [3:0]   pick_chi_data_choice;
-    logic [3:0]   pick_chi_data_bank_held;
     logic [3:0][6:0] pick_chi_data_bank_index;
-    logic [3:0]   pick_host_data_first;
-    logic [3:0]   pick_chi_data_first;
+    logic [3:0][6:0] pick_host_data_second_index;
+    logic [3:0][6:0] pick_chi_data_second_index;
+    logic         memdata_pick;
+    logic         compdata_pick;
 
     // Snoop locks applied at the last edge
     // A lock on a copy-back withdraws its held write data. Locks go to the
@@ -1949,15 +1925,15 @@ module ptb_tracker #(
         lock_seen_entry <= late_link_host_value;
     end
 
-    // Compare the lock with the pick of every bank
+    // Compare the lock with the write and snoop data pick of every bank
     // A pick that is not chosen must drop as well, or it would be offered
     // later without its check.
     for (genvar bank = 0; bank < 4; bank++) begin : g_lock_compare
         logic [6:0] pick;
 
-        assign pick = pick_host_data_bank_index[bank];
+        assign pick = pick_host_data_second_index[bank];
 
-        assign host_data_withdraw[bank] = lock_seen_valid && !pick_host_data_first[bank] &&
+        assign host_data_withdraw[bank] = lock_seen_valid &&
                                           ((lock_seen_entry == pick) ||
                                            (lock_seen_entry == {pick[6:1], 1'b0}));
     end
@@ -1965,61 +1941,49 @@ module ptb_tracker #(
     // Read data sent by the fast path is skipped as well until its entry knows
     // A beat that waits for its second try is skipped too, so that no bank
     // loads the entry in the cycle in which that try commits.
-    ptb_picker #(
-        .STICKY  (1'b1),
+    ptb_data_picker #(
         .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_host_data (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .want_first  (want_memdata),
-        .open_first  (open_host_dat_memdata),
-        .want_second (want_write_data | want_snoop_data),
-        .open_second (open_host_dat_vc1),
-        .open_common (1'b1),
-        .skip        (skip_data),
-        .held_first  (pick_host_data_first),
-        .withdraw    (host_data_withdraw),
-        .advance     (data_commit && !data_take_chi),
-        .valid       (pick_host_data_valid),
-        .held        (pick_host_data_held),
-        .index       (pick_host_data_index),
-        .choice      (pick_host_data_choice),
-        .bank_held   (pick_host_data_bank_held),
-        .bank_index  (pick_host_data_bank_index)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .want_first        (want_memdata),
+        .open_first        (open_host_dat_memdata),
+        .want_second       (want_write_data | want_snoop_data),
+        .open_second       (open_host_dat_vc1),
+        .open_common       (1'b1),
+        .skip              (skip_data),
+        .withdraw_second   (host_data_withdraw),
+        .advance           (data_commit && !data_take_chi),
+        .valid             (pick_host_data_valid),
+        .held              (pick_host_data_held),
+        .first             (memdata_pick),
+        .index             (pick_host_data_index),
+        .choice            (pick_host_data_choice),
+        .bank_index        (pick_host_data_bank_index),
+        .second_bank_index (pick_host_data_second_index)
     );
 
-    ptb_picker #(
-        .STICKY  (1'b1),
+    ptb_data_picker #(
         .ENTRIES (TRACKER_ENTRIES)
     ) u_pick_chi_data (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .want_first  (want_compdata),
-        .open_first  (!fabric_record_forced),
-        .want_second (want_ncb),
-        .open_second (1'b1),
-        .open_common (open_chi_dat_ncb),
-        .skip        (skip_data),
-        .held_first  (pick_chi_data_first),
-        .withdraw    ('0),
-        .advance     (data_commit && data_take_chi),
-        .valid       (pick_chi_data_valid),
-        .held        (pick_chi_data_held),
-        .index       (pick_chi_data_index),
-        .choice      (pick_chi_data_choice),
-        .bank_held   (pick_chi_data_bank_held),
-        .bank_index  (pick_chi_data_bank_index)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .want_first        (want_compdata),
+        .open_first        (!fabric_record_forced),
+        .want_second       (want_ncb),
+        .open_second       (1'b1),
+        .open_common       (open_chi_dat_ncb),
+        .skip              (skip_data),
+        .withdraw_second   ('0),
+        .advance           (data_commit && data_take_chi),
+        .valid             (pick_chi_data_valid),
+        .held              (pick_chi_data_held),
+        .first             (compdata_pick),
+        .index             (pick_chi_data_index),
+        .choice            (pick_chi_data_choice),
+        .bank_index        (pick_chi_data_bank_index),
+        .second_bank_index (pick_chi_data_second_index)
     );
-
-    // Take the kinds of the chosen data picks
-    // Held read data of the chosen direction, whether or not it is still
-    // wanted, claims its record port a cycle's worth of logic earlier than its
-    // commit would.
-    logic memdata_pick;
-    logic compdata_pick;
-
-    assign memdata_pick  = (pick_host_data_choice & pick_host_data_first) != '0;
-    assign compdata_pick = (pick_chi_data_choice & pick_chi_data_first) != '0;
 
     // Choose the direction from the held picks and their channels alone
     // A pick withdrawn for a lock still claims, and its picker offers nothing
@@ -2064,19 +2028,6 @@ module ptb_tracker #(
     logic        chi_data_upper;
     logic [6:0]  host_data_line;
     logic [6:0]  chi_data_line;
-
-    // Register the kinds next to the pickers
-    // A kind changes only at allocation, and a new entry wants no data in its
-    // first cycle, so the copy is exact for every pick that can commit.
-    logic [127:0] memdata_kind;
-    logic [127:0] compdata_kind;
-
-    for (genvar i = 0; i < ENTRIES; i++) begin : g_read_kind
-        always_ff @(posedge clk) begin
-            memdata_kind[i]  <= (entry_data_kind[i] == DATA_MEMDATA);
-            compdata_kind[i] <= (entry_data_kind[i] == DATA_COMPDATA);
-        end
-    end
 
     // Read the held pick of each bank
     // A bank reads only its own entries, on its own held index, and the
@@ -2140,8 +2091,6 @@ module ptb_tracker #(
         assign chi_data_alone_bank[bank]   = (chi_data_select & entry_alone[LOW +: SLICE]) != '0;
         assign host_data_upper_bank[bank]  = (host_data_select & entry_upper[LOW +: SLICE]) != '0;
         assign chi_data_upper_bank[bank]   = (chi_data_select & entry_upper[LOW +: SLICE]) != '0;
-        assign pick_host_data_first[bank]  = (host_data_select & memdata_kind[LOW +: SLICE]) != '0;
-        assign pick_chi_data_first[bank]   = (chi_data_select & compdata_kind[LOW +: SLICE]) != '0;
 
         // Read the fields
         // The selects are one-hot, so the reads are OR trees rather than
