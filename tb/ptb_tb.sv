@@ -6337,6 +6337,12 @@ module ptb_tb;
       review_copy_back_turn();
       finish_test();
     end
+    // +review_drain_snoops runs only the copy-back drains beside snoops
+    if ($test$plusargs("review_drain_snoops")) begin
+      review_drain_beside_snoop();
+      review_drain_second_snoop();
+      finish_test();
+    end
     review_shared_lowest();
     review_record_ports();
     review_tail();
@@ -6369,6 +6375,8 @@ module ptb_tb;
     review_pair_reservation();
     review_link_enable();
     review_copy_back_turn();
+    review_drain_beside_snoop();
+    review_drain_second_snoop();
     finish_test();
   endtask
 
@@ -6424,6 +6432,99 @@ module ptb_tb;
     for (int spacing = dbid_after - 30; spacing < dbid_after + 10; spacing++) begin
       copy_back_turn_case(spacing, 1'b1, COPY_BACK_REGION + 40'h1801 + {8'h0, 32'(spacing - dbid_after + 30)}, ignored);
     end
+  endtask
+
+  // A snoop stays at the fabric while a copy-back of another line drains
+  // behind a write and a snoop of that line. A copy-back of the snooped line
+  // comes next, and its DBIDResp must wait for the answer.
+  task automatic review_drain_beside_snoop();
+    logic [39:0] line = COPY_BACK_REGION + 40'h1A00;
+    logic [39:0] other = COPY_BACK_REGION + 40'h1A02;
+    logic [511:0] dirty = random_line();
+    Txn snoop;
+    Txn older;
+    Txn other_copy_back;
+    Txn other_snoop;
+    Txn copy_back;
+
+    Bench::note("review: copy-back DBIDResp held for a snoop at the fabric while a copy-back of another line drains");
+    snoop = dirty_snoop(line, SNP_INV, dirty);
+    snoop.hold_answers = 1'b1;
+    wait_forwarded(snoop, 400);
+    if (!snoop.forwarded) Bench::fail($sformatf("review: %s, with no copy-back of its line, did not go to the fabric", snoop.name));
+
+    // drain a copy-back of the other line past a snoop of it
+    host_hold_pull[other] = 1'b1;
+    older = Bench::new_fabric_write(0, other, WRITE_NO_SNP_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    wait_for(older, SEEN_ISSUED, 400);
+    other_copy_back = Bench::new_fabric_write(1, other, WRITE_BACK_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    while (!other_copy_back.accepted) wait_cycles(1);
+    wait_cycles(4);
+    other_snoop = Bench::new_snoop(other, SNP_INV, cycle);
+    other_snoop.snoop_answer = 0;
+    wait_done(other_snoop, 400, "review");
+    Bench::release_pulls_at(other, cycle + 2);
+    host_hold_pull[other] = 1'b1;
+    wait_for(other_copy_back, SEEN_DBID_OUT, 400);
+    wait_cycles(10);
+
+    // copy back the snooped line
+    copy_back = snooped_copy_back(2, line, dirty);
+    while (!copy_back.accepted) wait_cycles(1);
+    wait_cycles(40);
+    Bench::release_txn(snoop);
+    wait_done(snoop, 400, "review");
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    Bench::release_pulls(other);
+    wait_idle(1000, "review");
+  endtask
+
+  // A copy-back waits behind a WriteNoSnpFull of its line whose pull the
+  // host holds, and a first snoop of the line goes to the fabric and is
+  // answered. The pull goes in cycle pull_due, and a second snoop arrives
+  // spacing cycles later. The RN keeps its answer for 30 cycles.
+  task automatic drain_second_snoop_case(int spacing, logic [39:0] line);
+    Txn older;
+    Txn copy_back;
+    Txn first;
+    Txn second;
+    logic [511:0] dirty = random_line();
+    longint pull_due;
+    string answered;
+    host_hold_pull[line] = 1'b1;
+    older = Bench::new_fabric_write(0, line, WRITE_NO_SNP_FULL, 1'b0, '1, random_line(), '0, '0, cycle);
+    wait_for(older, SEEN_ISSUED, 400);
+    copy_back = snooped_copy_back(1, line, dirty);
+    while (!copy_back.accepted) wait_cycles(1);
+    wait_cycles(4);
+    first = Bench::new_snoop(line, SNP_INV, cycle);
+    first.snoop_answer = 0;
+    wait_done(first, 400, "review");
+    if (!first.forwarded) Bench::fail($sformatf("review: %s, beside a copy-back without its DBIDResp, did not go to the fabric", first.name));
+
+    // release the older write's pull only
+    pull_due = cycle + 4;
+    Bench::release_pulls_at(line, pull_due);
+    host_hold_pull[line] = 1'b1;
+    second = Bench::new_snoop(line, SNP_INV, pull_due + longint'(spacing));
+    second.snoop_answer = 2;
+    second.snoop_data = dirty;
+    second.hold_answers = 1'b1;
+    wait_forwarded(second, 400);
+    if (second.forwarded) Bench::release_txn_after(second, 30);
+    wait_done(second, 400, "review");
+    wait_for(copy_back, SEEN_DBID_OUT, 400);
+    answered = second.forwarded ? "the fabric" : "the line buffer";
+    Bench::note($sformatf("review: second snoop %0d cycles after the older write's pull, DBIDResp %0d cycles from the snoop, answered by %s",
+                          second.c_req - older.access[0].c_pull, copy_back.c_dbid_out - second.c_req, answered));
+    wait_for(copy_back, SEEN_ISSUED, 400);
+    Bench::release_pulls(line);
+    wait_idle(1000, "review");
+  endtask
+
+  task automatic review_drain_second_snoop();
+    Bench::note("review: a second snoop of a copy-back's line 1 to 24 cycles after the pull that starts its drain");
+    for (int spacing = 1; spacing <= 24; spacing++) drain_second_snoop_case(spacing, COPY_BACK_REGION + 40'h1A10 + 40'(spacing));
   endtask
 
   // Answers of one buffered line behind other snoop answers
