@@ -163,7 +163,14 @@ module picker_bench #(
     logic [6:0]   lock_seen_entry;
     logic [1:0]   last_bank;
     int           wait_count [ENTRIES];
+    int           set_wait [ENTRIES];
+    logic [127:0] set_waiting;
     int           served [$];
+
+    // One credit for a set's channel, taken by each commit of that set
+    int           scarce_set;
+    logic         scarce_credit;
+    int           scarce_return;
 
     // Bank state and inputs of the cycle before
     logic            after_reset;
@@ -184,6 +191,7 @@ module picker_bench #(
     int accept_rate;
     int lock_rate;
     int noise_rate;
+    int first_percent;
 
     // Counts that show the checks were reached
     int commits;
@@ -191,6 +199,8 @@ module picker_bench #(
     int kept_common_closed;
     int withdrawals;
     int reoffer_windows;
+    int set_wait_largest;
+    int scarce_commits;
 
     function automatic int unsigned next_random();
         random_state ^= random_state << 13;
@@ -307,7 +317,10 @@ module picker_bench #(
         after_reset    = 1'b1;
         foreach (wait_count[entry]) begin
             wait_count[entry] = 0;
+            set_wait[entry]   = 0;
         end
+        set_waiting   = '0;
+        scarce_credit = 1'b1;
     endtask
 
     task automatic run_cycle();
@@ -383,7 +396,7 @@ module picker_bench #(
             if (!wanting[entry]) begin
                 if (chance(arrive_rate)) begin
                     wanting[entry]    = 1'b1;
-                    kind_first[entry] = ONE_SET || chance(500);
+                    kind_first[entry] = ONE_SET || chance(first_percent);
                 end
             end else if (!STICKY && chance(drop_rate)) begin
                 wanting[entry] = 1'b0;
@@ -394,6 +407,19 @@ module picker_bench #(
         first_open  = first_open ? !chance(close_rate) : chance(reopen_rate);
         second_open = !ONE_SET && (second_open ? !chance(close_rate) : chance(reopen_rate));
         common_open = common_open ? !chance(common_close_rate) : chance(reopen_rate);
+
+        // Return the scarce set's credit, which then opens its channel alone
+        if (scarce_set != 0) begin
+            if (!scarce_credit) begin
+                scarce_return--;
+                scarce_credit = (scarce_return <= 0);
+            end
+            if (scarce_set == 1) begin
+                first_open = scarce_credit;
+            end else begin
+                second_open = scarce_credit;
+            end
+        end
 
         // Lock an entry at the next edge, often one of a held pair
         if (STICKY && !ONE_SET && chance(lock_rate)) begin
@@ -457,10 +483,12 @@ module picker_bench #(
             end
         end
         advance = valid && chance(accept_rate);
+
+        // Count the commits of its own set that pass each eligible entry
         for (int entry = 0; entry < ENTRIES; entry++) begin
             if (!eligible[entry] || (advance && int'(index) == entry)) begin
                 wait_count[entry] = 0;
-            end else if (advance) begin
+            end else if (advance && (ONE_SET || kind_first[index] == kind_first[entry])) begin
                 wait_count[entry]++;
                 if (wait_count[entry] > wait_largest) begin
                     wait_largest = wait_count[entry];
@@ -470,10 +498,46 @@ module picker_bench #(
                 end
             end
         end
+
+        // Count the whole wait of a sticky picker of two sets, closures included
+        // The count starts in the cycle after the want rises or after the
+        // entry's own skip or withdrawal, and only commits of its set count.
+        if (STICKY && !ONE_SET) begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                logic pulled;
+                pulled = skip[entry];
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    if (withdraw[bank] && bank_held[bank] && int'(bank_index[bank]) == entry) begin
+                        pulled = 1'b1;
+                    end
+                end
+                if ((!want_first[entry] && !want_second[entry]) || pulled || (advance && int'(index) == entry)) begin
+                    set_wait[entry]    = 0;
+                    set_waiting[entry] = 1'b0;
+                end else if (!set_waiting[entry]) begin
+                    set_waiting[entry] = 1'b1;
+                end else if (advance && kind_first[index] == kind_first[entry]) begin
+                    set_wait[entry]++;
+                    if (set_wait[entry] > set_wait_largest) begin
+                        set_wait_largest = set_wait[entry];
+                    end
+                    if (set_wait[entry] == WAIT_LIMIT + 1) begin
+                        fail("set wait", $sformatf("entry %0d of the %s set saw more than %0d commits of its set while it wanted",
+                                                   entry, kind_first[entry] ? string'("first") : string'("second"), WAIT_LIMIT));
+                    end
+                end
+            end
+        end
+
         if (advance) begin
             commit_valid = 1'b1;
             commit_index = index;
             commits++;
+            if (scarce_set != 0 && kind_first[index] == (scarce_set == 1)) begin
+                scarce_credit = 1'b0;
+                scarce_return = 2 + pick(4);
+                scarce_commits++;
+            end
             served.push_back(int'(index));
             // Follow the picker's own choice, so that one wrong choice is reported once
             for (int bank = 0; bank < BANKS; bank++) begin
@@ -505,6 +569,8 @@ module picker_bench #(
         accept_rate       = accept;
         lock_rate         = 0;
         noise_rate        = 0;
+        first_percent     = 500;
+        scarce_set        = 0;
         first_open        = 1'b1;
         second_open       = !ONE_SET;
         common_open       = 1'b1;
@@ -576,6 +642,8 @@ module picker_bench #(
         accept_rate       = accept_choices[pick(3)];
         lock_rate         = (STICKY && !ONE_SET) ? lock_choices[pick(3)] : 0;
         noise_rate        = noise_choices[pick(2)];
+        first_percent     = 500;
+        scarce_set        = 0;
 
         // Saturate every bank first, then close the common channel often
         if (phase == 0) begin
@@ -584,6 +652,20 @@ module picker_bench #(
         end else if (phase == 1) begin
             common_close_rate = 200;
             reopen_rate       = 100;
+        end
+
+        // Give one set a single credit while most entries want it and the
+        // other set's channel stays open, first for each set in turn, then at
+        // random
+        if (STICKY && !ONE_SET && (phase == 2 || phase == 3 || (phase > 3 && chance(250)))) begin
+            scarce_set        = (phase == 2) ? 1 : (phase == 3) ? 2 : 1 + pick(2);
+            first_percent     = (scarce_set == 1) ? 800 : 200;
+            arrive_rate       = 300;
+            close_rate        = 0;
+            common_close_rate = 0;
+            skip_rate         = 0;
+            accept_rate       = 1000;
+            scarce_credit     = 1'b1;
         end
     endtask
 
@@ -611,6 +693,11 @@ module picker_bench #(
         kept_common_closed = 0;
         withdrawals        = 0;
         reoffer_windows    = 0;
+        set_wait_largest   = 0;
+        scarce_commits     = 0;
+        scarce_set         = 0;
+        scarce_credit      = 1'b1;
+        set_waiting        = '0;
         applying_valid     = 1'b0;
         commit_valid       = 1'b0;
         lock_request       = 1'b0;
@@ -644,9 +731,9 @@ module picker_bench #(
             for (int step = 0; step < PHASE_CYCLES; step++) begin
                 run_cycle();
             end
-            $display("%s: phase %0d arrive %0d skip %0d close %0d/%0d accept %0d lock %0d, %0d commits, largest wait %0d of %0d, %0d errors",
+            $display("%s: phase %0d arrive %0d skip %0d close %0d/%0d accept %0d lock %0d scarce %0d, %0d commits, largest wait %0d (whole %0d) of %0d, %0d errors",
                      name, phase, arrive_rate, skip_rate, close_rate, common_close_rate, accept_rate, lock_rate,
-                     commits, wait_largest, WAIT_LIMIT, errors);
+                     scarce_set, commits, wait_largest, set_wait_largest, WAIT_LIMIT, errors);
         end
 
         // Drain every want with the channels open
@@ -661,13 +748,18 @@ module picker_bench #(
 
         // Fail a run that never reached a check
         if (wait_largest < WAIT_LIMIT / 2 || kept_common_closed == 0 || reoffer_windows == 0 ||
-            (STICKY && !ONE_SET && withdrawals == 0)) begin
-            fail("coverage", $sformatf("largest wait %0d, kept with open_common low %0d, commits applied %0d, withdrawals %0d",
-                                       wait_largest, kept_common_closed, reoffer_windows, withdrawals));
+            (STICKY && !ONE_SET && (withdrawals == 0 || scarce_commits == 0 || set_wait_largest < WAIT_LIMIT / 2))) begin
+            fail("coverage", $sformatf("largest wait %0d (whole %0d), kept with open_common low %0d, commits applied %0d, withdrawals %0d, commits on one credit %0d",
+                                       wait_largest, set_wait_largest, kept_common_closed, reoffer_windows, withdrawals,
+                                       scarce_commits));
         end
 
         $display("%s: %0d commits, largest wait %0d of %0d, %0d bank picks kept with open_common low, %0d withdrawals, %0d errors",
                  name, commits, wait_largest, WAIT_LIMIT, kept_common_closed, withdrawals, errors);
+        if (STICKY && !ONE_SET) begin
+            $display("%s: largest whole wait %0d of %0d commits of the own set, %0d commits on one credit",
+                     name, set_wait_largest, WAIT_LIMIT, scarce_commits);
+        end
         foreach (failures[check]) begin
             $display("%s: %0d failures of %s", name, failures[check], check);
         end
