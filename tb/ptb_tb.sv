@@ -437,6 +437,7 @@ module ptb_tb;
   int gen_host_reads = 0;
   int gen_fabric_reads = 0;
   bit gen_snoop_after_go = 1'b0;
+  bit gen_snoop_data_only = 1'b0;
   logic [39:0] chain_line = '0;
   bit chain_hold = 1'b0;
   longint gen_stream[5];
@@ -2214,19 +2215,17 @@ module ptb_tb;
     endfunction
 
     // a message of another entry left the port
+    // A message is reported once and counted on, so that the worst count
+    // stays true under +keep_going.
     static function void turn_passes(int port);
-      int over[$];
       foreach (turn_sendable[key]) begin
         if (turn_port[key] != port || turn_sendable[key] >= cycle) continue;
         turn_passed[key]++;
         if (turn_passed[key] > worst_turn_passed[port]) worst_turn_passed[port] = turn_passed[key];
-        if (turn_passed[key] > turn_limit) over.push_back(key);
-      end
-      foreach (over[index]) begin
-        int key = over[index];
-        fail($sformatf("%s could be sent from cycle %0d and waits while %0d messages of other entries have left, more than %0d",
-                       turn_name[key], turn_sendable[key], turn_passed[key], turn_limit));
-        turn_forget(key);
+        if (turn_passed[key] == turn_limit + 1) begin
+          fail($sformatf("%s could be sent from cycle %0d and waits while %0d messages of other entries have left, more than %0d",
+                         turn_name[key], turn_sendable[key], turn_passed[key], turn_limit));
+        end
       end
     endfunction
 
@@ -2290,8 +2289,10 @@ module ptb_tb;
       if (fire[OV_HOST_REQ]) host_request_in(host_tx_req_hdr);
       if (fire[OV_CHI_REQ]) home_request_in(chi_tx_req_hdr);
       if (fire[OV_CHI_SNP]) fabric_snoop_out(chi_tx_snp_hdr);
+      // MemData takes its turn among MemData only, because each VC of
+      // host_tx_dat has a round of its own in the data picker.
       if (watch_turns) begin
-        if (fire[OV_HOST_DRS] || fire[OV_HOST_D2H_DATA]) turn_passes(OC_HOST_DAT);
+        if (fire[OV_HOST_DRS]) turn_passes(OC_HOST_DAT);
         if (fire[OV_CHI_DAT]) turn_passes(OC_CHI_DAT);
         if (fire[OV_CHI_RSP]) turn_passes(OC_CHI_RSP);
         if (fire[OV_CHI_REQ]) turn_passes(OC_CHI_REQ);
@@ -2655,7 +2656,7 @@ module ptb_tb;
             line = chance(gen_snoop_on_fabric_percent) ? pick_line(kind, HOST_REGION) : pick_line(kind, SNOOP_REGION);
             if (chance(gen_snoop_on_copy_back_percent)) line = COPY_BACK_REGION + 40'(random_range(0, gen_random_lines ? gen_window - 1 : 4095));
             if (!snoop_by_line.exists(line)) begin
-              void'(new_snoop(line, opcodes[random_range(0, 2)], cycle));
+              void'(new_snoop(line, opcodes[gen_snoop_data_only ? 0 : random_range(0, 2)], cycle));
               break;
             end
           end
@@ -4480,7 +4481,64 @@ module ptb_tb;
     gen_copy_back_percent = 0;
     for (int phase = 0; phase < FAST_PATH_PHASES; phase++) if (only < 0 || only == phase) fast_path_phase(phase);
     if (only < 0 || only == FAST_PATH_PHASES) lone_reissue_phase();
+    if (only < 0 || only == FAST_PATH_PHASES + 1) scarce_memdata_phase();
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
+  endtask
+
+  // One host_tx_dat vc 0 credit, which the host returns 0 to 4 cycles after
+  // each MemData, while a host read arrives in every cycle and SnpData in
+  // every third. The RNs answer every snoop with data, so snoop data keeps
+  // host_tx_dat vc 1 busy beside the MemData that wait for the credit, and
+  // the data picker's MemData set is closed in most cycles.
+  localparam int SCARCE_MEMDATA_CYCLES = 3000;
+
+  task automatic scarce_memdata_phase();
+    int saved_data_percent = snoop_data_percent;
+    int saved_return_max = credit_return_max;
+    int saved_read_min = home_read_min;
+    int saved_read_max = home_read_max;
+    int saved_resp_min = snoop_resp_min;
+    int saved_resp_max = snoop_resp_max;
+    Bench::note($sformatf("backpressure: turns of MemData with one host_tx_dat vc 0 credit beside snoop data, for %0d cycles",
+                          SCARCE_MEMDATA_CYCLES));
+    apply_core_reset(20.0);
+    reg_write_ok(REG_CRD_HOST, 32'h01F0_FFFF);
+    reg_write_ok(REG_CRD_CHI, 32'h000F_FFFF);
+    enable_links();
+    wait_links(300);
+    reg_write_ok(REG_RESERVE, 32'h0);
+    worst_turn_passed[OC_HOST_DAT] = 0;
+    turns_taken[OC_HOST_DAT] = 0;
+
+    // Set the partners and the load
+    home_read_min = 2;
+    home_read_max = 12;
+    snoop_resp_min = 1;
+    snoop_resp_max = 6;
+    snoop_data_percent = 100;
+    credit_return_min = 0;
+    credit_return_max = 4;
+    gen_snoop_on_fabric_percent = 0;
+    gen_snoop_on_copy_back_percent = 0;
+    gen_snoop_data_only = 1'b1;
+    watch_turns = 1'b1;
+    gen_rate[GEN_HOST_READ] = 1000;
+    gen_rate[GEN_SNOOP] = 334;
+    wait_cycles(SCARCE_MEMDATA_CYCLES);
+
+    // Drain and restore
+    Bench::stop_generators();
+    wait_idle(20000, "backpressure");
+    watch_turns = 1'b0;
+    gen_snoop_data_only = 1'b0;
+    snoop_data_percent = saved_data_percent;
+    credit_return_max = saved_return_max;
+    home_read_min = saved_read_min;
+    home_read_max = saved_read_max;
+    snoop_resp_min = saved_resp_min;
+    snoop_resp_max = saved_resp_max;
+    Bench::note($sformatf("backpressure: %0d MemData with one credit, each passed by at most %0d MemData of other entries after it could be sent",
+                          turns_taken[OC_HOST_DAT], worst_turn_passed[OC_HOST_DAT]));
   endtask
 
   //--------------------------------------------------------------------------
