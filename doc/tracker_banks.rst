@@ -894,12 +894,15 @@ Verification
   50), and then the same with shared pairs. In the third, three snoops wait
   for one copy-back's beat in entries of different banks while
   ``host_tx_rsp`` vc 1 is ready one cycle in ten.
-* A unit testbench of ``ptb_picker`` (``tests/unit/tb_ptb_picker.sv``)
-  drives random wants, skips, channel closures, closures of the common
-  channel and withdrawals. It checks that no entry is offered again before
-  its commit is applied, that an eligible entry waits at most K x B - 1
-  picks of other entries (95 at 96), that every bank keeps its pick while
-  ``open_common`` is low, and the order after reset given in section Pickers.
+* A unit testbench of ``ptb_picker`` and ``ptb_data_picker``
+  (``tests/unit/tb_ptb_picker.sv``) drives random wants, skips, channel
+  closures, closures of the common channel, withdrawals and phases in which
+  one set has a single credit. It checks that no entry is offered again
+  before its commit is applied, that an eligible entry waits at most
+  K x B - 1 picks of other entries (95 at 96), and of the data picker at most
+  K x B - 1 commits of its own set over its whole wait, that every bank keeps
+  its pick while ``open_common`` is low, and the order after reset given in
+  section Pickers.
 * The allocation is compared with today's by an equivalence check (EQY) of
   the allocation logic alone, since it must give the same index. The check
   is ``tests/eqy/run.sh`` (Allocation equivalence check).

@@ -143,7 +143,8 @@ simulate tb_fakeregfile_128x64 "$sim_dir/fakeregfile_128x64.sv" "$unit_dir/tb_fa
 simulate tb_ptb_regfile_128x64 "$rtl_dir/ptb_regfile_128x64.sv" "$sim_dir/fakeregfile_128x64.sv" \
     "$unit_dir/tb_ptb_regfile_128x64.sv"
 for seed in 1 2 3 4; do
-    REUSE=1 RUN_TAG=_seed$seed simulate tb_ptb_picker "$rtl_dir/ptb_pkg.sv" "$rtl_dir/ptb_picker.sv" "$unit_dir/tb_ptb_picker.sv" \
+    REUSE=1 RUN_TAG=_seed$seed simulate tb_ptb_picker "$rtl_dir/ptb_pkg.sv" "$rtl_dir/ptb_picker.sv" "$rtl_dir/ptb_data_picker.sv" \
+        "$unit_dir/tb_ptb_picker.sv" \
         -- +seed=$seed +cycles=40000
 done
 if [ -f "$unit_dir/tb_ptb_cfg.sv" ]; then

@@ -106,7 +106,6 @@ module picker_bench #(
     logic            open_second;
     logic            open_common;
     logic [127:0]    skip;
-    logic [3:0]      held_first;
     logic [3:0]      withdraw;
     logic            advance;
     logic            valid;
@@ -115,30 +114,60 @@ module picker_bench #(
     logic [3:0]      choice;
     logic [3:0]      bank_held;
     logic [3:0][6:0] bank_index;
+    logic            offered_first;
+    logic [3:0][6:0] second_index;
 
-    ptb_picker #(
-        .STICKY  (STICKY),
-        .ONE_SET (ONE_SET),
-        .ENTRIES (ENTRIES)
-    ) dut (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .want_first  (want_first),
-        .open_first  (open_first),
-        .want_second (want_second),
-        .open_second (open_second),
-        .open_common (open_common),
-        .skip        (skip),
-        .held_first  (held_first),
-        .withdraw    (withdraw),
-        .advance     (advance),
-        .valid       (valid),
-        .held        (held),
-        .index       (index),
-        .choice      (choice),
-        .bank_held   (bank_held),
-        .bank_index  (bank_index)
-    );
+    // A picker of one set, or the data picker of two
+    // The data picker's sets are pickers of one set, whose bank rules the
+    // one-set benches check, so its bench checks the offers and the waits.
+    if (ONE_SET) begin : g_one_set
+        ptb_picker #(
+            .STICKY  (STICKY),
+            .ENTRIES (ENTRIES)
+        ) dut (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .want        (want_first),
+            .open        (open_first),
+            .open_common (open_common),
+            .skip        (skip),
+            .withdraw    (withdraw),
+            .advance     (advance),
+            .valid       (valid),
+            .held        (held),
+            .index       (index),
+            .choice      (choice),
+            .bank_held   (bank_held),
+            .bank_index  (bank_index)
+        );
+
+        assign offered_first = 1'b1;
+        assign second_index  = '0;
+    end else begin : g_two_sets
+        ptb_data_picker #(
+            .ENTRIES (ENTRIES)
+        ) dut (
+            .clk               (clk),
+            .rst_n             (rst_n),
+            .want_first        (want_first),
+            .open_first        (open_first),
+            .want_second       (want_second),
+            .open_second       (open_second),
+            .open_common       (open_common),
+            .skip              (skip),
+            .withdraw_second   (withdraw),
+            .advance           (advance),
+            .valid             (valid),
+            .held              (held),
+            .first             (offered_first),
+            .index             (index),
+            .choice            (choice),
+            .bank_index        (bank_index),
+            .second_bank_index (second_index)
+        );
+
+        assign bank_held = '0;
+    end
 
     string        name;
     int           cycle;
@@ -243,13 +272,7 @@ module picker_bench #(
         if (!bank_held[bank]) begin
             return 1'b0;
         end
-        if (ONE_SET) begin
-            return STICKY ? 1'b1 : want_first[entry];
-        end
-        if (STICKY) begin
-            return (held_first[bank] ? open_first : open_second) && !withdraw[bank];
-        end
-        return (open_first && want_first[entry]) || (open_second && want_second[entry]);
+        return STICKY ? !withdraw[bank] : want_first[entry];
     endfunction
 
     // First bank after last_bank that holds a pick
@@ -284,12 +307,11 @@ module picker_bench #(
             end
         end
 
-        // Read the kind flag and the lock compare on each bank's pick
+        // Compare the lock with each bank's pick of the second set
         for (int bank = 0; bank < BANKS; bank++) begin
-            held_first[bank] = ONE_SET || kind_first[bank_index[bank]];
-            withdraw[bank]   = STICKY && !ONE_SET && lock_seen && !held_first[bank] &&
-                               (bank_index[bank] == lock_seen_entry ||
-                                {bank_index[bank][6:1], 1'b0} == lock_seen_entry);
+            withdraw[bank] = !ONE_SET && lock_seen &&
+                             (second_index[bank] == lock_seen_entry ||
+                              {second_index[bank][6:1], 1'b0} == lock_seen_entry);
         end
     endtask
 
@@ -354,7 +376,9 @@ module picker_bench #(
         lock_request    = 1'b0;
 
         // Check what each bank loaded at the last edge
-        if (after_reset) begin
+        if (!ONE_SET) begin
+            // The data picker's banks are not seen
+        end else if (after_reset) begin
             if (bank_held != '0) begin
                 fail("reset", $sformatf("bank_held %b after reset", bank_held));
             end
@@ -382,7 +406,7 @@ module picker_bench #(
             end
         end
         for (int bank = 0; bank < BANKS; bank++) begin
-            if (bank_held[bank] && (int'(bank_index[bank]) < bank_low(bank) ||
+            if (ONE_SET && bank_held[bank] && (int'(bank_index[bank]) < bank_low(bank) ||
                                     int'(bank_index[bank]) > bank_high(bank))) begin
                 fail("bank range", $sformatf("bank %0d holds entry %0d", bank, bank_index[bank]));
             end
@@ -442,14 +466,22 @@ module picker_bench #(
         searchable = searchable & ~skip;
 
         // Check the choice among the banks
-        if (choice != (chosen < 0 ? 4'd0 : 4'(1 << chosen)) || held != (chosen >= 0) ||
-            (chosen >= 0 && index != bank_index[chosen])) begin
+        if (ONE_SET && (choice != (chosen < 0 ? 4'd0 : 4'(1 << chosen)) || held != (chosen >= 0) ||
+                        (chosen >= 0 && index != bank_index[chosen]))) begin
             fail("choice", $sformatf("choice %b held %b index %0d, bank_held %b last_bank %0d, expected bank %0d",
                                      choice, held, index, bank_held, last_bank, chosen));
         end
 
         // Check valid against the ready rule of the chosen bank
-        expected_valid = chosen >= 0 && pick_good(chosen) && (!ONE_SET || open_first) && open_common;
+        // The data picker offers only the set that it names, and nothing
+        // while the common channel is closed.
+        expected_valid = chosen >= 0 && pick_good(chosen) && open_first && open_common;
+        if (!ONE_SET) begin
+            expected_valid = valid && open_common && held;
+            if (held && !open_common) begin
+                kept_common_closed++;
+            end
+        end
         if (valid != expected_valid) begin
             fail("valid", $sformatf("valid %b, expected %b (bank %0d held %b index %0d, open %b%b%b, withdraw %b)",
                                     valid, expected_valid, chosen, held, index, open_first, open_second,
@@ -461,8 +493,7 @@ module picker_bench #(
             reoffer_windows++;
         end
         if (valid) begin
-            offered_wanted = ONE_SET ? want_first[index] && open_first :
-                                       (want_first[index] && open_first) || (want_second[index] && open_second);
+            offered_wanted = offered_first ? want_first[index] && open_first : want_second[index] && open_second;
             if (int'(index) >= ENTRIES) begin
                 fail("index range", $sformatf("entry %0d offered", index));
             end else if (!offered_wanted) begin
@@ -477,8 +508,8 @@ module picker_bench #(
         // Accept the offer and count the wait of every eligible entry
         eligible = searchable & entry_mask;
         for (int bank = 0; bank < BANKS; bank++) begin
-            if (withdraw[bank] && bank_held[bank]) begin
-                eligible[bank_index[bank]] = 1'b0;
+            if (withdraw[bank] && (ONE_SET ? bank_held[bank] : want_second[second_index[bank]])) begin
+                eligible[ONE_SET ? bank_index[bank] : second_index[bank]] = 1'b0;
                 withdrawals++;
             end
         end
@@ -507,7 +538,7 @@ module picker_bench #(
                 logic pulled;
                 pulled = skip[entry];
                 for (int bank = 0; bank < BANKS; bank++) begin
-                    if (withdraw[bank] && bank_held[bank] && int'(bank_index[bank]) == entry) begin
+                    if (withdraw[bank] && int'(second_index[bank]) == entry) begin
                         pulled = 1'b1;
                     end
                 end
@@ -540,7 +571,7 @@ module picker_bench #(
             end
             served.push_back(int'(index));
             // Follow the picker's own choice, so that one wrong choice is reported once
-            for (int bank = 0; bank < BANKS; bank++) begin
+            for (int bank = 0; bank < BANKS && ONE_SET; bank++) begin
                 if (choice == 4'(1 << bank)) begin
                     last_bank = 2'(bank);
                 end
