@@ -16,9 +16,10 @@ module ptb_data_picker #(
     output logic              valid,
     output logic              held,
     output logic              first,
+    output logic              second,
     output logic [6:0]        index,
     output logic [3:0]        choice,
-    output logic [3:0][6:0]   bank_index,
+    output logic [3:0][6:0]   first_bank_index,
     output logic [3:0][6:0]   second_bank_index
 );
 
@@ -27,7 +28,6 @@ module ptb_data_picker #(
     logic [6:0]      first_index;
     logic [3:0]      first_choice;
     logic [3:0]      first_bank_held;
-    logic [3:0][6:0] first_bank_index;
     logic            second_valid;
     logic            second_held;
     logic [6:0]      second_index;
@@ -81,8 +81,9 @@ module ptb_data_picker #(
     );
 
     // Alternate between the sets while both can go
-    // The choice reads only held flags and channel opens, so the index and
-    // the fields read through it settle early in the cycle.
+    // The choice reads only held flags and channel opens. The bank indices
+    // of both sets leave unmixed, so that their entry selects are decoded
+    // while the choice settles.
     assign take_second = second_held && open_second &&
                          (!(first_held && open_first) || turn_second);
 
@@ -98,11 +99,8 @@ module ptb_data_picker #(
     assign valid  = take_second ? second_valid : first_valid;
     assign held   = take_second ? second_held : first_held;
     assign first  = !take_second && first_held;
+    assign second = take_second;
     assign index  = take_second ? second_index : first_index;
     assign choice = take_second ? second_choice : first_choice;
-
-    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-        assign bank_index[bank] = take_second ? second_bank_index[bank] : first_bank_index[bank];
-    end
 
 endmodule

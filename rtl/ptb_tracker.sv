@@ -1896,9 +1896,11 @@ module ptb_tracker #(
     logic         data_turn_chi;
     logic         data_take_chi;
     logic [3:0]   pick_host_data_choice;
-    logic [3:0][6:0] pick_host_data_bank_index;
+    logic [3:0][6:0] pick_host_data_first_index;
+    logic            pick_host_data_second;
     logic [3:0]   pick_chi_data_choice;
-    logic [3:0][6:0] pick_chi_data_bank_index;
+    logic [3:0][6:0] pick_chi_data_first_index;
+    logic            pick_chi_data_second;
     logic [3:0][6:0] pick_host_data_second_index;
     logic [3:0][6:0] pick_chi_data_second_index;
     logic         memdata_pick;
@@ -1959,7 +1961,8 @@ module ptb_tracker #(
         .first             (memdata_pick),
         .index             (pick_host_data_index),
         .choice            (pick_host_data_choice),
-        .bank_index        (pick_host_data_bank_index),
+        .second            (pick_host_data_second),
+        .first_bank_index  (pick_host_data_first_index),
         .second_bank_index (pick_host_data_second_index)
     );
 
@@ -1981,7 +1984,8 @@ module ptb_tracker #(
         .first             (compdata_pick),
         .index             (pick_chi_data_index),
         .choice            (pick_chi_data_choice),
-        .bank_index        (pick_chi_data_bank_index),
+        .second            (pick_chi_data_second),
+        .first_bank_index  (pick_chi_data_first_index),
         .second_bank_index (pick_chi_data_second_index)
     );
 
@@ -2080,8 +2084,12 @@ module ptb_tracker #(
             assign host_issue_select[i] = MEMBER && (host_issue_bank_index[bank] == 7'(LOW + i));
             assign requester_select[i]  = MEMBER && (requester_bank_index[bank] == 7'(LOW + i));
             assign answer_select[i]     = MEMBER && (pick_answer_bank_index[bank] == 7'(LOW + i));
-            assign host_data_select[i]  = MEMBER && (pick_host_data_bank_index[bank] == 7'(LOW + i));
-            assign chi_data_select[i]   = MEMBER && (pick_chi_data_bank_index[bank] == 7'(LOW + i));
+            assign host_data_select[i]  = MEMBER && (pick_host_data_second ?
+                                                     (pick_host_data_second_index[bank] == 7'(LOW + i)) :
+                                                     (pick_host_data_first_index[bank] == 7'(LOW + i)));
+            assign chi_data_select[i]   = MEMBER && (pick_chi_data_second ?
+                                                     (pick_chi_data_second_index[bank] == 7'(LOW + i)) :
+                                                     (pick_chi_data_first_index[bank] == 7'(LOW + i)));
         end
 
         // Read the flags

@@ -160,9 +160,10 @@ module picker_bench #(
             .valid             (valid),
             .held              (held),
             .first             (offered_first),
+            .second            (),
             .index             (index),
             .choice            (choice),
-            .bank_index        (bank_index),
+            .first_bank_index  (bank_index),
             .second_bank_index (second_index)
         );
 
