@@ -67,6 +67,9 @@ export PNR_TIMING_OVERFLOW ?= 30
 export PNR_PLACE_GUIDES ?= data_pickers 55 115 125 175 \
   u_tracker.u_pick_chi_data.* u_tracker.u_pick_host_data.* \
   u_tracker.late_fast* u_tracker.retry* u_arbiter.retry*
+# How a guide holds its instances: a region over its box (region), or
+# fixed seeds on a grid over its box, released after global placement (seed)
+export PNR_PLACE_GUIDE_MODE ?= region
 # More global placement options, appended to the ones above
 export PNR_PLACE_OPTIONS ?=
 export PNR_MIN_LAYER     ?= M2

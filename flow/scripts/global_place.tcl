@@ -24,25 +24,56 @@ proc place_guides {guides} {
     if {[llength $patterns] == 0} {
       error "guide $name names no instances"
     }
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
-      [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
-    set group [odb::dbGroup_create $region $name]
-    set count 0
+    set members {}
     foreach inst [$block getInsts] {
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
-          $group addInst $inst
-          incr count
+          lappend members $inst
           break
         }
       }
     }
+    set count [llength $members]
     if {$count == 0} {
       error "guide $name matches no instance"
     }
-    utl::report "Guide $name holds $count instances in ($x0 $y0) to ($x1 $y1) um"
+    if {[setting PNR_PLACE_GUIDE_MODE] eq "seed"} {
+      seed_guide $members $x0 $y0 $x1 $y1 $scale
+      utl::report "Guide $name seeds $count fixed instances in ($x0 $y0) to ($x1 $y1) um"
+    } else {
+      set region [odb::dbRegion_create $block $name]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
+        [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
+      set group [odb::dbGroup_create $region $name]
+      foreach inst $members {
+        $group addInst $inst
+      }
+      utl::report "Guide $name holds $count instances in ($x0 $y0) to ($x1 $y1) um"
+    }
+  }
+}
+
+# Fix a guide's instances on a grid over its box for global placement
+# A region keeps every other cell out of its box, which left a hole of the
+# box's size in the middle of the core (record place_sets). Fixed seeds
+# take only their own area, and the logic around them is pulled in by its
+# wires. The seeds are released before detailed placement.
+set ::guide_seeds {}
+proc seed_guide {members x0 y0 x1 y1 scale} {
+  set count [llength $members]
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set columns [expr {max(1, int(ceil(sqrt($count * $width / double($height)))))}]
+  set rows [expr {int(ceil($count / double($columns)))}]
+  set index 0
+  foreach inst $members {
+    set x [expr {$x0 + ($index % $columns + 0.5) * $width / $columns}]
+    set y [expr {$y0 + ($index / $columns + 0.5) * $height / $rows}]
+    $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
+    $inst setPlacementStatus FIRM
+    lappend ::guide_seeds $inst
+    incr index
   }
 }
 
@@ -84,6 +115,9 @@ report_tns
 # box, so a guide left in place would push the other cells out of it.
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
+}
+foreach inst $::guide_seeds {
+  $inst setPlacementStatus PLACED
 }
 
 write_stage 4_global_place
