@@ -599,11 +599,12 @@ Above the lane row
 
 Data pickers
   The two data pickers and the registers of read data's second try are
-  guided into the tracker's middle, 55 to 125 um by 115 to 175 um, during
+  guided into the tracker's middle, 78 to 102 um by 136 to 154 um, during
   global placement only. They pick the line buffer's read address, which
   goes to all eight lanes. Left to the placer they went to the north edge,
   about 200 um from the lane row, and that address missed setup by 288 ps
-  after placement.
+  after placement. No other cell enters the box during global placement,
+  so the box is kept to about four times the area of the guided cells.
 
 The band heights follow from these areas. The data band is fixed by four lane
 heights and the strip. The control band must hold the CAM, the entry

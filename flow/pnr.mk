@@ -63,8 +63,10 @@ export PNR_TIMING_OVERFLOW ?= 30
 # patterns, guides separated by semicolons, or none. The data pickers are
 # held over the tracker's middle: left alone they went to the north edge,
 # 200 um from the lanes whose read address they drive, and placed setup
-# was -288 ps on that address (runs place_repairs and place_guide).
-export PNR_PLACE_GUIDES ?= data_pickers 55 115 125 175 \
+# was -288 ps on that address (runs place_repairs and place_guide). The box
+# is about four times the guided cells' area, because no other cell enters
+# it during global placement (runs place_sets_decode and place_sets_guide24).
+export PNR_PLACE_GUIDES ?= data_pickers 78 136 102 154 \
   u_tracker.u_pick_chi_data.* u_tracker.u_pick_host_data.* \
   u_tracker.late_fast* u_tracker.retry* u_arbiter.retry*
 # How a guide holds its instances: a region over its box (region), or
