@@ -72,9 +72,16 @@ route_repairs        208aa16      global route           -40.5     -0.56        
 place_repairs        2d63246      clock tree, repair     -294.4    -99.53       9.3    n/a       n/a      n/a
 place_guide          db443a2      global route           -116.3    -19.60       4.5    0         n/a      24,807
 place_guide_beat     7b2c84d      detailed placement     -188.8    -56.54       n/a    n/a       n/a      26,514
-place_claims         38182fd      global placement       n/a       n/a          n/a    n/a       n/a      n/a
-place_claims_free    38182fd      global placement       n/a       n/a          n/a    n/a       n/a      n/a
-                                  (unfinished)
+place_claims         38182fd      detailed placement     -117.7    -18.53       n/a    n/a       n/a      26,875
+place_claims_free    38182fd      detailed placement     -177.1    -31.37       n/a    n/a       n/a      26,556
+route_claims         38182fd      clock tree, repair     -165.9    -58.03       6.2    n/a       n/a      24,346
+place_sets           95599be      detailed placement     -133.3    -28.11       n/a    n/a       n/a      27,080
+place_sets_decode    60062ec      detailed placement     -174.4    -27.01       n/a    n/a       n/a      27,254
+place_sets_guide16   60062ec      global placement       n/a       n/a          n/a    n/a       n/a      n/a
+                                  (GPL-0307)
+place_sets_guide24   60062ec      detailed placement     -100.4    -6.86        n/a    n/a       n/a      27,049
+place_sets_seeds     e16e8bd      detailed placement     -126.2    -4.64        n/a    n/a       n/a      27,252
+place_sets_free      e16e8bd      detailed placement     -234.0    -71.89       n/a    n/a       n/a      27,119
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -279,11 +286,12 @@ tree, the repair, the slew stage and the global route; its WNS, TNS and
 hold are the global route's estimate, and its area the repaired cells.
 Its detailed route was started and had not finished its first pass when
 the session's runs ended.
-place_repairs, place_guide, place_guide_beat, place_claims and
-place_claims_free share one record, place_guide.rst. place_repairs placed
-the RTL of 2d63246 and took it through the tree and repair (its WNS, TNS
-and hold). place_guide placed it with the data pickers guided and went on
-to the first global route stage (its figures are that estimate, its area
-the repaired cells). place_claims and place_claims_free place the RTL of
-38182fd with and without the guide and had not finished their global
-placement when the session's runs ended.
+place_repairs, place_guide and place_guide_beat share one record,
+place_guide.rst. place_repairs placed the RTL of 2d63246 and took it
+through the tree and repair (its WNS, TNS and hold). place_guide placed it
+with the data pickers guided and went on to the first global route stage
+(its figures are that estimate, its area the repaired cells).
+place_claims, place_claims_free, route_claims and the place_sets runs
+share the record place_sets.rst. place_sets_seeds and place_sets_free
+place the RTL of 60062ec with the scripts of e16e8bd. route_claims took place_claims through the tree and the
+repair (its WNS, TNS, hold and area are the repair's).

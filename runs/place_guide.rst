@@ -4,9 +4,9 @@ Placement of the fast paths' RTL, a guide for the data pickers and earlier data 
 The RTL of 2d63246 adds the fast paths' turns to the RTL of route_repairs
 (208aa16), which placed at -30.3 ps. It placed at -288 ps. These runs find
 why and what mends it. Every run used ``PNR_THREADS=4`` on this machine,
-several side by side, and the synthesis of 2d63246 (``make synth``) except
-place_claims and place_claims_free, which start from the synthesis of
-38182fd.
+several side by side, and the synthesis of 2d63246 (``make synth``). The
+placements of 38182fd (place_claims and place_claims_free) have their own
+record, place_sets.rst.
 
 =====================  ===================================================  ===============================
 run                    RTL and placement settings                           stages
@@ -17,10 +17,6 @@ place_guide            RTL of 2d63246, data picker guide (db443a2, with     plac
                        7b2c84d)
 place_guide_beat       as place_guide, and a second guide for the beat      placement
                        lookup registers (7b2c84d)
-place_claims           RTL of 38182fd (data claims without the withdrawal   synthesis, placement
-                       compare, the second try skipped), data picker        (unfinished)
-                       guide by default (38182fd)
-place_claims_free      RTL of 38182fd, ``PNR_PLACE_GUIDES=none``            placement (unfinished)
 =====================  ===================================================  ===============================
 
 Two more runs gave nothing new: ``PNR_PLACE_OPTIONS=-timing_driven_net_weight_max 5``
@@ -115,8 +111,7 @@ stage:
 
 The guided placement has 15% more wire than the unguided one (legalized
 HPWL 2,114,564 um against 1,857,190 um), which the global route shows as
-well. place_claims_free places the same RTL as place_claims without the
-guide to weigh that cost against the read address.
+well.
 
 Earlier data claims (RTL of 38182fd)
 ------------------------------------
@@ -131,14 +126,11 @@ twelve runs (45 s one after the other): header rates 1.0287 to the fabric
 and 1.0370 to the host, buffer write rate 0.9920 and read rate 0.9800,
 header latency 7 and read data latency 5 (host 4, fabric 5).
 
-place_claims and place_claims_free were still in global placement when
-the session's runs ended, so they have no figures.
+The placements of this RTL are in place_sets.rst.
 
 What is not settled
 -------------------
 
-* Whether the earlier claims bring the credit paths back near route_repairs'
-  -30 ps, and whether the guide is still worth its wire on that RTL.
 * The beat lookup path from chi_rx_dat, which was -186 ps before the repair
   in place_check_derate as well and reached -28.6 ps only in route_repairs.
 * The buffer read rate of 0.9800 meets its limit of 0.98 with no margin.

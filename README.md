@@ -19,6 +19,10 @@ tightened:
 - a snoop that meets a copy-back whose DBIDResp was chosen in the snoop's
   first lookup cycle is answered from the line buffer, so that no snoop of
   the line reaches the fabric after that DBIDResp;
+- a copy-back's held DBIDResp waits, in each drain, for every marked snoop
+  allocated before that drain started, however many drains the snoop has
+  lived through (a one-bit epoch let the DBIDResp leave while such a snoop
+  was at the fabric);
 - a snoop of one line of a 128-byte fabric read is held by that line's own
   read only, not by the other line's missing GO (a deadlock before);
 - a snoop of one line of a 128-byte copy-back is answered from the buffer
@@ -26,26 +30,42 @@ tightened:
 - the fast paths of read data, first issues and DBIDResps give way to
   waiting messages of their picker, so the picker bound (95 messages at 96
   entries) holds on every output with a fast path;
+- each set of the two data pickers keeps its own banks and picks through
+  closures of its channel, so a MemData waits behind at most 95 other
+  MemData with one host_tx_dat vc 0 credit (the bench's worst is 94; 199
+  before);
 - ERROR_COUNT counts every dropped message, up to five in one cycle;
 - a fabric read's CompData leaves within 5 cycles of the later of its GO
   and H2D data when both arrive at one edge (6 before);
 - the register files' setup and hold checks take the 10% derate of their
   arcs.
 
-The new layout of this RTL is open. The RTL with every repair of the
-list but the fast paths' was placed, given its tree and repair, and
-routed globally (run route_repairs, RTL of 208aa16): after the tree and
-repair setup reads -3.6 ps at SS and hold +9.5 ps at FF, with 11,564 hold
-buffers, and the global route ends without overflow, with setup -40.5 ps
-and hold -2.4 ps at FF on its estimate and a lower usage peak than the
-last route's (8 gcells at 100% or more by its guides, against 46). The
-placement of the RTL of this commit (run place_repairs, 2d63246) was still
-in its timing-driven global placement when the session's runs ended, so
-the fast paths' change has no timing figure.
-A detailed route of route_repairs' global route was started on eight
-threads beside that placement. It had not finished its first pass an
-hour later, when the session's runs ended. A route takes 4 to 5 hours on
-this machine.
+The twelve bench runs pass on this RTL (37.2 s, 170,578 cycles), with
+header rates 1.027 and 1.038, buffer write and read rates 0.991 and 0.981,
+header latency 7 and read data latency 5, and the picker unit test passes
+with the data picker's whole wait at its bound (95 and 127).
+
+The new layout of this RTL is open: it is placed only, and no repaired
+RTL has a detailed route. The placements are recorded in
+[runs/place_sets.rst](runs/place_sets.rst). The RTL of 60062ec (the same
+function as this commit's) placed at -174.4 ps (TNS -27.0 ns) with the data
+picker guide, and the RTL before the data picker sets (38182fd) at -117.7
+ps, which became -165.9 ps after its tree and repair (run route_claims),
+whose global route had not removed its overflow after two hours and was
+stopped. The worst paths move from run to run and their long stages are
+wire. The cause is the guide itself: its region kept every other cell out
+of its 70 by 60 um box, which held only the data pickers' 265 registers,
+so 4,200 um2 in the middle of the core stayed empty (picture
+[runs/place_sets_decode.png](runs/place_sets_decode.png)) and the guided
+placements have 15% to 18% more wire than an unguided one. A box of 24 by 18 um, now the default, placed the same RTL
+at -100.4 ps (TNS -6.9 ns, run place_sets_guide24), fixed seeds in place of
+the region at -126.2 ps (TNS -4.6 ns), and no guide at -234.0 ps.
+
+The sign-off command's own build of the bench reads a buffer read rate of
+0.9740 at its seed, below the 0.98 limit (0.9797 before the data picker
+sets; 0.972 to 0.988 over seeds 1 to 8). At that seed, 77 of the 81
+cycles in which data waited and the read port idled were CompData held
+back while a host issue read the fabric record macro. This is open.
 
 The layout figures in the rest of this README are of the banked layout of
 the RTL of efacdca, before these repairs, timed without the register
@@ -101,18 +121,18 @@ findings 24 to 27), so each row also says which RTL its run used.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.038 (1.047 before the repairs) | `signoff --only bench` in the clean-clone CI dry run of b1fb1ba (repaired RTL of 2d63246; before: 9ba7d5b) |
-| header rate to the host | at least 0.98 per cycle | 1.039 (1.039) | the same run |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 0.990 (1.000 and 1.000); the fast paths' turns alone took them to 0.937 and 0.938, before the read data's second try | the same run |
+| header rate to the fabric | at least 0.98 per cycle | 1.023 (1.025 at 38182fd) | `signoff --only bench` in the clean-clone CI dry run of 720bcd7 (RTL function of this commit; before: 38182fd) |
+| header rate to the host | at least 0.98 per cycle | 1.036 (1.038) | the same run |
+| line-buffer write and read rates | at least 0.98 per cycle | 0.984 and **0.974, under the limit** (0.990 and 0.980 at 38182fd); over the sign-off build's seeds 1 to 8 the read rate is 0.972 to 0.988; a plain build of the bench reads 0.991 and 0.981 | the same run, and the reruns of its bench build in runs/place_sets.rst |
 | header latency, uncontended | at most 7 cycles | 7 | the same run |
-| read data latency, uncontended | at most 5 cycles, both directions | 5: 4 from CompData to MemData, and 5 from the later of GO and H2D data to CompData (6 before, when both arrived at one edge) | the same run |
+| read data latency, uncontended | at most 5 cycles, both directions | 5: 4 from CompData to MemData, and 5 from the later of GO and H2D data to CompData | the same run |
 | synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
-| setup slack at SS after placement | -47 ps or better | -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate (the placement of the RTL of 2d63246 did not finish); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
+| setup slack at SS after placement | -47 ps or better | -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate (the placement of the RTL of 2d63246 did not finish); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_sets_guide24, place_sets_decode, place_sets_free, place_claims, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
 | SLVT share of cells | at most 35% | 11.5% of the final standard cells (20,127 of 174,738) by the final stage after the Vt repair, and 12.5% after the ECO; 9.9% (17,354 of 174,738) by `make check-layout`; 6.4% of the placed cells | final_snapshot, place_banks |
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 85% (17 of 20) on the repaired RTL, one survivor more than before in the tree that flags waiting re-issues (the testbench's README); 93.3% and 90% on the banked RTL | clean-clone CI dry runs of b1fb1ba, 343e1af and 9ba7d5b |
-| RTL coverage | 90% of lines and of branches | 99.69% and 99.51% on the repaired RTL; 99.63% and 99.38% before, in CI | the same runs |
-| CI run time | aim 20 minutes | 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 85% (17 of 20); the survivors are the ones that the testbench's README lists | clean-clone CI dry run of 720bcd7 |
+| RTL coverage | 90% of lines and of branches | 99.64% and 99.40% | the same run |
+| CI run time | aim 20 minutes | 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
 | static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
 | core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_banks, route_chains |
@@ -150,11 +170,13 @@ the complete sign-off run from
 clean_8023950 (the RTL of 91b2693), and the repaired RTL's placements and
 global route from place_check_derate, route_repairs and place_repairs
 (RTL of efacdca, 208aa16 and 2d63246, all with the register files' check
-derate). The bench, mutant, coverage and CI figures of the repaired RTL
-come from the clean-clone CI dry run of b1fb1ba, and those of the banked
-RTL before the repairs from the dry runs of 343e1af, 11b5a3e, 9ba7d5b and
-4a0b557. Later commits than b1fb1ba change only documents, records and the
-pending list.
+derate), and the placements of place_sets.rst (RTL of 38182fd, 95599be
+and 60062ec). The bench, mutant, coverage and CI figures of the repaired
+RTL come from the clean-clone CI dry run of 720bcd7 (60062ec changes only
+the data picker's structure, not its function, and the twelve bench runs
+and the picker unit test were run on it), and those of the banked RTL
+before the repairs from the dry runs of 343e1af, 11b5a3e, 9ba7d5b and
+4a0b557.
 
 Closed:
 - the repairs listed at the top, each RTL change with its bench case
@@ -162,7 +184,9 @@ Closed:
   corrections: allocation order when both lookup ports want a shared
   entry, the rules that the interface had left open (conventions,
   registers, message flows, write combining, ordering, resets and
-  figures), and the read data limit stated for both directions; the
+  figures), the read data limit stated for both directions, and both
+  outcomes allowed when a copy-back line's GO_WritePull arrives after a
+  snoop of that line; the
   register files' setup and hold checks derated by 10% in every SDC that
   sources the derate; the ECO's frozen check extended to placement and the
   clock tree;
@@ -269,6 +293,19 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
+- the new layout of the repaired RTL: placed only (runs of place_sets.rst).
+  Its guided placements read -133.3 and -174.4 ps after detailed placement
+  around the guide's empty box, and route_claims, the earlier RTL's tree
+  and repair at -165.9 ps, did not finish its global route. With the guide's box shrunk to 24 by 18 um the RTL places at
+  -100.4 ps (TNS -6.9 ns), its worst path the beat lookup from the
+  chi_rx_dat queue into `fast_data_valid`.
+  The layout must then be taken through the tree, routing, the post-route
+  repair, the sign-off command, the kit-update ECO and the views, and the
+  scripts of the ECO and metal changes that the old layout needed stay in
+  the tree at the commits the records name;
+- the buffer read rate at the sign-off command's bench seed, 0.9740
+  against 0.98, mostly CompData held back by host issues on the fabric
+  record macro's one read port (record place_sets.rst);
 - detailed routing of the banked layout: with the clock rule at the
   default width the router went from 131,400 markers after its first pass
   to 117 after its sixteenth (run route_clock_rule, 3 h 36 min on
