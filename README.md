@@ -40,8 +40,9 @@ tightened:
 - the register files' setup and hold checks take the 10% derate of their
   arcs.
 
-The twelve bench runs pass on this RTL (37.2 s, 170,578 cycles), with
-header rates 1.027 and 1.038, buffer write and read rates 0.991 and 0.981,
+The twelve bench runs pass on this RTL (a plain Verilator build of
+60062ec, 37.2 s and 170,578 cycles in all), with header rates 1.027 and
+1.038, buffer write and read rates 0.991 and 0.981,
 header latency 7 and read data latency 5, and the picker unit test passes
 with the data picker's whole wait at its bound (95 and 127).
 
@@ -49,7 +50,7 @@ The new layout of this RTL is open: it is placed only, and no repaired
 RTL has a detailed route. The placements are recorded in
 [runs/place_sets.rst](runs/place_sets.rst). The RTL of 60062ec (the same
 function as this commit's) placed at -174.4 ps (TNS -27.0 ns) with the data
-picker guide, and the RTL before the data picker sets (38182fd) at -117.7
+picker guide's earlier box (run place_sets_decode), and the RTL before the data picker sets (38182fd) at -117.7
 ps, which became -165.9 ps after its tree and repair (run route_claims),
 whose global route had not removed its overflow after two hours and was
 stopped. The worst paths move from run to run and their long stages are
@@ -57,8 +58,8 @@ wire. The cause is the guide itself: its region kept every other cell out
 of its 70 by 60 um box, which held only the data pickers' 265 registers,
 so 4,200 um2 in the middle of the core stayed empty (picture
 [runs/place_sets_decode.png](runs/place_sets_decode.png)) and the guided
-placements have 15% to 18% more wire than an unguided one. A box of 24 by 18 um, now the default, placed the same RTL
-at -100.4 ps (TNS -6.9 ns, run place_sets_guide24), fixed seeds in place of
+placements have 15% to 18% more wire than an unguided one. A box of 24 by
+18 um, now the default, placed the same RTL at -100.4 ps (TNS -6.9 ns, run place_sets_guide24), fixed seeds in place of
 the region at -126.2 ps (TNS -4.6 ns), and no guide at -234.0 ps.
 
 The sign-off command's own build of the bench reads a buffer read rate of
