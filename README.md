@@ -128,7 +128,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 | header latency, uncontended | at most 7 cycles | 7 | the same run |
 | read data latency, uncontended | at most 5 cycles, both directions | 5: 4 from CompData to MemData, and 5 from the later of GO and H2D data to CompData | the same run |
 | synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
-| setup slack at SS after placement | -47 ps or better | -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate (the placement of the RTL of 2d63246 did not finish); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_sets_guide24, place_sets_decode, place_sets_free, place_claims, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
+| setup slack at SS after placement | -47 ps or better | -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate; -287.9 ps for 2d63246 without a guide (place_repairs); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_sets_guide24, place_sets_decode, place_sets_free, place_claims, place_repairs, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
 | SLVT share of cells | at most 35% | 11.5% of the final standard cells (20,127 of 174,738) by the final stage after the Vt repair, and 12.5% after the ECO; 9.9% (17,354 of 174,738) by `make check-layout`; 6.4% of the placed cells | final_snapshot, place_banks |
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 85% (17 of 20); the survivors are the ones that the testbench's README lists | clean-clone CI dry run of 720bcd7 |
