@@ -161,6 +161,20 @@ unit (``make picture``), with the guide's hole in the middle of the core.
 ``place_sets_guide24.png`` is that of place_sets_guide24, whose box is
 partly filled by the guided cells and the logic next to them.
 
-The tree, repair and global route of place_sets_guide24 were started in
-its checkout of 60062ec on eight threads. They had not finished when this
-record was written.
+Tree and repair of place_sets_guide24
+-------------------------------------
+
+The tree, repair and global route of place_sets_guide24 ran in its
+checkout of 60062ec on eight threads:
+
+* tree: core_clk insertion mean 284.9 ps, 263.2 to 321.0 ps, spread
+  57.8 ps (aim 60 ps);
+* repair: setup -108.8 ps (TNS -9.57 ns) at SS, against -165.9 ps (TNS
+  -58.0 ns) for route_claims, hold +13.1 ps at SS and +6.7 ps at FF, 10,978
+  hold buffers (4,666 on data inputs from input ports, 2,938 on scan
+  inputs from registers);
+* worst path after the repair: from the chi_rx_req queue's head to the
+  allocator's ``pair_ready[1]``, launched at 301.5 ps of clock insertion
+  and captured at 253.8 ps, with two stages of 105 and 101 ps;
+* the slew stage and the global route had started when the session's runs
+  ended, so they have no figures.

@@ -60,7 +60,10 @@ so 4,200 um2 in the middle of the core stayed empty (picture
 [runs/place_sets_decode.png](runs/place_sets_decode.png)) and the guided
 placements have 15% to 18% more wire than an unguided one. A box of 24 by
 18 um, now the default, placed the same RTL at -100.4 ps (TNS -6.9 ns, run place_sets_guide24), fixed seeds in place of
-the region at -126.2 ps (TNS -4.6 ns), and no guide at -234.0 ps.
+the region at -126.2 ps (TNS -4.6 ns), and no guide at -234.0 ps. After
+the tree and repair that placement reads -108.8 ps (TNS -9.6 ns) at SS and
+hold +6.7 ps at FF, with 10,978 hold buffers (run route_guide24); its
+global route had not started when the session's runs ended.
 
 The sign-off command's own build of the bench reads a buffer read rate of
 0.9740 at its seed, below the 0.98 limit (0.9797 before the data picker
@@ -136,9 +139,9 @@ findings 24 to 27), so each row also says which RTL its run used.
 | CI run time | aim 20 minutes | 24 minutes 16 s at 36887e8 (flow 1,027 s, sign-off step 1,136 s with eight jobs), beside the tree and repair of a placement of this project, with the same bench, mutant and coverage figures as 720bcd7 (coverage 99.64% and 99.40%); 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of 36887e8, 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
 | static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
-| core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_banks, route_chains |
-| setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -3.6 ps (TNS -0.01 ns) at SS, hold +9.5 ps at FF and +19.3 ps at SS, placement parasitics, RTL of 208aa16; -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS for the banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | route_repairs, route_banks, route_chains |
-| hold buffers after the repair | a few thousand (aim) | 11,564 on the RTL of 208aa16 with the register files' 55 ps hold check (1,008 on register-file pins, 5,902 on data inputs from input ports); 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_repairs, route_banks, route_chains, hold_buffer_vt |
+| core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 321.0 ps for the latest register and 57.8 ps of spread over 22,470 registers (mean 284.9 ps) for the RTL of 60062ec; 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_guide24, route_banks, route_chains |
+| setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -108.8 ps (TNS -9.57 ns) at SS, hold +6.7 ps at FF and +13.1 ps at SS for the RTL of 60062ec with the 24 by 18 um guide box (route_guide24), -165.9 ps for 38182fd with the earlier box (route_claims); setup -3.6 ps (TNS -0.01 ns) at SS, hold +9.5 ps at FF and +19.3 ps at SS, placement parasitics, RTL of 208aa16; -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS for the banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | route_guide24, route_claims, route_repairs, route_banks, route_chains |
+| hold buffers after the repair | a few thousand (aim) | 10,978 on the RTL of 60062ec (4,666 on data inputs from input ports, 2,938 on scan inputs from registers); 11,564 on the RTL of 208aa16 with the register files' 55 ps hold check (1,008 on register-file pins, 5,902 on data inputs from input ports); 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_guide24, route_repairs, route_banks, route_chains, hold_buffer_vt |
 | global-route overflow | none | 0 for the RTL of 208aa16 after 11 extra iterations, no square derated, router usage 48.98% on M2 to M7 and 8 gcells at 100% or more by its guides (46 for route_clock_rule); 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; 0 also with the marker square derated to 0.5 on M2 to M5 and the slew stage's 457 cells, after 19 extra iterations in 36 min 33 s; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_repairs, route_derate (11b5a3e), route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
 | setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -40.5 ps (TNS -0.56 ns), hold +0.8 ps at SS and -2.4 ps at FF for the RTL of 208aa16; for the banked RTL -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_repairs, route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
 | detailed-route markers | none | 51,255 after the third pass of the new route with the slew stage and the derated square (41,176 in the earlier route), the same counts on twelve and fourteen threads: 49 markers left in the derated square against 1,203, about 5,200 more around it; stopped; 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557), route_derate (11b5a3e, rerun at 00e2c7d's stages) |
@@ -301,7 +304,10 @@ it):
   around the guide's empty box, and route_claims, the earlier RTL's tree
   and repair at -165.9 ps, did not finish its global route. With the guide's box shrunk to 24 by 18 um the RTL places at
   -100.4 ps (TNS -6.9 ns), its worst path the beat lookup from the
-  chi_rx_dat queue into `fast_data_valid`.
+  chi_rx_dat queue into `fast_data_valid`, and -108.8 ps (TNS -9.6 ns)
+  after the tree and repair, its worst path from the chi_rx_req queue into
+  the allocator (run route_guide24). Setup must come to about -50 ps before
+  a detailed route is worth its 4 to 5 hours.
   The layout must then be taken through the tree, routing, the post-route
   repair, the sign-off command, the kit-update ECO and the views, and the
   scripts of the ECO and metal changes that the old layout needed stay in
