@@ -174,7 +174,7 @@ Updates that reach every entry
   in each output queue and each outbound credit are known from flops before
   the arbitration starts. A header queue's room follows from its count and its
   formation register, and the data queues and the credit counters register
-  their flags with both outcomes of the commit compared ahead. Read data that
+  their flags with both outcomes of the commit compared ahead. MemData that
   a picker holds toward the link chosen for the buffer's read port, and a
   DBIDResp or Comp that a picker holds, claim their record macro before the
   pick is known to commit. When the pick does not commit, the macro is idle
@@ -192,9 +192,10 @@ Updates that reach every entry
   pick that the lock withdraws still claims and its cycle is lost. The
   claim steers the record macros and the fast paths, whose commits reach
   the credit counters, and only the port register of an
-  output queue loads on the port's ready. The CompData channel flag also
-  drops while a held host issue can be sent, which is known from flops, and
-  read data on the fast path waits on the same early claims. A picker that
+  output queue loads on the port's ready. The flag that lets CompData on
+  the fast path take the fabric record drops while a held host issue can be
+  sent, which is known from flops, and read data on the fast path waits on
+  the same early claims. A picker that
   serves one channel searches its entries whether or not the channel is
   open and keeps its pick while the channel is closed, so the channel gates
   only the offer and not the search. The data picker toward ``chi_tx_dat``
@@ -302,13 +303,17 @@ Records
   of FREQ entries and is read only by the pipeline that sends fabric-bound
   messages, for the requester's TxnID and SrcID. Each macro has one writer and
   one reader, so two allocations in one cycle never meet on a write port.
+  A FREQ entry also keeps its originator ID in flops, in the bits of the
+  returned-ID field that a fabric read leaves free and eight more, so
+  CompData sent by its picker reads no record.
 
 Re-issue
   A request that waited no longer has its header. When it may go, it reads
   its own side's record and hands the line address to the other direction's
   A stage. Responses get the record read first. A waiting re-issue takes the
   next free read slot, or one forced slot after 16 cycles, so neither starves.
-  A held issue toward the host goes ahead of CompData (section Pickers).
+  A held issue toward the host goes ahead of CompData on the fast path
+  (section Pickers).
 
 Returned IDs
   An ID that arrives with a response and is needed by a later message (the
@@ -355,13 +360,14 @@ Pickers
   no bank loads an entry whose try may commit.
 
   A fabric read that joins the host issue picker needs the fabric record
-  macro, which CompData reads as well. While that picker holds an issue and
-  ``host_tx_req`` can take it, CompData does not claim the macro, and the
-  read port serves the host link or stays idle. Behind CompData the deferred
-  reads would keep the fast path shut, since it gives way to them, and under
-  sustained load the entries would be held longer. The idle cycles cost the
-  workload run about 1% of the read port (bench run ``workload``, buffer
-  read rate 0.991).
+  macro. CompData sent by its picker takes the requester's SrcID and TxnID
+  from its entry, so the two never meet on the macro. CompData on the fast
+  path, and its second try, read the macro, and they give way while that
+  picker holds an issue and ``host_tx_req`` can take it. Behind CompData the
+  deferred reads would keep the fast path shut, since it gives way to them,
+  and under sustained load the entries would be held longer. When CompData
+  from the picker gave way as well, the read port stayed idle in about 2.5%
+  of the workload run's cycles.
 
 Write combining
   The window holds the full line addresses of up to eight fabric writes that

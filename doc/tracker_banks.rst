@@ -191,10 +191,9 @@ The two data pickers (``ptb_data_picker``) have two sets, and each set is a
 sticky picker of its own, with its own banks, pointers and picks. For the
 host data picker the sets are MemData on ``host_tx_dat`` vc 0 (closed also
 while the host record is forced) and write and snoop data on vc 1. For the
-``chi_tx_dat`` picker they are CompData, closed only while the fabric record
-macro is forced to a re-issue read (``fabric_record_forced``), and
-NonCopyBackWrData, which is always open. A set keeps its picks while its
-channel is closed, so a closure never moves an entry back in its round, and
+``chi_tx_dat`` picker they are CompData and NonCopyBackWrData, which are
+always open, since neither reads the fabric record macro. A set keeps its
+picks while its channel is closed, so a closure never moves an entry back in its round, and
 the other set goes on meanwhile. The picker offers the chosen pick of a set
 that is held with its channel open, and alternates between the sets
 (``turn_second``, flipped by each commit) when both can go. The choice reads
@@ -277,12 +276,12 @@ path can therefore send on e's output only in the first cycle of the wait. No
 bank holds e in that cycle, and the count above starts in the next.
 
 Read data on the fast path also gives way while the other link's data
-picker claims the buffer's read port, and CompData does not claim the
-fabric record macro while a held host issue can be sent. Neither rule lets
-a message of another entry leave on e's output. The record guards of the
-arbiter (a forced slot after 16 lost cycles) only move the cycle in which a
-held pick commits. A forced slot closes the MemData or CompData set for that
-cycle, and every bank of that set keeps its pick.
+picker claims the buffer's read port, and CompData on the fast path does not
+claim the fabric record macro while a held host issue can be sent. Neither
+rule lets a message of another entry leave on e's output. The record guards
+of the arbiter (a forced slot after 16 lost cycles) only move the cycle in
+which a held pick commits. A forced host record slot closes the MemData set
+for that cycle, and every bank of that set keeps its pick.
 
 .. list-table::
    :header-rows: 1

@@ -534,9 +534,7 @@ module ptb #(
     logic         open_host_rsp_cmp;
     logic         open_host_dat_memdata;
     logic         open_host_dat_vc1;
-    logic         open_chi_dat_compdata;
-    logic         open_chi_dat_ncb;
-    logic         fabric_record_forced;
+    logic         open_chi_dat;
     logic [1:0]   reissue_snoop_waiting;
     logic [1:0]   reissue_request_waiting;
     logic [1:0]   host_issue_waiting;
@@ -571,10 +569,10 @@ module ptb #(
     logic         data_valid;
     logic [2:0]   data_kind;
     logic         data_memdata_held;
-    logic         data_compdata_held;
     logic [6:0]   data_index;
     logic [6:0]   data_line;
     logic [22:0]  data_field;
+    logic [22:0]  data_origin;
     logic [4:0]   data_gen;
     logic [1:0]   data_go_state;
     logic         data_bogus;
@@ -694,9 +692,7 @@ module ptb #(
         .open_host_rsp_cmp       (open_host_rsp_cmp),
         .open_host_dat_memdata   (open_host_dat_memdata),
         .open_host_dat_vc1       (open_host_dat_vc1),
-        .open_chi_dat_compdata   (open_chi_dat_compdata),
-        .open_chi_dat_ncb        (open_chi_dat_ncb),
-        .fabric_record_forced    (fabric_record_forced),
+        .open_chi_dat            (open_chi_dat),
         .reissue_snoop_waiting   (reissue_snoop_waiting),
         .reissue_request_waiting (reissue_request_waiting),
         .host_issue_waiting      (host_issue_waiting),
@@ -729,12 +725,12 @@ module ptb #(
         .data_valid              (data_valid),
         .data_kind               (data_kind),
         .data_memdata_held       (data_memdata_held),
-        .data_compdata_held      (data_compdata_held),
         .host_data_claim         (host_data_claim),
         .chi_data_claim          (chi_data_claim),
         .data_index              (data_index),
         .data_line               (data_line),
         .data_field              (data_field),
+        .data_origin             (data_origin),
         .data_gen                (data_gen),
         .data_go_state           (data_go_state),
         .data_bogus              (data_bogus),
@@ -848,9 +844,7 @@ module ptb #(
         .open_host_rsp_cmp     (open_host_rsp_cmp),
         .open_host_dat_memdata (open_host_dat_memdata),
         .open_host_dat_vc1     (open_host_dat_vc1),
-        .open_chi_dat_compdata (open_chi_dat_compdata),
-        .open_chi_dat_ncb      (open_chi_dat_ncb),
-        .fabric_record_forced  (fabric_record_forced),
+        .open_chi_dat          (open_chi_dat),
         .reissue_snoop_waiting   (reissue_snoop_waiting),
         .reissue_request_waiting (reissue_request_waiting),
         .host_issue_waiting    (host_issue_waiting),
@@ -883,12 +877,12 @@ module ptb #(
         .data_valid            (data_valid),
         .data_kind             (data_kind),
         .data_memdata_held     (data_memdata_held),
-        .data_compdata_held    (data_compdata_held),
         .host_data_claim       (host_data_claim),
         .chi_data_claim        (chi_data_claim),
         .data_index            (data_index),
         .data_line             (data_line),
         .data_field            (data_field),
+        .data_origin           (data_origin),
         .data_gen              (data_gen),
         .data_go_state         (data_go_state),
         .data_bogus            (data_bogus),

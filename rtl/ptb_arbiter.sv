@@ -95,9 +95,7 @@ module ptb_arbiter (
     output logic         open_host_rsp_cmp,
     output logic         open_host_dat_memdata,
     output logic         open_host_dat_vc1,
-    output logic         open_chi_dat_compdata,
-    output logic         open_chi_dat_ncb,
-    output logic         fabric_record_forced,
+    output logic         open_chi_dat,
 
     // pickers
     input  logic [1:0]   reissue_snoop_waiting,
@@ -132,12 +130,12 @@ module ptb_arbiter (
     input  logic         data_valid,
     input  logic [2:0]   data_kind,
     input  logic         data_memdata_held,
-    input  logic         data_compdata_held,
     input  logic         host_data_claim,
     input  logic         chi_data_claim,
     input  logic [6:0]   data_index,
     input  logic [6:0]   data_line,
     input  logic [22:0]  data_field,
+    input  logic [22:0]  data_origin,
     input  logic [4:0]   data_gen,
     input  logic [1:0]   data_go_state,
     input  logic         data_bogus,
@@ -349,6 +347,8 @@ module ptb_arbiter (
     logic        form_data_memdata;
     logic        form_data_compdata;
     logic [22:0] form_data_field;
+    logic [22:0] form_data_origin;
+    logic        form_data_record;
     logic        form_data_bogus;
     logic [11:0] form_data_dbid;
     logic [1:0]  form_data_resp;
@@ -427,11 +427,12 @@ module ptb_arbiter (
     assign fabric_fast_on_req = fabric_fast_commit && !fabric_fast_write;
     assign fabric_fast_on_rsp = fabric_fast_commit && fabric_fast_write;
 
-    // Host issues go ahead of read data on the fabric record
+    // Host issues go ahead of fast read data on the fabric record
     // A held host issue stops the fast path, and it needs the record macro
-    // that CompData reads as well. Left behind CompData, the deferred reads
-    // would hold their entries until the macro had a free cycle.
+    // that CompData on the fast path reads as well. CompData from the picker
+    // takes its originator ID from the entry.
     logic host_issue_first;
+    logic open_chi_dat_fast;
 
     assign host_issue_first = host_issue_held && ready_host_req && !follow_valid;
 
@@ -444,9 +445,8 @@ module ptb_arbiter (
     assign open_host_rsp_cmp     = ready_host_rsp0;
     assign open_host_dat_memdata = ready_host_dat0 && !force_host_record;
     assign open_host_dat_vc1     = ready_host_dat1;
-    assign open_chi_dat_compdata = ready_chi_dat && !force_fabric_record && !host_issue_first;
-    assign open_chi_dat_ncb      = ready_chi_dat;
-    assign fabric_record_forced  = force_fabric_record;
+    assign open_chi_dat          = ready_chi_dat;
+    assign open_chi_dat_fast     = ready_chi_dat && !force_fabric_record && !host_issue_first;
 
     // Line buffer read port and data records
 
@@ -475,7 +475,7 @@ module ptb_arbiter (
 
     // Read data just written goes first unless data toward its link waits,
     // or the data picker of the other link can take the read port
-    assign fast_allowed = fast_data_chi ? (open_chi_dat_compdata && !yield_chi_data && !host_data_claim) :
+    assign fast_allowed = fast_data_chi ? (open_chi_dat_fast && !yield_chi_data && !host_data_claim) :
                                           (open_host_dat_memdata && !yield_host_data && !chi_data_claim);
 
     // Give a fresh beat that lost the read port a second try
@@ -483,7 +483,7 @@ module ptb_arbiter (
     // tracker skips the entry for this cycle and the beat is offered again
     // from these flops under the same rules. A beat that loses again joins
     // its picker.
-    assign retry_allowed = retry_chi ? (open_chi_dat_compdata && !yield_chi_data && !host_data_claim) :
+    assign retry_allowed = retry_chi ? (open_chi_dat_fast && !yield_chi_data && !host_data_claim) :
                                        (open_host_dat_memdata && !yield_host_data && !chi_data_claim);
 
     assign retry_data_commit = retry_valid && retry_allowed;
@@ -518,11 +518,12 @@ module ptb_arbiter (
     assign send_go_state = retry_data_commit ? retry_go_state : fast_data_go_state;
     assign send_upper    = retry_data_commit ? retry_upper : fast_data_upper;
 
-    // Held read data claims its record port before its pick is known to be
+    // Held MemData claims the host record before its pick is known to be
     // valid, so the other record users do not wait on the data pick. A claim
-    // whose data does not commit leaves the port idle for that cycle.
+    // whose data does not commit leaves the port idle for that cycle. Only
+    // fast read data reads the fabric record.
     assign data_host_record   = send_fast ? !send_chi : (data_memdata_held && open_host_dat_memdata);
-    assign data_fabric_record = send_fast ? send_chi : (data_compdata_held && open_chi_dat_compdata);
+    assign data_fabric_record = send_fast && send_chi;
 
     assign buffer_read = send_fast || data_commit;
     assign buffer_line = send_fast ? send_line : data_line;
@@ -563,10 +564,8 @@ module ptb_arbiter (
 
     always_comb begin
         fabric_record_index = check_fabric_index;
-        if (send_fast && send_chi) begin
+        if (data_fabric_record) begin
             fabric_record_index = send_record;
-        end else if (data_fabric_record) begin
-            fabric_record_index = {data_index[6:1], data_index[0] && !data_upper};
         end else if (requester_claim) begin
             fabric_record_index = requester_index;
         end else if (!check_fabric_read) begin
@@ -752,11 +751,16 @@ module ptb_arbiter (
     end
 
     always_ff @(posedge clk) begin
+        form_data_origin <= data_origin;
+    end
+
+    always_ff @(posedge clk) begin
         if (send_fast) begin
             form_data_chi      <= send_chi;
             form_data_memdata  <= !send_chi;
             form_data_compdata <= send_chi;
             form_data_field    <= '0;
+            form_data_record   <= 1'b1;
             form_data_bogus    <= 1'b0;
             form_data_dbid     <= {send_gen, send_record};
             form_data_resp     <= send_go_state;
@@ -767,6 +771,7 @@ module ptb_arbiter (
             form_data_memdata  <= (data_kind == DATA_MEMDATA);
             form_data_compdata <= (data_kind == DATA_COMPDATA);
             form_data_field    <= data_field;
+            form_data_record   <= 1'b0;
             form_data_bogus    <= data_bogus;
             form_data_dbid     <= {data_gen, data_index[6:1], data_index[0] && !data_upper};
             form_data_resp     <= data_go_state;
@@ -842,8 +847,8 @@ module ptb_arbiter (
         message_chi_dat                 = '0;
         if (form_data_compdata) begin
             message_chi_dat[582:576]    = CHI_COMPDATA;
-            message_chi_dat[594:583]    = fabric_record_data[51:40];
-            message_chi_dat[616:606]    = fabric_record_data[62:52];
+            message_chi_dat[594:583]    = form_data_record ? fabric_record_data[51:40] : form_data_origin[11:0];
+            message_chi_dat[616:606]    = form_data_record ? fabric_record_data[62:52] : form_data_origin[22:12];
             message_chi_dat[628:617]    = form_data_dbid;
             message_chi_dat[631:629]    = {1'b0, form_data_resp};
             message_chi_dat[632]        = form_data_upper;

@@ -110,9 +110,7 @@ module ptb_tracker #(
     input  logic         open_host_rsp_cmp,
     input  logic         open_host_dat_memdata,
     input  logic         open_host_dat_vc1,
-    input  logic         open_chi_dat_compdata,
-    input  logic         open_chi_dat_ncb,
-    input  logic         fabric_record_forced,
+    input  logic         open_chi_dat,
 
     // messages waiting whether or not their channel is open, [0] one or
     // more and [1] two or more
@@ -158,12 +156,12 @@ module ptb_tracker #(
     output logic         data_valid,
     output logic [2:0]   data_kind,
     output logic         data_memdata_held,
-    output logic         data_compdata_held,
     output logic         host_data_claim,
     output logic         chi_data_claim,
     output logic [6:0]   data_index,
     output logic [6:0]   data_line,
     output logic [22:0]  data_field,
+    output logic [22:0]  data_origin,
     output logic [4:0]   data_gen,
     output logic [1:0]   data_go_state,
     output logic         data_bogus,
@@ -234,6 +232,7 @@ module ptb_tracker #(
     logic [4:0]   entry_gen      [ENTRIES];
     logic [4:0]   entry_id_gen   [ENTRIES];
     logic [22:0]  entry_field    [ENTRIES];
+    logic [7:0]   entry_origin_high [ENTRIES];
     logic [6:0]   entry_link     [ENTRIES];
     logic [2:0]   entry_data_kind [ENTRIES];
 
@@ -1892,6 +1891,7 @@ module ptb_tracker #(
     logic         pick_chi_data_valid;
     logic         pick_host_data_held;
     logic         pick_chi_data_held;
+    logic         compdata_pick;
     logic [6:0]   pick_chi_data_index;
     logic         data_turn_chi;
     logic         data_take_chi;
@@ -1904,7 +1904,6 @@ module ptb_tracker #(
     logic [3:0][6:0] pick_host_data_second_index;
     logic [3:0][6:0] pick_chi_data_second_index;
     logic         memdata_pick;
-    logic         compdata_pick;
 
     // Snoop locks applied at the last edge
     // A lock on a copy-back withdraws its held write data. Locks go to the
@@ -1972,10 +1971,10 @@ module ptb_tracker #(
         .clk               (clk),
         .rst_n             (rst_n),
         .want_first        (want_compdata),
-        .open_first        (!fabric_record_forced),
+        .open_first        (1'b1),
         .want_second       (want_ncb),
         .open_second       (1'b1),
-        .open_common       (open_chi_dat_ncb),
+        .open_common       (open_chi_dat),
         .skip              (skip_data),
         .withdraw_second   ('0),
         .advance           (data_commit && data_take_chi),
@@ -1996,14 +1995,12 @@ module ptb_tracker #(
     // commits reach the credit counters at the ports.
     assign host_data_claim = pick_host_data_held &&
                              (memdata_pick ? open_host_dat_memdata : open_host_dat_vc1);
-    assign chi_data_claim  = pick_chi_data_held &&
-                             (compdata_pick ? open_chi_dat_compdata : open_chi_dat_ncb);
+    assign chi_data_claim  = pick_chi_data_held && open_chi_dat;
 
     assign data_take_chi = chi_data_claim && (!host_data_claim || data_turn_chi);
 
     // Leave the other direction's record port to its other users
     assign data_memdata_held  = memdata_pick && !data_take_chi;
-    assign data_compdata_held = compdata_pick && data_take_chi;
     assign data_valid    = data_take_chi ? pick_chi_data_valid : pick_host_data_valid;
     assign data_index    = data_take_chi ? pick_chi_data_index : pick_host_data_index;
 
@@ -2020,6 +2017,7 @@ module ptb_tracker #(
     logic [4:0]  request_gen;
     logic [22:0] host_data_field;
     logic [22:0] chi_data_field;
+    logic [7:0]  chi_data_origin_high;
     logic [2:0]  host_data_kind;
     logic [2:0]  chi_data_kind;
     logic [6:0]  host_data_link;
@@ -2048,6 +2046,7 @@ module ptb_tracker #(
     logic [3:0][13:0] answer_field_bank;
     logic [3:0][22:0] host_data_field_bank;
     logic [3:0][22:0] chi_data_field_bank;
+    logic [3:0][7:0]  chi_data_origin_bank;
     logic [3:0][6:0]  host_data_link_bank;
     logic [3:0][6:0]  chi_data_link_bank;
     logic [3:0][4:0]  host_data_gen_bank;
@@ -2112,6 +2111,7 @@ module ptb_tracker #(
             answer_field_bank[bank]      = '0;
             host_data_field_bank[bank]   = '0;
             chi_data_field_bank[bank]    = '0;
+            chi_data_origin_bank[bank]   = '0;
             host_data_link_bank[bank]    = '0;
             chi_data_link_bank[bank]     = '0;
             host_data_gen_bank[bank]     = '0;
@@ -2127,6 +2127,7 @@ module ptb_tracker #(
                 answer_field_bank[bank]      |= answer_select[i-LOW] ? entry_field[i][13:0] : '0;
                 host_data_field_bank[bank]   |= host_data_select[i-LOW] ? entry_field[i] : '0;
                 chi_data_field_bank[bank]    |= chi_data_select[i-LOW] ? entry_field[i] : '0;
+                chi_data_origin_bank[bank]   |= chi_data_select[i-LOW] ? entry_origin_high[i] : '0;
                 host_data_link_bank[bank]    |= host_data_select[i-LOW] ? entry_link[i] : '0;
                 chi_data_link_bank[bank]     |= chi_data_select[i-LOW] ? entry_link[i] : '0;
                 host_data_gen_bank[bank]     |= host_data_select[i-LOW] ? entry_id_gen[i] : '0;
@@ -2149,6 +2150,7 @@ module ptb_tracker #(
         host_answer_field = '0;
         host_data_field   = '0;
         chi_data_field    = '0;
+        chi_data_origin_high = '0;
         host_data_link    = '0;
         chi_data_link     = '0;
         host_data_gen     = '0;
@@ -2170,6 +2172,7 @@ module ptb_tracker #(
             host_answer_field |= pick_answer_choice[bank] ? answer_field_bank[bank] : '0;
             host_data_field   |= pick_host_data_choice[bank] ? host_data_field_bank[bank] : '0;
             chi_data_field    |= pick_chi_data_choice[bank] ? chi_data_field_bank[bank] : '0;
+            chi_data_origin_high |= pick_chi_data_choice[bank] ? chi_data_origin_bank[bank] : '0;
             host_data_link    |= pick_host_data_choice[bank] ? host_data_link_bank[bank] : '0;
             chi_data_link     |= pick_chi_data_choice[bank] ? chi_data_link_bank[bank] : '0;
             host_data_gen     |= pick_host_data_choice[bank] ? host_data_gen_bank[bank] : '0;
@@ -2188,6 +2191,7 @@ module ptb_tracker #(
     assign chi_data_line  = chi_data_alone ? chi_data_link : pick_chi_data_index;
 
     assign data_field    = data_take_chi ? chi_data_field : host_data_field;
+    assign data_origin   = {chi_data_origin_high, chi_data_field[22:18], chi_data_field[11:2]};
     assign data_kind     = data_take_chi ? chi_data_kind : host_data_kind;
     assign data_line     = data_take_chi ? chi_data_line : host_data_line;
     assign data_gen      = data_take_chi ? chi_data_gen : host_data_gen;
@@ -2737,6 +2741,7 @@ module ptb_tracker #(
                 .alloc_fabric_upper    (s1_fabric_pair && UPPER),
                 .alloc_fabric_no_ack   (!s1_fabric_ack && !s1_fabric_write),
                 .alloc_fabric_opcode   (s1_fabric_opcode),
+                .alloc_fabric_origin   ({s1_fabric_srcid, s1_fabric_txnid}),
                 .alloc_fabric_tag      (s1_fabric_tag_copy[BANK]),
                 .decide_host           (decide_host[i]),
                 .decide_host_wait      (host_wait || host_hold),
@@ -2817,6 +2822,7 @@ module ptb_tracker #(
                 .gen                   (entry_gen[i]),
                 .id_gen                (entry_id_gen[i]),
                 .field                 (entry_field[i]),
+                .origin_high           (entry_origin_high[i]),
                 .link                  (entry_link[i]),
                 .data_kind             (entry_data_kind[i]),
                 .alone                 (entry_alone[i]),
@@ -2874,6 +2880,7 @@ module ptb_tracker #(
             assign entry_gen[i]            = '0;
             assign entry_id_gen[i]         = '0;
             assign entry_field[i]          = '0;
+            assign entry_origin_high[i]    = '0;
             assign entry_link[i]           = '0;
             assign entry_data_kind[i]      = DATA_SNOOP;
             assign entry_alone[i]          = 1'b0;

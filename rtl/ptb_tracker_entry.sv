@@ -29,6 +29,7 @@ module ptb_tracker_entry (
     input  logic        alloc_fabric_upper,
     input  logic        alloc_fabric_no_ack,
     input  logic [4:0]  alloc_fabric_opcode,
+    input  logic [22:0] alloc_fabric_origin,
     input  logic [11:0] alloc_fabric_tag,
 
     // L2 decisions
@@ -131,6 +132,7 @@ module ptb_tracker_entry (
     output logic [4:0]  gen,
     output logic [4:0]  id_gen,
     output logic [22:0] field,
+    output logic [7:0]  origin_high,
     output logic [6:0]  link,
     output logic [2:0]  data_kind,
     output logic        alone,
@@ -560,9 +562,15 @@ module ptb_tracker_entry (
     //   HREQ  {home SrcID, DBID} from DBIDResp
     //   HSNP  lock holder [20:14], answer code [13:12], UQID [11:0]
     //   FREQ  opcode [17:13], bogus [12], UQID [11:0] of a write, GO state [1:0] of a read
+    // A FREQ also keeps its originator ID {SrcID, TxnID} in the bits that a
+    // read leaves free: ID [22:15] in origin_high, [14:10] in field [22:18]
+    // and [9:0] in field [11:2]. CompData then needs no read of the fabric
+    // record, whose port host issues use.
     always_ff @(posedge clk) begin
         if (alloc_host) begin
             field[11:0] <= alloc_host_uqid;
+        end else if (alloc_fabric) begin
+            field[11:2] <= alloc_fabric_origin[9:0];
         end else if (dbid_event) begin
             field[11:0] <= dbid_value[11:0];
         end else if (gowp_event) begin
@@ -574,7 +582,7 @@ module ptb_tracker_entry (
 
     always_ff @(posedge clk) begin
         if (alloc_fabric) begin
-            field[22:12] <= {5'd0, alloc_fabric_opcode, 1'b0};
+            field[22:12] <= {alloc_fabric_origin[14:10], alloc_fabric_opcode, 1'b0};
         end else if (dbid_event) begin
             field[22:12] <= dbid_value[22:12];
         end else if ((data_event && data_bogus && is_freq) || bogus_set) begin
@@ -589,6 +597,12 @@ module ptb_tracker_entry (
             field[13:12] <= SNOOP_IHITI;
         end else if (link_host_write && link_host_check) begin
             field[20:14] <= link_host_value;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (alloc_fabric) begin
+            origin_high <= alloc_fabric_origin[22:15];
         end
     end
 

@@ -38,13 +38,18 @@ tightened:
 - a fabric read's CompData leaves within 5 cycles of the later of its GO
   and H2D data when both arrive at one edge (6 before);
 - the register files' setup and hold checks take the 10% derate of their
-  arcs.
+  arcs;
+- CompData sent by its picker takes the requester's SrcID and TxnID from
+  flops in its entry, so a host issue no longer keeps it off the fabric
+  record macro while the line buffer's read port idles (buffer read rate
+  1.000 at the sign-off command's bench seed, 0.974 before).
 
-The twelve bench runs pass on this RTL (a plain Verilator build of
-60062ec, 37.2 s and 170,578 cycles in all), with header rates 1.027 and
-1.038, buffer write and read rates 0.991 and 0.981,
-header latency 7 and read data latency 5, and the picker unit test passes
-with the data picker's whole wait at its bound (95 and 127).
+The twelve bench runs pass on this RTL in the sign-off command's bench
+group (`signoff run --only lock,design,bench`, 42 s of runs), with header
+rates 1.046 and 1.039, buffer write and read rates 1.000 and 1.000, header
+latency 7 and read data latency 5. The sign-off command's bench build
+reads a buffer read rate of 1.000 at seeds 1 to 8 as well. The picker unit
+test passes with the data picker's whole wait at its bound (95 and 127).
 
 The new layout of this RTL is open: it is placed only, and no repaired
 RTL has a detailed route. The placements are recorded in
@@ -65,11 +70,11 @@ the tree and repair that placement reads -108.8 ps (TNS -9.6 ns) at SS and
 hold +6.7 ps at FF, with 10,978 hold buffers (run route_guide24); its
 global route had not started when the session's runs ended.
 
-The sign-off command's own build of the bench reads a buffer read rate of
-0.9740 at its seed, below the 0.98 limit (0.9797 before the data picker
-sets; 0.972 to 0.988 over seeds 1 to 8). At that seed, 77 of the 81
-cycles in which data waited and the read port idled were CompData held
-back while a host issue read the fabric record macro. This is open.
+Before the CompData change the sign-off command's bench build read a
+buffer read rate of 0.9740 at its seed, below the 0.98 limit (0.972 to
+0.988 over seeds 1 to 8). At that seed, 77 of the 81 cycles in which data
+waited and the read port idled were CompData held back while a host issue
+read the fabric record macro.
 
 The layout figures in the rest of this README are of the banked layout of
 the RTL of efacdca, before these repairs, timed without the register
@@ -125,9 +130,9 @@ findings 24 to 27), so each row also says which RTL its run used.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| header rate to the fabric | at least 0.98 per cycle | 1.023 (1.025 at 38182fd) | `signoff --only bench` in the clean-clone CI dry run of 720bcd7 (RTL function of this commit; before: 38182fd) |
-| header rate to the host | at least 0.98 per cycle | 1.036 (1.038) | the same run |
-| line-buffer write and read rates | at least 0.98 per cycle | 0.984 and **0.974, under the limit** (0.990 and 0.980 at 38182fd); over the sign-off build's seeds 1 to 8 the read rate is 0.972 to 0.988; a plain build of the bench reads 0.991 and 0.981 | the same run, and the reruns of its bench build in runs/place_sets.rst |
+| header rate to the fabric | at least 0.98 per cycle | 1.046 (1.023 before the CompData change) | `signoff run --only lock,design,bench` on this commit's RTL (before: the clean-clone CI dry run of 720bcd7) |
+| header rate to the host | at least 0.98 per cycle | 1.039 (1.036) | the same run |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 (0.984 and 0.974 before); the sign-off build's seeds 1 to 8 all read 1.000 (0.972 to 0.988 before) | the same run, and reruns of its bench build with seeds 1 to 8 |
 | header latency, uncontended | at most 7 cycles | 7 | the same run |
 | read data latency, uncontended | at most 5 cycles, both directions | 5: 4 from CompData to MemData, and 5 from the later of GO and H2D data to CompData | the same run |
 | synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
@@ -312,9 +317,6 @@ it):
   repair, the sign-off command, the kit-update ECO and the views, and the
   scripts of the ECO and metal changes that the old layout needed stay in
   the tree at the commits the records name;
-- the buffer read rate at the sign-off command's bench seed, 0.9740
-  against 0.98, mostly CompData held back by host issues on the fabric
-  record macro's one read port (record place_sets.rst);
 - detailed routing of the banked layout: with the clock rule at the
   default width the router went from 131,400 markers after its first pass
   to 117 after its sixteenth (run route_clock_rule, 3 h 36 min on
