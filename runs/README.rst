@@ -80,7 +80,7 @@ place_sets_decode    60062ec      detailed placement     -174.4    -27.01       
 place_sets_guide16   60062ec      global placement       n/a       n/a          n/a    n/a       n/a      n/a
                                   (GPL-0307)
 place_sets_guide24   60062ec      detailed placement     -100.4    -6.86        n/a    n/a       n/a      27,049
-route_guide24        60062ec      clock tree, repair     -108.8    -9.57        6.7    n/a       n/a      n/a
+route_guide24        60062ec      global route           -97.0     -5.58        -16.9  0         n/a      24,683
 place_sets_seeds     e16e8bd      detailed placement     -126.2    -4.64        n/a    n/a       n/a      27,252
 place_sets_free      e16e8bd      detailed placement     -234.0    -71.89       n/a    n/a       n/a      27,119
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
@@ -294,7 +294,8 @@ with the data pickers guided and went on to the first global route stage
 (its figures are that estimate, its area the repaired cells).
 place_claims, place_claims_free, route_claims and the place_sets runs
 share the record place_sets.rst, and so does route_guide24, the tree and
-repair of place_sets_guide24 (its WNS, TNS and hold are the repair's).
+repair of place_sets_guide24 and its global route (its WNS, TNS and hold are the
+global route's; after the repair they were -108.8 ps, -9.57 ns and +6.7 ps).
 place_sets_seeds and place_sets_free
 place the RTL of 60062ec with the scripts of e16e8bd. route_claims took place_claims through the tree and the
 repair (its WNS, TNS, hold and area are the repair's).

@@ -176,5 +176,18 @@ checkout of 60062ec on eight threads:
 * worst path after the repair: from the chi_rx_req queue's head to the
   allocator's ``pair_ready[1]``, launched at 301.5 ps of clock insertion
   and captured at 253.8 ps, with two stages of 105 and 101 ps;
-* the slew stage and the global route had started when the session's runs
-  ended, so they have no figures.
+* the global route, run again from the slew stage's database in a later
+  session on eight threads (36 min), removed its overflow in its extra
+  iterations and read setup -97.0 ps (TNS -5.58 ns) at SS and hold +10.0
+  ps at SS and -16.9 ps at FF on the routed estimate. Below -50 ps lie only
+  15 endpoints, every one an allocator candidate register (``pair_ready``,
+  ``single_ready``, ``hreq_ready[2]``); the next worst is -44.7 ps. The
+  worst path runs from ``hsnp_ready[4]`` through the candidate compares and
+  the ranking to ``pair_ready[1]``, 17 levels, launched at 273.0 ps of clock
+  insertion and captured at 236.3 ps. The allocator's 31 candidate
+  registers lie 28 by 49 um apart (x 6.6 to 34.7 um, y 162.3 to 211.1 um);
+* the repair after the global route (``PNR_GLOBAL_ROUTE_REPAIR=1``, off by
+  default) stopped in its setup repair on GRT-0013 (a net missing from the
+  router's structures during the incremental route), so it was not used;
+* no detailed route was started, since setup was below the -50 ps gate and
+  the RTL changed next (16d5baa).
