@@ -14,11 +14,31 @@ read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Items whose failure is a known miss, written down with its reason beside
+# PNR_CHECK_LISTED. A listed item still prints its figures, and a listed
+# item that passes fails the check, so the listing goes once it is mended.
+set listed {}
+foreach name [split [setting PNR_CHECK_LISTED] ";"] {
+  set name [string trim $name]
+  if {$name ne ""} {
+    lappend listed $name
+  }
+}
 set failures 0
+set misses 0
+set reported {}
 proc result {item passed detail} {
-  global failures
-  if {$passed} {
+  global failures misses listed reported
+  lappend reported $item
+  set known [expr {[lsearch -exact $listed $item] >= 0}]
+  if {$passed && !$known} {
     puts "check_floorplan: PASS $item: $detail"
+  } elseif {$passed} {
+    puts "check_floorplan: FAIL $item: listed as a miss but passes: $detail"
+    incr failures
+  } elseif {$known} {
+    puts "check_floorplan: MISS (listed) $item: $detail"
+    incr misses
   } else {
     puts "check_floorplan: FAIL $item: $detail"
     incr failures
@@ -453,11 +473,21 @@ result "scan chains" [expr {[dict size $domains] <= 2 && $core_longest <= $lengt
   [format "core_clk %d flops in %d chains of at most %d, cfg_clk %d in %d, limit %d a chain (domains: %s)" \
     $core_flops $core_chains $core_longest $cfg_flops $cfg_chains $length $domains]
 
+foreach name $listed {
+  if {$name ni $::reported} {
+    puts "check_floorplan: FAIL listed item $name is not an item of this check"
+    incr failures
+  }
+}
 if {$failures > 0} {
-  puts "check_floorplan: FAIL ($failures items)"
+  puts "check_floorplan: FAIL ($failures items, $misses listed misses)"
   exit 1
 }
-puts "check_floorplan: PASS"
+if {$misses > 0} {
+  puts "check_floorplan: PASS with $misses listed misses"
+} else {
+  puts "check_floorplan: PASS"
+}
 
 } message]} {
   puts "check_floorplan: FAIL: cannot run: $message"

@@ -304,6 +304,14 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
+- the start utilization: 51.32% of the frozen core by `make
+  check-floorplan` (clean-clone CI dry run of 16d5baa), outside the check's
+  band of 49% to 51%. The outline was sized for 50% of the frozen netlist
+  and the specification's die-area goal fixes it, while the repairs since
+  freeze add cells (50.36% before the requester IDs that CompData takes
+  from its entry, 768 flops). The check lists it as a known miss
+  (`PNR_CHECK_LISTED`), still prints the figure, and fails if a listed item
+  passes or is not one of its items;
 - the new layout of the repaired RTL: placed only (runs of place_sets.rst).
   Its guided placements read -133.3 and -174.4 ps after detailed placement
   around the guide's empty box, and route_claims, the earlier RTL's tree
