@@ -78,8 +78,10 @@ export PNR_MIN_LAYER     ?= M2
 export PNR_MAX_LAYER     ?= M7
 
 # Repair cells: no fractional drives, no cell that the kit update bans, and
-# no RVT, which synthesis reads only for the ports' driving cell
-export PNR_DONT_USE      ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+# no RVT, which synthesis reads only for the ports' driving cell. Repair may
+# size the SDFH scan flops, whose one output is QN: an SDFHx1 drove the
+# allocator's candidate compares over long wires in 139 ps (run place_origin).
+export PNR_DONT_USE      ?= *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* \
                             *_ASAP7_75t_R FAx1_ASAP7_75t_SL MAJ*_ASAP7_75t_SL
 
 PNR_SCRIPTS = flow/scripts

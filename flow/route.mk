@@ -66,6 +66,9 @@ export PNR_CTS_OPTIONS      ?=
 # does not matter can leave setup alone with PNR_REPAIR_SETUP=0.
 export PNR_REPAIR_SETUP ?= 1
 export PNR_SETUP_MARGIN ?= 0
+# How far, in um, the repair's legalization may move a cell that finds no
+# site within the default reach
+export PNR_REPAIR_REACH ?= 80
 export PNR_HOLD_MARGIN  ?= 10
 # A cell that only the hold repair may use (run hold_buffer_vt)
 export PNR_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R

@@ -34,7 +34,13 @@ repair_timing -hold -hold_margin [setting PNR_HOLD_MARGIN] -max_passes 1000000 -
 set_dont_use [setting PNR_HOLD_BUFFER]
 
 # Legalize the new and resized cells
-detailed_placement
+# The repair's new and resized cells can crowd a dense spot beyond the
+# default reach of about 27 um, where 40 cells found no site (DPL-0036, run
+# place_origin), so a second try lets the cells that are left move further.
+if {[catch {detailed_placement} message]} {
+  report_line $report "Legalization at the default reach failed ($message); second try with a reach of [setting PNR_REPAIR_REACH] um"
+  detailed_placement -max_displacement [setting PNR_REPAIR_REACH]
+}
 check_placement -verbose
 global_connect
 
