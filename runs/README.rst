@@ -83,6 +83,10 @@ place_sets_guide24   60062ec      detailed placement     -100.4    -6.86        
 route_guide24        60062ec      global route           -97.0     -5.58        -16.9  0         n/a      24,683
 place_sets_seeds     e16e8bd      detailed placement     -126.2    -4.64        n/a    n/a       n/a      27,252
 place_sets_free      e16e8bd      detailed placement     -234.0    -71.89       n/a    n/a       n/a      27,119
+place_origin         16d5baa      detailed placement     -111.7    -13.54       n/a    n/a       n/a      27,590
+repair_origin        a2fbf50      clock tree, repair     -65.5     -2.25        8.3    n/a       n/a      25,232
+place_origin_alloc   16d5baa      detailed placement     -170.0    -42.12       n/a    n/a       n/a      26,889
+repair_origin_sized  a2fbf50      clock tree, repair     -43.9     -0.63        8.4    n/a       n/a      25,181
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 hold_passes (record hold_passes.rst) continued the hold repair of
@@ -296,6 +300,10 @@ place_claims, place_claims_free, route_claims and the place_sets runs
 share the record place_sets.rst, and so does route_guide24, the tree and
 repair of place_sets_guide24 and its global route (its WNS, TNS and hold are the
 global route's; after the repair they were -108.8 ps, -9.57 ns and +6.7 ps).
+place_origin, place_origin_alloc, repair_origin and repair_origin_sized
+share the record place_origin.rst. repair_origin is place_origin's repair
+with the scan flops kept at their size (``PNR_DONT_USE`` of 16d5baa) and
+a2fbf50's second legalization; its area is the repaired cells'.
 place_sets_seeds and place_sets_free
 place the RTL of 60062ec with the scripts of e16e8bd. route_claims took place_claims through the tree and the
 repair (its WNS, TNS, hold and area are the repair's).

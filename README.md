@@ -52,23 +52,25 @@ reads a buffer read rate of 1.000 at seeds 1 to 8 as well. The picker unit
 test passes with the data picker's whole wait at its bound (95 and 127).
 
 The new layout of this RTL is open: it is placed only, and no repaired
-RTL has a detailed route. The placements are recorded in
-[runs/place_sets.rst](runs/place_sets.rst). The RTL of 60062ec (the same
-function as this commit's) placed at -174.4 ps (TNS -27.0 ns) with the data
-picker guide's earlier box (run place_sets_decode), and the RTL before the data picker sets (38182fd) at -117.7
-ps, which became -165.9 ps after its tree and repair (run route_claims),
-whose global route had not removed its overflow after two hours and was
-stopped. The worst paths move from run to run and their long stages are
-wire. The cause is the guide itself: its region kept every other cell out
-of its 70 by 60 um box, which held only the data pickers' 265 registers,
-so 4,200 um2 in the middle of the core stayed empty (picture
-[runs/place_sets_decode.png](runs/place_sets_decode.png)) and the guided
-placements have 15% to 18% more wire than an unguided one. A box of 24 by
-18 um, now the default, placed the same RTL at -100.4 ps (TNS -6.9 ns, run place_sets_guide24), fixed seeds in place of
-the region at -126.2 ps (TNS -4.6 ns), and no guide at -234.0 ps. After
-the tree and repair that placement reads -108.8 ps (TNS -9.6 ns) at SS and
-hold +6.7 ps at FF, with 10,978 hold buffers (run route_guide24); its
-global route had not started when the session's runs ended.
+RTL has a detailed route. This RTL (16d5baa) placed at -111.7 ps (TNS
+-13.5 ns) with the data picker guide's 24 by 18 um box (run place_origin,
+record [runs/place_origin.rst](runs/place_origin.rst), picture
+[runs/place_origin.png](runs/place_origin.png)). Its worst paths start at
+the allocator's candidate registers, whose SDFHx1 outputs drive long nets,
+and the repair could not size them while every scan flop was in its
+dont-use list. Both repairs after the tree first stopped when 40 cells
+found no site in the legalization after them (DPL-0036), and the repair
+now tries again with a reach of 80 um (a2fbf50). With the SDFH flops
+sizable, now the default, the repaired placement reads -43.9 ps (TNS -0.63
+ns) at SS and hold +8.4 ps at FF, with 11,855 hold buffers (run
+repair_origin_sized), against -65.5 ps (TNS -2.25 ns) with the flops at
+their size (run repair_origin). Their slew stages and global routes had
+not finished when the session's runs ended. The RTL before the CompData change (60062ec) went further: its
+global route removed the overflow and read -97.0 ps at SS, and only the
+allocator's 15 candidate registers lay below -50 ps (run route_guide24,
+record [runs/place_sets.rst](runs/place_sets.rst)). The earlier guide box
+of 70 by 60 um had kept every other cell out of the core's middle, which
+that record also shows.
 
 Before the CompData change the sign-off command's bench build read a
 buffer read rate of 0.9740 at its seed, below the 0.98 limit (0.972 to
@@ -136,19 +138,19 @@ findings 24 to 27), so each row also says which RTL its run used.
 | header latency, uncontended | at most 7 cycles | 7 | the same run |
 | read data latency, uncontended | at most 5 cycles, both directions | 5: 4 from CompData to MemData, and 5 from the later of GO and H2D data to CompData | the same run |
 | synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
-| setup slack at SS after placement | -47 ps or better | -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate; -287.9 ps for 2d63246 without a guide (place_repairs); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_sets_guide24, place_sets_decode, place_sets_free, place_claims, place_repairs, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
+| setup slack at SS after placement | -47 ps or better | -111.7 ps (TNS -13.54 ns) for the RTL of 16d5baa (the CompData IDs in the entries), -170.0 ps with a second guide for the allocator; -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate; -287.9 ps for 2d63246 without a guide (place_repairs); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_origin, place_origin_alloc, place_sets_guide24, place_sets_decode, place_sets_free, place_claims, place_repairs, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
 | SLVT share of cells | at most 35% | 11.5% of the final standard cells (20,127 of 174,738) by the final stage after the Vt repair, and 12.5% after the ECO; 9.9% (17,354 of 174,738) by `make check-layout`; 6.4% of the placed cells | final_snapshot, place_banks |
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 85% (17 of 20); the survivors are the ones that the testbench's README lists | clean-clone CI dry run of 720bcd7 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, one more proved equivalent) and 85% (17 of 20), at 16d5baa as at 720bcd7; the survivors are the ones that the testbench's README lists | clean-clone CI dry runs of 16d5baa and 720bcd7 |
 | RTL coverage | 90% of lines and of branches | 99.64% and 99.40% | the same run |
 | CI run time | aim 20 minutes | 24 minutes 16 s at 36887e8 (flow 1,027 s, sign-off step 1,136 s with eight jobs), beside the tree and repair of a placement of this project, with the same bench, mutant and coverage figures as 720bcd7 (coverage 99.64% and 99.40%); 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of 36887e8, 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
 | static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
-| core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 321.0 ps for the latest register and 57.8 ps of spread over 22,470 registers (mean 284.9 ps) for the RTL of 60062ec; 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | route_guide24, route_banks, route_chains |
-| setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -108.8 ps (TNS -9.57 ns) at SS, hold +6.7 ps at FF and +13.1 ps at SS for the RTL of 60062ec with the 24 by 18 um guide box (route_guide24), -165.9 ps for 38182fd with the earlier box (route_claims); setup -3.6 ps (TNS -0.01 ns) at SS, hold +9.5 ps at FF and +19.3 ps at SS, placement parasitics, RTL of 208aa16; -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS for the banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | route_guide24, route_claims, route_repairs, route_banks, route_chains |
-| hold buffers after the repair | a few thousand (aim) | 10,978 on the RTL of 60062ec (4,666 on data inputs from input ports, 2,938 on scan inputs from registers); 11,564 on the RTL of 208aa16 with the register files' 55 ps hold check (1,008 on register-file pins, 5,902 on data inputs from input ports); 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | route_guide24, route_repairs, route_banks, route_chains, hold_buffer_vt |
+| core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 323.1 ps for the latest register and 60.6 ps of spread over 23,262 registers (mean 282.2 ps) for the RTL of 16d5baa; 321.0 ps for the latest register and 57.8 ps of spread over 22,470 registers (mean 284.9 ps) for the RTL of 60062ec; 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | place_origin, route_guide24, route_banks, route_chains |
+| setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -43.9 ps (TNS -0.63 ns) at SS, hold +8.4 ps at FF and +24.2 ps at SS for the RTL of 16d5baa with the SDFH flops sizable (repair_origin_sized), -65.5 ps (TNS -2.25 ns) without (repair_origin); setup -108.8 ps (TNS -9.57 ns) at SS, hold +6.7 ps at FF and +13.1 ps at SS for the RTL of 60062ec with the 24 by 18 um guide box (route_guide24), -165.9 ps for 38182fd with the earlier box (route_claims); setup -3.6 ps (TNS -0.01 ns) at SS, hold +9.5 ps at FF and +19.3 ps at SS, placement parasitics, RTL of 208aa16; -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS for the banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | repair_origin_sized, repair_origin, route_guide24, route_claims, route_repairs, route_banks, route_chains |
+| hold buffers after the repair | a few thousand (aim) | 11,855 on the RTL of 16d5baa (5,874 on data inputs from input ports, 2,349 on scan inputs from registers); 10,978 on the RTL of 60062ec (4,666 on data inputs from input ports, 2,938 on scan inputs from registers); 11,564 on the RTL of 208aa16 with the register files' 55 ps hold check (1,008 on register-file pins, 5,902 on data inputs from input ports); 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | repair_origin_sized, route_guide24, route_repairs, route_banks, route_chains, hold_buffer_vt |
 | global-route overflow | none | 0 for the RTL of 208aa16 after 11 extra iterations, no square derated, router usage 48.98% on M2 to M7 and 8 gcells at 100% or more by its guides (46 for route_clock_rule); 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; 0 also with the marker square derated to 0.5 on M2 to M5 and the slew stage's 457 cells, after 19 extra iterations in 36 min 33 s; the route at 0.25 had not ended after 45 minutes of congestion iterations | route_repairs, route_derate (11b5a3e), route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
-| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -40.5 ps (TNS -0.56 ns), hold +0.8 ps at SS and -2.4 ps at FF for the RTL of 208aa16; for the banked RTL -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_repairs, route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
+| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -97.0 ps (TNS -5.58 ns), hold +10.0 ps at SS and -16.9 ps at FF for the RTL of 60062ec, no overflow (route_guide24); -40.5 ps (TNS -0.56 ns), hold +0.8 ps at SS and -2.4 ps at FF for the RTL of 208aa16; for the banked RTL -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | route_guide24, route_repairs, route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
 | detailed-route markers | none | 51,255 after the third pass of the new route with the slew stage and the derated square (41,176 in the earlier route), the same counts on twelve and fourteen threads: 49 markers left in the derated square against 1,203, about 5,200 more around it; stopped; 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557), route_derate (11b5a3e, rerun at 00e2c7d's stages) |
 | setup and hold at SS and FF (func) | the specification's | -68.1 ps setup at SS (TNS -1.83 ns by the final stage) and -1.6 ps hold at FF by the sign-off command's timing reports, on the banked layout with 117 router markers after the Vt repair; before that repair -132.8 ps setup at SS (1,811 endpoints, TNS -61.4 ns) and -7.5 ps hold at FF (88 endpoints) by the sign-off command on the banked layout with 117 router markers left and no post-route repair; -1,027.8 ps and -62.0 ps on the congested layout of clean_8023950 | vt_repair (f56e09b), final_snapshot, clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 304.4 ps and 54.8 ps at SS over 22,522 register and 22 macro clock pins by `make check-layout` on the final stage's extraction of the banked layout (117 router markers left in it), the same after the Vt repair; 308.9 ps and 56.5 ps after the kit update's ECO, on the updated extraction; 510.3 ps and 152.9 ps on clean_8023950, clock nets routed without their rule | final_snapshot (efacdca), vt_repair and eco_vt (f56e09b), clean_8023950 |
@@ -180,10 +182,11 @@ clean_8023950 (the RTL of 91b2693), and the repaired RTL's placements and
 global route from place_check_derate, route_repairs and place_repairs
 (RTL of efacdca, 208aa16 and 2d63246, all with the register files' check
 derate), and the placements of place_sets.rst (RTL of 38182fd, 95599be
-and 60062ec). The bench, mutant, coverage and CI figures of the repaired
-RTL come from the clean-clone CI dry run of 720bcd7 (60062ec changes only
-the data picker's structure, not its function, and the twelve bench runs
-and the picker unit test were run on it), and those of the banked RTL
+and 60062ec) and place_origin.rst (RTL of 16d5baa, scripts of 16d5baa
+and a2fbf50). The bench, mutant, coverage and CI figures of the repaired
+RTL come from the clean-clone CI dry run of 16d5baa (the CompData IDs in
+the entries), whose floorplan check failed on the start utilization before
+that item was listed, and of 720bcd7 before it, and those of the banked RTL
 before the repairs from the dry runs of 343e1af, 11b5a3e, 9ba7d5b and
 4a0b557. The dry run of 36887e8, which carries the smaller guide box,
 passed all six steps with the same bench, mutant and coverage figures.
@@ -312,19 +315,17 @@ it):
   from its entry, 768 flops). The check lists it as a known miss
   (`PNR_CHECK_LISTED`), still prints the figure, and fails if a listed item
   passes or is not one of its items;
-- the new layout of the repaired RTL: placed only (runs of place_sets.rst).
-  Its guided placements read -133.3 and -174.4 ps after detailed placement
-  around the guide's empty box, and route_claims, the earlier RTL's tree
-  and repair at -165.9 ps, did not finish its global route. With the guide's box shrunk to 24 by 18 um the RTL places at
-  -100.4 ps (TNS -6.9 ns), its worst path the beat lookup from the
-  chi_rx_dat queue into `fast_data_valid`, and -108.8 ps (TNS -9.6 ns)
-  after the tree and repair, its worst path from the chi_rx_req queue into
-  the allocator (run route_guide24). Setup must come to about -50 ps before
-  a detailed route is worth its 4 to 5 hours.
-  The layout must then be taken through the tree, routing, the post-route
-  repair, the sign-off command, the kit-update ECO and the views, and the
-  scripts of the ECO and metal changes that the old layout needed stay in
-  the tree at the commits the records name;
+- the new layout of the repaired RTL: placed only. This RTL (16d5baa)
+  placed at -111.7 ps (run place_origin) and reads -43.9 ps (TNS -0.63
+  ns) after the tree and repair with the SDFH flops sizable (run
+  repair_origin_sized, record runs/place_origin.rst). Its global route has
+  not run. The RTL before it (60062ec) reached a global
+  route at -97.0 ps with no overflow (run route_guide24). Setup must come
+  to about -50 ps at the global route before a detailed route is worth its
+  4 to 5 hours. The layout must then be taken through routing, the
+  post-route repair, the sign-off command, the kit-update ECO and the
+  views, and the scripts of the ECO and metal changes that the old layout
+  needed stay in the tree at the commits the records name;
 - detailed routing of the banked layout: with the clock rule at the
   default width the router went from 131,400 markers after its first pass
   to 117 after its sixteenth (run route_clock_rule, 3 h 36 min on
