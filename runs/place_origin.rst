@@ -103,5 +103,10 @@ Flop sizing is kept as the default (a2fbf50). In repair_origin_sized the
 repair script was replaced by a copy with a changed comment while the run
 was reading it, and the session ended with a Tcl error (``invalid command
 name "te_stage"``) after the report had been written and the database had
-been saved; the database was taken on as it was. The slew stage and the
-global route of both runs had not finished when the session's runs ended.
+been saved; the database was taken on as it was.
+
+The global route of repair_origin (flops at their size) had run all 30 of
+its extra iterations without removing the overflow, and had begun to drop
+the clock rule on clock nets to ease congestion (GRT-0273, 15 nets), when
+the session's runs ended. The global route of repair_origin_sized had just
+started. Neither has figures.
