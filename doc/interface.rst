@@ -410,9 +410,10 @@ Host link requirement
   bridge: a snoop that the host sends after a GO arrives after it. The snoop
   rule above depends on this. A snoop and a GO of its line that transfer at
   the same edge count as the GO first. When the GO_WritePull of a copy-back's
-  line arrives after a snoop of that line, either outcome is allowed: the
-  bridge answers the snoop alone and sends the pull data with bogus set, or it
-  sends the snoop to the fabric and the pull data is valid.
+  line arrives after a snoop of that line and before that snoop's answer,
+  either outcome is allowed: the bridge answers the snoop alone and sends the
+  pull data with bogus set, or it sends the snoop to the fabric and the pull
+  data is valid.
 
 Stale responses
   A response or data beat whose generation differs from its entry's, or which
