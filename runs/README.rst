@@ -87,7 +87,20 @@ place_origin         16d5baa      detailed placement     -111.7    -13.54       
 repair_origin        a2fbf50      clock tree, repair     -65.5     -2.25        8.3    n/a       n/a      25,232
 place_origin_alloc   16d5baa      detailed placement     -170.0    -42.12       n/a    n/a       n/a      26,889
 repair_origin_sized  a2fbf50      clock tree, repair     -43.9     -0.63        8.4    n/a       n/a      25,181
+route_origin_sized   a2fbf50      global route stopped   -43.4     -0.61        n/a    n/a       n/a      n/a
+probe_origin         a2fbf50      global route (probe)   n/a       n/a          n/a    2,477     n/a      n/a
+probe_guide24        60062ec      global route (probe)   n/a       n/a          n/a    651       n/a      n/a
+spread_origin        see note     legalization, probe    -130.0    n/a          n/a    61,785    n/a      n/a
+place_density_55     0fe4549      detailed placement     -116.6    -24.11       n/a    n/a       n/a      27,587
+place_density_58     490f4a5      clock tree, repair     -101.9    -11.54       n/a    n/a       n/a      27,504
+                                  (stopped)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
+
+route_origin_sized, probe_origin, probe_guide24, spread_origin and the two
+density placements are recorded in route_density.rst. spread_origin ran a
+scratch script, which was not committed, on route_origin_sized's slew
+stage; its WNS is that of its legalized database. place_density_58's WNS
+is of its placement; its repair had not finished when the runs ended.
 
 hold_passes (record hold_passes.rst) continued the hold repair of
 route_indices with a higher pass limit, in memory: 19,201 hold buffers and
