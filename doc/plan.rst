@@ -337,11 +337,17 @@ Pickers
   rules are given in Tracker entry banks, sections Pickers and Fairness.
 
   The two data pickers have two sets each: MemData and write or snoop data
-  toward the host, CompData and NonCopyBackWrData toward the fabric. Each
-  set has its own banks and picks, which are kept while its channel is
-  closed, and the picker alternates between the sets while both can go. For
-  these pickers the bound above counts the messages of the entry's own set,
-  over the whole wait, whatever the credits of either channel.
+  toward the host, CompData and NonCopyBackWrData toward the fabric. Both
+  sets follow one circular order over all entries, so while both channels
+  are open the bound above counts every message on the picker's output. A
+  set whose channel is closed keeps its picks, and the other set runs ahead
+  meanwhile. When the closed set can go again, its entries that the run
+  passed go first. Over the whole wait, closures included, the bound holds
+  for the messages of the entry's own set. Counted over the output, an
+  entry that starts to wait during such a run can also see the passed
+  entries of the other set go first, so that bound is met only while
+  neither set's channel closes alone (Tracker entry banks, section
+  Fairness).
 
   Read data in the cycle in which it is written, a first issue, and the
   DBIDResp of a write that did not wait take a fast path beside their

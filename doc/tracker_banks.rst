@@ -187,19 +187,69 @@ macro claim and the fields. Note that the choice can move to another bank
 without a commit, when a bank nearer ``last_bank`` gains a pick. Nothing
 outside the picker may therefore treat ``index`` as a pick that stays chosen.
 
-The two data pickers (``ptb_data_picker``) have two sets, and each set is a
-sticky picker of its own, with its own banks, pointers and picks. For the
-host data picker the sets are MemData on ``host_tx_dat`` vc 0 (closed also
-while the host record is forced) and write and snoop data on vc 1. For the
+The two data pickers (``ptb_data_picker``) have two sets. For the host data
+picker the sets are MemData on ``host_tx_dat`` vc 0 (closed also while the
+host record is forced) and write and snoop data on vc 1. For the
 ``chi_tx_dat`` picker they are CompData and NonCopyBackWrData, which are
-always open, since neither reads the fabric record macro. A set keeps its
-picks while its channel is closed, so a closure never moves an entry back in its round, and
-the other set goes on meanwhile. The picker offers the chosen pick of a set
-that is held with its channel open, and alternates between the sets
-(``turn_second``, flipped by each commit) when both can go. The choice reads
-only the held flags and the two channel opens. The ready of ``chi_tx_dat``,
-which both of its sets share, is ``open_common``. It gates only ``valid``
-and takes no part in the searches.
+always open, since neither reads the fabric record macro. The ready of
+``chi_tx_dat``, which both of its sets share, is ``open_common``. It gates
+only ``valid`` and takes no part in the searches.
+
+Both sets follow one circular order over all entries. The banks only split
+the search, and each bank holds one sticky pick of each set, the first
+wanting entry of that set after the set's start. The picker offers the
+held pick, of either set and any bank, that comes first after
+``position``, the index of the last commit, among those whose channel is
+open. Because the banks hold consecutive indices, this is the lowest bank
+with an open pick above ``position``, or without one the lowest bank with
+an open pick. A bank's search also looks for an entry that comes before its
+held pick, which starts to want after the pick was loaded, and loads it in
+its place. It waits while the other set commits past that entry, because
+the entry would then lie behind ``position`` and hide the held pick.
+
+A set whose channel is closed keeps its picks. A commit of the other set
+that passes one of them leaves ``position`` where it is and starts a run
+ahead: the running set (``ahead_second``) then searches after its last
+commit (``ahead_position``), while the lagging set searches after
+``position``. When the lagging set can go again, its picks between
+``position`` and ``ahead_position`` come first in the order, and its
+commits move ``position`` up to ``ahead_position``. The run ends there, or
+as soon as the lagging set holds no pick in that span. Picks of the running
+set in that span belong to its next round and go only when nothing else
+can. Each pick keeps two flags in flops, whether it lies above ``position``
+and whether it lies above ``ahead_position``, so the offer compares no
+indices. The registers of one data picker are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 48
+
+   * - register
+     - bits
+     - reset
+     - loads
+   * - ``pick_held[s][b]``, ``pick_index[s][b]``
+     - 1, 7
+     - 0, none
+     - with the search result of set *s* in bank *b*, when the pick is not
+       held, is withdrawn or commits, or when an earlier entry is found
+   * - ``pick_after``, ``pick_beyond``, ``pick_normal``, ``pick_deferred``
+     - 1 each
+     - 0
+     - in every cycle, with the next pick's place in the order
+   * - ``position``
+     - 7
+     - 127
+     - with the index of each commit that passes no held pick of the other
+       set, and with ``ahead_position`` when a run ends without one
+   * - ``ahead``, ``ahead_second``, ``ahead_position``
+     - 1, 1, 7
+     - 0, 0, 127
+     - on a commit that starts or extends a run, and when a run ends
+   * - ``set_start[s]``
+     - 7
+     - 127
+     - in every cycle, with the next start of set *s*
 
 Read data sent on the fast path needs nothing from the pickers. The fast path
 offers a beat in the cycle in which the beat is written, before its entry
@@ -237,11 +287,19 @@ holds 2 and bank 1 holds 30. Bank 0 is chosen first because ``last_bank`` is
 Fairness
 --------
 
-An entry is eligible for a picker while it wants the picker's message. For
-a data picker the bound below applies to each set alone and counts the
-messages of e's own set. Closures of e's channel pause the wait but do not
-restart it, and while both sets can go, at most one message of the other set
-leaves between two of e's set. Let N be ``TRACKER_ENTRIES``,
+An entry is eligible for a picker while it wants the picker's message. The
+argument below is for a picker of one set. While neither of a data
+picker's channels closes alone, its two sets follow one order by index
+like the banks of a one-set picker, and the bound counts every message on
+its output. A closure of e's own channel keeps e's pick and stops
+``position`` below it, so over the whole wait the bound holds for the
+messages of e's own set. Counted over the output, an entry of the running
+set that starts to wait during a run can also see the lagging set's passed
+entries go first, and an entry that sends in one set during a run and
+wants again in the other can be counted twice. That count is not bounded
+by N - 1, where N is ``TRACKER_ENTRIES``, and it is a known miss of the
+data pickers. The picker unit test measures all three counts.
+Let N be ``TRACKER_ENTRIES``,
 B = ``BANK_ENTRIES`` and K = 4. For an eligible entry e in bank b:
 
 * The picks that bank b loads go round the bank from ``bank_last`` and never

@@ -488,6 +488,43 @@ module ptb_tb;
   int worst_turn_passed[OUT_CHANNELS];
   int turns_taken[OUT_CHANNELS];
 
+  // Waits on a whole data output: a watched data message counts the messages
+  // of other transactions that leave its port, on either VC, from the first
+  // edge at which its picker could commit it, while its own VC surely holds a
+  // credit at the bridge. The first OUTPUT_IN_FLIGHT messages that leave from
+  // then on are left out, because the formation register and the output queue
+  // hold up to three messages committed before that edge. Each COMMIT_AFTER
+  // value counts the edges from an inbound message to that first commit. A
+  // response reaches its entry at the next edge, a bank takes the want at the
+  // edge after, and the pick can commit at the third. A beat reaches its
+  // entry one edge later, since it is written first. Read data comes two
+  // edges later than a response, because its fast path and its second try
+  // are offered first while the picker skips the entry.
+  localparam int OUTPUT_IN_FLIGHT = 3;
+  localparam int COMMIT_AFTER_COMP_DATA = 5;
+  localparam int COMMIT_AFTER_GO = 3;
+  localparam int COMMIT_AFTER_H2D_DATA = 5;
+  localparam int COMMIT_AFTER_DBID = 3;
+  localparam int COMMIT_AFTER_BEAT = 4;
+  localparam int COMMIT_AFTER_PULL = 3;
+  bit watch_outputs = 1'b0;
+  int output_limit = 0;
+  longint output_start[int];
+  int output_port[int];
+  int output_vc[int];
+  int output_owner[int];
+  int output_early[int];
+  int output_passed[int];
+  string output_name[int];
+  int worst_output_passed[OUT_CHANNELS];
+  string worst_output_name[OUT_CHANNELS];
+  int output_waits[OUT_CHANNELS];
+  int output_crowd[OUT_CHANNELS];
+  int output_left_vc[OUT_VCS];
+  int output_credits[OUT_VCS];
+  bit credit_returned[OUT_VCS];
+  bit credit_returned_before[OUT_VCS];
+
   // unsupported messages per inbound channel, and the cycles they took
   int unsupported_sent[IN_CHANNELS];
   longint unsupported_first[IN_CHANNELS];
@@ -1304,11 +1341,13 @@ module ptb_tb;
           t.c_rwd = cycle;
           access.data_known = 1'b1;
           access.c_data = cycle;
+          if (t.dbid_in) ncb_wait(t);
         end
         MSG_GO: begin
           access.go_in = 1'b1;
           access.c_go = cycle;
           if (access.h2d_data_in) turn_wait(access.serial, OC_CHI_DAT, cycle + 5, $sformatf("CompData of line 0x%010h for %s", access.line, t.name));
+          if (access.h2d_data_in) compdata_wait(access);
           if (gen_snoop_after_go && !t.pair && !snoop_by_line.exists(t.line)) begin
             turn_follower[t.serial] = new_snoop(t.line, SNP_INV, after(SNOOP_AFTER_GO));
             gen_live[GEN_SNOOP]++;
@@ -1317,6 +1356,8 @@ module ptb_tb;
         MSG_GO_PULL: begin
           access.pull_in = 1'b1;
           access.c_pull = cycle;
+          output_wait(access.serial, OC_HOST_DAT, OV_HOST_D2H_DATA, t.serial, cycle + longint'(COMMIT_AFTER_PULL),
+                      $sformatf("D2H data of line 0x%010h for %s", access.line, t.name));
 
           // A snoop may wait in the bridge's input queue, so one that has not
           // been answered yet may meet the copy-back before or after its pull.
@@ -1331,6 +1372,7 @@ module ptb_tb;
           access.h2d_data_in = 1'b1;
           access.c_h2d_data = cycle;
           if (access.go_in) turn_wait(access.serial, OC_CHI_DAT, cycle + 5, $sformatf("CompData of line 0x%010h for %s", access.line, t.name));
+          if (access.go_in) compdata_wait(access);
         end
         MSG_COMP_ACK: begin
           t.ack_sent = 1'b1;
@@ -1348,6 +1390,7 @@ module ptb_tb;
           if (opcode == DBID_RESP || opcode == COMP_DBID_RESP) begin
             t.dbid_in = 1'b1;
             t.c_dbid_in = cycle;
+            if (t.rwd_sent) ncb_wait(t);
           end
           if (opcode == COMP || opcode == COMP_DBID_RESP) t.comp_in = 1'b1;
           host_write_progress(t);
@@ -1356,6 +1399,7 @@ module ptb_tb;
           access.comp_data_in = 1'b1;
           access.c_comp_data = cycle;
           turn_wait(t.serial, OC_HOST_DAT, cycle + 5, $sformatf("MemData for %s", t.name));
+          output_wait(t.serial, OC_HOST_DAT, OV_HOST_DRS, t.serial, cycle + longint'(COMMIT_AFTER_COMP_DATA), $sformatf("MemData for %s", t.name));
           access.settled = 1'b1;
           access.c_settled = cycle;
           home_by_txnid.delete(t.bridge_id);
@@ -1367,6 +1411,22 @@ module ptb_tb;
         end
         default: ;
       endcase
+    endfunction
+
+    // A write's data waits from the later of its DBIDResp and its beat, once
+    static function void ncb_wait(Txn t);
+      if (t.data_at_home) return;
+      output_wait(t.serial, OC_CHI_DAT, OV_CHI_DAT, t.serial,
+                  max_long(t.c_dbid_in + longint'(COMMIT_AFTER_DBID), t.c_rwd + longint'(COMMIT_AFTER_BEAT)),
+                  $sformatf("NonCopyBackWrData for %s (DBIDResp at edge %0d, beat at edge %0d)", t.name, t.c_dbid_in, t.c_rwd));
+    endfunction
+
+    static function void compdata_wait(Access access);
+      if (access.comp_data_out) return;
+      output_wait(access.serial, OC_CHI_DAT, OV_CHI_DAT, access.txn.serial,
+                  max_long(access.c_go + longint'(COMMIT_AFTER_GO), access.c_h2d_data + longint'(COMMIT_AFTER_H2D_DATA)),
+                  $sformatf("CompData of line 0x%010h for %s (GO at edge %0d, H2D data at edge %0d)", access.line, access.txn.name,
+                            access.c_go, access.c_h2d_data));
     endfunction
 
     // a fabric read ends at its CompAck, or at its last CompData without one
@@ -2230,6 +2290,95 @@ module ptb_tb;
     endfunction
 
     //--------------------------------------------------------------------------
+    // waits on a whole data output
+    //--------------------------------------------------------------------------
+
+    static function void output_wait(int key, int port, int vc, int owner, longint start, string name);
+      int crowd = 1;
+      if (!watch_outputs || output_start.exists(key)) return;
+      foreach (output_port[waiting]) if (output_port[waiting] == port) crowd++;
+      if (crowd > output_crowd[port]) output_crowd[port] = crowd;
+      output_start[key] = start;
+      output_port[key] = port;
+      output_vc[key] = vc;
+      output_owner[key] = owner;
+      output_early[key] = 0;
+      output_passed[key] = 0;
+      output_name[key] = name;
+    endfunction
+
+    // The bridge counts a returned credit two edges after its pulse and has
+    // spent a credit on each message that it holds, so the port's count must
+    // cover both before the VC surely holds a credit.
+    static function bit credit_sure(int vc);
+      return output_credits[vc] - int'(credit_returned_before[vc]) - OUTPUT_IN_FLIGHT > 0;
+    endfunction
+
+    static function void output_left(int port, int vc, int key, int owner);
+      // Close the wait of the message that leaves
+      if (output_start.exists(key)) begin
+        output_waits[port]++;
+        output_start.delete(key);
+        output_port.delete(key);
+        output_vc.delete(key);
+        output_owner.delete(key);
+        output_early.delete(key);
+        output_passed.delete(key);
+        output_name.delete(key);
+      end
+      output_left_vc[vc]++;
+
+      // Count it against every message that waits on its port
+      foreach (output_start[waiting]) begin
+        if (output_port[waiting] != port || output_start[waiting] > cycle) continue;
+        if (output_early[waiting] < OUTPUT_IN_FLIGHT) begin
+          output_early[waiting]++;
+          continue;
+        end
+        if (output_owner[waiting] == owner || !credit_sure(output_vc[waiting])) continue;
+        output_passed[waiting]++;
+        if (output_passed[waiting] > worst_output_passed[port]) begin
+          worst_output_passed[port] = output_passed[waiting];
+          worst_output_name[port] = $sformatf("%s, ready for its picker at edge %0d, still waiting at edge %0d",
+                                              output_name[waiting], output_start[waiting], cycle);
+        end
+        if (output_passed[waiting] == output_limit + 1) begin
+          fail($sformatf("%s could be committed from edge %0d and waits while %0d messages of other transactions have left %s with its credit, more than %0d",
+                         output_name[waiting], output_start[waiting], output_passed[waiting],
+                         port == OC_HOST_DAT ? string'("host_tx_dat") : string'("chi_tx_dat"), output_limit));
+        end
+      end
+    endfunction
+
+    // Name the data message that leaves at this edge before its handler
+    // forgets it, then count it against every other watched message
+    static function void data_left(bit host_left, bit chi_left);
+      if (host_left && !host_tx_dat_vc && host_by_tag.exists(host_tx_dat_id)) begin
+        Txn t = host_by_tag[host_tx_dat_id];
+        output_left(OC_HOST_DAT, OV_HOST_DRS, t.serial, t.serial);
+      end else if (host_left && host_tx_dat_vc && host_tx_dat_id[11] && host_by_uqid.exists(host_tx_dat_id[11:0])) begin
+        Access access = host_by_uqid[host_tx_dat_id[11:0]];
+        output_left(OC_HOST_DAT, OV_HOST_D2H_DATA, access.serial, access.txn.serial);
+      end else if (host_left && host_tx_dat_vc && !host_tx_dat_id[11] && snoop_by_uqid.exists(host_tx_dat_id[11:0])) begin
+        Txn t = snoop_by_uqid[host_tx_dat_id[11:0]];
+        output_left(OC_HOST_DAT, OV_HOST_D2H_DATA, t.serial, t.serial);
+      end else if (host_left) begin
+        output_left(OC_HOST_DAT, host_tx_dat_vc ? OV_HOST_D2H_DATA : OV_HOST_DRS, 0, 0);
+      end
+
+      if (chi_left && chi_tx_dat_hdr[6:0] == NON_COPY_BACK_WR_DATA && home_by_dbid.exists(chi_tx_dat_hdr[18:7])) begin
+        Txn t = home_by_dbid[chi_tx_dat_hdr[18:7]];
+        output_left(OC_CHI_DAT, OV_CHI_DAT, t.serial, t.serial);
+      end else if (chi_left && chi_tx_dat_hdr[6:0] == COMP_DATA && rn_by_key.exists(int'({chi_tx_dat_hdr[40:30], chi_tx_dat_hdr[18:7]}))) begin
+        Txn t = rn_by_key[int'({chi_tx_dat_hdr[40:30], chi_tx_dat_hdr[18:7]})];
+        Access access = t.access[t.pair ? int'(chi_tx_dat_hdr[56]) : 0];
+        output_left(OC_CHI_DAT, OV_CHI_DAT, access.serial, t.serial);
+      end else if (chi_left) begin
+        output_left(OC_CHI_DAT, OV_CHI_DAT, 0, 0);
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
     // bridge to bench
     //--------------------------------------------------------------------------
 
@@ -2263,6 +2412,13 @@ module ptb_tb;
 
       cmp_turn(fire[OV_HOST_NDR], fire[OV_HOST_D2H_RSP]);
 
+      // Keep the credits as they stood before this edge
+      for (int vc = 0; vc < OUT_VCS; vc++) begin
+        output_credits[vc] = bridge_credits[vc];
+        credit_returned_before[vc] = credit_returned[vc];
+        credit_returned[vc] = 1'b0;
+      end
+
       // a sender offers a message only while it holds a credit
       for (int vc = 0; vc < OUT_VCS; vc++) begin
         if (valid[vc] && bridge_credits[vc] <= 0) fail($sformatf("%s valid without a credit", out_vc_name[vc]));
@@ -2280,6 +2436,8 @@ module ptb_tb;
         buffer_reads += longint'(fire[OV_HOST_DRS]) + longint'(fire[OV_HOST_D2H_DATA]) + longint'(fire[OV_CHI_DAT]);
       end
 
+      if (watch_outputs) data_left(fire[OV_HOST_DRS] || fire[OV_HOST_D2H_DATA], fire[OV_CHI_DAT]);
+
       // responses to the bridge's requests come first, so that the order of
       // checks within one edge follows the order of events
       if (fire[OV_HOST_NDR] || fire[OV_HOST_D2H_RSP]) host_response_in(host_tx_rsp_vc, host_tx_rsp_hdr);
@@ -2289,8 +2447,8 @@ module ptb_tb;
       if (fire[OV_HOST_REQ]) host_request_in(host_tx_req_hdr);
       if (fire[OV_CHI_REQ]) home_request_in(chi_tx_req_hdr);
       if (fire[OV_CHI_SNP]) fabric_snoop_out(chi_tx_snp_hdr);
-      // MemData takes its turn among MemData only, because each VC of
-      // host_tx_dat has a round of its own in the data picker.
+      // MemData counts only the MemData that pass it here, and data_left
+      // counts the whole output.
       if (watch_turns) begin
         if (fire[OV_HOST_DRS]) turn_passes(OC_HOST_DAT);
         if (fire[OV_CHI_DAT]) turn_passes(OC_CHI_DAT);
@@ -2363,7 +2521,10 @@ module ptb_tb;
     endfunction
 
     static function void count_returned(int vc, logic pulse);
-      if (pulse && side_open[side_of_out_vc(vc)]) bridge_credits[vc]++;
+      if (pulse && side_open[side_of_out_vc(vc)]) begin
+        bridge_credits[vc]++;
+        credit_returned[vc] = 1'b1;
+      end
     endfunction
 
     //--------------------------------------------------------------------------
@@ -4482,6 +4643,8 @@ module ptb_tb;
     for (int phase = 0; phase < FAST_PATH_PHASES; phase++) if (only < 0 || only == phase) fast_path_phase(phase);
     if (only < 0 || only == FAST_PATH_PHASES) lone_reissue_phase();
     if (only < 0 || only == FAST_PATH_PHASES + 1) scarce_memdata_phase();
+    if (only < 0 || only == FAST_PATH_PHASES + 2) output_wait_phase(OC_CHI_DAT);
+    if (only < 0 || only == FAST_PATH_PHASES + 3) output_wait_phase(OC_HOST_DAT);
     reg_write_ok(REG_RESERVE, RESERVE_RESET);
   endtask
 
@@ -4539,6 +4702,150 @@ module ptb_tb;
     snoop_resp_max = saved_resp_max;
     Bench::note($sformatf("backpressure: %0d MemData with one credit, each passed by at most %0d MemData of other entries after it could be sent",
                           turns_taken[OC_HOST_DAT], worst_turn_passed[OC_HOST_DAT]));
+  endtask
+
+  // Both kinds of data on one output. In each cycle a request arrives on
+  // each side with probability 0.6 while fewer than four wait at its port,
+  // and the output is ready in a random 55% of cycles. Toward the fabric,
+  // MemWr or MemWrPtl and ReadNoSnp (one in five of 128 bytes) fill
+  // chi_tx_dat with NonCopyBackWrData and CompData. Toward the host, MemRd or
+  // MemRdData and WriteNoSnpFull or WriteNoSnpPtl fill host_tx_dat with
+  // MemData on vc 0 and write data on vc 1. Each data message is counted
+  // against the messages of both kinds on its output.
+  localparam int OUTPUT_WAIT_CYCLES = 6000;
+  localparam int OUTPUT_WAIT_LINES = 2048;
+
+  function automatic bit host_read_live(logic [39:0] line);
+    foreach (live[serial]) if (live[serial].kind == HOST_READ && live[serial].line == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic output_wait_phase(int port);
+    string port_name = port == OC_CHI_DAT ? string'("chi_tx_dat") : string'("host_tx_dat");
+    string kinds = port == OC_CHI_DAT ? string'("NonCopyBackWrData and CompData") : string'("MemData and write data");
+    int saved_read[2] = '{home_read_min, home_read_max};
+    int saved_write[4] = '{home_write_min, home_write_max, home_comp_min, home_comp_max};
+    int saved_host[6] = '{host_go_min, host_go_max, host_data_min, host_data_max, host_pull_min, host_pull_max};
+    int saved_comp_dbid = comp_dbid_percent;
+    int saved_return_min = credit_return_min;
+    int saved_return_max = credit_return_max;
+    int lines_tried;
+    MessageQueue host_pending;
+    MessageQueue fabric_pending;
+    logic [39:0] line;
+    Bench::note($sformatf("backpressure: turns of %s on %s ready 55%% of cycles, for %0d cycles", kinds, port_name,
+                          OUTPUT_WAIT_CYCLES));
+    apply_core_reset(20.0);
+    reg_write_ok(REG_CRD_HOST, 32'h01FF_FFFF);
+    reg_write_ok(REG_CRD_CHI, 32'h000F_FFFF);
+    enable_links();
+    wait_links(300);
+    reg_write_ok(REG_RESERVE, 32'h0);
+
+    // Set the partners
+    home_read_min = 1;
+    home_read_max = 40;
+    home_write_min = 1;
+    home_write_max = 40;
+    home_comp_min = 1;
+    home_comp_max = 40;
+    comp_dbid_percent = 0;
+    host_go_min = 1;
+    host_go_max = 40;
+    host_data_min = 1;
+    host_data_max = 40;
+    host_pull_min = 1;
+    host_pull_max = 40;
+    credit_return_min = 1;
+    credit_return_max = 3;
+
+    // Watch every data message of the output
+    output_limit = 4 * 2 * ((Bench::entries() + 7) / 8) - 1;
+    worst_output_passed[port] = 0;
+    worst_output_name[port] = "none";
+    output_waits[port] = 0;
+    output_crowd[port] = 0;
+    output_left_vc = '{default: 0};
+    watch_outputs = 1'b1;
+    channel_ready_percent[port] = 55;
+    host_pending = inbound_queue[CH_HOST_REQ];
+    fabric_pending = inbound_queue[CH_CHI_REQ];
+    for (int step = 1; step <= OUTPUT_WAIT_CYCLES; step++) begin
+      // Offer a host request
+      if (chance(60) && host_pending.items.size() < 4) begin
+        if (port == OC_CHI_DAT) begin
+          line = DEVICE_REGION + 40'(2 * random_range(0, OUTPUT_WAIT_LINES - 1) + 1);
+          void'(Bench::new_host_write(line, chance(50) ? MEM_WR_PTL : MEM_WR, random_mask(), random_line(), cycle));
+        end else begin
+          // Draw a line that no live read holds, so that no read waits for
+          // another. A re-issue would take forced slots of the host record,
+          // which close MemData for a cycle unseen at the ports.
+          lines_tried = 0;
+          do begin
+            line = DEVICE_REGION + 40'(2 * random_range(0, OUTPUT_WAIT_LINES - 1));
+            lines_tried++;
+          end while (host_read_live(line) && lines_tried < 64);
+          void'(Bench::new_host_read(line, chance(50) ? MEM_RD : MEM_RD_DATA, cycle));
+        end
+      end
+
+      // Offer a fabric request
+      if (chance(60) && fabric_pending.items.size() < 4) begin
+        line = HOST_REGION + 40'(2 * random_range(0, OUTPUT_WAIT_LINES - 1));
+        if (port == OC_CHI_DAT) begin
+          void'(Bench::new_fabric_read(random_range(0, RN_COUNT - 1), line, READ_NO_SNP, chance(20), cycle));
+        end else begin
+          void'(Bench::new_fabric_write(random_range(0, RN_COUNT - 1), line + 40'd1, chance(50) ? WRITE_NO_SNP_PTL : WRITE_NO_SNP_FULL,
+                                        chance(20), random_mask(), random_line(), random_mask(), random_line(), cycle));
+        end
+      end
+      wait_cycles(1);
+      if (step % 2000 == 0) begin
+        Bench::note($sformatf("backpressure: %0d cycles on %s, %0d waits ended, worst %0d messages of other transactions",
+                              step, port_name, output_waits[port], worst_output_passed[port]));
+      end
+    end
+
+    // Drain with the output always ready, then restore
+    channel_ready_percent[port] = 100;
+    wait_idle(20000, "backpressure");
+    watch_outputs = 1'b0;
+    output_start.delete();
+    output_port.delete();
+    output_vc.delete();
+    output_owner.delete();
+    output_early.delete();
+    output_passed.delete();
+    output_name.delete();
+    home_read_min = saved_read[0];
+    home_read_max = saved_read[1];
+    home_write_min = saved_write[0];
+    home_write_max = saved_write[1];
+    home_comp_min = saved_write[2];
+    home_comp_max = saved_write[3];
+    host_go_min = saved_host[0];
+    host_go_max = saved_host[1];
+    host_data_min = saved_host[2];
+    host_data_max = saved_host[3];
+    host_pull_min = saved_host[4];
+    host_pull_max = saved_host[5];
+    comp_dbid_percent = saved_comp_dbid;
+    credit_return_min = saved_return_min;
+    credit_return_max = saved_return_max;
+    if (port == OC_HOST_DAT) begin
+      Bench::note($sformatf("backpressure: %0d MemData and %0d write data left host_tx_dat", output_left_vc[OV_HOST_DRS],
+                            output_left_vc[OV_HOST_D2H_DATA]));
+    end
+    Bench::note($sformatf("backpressure: %0d of %s waited on %s, each passed by at most %0d messages of other transactions with its credit, limit %0d",
+                          output_waits[port], kinds, port_name, worst_output_passed[port], output_limit));
+    Bench::note($sformatf("backpressure: the longest wait on %s was %s", port_name, worst_output_name[port]));
+    Bench::note($sformatf("backpressure: at most %0d data messages waited on %s at once", output_crowd[port], port_name));
+
+    // Fail a load that never crowded the output
+    if (output_waits[port] < OUTPUT_WAIT_CYCLES / 4 || output_crowd[port] <= output_limit / 3 || worst_output_passed[port] == 0) begin
+      Bench::fail($sformatf("backpressure: %0d data messages waited on %s, at most %0d at once, too few to test the limit of %0d",
+                            output_waits[port], port_name, output_crowd[port], output_limit));
+    end
   endtask
 
   //--------------------------------------------------------------------------

@@ -10,45 +10,61 @@ module tb_ptb_picker;
     logic               clk = 1'b0;
     logic [BENCHES-1:0] done;
     int                 errors [BENCHES];
+    int                 misses [BENCHES];
+    int                 missed;
     int                 total;
 
     always #1 clk = ~clk;
+
+    // Take the check that stands as a listed miss
+    // Its failures are reported and counted apart, and the run fails if it
+    // passes, so that the list stays true.
+    string listed_check = "";
+    initial begin
+        void'($value$plusargs("listed=%s", listed_check));
+    end
 
     // Run the tracker's combinations at both sizes
     picker_bench #(.STICKY(1'b1), .ONE_SET(1'b1), .ENTRIES(96), .SALT(1)) u_sticky_one_set_96 (
         .clk    (clk),
         .done   (done[0]),
-        .errors (errors[0])
+        .errors (errors[0]),
+        .misses (misses[0])
     );
 
     picker_bench #(.STICKY(1'b0), .ONE_SET(1'b1), .ENTRIES(96), .SALT(2)) u_checked_one_set_96 (
         .clk    (clk),
         .done   (done[1]),
-        .errors (errors[1])
+        .errors (errors[1]),
+        .misses (misses[1])
     );
 
     picker_bench #(.STICKY(1'b1), .ONE_SET(1'b0), .ENTRIES(96), .SALT(3)) u_sticky_two_sets_96 (
         .clk    (clk),
         .done   (done[2]),
-        .errors (errors[2])
+        .errors (errors[2]),
+        .misses (misses[2])
     );
 
     picker_bench #(.STICKY(1'b1), .ONE_SET(1'b1), .ENTRIES(128), .SALT(4)) u_sticky_one_set_128 (
         .clk    (clk),
         .done   (done[3]),
-        .errors (errors[3])
+        .errors (errors[3]),
+        .misses (misses[3])
     );
 
     picker_bench #(.STICKY(1'b0), .ONE_SET(1'b1), .ENTRIES(128), .SALT(5)) u_checked_one_set_128 (
         .clk    (clk),
         .done   (done[4]),
-        .errors (errors[4])
+        .errors (errors[4]),
+        .misses (misses[4])
     );
 
     picker_bench #(.STICKY(1'b1), .ONE_SET(1'b0), .ENTRIES(128), .SALT(6)) u_sticky_two_sets_128 (
         .clk    (clk),
         .done   (done[5]),
-        .errors (errors[5])
+        .errors (errors[5]),
+        .misses (misses[5])
     );
 
     initial begin
@@ -57,7 +73,17 @@ module tb_ptb_picker;
         foreach (errors[bench]) begin
             total += errors[bench];
         end
-        $display("ptb_picker: %0d errors", total);
+        missed = 0;
+        foreach (misses[bench]) begin
+            missed += misses[bench];
+        end
+        $display("ptb_picker: %0d errors, %0d listed misses", total, missed);
+
+        // Fail a listed check that no bench missed
+        if (listed_check != "" && missed == 0) begin
+            $display("ERROR check %s is listed as a miss but passes", listed_check);
+            total++;
+        end
         if (total == 0) begin
             $display("UNIT PASS");
             $finish;
@@ -88,7 +114,8 @@ module picker_bench #(
 ) (
     input  logic clk,
     output logic done,
-    output int   errors
+    output int   errors,
+    output int   misses
 );
 
     timeunit 1ns;
@@ -118,8 +145,8 @@ module picker_bench #(
     logic [3:0][6:0] second_index;
 
     // A picker of one set, or the data picker of two
-    // The data picker's sets are pickers of one set, whose bank rules the
-    // one-set benches check, so its bench checks the offers and the waits.
+    // The data picker may hold its picks in any way, so its bench checks only
+    // what it offers and how long entries wait.
     if (ONE_SET) begin : g_one_set
         ptb_picker #(
             .STICKY  (STICKY),
@@ -195,12 +222,17 @@ module picker_bench #(
     int           wait_count [ENTRIES];
     int           set_wait [ENTRIES];
     logic [127:0] set_waiting;
+    int           output_wait [ENTRIES];
+    logic [127:0] output_waiting;
     int           served [$];
 
     // One credit for a set's channel, taken by each commit of that set
     int           scarce_set;
     logic         scarce_credit;
     int           scarce_return;
+
+    // Set whose channel alone closes at random, 0 for both
+    int           closing_set;
 
     // Bank state and inputs of the cycle before
     logic            after_reset;
@@ -231,6 +263,8 @@ module picker_bench #(
     int reoffer_windows;
     int set_wait_largest;
     int scarce_commits;
+    int output_wait_largest;
+    int passed_while_closed;
 
     function automatic int unsigned next_random();
         random_state ^= random_state << 13;
@@ -255,14 +289,36 @@ module picker_bench #(
         return ((bank + 1) * BANK_ENTRIES < ENTRIES ? (bank + 1) * BANK_ENTRIES : ENTRIES) - 1;
     endfunction
 
+    // Name a check as the plusarg does, with underscores for spaces
+    function automatic string key_of(string check);
+        string key;
+        key = check;
+        for (int i = 0; i < key.len(); i++) begin
+            if (key[i] == " ") begin
+                key[i] = "_";
+            end
+        end
+        return key;
+    endfunction
+
     task automatic fail(string check, string text);
-        errors++;
+        string listed;
+        listed = "";
+        void'($value$plusargs("listed=%s", listed));
         if (!failures.exists(check)) begin
             failures[check] = 0;
         end
         failures[check]++;
-        if (failures[check] <= 5) begin
-            $display("ERROR %s cycle %0d %s: %s", name, cycle, check, text);
+        if (listed == key_of(check)) begin
+            misses++;
+            if (failures[check] <= 5) begin
+                $display("MISS (listed) %s cycle %0d %s: %s", name, cycle, check, text);
+            end
+        end else begin
+            errors++;
+            if (failures[check] <= 5) begin
+                $display("ERROR %s cycle %0d %s: %s", name, cycle, check, text);
+            end
         end
     endtask
 
@@ -339,11 +395,13 @@ module picker_bench #(
         last_bank      = 2'd3;
         after_reset    = 1'b1;
         foreach (wait_count[entry]) begin
-            wait_count[entry] = 0;
-            set_wait[entry]   = 0;
+            wait_count[entry]  = 0;
+            set_wait[entry]    = 0;
+            output_wait[entry] = 0;
         end
-        set_waiting   = '0;
-        scarce_credit = 1'b1;
+        set_waiting    = '0;
+        output_waiting = '0;
+        scarce_credit  = 1'b1;
     endtask
 
     task automatic run_cycle();
@@ -429,8 +487,8 @@ module picker_bench #(
         end
 
         // Open and close the channels
-        first_open  = first_open ? !chance(close_rate) : chance(reopen_rate);
-        second_open = !ONE_SET && (second_open ? !chance(close_rate) : chance(reopen_rate));
+        first_open  = (closing_set == 2) || (first_open ? !chance(close_rate) : chance(reopen_rate));
+        second_open = !ONE_SET && ((closing_set == 1) || (second_open ? !chance(close_rate) : chance(reopen_rate)));
         common_open = common_open ? !chance(common_close_rate) : chance(reopen_rate);
 
         // Return the scarce set's credit, which then opens its channel alone
@@ -561,6 +619,43 @@ module picker_bench #(
             end
         end
 
+        // Count the commits of both sets that pass each entry while it can be sent
+        // A closure of the entry's own channel pauses the count, and only the
+        // entry's skip, its withdrawal or its commit restart it. The count
+        // starts in the cycle after the entry can first be sent.
+        if (STICKY && !ONE_SET) begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                logic pulled;
+                logic own_open;
+                pulled   = skip[entry];
+                own_open = kind_first[entry] ? open_first : open_second;
+                for (int bank = 0; bank < BANKS; bank++) begin
+                    if (withdraw[bank] && int'(second_index[bank]) == entry) begin
+                        pulled = 1'b1;
+                    end
+                end
+                if ((!want_first[entry] && !want_second[entry]) || pulled || (advance && int'(index) == entry)) begin
+                    output_wait[entry]    = 0;
+                    output_waiting[entry] = 1'b0;
+                end else if (!own_open) begin
+                    if (output_waiting[entry] && advance) begin
+                        passed_while_closed++;
+                    end
+                end else if (!output_waiting[entry]) begin
+                    output_waiting[entry] = 1'b1;
+                end else if (advance) begin
+                    output_wait[entry]++;
+                    if (output_wait[entry] > output_wait_largest) begin
+                        output_wait_largest = output_wait[entry];
+                    end
+                    if (output_wait[entry] == WAIT_LIMIT + 1) begin
+                        fail("output wait", $sformatf("entry %0d of the %s set saw more than %0d commits of other entries of both sets while it could be sent",
+                                                      entry, kind_first[entry] ? string'("first") : string'("second"), WAIT_LIMIT));
+                    end
+                end
+            end
+        end
+
         if (advance) begin
             commit_valid = 1'b1;
             commit_index = index;
@@ -603,16 +698,20 @@ module picker_bench #(
         noise_rate        = 0;
         first_percent     = 500;
         scarce_set        = 0;
+        closing_set       = 0;
         first_open        = 1'b1;
         second_open       = !ONE_SET;
         common_open       = 1'b1;
     endtask
 
     // Serve a set of wants raised after reset and compare the order
+    // The data picker may serve them in any order, each once, and its wants
+    // alternate between the two sets.
     task automatic check_order(input int entries [$]);
         int    queues [BANKS][$];
         int    expected [$];
         int    bank;
+        int    sorted [$];
         string text;
 
         // Serve the banks in turn from bank 0, each in index order
@@ -634,6 +733,7 @@ module picker_bench #(
         apply_reset(2);
         foreach (entries[position]) begin
             wanting[entries[position]] = 1'b1;
+            kind_first[entries[position]] = ONE_SET || (position % 2 == 0);
         end
         served.delete();
         for (int step = 0; step < 4 * entries.size() + 8 && served.size() < entries.size(); step++) begin
@@ -645,7 +745,13 @@ module picker_bench #(
             text = $sformatf("%s %0d", text, served[position]);
         end
         $display("%s: order after reset%s", name, text);
-        if (served != expected) begin
+        if (!ONE_SET) begin
+            sorted = served;
+            sorted.sort();
+            if (sorted != entries) begin
+                fail("order", $sformatf("served%s, not each of the %0d entries once", text, entries.size()));
+            end
+        end else if (served != expected) begin
             text = "";
             foreach (expected[position]) begin
                 text = $sformatf("%s %0d", text, expected[position]);
@@ -676,6 +782,7 @@ module picker_bench #(
         noise_rate        = noise_choices[pick(2)];
         first_percent     = 500;
         scarce_set        = 0;
+        closing_set       = 0;
 
         // Saturate every bank first, then close the common channel often
         if (phase == 0) begin
@@ -699,6 +806,19 @@ module picker_bench #(
             accept_rate       = 1000;
             scarce_credit     = 1'b1;
         end
+
+        // Close one set's channel at random while both sets want heavily,
+        // first for each set in turn, then in about one in four of the
+        // phases without one credit
+        if (STICKY && !ONE_SET && scarce_set == 0 && (phase == 4 || phase == 5 || (phase > 5 && chance(250)))) begin
+            closing_set       = (phase == 4) ? 1 : (phase == 5) ? 2 : 1 + pick(2);
+            arrive_rate       = 300;
+            close_rate        = 50;
+            common_close_rate = 0;
+            skip_rate         = 0;
+            accept_rate       = 1000;
+            first_percent     = 500;
+        end
     endtask
 
     initial begin
@@ -718,6 +838,7 @@ module picker_bench #(
                          ONE_SET ? string'("one-set") : string'("two-set"), ENTRIES);
 
         errors             = 0;
+        misses             = 0;
         done               = 1'b0;
         cycle              = 0;
         commits            = 0;
@@ -736,8 +857,14 @@ module picker_bench #(
         lock_request_entry = '0;
         lock_seen          = 1'b0;
         wanting            = '0;
+        closing_set        = 0;
+        output_waiting     = '0;
         kind_first         = '1;
         entry_mask         = '0;
+
+        output_wait_largest = 0;
+        passed_while_closed = 0;
+
         for (int bank = 0; bank < BANKS; bank++) begin
             bank_masks[bank] = '0;
             for (int entry = bank_low(bank); entry <= bank_high(bank); entry++) begin
@@ -763,9 +890,10 @@ module picker_bench #(
             for (int step = 0; step < PHASE_CYCLES; step++) begin
                 run_cycle();
             end
-            $display("%s: phase %0d arrive %0d skip %0d close %0d/%0d accept %0d lock %0d scarce %0d, %0d commits, largest wait %0d (whole %0d) of %0d, %0d errors",
-                     name, phase, arrive_rate, skip_rate, close_rate, common_close_rate, accept_rate, lock_rate,
-                     scarce_set, commits, wait_largest, set_wait_largest, WAIT_LIMIT, errors);
+            $display("%s: phase %0d arrive %0d skip %0d close %0d/%0d closing %0d accept %0d lock %0d scarce %0d, %0d commits, largest wait %0d (whole %0d, output %0d) of %0d, %0d errors",
+                     name, phase, arrive_rate, skip_rate, close_rate, common_close_rate, closing_set, accept_rate,
+                     lock_rate, scarce_set, commits, wait_largest, set_wait_largest, output_wait_largest, WAIT_LIMIT,
+                     errors);
         end
 
         // Drain every want with the channels open
@@ -780,10 +908,11 @@ module picker_bench #(
 
         // Fail a run that never reached a check
         if (wait_largest < WAIT_LIMIT / 2 || kept_common_closed == 0 || reoffer_windows == 0 ||
-            (STICKY && !ONE_SET && (withdrawals == 0 || scarce_commits == 0 || set_wait_largest < WAIT_LIMIT / 2))) begin
-            fail("coverage", $sformatf("largest wait %0d (whole %0d), kept with open_common low %0d, commits applied %0d, withdrawals %0d, commits on one credit %0d",
-                                       wait_largest, set_wait_largest, kept_common_closed, reoffer_windows, withdrawals,
-                                       scarce_commits));
+            (STICKY && !ONE_SET && (withdrawals == 0 || scarce_commits == 0 || set_wait_largest < WAIT_LIMIT / 2 ||
+                                    output_wait_largest < WAIT_LIMIT / 2 || passed_while_closed == 0))) begin
+            fail("coverage", $sformatf("largest wait %0d (whole %0d, output %0d), kept with open_common low %0d, commits applied %0d, withdrawals %0d, commits on one credit %0d, commits past a closed channel %0d",
+                                       wait_largest, set_wait_largest, output_wait_largest, kept_common_closed,
+                                       reoffer_windows, withdrawals, scarce_commits, passed_while_closed));
         end
 
         $display("%s: %0d commits, largest wait %0d of %0d, %0d bank picks kept with open_common low, %0d withdrawals, %0d errors",
@@ -791,6 +920,8 @@ module picker_bench #(
         if (STICKY && !ONE_SET) begin
             $display("%s: largest whole wait %0d of %0d commits of the own set, %0d commits on one credit",
                      name, set_wait_largest, WAIT_LIMIT, scarce_commits);
+            $display("%s: largest output wait %0d of %0d commits of both sets, %0d commits passed a waiting entry whose channel was closed",
+                     name, output_wait_largest, WAIT_LIMIT, passed_while_closed);
         end
         foreach (failures[check]) begin
             $display("%s: %0d failures of %s", name, failures[check], check);
