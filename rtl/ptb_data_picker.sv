@@ -28,7 +28,6 @@ module ptb_data_picker #(
     localparam int SLICE        = 32;
 
     logic [1:0][127:0]    request;
-    logic [1:0]           set_open;
     logic [1:0][3:0]      pick_held;
     logic [1:0][3:0]      pick_good;
     logic [1:0][3:0][6:0] pick_index;
@@ -38,15 +37,16 @@ module ptb_data_picker #(
     logic [1:0][3:0]      pick_inside;
     logic [1:0][3:0]      pick_normal;
     logic [1:0][3:0]      pick_deferred;
-    logic [1:0][3:0]      pick_offered;
-    logic [1:0][3:0]      pick_last;
     logic [1:0][3:0]      pick_passes;
+    logic [3:0]           first_ahead;
     logic [3:0]           bank_second;
-    logic [3:0]           bank_ready;
-    logic [3:0]           bank_after;
-    logic [3:0]           bank_eligible;
-    logic [3:0]           bank_last_after;
-    logic [3:0]           bank_last;
+    logic [2:0][3:0]      view_choice;
+    logic [2:0][3:0]      view_second;
+    logic [2:0][6:0]      view_index;
+    logic [2:0]           view_passed;
+    logic [2:0]           view_inside;
+    logic [2:0]           view_ready;
+    logic [2:0]           view_shown;
     logic [6:0]           position;
     logic [6:0]           position_next;
     logic                 ahead;
@@ -95,7 +95,6 @@ module ptb_data_picker #(
 
     assign request[0]     = want_first & ~skip;
     assign request[1]     = want_second & ~skip;
-    assign set_open       = {open_second, open_first};
     assign lagging_second = !ahead_second;
 
     // Order
@@ -121,7 +120,6 @@ module ptb_data_picker #(
         logic [SLICE-1:0] members;
         logic             first_lower;
         logic             first_before;
-        logic [1:0]       eligible;
 
         assign members = SLICE'((64'd1 << SIZE) - 64'd1);
 
@@ -228,8 +226,6 @@ module ptb_data_picker #(
             assign pick_inside[set][bank]   = ahead_above ? (pick_after[set][bank] && !pick_beyond[set][bank]) :
                                                             (!ahead_equal &&
                                                              (pick_after[set][bank] || !pick_beyond[set][bank]));
-            assign pick_offered[set][bank]  = pick_normal[set][bank] && set_open[set];
-            assign pick_last[set][bank]     = pick_deferred[set][bank] && set_open[set];
 
             // Keep whether the pick is deferred in flops
             always_comb begin
@@ -277,19 +273,7 @@ module ptb_data_picker #(
         assign first_lower  = (pick_index[0][bank] <= pick_index[1][bank]);
         assign first_before = (pick_after[0][bank] && !pick_after[1][bank]) ||
                               ((pick_after[0][bank] == pick_after[1][bank]) && first_lower);
-
-        assign eligible[0] = pick_offered[0][bank];
-        assign eligible[1] = pick_offered[1][bank];
-
-        assign bank_second[bank]     = (eligible[0] || eligible[1]) ? (eligible[1] && !(eligible[0] && first_before)) :
-                                                                      pick_last[1][bank];
-        assign bank_eligible[bank]   = eligible[0] || eligible[1];
-        assign bank_after[bank]      = (eligible[0] && pick_after[0][bank]) ||
-                                       (eligible[1] && pick_after[1][bank]);
-        assign bank_last[bank]       = pick_last[0][bank] || pick_last[1][bank];
-        assign bank_last_after[bank] = (pick_last[0][bank] && pick_beyond[0][bank]) ||
-                                       (pick_last[1][bank] && pick_beyond[1][bank]);
-        assign bank_ready[bank]      = bank_second[bank] ? pick_good[1][bank] : pick_good[0][bank];
+        assign first_ahead[bank] = first_before;
 
         assign first_bank_index[bank]  = pick_index[0][bank];
         assign second_bank_index[bank] = pick_index[1][bank];
@@ -305,60 +289,119 @@ module ptb_data_picker #(
         end
     end
 
-    // Choose the bank of the first eligible pick in the order
-    // Banks hold consecutive entries, so the lowest bank with a pick above
-    // the position goes first, and without one the lowest bank with any.
-    // Deferred picks follow in the order from the run's last commit.
-    always_comb begin
-        choice = '0;
-        for (int bank = BANKS - 1; bank >= 0; bank--) begin
-            if (bank_last[bank]) begin
-                choice = 4'b0001 << bank;
-            end
+    // Choose the offer for each state of the two channels
+    // The channel opens come late, from the credit counters, so the choice is
+    // made for both open, only the first open and only the second open, and
+    // the opens select among the three at the end. Banks hold consecutive
+    // entries, so in each the lowest bank with a pick above the position
+    // goes first, and without one the lowest bank with any. Deferred picks
+    // follow in the order from the run's last commit.
+    for (genvar view = 0; view < 3; view++) begin : g_view
+        localparam bit OPEN_FIRST  = (view != 2);
+        localparam bit OPEN_SECOND = (view != 1);
+
+        logic [3:0] bank_eligible;
+        logic [3:0] bank_after;
+        logic [3:0] bank_last;
+        logic [3:0] bank_last_after;
+        logic [3:0] bank_ready;
+
+        for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+            logic [1:0] eligible;
+            logic [1:0] last;
+
+            assign eligible[0] = pick_normal[0][bank] && OPEN_FIRST;
+            assign eligible[1] = pick_normal[1][bank] && OPEN_SECOND;
+            assign last[0]     = pick_deferred[0][bank] && OPEN_FIRST;
+            assign last[1]     = pick_deferred[1][bank] && OPEN_SECOND;
+
+            assign view_second[view][bank] = (eligible[0] || eligible[1]) ?
+                                             (eligible[1] && !(eligible[0] && first_ahead[bank])) : last[1];
+            assign bank_eligible[bank]     = eligible[0] || eligible[1];
+            assign bank_after[bank]        = (eligible[0] && pick_after[0][bank]) ||
+                                             (eligible[1] && pick_after[1][bank]);
+            assign bank_last[bank]         = last[0] || last[1];
+            assign bank_last_after[bank]   = (last[0] && pick_beyond[0][bank]) ||
+                                             (last[1] && pick_beyond[1][bank]);
+            assign bank_ready[bank]        = view_second[view][bank] ? pick_good[1][bank] : pick_good[0][bank];
         end
-        if (bank_last_after != '0) begin
-            choice = '0;
+
+        always_comb begin
+            view_choice[view] = '0;
             for (int bank = BANKS - 1; bank >= 0; bank--) begin
-                if (bank_last_after[bank]) begin
-                    choice = 4'b0001 << bank;
+                if (bank_last[bank]) begin
+                    view_choice[view] = 4'b0001 << bank;
+                end
+            end
+            if (bank_last_after != '0) begin
+                view_choice[view] = '0;
+                for (int bank = BANKS - 1; bank >= 0; bank--) begin
+                    if (bank_last_after[bank]) begin
+                        view_choice[view] = 4'b0001 << bank;
+                    end
+                end
+            end
+            if (bank_eligible != '0) begin
+                view_choice[view] = '0;
+                for (int bank = BANKS - 1; bank >= 0; bank--) begin
+                    if (bank_eligible[bank]) begin
+                        view_choice[view] = 4'b0001 << bank;
+                    end
+                end
+            end
+            if (bank_after != '0) begin
+                view_choice[view] = '0;
+                for (int bank = BANKS - 1; bank >= 0; bank--) begin
+                    if (bank_after[bank]) begin
+                        view_choice[view] = 4'b0001 << bank;
+                    end
                 end
             end
         end
-        if (bank_eligible != '0) begin
-            choice = '0;
-            for (int bank = BANKS - 1; bank >= 0; bank--) begin
-                if (bank_eligible[bank]) begin
-                    choice = 4'b0001 << bank;
-                end
+
+        // Read the chosen bank's pick
+        always_comb begin
+            view_index[view]  = '0;
+            view_shown[view]  = 1'b0;
+            view_passed[view] = 1'b0;
+            view_inside[view] = 1'b0;
+            for (int bank = 0; bank < BANKS; bank++) begin
+                view_index[view]  |= view_choice[view][bank] ? pick_index[view_second[view][bank]][bank] : '0;
+                view_shown[view]  |= view_choice[view][bank] && view_second[view][bank];
+                view_passed[view] |= view_choice[view][bank] && pick_passes[view_second[view][bank]][bank];
+                view_inside[view] |= view_choice[view][bank] && pick_inside[view_second[view][bank]][bank];
             end
         end
-        if (bank_after != '0) begin
-            choice = '0;
-            for (int bank = BANKS - 1; bank >= 0; bank--) begin
-                if (bank_after[bank]) begin
-                    choice = 4'b0001 << bank;
-                end
-            end
-        end
+
+        assign view_ready[view] = (view_choice[view] & bank_ready) != '0;
     end
 
-    // Offer the chosen bank's pick
+    // Offer the pick of the view that the opens select
     always_comb begin
+        choice        = '0;
+        bank_second   = '0;
         index         = '0;
         second        = 1'b0;
         passed        = 1'b0;
         served_inside = 1'b0;
-        for (int bank = 0; bank < BANKS; bank++) begin
-            index         |= choice[bank] ? pick_index[bank_second[bank]][bank] : '0;
-            second        |= choice[bank] && bank_second[bank];
-            passed        |= choice[bank] && pick_passes[bank_second[bank]][bank];
-            served_inside |= choice[bank] && pick_inside[bank_second[bank]][bank];
+        valid         = 1'b0;
+        for (int view = 0; view < 3; view++) begin
+            if ((view == 0 && open_first && open_second) ||
+                (view == 1 && open_first && !open_second) ||
+                (view == 2 && !open_first && open_second)) begin
+                choice        = view_choice[view];
+                bank_second   = view_second[view];
+                index         = view_index[view];
+                second        = view_shown[view];
+                passed        = view_passed[view];
+                served_inside = view_inside[view];
+                valid         = view_ready[view] && open_common;
+            end
         end
     end
 
     assign held  = (choice != '0);
     assign first = held && !second;
-    assign valid = ((choice & bank_ready) != '0) && open_common;
 
     // Check whether the lagging set still holds a pick up to the run's end
     assign lagging_busy = ahead && lagging_held_inside;
