@@ -94,6 +94,8 @@ spread_origin        see note     legalization, probe    -130.0    n/a          
 place_density_55     0fe4549      detailed placement     -116.6    -24.11       n/a    n/a       n/a      27,587
 place_density_58     490f4a5      clock tree, repair     -101.9    -11.54       n/a    n/a       n/a      27,504
                                   (stopped)
+route_density_58     490f4a5      clock tree, repair     -58.9     -1.84        7.9    n/a       n/a      24,984
+place_pickers        388ff2b      clock tree             -259.1    -95.97       n/a    n/a       n/a      29,006
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 route_origin_sized, probe_origin, probe_guide24, spread_origin and the two
@@ -101,6 +103,9 @@ density placements are recorded in route_density.rst. spread_origin ran a
 scratch script, which was not committed, on route_origin_sized's slew
 stage; its WNS is that of its legalized database. place_density_58's WNS
 is of its placement; its repair had not finished when the runs ended.
+route_density_58 and place_pickers are recorded in place_pickers.rst;
+route_density_58 repeated place_density_58's placement exactly and was
+stopped in its slew stage, and place_pickers' WNS is of its placement.
 
 hold_passes (record hold_passes.rst) continued the hold repair of
 route_indices with a higher pass limit, in memory: 19,201 hold buffers and

@@ -11,72 +11,54 @@ core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
 <img src="runs/final_snapshot.png" width="300" alt="Final-stage layout of run final_snapshot, cells coloured by unit and macros outlined, power grid hidden: the tracker (blue) over most of the core, the eight lane macros in one row above the south strip, the record and byte-valid macros near the north corners, the ingress units along the west and east edges">
 
-The block is not signed off, and the RTL at this commit has no layout yet.
-Since the layouts below were made, the RTL has been repaired, each change
-with a bench case that fails on the RTL before it, and the constraints
-tightened:
+The block is not signed off. Every finished layout is of the RTL of
+efacdca (runs final_snapshot, vt_repair and eco_vt), which has none of the
+repairs below. The RTL at this commit holds them all. Its layout is placed
+only (run place_views, record
+[runs/place_pickers.rst](runs/place_pickers.rst)), and no repaired RTL
+has a detailed route, GDS, sign-off run, ECO or hand-off views.
 
-- a snoop that meets a copy-back whose DBIDResp was chosen in the snoop's
-  first lookup cycle is answered from the line buffer, so that no snoop of
-  the line reaches the fabric after that DBIDResp;
-- a copy-back's held DBIDResp waits, in each drain, for every marked snoop
-  allocated before that drain started, however many drains the snoop has
-  lived through (a one-bit epoch let the DBIDResp leave while such a snoop
-  was at the fabric);
-- a snoop of one line of a 128-byte fabric read is held by that line's own
-  read only, not by the other line's missing GO (a deadlock before);
-- a snoop of one line of a 128-byte copy-back is answered from the buffer
-  only while that line waits for its own GO_WritePull;
-- the fast paths of read data, first issues and DBIDResps give way to
-  waiting messages of their picker, so the picker bound (95 messages at 96
-  entries) holds on every output with a fast path;
-- each set of the two data pickers keeps its own banks and picks through
-  closures of its channel, so a MemData waits behind at most 95 other
-  MemData with one host_tx_dat vc 0 credit (the bench's worst is 94; 199
-  before);
-- ERROR_COUNT counts every dropped message, up to five in one cycle;
-- a fabric read's CompData leaves within 5 cycles of the later of its GO
-  and H2D data when both arrive at one edge (6 before);
-- the register files' setup and hold checks take the 10% derate of their
-  arcs;
+The repairs since efacdca, each with a case in the bench or in the picker
+unit test that fails on the RTL before it:
+
+- A copy-back's DBIDResp is held while a snoop of its line is on its way
+  to the fabric or at it. A snoop that meets a DBIDResp chosen in its
+  first lookup cycle is answered from the line buffer, and a held
+  DBIDResp waits, in each drain, for every marked snoop allocated before
+  that drain started.
+- A snoop of one line of a 128-byte fabric read is held only by that
+  line's own read, and a snoop of one line of a 128-byte copy-back is
+  answered from the buffer only while that line waits for its own
+  GO_WritePull.
+- The fast paths of read data, first issues and DBIDResps give way to
+  waiting messages of their picker, and the data pickers keep their picks
+  through closures of their channels.
+- The data pickers serve both of their sets in one circular order. The
+  bound of 4 x BANK_ENTRIES - 1 messages of other entries holds for each
+  set's own messages, and over the picker's whole output while neither
+  set's channel closes alone. The bench's whole-output phases read 86 to
+  93 on chi_tx_dat and 88 to 92 on host_tx_dat at 96 entries (bound 95),
+  over seeds of the backpressure run. While one set's channel
+  closes alone the bound over the output is missed (see the open items).
+- ERROR_COUNT counts every dropped message, up to five in one cycle.
+- A fabric read's CompData leaves within 5 cycles of the later of its GO
+  and H2D data when both arrive at one edge.
+- The register files' setup and hold checks take the 10% derate in every
+  mode and corner.
 - CompData sent by its picker takes the requester's SrcID and TxnID from
-  flops in its entry, so a host issue no longer keeps it off the fabric
-  record macro while the line buffer's read port idles (buffer read rate
-  1.000 at the sign-off command's bench seed, 0.974 before).
+  flops in its entry, so the line buffer's read port no longer idles
+  behind host issues (buffer read rate 1.000 at the bench seed, 0.974
+  before).
+- Each scan chain ends on a flop that the synchronous reset clears, so
+  `scan_out` is known after reset. The four-state run passed on the netlist
+  of a scratch tree stage of 16d5baa with these chains; no final netlist
+  has them yet.
 
 The twelve bench runs pass on this RTL in the sign-off command's bench
-group (`signoff run --only lock,design,bench`, 42 s of runs), with header
-rates 1.046 and 1.039, buffer write and read rates 1.000 and 1.000, header
-latency 7 and read data latency 5. The sign-off command's bench build
-reads a buffer read rate of 1.000 at seeds 1 to 8 as well. The picker unit
-test passes with the data picker's whole wait at its bound (95 and 127).
-
-The new layout of this RTL is open: it is placed only, and no repaired
-RTL has a detailed route. This RTL (16d5baa) placed at -111.7 ps (TNS
--13.5 ns) with the data picker guide's 24 by 18 um box (run place_origin,
-record [runs/place_origin.rst](runs/place_origin.rst), picture
-[runs/place_origin.png](runs/place_origin.png)). Its worst paths start at
-the allocator's candidate registers, whose SDFHx1 outputs drive long nets,
-and the repair could not size them while every scan flop was in its
-dont-use list. Both repairs after the tree first stopped when 40 cells
-found no site in the legalization after them (DPL-0036), and the repair
-now tries again with a reach of 80 um (a2fbf50). With the SDFH flops
-sizable, now the default, the repaired placement reads -43.9 ps (TNS -0.63
-ns) at SS and hold +8.4 ps at FF, with 11,855 hold buffers (run
-repair_origin_sized), against -65.5 ps (TNS -2.25 ns) with the flops at
-their size (run repair_origin). Their slew stages and global routes had
-not finished when the session's runs ended. The RTL before the CompData change (60062ec) went further: its
-global route removed the overflow and read -97.0 ps at SS, and only the
-allocator's 15 candidate registers lay below -50 ps (run route_guide24,
-record [runs/place_sets.rst](runs/place_sets.rst)). The earlier guide box
-of 70 by 60 um had kept every other cell out of the core's middle, which
-that record also shows.
-
-Before the CompData change the sign-off command's bench build read a
-buffer read rate of 0.9740 at its seed, below the 0.98 limit (0.972 to
-0.988 over seeds 1 to 8). At that seed, 77 of the 81 cycles in which data
-waited and the read port idled were CompData held back while a host issue
-read the fabric record macro.
+group (`signoff run --only lock,design,bench`, 50 s of runs), with header
+rates 1.046 and 1.040, buffer write and read rates 1.000 and 1.000, header
+latency 7 and read data latency 5. The unit tests pass with the data
+pickers' output wait as their one listed miss.
 
 The layout figures in the rest of this README are of the banked layout of
 the RTL of efacdca, before these repairs, timed without the register
@@ -108,14 +90,6 @@ are over the slew limit at SS. `make check-eco` fails on the four-state
 run of the final netlist, whose scan outputs stay unknown after reset (on
 the frozen final netlist too), and passes its layout check and scan
 shift.
-
-A new route with a slew repair at the routed wire load and the marker
-square derated in the global route (run route_derate, 11b5a3e) gave the
-same marker counts when run again on twelve threads, and after three
-passes held 51,255 markers against 41,176 for the earlier route: the
-derating moved the square's congestion into a ring around it. It was
-stopped, and the next route goes back to the earlier global route or
-spreads the square's cells at placement.
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, flows, ordering, resets) and [doc/plan.rst](doc/plan.rst) (the
@@ -191,8 +165,12 @@ before the repairs from the dry runs of 343e1af, 11b5a3e, 9ba7d5b and
 4a0b557. The dry run of 36887e8, which carries the smaller guide box,
 passed all six steps with the same bench, mutant and coverage figures,
 and so did the dry run of a2fbf50 (the sized scan flops and the second
-legalization), with the start utilization as a listed miss. Later commits
-change only records, the README and the pending list.
+legalization), with the start utilization as a listed miss. The current
+RTL's bench figures come from the sign-off command's bench group on the
+tree of f1f5237, its CI figures from the clean-clone CI dry run of b95d604,
+and its placements from route_density_58, place_pickers and place_views
+(record place_pickers.rst). Later commits change only records, the README
+and the pending list.
 
 Closed:
 - the repairs listed at the top, each RTL change with its bench case
@@ -202,7 +180,7 @@ Closed:
   registers, message flows, write combining, ordering, resets and
   figures), the read data limit stated for both directions, and both
   outcomes allowed when a copy-back line's GO_WritePull arrives after a
-  snoop of that line; the
+  snoop of that line and before that snoop's answer; the
   register files' setup and hold checks derated by 10% in every SDC that
   sources the derate; the ECO's frozen check extended to placement and the
   clock tree;
@@ -317,17 +295,35 @@ it):
   from its entry, 768 flops). The check lists it as a known miss
   (`PNR_CHECK_LISTED`), still prints the figure, and fails if a listed item
   passes or is not one of its items;
-- the new layout of the repaired RTL: placed only. This RTL (16d5baa)
-  placed at -111.7 ps (run place_origin) and reads -43.9 ps (TNS -0.63
-  ns) after the tree and repair with the SDFH flops sizable (run
-  repair_origin_sized, record runs/place_origin.rst). Its global route has
-  not run. The RTL before it (60062ec) reached a global
-  route at -97.0 ps with no overflow (run route_guide24). Setup must come
-  to about -50 ps at the global route before a detailed route is worth its
-  4 to 5 hours. The layout must then be taken through routing, the
-  post-route repair, the sign-off command, the kit-update ECO and the
-  views, and the scripts of the ECO and metal changes that the old layout
-  needed stay in the tree at the commits the records name;
+- the new layout of the repaired RTL: placed only. The placement of
+  b95d604 is run place_views (figures in the record
+  runs/place_pickers.rst). The placement of 388ff2b read -259.1 ps (TNS
+  -95.97 ns) on a path from the vc 0 credit through the data picker's
+  choice (run place_pickers), which b95d604 shortens, and the RTL before
+  the picker change (490f4a5) placed at -101.9 ps and read -58.9 ps and
+  hold +7.9 ps at FF after the tree and repair, with 11,026 hold buffers
+  (run route_density_58). The last global route of a repaired RTL
+  (route_origin_sized, 16d5baa) kept its overflow at the west and east
+  port edges (record runs/route_density.rst); no global route of the
+  current RTL has run. Setup must come to about -50 ps at the global route
+  before a detailed route is worth its 4 to 5 hours. The layout must then
+  be taken through routing, the post-route repair, the sign-off command,
+  the kit-update ECO and the views, and the scripts of the ECO and metal
+  changes that the old layout needed stay in the tree at the commits the
+  records name. A session holds placement to global route (about 3 hours)
+  or a detailed route, not both;
+- the data pickers' bound over the whole output while one set's channel
+  closes alone: an entry that starts to wait while the other set runs
+  ahead can see the passed entries of the closed set go first, and an
+  entry that sends in one set during such a run and then wants the other
+  can be counted twice. The picker unit test's output wait reads 175 to
+  186 commits at 96 entries (bound 95) and 212 to 253 at 128 (bound 127)
+  over seeds 1 to 4 and stands as its listed miss (key `unit` in
+  `signoff/pending`). A picker that serves the oldest wait first keeps
+  the bound in the same test, but it needs a stamp per entry. The bench's
+  whole-output phases never run a VC out of credit, so they do not test
+  the rule that messages leaving while the waiting message's VC has no
+  credit do not count; the unit test does;
 - detailed routing of the banked layout: with the clock rule at the
   default width the router went from 131,400 markers after its first pass
   to 117 after its sixteenth (run route_clock_rule, 3 h 36 min on
@@ -418,23 +414,15 @@ it):
   no release exists;
 - the four-state run on the final netlist (`make check-xprop
   XPROP_NETLIST=...`, which `make check-eco` runs on the ECO netlist)
-  leaves `scan_out` unknown after reset in all 741 samples, on the final
-  netlists of vt_repair, eco_vt and final_snapshot alike: each chain's
-  output follows its last flop, and chains that end on a flop without
-  reset (for example `host_tx_dat_data[90]` at the end of chain 0) show X
-  until shifted. It passes on the synthesized netlist, whose scan outputs
-  are tied low, which is what `make signoff` runs; ending every chain on a
-  flop with reset, or holding the scan outputs in functional mode, is not
-  built. `make check-eco` fails on it. The layout check of `make
-  check-eco` read the frozen layout's SPEF for the ECO layout until this
-  commit; with the ECO's own SPEF it reads core_clk insertion 308.9 ps
-  and skew 56.5 ps at SS (304.4 and 54.8 ps with the frozen one);
-- the layout of the repaired RTL: placed and routed globally only (runs
-  route_repairs and place_repairs, figures at the top and in the table);
-  no detailed route, sign-off run, ECO or views of it exist, and every
-  layout figure of the sign-off command in this README is of the RTL of
-  efacdca. The frozen check's new placement and clock-tree items of the
-  ECO's configuration have not been judged on any layout;
+  leaves `scan_out` unknown after reset in all 741 samples on the final
+  netlists of vt_repair, eco_vt and final_snapshot, whose chains end on
+  flops without reset. The chains now end on flops that the synchronous
+  reset clears (9f9b70e); the run passed on a scratch tree stage's netlist
+  with them, and no final netlist has them yet. `make check-eco` fails on
+  it. Its layout check reads core_clk insertion 308.9 ps and skew 56.5 ps
+  at SS on the ECO's own SPEF (304.4 and 54.8 ps with the frozen one);
+- the frozen check's new placement and clock-tree items of the ECO's
+  configuration have not been judged on any layout;
 - weaknesses of the repairs, found by reasoning and scratch checks, with no
   bench case: a snoop of a line that only shares the partial tag of a
   128-byte fabric read, with the parity of the line whose GO is in, is
