@@ -107,8 +107,8 @@ findings 24 to 27), so each row also says which RTL its run used.
 | target | limit | measured | run |
 |---|---|---|---|
 | header rate to the fabric | at least 0.98 per cycle | 1.046 (1.023 before the CompData change) | `signoff run --only lock,design,bench` on this commit's RTL (before: the clean-clone CI dry run of 720bcd7) |
-| header rate to the host | at least 0.98 per cycle | 1.039 (1.036) | the same run |
-| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 (0.984 and 0.974 before); the sign-off build's seeds 1 to 8 all read 1.000 (0.972 to 0.988 before) | the same run, and reruns of its bench build with seeds 1 to 8 |
+| header rate to the host | at least 0.98 per cycle | 1.040 (1.036 before the CompData change) | the same run |
+| line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 (0.984 and 0.974 before); the sign-off build's seeds 1 to 8 all read 1.000 on the RTL of 16d5baa, not rerun since (0.972 to 0.988 before) | the same run, and reruns of its bench build with seeds 1 to 8 |
 | header latency, uncontended | at most 7 cycles | 7 | the same run |
 | read data latency, uncontended | at most 5 cycles, both directions | 5: 4 from CompData to MemData, and 5 from the later of GO and H2D data to CompData | the same run |
 | synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
