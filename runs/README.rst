@@ -95,7 +95,8 @@ place_density_55     0fe4549      detailed placement     -116.6    -24.11       
 place_density_58     490f4a5      clock tree, repair     -101.9    -11.54       n/a    n/a       n/a      27,504
                                   (stopped)
 route_density_58     490f4a5      clock tree, repair     -58.9     -1.84        7.9    n/a       n/a      24,984
-place_pickers        388ff2b      clock tree             -259.1    -95.97       n/a    n/a       n/a      29,006
+place_pickers        388ff2b      clock tree, repair     -259.1    -95.97       n/a    n/a       n/a      29,006
+place_views          b95d604      global placement       -486.3    -227.62      n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 route_origin_sized, probe_origin, probe_guide24, spread_origin and the two
@@ -106,6 +107,8 @@ is of its placement; its repair had not finished when the runs ended.
 route_density_58 and place_pickers are recorded in place_pickers.rst;
 route_density_58 repeated place_density_58's placement exactly and was
 stopped in its slew stage, and place_pickers' WNS is of its placement.
+place_views' WNS is of its global placement, before the detailed
+placement's repair, which had not finished at the landing.
 
 hold_passes (record hold_passes.rst) continued the hold repair of
 route_indices with a higher pass limit, in memory: 19,201 hold buffers and

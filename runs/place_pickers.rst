@@ -67,4 +67,16 @@ against 482 ps, and the offers are the same cycle for cycle over 600,000
 random cycles at 96 and 128 entries.
 
 The tree of place_pickers read insertion 320.5 ps and spread 63.0 ps on
-core_clk (112 branch changes, 56,331 um of chain wire).
+core_clk (112 branch changes, 56,331 um of chain wire). Its repair after
+the tree, run at a lower priority beside place_views, stood at about
+-200 ps when the runs ended at the landing.
+
+place_views
+-----------
+
+The global placement of b95d604 ended at -486.3 ps (TNS -227.6 ns) on the
+placement's estimate, against -484.4 ps (TNS -173.1 ns) for 388ff2b at
+the same point, whose detailed placement with its repair then read -259.1
+ps. The detailed placement of place_views was in its timing repair when
+the session's runs ended at the landing, so it has no placed figure, and
+the effect of b95d604 on the placed worst path is not measured.

@@ -13,10 +13,11 @@ core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
 The block is not signed off. Every finished layout is of the RTL of
 efacdca (runs final_snapshot, vt_repair and eco_vt), which has none of the
-repairs below. The RTL at this commit holds them all. Its layout is placed
-only (run place_views, record
-[runs/place_pickers.rst](runs/place_pickers.rst)), and no repaired RTL
-has a detailed route, GDS, sign-off run, ECO or hand-off views.
+repairs below. The RTL at this commit holds them all. Its layout reached the
+detailed placement only, which had not finished at the landing (run
+place_views, record [runs/place_pickers.rst](runs/place_pickers.rst)), and
+no repaired RTL has a global route without overflow, a detailed route,
+GDS, sign-off run, ECO or hand-off views.
 
 The repairs since efacdca, each with a case in the bench or in the picker
 unit test that fails on the RTL before it:
@@ -296,8 +297,9 @@ it):
   from its entry, 768 flops). The check lists it as a known miss
   (`PNR_CHECK_LISTED`), still prints the figure, and fails if a listed item
   passes or is not one of its items;
-- the new layout of the repaired RTL: placed only. The placement of
-  b95d604 is run place_views (figures in the record
+- the new layout of the repaired RTL: its global placement of b95d604
+  ended at -486.3 ps on the placement's estimate, and its detailed
+  placement had not finished at the landing (run place_views, record
   runs/place_pickers.rst). The placement of 388ff2b read -259.1 ps (TNS
   -95.97 ns) on a path from the vc 0 credit through the data picker's
   choice (run place_pickers), which b95d604 shortens, and the RTL before
