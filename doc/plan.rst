@@ -620,6 +620,15 @@ Data pickers
   after placement. No other cell enters the box during global placement,
   so the box is kept to about four times the area of the guided cells.
 
+Port edges
+  The data ports of both links sit on the west and east edges in the lanes'
+  bands, and the global routes overflowed there where placement packed the
+  port registers and their buffers at 64 to 70% of the free area. During
+  global placement two boxes, 0 to 35 um by 0 to 70 um in the west and 160
+  to 189.54 um by 50 to 115 um in the east, are capped at 80% of their
+  rows by fixed stand-in cells, which are removed before detailed
+  placement.
+
 The band heights follow from these areas. The data band is fixed by four lane
 heights and the strip. The control band must hold the CAM, the entry
 state and the three control macros at 50%, and its edge length must hold the

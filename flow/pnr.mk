@@ -79,6 +79,18 @@ export PNR_PLACE_GUIDES ?= data_pickers 78 136 102 154 \
 # How a guide holds its instances: a region over its box (region), or
 # fixed seeds on a grid over its box, released after global placement (seed)
 export PNR_PLACE_GUIDE_MODE ?= region
+# Boxes whose cell density global placement caps, as x0 y0 x1 y1 (um) and
+# a percentage, boxes separated by semicolons, or none. The global routes
+# of the repaired RTL overflowed at the host data ports in the south-west
+# and the fabric data ports on the east edge, where placement had packed
+# 64 to 70% of the free area against 57% over the core (record
+# route_density.rst). These two boxes, capped at 80%, took the global
+# placement of b95d604 from 66.6% to 56.0% in the west box and from 61.2%
+# to 49.8% in the east box, and its setup on the placement's estimate from
+# -486.3 to -426.5 ps (runs place_current and place_boxes).
+export PNR_DENSITY_BOXES ?= 0 0 35 70 80; 160 50 189.54 115 80
+# The fixed cell that stands in for the capped share of a box
+export PNR_DENSITY_CELL ?= DECAPx10_ASAP7_75t_L
 # More global placement options, appended to the ones above
 export PNR_PLACE_OPTIONS ?=
 export PNR_MIN_LAYER     ?= M2

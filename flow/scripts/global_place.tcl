@@ -81,6 +81,76 @@ if {[setting PNR_PLACE_GUIDES] ne "none"} {
   place_guides [setting PNR_PLACE_GUIDES]
 }
 
+# Cap the cell density in boxes for global placement
+# Each box is x0 y0 x1 y1 (um) and the share of its rows, in percent, that
+# global placement may fill. The rest of each row is taken by fixed
+# stand-in cells, spread evenly, which the placer counts like any fixed
+# cell; they are removed before anything else is placed. (A partial
+# placement blockage would do the same, but the placer also counts its
+# area inside the guide region, which then cannot spread.)
+set ::density_cells {}
+proc place_density_boxes {boxes} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [setting PNR_DENSITY_CELL]]
+  if {$master eq "NULL"} {
+    error "density cell [setting PNR_DENSITY_CELL] is not in the libraries"
+  }
+  set width [$master getWidth]
+  set count 0
+  foreach box [split $boxes ";"] {
+    set box [string trim $box]
+    if {$box eq ""} {
+      continue
+    }
+    if {[llength $box] != 5} {
+      error "density box '$box' is not x0 y0 x1 y1 percent"
+    }
+    lassign $box x0 y0 x1 y1 percent
+    if {$percent <= 0 || $percent >= 100} {
+      error "density box '$box' must leave between 0 and 100 percent"
+    }
+    set bx0 [expr {round($x0 * $scale)}]
+    set bx1 [expr {round($x1 * $scale)}]
+    set by0 [expr {round($y0 * $scale)}]
+    set by1 [expr {round($y1 * $scale)}]
+    set step [expr {round($width * 100.0 / (100.0 - $percent))}]
+    set placed 0
+    set row_index 0
+    foreach row [$block getRows] {
+      set bbox [$row getBBox]
+      if {[$bbox yMin] < $by0 || [$bbox yMax] > $by1} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set low [expr {max($bx0, [$bbox xMin])}]
+      set high [expr {min($bx1, [$bbox xMax])}]
+      # Stagger alternate rows by half a step
+      set x [expr {$low + ($row_index % 2) * $step / 2}]
+      incr row_index
+      while {$x + $width <= $high} {
+        set snapped [expr {[$bbox xMin] + (($x - [$bbox xMin] + $site - 1) / $site) * $site}]
+        if {$snapped + $width > $high} {
+          break
+        }
+        set inst [odb::dbInst_create $block $master "density_stand_in_$count"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $snapped [$bbox yMin]
+        $inst setPlacementStatus FIRM
+        lappend ::density_cells $inst
+        incr count
+        incr placed
+        set x [expr {$x + $step}]
+      }
+    }
+    utl::report "Density box ($x0 $y0) to ($x1 $y1) um at most $percent%: $placed stand-in cells"
+  }
+}
+
+if {[setting PNR_DENSITY_BOXES] ne "none"} {
+  place_density_boxes [setting PNR_DENSITY_BOXES]
+}
+
 # Buffer every port that switches, then place for timing, and for
 # congestion where the settings ask for it. A timing pass rebuffers the
 # whole netlist, which takes most of an hour at 170,000 cells, so only one
@@ -97,6 +167,9 @@ if {[info exists ::env(PNR_PLACE_OPTIONS)]} {
   lappend options {*}$::env(PNR_PLACE_OPTIONS)
 }
 global_placement {*}$options
+foreach inst $::density_cells {
+  odb::dbInst_destroy $inst
+}
 
 # Repair slew, capacitance and fanout, the scan enable's above all
 estimate_parasitics -placement
