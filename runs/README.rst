@@ -97,6 +97,10 @@ place_density_58     490f4a5      clock tree, repair     -101.9    -11.54       
 route_density_58     490f4a5      clock tree, repair     -58.9     -1.84        7.9    n/a       n/a      24,984
 place_pickers        388ff2b      clock tree, repair     -259.1    -95.97       n/a    n/a       n/a      29,006
 place_views          b95d604      global placement       -486.3    -227.62      n/a    n/a       n/a      n/a
+place_current        22fee8d      detailed placement     -251.5    -63.27       n/a    n/a       n/a      28,921
+place_boxes          see note     clock tree, repair     -241.3    -102.14      n/a    n/a       n/a      29,001
+place_select         see note     global placement       n/a       n/a          n/a    n/a       n/a      n/a
+                                  (diverged)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 route_origin_sized, probe_origin, probe_guide24, spread_origin and the two
@@ -109,6 +113,14 @@ route_density_58 repeated place_density_58's placement exactly and was
 stopped in its slew stage, and place_pickers' WNS is of its placement.
 place_views' WNS is of its global placement, before the detailed
 placement's repair, which had not finished at the landing.
+
+place_current, place_boxes and place_select are recorded in
+place_boxes.rst, with the two scratch global placements that measured
+the density caps. place_current repeated place_views' global placement
+exactly. place_boxes ran the RTL of 22fee8d (b95d604) with the port-edge
+density boxes of 54c2015; its WNS and TNS are of its detailed placement.
+place_select ran a scratch change of the tracker's data reads, which was
+not committed, on 54c2015, and both of its global placements diverged.
 
 hold_passes (record hold_passes.rst) continued the hold repair of
 route_indices with a higher pass limit, in memory: 19,201 hold buffers and

@@ -13,11 +13,14 @@ core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
 The block is not signed off. Every finished layout is of the RTL of
 efacdca (runs final_snapshot, vt_repair and eco_vt), which has none of the
-repairs below. The RTL at this commit holds them all. Its layout reached the
-detailed placement only, which had not finished at the landing (run
-place_views, record [runs/place_pickers.rst](runs/place_pickers.rst)), and
-no repaired RTL has a global route without overflow, a detailed route,
-GDS, sign-off run, ECO or hand-off views.
+repairs below. The RTL at this commit holds them all. Its placement
+misses setup by 241.3 ps (TNS -102.1 ns) on paths inside the host data
+picker and from its picks to the data output (run place_boxes, record
+[runs/place_boxes.rst](runs/place_boxes.rst)), far more than the repair
+after the tree recovers, so no layout of it can be signed off until the
+data picker is rebuilt for timing. No repaired RTL has a global route
+without overflow, a detailed route, GDS, sign-off run, ECO or hand-off
+views.
 
 The repairs since efacdca, each with a case in the bench or in the picker
 unit test that fails on the RTL before it:
@@ -113,7 +116,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 | header latency, uncontended | at most 7 cycles | 7 | the same run |
 | read data latency, uncontended | at most 5 cycles, both directions | 5: 4 from CompData to MemData, and 5 from the later of GO and H2D data to CompData | the same run |
 | synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
-| setup slack at SS after placement | -47 ps or better | -111.7 ps (TNS -13.54 ns) for the RTL of 16d5baa (the CompData IDs in the entries), -170.0 ps with a second guide for the allocator; -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate; -287.9 ps for 2d63246 without a guide (place_repairs); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_origin, place_origin_alloc, place_sets_guide24, place_sets_decode, place_sets_free, place_claims, place_repairs, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
+| setup slack at SS after placement | -47 ps or better | -241.3 ps (TNS -102.14 ns) for the current RTL (b95d604) with the port-edge density boxes, -251.5 ps (TNS -63.27 ns) without them; -259.1 ps (TNS -95.97 ns) for 388ff2b; -101.9 ps (TNS -11.54 ns) for 490f4a5; -111.7 ps (TNS -13.54 ns) for the RTL of 16d5baa (the CompData IDs in the entries), -170.0 ps with a second guide for the allocator; -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate; -287.9 ps for 2d63246 without a guide (place_repairs); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_boxes, place_current, place_pickers, place_density_58, place_origin, place_origin_alloc, place_sets_guide24, place_sets_decode, place_sets_free, place_claims, place_repairs, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
 | SLVT share of cells | at most 35% | 11.5% of the final standard cells (20,127 of 174,738) by the final stage after the Vt repair, and 12.5% after the ECO; 9.9% (17,354 of 174,738) by `make check-layout`; 6.4% of the placed cells | final_snapshot, place_banks |
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30, one more proved equivalent) and 80% (16 of 20) at b95d604, whose new survivors include two in the data picker (a bank's offer among the deferred picks, and the end of a run whose lagging set holds nothing before the run's last commit; the picker unit test kills the second, nothing kills the first); 93.3% and 85% at 16d5baa | clean-clone CI dry runs of b95d604 and 16d5baa |
@@ -170,8 +173,9 @@ legalization), with the start utilization as a listed miss. The current
 RTL's bench figures come from the sign-off command's bench group on the
 tree of f1f5237, its CI figures from the clean-clone CI dry run of b95d604,
 and its placements from route_density_58, place_pickers and place_views
-(record place_pickers.rst). Later commits change only records, the README
-and the pending list.
+(record place_pickers.rst) and from place_current and place_boxes (record
+place_boxes.rst; the port-edge density boxes of 54c2015). The RTL has not
+changed since b95d604.
 
 Closed:
 - the repairs listed at the top, each RTL change with its bench case
@@ -297,18 +301,27 @@ it):
   from its entry, 768 flops). The check lists it as a known miss
   (`PNR_CHECK_LISTED`), still prints the figure, and fails if a listed item
   passes or is not one of its items;
-- the new layout of the repaired RTL: its global placement of b95d604
-  ended at -486.3 ps on the placement's estimate, and its detailed
-  placement had not finished at the landing (run place_views, record
-  runs/place_pickers.rst). The placement of 388ff2b read -259.1 ps (TNS
-  -95.97 ns) on a path from the vc 0 credit through the data picker's
-  choice (run place_pickers), which b95d604 shortens, and the RTL before
-  the picker change (490f4a5) placed at -101.9 ps and read -58.9 ps and
-  hold +7.9 ps at FF after the tree and repair, with 11,026 hold buffers
-  (run route_density_58). The last global route of a repaired RTL
-  (route_origin_sized, 16d5baa) kept its overflow at the west and east
-  port edges (record runs/route_density.rst); no global route of the
-  current RTL has run. Setup must come to about -50 ps at the global route
+- the new layout of the repaired RTL. The detailed placement of b95d604
+  reads -251.5 ps (TNS -63.3 ns, run place_current) and -241.3 ps (TNS
+  -102.1 ns) with the port-edge density boxes (run place_boxes, record
+  runs/place_boxes.rst), against -259.1 ps for 388ff2b (run
+  place_pickers): b95d604 did not shorten the worst path much. The worst
+  paths start at the host data picker's held picks, one through its
+  choice between a bank's two sets and the read decode of every entry to
+  the data output's DBID register, one through its own next-state logic
+  to the flop of its next offer. A scratch change that reads both sets'
+  picks and selects late (proved equal by a Yosys equivalence run) costs
+  799 um2 and leaves the second path, and its global placements diverged,
+  so it is not committed. The data picker must be rebuilt for timing, and
+  since that is a new placement, the output bound below belongs in the
+  same change. The RTL before the picker change (490f4a5) placed at
+  -101.9 ps and read -58.9 ps and hold +7.9 ps at FF after the tree and
+  repair, with 11,026 hold buffers (run route_density_58). The density
+  boxes (54c2015) take the two port-edge boxes, where the last global
+  route of a repaired RTL (route_origin_sized, 16d5baa) kept its overflow
+  (record runs/route_density.rst), from 66.8% and 61.4% to 56.0% and
+  49.9% of their free area after placement; no global route with them
+  has run. Setup must come to about -50 ps at the global route
   before a detailed route is worth its 4 to 5 hours. The layout must then
   be taken through routing, the post-route repair, the sign-off command,
   the kit-update ECO and the views, and the scripts of the ECO and metal
