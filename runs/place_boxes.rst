@@ -122,6 +122,27 @@ flop that synthesis made of the pick's normal flag), at -241.3 ps. So the
 picker has at least two paths near -250 ps after placement: its read of
 the picked entry, and its own next-state logic.
 
+A congestion probe (``make route-probe``, three extra iterations, no
+clock rule, three threads) of each detailed placement, before the tree
+and its hold buffers:
+
+==================  ===============  ===============
+figure              place_current    place_boxes
+==================  ===============  ===============
+overflow, total     680              1,010
+M2 / M4 / M6        41 / 27 / 561    66 / 53 / 842
+wirelength          2,870,409 um     2,854,105 um
+report markers      85 (117)         127 (182)
+(overflow)
+==================  ===============  ===============
+
+Neither placement overflows at the port edges at this stage: all
+markers of both lie in the middle of the core, x = 70 to 130 um, around
+the data pickers' guide box, and place_boxes has more of them there. The
+port-edge overflow of route_origin_sized was seen after the tree, the
+repair and the slew stage, so the probe of a placement does not judge
+the boxes; a probe after place_boxes' repair does, and has not run.
+
 The tree changed 92 chain branches and read core_clk insertion 258.8 to
 316.7 ps (spread 57.9 ps) and cfg_clk 273.7 to 289.9 ps. The repair after
 the tree started at -941.1 ps (TNS -459.1 ns) and hold -62.9 ps at FF,

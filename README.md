@@ -320,8 +320,12 @@ it):
   boxes (54c2015) take the two port-edge boxes, where the last global
   route of a repaired RTL (route_origin_sized, 16d5baa) kept its overflow
   (record runs/route_density.rst), from 66.8% and 61.4% to 56.0% and
-  49.9% of their free area after placement; no global route with them
-  has run. Setup must come to about -50 ps at the global route
+  49.9% of their free area after placement. Congestion probes of both
+  placements, before the tree, show no port-edge overflow with or without
+  the boxes (the old overflow appeared after the tree and repair) and
+  more in the middle of the core with them (1,010 against 680); no probe
+  after a repair and no global route with the boxes has run, so they are
+  not yet shown to cure the port-edge overflow. Setup must come to about -50 ps at the global route
   before a detailed route is worth its 4 to 5 hours. The layout must then
   be taken through routing, the post-route repair, the sign-off command,
   the kit-update ECO and the views, and the scripts of the ECO and metal
