@@ -98,7 +98,7 @@ route_density_58     490f4a5      clock tree, repair     -58.9     -1.84        
 place_pickers        388ff2b      clock tree, repair     -259.1    -95.97       n/a    n/a       n/a      29,006
 place_views          b95d604      global placement       -486.3    -227.62      n/a    n/a       n/a      n/a
 place_current        22fee8d      detailed placement     -251.5    -63.27       n/a    n/a       n/a      28,921
-place_boxes          see note     clock tree, repair     -241.3    -102.14      n/a    n/a       n/a      29,001
+place_boxes          see note     repair (stopped)       -241.3    -102.14      n/a    n/a       n/a      29,001
 place_select         see note     global placement       n/a       n/a          n/a    n/a       n/a      n/a
                                   (diverged)
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========

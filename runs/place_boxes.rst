@@ -16,7 +16,7 @@ box_probe_none      3         scratch script on place_current's            globa
 box_probe_half      3         the same with partial placement blockages    global placement
                               of 50% over both boxes                       without timing
 place_boxes         7         22fee8d with the density boxes of 54c2015    placement, tree,
-                              (both boxes at 80%)                          repair (see below)
+                              (both boxes at 80%)                          repair (stopped)
 place_select        7         54c2015 with a scratch change of the         synthesis, global
                               tracker's data reads (not committed)         placement (diverged)
 ==================  ========  ===========================================  ======================
@@ -146,7 +146,10 @@ the boxes; a probe after place_boxes' repair does, and has not run.
 The tree changed 92 chain branches and read core_clk insertion 258.8 to
 316.7 ps (spread 57.9 ps) and cfg_clk 273.7 to 289.9 ps. The repair after
 the tree started at -941.1 ps (TNS -459.1 ns) and hold -62.9 ps at FF,
-and stood at -229.8 ps at its 300th iteration.
+and stood at -229.8 ps at its 300th iteration and -206.6 ps (TNS -376.2
+ns) at its 760th, still on the data pickers' paths and the byte-valid
+macro's read address, when it was stopped at the landing. It wrote no
+database, so there is no probe after the repair and no global route.
 
 place_select
 ------------

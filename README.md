@@ -121,7 +121,7 @@ findings 24 to 27), so each row also says which RTL its run used.
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30, one more proved equivalent) and 80% (16 of 20) at b95d604, whose new survivors include two in the data picker (a bank's offer among the deferred picks, and the end of a run whose lagging set holds nothing before the run's last commit; the picker unit test kills the second, nothing kills the first); 93.3% and 85% at 16d5baa | clean-clone CI dry runs of b95d604 and 16d5baa |
 | RTL coverage | 90% of lines and of branches | 99.25% and 99.24% at b95d604 (among those left uncovered, both sides of the data picker's branch for a commit of the lagging set beyond the run's last commit, and one case of its position compare); 99.64% and 99.40% at 16d5baa | the clean-clone CI dry runs of b95d604 and 16d5baa |
-| CI run time | aim 20 minutes | 64 minutes 32 s at b95d604 (flow 3,469 s, sign-off step 1,471 s with eight jobs, unit tests 177 s, the twelve bench runs at 57 s in all), beside two placements of this project, all six steps passed with the floorplan check's one listed miss; about 52 minutes at a2fbf50 (flow 2,742 s, sign-off step 1,171 s with eight jobs, unit tests 123 s), beside two global routes and a slew stage of this project, all six steps passed with the floorplan check's one listed miss; 24 minutes 16 s at 36887e8 (flow 1,027 s, sign-off step 1,136 s with eight jobs), beside the tree and repair of a placement of this project, with the same bench, mutant and coverage figures as 720bcd7 (coverage 99.64% and 99.40%); 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of b95d604, a2fbf50, 36887e8, 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
+| CI run time | aim 20 minutes | 83 minutes at 54c2015 (flow 4,453 s, sign-off step 1,843 s with eight jobs, unit tests 226 s, the twelve bench runs at 82 s in all), beside a placement's repair, two congestion probes and an equivalence run of this project, all six steps passed with the floorplan check's one listed miss and the same mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 64 minutes 32 s at b95d604 (flow 3,469 s, sign-off step 1,471 s with eight jobs, unit tests 177 s, the twelve bench runs at 57 s in all), beside two placements of this project, all six steps passed with the floorplan check's one listed miss; about 52 minutes at a2fbf50 (flow 2,742 s, sign-off step 1,171 s with eight jobs, unit tests 123 s), beside two global routes and a slew stage of this project, all six steps passed with the floorplan check's one listed miss; 24 minutes 16 s at 36887e8 (flow 1,027 s, sign-off step 1,136 s with eight jobs), beside the tree and repair of a placement of this project, with the same bench, mutant and coverage figures as 720bcd7 (coverage 99.64% and 99.40%); 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of 54c2015, b95d604, a2fbf50, 36887e8, 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
 | static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
 | core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 323.1 ps for the latest register and 60.6 ps of spread over 23,262 registers (mean 282.2 ps) for the RTL of 16d5baa; 321.0 ps for the latest register and 57.8 ps of spread over 22,470 registers (mean 284.9 ps) for the RTL of 60062ec; 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | place_origin, route_guide24, route_banks, route_chains |
@@ -171,7 +171,8 @@ passed all six steps with the same bench, mutant and coverage figures,
 and so did the dry run of a2fbf50 (the sized scan flops and the second
 legalization), with the start utilization as a listed miss. The current
 RTL's bench figures come from the sign-off command's bench group on the
-tree of f1f5237, its CI figures from the clean-clone CI dry run of b95d604,
+tree of f1f5237, its CI figures from the clean-clone CI dry runs of b95d604
+and 54c2015 (the density boxes; the same bench, mutant and coverage figures),
 and its placements from route_density_58, place_pickers and place_views
 (record place_pickers.rst) and from place_current and place_boxes (record
 place_boxes.rst; the port-edge density boxes of 54c2015). The RTL has not
@@ -304,7 +305,8 @@ it):
 - the new layout of the repaired RTL. The detailed placement of b95d604
   reads -251.5 ps (TNS -63.3 ns, run place_current) and -241.3 ps (TNS
   -102.1 ns) with the port-edge density boxes (run place_boxes, record
-  runs/place_boxes.rst), against -259.1 ps for 388ff2b (run
+  runs/place_boxes.rst; its repair after the tree stood at -206.6 ps when
+  it was stopped at the landing), against -259.1 ps for 388ff2b (run
   place_pickers): b95d604 did not shorten the worst path much. The worst
   paths start at the host data picker's held picks, one through its
   choice between a bank's two sets and the read decode of every entry to
