@@ -47,13 +47,25 @@ ci:
 
 # Build the frozen layout to GDS and the kit-update ECO on it, then run
 # every check of the sign-off command and the project's own checks on both
-# layouts. Every step runs, and the target fails if any of them failed.
+# layouts. The layouts are built past the gate of detailed routing
+# (PNR_ROUTE_GATE=0), so that every check judges a routed layout;
+# check-route-gate then reports a miss of the gate with its figures. A
+# layout that is not built fails the checks that read it, and the sign-off
+# command still runs. Every step runs, and the target fails if any of them
+# failed.
 SIGNOFF_CORES ?= 8
-signoff: $(PNR_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
+SIGNOFF_CHECKS = check-route-gate check-floorplan check-layout check-scan check-xprop check-eco
+signoff:
 	@status=0; \
+	if $(MAKE) --no-print-directory $(PNR_DIR)/6_final.gds PNR_ROUTE_GATE=0; then \
+	  $(MAKE) --no-print-directory $(ECO_DIR)/6_final.gds PNR_ROUTE_GATE=0 || \
+	    { echo "make signoff: the ECO layout was not built"; status=1; }; \
+	else \
+	  echo "make signoff: the frozen layout was not built, nor the ECO on it"; status=1; \
+	fi; \
 	signoff run signoff/ptb.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/ptb_eco.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in check-floorplan check-layout check-scan check-xprop check-eco; do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -1299,7 +1299,9 @@ command                                         what it runs
                                                 updated kit
 ``make signoff``                                rebuilds every database from a
                                                 clean checkout, the ECO
-                                                included, and runs both
+                                                included, routing past the
+                                                gate of detailed routing, and
+                                                runs both and the own checks
 ==============================================  ================================
 
 Coverage and mutants are judged by the sign-off command over all twelve runs.
@@ -1308,28 +1310,33 @@ CI runs both, beside the flow through placement.
 The project's own scripts cover the rest, and ``make signoff`` runs them
 after the sign-off command.
 
-========================  ====================================================
-command                   what it checks
-========================  ====================================================
-``make check-layout``     ``core_clk`` insertion and skew at SS over every
-                          register and register-file clock pin (350 ps and
-                          80 ps), the SLVT share (35%), the banned cells of the
-                          kit update (none) and any clock-path slew limit that
-                          a mode SDC sets, on the final database
-``make check-scan``       six patterns shifted through every chain of the final
-                          netlist, each chain's length and polarity against the
-                          stitcher's report (Verilator, kit cells generated from
-                          Liberty)
-``make check-xprop``      26 control outputs known for 600 cycles after both
-                          resets, in Icarus with four-state cell models, on the
-                          synthesized netlist
-``make check-floorplan``  start utilization, keep-outs, pin sides, macro
-                          orientation, chains and routing layers, on the placed
-                          database
-========================  ====================================================
+==========================  ====================================================
+command                     what it checks
+==========================  ====================================================
+``make check-layout``       ``core_clk`` insertion and skew at SS over every
+                            register and register-file clock pin (350 ps and
+                            80 ps), the SLVT share (35%), the banned cells of the
+                            kit update (none) and any clock-path slew limit that
+                            a mode SDC sets, on the final database
+``make check-scan``         six patterns shifted through every chain of the final
+                            netlist, each chain's length and polarity against the
+                            stitcher's report (Verilator, kit cells generated from
+                            Liberty)
+``make check-xprop``        26 control outputs known for 600 cycles after both
+                            resets, in Icarus with four-state cell models, on the
+                            synthesized netlist
+``make check-floorplan``    start utilization, keep-outs, pin sides, macro
+                            orientation, chains and routing layers, on the placed
+                            database
+``make check-route-gate``   the gate of detailed routing on the global route's
+                            figures: no overflow, and setup at SS on the routed
+                            estimate no worse than -50 ps
+``make check-eco``          the layout check, the scan shift and the four-state
+                            run on the ECO layout
+==========================  ====================================================
 
 Each has a target that feeds it bad inputs (``check-layout-cases``,
-``check-sim-cases``, and the turned macro of ``check-floorplan``), all of
-which it must refuse. The block is flat, so no timing across a hierarchy is needed. What does not
+``check-sim-cases``, ``check-route-gate-cases``, and the turned macro of
+``check-floorplan``), all of which it must refuse. The block is flat, so no timing across a hierarchy is needed. What does not
 yet pass stands in ``signoff/pending`` with its figure. The results of each run
 are kept in ``runs/``, and none is recorded in this plan.

@@ -106,8 +106,9 @@ export PNR_GLOBAL_ROUTE_REPAIR   ?= 0
 export PNR_ROUTE_MIN_WNS    ?= -50
 
 # With PNR_ROUTE_GATE=0 detailed routing runs past the gate, in at most
-# PNR_ROUTE_ITERATIONS passes, so that a netlist that does not route yet can
-# still be taken to GDS and judged by class of violation
+# PNR_ROUTE_ITERATIONS passes, so that a layout that misses the gate can
+# still be taken to GDS and judged. `make signoff` builds its layouts so,
+# and its check-route-gate (tests/layout.mk) fails on a miss of the gate.
 export PNR_ROUTE_GATE       ?= 1
 export PNR_ROUTE_ITERATIONS ?= 64
 

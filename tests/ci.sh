@@ -67,6 +67,9 @@ signoff_step signoff_early signoff/ptb.toml --early build/pnr/5_detail_place.odb
 # Hold the placed design to the floorplan and scan targets
 step check_floorplan make check-floorplan
 
+# The route gate check must give its verdict on each of its cases
+step route_gate_cases make check-route-gate-cases
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -79,3 +79,38 @@ check-layout-cases:
 	$(call layout_case,missing_slow_liberty,PNR_SLOW_LIBS="$(LAYOUT_SLOW_PART)",FAIL: cannot run)
 	$(call layout_case,broken_sdc,LAYOUT_CHECK_MODES="$(LAYOUT_MAIN_MODE)=tests/cases/broken.sdc",FAIL: cannot run)
 	@echo "check-layout-cases: every bad input was refused"
+
+# Route gate check: the global route that the detailed route started from,
+# held to the gate of detailed routing (no overflow, setup WNS at SS on the
+# routed estimate no worse than PNR_ROUTE_MIN_WNS, flow/route.mk). `make
+# signoff` routes past the gate, so this check is what reports a miss of it.
+ROUTE_GATE_REPORT ?= $(ROUTE_DIR)/reports/9_global_route.rpt
+ROUTE_GATE_CHECK   = python3 tests/check_route_gate.py --min-wns $(PNR_ROUTE_MIN_WNS)
+ROUTE_GATE_CASES   = tests/cases/route_gate
+
+.PHONY: check-route-gate check-route-gate-cases
+
+check-route-gate: check-route-gate-cases
+	@$(ROUTE_GATE_CHECK) $(ROUTE_GATE_REPORT)
+
+# Run the check on a case and demand the given status and line
+define route_gate_case
+	@$(ROUTE_GATE_CHECK) $(ROUTE_GATE_CASES)/$(1) > $(TMPDIR)/route_gate_case.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq $(2) ] && grep -q '$(3)' $(TMPDIR)/route_gate_case.log; then \
+	  echo "check-route-gate-cases: $(1) gave status $(2) with '$(3)'"; \
+	else \
+	  cat $(TMPDIR)/route_gate_case.log; \
+	  echo "check-route-gate-cases: FAIL: $(1) gave status $$status, not $(2) with '$(3)'"; exit 1; \
+	fi
+endef
+
+check-route-gate-cases:
+	$(call route_gate_case,met.rpt,0,check_route_gate: PASS)
+	$(call route_gate_case,wns_missed.rpt,1,FAIL setup WNS -203.5 ps against -50 ps)
+	$(call route_gate_case,overflow_left.rpt,1,FAIL overflow 12 against 0)
+	$(call route_gate_case,wns_absent.rpt,1,FAIL: cannot run: .* gives no figure setup_wns_ps)
+	$(call route_gate_case,wns_twice.rpt,1,FAIL: cannot run: .* a second time)
+	$(call route_gate_case,wns_garbled.rpt,1,FAIL: cannot run: .* not a number)
+	$(call route_gate_case,missing.rpt,1,FAIL: cannot run: cannot read)
+	@echo "check-route-gate-cases: every case gave its verdict"

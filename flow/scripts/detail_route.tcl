@@ -49,8 +49,9 @@ if {$overflow != 0 || $wns < $least} {
   if {[setting PNR_ROUTE_GATE]} {
     error "global route left overflow $overflow and setup WNS $wns ps, against 0 and $least ps: not routing"
   }
-  # Route a failed global route anyway when asked, so that its violations
-  # can be read by class. The run is marked as such in its report.
+  # Route a failed global route anyway when asked (make signoff asks), so
+  # that the layout can be taken to GDS and judged. The run is marked as
+  # such in its report, and check-route-gate fails on the same figures.
   report_line $report "Routed over the gate: global route left overflow $overflow and setup WNS $wns ps, against 0 and $least ps"
 }
 report_line $report "Global route: overflow $overflow, setup WNS $wns ps; at most $passes router passes"
