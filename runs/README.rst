@@ -101,6 +101,8 @@ place_current        22fee8d      detailed placement     -251.5    -63.27       
 place_boxes          see note     repair (stopped)       -241.3    -102.14      n/a    n/a       n/a      29,001
 place_select         see note     global placement       n/a       n/a          n/a    n/a       n/a      n/a
                                   (diverged)
+signoff_gate         4d56acf      repair (stopped)       -216.2    -145.0       n/a    n/a       n/a      n/a
+signoff_unbuilt      af4fb06      sign-off, no layout    n/a       n/a          n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 route_origin_sized, probe_origin, probe_guide24, spread_origin and the two
@@ -121,6 +123,13 @@ exactly. place_boxes ran the RTL of 22fee8d (b95d604) with the port-edge
 density boxes of 54c2015; its WNS and TNS are of its detailed placement.
 place_select ran a scratch change of the tracker's data reads, which was
 not committed, on 54c2015, and both of its global placements diverged.
+
+signoff_gate and signoff_unbuilt are recorded in signoff_gate.rst.
+signoff_gate built a clean clone of 4d56acf with the flow's defaults; its
+placement repeated place_boxes', and its WNS and TNS are those of the
+repair after the tree when it was stopped at the landing (TNS is the
+repair table's endpoint TNS). signoff_unbuilt
+ran ``make signoff`` with the layout build stopped at its first stage.
 
 hold_passes (record hold_passes.rst) continued the hold repair of
 route_indices with a higher pass limit, in memory: 19,201 hold buffers and
