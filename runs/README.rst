@@ -101,7 +101,7 @@ place_current        22fee8d      detailed placement     -251.5    -63.27       
 place_boxes          see note     repair (stopped)       -241.3    -102.14      n/a    n/a       n/a      29,001
 place_select         see note     global placement       n/a       n/a          n/a    n/a       n/a      n/a
                                   (diverged)
-signoff_gate         4d56acf      repair (stopped)       -216.2    -145.0       n/a    n/a       n/a      n/a
+signoff_gate         4d56acf      repair (stopped)       -189.3    -124.2       n/a    n/a       n/a      n/a
 signoff_unbuilt      af4fb06      sign-off, no layout    n/a       n/a          n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 

@@ -1,7 +1,7 @@
 ``make signoff`` past the route gate
 ====================================
 
-These runs try ``make signoff`` as it now stands: the layouts are built
+These runs try ``make signoff`` as af4fb06 has it: the layouts are built
 past the gate of detailed routing (``PNR_ROUTE_GATE=0``), the sign-off
 command and every own check run even where a layout was not built, and
 ``make check-route-gate`` reports the gate's figures.
@@ -39,32 +39,40 @@ detailed placement              22        -241.31 ps, TNS -102.14 ns
 scan stitching                  under 1   23,381 scan flops in 25 chains
 clock tree                      10        core_clk: 23,296 registers, insertion 258.8 to
                                           316.7 ps, spread 57.9 ps; cfg_clk 273.7 to 289.9 ps
-repair after the tree           63        before: setup -941.1 ps (TNS -459.1 ns), hold
+repair after the tree           117       before: setup -941.1 ps (TNS -459.1 ns), hold
                                           -67.6 ps (SS) and -62.9 ps (FF); 1,808 endpoints
-                                          failing setup; stopped at its iteration 530
+                                          failing setup; stopped after its iteration 2180
 ==============================  ========  ======================================================
 
 Every figure up to the tree equals run place_boxes (record
 ``place_boxes.rst``), which ran the same RTL and density boxes on seven
 threads, so the placement repeats across these thread counts; its picture
-is ``place_boxes.png``. The repair's worst endpoints stay in the data
-pickers and at the data output's DBID register (every 25th iteration
-of the repair's table, and its last)::
+is ``place_boxes.png``. The repair's worst endpoint moves between a clock
+gate's enable, the data pickers, the data output's DBID register, the
+byte-valid register file's read address and the allocator, and from
+iteration 1430 on stays at one tracker entry's issue_pend register (every 25th row of the
+repair's table, and its last full row)::
 
     iter |  WNS (ps) |  StTNS (ps) |  EnTNS (ps) | fail. | worst endpoint
       0* |    -345.8 |   -400999.5 |   -173521.5 |    1808  | _295612__part24/ENA
     240* |    -232.5 |   -391410.2 |   -158146.2 |    1808  | u_line_buffer.u_byte_valid.u_macro/raddr_in[0]
     490* |    -219.0 |   -385276.3 |   -145629.5 |    1808  | u_tracker.u_allocator.single_ready\[3\]$_DFF_P_/D
-    530* |    -216.2 |   -382960.7 |   -145018.1 |    1808  | u_arbiter.form_data_dbid\[7\]$_DFF_P_/D
+    740* |    -207.2 |   -376819.2 |   -140806.9 |    1808  | u_line_buffer.u_byte_valid.u_macro/raddr_in[0]
+    990* |    -198.4 |   -368617.6 |   -135406.1 |    1808  | u_line_buffer.u_byte_valid.u_macro/raddr_in[0]
+   1240* |    -195.4 |   -358964.9 |   -131661.9 |    1808  | u_tracker.u_pick_chi_data.g_view\[0\].g_bank\[2\].last\[1\]$_SDFF_PN0_/D
+   1430* |    -189.3 |   -356730.2 |   -127699.2 |    1808  | u_tracker.g_entry\[41\].g_live.u_entry.issue_pend$_SDFFE_PN0P_/D
+   1620* |    -189.3 |   -354869.5 |   -126726.7 |    1808  | u_tracker.g_entry\[41\].g_live.u_entry.issue_pend$_SDFFE_PN0P_/D
+   1860* |    -189.3 |   -353958.9 |   -125650.1 |    1808  | u_tracker.g_entry\[41\].g_live.u_entry.issue_pend$_SDFFE_PN0P_/D
+   2090* |    -189.3 |   -349369.9 |   -124644.5 |    1808  | u_tracker.g_entry\[41\].g_live.u_entry.issue_pend$_SDFFE_PN0P_/D
+   2180* |    -189.3 |   -348514.5 |   -124207.9 |    1808  | u_tracker.g_entry\[41\].g_live.u_entry.issue_pend$_SDFFE_PN0P_/D
 
-When it was stopped, at its iteration 530 after 63 minutes, the repair
-read setup -216.2 ps (endpoint TNS -145.0 ns) with all 1,808 endpoints
-still failing.
+When it was stopped after 117 minutes, the last full row of its
+table (iteration 2180) read setup -189.3 ps (endpoint TNS -124.2 ns)
+with all 1,808 endpoints still failing.
 
-The setup repair visits each of the 1,808 failing endpoints; at about nine
-iterations a minute it had not reached the global route when it was
-stopped at the landing, so this run gives no global-route figure and no
-detailed route. On two other machines, a clean-checkout ``make signoff``
+The setup repair works through the 1,808 failing endpoints in repeated
+passes, and had not ended, so this run gives no global-route figure and
+no detailed route. On two other machines, a clean-checkout ``make signoff``
 of 4d56acf reached the global route with no overflow and setup at
 -203.5 ps, and stopped at the gate (their log; not reproduced here). That
 figure and the repair's above are why ``ROUTE_GATE_LISTED`` lists setup.

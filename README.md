@@ -22,9 +22,9 @@ data picker is rebuilt for timing. A clean-checkout `make signoff` of
 4d56acf on two other machines reached a global route without overflow
 whose setup at SS read -203.5 ps, against the -50 ps gate of detailed
 routing, and stopped there. A clean-checkout build here repeated the
-placement, and its repair after the tree stood at -216.2 ps when it was
+placement, and its repair after the tree stood at -189.3 ps when it was
 stopped (run signoff_gate, record
-[runs/signoff_gate.rst](runs/signoff_gate.rst)). `make signoff` now routes
+[runs/signoff_gate.rst](runs/signoff_gate.rst)). `make signoff` routes
 past that gate, lists the miss in its route gate check, and makes its
 sign-off runs whatever the layout build reaches. No `make signoff` of this
 commit has run to its end, so no repaired RTL has a detailed route, GDS,
@@ -129,14 +129,14 @@ findings 24 to 27), so each row also says which RTL its run used.
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30, one more proved equivalent) and 80% (16 of 20) at b95d604, whose new survivors include two in the data picker (a bank's offer among the deferred picks, and the end of a run whose lagging set holds nothing before the run's last commit; the picker unit test kills the second, nothing kills the first); 93.3% and 85% at 16d5baa | clean-clone CI dry runs of b95d604 and 16d5baa |
 | RTL coverage | 90% of lines and of branches | 99.25% and 99.24% at b95d604 (among those left uncovered, both sides of the data picker's branch for a commit of the lagging set beyond the run's last commit, and one case of its position compare); 99.64% and 99.40% at 16d5baa | the clean-clone CI dry runs of b95d604 and 16d5baa |
-| CI run time | aim 20 minutes | 45 minutes 31 s at af4fb06 (flow 2,432 s, sign-off step 1,134 s with eight jobs, unit tests 131 s, the twelve bench runs at 41.6 s in all), beside a layout build and a `make signoff` of this project, all seven steps passed (the seventh is the route gate check's cases) with the floorplan check's one listed miss and the same bench (1.046, 1.040, 1.000, 1.000, 7 and 5), mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 83 minutes at 54c2015 (flow 4,453 s, sign-off step 1,843 s with eight jobs, unit tests 226 s, the twelve bench runs at 82 s in all), beside a placement's repair, two congestion probes and an equivalence run of this project, all six steps passed with the floorplan check's one listed miss and the same mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 64 minutes 32 s at b95d604 (flow 3,469 s, sign-off step 1,471 s with eight jobs, unit tests 177 s, the twelve bench runs at 57 s in all), beside two placements of this project, all six steps passed with the floorplan check's one listed miss; about 52 minutes at a2fbf50 (flow 2,742 s, sign-off step 1,171 s with eight jobs, unit tests 123 s), beside two global routes and a slew stage of this project, all six steps passed with the floorplan check's one listed miss; 24 minutes 16 s at 36887e8 (flow 1,027 s, sign-off step 1,136 s with eight jobs), beside the tree and repair of a placement of this project, with the same bench, mutant and coverage figures as 720bcd7 (coverage 99.64% and 99.40%); 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of af4fb06, 54c2015, b95d604, a2fbf50, 36887e8, 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
+| CI run time | aim 20 minutes | 46 minutes 46 s at 5ddcb67 (flow 2,500 s, sign-off step 1,226 s with eight jobs, unit tests 148 s, the twelve bench runs at 45.9 s in all), beside a layout build of this project, all seven steps passed with the same figures as af4fb06; 45 minutes 31 s at af4fb06 (flow 2,432 s, sign-off step 1,134 s with eight jobs, unit tests 131 s, the twelve bench runs at 41.6 s in all), beside a layout build and a `make signoff` of this project, all seven steps passed (the seventh is the route gate check's cases) with the floorplan check's one listed miss and the same bench (1.046, 1.040, 1.000, 1.000, 7 and 5), mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 83 minutes at 54c2015 (flow 4,453 s, sign-off step 1,843 s with eight jobs, unit tests 226 s, the twelve bench runs at 82 s in all), beside a placement's repair, two congestion probes and an equivalence run of this project, all six steps passed with the floorplan check's one listed miss and the same mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 64 minutes 32 s at b95d604 (flow 3,469 s, sign-off step 1,471 s with eight jobs, unit tests 177 s, the twelve bench runs at 57 s in all), beside two placements of this project, all six steps passed with the floorplan check's one listed miss; about 52 minutes at a2fbf50 (flow 2,742 s, sign-off step 1,171 s with eight jobs, unit tests 123 s), beside two global routes and a slew stage of this project, all six steps passed with the floorplan check's one listed miss; 24 minutes 16 s at 36887e8 (flow 1,027 s, sign-off step 1,136 s with eight jobs), beside the tree and repair of a placement of this project, with the same bench, mutant and coverage figures as 720bcd7 (coverage 99.64% and 99.40%); 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of 5ddcb67, af4fb06, 54c2015, b95d604, a2fbf50, 36887e8, 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
 | static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
 | core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 323.1 ps for the latest register and 60.6 ps of spread over 23,262 registers (mean 282.2 ps) for the RTL of 16d5baa; 321.0 ps for the latest register and 57.8 ps of spread over 22,470 registers (mean 284.9 ps) for the RTL of 60062ec; 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | place_origin, route_guide24, route_banks, route_chains |
 | setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -43.9 ps (TNS -0.63 ns) at SS, hold +8.4 ps at FF and +24.2 ps at SS for the RTL of 16d5baa with the SDFH flops sizable (repair_origin_sized), -65.5 ps (TNS -2.25 ns) without (repair_origin); setup -108.8 ps (TNS -9.57 ns) at SS, hold +6.7 ps at FF and +13.1 ps at SS for the RTL of 60062ec with the 24 by 18 um guide box (route_guide24), -165.9 ps for 38182fd with the earlier box (route_claims); setup -3.6 ps (TNS -0.01 ns) at SS, hold +9.5 ps at FF and +19.3 ps at SS, placement parasitics, RTL of 208aa16; -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS for the banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | repair_origin_sized, repair_origin, route_guide24, route_claims, route_repairs, route_banks, route_chains |
 | hold buffers after the repair | a few thousand (aim) | 11,855 on the RTL of 16d5baa (5,874 on data inputs from input ports, 2,349 on scan inputs from registers); 10,978 on the RTL of 60062ec (4,666 on data inputs from input ports, 2,938 on scan inputs from registers); 11,564 on the RTL of 208aa16 with the register files' 55 ps hold check (1,008 on register-file pins, 5,902 on data inputs from input ports); 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | repair_origin_sized, route_guide24, route_repairs, route_banks, route_chains, hold_buffer_vt |
 | global-route overflow | none | 0 for the current RTL (b95d604) at the flow's defaults in a clean-checkout `make signoff` of 4d56acf on two other machines (their log); 0 for the RTL of 208aa16 after 11 extra iterations, no square derated, router usage 48.98% on M2 to M7 and 8 gcells at 100% or more by its guides (46 for route_clock_rule); 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; 0 also with the marker square derated to 0.5 on M2 to M5 and the slew stage's 457 cells, after 19 extra iterations in 36 min 33 s; the route at 0.25 had not ended after 45 minutes of congestion iterations | the clean-checkout `make signoff` of 4d56acf on two other machines, route_repairs, route_derate (11b5a3e), route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
-| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -203.5 ps for the current RTL (b95d604) at the flow's defaults in a clean-checkout `make signoff` of 4d56acf on two other machines (their log), a listed miss of the route gate check; the repair after the tree of the same build here stood at -216.2 ps (TNS -145.0 ns) when it was stopped; -97.0 ps (TNS -5.58 ns), hold +10.0 ps at SS and -16.9 ps at FF for the RTL of 60062ec, no overflow (route_guide24); -40.5 ps (TNS -0.56 ns), hold +0.8 ps at SS and -2.4 ps at FF for the RTL of 208aa16; for the banked RTL -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | the clean-checkout `make signoff` of 4d56acf on two other machines, signoff_gate, route_guide24, route_repairs, route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
+| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -203.5 ps for the current RTL (b95d604) at the flow's defaults in a clean-checkout `make signoff` of 4d56acf on two other machines (their log), a listed miss of the route gate check; the repair after the tree of the same build here stood at -189.3 ps (TNS -124.2 ns) when it was stopped; -97.0 ps (TNS -5.58 ns), hold +10.0 ps at SS and -16.9 ps at FF for the RTL of 60062ec, no overflow (route_guide24); -40.5 ps (TNS -0.56 ns), hold +0.8 ps at SS and -2.4 ps at FF for the RTL of 208aa16; for the banked RTL -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | the clean-checkout `make signoff` of 4d56acf on two other machines, signoff_gate, route_guide24, route_repairs, route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
 | detailed-route markers | none | 51,255 after the third pass of the new route with the slew stage and the derated square (41,176 in the earlier route), the same counts on twelve and fourteen threads: 49 markers left in the derated square against 1,203, about 5,200 more around it; stopped; 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557), route_derate (11b5a3e, rerun at 00e2c7d's stages) |
 | setup and hold at SS and FF (func) | the specification's | -68.1 ps setup at SS (TNS -1.83 ns by the final stage) and -1.6 ps hold at FF by the sign-off command's timing reports, on the banked layout with 117 router markers after the Vt repair; before that repair -132.8 ps setup at SS (1,811 endpoints, TNS -61.4 ns) and -7.5 ps hold at FF (88 endpoints) by the sign-off command on the banked layout with 117 router markers left and no post-route repair; -1,027.8 ps and -62.0 ps on the congested layout of clean_8023950 | vt_repair (f56e09b), final_snapshot, clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 304.4 ps and 54.8 ps at SS over 22,522 register and 22 macro clock pins by `make check-layout` on the final stage's extraction of the banked layout (117 router markers left in it), the same after the Vt repair; 308.9 ps and 56.5 ps after the kit update's ECO, on the updated extraction; 510.3 ps and 152.9 ps on clean_8023950, clock nets routed without their rule | final_snapshot (efacdca), vt_repair and eco_vt (f56e09b), clean_8023950 |
@@ -359,7 +359,7 @@ it):
 - `make signoff` at this commit: its route gate check lists setup at SS
   on the global route as a known miss (`ROUTE_GATE_LISTED`, pending row
   `check-route-gate`): -203.5 ps against -50 ps in a clean-checkout `make
-  signoff` of 4d56acf on two other machines, and -216.2 ps after the
+  signoff` of 4d56acf on two other machines, and -189.3 ps after the
   tree in run signoff_gate, which was stopped in that repair at the
   landing. The build routes past the gate, but no run here has taken
   this RTL to the global route, a detailed route, GDS, the ECO, the
