@@ -217,8 +217,23 @@ commits move ``position`` up to ``ahead_position``. The run ends there, or
 as soon as the lagging set holds no pick in that span. Picks of the running
 set in that span belong to its next round and go only when nothing else
 can. Each pick keeps two flags in flops, whether it lies above ``position``
-and whether it lies above ``ahead_position``, so the offer compares no
-indices. The registers of one data picker are listed below.
+and whether it lies above ``ahead_position``, and each bank keeps which of
+its two picks comes first in the index order, so the offer compares no
+indices. Each set's start is also kept as a mask of the entries after it, so
+the searches start from flops.
+
+The commit arrives late from the arbiter, so the next state is formed for
+no commit and for a commit of each of the eight held picks, and the commit
+selects among the nine at the end. Each case then has its index in a flop,
+and its compares run beside the choice rather than behind it. Where a search
+result is placed against the position, the run's last commit or a pick of
+the same bank, the picker reduces the wanting entries at or below that point
+beside the search instead of comparing the index that the search returns.
+The picker offers ``bank_second``, the set of each bank's pick in the offer,
+and each bank's data reads select with it. The unit bench
+``tb_ptb_data_picker_lockstep`` runs the picker beside its form before this
+restructuring and compares the two at every cycle. The registers of one data
+picker are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +265,15 @@ indices. The registers of one data picker are listed below.
      - 7
      - 127
      - in every cycle, with the next start of set *s*
+   * - ``start_mask[s]``
+     - 128
+     - 0
+     - in every cycle, with the entries above the next start of set *s*
+   * - ``first_lower[b]``
+     - 1
+     - 0
+     - in every cycle, with whether the next first-set pick of bank *b* lies
+       at or below its next second-set pick
 
 Read data sent on the fast path needs nothing from the pickers. The fast path
 offers a beat in the cycle in which the beat is written, before its entry

@@ -19,6 +19,7 @@ module ptb_data_picker #(
     output logic              second,
     output logic [6:0]        index,
     output logic [3:0]        choice,
+    output logic [3:0]        bank_second,
     output logic [3:0][6:0]   first_bank_index,
     output logic [3:0][6:0]   second_bank_index
 );
@@ -31,44 +32,43 @@ module ptb_data_picker #(
     logic [1:0][3:0]      pick_held;
     logic [1:0][3:0]      pick_good;
     logic [1:0][3:0][6:0] pick_index;
-    logic [1:0][3:0][6:0] pick_next;
     logic [1:0][3:0]      pick_after;
     logic [1:0][3:0]      pick_beyond;
     logic [1:0][3:0]      pick_inside;
     logic [1:0][3:0]      pick_normal;
     logic [1:0][3:0]      pick_deferred;
     logic [1:0][3:0]      pick_passes;
+    logic [1:0][3:0]      search_found;
+    logic [1:0][3:0]      search_upper;
+    logic [1:0][3:0]      upper_below_other;
+    logic [1:0][3:0]      any_below_other;
+    logic [1:0][3:0][2:0] above_position;
+    logic [1:0][3:0][2:0] above_ahead;
+    logic [1:0][3:0][1:0] above_other;
+    logic [1:0][3:0]      following_after;
+    logic [1:0][3:0][6:0] search_next;
+    logic [1:0][3:0][6:0] search_following;
+    logic [1:0][3:0]      pick_earlier;
     logic [3:0]           first_ahead;
-    logic [3:0]           bank_second;
+    logic [3:0]           first_lower;
     logic [2:0][3:0]      view_choice;
     logic [2:0][3:0]      view_second;
     logic [2:0][6:0]      view_index;
-    logic [2:0]           view_passed;
-    logic [2:0]           view_inside;
     logic [2:0]           view_ready;
     logic [2:0]           view_shown;
     logic [6:0]           position;
-    logic [6:0]           position_next;
     logic                 ahead;
-    logic                 ahead_next;
     logic                 ahead_second;
-    logic                 ahead_second_next;
     logic [6:0]           ahead_position;
-    logic [6:0]           ahead_position_next;
-    logic                 position_to_ahead;
-    logic                 position_to_index;
-    logic                 ahead_to_index;
     logic                 ahead_above;
     logic                 ahead_equal;
-    logic                 ahead_above_next;
-    logic                 ahead_equal_next;
     logic [1:0][6:0]      set_start;
+    logic [1:0][127:0]    start_mask;
+    logic [1:0][127:0]    pick_after_mask;
     logic                 lagging_second;
     logic                 lagging_held_inside;
     logic                 lagging_busy;
-    logic                 served_inside;
     logic                 served;
-    logic                 passed;
 
     // Lowest set bit of a bank's slice as {found, index}, with a binary tree
     function automatic logic [7:0] first_in_bank(logic [SLICE-1:0] bits, int low);
@@ -118,7 +118,6 @@ module ptb_data_picker #(
         localparam int SIZE = (HIGH > LOW) ? HIGH - LOW : 0;
 
         logic [SLICE-1:0] members;
-        logic             first_lower;
         logic             first_before;
 
         assign members = SLICE'((64'd1 << SIZE) - 64'd1);
@@ -128,6 +127,10 @@ module ptb_data_picker #(
             logic [SLICE-1:0] after_start;
             logic [SLICE-1:0] after_pick;
             logic [SLICE-1:0] before_pick;
+            logic [SLICE-1:0] below_other;
+            logic [SLICE-1:0] up_to_other;
+            logic [SLICE-1:0] up_to_position;
+            logic [SLICE-1:0] up_to_ahead;
             logic [SLICE-1:0] candidates;
             logic [7:0]       upper_pick;
             logic [7:0]       following_pick;
@@ -136,24 +139,24 @@ module ptb_data_picker #(
             logic [6:0]       next_index;
             logic [6:0]       following_index;
             logic             pick_wraps;
-            logic             committed;
             logic             earlier;
-            logic             hidden;
-            logic             load;
             logic [7:0]       pick_key;
             logic             other_before;
-            logic             held_next;
-            logic             after_next;
-            logic             beyond_next;
-            logic             inside_next;
-            logic             deferred_next;
 
             for (genvar i = 0; i < SLICE; i++) begin : g_entry
                 assign held_entry[i]  = pick_held[set][bank] && members[i] &&
                                         (pick_index[set][bank] == 7'(LOW + i));
-                assign after_start[i] = ({1'b0, set_start[set]} + 8'd1 <= 8'(LOW + i));
+                assign after_start[i] = start_mask[set][LOW + i];
                 assign after_pick[i]  = ({1'b0, pick_index[set][bank]} + 8'd1 <= 8'(LOW + i));
+
+                if (i < BANK_ENTRIES && LOW + i < 128) begin : g_mask
+                    assign pick_after_mask[set][LOW + i] = after_pick[i];
+                end
                 assign before_pick[i] = (8'(LOW + i) + 8'd1 <= {1'b0, pick_index[set][bank]});
+                assign below_other[i] = (8'(LOW + i) + 8'd1 <= {1'b0, pick_index[!set][bank]});
+                assign up_to_other[i]    = (8'(LOW + i) < {1'b0, pick_index[!set][bank]} + 8'd1);
+                assign up_to_position[i] = (8'(LOW + i) < {1'b0, position} + 8'd1);
+                assign up_to_ahead[i]    = (8'(LOW + i) < {1'b0, ahead_position} + 8'd1);
             end
 
             // Search after the start, and after the pick for its commit
@@ -184,71 +187,49 @@ module ptb_data_picker #(
             assign earlier    = pick_wraps ? (((candidates & after_start) != '0) || ((candidates & before_pick) != '0)) :
                                              ((candidates & after_start & before_pick) != '0);
 
-            // Wait when the other set's commit passes the entry found
-            // The position moves to that commit, so the entry would lie
-            // behind it and hide the held pick or a later entry of the bank.
-            assign hidden    = served && (second != 1'(set)) &&
-                               ({!upper_pick[7], next_index} < {index <= set_start[set], index});
-            assign committed = served && choice[bank] && (bank_second[bank] == 1'(set));
-            assign load      = (pick_held[set][bank] && !pick_good[set][bank]) ||
-                               ((!pick_held[set][bank] || earlier) && !hidden) || committed;
-
-            always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    pick_held[set][bank] <= 1'b0;
-                end else if (load) begin
-                    pick_held[set][bank] <= found;
-                end
-            end
-
-            assign pick_next[set][bank] = !load     ? pick_index[set][bank] :
-                                          committed ? following_index : next_index;
-
-            // Load the index whether or not the search found an entry
-            always_ff @(posedge clk) begin
-                pick_index[set][bank] <= pick_next[set][bank];
-            end
-
-            always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    pick_after[set][bank]  <= 1'b0;
-                    pick_beyond[set][bank] <= 1'b0;
-                end else begin
-                    pick_after[set][bank]  <= after_next;
-                    pick_beyond[set][bank] <= beyond_next;
-                end
-            end
-
             // Place the pick in the order
             // The picks of the set that runs ahead that lie between the
             // position and the run's last commit belong to its next round,
             // and go only when nothing else can.
-            assign pick_inside[set][bank]   = ahead_above ? (pick_after[set][bank] && !pick_beyond[set][bank]) :
-                                                            (!ahead_equal &&
-                                                             (pick_after[set][bank] || !pick_beyond[set][bank]));
+            assign pick_inside[set][bank] = ahead_above ? (pick_after[set][bank] && !pick_beyond[set][bank]) :
+                                                          (!ahead_equal &&
+                                                           (pick_after[set][bank] || !pick_beyond[set][bank]));
 
-            // Keep whether the pick is deferred in flops
-            always_comb begin
-                held_next     = load ? found : pick_held[set][bank];
-                after_next    = position_to_index ? (pick_next[set][bank] > index) :
-                                position_to_ahead ? (pick_next[set][bank] > ahead_position) :
-                                                    (pick_next[set][bank] > position);
-                beyond_next   = ahead_to_index ? (pick_next[set][bank] > index) :
-                                                 (pick_next[set][bank] > ahead_position);
-                inside_next   = ahead_above_next ? (after_next && !beyond_next) :
-                                (!ahead_equal_next && (after_next || !beyond_next));
-                deferred_next = ahead_next && (ahead_second_next == 1'(set)) && inside_next;
-            end
+            // Find whether an entry lies below the other set's pick
+            // A commit of that pick would hide it, and the reductions run
+            // beside the search rather than behind it.
+            assign upper_below_other[set][bank] = (candidates & after_start & below_other) != '0;
+            assign any_below_other[set][bank]   = (candidates & below_other) != '0;
 
-            always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    pick_normal[set][bank]   <= 1'b0;
-                    pick_deferred[set][bank] <= 1'b0;
-                end else begin
-                    pick_normal[set][bank]   <= held_next && !deferred_next;
-                    pick_deferred[set][bank] <= held_next && deferred_next;
-                end
-            end
+            // Place the entries found against the position, the run's last
+            // commit and the other set's pick
+            // The first entry of a group lies above a point exactly when no
+            // entry of the group lies at or below it, so these reductions
+            // also run beside the search. Without an entry found nothing is
+            // held.
+            assign above_position[set][bank] = {
+                following_pick[7] ? ((candidates & after_pick & up_to_position) == '0) :
+                                    ((candidates & up_to_position) == '0),
+                upper_pick[7] ? ((candidates & after_start & up_to_position) == '0) :
+                                ((candidates & up_to_position) == '0),
+                pick_index[set][bank] > position};
+            assign above_ahead[set][bank] = {
+                following_pick[7] ? ((candidates & after_pick & up_to_ahead) == '0) :
+                                    ((candidates & up_to_ahead) == '0),
+                upper_pick[7] ? ((candidates & after_start & up_to_ahead) == '0) :
+                                ((candidates & up_to_ahead) == '0),
+                pick_index[set][bank] > ahead_position};
+            assign above_other[set][bank] = {
+                upper_pick[7] ? ((candidates & after_start & up_to_other) == '0) :
+                                ((candidates & up_to_other) == '0),
+                pick_index[set][bank] > pick_index[!set][bank]};
+            assign following_after[set][bank] = following_pick[7];
+
+            assign search_found[set][bank]     = found;
+            assign search_upper[set][bank]     = upper_pick[7];
+            assign search_next[set][bank]      = next_index;
+            assign search_following[set][bank] = following_index;
+            assign pick_earlier[set][bank]     = earlier;
 
             // Check whether a commit of this pick would pass the other set
             // A held pick of the other set between the start of the order and
@@ -270,9 +251,8 @@ module ptb_data_picker #(
 
         // Choose between the sets of the bank
         // A deferred pick goes only from a bank without another pick.
-        assign first_lower  = (pick_index[0][bank] <= pick_index[1][bank]);
         assign first_before = (pick_after[0][bank] && !pick_after[1][bank]) ||
-                              ((pick_after[0][bank] == pick_after[1][bank]) && first_lower);
+                              ((pick_after[0][bank] == pick_after[1][bank]) && first_lower[bank]);
         assign first_ahead[bank] = first_before;
 
         assign first_bank_index[bank]  = pick_index[0][bank];
@@ -363,13 +343,9 @@ module ptb_data_picker #(
         always_comb begin
             view_index[view]  = '0;
             view_shown[view]  = 1'b0;
-            view_passed[view] = 1'b0;
-            view_inside[view] = 1'b0;
             for (int bank = 0; bank < BANKS; bank++) begin
                 view_index[view]  |= view_choice[view][bank] ? pick_index[view_second[view][bank]][bank] : '0;
                 view_shown[view]  |= view_choice[view][bank] && view_second[view][bank];
-                view_passed[view] |= view_choice[view][bank] && pick_passes[view_second[view][bank]][bank];
-                view_inside[view] |= view_choice[view][bank] && pick_inside[view_second[view][bank]][bank];
             end
         end
 
@@ -382,8 +358,6 @@ module ptb_data_picker #(
         bank_second   = '0;
         index         = '0;
         second        = 1'b0;
-        passed        = 1'b0;
-        served_inside = 1'b0;
         valid         = 1'b0;
         for (int view = 0; view < 3; view++) begin
             if ((view == 0 && open_first && open_second) ||
@@ -393,8 +367,6 @@ module ptb_data_picker #(
                 bank_second   = view_second[view];
                 index         = view_index[view];
                 second        = view_shown[view];
-                passed        = view_passed[view];
-                served_inside = view_inside[view];
                 valid         = view_ready[view] && open_common;
             end
         end
@@ -409,113 +381,397 @@ module ptb_data_picker #(
     // Move the position with every commit
     assign served = advance && held;
 
-    // Choose where the position and the run's last commit go
-    // The choices are kept apart from the values, so that each pick's
-    // flags are compared with every candidate position at once.
-    always_comb begin
-        ahead_second_next = ahead_second;
-        position_to_ahead = ahead && !lagging_busy;
-        position_to_index = 1'b0;
-        ahead_to_index    = 1'b0;
-        ahead_next        = lagging_busy;
-        if (served) begin
-            if (lagging_busy && (second == lagging_second)) begin
-                if (served_inside) begin
-                    position_to_index = 1'b1;
-                    ahead_next        = (index != ahead_position);
-                end else if (passed) begin
-                    position_to_ahead = 1'b1;
-                    ahead_to_index    = 1'b1;
-                    ahead_second_next = second;
+    // Form the next state for each commit
+    // The commit arrives late from the arbiter, so the next state is formed
+    // for no commit and for a commit of each bank's pick of each set, and
+    // the commit only selects among them at the end. The offer's index is
+    // then a flop in each case, and the compares that follow it run beside
+    // the choice instead of behind it.
+    localparam int CASES = 2 * BANKS + 1;
+    localparam int NONE  = 2 * BANKS;
+
+    logic [CASES-1:0]                 case_take;
+    logic [CASES-1:0][1:0][3:0]       case_held;
+    logic [CASES-1:0][1:0][3:0][6:0]  case_pick;
+    logic [CASES-1:0][1:0][3:0]       case_after;
+    logic [CASES-1:0][1:0][3:0]       case_beyond;
+    logic [CASES-1:0][1:0][3:0]       case_normal;
+    logic [CASES-1:0][1:0][3:0]       case_deferred;
+    logic [CASES-1:0][6:0]            case_position;
+    logic [CASES-1:0][6:0]            case_ahead_position;
+    logic [CASES-1:0]                 case_ahead;
+    logic [CASES-1:0]                 case_ahead_second;
+    logic [CASES-1:0]                 case_ahead_above;
+    logic [CASES-1:0]                 case_ahead_equal;
+    logic [CASES-1:0][1:0][6:0]       case_start;
+    logic [CASES-1:0][1:0][3:0]       case_load;
+    logic [CASES-1:0][1:0][3:0]       case_commit;
+    logic [CASES-1:0][3:0]            case_first_lower;
+    logic [CASES-1:0][1:0]            case_start_taken;
+    logic [CASES-1:0][1:0]            case_start_ahead;
+
+    // Compare the candidate picks of the two sets of each bank
+    // Each pair is compared ahead, so that which of the two sets of a bank
+    // comes first is kept in a flop as well.
+    logic [3:0][2:0][2:0] lower_pair;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_pair
+        logic [2:0][6:0] first_candidate;
+        logic [2:0][6:0] second_candidate;
+
+        assign first_candidate  = {search_following[0][bank], search_next[0][bank], pick_index[0][bank]};
+        assign second_candidate = {search_following[1][bank], search_next[1][bank], pick_index[1][bank]};
+
+        for (genvar a = 0; a < 3; a++) begin : g_first
+            for (genvar b = 0; b < 3; b++) begin : g_second
+                assign lower_pair[bank][a][b] = (first_candidate[a] <= second_candidate[b]);
+            end
+        end
+    end
+
+    for (genvar k = 0; k < CASES; k++) begin : g_case
+        localparam bit SERVED     = (k != NONE);
+        localparam int TAKEN_BANK = (k == NONE) ? 0 : k / 2;
+        localparam int TAKEN_SET  = k % 2;
+
+        logic [6:0] taken_index;
+        logic       taken_inside;
+        logic       taken_passed;
+        logic       to_index;
+        logic       to_ahead;
+        logic       ahead_to_taken;
+        logic       run_next;
+        logic       run_second_next;
+        logic       above_next;
+        logic       equal_next;
+
+        assign taken_index  = pick_index[TAKEN_SET][TAKEN_BANK];
+        assign taken_inside = SERVED && pick_inside[TAKEN_SET][TAKEN_BANK];
+        assign taken_passed = SERVED && pick_passes[TAKEN_SET][TAKEN_BANK];
+
+        if (SERVED) begin : g_take
+            assign case_take[k] = choice[TAKEN_BANK] && (bank_second[TAKEN_BANK] == 1'(TAKEN_SET));
+        end else begin : g_none
+            assign case_take[k] = 1'b0;
+        end
+
+        // Choose where the position and the run's last commit go
+        always_comb begin
+            run_second_next = ahead_second;
+            to_ahead        = ahead && !lagging_busy;
+            to_index        = 1'b0;
+            ahead_to_taken  = 1'b0;
+            run_next        = lagging_busy;
+            if (SERVED) begin
+                if (lagging_busy && (1'(TAKEN_SET) == lagging_second)) begin
+                    if (taken_inside) begin
+                        to_index = 1'b1;
+                        run_next = (taken_index != ahead_position);
+                    end else if (taken_passed) begin
+                        to_ahead        = 1'b1;
+                        ahead_to_taken  = 1'b1;
+                        run_second_next = 1'(TAKEN_SET);
+                    end else begin
+                        to_index = 1'b1;
+                        run_next = 1'b0;
+                    end
+                end else if (lagging_busy) begin
+                    ahead_to_taken = 1'b1;
+                end else if (taken_passed) begin
+                    run_next        = 1'b1;
+                    run_second_next = 1'(TAKEN_SET);
+                    ahead_to_taken  = 1'b1;
                 end else begin
-                    position_to_index = 1'b1;
-                    ahead_next        = 1'b0;
+                    to_index = 1'b1;
                 end
-            end else if (lagging_busy) begin
-                ahead_to_index = 1'b1;
-            end else if (passed) begin
-                ahead_next        = 1'b1;
-                ahead_second_next = second;
-                ahead_to_index    = 1'b1;
-            end else begin
-                position_to_index = 1'b1;
             end
+        end
+
+        assign case_position[k]       = to_index ? taken_index :
+                                        to_ahead ? ahead_position : position;
+        assign case_ahead_position[k] = ahead_to_taken ? taken_index : ahead_position;
+        assign case_ahead[k]          = run_next;
+        assign case_ahead_second[k]   = run_second_next;
+
+        // Compare the run's last commit with the position
+        always_comb begin
+            case ({to_index, to_ahead, ahead_to_taken})
+                3'b000: begin
+                    above_next = ahead_above;
+                    equal_next = ahead_equal;
+                end
+                3'b001: begin
+                    above_next = (taken_index > position);
+                    equal_next = (taken_index == position);
+                end
+                3'b010: begin
+                    above_next = 1'b0;
+                    equal_next = 1'b1;
+                end
+                3'b011: begin
+                    above_next = (taken_index > ahead_position);
+                    equal_next = (taken_index == ahead_position);
+                end
+                3'b100, 3'b110: begin
+                    above_next = (ahead_position > taken_index);
+                    equal_next = (ahead_position == taken_index);
+                end
+                default: begin
+                    above_next = 1'b0;
+                    equal_next = 1'b1;
+                end
+            endcase
+        end
+
+        assign case_ahead_above[k] = above_next;
+        assign case_ahead_equal[k] = equal_next;
+
+        for (genvar set = 0; set < 2; set++) begin : g_start
+            logic runs;
+
+            assign runs = run_next && (run_second_next == 1'(set));
+            assign case_start[k][set]       = runs ? case_ahead_position[k] : case_position[k];
+            assign case_start_taken[k][set] = runs ? ahead_to_taken : to_index;
+            assign case_start_ahead[k][set] = runs ? !ahead_to_taken : (!to_index && to_ahead);
+        end
+
+        // Load each pick and place it in the order
+        for (genvar set = 0; set < 2; set++) begin : g_set
+            for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+                logic       hidden;
+                logic       committed;
+                logic       load;
+                logic [2:0] above_taken;
+                logic       after_next;
+                logic       beyond_next;
+                logic       inside_next;
+                logic       deferred_next;
+                logic       held_next;
+
+                // Wait when the other set's commit passes the entry found
+                // The position moves to that commit, so the entry would lie
+                // behind it and hide the held pick or a later entry of the bank.
+                // A commit in a lower bank passes no entry of this bank
+                // that lies after the start, and one in a higher bank passes
+                // all of them. Without an entry found nothing is loaded.
+                if (SERVED && (TAKEN_SET != set)) begin : g_hidden
+                    logic taken_wraps;
+                    logic upper_below;
+                    logic any_below;
+
+                    assign taken_wraps = (taken_index <= set_start[set]);
+                    if (TAKEN_BANK == bank) begin : g_same_bank
+                        assign upper_below = upper_below_other[set][bank];
+                        assign any_below   = any_below_other[set][bank];
+                    end else begin : g_other_bank
+                        assign upper_below = (TAKEN_BANK > bank);
+                        assign any_below   = (TAKEN_BANK > bank) && search_found[set][bank];
+                    end
+                    assign hidden = search_upper[set][bank] ? (taken_wraps || upper_below) :
+                                                              (taken_wraps && any_below);
+                end else begin : g_shown
+                    assign hidden = 1'b0;
+                end
+
+                assign committed = SERVED && (TAKEN_BANK == bank) && (TAKEN_SET == set);
+                assign load      = (pick_held[set][bank] && !pick_good[set][bank]) ||
+                                   ((!pick_held[set][bank] || pick_earlier[set][bank]) && !hidden) || committed;
+                assign held_next = load ? search_found[set][bank] : pick_held[set][bank];
+
+                assign case_held[k][set][bank]   = held_next;
+                assign case_load[k][set][bank]   = load;
+                assign case_commit[k][set][bank] = committed;
+                assign case_pick[k][set][bank] = !load     ? pick_index[set][bank] :
+                                                 committed ? search_following[set][bank] :
+                                                             search_next[set][bank];
+
+                // Compare the candidates with the commit
+                // Banks hold consecutive indices, so a commit in another bank
+                // lies above or below every held pick of this bank. A pick
+                // that is not held keeps flags that nothing reads.
+                if (!SERVED) begin : g_no_commit
+                    assign above_taken = '0;
+                end else if ((TAKEN_BANK == bank) && (TAKEN_SET == set)) begin : g_own_pick
+                    assign above_taken = {following_after[set][bank], 2'b00};
+                end else if (TAKEN_BANK == bank) begin : g_other_pick
+                    assign above_taken = {1'b0, above_other[set][bank]};
+                end else begin : g_other_bank
+                    assign above_taken = {3{bank > TAKEN_BANK}};
+                end
+
+                // Take the compare of the candidate that loads
+                function automatic logic pick_compare(logic [2:0] above, logic load_pick, logic commit_pick);
+                    return !load_pick   ? above[0] :
+                           commit_pick  ? above[2] : above[1];
+                endfunction
+
+                assign after_next    = to_index ? pick_compare(above_taken, load, committed) :
+                                       to_ahead ? pick_compare(above_ahead[set][bank], load, committed) :
+                                                  pick_compare(above_position[set][bank], load, committed);
+                assign beyond_next   = ahead_to_taken ? pick_compare(above_taken, load, committed) :
+                                                        pick_compare(above_ahead[set][bank], load, committed);
+                assign inside_next   = above_next ? (after_next && !beyond_next) :
+                                       (!equal_next && (after_next || !beyond_next));
+                assign deferred_next = run_next && (run_second_next == 1'(set)) && inside_next;
+
+                assign case_after[k][set][bank]    = after_next;
+                assign case_beyond[k][set][bank]   = beyond_next;
+                assign case_normal[k][set][bank]   = held_next && !deferred_next;
+                assign case_deferred[k][set][bank] = held_next && deferred_next;
+            end
+        end
+
+        // Order the next picks of the two sets of each bank
+        for (genvar bank = 0; bank < BANKS; bank++) begin : g_lower
+            logic [1:0] first_select;
+            logic [1:0] second_select;
+
+            assign first_select  = !case_load[k][0][bank] ? 2'd0 : case_commit[k][0][bank] ? 2'd2 : 2'd1;
+            assign second_select = !case_load[k][1][bank] ? 2'd0 : case_commit[k][1][bank] ? 2'd2 : 2'd1;
+            assign case_first_lower[k][bank] = lower_pair[bank][first_select][second_select];
         end
     end
 
-    assign position_next       = position_to_index ? index :
-                                 position_to_ahead ? ahead_position : position;
-    assign ahead_position_next = ahead_to_index ? index : ahead_position;
+    // Select the case of the commit
+    // The choice selects among the commits, and the late advance only
+    // between that and no commit.
+    logic [1:0][3:0]      held_taken;
+    logic [1:0][3:0][6:0] pick_taken;
+    logic [1:0][3:0]      after_taken;
+    logic [1:0][3:0]      beyond_taken;
+    logic [1:0][3:0]      normal_taken;
+    logic [1:0][3:0]      deferred_taken;
+    logic [6:0]           position_taken;
+    logic [6:0]           ahead_position_taken;
+    logic                 ahead_taken;
+    logic                 ahead_second_taken;
+    logic                 ahead_above_taken;
+    logic                 ahead_equal_taken;
+    logic [1:0][6:0]      start_taken;
+    logic [3:0]           first_lower_taken;
+    logic [1:0]           start_to_taken;
+    logic [1:0]           start_to_ahead;
 
-    // Compare the run's last commit with the position for each choice
     always_comb begin
-        case ({position_to_index, position_to_ahead, ahead_to_index})
-            3'b000: begin
-                ahead_above_next = ahead_above;
-                ahead_equal_next = ahead_equal;
-            end
-            3'b001: begin
-                ahead_above_next = (index > position);
-                ahead_equal_next = (index == position);
-            end
-            3'b010: begin
-                ahead_above_next = 1'b0;
-                ahead_equal_next = 1'b1;
-            end
-            3'b011: begin
-                ahead_above_next = (index > ahead_position);
-                ahead_equal_next = (index == ahead_position);
-            end
-            3'b100, 3'b110: begin
-                ahead_above_next = (ahead_position > index);
-                ahead_equal_next = (ahead_position == index);
-            end
-            default: begin
-                ahead_above_next = 1'b0;
-                ahead_equal_next = 1'b1;
-            end
-        endcase
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            position    <= 7'd127;
-            ahead       <= 1'b0;
-            ahead_above <= 1'b0;
-            ahead_equal <= 1'b1;
-        end else begin
-            position    <= position_next;
-            ahead       <= ahead_next;
-            ahead_above <= ahead_above_next;
-            ahead_equal <= ahead_equal_next;
+        held_taken           = '0;
+        pick_taken           = '0;
+        after_taken          = '0;
+        beyond_taken         = '0;
+        normal_taken         = '0;
+        deferred_taken       = '0;
+        position_taken       = '0;
+        ahead_position_taken = '0;
+        ahead_taken          = 1'b0;
+        ahead_second_taken   = 1'b0;
+        ahead_above_taken    = 1'b0;
+        ahead_equal_taken    = 1'b0;
+        start_taken          = '0;
+        first_lower_taken    = '0;
+        start_to_taken       = '0;
+        start_to_ahead       = '0;
+        for (int k = 0; k < NONE; k++) begin
+            held_taken           |= case_take[k] ? case_held[k] : '0;
+            pick_taken           |= case_take[k] ? case_pick[k] : '0;
+            after_taken          |= case_take[k] ? case_after[k] : '0;
+            beyond_taken         |= case_take[k] ? case_beyond[k] : '0;
+            normal_taken         |= case_take[k] ? case_normal[k] : '0;
+            deferred_taken       |= case_take[k] ? case_deferred[k] : '0;
+            position_taken       |= case_take[k] ? case_position[k] : '0;
+            ahead_position_taken |= case_take[k] ? case_ahead_position[k] : '0;
+            ahead_taken          |= case_take[k] && case_ahead[k];
+            ahead_second_taken   |= case_take[k] && case_ahead_second[k];
+            ahead_above_taken    |= case_take[k] && case_ahead_above[k];
+            ahead_equal_taken    |= case_take[k] && case_ahead_equal[k];
+            start_taken          |= case_take[k] ? case_start[k] : '0;
+            first_lower_taken    |= case_take[k] ? case_first_lower[k] : '0;
+            start_to_taken       |= case_take[k] ? case_start_taken[k] : '0;
+            start_to_ahead       |= case_take[k] ? case_start_ahead[k] : '0;
         end
     end
 
+    // Keep each set's start as a mask of the entries after it
+    // The searches then start from flops. The start moves to the position,
+    // the run's last commit or the commit, so the mask takes one of three
+    // masks, and a commit in another bank lies above or below every entry
+    // of a bank.
+    logic [127:0]    position_mask;
+    logic [127:0]    ahead_mask;
+    logic [127:0]    taken_mask;
+    logic [1:0][127:0] start_commit_mask;
+    logic [1:0][127:0] start_held_mask;
+
+    for (genvar entry = 0; entry < 128; entry++) begin : g_start_mask
+        localparam int BANK = (entry / BANK_ENTRIES < BANKS) ? entry / BANK_ENTRIES : BANKS - 1;
+
+        assign position_mask[entry] = ({1'b0, position} + 8'd1 <= 8'(entry));
+        assign ahead_mask[entry]    = ({1'b0, ahead_position} + 8'd1 <= 8'(entry));
+
+        if (entry < BANKS * BANK_ENTRIES) begin : g_member
+            logic chosen_below;
+
+            assign chosen_below = (BANK > 0) && ((choice & ((4'b0001 << BANK) - 4'b0001)) != '0);
+            assign taken_mask[entry] = choice[BANK] ? pick_after_mask[bank_second[BANK]][entry] : chosen_below;
+        end else begin : g_outside
+            assign taken_mask[entry] = 1'b0;
+        end
+    end
+
+    for (genvar set = 0; set < 2; set++) begin : g_start_next
+        assign start_commit_mask[set] = start_to_taken[set] ? taken_mask :
+                                        start_to_ahead[set] ? ahead_mask : position_mask;
+        assign start_held_mask[set]   = case_start_ahead[NONE][set] ? ahead_mask : position_mask;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            start_mask <= '0;
+        end else begin
+            start_mask <= served ? start_commit_mask : start_held_mask;
+        end
+    end
+
+    // Keep the picks
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pick_held     <= '0;
+            pick_after    <= '0;
+            pick_beyond   <= '0;
+            pick_normal   <= '0;
+            pick_deferred <= '0;
+            first_lower   <= '0;
+        end else begin
+            pick_held     <= served ? held_taken : case_held[NONE];
+            pick_after    <= served ? after_taken : case_after[NONE];
+            pick_beyond   <= served ? beyond_taken : case_beyond[NONE];
+            pick_normal   <= served ? normal_taken : case_normal[NONE];
+            pick_deferred <= served ? deferred_taken : case_deferred[NONE];
+            first_lower   <= served ? first_lower_taken : case_first_lower[NONE];
+        end
+    end
+
+    // Load the index whether or not the search found an entry
+    always_ff @(posedge clk) begin
+        pick_index <= served ? pick_taken : case_pick[NONE];
+    end
+
+    // Keep the order
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            position       <= 7'd127;
+            ahead          <= 1'b0;
+            ahead_above    <= 1'b0;
+            ahead_equal    <= 1'b1;
             ahead_position <= 7'd127;
+            ahead_second   <= 1'b0;
+            set_start      <= {7'd127, 7'd127};
         end else begin
-            ahead_position <= ahead_position_next;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            ahead_second <= 1'b0;
-        end else begin
-            ahead_second <= ahead_second_next;
-        end
-    end
-
-    // Keep each set's start in a flop
-    for (genvar set = 0; set < 2; set++) begin : g_start
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                set_start[set] <= 7'd127;
-            end else begin
-                set_start[set] <= (ahead_next && (ahead_second_next == 1'(set))) ? ahead_position_next :
-                                                                                 position_next;
-            end
+            position       <= served ? position_taken : case_position[NONE];
+            ahead          <= served ? ahead_taken : case_ahead[NONE];
+            ahead_above    <= served ? ahead_above_taken : case_ahead_above[NONE];
+            ahead_equal    <= served ? ahead_equal_taken : case_ahead_equal[NONE];
+            ahead_position <= served ? ahead_position_taken : case_ahead_position[NONE];
+            ahead_second   <= served ? ahead_second_taken : case_ahead_second[NONE];
+            set_start      <= served ? start_taken : case_start[NONE];
         end
     end
 

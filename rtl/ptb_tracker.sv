@@ -1898,9 +1898,11 @@ module ptb_tracker #(
     logic [3:0]   pick_host_data_choice;
     logic [3:0][6:0] pick_host_data_first_index;
     logic            pick_host_data_second;
+    logic [3:0]      pick_host_data_bank_second;
+    logic [3:0]      pick_chi_data_bank_second;
+    logic            pick_chi_data_second;
     logic [3:0]   pick_chi_data_choice;
     logic [3:0][6:0] pick_chi_data_first_index;
-    logic            pick_chi_data_second;
     logic [3:0][6:0] pick_host_data_second_index;
     logic [3:0][6:0] pick_chi_data_second_index;
     logic         memdata_pick;
@@ -1960,6 +1962,7 @@ module ptb_tracker #(
         .first             (memdata_pick),
         .index             (pick_host_data_index),
         .choice            (pick_host_data_choice),
+        .bank_second       (pick_host_data_bank_second),
         .second            (pick_host_data_second),
         .first_bank_index  (pick_host_data_first_index),
         .second_bank_index (pick_host_data_second_index)
@@ -1983,6 +1986,7 @@ module ptb_tracker #(
         .first             (compdata_pick),
         .index             (pick_chi_data_index),
         .choice            (pick_chi_data_choice),
+        .bank_second       (pick_chi_data_bank_second),
         .second            (pick_chi_data_second),
         .first_bank_index  (pick_chi_data_first_index),
         .second_bank_index (pick_chi_data_second_index)
@@ -2083,10 +2087,10 @@ module ptb_tracker #(
             assign host_issue_select[i] = MEMBER && (host_issue_bank_index[bank] == 7'(LOW + i));
             assign requester_select[i]  = MEMBER && (requester_bank_index[bank] == 7'(LOW + i));
             assign answer_select[i]     = MEMBER && (pick_answer_bank_index[bank] == 7'(LOW + i));
-            assign host_data_select[i]  = MEMBER && (pick_host_data_second ?
+            assign host_data_select[i]  = MEMBER && (pick_host_data_bank_second[bank] ?
                                                      (pick_host_data_second_index[bank] == 7'(LOW + i)) :
                                                      (pick_host_data_first_index[bank] == 7'(LOW + i)));
-            assign chi_data_select[i]   = MEMBER && (pick_chi_data_second ?
+            assign chi_data_select[i]   = MEMBER && (pick_chi_data_bank_second[bank] ?
                                                      (pick_chi_data_second_index[bank] == 7'(LOW + i)) :
                                                      (pick_chi_data_first_index[bank] == 7'(LOW + i)));
         end

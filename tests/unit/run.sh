@@ -149,6 +149,11 @@ for seed in 1 2 3 4; do
         "$unit_dir/tb_ptb_picker.sv" \
         -- +seed=$seed +cycles=40000 +listed=output_wait
 done
+# Run the data picker in lockstep with its reference at 96, 100 and 128 entries
+for seed in 1 2; do
+    REUSE=1 RUN_TAG=_seed$seed simulate tb_ptb_data_picker_lockstep "$rtl_dir/ptb_pkg.sv" "$unit_dir/ptb_data_picker_ref.sv" \
+        "$rtl_dir/ptb_data_picker.sv" "$unit_dir/tb_ptb_data_picker_lockstep.sv" -- +seed=$seed +cycles=300000
+done
 if [ -f "$unit_dir/tb_ptb_cfg.sv" ]; then
     for seed in 1 2 3; do
         # shellcheck disable=SC2086
