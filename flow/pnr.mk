@@ -62,6 +62,9 @@ export PNR_TIMING_DRIVEN ?= 1
 export PNR_PLACE_REPAIR  ?= 1
 export PNR_PLACE_REPAIR_TNS    ?= 20
 export PNR_PLACE_REPAIR_PASSES ?= 6
+# How far, in um, legalization may move a cell that finds no site within
+# the default reach
+export PNR_PLACE_REACH ?= 80
 # Inflate cells where the placer's estimate is congested, which took the
 # probe's overflow down by a factor of five (run place_routability)
 export PNR_ROUTABILITY_DRIVEN ?= 1

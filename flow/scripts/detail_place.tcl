@@ -6,7 +6,17 @@ read_stage 4_global_place
 read_constraints
 
 # Legalize and check the rows
-detailed_placement
+# Cells that global placement packed into the south strip's east corner,
+# beside the fabric data ports, found no site within the default reach
+# (DPL-0036 on 17 flops of the fabric data queue), so a second try lets the
+# cells that are left move further.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "Legalization at the default reach failed ($message); second try with a reach of [setting PNR_PLACE_REACH] um"
+    detailed_placement -max_displacement [setting PNR_PLACE_REACH]
+  }
+}
+legalize
 optimize_mirroring
 check_placement -verbose
 
@@ -18,7 +28,7 @@ if {[setting PNR_PLACE_REPAIR]} {
   set_dont_use [setting PNR_DONT_USE]
   estimate_parasitics -placement
   repair_timing -setup -repair_tns [setting PNR_PLACE_REPAIR_TNS] -max_passes [setting PNR_PLACE_REPAIR_PASSES]
-  detailed_placement
+  legalize
   check_placement -verbose
 }
 
