@@ -2061,6 +2061,19 @@ module ptb_tracker #(
     logic [3:0]       chi_data_alone_bank;
     logic [3:0]       host_data_upper_bank;
     logic [3:0]       chi_data_upper_bank;
+    logic [1:0][3:0][22:0] host_data_field_set;
+    logic [1:0][3:0][22:0] chi_data_field_set;
+    logic [1:0][3:0][7:0]  chi_data_origin_set;
+    logic [1:0][3:0][6:0]  host_data_link_set;
+    logic [1:0][3:0][6:0]  chi_data_link_set;
+    logic [1:0][3:0][4:0]  host_data_gen_set;
+    logic [1:0][3:0][4:0]  chi_data_gen_set;
+    logic [1:0][3:0][2:0]  host_data_kind_set;
+    logic [1:0][3:0][2:0]  chi_data_kind_set;
+    logic [1:0][3:0]       host_data_alone_set;
+    logic [1:0][3:0]       chi_data_alone_set;
+    logic [1:0][3:0]       host_data_upper_set;
+    logic [1:0][3:0]       chi_data_upper_set;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_pick_bank
         localparam int SIZE  = 2 * ((TRACKER_ENTRIES + 7) / 8);
@@ -2073,8 +2086,8 @@ module ptb_tracker #(
         logic [SLICE-1:0] host_issue_select;
         logic [SLICE-1:0] requester_select;
         logic [SLICE-1:0] answer_select;
-        logic [SLICE-1:0] host_data_select;
-        logic [SLICE-1:0] chi_data_select;
+        logic [1:0][SLICE-1:0] host_data_select;
+        logic [1:0][SLICE-1:0] chi_data_select;
 
         // Decode each held index within the bank
         // A Cmp carries the host's tag from the record, so of the two answer
@@ -2087,21 +2100,21 @@ module ptb_tracker #(
             assign host_issue_select[i] = MEMBER && (host_issue_bank_index[bank] == 7'(LOW + i));
             assign requester_select[i]  = MEMBER && (requester_bank_index[bank] == 7'(LOW + i));
             assign answer_select[i]     = MEMBER && (pick_answer_bank_index[bank] == 7'(LOW + i));
-            assign host_data_select[i]  = MEMBER && (pick_host_data_bank_second[bank] ?
-                                                     (pick_host_data_second_index[bank] == 7'(LOW + i)) :
-                                                     (pick_host_data_first_index[bank] == 7'(LOW + i)));
-            assign chi_data_select[i]   = MEMBER && (pick_chi_data_bank_second[bank] ?
-                                                     (pick_chi_data_second_index[bank] == 7'(LOW + i)) :
-                                                     (pick_chi_data_first_index[bank] == 7'(LOW + i)));
+            assign host_data_select[0][i] = MEMBER && (pick_host_data_first_index[bank] == 7'(LOW + i));
+            assign host_data_select[1][i] = MEMBER && (pick_host_data_second_index[bank] == 7'(LOW + i));
+            assign chi_data_select[0][i]  = MEMBER && (pick_chi_data_first_index[bank] == 7'(LOW + i));
+            assign chi_data_select[1][i]  = MEMBER && (pick_chi_data_second_index[bank] == 7'(LOW + i));
         end
 
         // Read the flags
         assign host_issue_upper_bank[bank] = (host_issue_select & entry_upper[LOW +: SLICE]) != '0;
         assign requester_comp_bank[bank]   = (requester_select & want_comp[LOW +: SLICE]) != '0;
-        assign host_data_alone_bank[bank]  = (host_data_select & entry_alone[LOW +: SLICE]) != '0;
-        assign chi_data_alone_bank[bank]   = (chi_data_select & entry_alone[LOW +: SLICE]) != '0;
-        assign host_data_upper_bank[bank]  = (host_data_select & entry_upper[LOW +: SLICE]) != '0;
-        assign chi_data_upper_bank[bank]   = (chi_data_select & entry_upper[LOW +: SLICE]) != '0;
+        for (genvar set = 0; set < 2; set++) begin : g_data_flags
+            assign host_data_alone_set[set][bank] = (host_data_select[set] & entry_alone[LOW +: SLICE]) != '0;
+            assign chi_data_alone_set[set][bank]  = (chi_data_select[set] & entry_alone[LOW +: SLICE]) != '0;
+            assign host_data_upper_set[set][bank] = (host_data_select[set] & entry_upper[LOW +: SLICE]) != '0;
+            assign chi_data_upper_set[set][bank]  = (chi_data_select[set] & entry_upper[LOW +: SLICE]) != '0;
+        end
 
         // Read the fields
         // The selects are one-hot, so the reads are OR trees rather than
@@ -2113,15 +2126,6 @@ module ptb_tracker #(
             host_issue_opcode_bank[bank] = '0;
             requester_gen_bank[bank]     = '0;
             answer_field_bank[bank]      = '0;
-            host_data_field_bank[bank]   = '0;
-            chi_data_field_bank[bank]    = '0;
-            chi_data_origin_bank[bank]   = '0;
-            host_data_link_bank[bank]    = '0;
-            chi_data_link_bank[bank]     = '0;
-            host_data_gen_bank[bank]     = '0;
-            chi_data_gen_bank[bank]      = '0;
-            host_data_kind_bank[bank]    = '0;
-            chi_data_kind_bank[bank]     = '0;
             for (int i = LOW; i < HIGH; i++) begin
                 snoop_gen_bank[bank]         |= snoop_select[i-LOW] ? entry_gen[i] : '0;
                 request_gen_bank[bank]       |= request_select[i-LOW] ? entry_gen[i] : '0;
@@ -2129,17 +2133,57 @@ module ptb_tracker #(
                 host_issue_opcode_bank[bank] |= host_issue_select[i-LOW] ? entry_field[i][17:13] : '0;
                 requester_gen_bank[bank]     |= requester_select[i-LOW] ? entry_gen[i] : '0;
                 answer_field_bank[bank]      |= answer_select[i-LOW] ? entry_field[i][13:0] : '0;
-                host_data_field_bank[bank]   |= host_data_select[i-LOW] ? entry_field[i] : '0;
-                chi_data_field_bank[bank]    |= chi_data_select[i-LOW] ? entry_field[i] : '0;
-                chi_data_origin_bank[bank]   |= chi_data_select[i-LOW] ? entry_origin_high[i] : '0;
-                host_data_link_bank[bank]    |= host_data_select[i-LOW] ? entry_link[i] : '0;
-                chi_data_link_bank[bank]     |= chi_data_select[i-LOW] ? entry_link[i] : '0;
-                host_data_gen_bank[bank]     |= host_data_select[i-LOW] ? entry_id_gen[i] : '0;
-                chi_data_gen_bank[bank]      |= chi_data_select[i-LOW] ? entry_id_gen[i] : '0;
-                host_data_kind_bank[bank]    |= host_data_select[i-LOW] ? entry_data_kind[i] : '0;
-                chi_data_kind_bank[bank]     |= chi_data_select[i-LOW] ? entry_data_kind[i] : '0;
             end
         end
+    end
+
+    // Read both data picks of each bank
+    // Each bank reads the picks of both sets from their held indices, and
+    // the offer's set for the bank selects between the two reads, so the
+    // late set choice steers 4 x 2 results instead of every entry's read.
+    for (genvar bank = 0; bank < 4; bank++) begin : g_data_read
+        localparam int SIZE = 2 * ((TRACKER_ENTRIES + 7) / 8);
+        localparam int LOW  = bank * SIZE;
+        localparam int HIGH = (LOW + SIZE < TRACKER_ENTRIES) ? LOW + SIZE : TRACKER_ENTRIES;
+
+        for (genvar set = 0; set < 2; set++) begin : g_set
+            always_comb begin
+                host_data_field_set[set][bank] = '0;
+                chi_data_field_set[set][bank]  = '0;
+                chi_data_origin_set[set][bank] = '0;
+                host_data_link_set[set][bank]  = '0;
+                chi_data_link_set[set][bank]   = '0;
+                host_data_gen_set[set][bank]   = '0;
+                chi_data_gen_set[set][bank]    = '0;
+                host_data_kind_set[set][bank]  = '0;
+                chi_data_kind_set[set][bank]   = '0;
+                for (int i = LOW; i < HIGH; i++) begin
+                    host_data_field_set[set][bank] |= g_pick_bank[bank].host_data_select[set][i-LOW] ? entry_field[i] : '0;
+                    chi_data_field_set[set][bank]  |= g_pick_bank[bank].chi_data_select[set][i-LOW] ? entry_field[i] : '0;
+                    chi_data_origin_set[set][bank] |= g_pick_bank[bank].chi_data_select[set][i-LOW] ? entry_origin_high[i] : '0;
+                    host_data_link_set[set][bank]  |= g_pick_bank[bank].host_data_select[set][i-LOW] ? entry_link[i] : '0;
+                    chi_data_link_set[set][bank]   |= g_pick_bank[bank].chi_data_select[set][i-LOW] ? entry_link[i] : '0;
+                    host_data_gen_set[set][bank]   |= g_pick_bank[bank].host_data_select[set][i-LOW] ? entry_id_gen[i] : '0;
+                    chi_data_gen_set[set][bank]    |= g_pick_bank[bank].chi_data_select[set][i-LOW] ? entry_id_gen[i] : '0;
+                    host_data_kind_set[set][bank]  |= g_pick_bank[bank].host_data_select[set][i-LOW] ? entry_data_kind[i] : '0;
+                    chi_data_kind_set[set][bank]   |= g_pick_bank[bank].chi_data_select[set][i-LOW] ? entry_data_kind[i] : '0;
+                end
+            end
+        end
+
+        assign host_data_field_bank[bank]  = host_data_field_set[pick_host_data_bank_second[bank]][bank];
+        assign chi_data_field_bank[bank]   = chi_data_field_set[pick_chi_data_bank_second[bank]][bank];
+        assign chi_data_origin_bank[bank]  = chi_data_origin_set[pick_chi_data_bank_second[bank]][bank];
+        assign host_data_link_bank[bank]   = host_data_link_set[pick_host_data_bank_second[bank]][bank];
+        assign chi_data_link_bank[bank]    = chi_data_link_set[pick_chi_data_bank_second[bank]][bank];
+        assign host_data_gen_bank[bank]    = host_data_gen_set[pick_host_data_bank_second[bank]][bank];
+        assign chi_data_gen_bank[bank]     = chi_data_gen_set[pick_chi_data_bank_second[bank]][bank];
+        assign host_data_kind_bank[bank]   = host_data_kind_set[pick_host_data_bank_second[bank]][bank];
+        assign chi_data_kind_bank[bank]    = chi_data_kind_set[pick_chi_data_bank_second[bank]][bank];
+        assign host_data_alone_bank[bank]  = host_data_alone_set[pick_host_data_bank_second[bank]][bank];
+        assign chi_data_alone_bank[bank]   = chi_data_alone_set[pick_chi_data_bank_second[bank]][bank];
+        assign host_data_upper_bank[bank]  = host_data_upper_set[pick_host_data_bank_second[bank]][bank];
+        assign chi_data_upper_bank[bank]   = chi_data_upper_set[pick_chi_data_bank_second[bank]][bank];
     end
 
     // Take the chosen bank's fields
