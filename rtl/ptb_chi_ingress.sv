@@ -34,6 +34,9 @@ module ptb_chi_ingress #(
     // opcode table MAP_TO_HOST, bits 6 and 5 of an entry are reserved
     output logic [4:0]   map_index,
     input  logic [7:0]   map_entry,
+    input  logic         map_enable_write,
+    input  logic [4:0]   map_enable_index,
+    input  logic         map_enable_value,
     /* verilator lint_on UNUSEDSIGNAL */
 
     // fabric lookup port of the tracker
@@ -209,10 +212,25 @@ module ptb_chi_ingress #(
     assign request_pair = req_head[70];
     assign request_ack  = req_head[71];
 
+    // Keep a copy of the table's enable bits, written with the table
+    // The head checks its own opcode in the copy, so the drop decision and
+    // the allocator's take do not wait for the lookup in the table.
+    logic [31:0] map_enabled;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 32; i++) begin
+                map_enabled[i] <= ptb_cfg_pkg::MAP_TO_HOST_RESET[8*i + 7];
+            end
+        end else if (map_enable_write) begin
+            map_enabled[map_enable_index] <= map_enable_value;
+        end
+    end
+
     // A request leaves when it can allocate, or when it is dropped
     assign go        = req_head_valid && (!known || (request_pair ? pair_available : single_available));
     assign map_index = opcode[4:0];
-    assign supported = known && map_entry[7];
+    assign supported = known && map_enabled[opcode[4:0]];
 
     assign req_pop       = go;
     assign request_valid = go && supported;
