@@ -103,6 +103,11 @@ place_select         see note     global placement       n/a       n/a          
                                   (diverged)
 signoff_gate         4d56acf      repair (stopped)       -189.3    -124.2       n/a    n/a       n/a      n/a
 signoff_unbuilt      af4fb06      sign-off, no layout    n/a       n/a          n/a    n/a       n/a      n/a
+picker_alone         a14c5a2      picker synthesis       n/a       n/a          n/a    n/a       n/a      1,329
+place_cases          see note     repair (stopped)       -134.1    -91.45       n/a    n/a       n/a      n/a
+place_flops          a14c5a2      repair (stopped)       -201.8    -123.40      n/a    n/a       n/a      n/a
+place_dual           f7b4efe      detailed placement     -128.0    -30.82       n/a    n/a       n/a      n/a
+place_table          17ba2d3      detailed placement     -93.1     -22.21       n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 route_origin_sized, probe_origin, probe_guide24, spread_origin and the two
@@ -124,6 +129,14 @@ density boxes of 54c2015; its WNS and TNS are of its detailed placement.
 place_select ran a scratch change of the tracker's data reads, which was
 not committed, on 54c2015, and both of its global placements diverged.
 
+picker_alone, place_cases, place_flops, place_dual and place_table are recorded in
+picker_cases.rst. picker_alone is one data picker synthesized alone (its
+area is the picker's after a gate-level repair). place_cases placed a
+scratch step of a14c5a2 whose pickers lack ``first_lower`` and
+``start_mask``, with c75b864's legalization retry; its WNS and TNS and
+those of place_flops are their repairs' when stopped (the endpoint TNS of
+the repair's table), and their detailed placements read -144.4 and
+-193.6 ps.
 signoff_gate and signoff_unbuilt are recorded in signoff_gate.rst.
 signoff_gate built a clean clone of 4d56acf with the flow's defaults; its
 placement repeated place_boxes', and its WNS and TNS are those of the

@@ -13,22 +13,22 @@ core_clk at 943 ps, with AHB-Lite configuration on cfg_clk.
 
 The block is not signed off. Every finished layout is of the RTL of
 efacdca (runs final_snapshot, vt_repair and eco_vt), which has none of the
-repairs below. The RTL at this commit holds them all. Its placement
-misses setup by 241.3 ps (TNS -102.1 ns) on paths inside the host data
-picker and from its picks to the data output (run place_boxes, record
-[runs/place_boxes.rst](runs/place_boxes.rst)), far more than the repair
-after the tree recovers, so no layout of it can be signed off until the
-data picker is rebuilt for timing. A clean-checkout `make signoff` of
-4d56acf on two other machines reached a global route without overflow
-whose setup at SS read -203.5 ps, against the -50 ps gate of detailed
-routing, and stopped there. A clean-checkout build here repeated the
-placement, and its repair after the tree stood at -189.3 ps when it was
-stopped (run signoff_gate, record
-[runs/signoff_gate.rst](runs/signoff_gate.rst)). `make signoff` routes
-past that gate, lists the miss in its route gate check, and makes its
-sign-off runs whatever the layout build reaches. No `make signoff` of this
-commit has run to its end, so no repaired RTL has a detailed route, GDS,
-sign-off run, ECO or hand-off views.
+repairs below. The RTL at this commit holds them all. Its data pickers form
+their next state for each commit (a14c5a2), its data reads select each
+bank's set after reading both picks (f7b4efe), and its fabric ingress
+checks the request head against a local copy of the opcode table's enable
+bits (17ba2d3). These three changes are meant to keep the function: the
+new picker runs in lockstep with its earlier form in a unit bench, and the
+bench gives the same figures on each. With the first
+change alone a placement read -144.4 ps (TNS -46.1 ns), against -241.3 ps
+for b95d604, and its repair after the tree stopped at -134.1 ps on the
+allocator path that 17ba2d3 shortens (run place_cases, record
+[runs/picker_cases.rst](runs/picker_cases.rst)). This commit's RTL placed at -93.1 ps (TNS -22.2 ns, run place_table), and f7b4efe at -128.0 ps (TNS -30.8 ns, run place_dual); their trees and repairs had not finished at the landing. No repaired
+RTL has a global route, detailed route, GDS, sign-off run, ECO or hand-off
+views. `make signoff` routes past the gate of detailed routing, lists the
+gate's setup miss in its route gate check, and makes its sign-off runs
+whatever the layout build reaches; no `make signoff` of this commit has run
+to its end.
 
 The repairs since efacdca, each with a case in the bench or in the picker
 unit test that fails on the RTL before it:
@@ -66,11 +66,10 @@ unit test that fails on the RTL before it:
   of a scratch tree stage of 16d5baa with these chains; no final netlist
   has them yet.
 
-The twelve bench runs pass on this RTL in the sign-off command's bench
-group (`signoff run --only lock,design,bench`, 50 s of runs), with header
-rates 1.046 and 1.040, buffer write and read rates 1.000 and 1.000, header
-latency 7 and read data latency 5. The unit tests pass with the data
-pickers' output wait as their one listed miss.
+The twelve bench runs pass on this RTL, with header rates 1.046 and 1.040,
+buffer write and read rates 1.000 and 1.000, header latency 7 and read data
+latency 5 (clean-clone CI dry run of 17ba2d3). The unit tests pass with the data pickers' output
+wait as their one listed miss.
 
 The layout figures in the rest of this README are of the banked layout of
 the RTL of efacdca, before these repairs, timed without the register
@@ -123,20 +122,20 @@ findings 24 to 27), so each row also says which RTL its run used.
 | line-buffer write and read rates | at least 0.98 per cycle | 1.000 and 1.000 (0.984 and 0.974 before); the sign-off build's seeds 1 to 8 all read 1.000 on the RTL of 16d5baa, not rerun since (0.972 to 0.988 before) | the same run, and reruns of its bench build with seeds 1 to 8 |
 | header latency, uncontended | at most 7 cycles | 7 | the same run |
 | read data latency, uncontended | at most 5 cycles, both directions | 5: 4 from CompData to MemData, and 5 from the later of GO and H2D data to CompData | the same run |
-| synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_banks, synth_noabc, clean_8023950 |
-| setup slack at SS after placement | -47 ps or better | -241.3 ps (TNS -102.14 ns) for the current RTL (b95d604) with the port-edge density boxes, -251.5 ps (TNS -63.27 ns) without them; -259.1 ps (TNS -95.97 ns) for 388ff2b; -101.9 ps (TNS -11.54 ns) for 490f4a5; -111.7 ps (TNS -13.54 ns) for the RTL of 16d5baa (the CompData IDs in the entries), -170.0 ps with a second guide for the allocator; -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate; -287.9 ps for 2d63246 without a guide (place_repairs); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_boxes, place_current, place_pickers, place_density_58, place_origin, place_origin_alloc, place_sets_guide24, place_sets_decode, place_sets_free, place_claims, place_repairs, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains |
+| synthesized size (logic cells) | planned 150,000, at most 1.5 times that | 184,664 cells in the synthesis statistics of 17ba2d3, 176,314 of a14c5a2 and 172,921 of the step of its pickers, all with buffers, ties and macros; 134,921 by the synthesis statistics of the banked RTL (149,156 with buffers, ties and macros); 143,036 at the frozen RTL; the size check passed on the RTL of 91b2693 (`synth_cells=1.5891e+05`) | place_flops, place_cases, place_banks, synth_noabc, clean_8023950 |
+| setup slack at SS after placement | -47 ps or better | -93.1 ps (TNS -22.21 ns) for this commit's RTL (17ba2d3), -128.0 ps (TNS -30.82 ns) for f7b4efe, -144.4 ps (TNS -46.13 ns) for a step of a14c5a2's pickers without their two new flops, -193.6 ps (TNS -62.28 ns) for a14c5a2; -241.3 ps (TNS -102.14 ns) for b95d604 with the port-edge density boxes, -251.5 ps (TNS -63.27 ns) without them; -259.1 ps (TNS -95.97 ns) for 388ff2b; -101.9 ps (TNS -11.54 ns) for 490f4a5; -111.7 ps (TNS -13.54 ns) for the RTL of 16d5baa (the CompData IDs in the entries), -170.0 ps with a second guide for the allocator; -100.4 ps (TNS -6.86 ns) for the RTL of 60062ec with the data picker guide's 24 by 18 um box, -174.4 ps (TNS -27.0 ns) with the earlier 70 by 60 um box and -234.0 ps without a guide; -117.7 ps for 38182fd; -30.3 ps (TNS -0.27 ns) for the RTL of 208aa16 (every repair but the fast paths') with the register files' check derate; -287.9 ps for 2d63246 without a guide (place_repairs); -88.8 ps (TNS -3.59 ns) for the banked RTL with that derate, -83.3 ps (TNS -3.21 ns) without it; -46.6 ps (TNS -0.84 ns) for the RTL of 91b2693, and -101.7 and -146.5 ps for two placements of the frozen RTL | place_boxes, place_current, place_pickers, place_density_58, place_origin, place_origin_alloc, place_sets_guide24, place_sets_decode, place_sets_free, place_claims, place_repairs, route_repairs, place_check_derate, place_banks, place_routability, place_abc, route_chains, place_table, place_dual, place_cases, place_flops |
 | SLVT share of cells | at most 35% | 11.5% of the final standard cells (20,127 of 174,738) by the final stage after the Vt repair, and 12.5% after the ECO; 9.9% (17,354 of 174,738) by `make check-layout`; 6.4% of the placed cells | final_snapshot, place_banks |
 | banned kit-update cells | none after the ECO | 0 in the final layout of the banked RTL by `make check-layout` (and 0 in clean_8023950's, so the ECO's swap replaced none there) | final_snapshot, eco_first |
-| mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30, one more proved equivalent) and 80% (16 of 20) at b95d604, whose new survivors include two in the data picker (a bank's offer among the deferred picks, and the end of a run whose lagging set holds nothing before the run's last commit; the picker unit test kills the second, nothing kills the first); 93.3% and 85% at 16d5baa | clean-clone CI dry runs of b95d604 and 16d5baa |
-| RTL coverage | 90% of lines and of branches | 99.25% and 99.24% at b95d604 (among those left uncovered, both sides of the data picker's branch for a commit of the lagging set beyond the run's last commit, and one case of its position compare); 99.64% and 99.40% at 16d5baa | the clean-clone CI dry runs of b95d604 and 16d5baa |
-| CI run time | aim 20 minutes | 46 minutes 46 s at 5ddcb67 (flow 2,500 s, sign-off step 1,226 s with eight jobs, unit tests 148 s, the twelve bench runs at 45.9 s in all), beside a layout build of this project, all seven steps passed with the same figures as af4fb06; 45 minutes 31 s at af4fb06 (flow 2,432 s, sign-off step 1,134 s with eight jobs, unit tests 131 s, the twelve bench runs at 41.6 s in all), beside a layout build and a `make signoff` of this project, all seven steps passed (the seventh is the route gate check's cases) with the floorplan check's one listed miss and the same bench (1.046, 1.040, 1.000, 1.000, 7 and 5), mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 83 minutes at 54c2015 (flow 4,453 s, sign-off step 1,843 s with eight jobs, unit tests 226 s, the twelve bench runs at 82 s in all), beside a placement's repair, two congestion probes and an equivalence run of this project, all six steps passed with the floorplan check's one listed miss and the same mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 64 minutes 32 s at b95d604 (flow 3,469 s, sign-off step 1,471 s with eight jobs, unit tests 177 s, the twelve bench runs at 57 s in all), beside two placements of this project, all six steps passed with the floorplan check's one listed miss; about 52 minutes at a2fbf50 (flow 2,742 s, sign-off step 1,171 s with eight jobs, unit tests 123 s), beside two global routes and a slew stage of this project, all six steps passed with the floorplan check's one listed miss; 24 minutes 16 s at 36887e8 (flow 1,027 s, sign-off step 1,136 s with eight jobs), beside the tree and repair of a placement of this project, with the same bench, mutant and coverage figures as 720bcd7 (coverage 99.64% and 99.40%); 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of 5ddcb67, af4fb06, 54c2015, b95d604, a2fbf50, 36887e8, 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
+| mutants caught | 85% of 30, 70% of 20 | 86.7% (26 of 30) and 85% (17 of 20) at 17ba2d3, whose new survivor inverts a bit of one bank's link read in the dual data read (no bench case reads a linked line through that bank and set, a weakness of the bench); 90% and 85% at a14c5a2; 90% and 85% at a14c5a2; 90% (27 of 30, one more proved equivalent) and 80% (16 of 20) at b95d604, whose new survivors include two in the data picker (a bank's offer among the deferred picks, and the end of a run whose lagging set holds nothing before the run's last commit; the picker unit test kills the second, nothing kills the first); 93.3% and 85% at 16d5baa | clean-clone CI dry runs of 17ba2d3, a14c5a2, b95d604 and 16d5baa |
+| RTL coverage | 90% of lines and of branches | 99.59% and 99.48% at 17ba2d3 and at a14c5a2; 99.59% and 99.48% at a14c5a2; 99.25% and 99.24% at b95d604 (among those left uncovered, both sides of the data picker's branch for a commit of the lagging set beyond the run's last commit, and one case of its position compare); 99.64% and 99.40% at 16d5baa | the clean-clone CI dry runs of 17ba2d3, a14c5a2, b95d604 and 16d5baa |
+| CI run time | aim 20 minutes | 43 minutes 57 s at 17ba2d3 (flow 2,247 s, sign-off step 1,074 s with eight jobs, unit tests 214 s, the twelve bench runs at 43.4 s in all), beside two layout builds of this project, all seven steps passed with the same bench figures and the floorplan check's one listed miss; 48 minutes 15 s at a14c5a2 (flow 2,473 s, sign-off step 1,172 s with eight jobs, unit tests 247 s, the twelve bench runs at 46.7 s in all), beside two layout builds of this project, all seven steps passed with the same bench figures as b95d604; 46 minutes 46 s at 5ddcb67 (flow 2,500 s, sign-off step 1,226 s with eight jobs, unit tests 148 s, the twelve bench runs at 45.9 s in all), beside a layout build of this project, all seven steps passed with the same figures as af4fb06; 45 minutes 31 s at af4fb06 (flow 2,432 s, sign-off step 1,134 s with eight jobs, unit tests 131 s, the twelve bench runs at 41.6 s in all), beside a layout build and a `make signoff` of this project, all seven steps passed (the seventh is the route gate check's cases) with the floorplan check's one listed miss and the same bench (1.046, 1.040, 1.000, 1.000, 7 and 5), mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 83 minutes at 54c2015 (flow 4,453 s, sign-off step 1,843 s with eight jobs, unit tests 226 s, the twelve bench runs at 82 s in all), beside a placement's repair, two congestion probes and an equivalence run of this project, all six steps passed with the floorplan check's one listed miss and the same mutant (90% and 80%) and coverage (99.25% and 99.24%) figures as b95d604; 64 minutes 32 s at b95d604 (flow 3,469 s, sign-off step 1,471 s with eight jobs, unit tests 177 s, the twelve bench runs at 57 s in all), beside two placements of this project, all six steps passed with the floorplan check's one listed miss; about 52 minutes at a2fbf50 (flow 2,742 s, sign-off step 1,171 s with eight jobs, unit tests 123 s), beside two global routes and a slew stage of this project, all six steps passed with the floorplan check's one listed miss; 24 minutes 16 s at 36887e8 (flow 1,027 s, sign-off step 1,136 s with eight jobs), beside the tree and repair of a placement of this project, with the same bench, mutant and coverage figures as 720bcd7 (coverage 99.64% and 99.40%); 22 minutes 8 s at 720bcd7 (flow 910 s, sign-off step 1,030 s with eight jobs, unit tests 104 s), beside two placements and a global route of this project; 28 minutes 14 s at b1fb1ba (flow 1,335 s, sign-off step 1,223 s with eight jobs, the twelve bench runs at 41 s in all), beside a placement and a detailed route of this project; 17 minutes 53 s at 343e1af (flow 834 s, sign-off step 727 s with eight jobs), beside the sign-off command's timing and clock checks of this project; 36 minutes 46 s at 11b5a3e beside a fourteen-thread detailed route (flow 1,778 s, sign-off step 1,326 s with eight jobs, the twelve bench runs at 44.6 s in all); 22 minutes 47 s at 4a0b557 (flow 1,077 s, beside it the sign-off step 893 s with eight jobs, the twelve bench runs at 39.9 s in all), beside ten-job sign-off checks of this project on the machine; 20 minutes 48 s at 9ba7d5b beside a twelve-thread detailed route (bench runs 31.1 s); mutants 28 of 30 and 18 of 20 and coverage 99.63% and 99.38% in all three | clean-clone CI dry runs of 17ba2d3, a14c5a2, 5ddcb67, af4fb06, 54c2015, b95d604, a2fbf50, 36887e8, 720bcd7, b1fb1ba, 343e1af, 11b5a3e, 4a0b557 and 9ba7d5b |
 | static IR drop per rail | at most 2% | 1.31% VDD and 1.51% VSS by the sign-off command (`--only power,ir`) at 143.5 mW, on the banked layout routed with the grid designed from the IR map; 2.56% and 3.05% on the congested layout of clean_8023950 with the earlier grid | final_snapshot, grid_from_ir, clean_8023950 |
 | workload power at TT | the specification's | 143.5 mW by the sign-off command on the banked layout: register files 64.3 mW, clock network 28.7, combinational 27.5, sequential 23.1, leakage 2.0 (the command's figures); 146.0 mW on clean_8023950's activity, breakdown in the plan's Power section | final_snapshot, grid_from_ir |
-| core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 323.1 ps for the latest register and 60.6 ps of spread over 23,262 registers (mean 282.2 ps) for the RTL of 16d5baa; 321.0 ps for the latest register and 57.8 ps of spread over 22,470 registers (mean 284.9 ps) for the RTL of 60062ec; 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | place_origin, route_guide24, route_banks, route_chains |
-| setup and hold at SS and FF after the tree and repair | not negative at sign-off | setup -43.9 ps (TNS -0.63 ns) at SS, hold +8.4 ps at FF and +24.2 ps at SS for the RTL of 16d5baa with the SDFH flops sizable (repair_origin_sized), -65.5 ps (TNS -2.25 ns) without (repair_origin); setup -108.8 ps (TNS -9.57 ns) at SS, hold +6.7 ps at FF and +13.1 ps at SS for the RTL of 60062ec with the 24 by 18 um guide box (route_guide24), -165.9 ps for 38182fd with the earlier box (route_claims); setup -3.6 ps (TNS -0.01 ns) at SS, hold +9.5 ps at FF and +19.3 ps at SS, placement parasitics, RTL of 208aa16; -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS for the banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | repair_origin_sized, repair_origin, route_guide24, route_claims, route_repairs, route_banks, route_chains |
+| core_clk insertion and skew at SS after the tree | at most 350 ps and 80 ps (300 and 60 at freeze) | 324.0 ps for the latest register and 61.3 ps of spread over 23,296 registers for the step of a14c5a2's pickers, and 332.7 ps and 70.1 ps over 23,688 registers for a14c5a2; 323.1 ps for the latest register and 60.6 ps of spread over 23,262 registers (mean 282.2 ps) for the RTL of 16d5baa; 321.0 ps for the latest register and 57.8 ps of spread over 22,470 registers (mean 284.9 ps) for the RTL of 60062ec; 319.9 ps for the latest register and 59.6 ps of spread over 22,522 registers (mean 279.6 ps), placement parasitics, banked RTL with the trunk buffer at the port; 334.4 and 55.6 ps on the frozen RTL without it | place_cases, place_flops, place_origin, route_guide24, route_banks, route_chains |
+| setup and hold at SS and FF after the tree and repair | not negative at sign-off | the repair of the step of a14c5a2's pickers stood at -134.1 ps (1,925 endpoints failing) after 1,120 iterations, on the allocator's host snoop candidate, and that of a14c5a2 at -201.8 ps on the line buffer's read address, when both were stopped unconverged; setup -43.9 ps (TNS -0.63 ns) at SS, hold +8.4 ps at FF and +24.2 ps at SS for the RTL of 16d5baa with the SDFH flops sizable (repair_origin_sized), -65.5 ps (TNS -2.25 ns) without (repair_origin); setup -108.8 ps (TNS -9.57 ns) at SS, hold +6.7 ps at FF and +13.1 ps at SS for the RTL of 60062ec with the 24 by 18 um guide box (route_guide24), -165.9 ps for 38182fd with the earlier box (route_claims); setup -3.6 ps (TNS -0.01 ns) at SS, hold +9.5 ps at FF and +19.3 ps at SS, placement parasitics, RTL of 208aa16; -51.6 ps (TNS -1.31 ns) at SS, hold +9.6 ps at FF and +19.2 ps at SS for the banked RTL; -95.7 ps (TNS -18.9 ns) on the frozen RTL | place_cases, place_flops, repair_origin_sized, repair_origin, route_guide24, route_claims, route_repairs, route_banks, route_chains |
 | hold buffers after the repair | a few thousand (aim) | 11,855 on the RTL of 16d5baa (5,874 on data inputs from input ports, 2,349 on scan inputs from registers); 10,978 on the RTL of 60062ec (4,666 on data inputs from input ports, 2,938 on scan inputs from registers); 11,564 on the RTL of 208aa16 with the register files' 55 ps hold check (1,008 on register-file pins, 5,902 on data inputs from input ports); 9,313 on the banked RTL with the chains in clock order and the RVT hold buffer: 4,194 on data inputs from input ports, 2,140 on scan inputs, 1,730 on several classes, 716 on register-file pins; 14,362 on the frozen RTL with the chains in clock order; 20,935 on the tree of route_routability before both changes | repair_origin_sized, route_guide24, route_repairs, route_banks, route_chains, hold_buffer_vt |
-| global-route overflow | none | 0 for the current RTL (b95d604) at the flow's defaults in a clean-checkout `make signoff` of 4d56acf on two other machines (their log); 0 for the RTL of 208aa16 after 11 extra iterations, no square derated, router usage 48.98% on M2 to M7 and 8 gcells at 100% or more by its guides (46 for route_clock_rule); 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; 0 also with the marker square derated to 0.5 on M2 to M5 and the slew stage's 457 cells, after 19 extra iterations in 36 min 33 s; the route at 0.25 had not ended after 45 minutes of congestion iterations | the clean-checkout `make signoff` of 4d56acf on two other machines, route_repairs, route_derate (11b5a3e), route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
-| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | -203.5 ps for the current RTL (b95d604) at the flow's defaults in a clean-checkout `make signoff` of 4d56acf on two other machines (their log), a listed miss of the route gate check; the repair after the tree of the same build here stood at -189.3 ps (TNS -124.2 ns) when it was stopped; -97.0 ps (TNS -5.58 ns), hold +10.0 ps at SS and -16.9 ps at FF for the RTL of 60062ec, no overflow (route_guide24); -40.5 ps (TNS -0.56 ns), hold +0.8 ps at SS and -2.4 ps at FF for the RTL of 208aa16; for the banked RTL -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | the clean-checkout `make signoff` of 4d56acf on two other machines, signoff_gate, route_guide24, route_repairs, route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
+| global-route overflow | none | no global route of this commit's RTL; 0 for b95d604 at the flow's defaults in a clean-checkout `make signoff` of 4d56acf on two other machines (their log); 0 for the RTL of 208aa16 after 11 extra iterations, no square derated, router usage 48.98% on M2 to M7 and 8 gcells at 100% or more by its guides (46 for route_clock_rule); 0 for the banked RTL after the tree and repair, with the clock rule (double spacing on M5 to M7) on all 3,180 clock nets, none dropped, at a layer adjustment of 0.15 with resistance-aware layers; 0 also with the marker square derated to 0.5 on M2 to M5 and the slew stage's 457 cells, after 19 extra iterations in 36 min 33 s; the route at 0.25 had not ended after 45 minutes of congestion iterations | the clean-checkout `make signoff` of 4d56acf on two other machines, route_repairs, route_derate (11b5a3e), route_clock_rule (efacdca, scripts of 9609b16), route_resistance, route_banks |
+| setup at SS on the routed estimate | close to the -50 ps gate of detailed routing | no global route of this commit's RTL; -203.5 ps for b95d604 at the flow's defaults in a clean-checkout `make signoff` of 4d56acf on two other machines (their log), a listed miss of the route gate check; the repair after the tree of the same build here stood at -189.3 ps (TNS -124.2 ns) when it was stopped; -97.0 ps (TNS -5.58 ns), hold +10.0 ps at SS and -16.9 ps at FF for the RTL of 60062ec, no overflow (route_guide24); -40.5 ps (TNS -0.56 ns), hold +0.8 ps at SS and -2.4 ps at FF for the RTL of 208aa16; for the banked RTL -39.9 ps (TNS -1.40 ns), hold +6.1 ps at SS and -3.5 ps at FF with the slew stage and the derated square; -27.8 ps (TNS -0.72 ns), hold +6.8 ps at SS and -0.1 ps at FF without them; -24.1 ps with the double-width rule; -300.6 ps (TNS -159.5 ns) without resistance-aware layers | the clean-checkout `make signoff` of 4d56acf on two other machines, signoff_gate, route_guide24, route_repairs, route_derate (11b5a3e), route_clock_rule, route_resistance (efacdca) |
 | detailed-route markers | none | 51,255 after the third pass of the new route with the slew stage and the derated square (41,176 in the earlier route), the same counts on twelve and fourteen threads: 49 markers left in the derated square against 1,203, about 5,200 more around it; stopped; 117 after 16 passes with the clock rule at the default width (131,400 after the first, 5,613 after the fourth), stopped, not finished; the post-route repair's route from that snapshot stalled at 13,869 after eight passes around the repair's new nets and was stopped | route_clock_rule (efacdca, scripts of 9609b16), route_fix (scripts of 4a0b557), route_derate (11b5a3e, rerun at 00e2c7d's stages) |
 | setup and hold at SS and FF (func) | the specification's | -68.1 ps setup at SS (TNS -1.83 ns by the final stage) and -1.6 ps hold at FF by the sign-off command's timing reports, on the banked layout with 117 router markers after the Vt repair; before that repair -132.8 ps setup at SS (1,811 endpoints, TNS -61.4 ns) and -7.5 ps hold at FF (88 endpoints) by the sign-off command on the banked layout with 117 router markers left and no post-route repair; -1,027.8 ps and -62.0 ps on the congested layout of clean_8023950 | vt_repair (f56e09b), final_snapshot, clean_8023950 |
 | core_clk insertion and skew after routing | at most 350 ps and 80 ps (aims 300 and 60) | 304.4 ps and 54.8 ps at SS over 22,522 register and 22 macro clock pins by `make check-layout` on the final stage's extraction of the banked layout (117 router markers left in it), the same after the Vt repair; 308.9 ps and 56.5 ps after the kit update's ECO, on the updated extraction; 510.3 ps and 152.9 ps on clean_8023950, clock nets routed without their rule | final_snapshot (efacdca), vt_repair and eco_vt (f56e09b), clean_8023950 |
@@ -178,13 +177,14 @@ before the repairs from the dry runs of 343e1af, 11b5a3e, 9ba7d5b and
 passed all six steps with the same bench, mutant and coverage figures,
 and so did the dry run of a2fbf50 (the sized scan flops and the second
 legalization), with the start utilization as a listed miss. The current
-RTL's bench figures come from the sign-off command's bench group on the
-tree of f1f5237, its CI figures from the clean-clone CI dry runs of b95d604
-and 54c2015 (the density boxes; the same bench, mutant and coverage figures),
+RTL's bench, mutant, coverage and CI figures come from the clean-clone CI dry run of 17ba2d3 (and of a14c5a2 before the dual data read), those of
+b95d604 from the clean-clone CI dry runs of b95d604 and 54c2015 (the
+density boxes; the same bench, mutant and coverage figures),
 and its placements from route_density_58, place_pickers and place_views
 (record place_pickers.rst) and from place_current and place_boxes (record
-place_boxes.rst; the port-edge density boxes of 54c2015). The RTL has not
-changed since b95d604. The `make signoff` runs of this commit's scripts
+place_boxes.rst; the port-edge density boxes of 54c2015) for b95d604, and
+from place_cases, place_flops , place_dual and place_table (record picker_cases.rst) for the
+data pickers' per-commit form and the changes after it. The `make signoff` runs of this commit's scripts
 come from signoff_gate (a clean clone of 4d56acf, built to the repair
 after the tree) and signoff_unbuilt (af4fb06), record
 runs/signoff_gate.rst. runs/signoff.csv holds the bench and synthesis
@@ -315,55 +315,46 @@ Closed:
 
 Open (each is listed in `signoff/pending` where the sign-off command judges
 it):
-- the start utilization: 52.81% of the frozen core by `make
-  check-floorplan` (clean-clone CI dry run of b95d604; 51.32% at 16d5baa,
-  before the data pickers' single order), outside the check's
+- the start utilization: 57.68% at 17ba2d3, 55.61% at a14c5a2 and 52.81% at b95d604
+  of the frozen core by `make check-floorplan` (clean-clone CI dry runs;
+  51.32% at 16d5baa, before the data pickers' single order), outside the check's
   band of 49% to 51%. The outline was sized for 50% of the frozen netlist
   and the specification's die-area goal fixes it, while the repairs since
   freeze add cells (50.36% before the requester IDs that CompData takes
   from its entry, 768 flops). The check lists it as a known miss
   (`PNR_CHECK_LISTED`), still prints the figure, and fails if a listed item
   passes or is not one of its items;
-- the new layout of the repaired RTL. The detailed placement of b95d604
-  reads -251.5 ps (TNS -63.3 ns, run place_current) and -241.3 ps (TNS
-  -102.1 ns) with the port-edge density boxes (run place_boxes, record
-  runs/place_boxes.rst; its repair after the tree stood at -206.6 ps when
-  it was stopped at the landing), against -259.1 ps for 388ff2b (run
-  place_pickers): b95d604 did not shorten the worst path much. The worst
-  paths start at the host data picker's held picks, one through its
-  choice between a bank's two sets and the read decode of every entry to
-  the data output's DBID register, one through its own next-state logic
-  to the flop of its next offer. A scratch change that reads both sets'
-  picks and selects late (proved equal by a Yosys equivalence run) costs
-  799 um2 and leaves the second path, and its global placements diverged,
-  so it is not committed. The data picker must be rebuilt for timing, and
-  since that is a new placement, the output bound below belongs in the
-  same change. The RTL before the picker change (490f4a5) placed at
-  -101.9 ps and read -58.9 ps and hold +7.9 ps at FF after the tree and
-  repair, with 11,026 hold buffers (run route_density_58). The density
-  boxes (54c2015) take the two port-edge boxes, where the last global
-  route of a repaired RTL (route_origin_sized, 16d5baa) kept its overflow
-  (record runs/route_density.rst), from 66.8% and 61.4% to 56.0% and
-  49.9% of their free area after placement. Congestion probes of both
-  placements, before the tree, show no port-edge overflow with or without
-  the boxes (the old overflow appeared after the tree and repair) and
-  more in the middle of the core with them (1,010 against 680); no probe
-  after a repair and no global route with the boxes has run, so they are
-  not yet shown to cure the port-edge overflow. Setup must come to about -50 ps at the global route
-  before a detailed route is worth its 4 to 5 hours. The layout must then
-  be taken through routing, the post-route repair, the sign-off command,
-  the kit-update ECO and the views, and the scripts of the ECO and metal
-  changes that the old layout needed stay in the tree at the commits the
-  records name. A session holds placement to global route (about 3 hours)
-  or a detailed route, not both;
+- the new layout of the repaired RTL. b95d604 placed at -241.3 ps (TNS
+  -102.1 ns, run place_boxes) on paths inside the host data picker and
+  from its picks to the data output, and its repair after the tree stood
+  near -190 to -207 ps when it was stopped (runs place_boxes and
+  signoff_gate). The data pickers now form their next state for each
+  commit, and a step of that change placed at -144.4 ps (TNS -46.1 ns, run
+  place_cases); the change itself, with two more flops, placed at -193.6
+  ps (run place_flops), whose worst paths were the data reads that
+  f7b4efe changes. Both repairs after the tree stopped without converging,
+  at -134.1 ps on the allocator's path from the fabric request head
+  through the opcode table, which 17ba2d3 shortens, and at -201.8 ps on
+  the line buffer's read address. With the dual data read the placement read -128.0 ps (TNS -30.8 ns, run place_dual), and with 17ba2d3 as well -93.1 ps (TNS -22.2 ns, run place_table), its worst endpoints the fabric data picker's `first_lower` (a comparator after two searches), the data output's fields, the allocator's candidates and the entries' link copies. No tree or repair of these two has finished, and none of this RTL has a global route. Setup must come to about -50
+  ps at the global route before a detailed route is worth its 4 to 5
+  hours. The layout must then be taken through routing, the post-route
+  repair, the sign-off command, the kit-update ECO and the views, and the
+  scripts of the ECO and metal changes that the old layout needed stay in
+  the tree at the commits the records name. A session holds placement to
+  global route (about 3 hours) or a detailed route, not both. The pickers'
+  per-commit form costs area (598 against 1,329 um2 per picker alone, and
+  about 1,000 um2 more for the dual data read), which raises the start
+  utilization above;
 - `make signoff` at this commit: its route gate check lists setup at SS
   on the global route as a known miss (`ROUTE_GATE_LISTED`, pending row
-  `check-route-gate`): -203.5 ps against -50 ps in a clean-checkout `make
-  signoff` of 4d56acf on two other machines, and -189.3 ps after the
-  tree in run signoff_gate, which was stopped in that repair at the
-  landing. The build routes past the gate, but no run here has taken
-  this RTL to the global route, a detailed route, GDS, the ECO, the
-  sign-off runs or the own checks on a layout. runs/signoff.csv keeps the
+  `check-route-gate`): -203.5 ps against -50 ps for b95d604 in a
+  clean-checkout `make signoff` of 4d56acf on two other machines, and
+  -189.3 ps after the tree in run signoff_gate, which was stopped in that
+  repair at the landing. This commit's RTL has no global route, so the
+  listing stands on those figures and on its placements above. The build
+  routes past the gate, but no run here has taken the current RTL to the
+  global route, a detailed route, GDS, the ECO, the sign-off runs or the
+  own checks on a layout. runs/signoff.csv keeps the
   layout figures of clean_8023950 (RTL of 91b2693, routed with the gate
   off and one router pass given on its command line) until a complete
   run of this commit records its own. `make signoff` runs the sign-off
