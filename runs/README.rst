@@ -106,8 +106,8 @@ signoff_unbuilt      af4fb06      sign-off, no layout    n/a       n/a          
 picker_alone         a14c5a2      picker synthesis       n/a       n/a          n/a    n/a       n/a      1,329
 place_cases          see note     repair (stopped)       -134.1    -91.45       n/a    n/a       n/a      n/a
 place_flops          a14c5a2      repair (stopped)       -201.8    -123.40      n/a    n/a       n/a      n/a
-place_dual           f7b4efe      detailed placement     -128.0    -30.82       n/a    n/a       n/a      n/a
-place_table          17ba2d3      detailed placement     -93.1     -22.21       n/a    n/a       n/a      n/a
+place_dual           f7b4efe      scan stitch failed     -128.0    -30.82       n/a    n/a       n/a      n/a
+place_table          17ba2d3      repair (running)       -93.1     -22.21       n/a    n/a       n/a      n/a
 ===================  ===========  =====================  ========  ===========  =====  ========  =======  ===========
 
 route_origin_sized, probe_origin, probe_guide24, spread_origin and the two
@@ -136,7 +136,8 @@ scratch step of a14c5a2 whose pickers lack ``first_lower`` and
 ``start_mask``, with c75b864's legalization retry; its WNS and TNS and
 those of place_flops are their repairs' when stopped (the endpoint TNS of
 the repair's table), and their detailed placements read -144.4 and
--193.6 ps.
+-193.6 ps. The WNS and TNS of place_dual and place_table are their
+detailed placements'.
 signoff_gate and signoff_unbuilt are recorded in signoff_gate.rst.
 signoff_gate built a clean clone of 4d56acf with the flow's defaults; its
 placement repeated place_boxes', and its WNS and TNS are those of the

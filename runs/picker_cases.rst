@@ -21,12 +21,11 @@ place_cases     8         a scratch step of a14c5a2: its picker without     synt
                           legalization retry of c75b864
 place_flops     6         a14c5a2 with the legalization retry of c75b864    synthesis to the repair
                                                                             after the tree (stopped)
-place_dual      6         f7b4efe                                           synthesis, placement, then
-                                                                            the tree and repair (running
-                                                                            at the landing)
-place_table     5         17ba2d3                                           synthesis, placement, then
-                                                                            the tree (running at the
-                                                                            landing)
+place_dual      6         f7b4efe                                           synthesis, placement; scan
+                                                                            stitching failed
+place_table     5         17ba2d3                                           synthesis to the repair
+                                                                            after the tree (running at
+                                                                            the landing)
 ==============  ========  ================================================  ============================
 
 picker_alone
@@ -170,6 +169,19 @@ touches except 17ba2d3's shorter path to the fabric take.
 .. image:: place_dual.png
    :width: 400
 
+Scan stitching of place_dual stopped before the tree::
+
+    Error: scan_stitch.tcl, 107 no flop of the chain starting at
+    u_arbiter.u_out_chi_dat.skid\[1\]\[151\]$_DFF_P_ may end it (reset, and no synchronizer stage)
+
+The stitcher cuts the core_clk flops into 24 strips by location and ends
+each chain on a flop that the synchronous reset clears
+(``PNR_CHAIN_END_FLOPS``). In this placement one strip holds none, so
+the flow stops there. Which strip holds what depends on the placement, so
+any ``make signoff`` can meet this, and the stitcher needs a fallback,
+for example an end taken from a neighbouring strip. No fix has been made
+yet.
+
 place_table
 -----------
 
@@ -209,11 +221,20 @@ spread.
 .. image:: place_table.png
    :width: 400
 
+Its scan stitching passed, and the tree read::
+
+    core_clk  23720 registers, insertion mean 282.5 ps, 262.1 to 312.0 ps, spread 49.8 ps
+    cfg_clk      89 registers, insertion mean 285.8 ps, 279.3 to 294.0 ps, spread 14.7 ps
+    before  setup WNS   -958.3 ps, TNS  -368084.2 ps (SS); hold WNS   -67.4 ps (SS),   -66.1 ps (FF)
+
+The last line is the repair's report before it starts. The repair was
+still running at the landing.
+
 Not run
 -------
 
 No run here has a global route, detailed route, sign-off run or ECO. The
 repairs of place_cases and place_flops wrote no database, so there is no
-congestion probe after them. The trees and repairs of place_dual and
-place_table were started after their placements and had not finished at
-the landing, so they have no figures here.
+congestion probe after them. place_dual has no tree, since its scan
+stitching failed, and place_table's repair after the tree had not
+finished at the landing.

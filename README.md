@@ -23,7 +23,7 @@ bench gives the same figures on each. With the first
 change alone a placement read -144.4 ps (TNS -46.1 ns), against -241.3 ps
 for b95d604, and its repair after the tree stopped at -134.1 ps on the
 allocator path that 17ba2d3 shortens (run place_cases, record
-[runs/picker_cases.rst](runs/picker_cases.rst)). This commit's RTL placed at -93.1 ps (TNS -22.2 ns, run place_table), and f7b4efe at -128.0 ps (TNS -30.8 ns, run place_dual); their trees and repairs had not finished at the landing. No repaired
+[runs/picker_cases.rst](runs/picker_cases.rst)). This commit's RTL placed at -93.1 ps (TNS -22.2 ns, run place_table), and f7b4efe at -128.0 ps (TNS -30.8 ns, run place_dual); the repair after place_table's tree had not finished at the landing, and place_dual's scan stitching failed (see the open items). No repaired
 RTL has a global route, detailed route, GDS, sign-off run, ECO or hand-off
 views. `make signoff` routes past the gate of detailed routing, lists the
 gate's setup miss in its route gate check, and makes its sign-off runs
@@ -345,6 +345,11 @@ it):
   per-commit form costs area (598 against 1,329 um2 per picker alone, and
   about 1,000 um2 more for the dual data read), which raises the start
   utilization above;
+- scan stitching can fail on a placement: it cuts the core_clk flops into
+  24 strips by location and ends each chain on a flop that the synchronous
+  reset clears, and in the placement of f7b4efe (run place_dual) one strip
+  held no such flop, so the stage stopped before the tree. The placement
+  of 17ba2d3 passed. The stitcher needs a fallback for such a strip;
 - `make signoff` at this commit: its route gate check lists setup at SS
   on the global route as a known miss (`ROUTE_GATE_LISTED`, pending row
   `check-route-gate`): -203.5 ps against -50 ps for b95d604 in a
